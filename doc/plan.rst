@@ -1,0 +1,331 @@
+Penang-PIMC specification
+=========================
+
+Penang-PIMC removes transmit intermodulation from eight receive branches of a
+64T64R active antenna unit. Each branch arrives as one JESD204C lane on its own
+recovered clock. The block aligns all eight lanes to a common multiblock
+boundary, moves them into the 1.0625 GHz core clock, and subtracts on each
+branch an estimate of the intermodulation. The estimate is a tap filter over
+eight basis terms, which are third-order products of the four transmit
+streams shifted to the receive band. A QR-decomposition RLS engine per
+partition keeps the taps up to date.
+
+The design is ASAP7, in SystemVerilog, in two levels. ``pimc_part`` holds two
+branches and is hardened once and placed four times (``u_part0`` to
+``u_part3``). ``pimc_top`` holds the four copies, the basis generator, the
+delay lines, the tap crossbar, the scheduler, the register ring and the
+output alignment. Ports and registers are specified in
+:doc:`interface`. The review findings and the tests that cover them are in
+:doc:`design_review`.
+
+Rates
+-----
+
+The core clock runs at 1062.5 MHz (941.18 ps). A lane carries 4.05504 Gb/s,
+so 66-bit blocks arrive at 61.44 MHz, and each 64-bit payload holds two
+complex samples. A branch delivers 122.88 MSPS, one sample every
+53125/6144 = 8.6466 core cycles. The core and the lane clocks come from one
+reference, so the ratio is exact.
+
+A sample slot is issued by a fractional counter that adds 6144 each cycle
+modulo 53125. Slots are therefore 8 or 9 cycles apart, and slot ``m`` after
+the phase reference starts ``ceil(m * 53125 / 6144)`` cycles after it. A
+multiblock is 32 blocks, 64 samples and so exactly 64 slots, or 553.39
+cycles. 96 multiblocks are exactly 53,125 cycles, which is the SYSREF grid.
+Every delay that must be deterministic is counted in slots, never in cycles.
+
+Within a slot the core works in eight positions ``s = 0..7``, one per cycle
+from the slot's first cycle (its strobe). The ninth cycle of a 9-cycle slot
+is idle. The tap filter needs one position per tap, so eight taps fit, and
+the required rate of one cleaned sample every 8.65 cycles is met with 0.04%
+to spare. The schedule has no room for stalls.
+
+Throughput is measured per branch from the first cleaned sample to the last
+as cycles divided by (samples - 1), over at least 1,000 samples, and the
+worst branch is reported. Start-up (lock, alignment, release) is outside the
+measurement. The hardware gives 8.6466 by construction.
+
+Arithmetic
+----------
+
+All samples are complex, 16-bit two's complement, I in bits [15:0] and Q in
+bits [31:16] of a 32-bit word, read as fractions (Q1.15). Two rounding
+operators are used throughout, on each component of a complex value:
+
+* ``RND(x, k)`` is ``floor((x + 2**(k-1)) / 2**k)`` for ``k >= 1``
+  (round half up, on the exact integer ``x``).
+* ``SAT(x, n)`` clamps ``x`` to ``[-2**(n-1), 2**(n-1) - 1]``.
+
+Products and sums are formed exactly before a rounding, so the result does
+not depend on the order of additions or on the multiplier structure.
+
+Basis terms
+~~~~~~~~~~~
+
+Transmit sample ``i`` of stream ``k`` is ``u_k``. Term ``t`` is
+``u_a * u_b * conj(u_c)`` with (a, b, c) from this table:
+
+===== === === ===
+term   a   b   c
+===== === === ===
+0      0   0   0
+1      1   1   1
+2      2   2   2
+3      3   3   3
+4      0   1   2
+5      1   2   3
+6      2   3   0
+7      3   0   1
+===== === === ===
+
+In integers, with complex products formed exactly:
+
+* ``p = SAT(RND(u_a * u_b, 15), 16)``
+* ``q = SAT(RND(p * conj(u_c), 15), 16)``
+* ``basis = SAT(RND(q * (C + jS), 15), 16)``
+
+The NCO has a 32-bit phase ``phi``, zero for transmit sample 0 (the one taken
+in the release slot) and advanced by the register ``NCO_INCREMENT`` for each
+later sample. With ``k = phi >> 22`` (10 bits), ``C = floor(32767 *
+cos(2 pi k / 1024) + 0.5)`` and ``S = floor(32767 * sin(2 pi k / 1024) +
+0.5)``. One phase serves all eight terms of a sample. The table is generated
+by ``rtl/top/gen_nco_table.py``.
+
+Delay lines
+~~~~~~~~~~~
+
+Slots are numbered ``n`` from the release slot (``n = 0``). Transmit sample
+``i`` is taken from the transmit FIFOs at slot ``i``. Basis sample ``n`` is
+formed from transmit sample ``n - 1`` and written at slot ``n``, position 0,
+into half ``n mod 2`` (bits [31:0] for even ``n``) of word ``(n >> 1) mod
+128`` of term ``t``'s delay line, through the write mask. Basis sample 0
+does not exist, and writing starts at slot 1.
+
+At slot ``n`` branch ``b`` uses, for term ``t``, basis sample ``m = n -
+D[b][t]``, where ``D[b][t]`` is the branch's delay register for that term.
+The value is zero when ``m < 1`` (not written since the release). The usable
+delay range is 2 to 254: with two samples in a word, a delay of 0, 1 or 255
+addresses the word written in the same slot. A register value below 2 is used
+as 2 and one above 254 as 254, and reads back as written. Since basis sample
+``n`` comes from transmit sample ``n - 1``, delay ``d`` pairs received sample
+``n`` with transmit sample ``n - d - 1``.
+
+The crossbar works in rotation. At position ``s`` of a slot, delay line ``j``
+serves branch ``(j - s) mod 8``, so branch ``b`` receives term ``(s + b) mod
+8``. Every line is read once per cycle and every branch gets every term once
+per slot, with no conflict.
+
+Tap filter and subtractor
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch ``b`` has a term mask ``TERM_MASK[b]``. Its selected terms are the
+first ``TAPS`` set bits of the mask in ascending term order; ``TAPS`` is the
+sizing parameter (6 to 8) and is 8 in this design. Row ``r`` of the branch's
+RLS problem is its ``r``-th selected term. Position ``s`` of branch ``b`` is
+active when term ``(s + b) mod 8`` is selected. Unused positions idle, so
+throughput does not change with the mask or with ``TAPS``.
+
+For received sample ``y`` at slot ``n``, with ``x_t`` the basis value of term
+``t`` (above) and ``W_t`` the 16-bit complex weight of term ``t`` (Q4.12, zero
+for terms that are not selected):
+
+* ``acc = sum over selected t of W_t * x_t`` (exact)
+* ``e = SAT(y - RND(acc, 12), 16)`` on each component
+
+``e`` is the cleaned sample of slot ``n``. One weight set serves all eight
+positions of a slot. A new set replaces the old one between two slots.
+
+QR-RLS update
+~~~~~~~~~~~~~
+
+The engine solves, per branch, for ``w`` minimizing ``sum lambda**(n-i) |y_i
+- x_i^T w|**2``, with ``lambda = beta**2`` and ``beta = RLS_BETA / 65536``. It
+keeps the upper-triangular factor ``R`` (``T x T``, real positive diagonal)
+and the right-hand column ``z`` with ``R w = z``, and folds in one new row
+``[x^T, y]`` per update with complex Givens rotations. ``T`` equals ``TAPS``.
+
+Internal values (``R``, ``z``, the rotated row) are complex, 24-bit per
+component, 16 fractional bits (Q8.16). Rotation coefficients are 18-bit, 16
+fractional bits (Q2.16). The snapshot of an update converts each 16-bit sample
+to Q8.16 by a left shift of 1. The input of row ``r`` is the snapshot of the
+``r``-th selected term; rows beyond the number of selected terms get zero.
+
+For rows ``r = 0..T-1`` in order, with ``rho = R[r][r]`` (real) and ``x =
+x_r`` (complex, the row's current input after the rows above):
+
+1. ``br = RND(RLS_BETA * rho, 16)`` and ``a = br**2 + Re(x)**2 + Im(x)**2``
+   (exact).
+2. The row is rotated as the identity when the row is beyond the selected
+   terms or ``a < RLS_FLOOR**2``. ``R`` row ``r``, ``z[r]`` and the rotated
+   inputs are then unchanged (no forgetting), and the row's inverse is set
+   to zero, which forces its weight to zero.
+3. Otherwise ``g, sh = RSQRT(a)`` and, with ``k = 15 + sh / 2``:
+
+   * ``c = SAT(RND(br * g, k), 18)`` and ``s = SAT(RND(x * g, k), 18)``
+   * ``cb = RND(c * RLS_BETA, 16)`` and ``sb = RND(s * RLS_BETA, 16)``
+
+4. The diagonal becomes ``SAT(RND(cb * rho + Re(conj(s) * x), 16), 24)``,
+   real, and the row's inverse becomes ``(g, sh)``.
+5. Each element right of the diagonal, and ``z[r]``, is rotated with the
+   row's current input ``v`` (``x_j`` for column ``j``, ``y`` for ``z``):
+
+   * ``r' = SAT(RND(cb * r + conj(s) * v, 16), 24)``
+   * ``v' = SAT(RND(c * v - sb * r, 16), 24)``
+
+   and ``v'`` becomes the input of that column for the next row.
+
+``RSQRT(a)`` for ``a >= 1`` returns an 18-bit ``g`` and an even shift
+``sh``. With ``L`` the bit length of ``a``, ``sh = 2 * ceil((L - 30) / 2)``
+and ``m = a >> sh`` (or ``a << -sh`` when ``sh`` is negative), so that
+``2**28 <= m < 2**30``. Then:
+
+* ``g0 = RSQRT_TABLE[m >> 22]``, where ``RSQRT_TABLE[i] = floor(65536 /
+  sqrt((i + 0.5) / 256) + 0.5)`` for ``i = 64..255``
+* ``t = RND(g0 * g0, 16)``, ``u = RND(m * t, 30)``, ``v = 3 * 65536 - u``
+* ``g = RND(g0 * v, 17)``
+
+so that ``g / 65536 * 2**(1 - sh/2)`` approximates ``1 / sqrt(a / 2**32)``.
+
+After all rows, back-substitution runs for ``r = T-1`` down to ``0``:
+
+* ``acc = z[r] * 2**16 - sum over j > r of R[r][j] * w_j`` (exact)
+* ``num = SAT(RND(acc, 16), 24)``
+* ``w_r = SAT(RND(num * g_r, 15 + sh_r / 2), 24)``, or zero when the row's
+  inverse is zero
+
+and the tap weight of row ``r``'s term is ``W = SAT(RND(w_r, 4), 16)``.
+
+At every release the engine writes ``R = delta I`` (``delta = RLS_DELTA`` in
+Q8.16 units) and ``z = 0`` into both factor macros, and sets every inverse and
+weight to zero, before its first update. A branch whose ``RLS_CONTROL`` enable
+bit is clear, or that is muted, skips its updates and keeps its factor and
+weights.
+
+RLS schedule
+~~~~~~~~~~~~
+
+Frame ``f`` starts at cycle ``F0 + 256 f``, where ``F0`` is the release slot's
+strobe. The snapshot of frame ``f`` is taken in the first slot whose strobe is
+at or after the frame start: the eight basis values the tap filter receives in
+that slot and its received sample. The weights computed from that snapshot
+replace the old ones for every slot whose strobe is at or after cycle ``F0 +
+256 f + 288``.
+
+One complex Givens rotation unit serves both branches, interleaved. A row's
+rotated vector must reach the next row within 20 cycles of the row's factor
+read (the row loop), so the eight rows take 160 cycles for both branches, and
+back-substitution of both branches fits in the next 80. The cycle table is in
+the section on the engine below.
+
+Elastic buffer and release
+--------------------------
+
+Lane receiver
+~~~~~~~~~~~~~
+
+The PHY delivers 66-bit words on the lane clock with no guaranteed block
+boundary. Bit 0 of ``lane_dataN`` is the earliest on the line. The receiver
+forms ``{word[k], word[k-1]}`` and takes the block at bit offset ``o`` (0 to
+65) of it. The sync header is ``block[1:0]``: ``2'b01`` is sync-header-stream
+bit 0 and ``2'b10`` is bit 1; anything else is a header error.
+
+Block lock: until locked, every header error advances the offset by one
+(modulo 66) and restarts the count; 64 consecutive good headers give lock.
+In lock, blocks are counted in windows of 64; 16 header errors in one window
+drop lock.
+
+The payload ``block[65:2]`` is descrambled by ``1 + x^39 + x^58``
+(self-synchronous), payload bit 0 first: ``out[i] = in[i] ^ s[i-39] ^
+s[i-58]``, where ``s`` is the received (scrambled) bit stream. The first
+sample of a block is ``out[31:0]`` and the second ``out[63:32]``.
+
+Multiblock alignment: the sync-header stream of a multiblock of 32 blocks
+ends in the pilot ``0, 0, 0, 0, 1``, and the block after the pilot's ``1``
+starts a multiblock. Multiblock lock is gained when the pilot is seen twice
+32 blocks apart, and lost when it is missing at its expected place in two
+multiblocks in a row, or when block lock is lost. A lane is *locked* when it
+has block and multiblock lock.
+
+Buffer
+~~~~~~
+
+Each lane has an 8-entry buffer of 66-bit words (payload, multiblock-start
+mark, locked mark) in flops, with 4-bit Gray write and read pointers. The
+write side (lane clock) writes every word from a multiblock start on, and
+never stalls. The read side (core clock) reads one word every two slots,
+sample 0 of the word at the first slot and sample 1 at the second.
+
+The core side of each buffer runs this sequence:
+
+* *Idle*: the branch is muted, the read pointer is zero and the arm level to
+  the write side is low. The buffer leaves Idle at an arm slot (slot index 32
+  of a multiblock ``N - 1``) once the synchronized write pointer reads zero,
+  the lane is out of reset in both domains, and the scheduler has released.
+* *Armed*: the arm level is high. The write side, once it sees the arm level,
+  a zero read pointer and lock, starts writing at the next multiblock start.
+* *Run*: at the read slot of multiblock ``N`` (slot ``64 N + RELEASE_DELAY``)
+  the first word must be visible and carry the multiblock-start mark. The
+  branch is then unmuted and reads one word every two slots. Each word read
+  at a multiblock boundary must carry the mark.
+
+Any fault returns the buffer to Idle: an empty buffer at a read (underflow),
+more than seven words seen (overflow), a missing or misplaced
+multiblock-start mark, a word without the locked mark, or a lane reset.
+Returning to Idle mutes the branch in the same cycle and clears the read
+pointer and the arm level. The write side clears its pointer when it sees the
+arm level low. The branch then rejoins at a later multiblock in the same slot
+as the other seven, so no data from before the fault leaves after it.
+
+Overflow and underflow are judged on the core side against the synchronized
+write pointer, since the read pointer seen by the lane side lags by two lane
+cycles.
+
+Release and latency
+~~~~~~~~~~~~~~~~~~~
+
+The scheduler arms when ``CONTROL.enable`` is set and the register copies are
+loaded. The first rising edge of ``sysref`` after that sets the phase: slot 0
+of multiblock 0 starts ``K_SYSREF`` cycles after the first core edge that
+samples ``sysref`` high. Later edges are checked against this phase; an edge
+off the grid of 53,125 cycles sets ``sysref_error`` and changes nothing.
+
+The release is the slot ``64 R + RELEASE_DELAY`` with ``R = RELEASE_INDEX``
+(at least 1). All eight buffers read word 0 of multiblock ``R`` in that slot,
+and every branch that joins later reads word 0 of its multiblock ``N`` in slot
+``64 N + RELEASE_DELAY``.
+
+The latency is counted from the core edge at which slot 0 of multiblock ``R``
+starts, seen at the pin as ``c_sysref + ceil(64 R * 53125 / 6144)`` with
+``c_sysref`` the first edge that samples ``sysref`` high, to the edge at which
+the first cleaned sample of multiblock ``R`` is presented at the east port.
+It is ``ceil((64 R + RELEASE_DELAY) * 53125 / 6144) - ceil(64 R * 53125 /
+6144) + K_SYSREF + K_OUT`` cycles, which does not depend on the lanes'
+phases or lock times. ``K_SYSREF`` and ``K_OUT`` are fixed by the RTL and
+given in the table of constants.
+
+With all eight arrivals inside an 81 ns window, the first lane holds 5.0
+words when the last one arrives and about 6.3 when the release follows a few
+cycles later, so eight entries are enough. ``RELEASE_DELAY`` must be set so
+that the latest lane's first word is visible before the read slot.
+
+Transmit FIFO
+~~~~~~~~~~~~~
+
+Each transmit stream has a 4-beat FIFO. Until the release it keeps only the
+newest two beats. At the release slot it gives up the older of them as
+transmit sample 0, and then one beat per slot. A beat present at the pin at
+core edge ``c`` can be taken by a slot whose strobe is at cycle ``c +
+K_TX`` or later. An empty FIFO at a slot gives a zero sample and sets the
+stream's underflow flag; a full one drops the new beat and sets overflow.
+The four beats of one sample arrive in the same cycle.
+
+Constants fixed by the RTL
+--------------------------
+
+=============== ====== ===============================================
+name            value  meaning
+=============== ====== ===============================================
+``K_SYSREF``    tbd    sysref pin edge to the strobe of slot 0
+``K_TX``        tbd    transmit beat at the pin to the first slot that can take it
+``K_OUT``       tbd    slot strobe (at the scheduler) to the cleaned sample at the east pins
+=============== ====== ===============================================
