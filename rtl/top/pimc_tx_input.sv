@@ -1,0 +1,90 @@
+// Transmit input. The west-edge registers feed one 4-beat FIFO per stream.
+// Until the release a FIFO keeps only the newest two beats. From the release
+// slot on, every slot takes the oldest beat as the stream's transmit sample,
+// an empty FIFO gives zero and a full one drops the arriving beat.
+module pimc_tx_input (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] tx_tdata,
+  input  logic [3:0]   tx_tvalid,
+  input  logic         slot,
+  input  logic         run,
+  input  logic         clear,
+  output logic         take,
+  output logic [127:0] sample,
+  output logic [3:0]   overflow,
+  output logic [3:0]   underflow
+);
+
+  logic [127:0] beat_data;
+  logic [3:0]   beat_valid;
+
+  // Port registers
+  always_ff @(posedge clk) begin
+    beat_data <= tx_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= '0;
+    end else begin
+      beat_valid <= tx_tvalid;
+    end
+  end
+
+  assign take = slot && run;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+    logic [31:0] entry [4];
+    logic [1:0]  read_pointer;
+    logic [1:0]  write_pointer;
+    logic [2:0]  count;
+    logic        empty;
+    logic        pop;
+    logic        full;
+    logic        push;
+    logic        drop_oldest;
+
+    assign empty = count == 3'd0;
+    assign pop = take && !empty;
+    assign full = count == 3'd4 && !take;
+    assign push = beat_valid[stream] && (!run || !full);
+    assign drop_oldest = beat_valid[stream] && !run && count == 3'd2;
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry[write_pointer] <= beat_data[32*stream +: 32];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+        count <= '0;
+      end else begin
+        write_pointer <= write_pointer + 2'(push);
+        read_pointer <= read_pointer + 2'(pop || drop_oldest);
+        count <= count + 3'(push) - 3'(pop || drop_oldest);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        sample[32*stream +: 32] <= empty ? 32'd0 : entry[read_pointer];
+      end
+    end
+
+    // Sticky flags
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        overflow[stream] <= 1'b0;
+        underflow[stream] <= 1'b0;
+      end else begin
+        overflow[stream] <= overflow[stream] || (beat_valid[stream] && run && full);
+        underflow[stream] <= underflow[stream] || (take && empty);
+      end
+    end
+  end
+
+endmodule
