@@ -279,3 +279,322 @@ def tap_filter(x_list, y, weights, mask, taps=8):
     for t in selected_terms(mask, taps):
         acc = cadd(acc, cmul(weights[t], x_list[t]))
     return csat(csub(y, crnd(acc, 12)), 16)
+
+
+# Slot schedule
+
+def ceil_div(numerator, denominator):
+    return -(-numerator // denominator)
+
+
+def slot_offset(slot):
+    """Cycles from the phase reference to the strobe of slot (ceil(m * 53125 / 6144))."""
+    return ceil_div(slot * SLOT_NUM, SLOT_DEN)
+
+
+def slot_strobe(sysref_cycle, slot):
+    return sysref_cycle + K_SYSREF + slot_offset(slot)
+
+
+def release_slot(release_index, release_delay):
+    return SLOTS_PER_MULTIBLOCK * release_index + release_delay
+
+
+def latency_cycles(release_index, release_delay, k_out):
+    first = SLOTS_PER_MULTIBLOCK * release_index
+    span = slot_offset(first + release_delay) - slot_offset(first)
+    return span + K_SYSREF + k_out
+
+
+# Transmit FIFO
+
+def transmit_fifo(beats, strobes, depth=4, keep=2):
+    """Transmit samples taken at the slots whose strobes are given, release first.
+
+    beats is a list of (cycle, streams) in cycle order. Returns the samples
+    (four complex streams each) and the underflow and overflow flags.
+    """
+    queue = []
+    samples = []
+    underflow = False
+    overflow = False
+    index = 0
+    silent = [(0, 0)] * STREAMS
+
+    for slot, strobe in enumerate(strobes):
+        while index < len(beats) and beats[index][0] + K_TX <= strobe:
+            streams = beats[index][1]
+            index += 1
+            if slot == 0:
+                queue.append(streams)
+                if len(queue) > keep:
+                    queue.pop(0)
+            elif len(queue) >= depth:
+                overflow = True
+            else:
+                queue.append(streams)
+
+        if queue:
+            samples.append(queue.pop(0))
+        else:
+            samples.append(silent)
+            underflow = True
+
+    return samples, underflow, overflow
+
+
+def basis_history(transmit, increment):
+    """Basis sample m (all eight terms) for m = 0..len(transmit); sample 0 is never written."""
+    history = [None]
+    for sample, streams in enumerate(transmit):
+        history.append(basis_terms(streams, nco_phase(sample, increment)))
+    return history
+
+
+def clamp_delay(delay):
+    return min(max(delay, DELAY_MIN), DELAY_MAX)
+
+
+def filter_inputs(history, delays, slot):
+    """Basis values that a branch with the given eight delays receives at slot n."""
+    inputs = []
+    for term in range(TERMS):
+        sample = slot - clamp_delay(delays[term])
+        if sample < 1:
+            inputs.append((0, 0))
+        else:
+            inputs.append(history[sample][term])
+    return inputs
+
+
+# Branches and RLS frames
+
+class ChipConfig:
+    """Register settings of one run, per branch where the registers are per branch."""
+
+    def __init__(self, sysref_cycle, release_index=RESET_REGS["release_index"],
+                 release_delay=RESET_REGS["release_delay"], nco_increment=0, taps=8):
+        self.sysref_cycle = sysref_cycle
+        self.release_index = release_index
+        self.release_delay = release_delay
+        self.nco_increment = nco_increment
+        self.taps = taps
+        self.delays = [[RESET_REGS["delay"]] * TERMS for _ in range(BRANCHES)]
+        self.masks = [RESET_REGS["mask"]] * BRANCHES
+        self.rls_enable = [False] * BRANCHES
+        self.beta = [RESET_REGS["beta"]] * (BRANCHES // 2)
+        self.delta = [RESET_REGS["delta"]] * (BRANCHES // 2)
+        self.floor = [RESET_REGS["floor"]] * (BRANCHES // 2)
+
+    def strobes(self, count):
+        first = release_slot(self.release_index, self.release_delay)
+        return [slot_strobe(self.sysref_cycle, first + n) for n in range(count)]
+
+
+class ChipRun:
+    """Cleaned samples of every branch for slots n = 0..count-1 after the release."""
+
+    def __init__(self, config, history, received, count):
+        self.config = config
+        self.clean = [[] for _ in range(BRANCHES)]
+        self.updates = []
+        self.states = []
+        self._run(history, received, count)
+
+    def _run(self, history, received, count):
+        config = self.config
+        strobes = config.strobes(count)
+        release = strobes[0]
+        states = [RlsState(config.taps, config.delta[b // 2]) for b in range(BRANCHES)]
+        weights = [[(0, 0)] * TERMS for _ in range(BRANCHES)]
+        pending = []
+        frame = 1
+
+        for n, strobe in enumerate(strobes):
+            while pending and strobe >= pending[0][0]:
+                weights = pending.pop(0)[1]
+
+            inputs = [filter_inputs(history, config.delays[b], n) for b in range(BRANCHES)]
+
+            for b in range(BRANCHES):
+                e = tap_filter(inputs[b], received[b][n], weights[b], config.masks[b], config.taps)
+                self.clean[b].append(e)
+
+            if strobe >= release + FRAME_CYCLES * frame:
+                for b in range(BRANCHES):
+                    if config.rls_enable[b]:
+                        part = b // 2
+                        rls_update(states[b], inputs[b], received[b][n], config.masks[b],
+                                   config.beta[part], config.floor[part], config.taps)
+                        back_substitute(states[b])
+                idle = sum(state.inverse[:len(state.terms)].count(None) for state in states)
+                self.updates.append((frame, n, idle))
+                load = release + FRAME_CYCLES * frame + LOAD_CYCLES
+                pending.append((load, [list(state.weights) for state in states]))
+                frame += 1
+
+        self.states = states
+
+
+# Lane framing
+
+PILOT = (0, 0, 0, 0, 1)
+SCRAMBLER_TAPS = (39, 58)
+
+
+def header_stream(rng):
+    """Sync-header bits of one multiblock, ending in the pilot.
+
+    A 1 at every position p with p mod 4 == 3 keeps runs of zeros shorter than
+    four, so the pilot can appear only at the end.
+    """
+    bits = []
+    for position in range(BLOCKS_PER_MULTIBLOCK - len(PILOT)):
+        bits.append(1 if position % 4 == 3 else rng.getrandbits(1))
+    return bits + list(PILOT)
+
+
+def block_payload(sample0, sample1):
+    return pack(sample0) | (pack(sample1) << 32)
+
+
+class Scrambler:
+    """Self-synchronous 1 + x^39 + x^58 scrambler, payload bit 0 first."""
+
+    def __init__(self, seed):
+        self.history = seed & ((1 << 58) - 1)
+
+    def _bit(self, bit):
+        feedback = (self.history >> 38) ^ (self.history >> 57)
+        out = (bit ^ feedback) & 1
+        self.history = ((self.history << 1) | out) & ((1 << 58) - 1)
+        return out
+
+    def scramble(self, payload):
+        out = 0
+        for i in range(64):
+            out |= self._bit((payload >> i) & 1) << i
+        return out
+
+
+class Descrambler:
+    def __init__(self):
+        self.history = 0
+
+    def descramble(self, payload):
+        out = 0
+        for i in range(64):
+            bit = (payload >> i) & 1
+            feedback = (self.history >> 38) ^ (self.history >> 57)
+            out |= ((bit ^ feedback) & 1) << i
+            self.history = ((self.history << 1) | bit) & ((1 << 58) - 1)
+        return out
+
+
+def frame_lane(samples, offset, rng):
+    """66-bit PHY words of a lane carrying samples (two per block, whole multiblocks).
+
+    The bit stream starts with offset filler bits, then block 0 of the first
+    multiblock. Header 2'b01 carries header bit 0 and 2'b10 carries bit 1.
+    """
+    per_multiblock = 2 * BLOCKS_PER_MULTIBLOCK
+    if len(samples) % per_multiblock:
+        raise ValueError("lane samples must fill whole multiblocks")
+
+    scrambler = Scrambler(rng.getrandbits(58) | 1)
+    stream = rng.getrandbits(offset) if offset else 0
+    length = offset
+    headers = []
+    for block in range(len(samples) // 2):
+        if block % BLOCKS_PER_MULTIBLOCK == 0:
+            headers = header_stream(rng)
+        header = headers[block % BLOCKS_PER_MULTIBLOCK]
+        payload = scrambler.scramble(block_payload(samples[2 * block], samples[2 * block + 1]))
+        bits = (0b10 if header else 0b01) | (payload << 2)
+        stream |= bits << length
+        length += WORD_BITS
+
+    tail = (-length) % WORD_BITS
+    stream |= rng.getrandbits(tail) << length if tail else 0
+    length += tail
+    mask = (1 << WORD_BITS) - 1
+    return [(stream >> (WORD_BITS * k)) & mask for k in range(length // WORD_BITS)]
+
+
+class LaneReceiver:
+    """Block lock, descrambler and multiblock alignment of one lane, one word per call."""
+
+    def __init__(self):
+        self.previous = 0
+        self.offset = 0
+        self.good = 0
+        self.block_lock = False
+        self.window = 0
+        self.errors = 0
+        self.descrambler = Descrambler()
+        self.headers = []
+        self.since_pilot = None
+        self.misses = 0
+        self.multiblock_lock = False
+
+    def word(self, data):
+        """Take one PHY word; return (payload, mb_start, locked, valid)."""
+        pair = (data << WORD_BITS) | self.previous
+        self.previous = data
+        block = (pair >> self.offset) & ((1 << WORD_BITS) - 1)
+        header = block & 3
+        header_ok = header in (0b01, 0b10)
+        payload = self.descrambler.descramble(block >> 2)
+
+        if not self.block_lock:
+            if header_ok:
+                self.good += 1
+                self.block_lock = self.good == 64
+                self.window = 0
+                self.errors = 0
+            else:
+                self.offset = (self.offset + 1) % WORD_BITS
+                self.good = 0
+            self._lose_multiblock()
+            return payload, False, False, False
+
+        self.window += 1
+        self.errors += 0 if header_ok else 1
+        if self.errors == 16:
+            self.block_lock = False
+            self.good = 0
+            self._lose_multiblock()
+            return payload, False, False, False
+        if self.window == 64:
+            self.window = 0
+            self.errors = 0
+
+        mb_start = self._align(1 if header == 0b10 else 0)
+        locked = self.block_lock and self.multiblock_lock
+        return payload, mb_start and locked, locked, True
+
+    def _lose_multiblock(self):
+        self.headers = []
+        self.since_pilot = None
+        self.misses = 0
+        self.multiblock_lock = False
+
+    def _align(self, bit):
+        """Track the pilot; return whether this block starts a multiblock."""
+        self.headers = (self.headers + [bit])[-len(PILOT):]
+        pilot = tuple(self.headers) == PILOT
+        if self.since_pilot is not None:
+            self.since_pilot += 1
+        mb_start = self.multiblock_lock and self.since_pilot == 1
+
+        if self.multiblock_lock:
+            if self.since_pilot == BLOCKS_PER_MULTIBLOCK:
+                self.misses = 0 if pilot else self.misses + 1
+                self.since_pilot = 0
+                if self.misses == 2:
+                    self._lose_multiblock()
+        elif pilot:
+            self.multiblock_lock = self.since_pilot == BLOCKS_PER_MULTIBLOCK
+            self.since_pilot = 0
+
+        return mb_start
