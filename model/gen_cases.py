@@ -36,16 +36,15 @@ def release_span_ns(release_index, release_delay):
 
 
 def link_delay_ns(release_index, release_delay, rx_ns):
-    """Base lane delay that centres the release in the window the buffer allows.
+    """Base lane delay in whole ns that centres the read slot in the buffer's window.
 
-    The latest lane (81 ns of skew) must be visible before the read slot, and
-    the earliest must hold at most MAX_DEPTH words then, so the time from the
+    The latest lane (81 ns of skew) must be visible at the read slot, and the
+    earliest may then hold at most MAX_DEPTH words, so the time from the
     earliest lane's first visible word to the read slot lies between 81 ns
-    and (MAX_DEPTH - 1) lane words.
+    and MAX_DEPTH lane words.
     """
-    low = SKEW_NS
-    high = (MAX_DEPTH - 1) * T_LANE_NS
-    return release_span_ns(release_index, release_delay) - rx_ns - (low + high) / 2
+    centre = (SKEW_NS + MAX_DEPTH * T_LANE_NS) / 2
+    return round(release_span_ns(release_index, release_delay) - rx_ns - centre)
 
 
 def choose_release_delay(rx_ns, minimum_link_ns, indices=(1, 3)):
@@ -117,10 +116,13 @@ def base_rls_case(name, seed, samples=1500):
             weights[term] = random_weight(rng, rng.uniform(0.05, 0.4))
         case.channel.append(weights)
 
-    # every branch reaches both ends of the delay range
+    # both ends of the delay range on every branch, one inside them on odd branches
     for branch in range(pm.BRANCHES):
-        config.delays[branch][branch] = pm.DELAY_MIN + branch % 2
-        config.delays[branch][(branch + 3) % pm.TERMS] = pm.DELAY_MAX - branch % 2
+        config.delays[branch][branch] = pm.DELAY_MIN
+        config.delays[branch][(branch + 3) % pm.TERMS] = pm.DELAY_MAX
+        if branch % 2:
+            config.delays[branch][(branch + 5) % pm.TERMS] = pm.DELAY_MIN + 1
+            config.delays[branch][(branch + 6) % pm.TERMS] = pm.DELAY_MAX - 1
     return case
 
 
@@ -265,7 +267,7 @@ def generate(case, release_delay, link_ns, k_out, out_root, log):
         ("sysref_count", case.sysref_count),
         ("release_index", case.release_index),
         ("release_delay", release_delay),
-        ("link_ns", f"{link_ns:.1f}"),
+        ("link_ns", link_ns),
         ("mb0", MB0),
         ("samples", case.samples),
         ("latency", latency),
@@ -353,18 +355,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parents[1] / "tests" / "cases"))
     parser.add_argument("--k-out", type=int, default=0, help="K_OUT of the RTL in cycles")
-    parser.add_argument("--rx-lane-cycles", type=float, default=5.0,
+    parser.add_argument("--rx-lane-cycles", type=float, default=4.0,
                         help="lane cycles from a word at the pin to its entry in the buffer")
     parser.add_argument("--rx-core-cycles", type=float, default=3.0,
                         help="core cycles for the write pointer to reach the read side")
-    parser.add_argument("--min-link-ns", type=float, default=5.0)
+    parser.add_argument("--min-link-ns", type=int, default=1)
     parser.add_argument("--case", action="append", help="generate only these cases")
     args = parser.parse_args()
 
     rx_ns = args.rx_lane_cycles * T_LANE_NS + args.rx_core_cycles * T_CORE_NS
     release_delay = choose_release_delay(rx_ns, args.min_link_ns)
     link_ns = link_delay_ns(1, release_delay, rx_ns)
-    print(f"receiver {rx_ns:.1f} ns, release delay {release_delay} slots, link {link_ns:.1f} ns")
+    margin = release_span_ns(1, release_delay) - link_ns - rx_ns
+    print(f"receiver {rx_ns:.1f} ns, release delay {release_delay} slots, link {link_ns} ns, "
+          f"latest lane {margin - SKEW_NS:.1f} ns early, earliest lane {1 + int(margin // T_LANE_NS)} words")
 
     out_root = Path(args.out)
     for case in build_cases():

@@ -17,7 +17,7 @@ def test_slot_grid():
 
 
 def test_latency_same_for_release_indices():
-    assert pm.latency_cycles(1, 22, 0) == pm.latency_cycles(3, 22, 0) == 193
+    assert pm.latency_cycles(1, 21, 0) == pm.latency_cycles(3, 21, 0) == 184
     assert pm.latency_cycles(1, 12, 0) != pm.latency_cycles(3, 12, 0)
 
 
