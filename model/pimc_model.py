@@ -1,10 +1,4 @@
-"""Bit-exact reference model of Penang-PIMC.
-
-Complex values are (re, im) tuples of Python integers, and every rounding
-follows RND and SAT of the specification, so results match the RTL bit for
-bit. The functions are grouped as the hardware is: arithmetic, basis and NCO,
-QR-RLS, lanes, transmit FIFO, slot schedule and the whole-chip run.
-"""
+"""Bit-exact reference model of Penang-PIMC, complex values as (re, im) integer tuples."""
 
 import math
 
