@@ -9,7 +9,7 @@ module pimc_delay_lines (
   input  logic         slot,
   input  logic         slot_delayed,
   input  logic         release_delayed,
-  input  logic         run_delayed,
+  input  logic         run,
   input  logic [511:0] delay,
   input  logic [31:0]  basis_data,
   input  logic [2:0]   basis_term,
@@ -53,7 +53,7 @@ module pimc_delay_lines (
       if (release_delayed) begin
         slot_number <= '0;
         history_full <= 1'b0;
-      end else if (run_delayed) begin
+      end else if (run) begin
         slot_number <= slot_number + 8'd1;
         history_full <= history_full || slot_number == 8'd254;
       end

@@ -3,7 +3,9 @@
 // 53125 and strobes a slot at every wrap, slot 0 three cycles after the edge
 // was sampled. The accumulator repeats every 53,125 cycles, so it also checks
 // later edges against the grid. Slots are counted into multiblocks to find
-// the release, the arm slots and the read slots.
+// the release, the arm slots and the read slots. Arming opens one multiblock
+// before the release, at slot 64 (R - 1) + 32, so that every buffer can read
+// word 0 of multiblock R in the release slot.
 module pimc_scheduler (
   input  logic       clk,
   input  logic       rst_n,
@@ -19,6 +21,7 @@ module pimc_scheduler (
   output logic       slot_read,
   output logic       frame,
   output logic       run,
+  output logic       arm_open,
   output logic       apply,
   output logic       phase_set,
   output logic       sysref_error
@@ -112,12 +115,14 @@ module pimc_scheduler (
       slot_arm <= 1'b0;
       slot_read <= 1'b0;
       run <= 1'b0;
+      arm_open <= 1'b0;
     end else begin
       slot <= wrap;
       slot_release <= wrap && release_hit;
       slot_arm <= wrap && next_index == 6'd32 && arm_window;
       slot_read <= wrap && read_hit && (run || release_hit);
       run <= run || (wrap && release_hit);
+      arm_open <= arm_open || (wrap && next_index == 6'd32 && arm_window);
     end
   end
 

@@ -74,6 +74,7 @@ module pimc_top (
   logic         slot_read;
   logic         frame;
   logic         run;
+  logic         arm_open;
   logic         apply;
   logic         phase_set;
   logic         sysref_error;
@@ -82,7 +83,7 @@ module pimc_top (
   logic [SLOT_STAGES-1:0] arm_pipe;
   logic [SLOT_STAGES-1:0] read_pipe;
   logic [SLOT_STAGES-1:0] frame_pipe;
-  logic [SLOT_STAGES-1:0] run_pipe;
+  logic [SLOT_STAGES-1:0] open_pipe;
   logic [63:0]  slot_mask;
 
   logic         take;
@@ -164,12 +165,15 @@ module pimc_top (
     .slot_read     (slot_read),
     .frame         (frame),
     .run           (run),
+    .arm_open      (arm_open),
     .apply         (apply),
     .phase_set     (phase_set),
     .sysref_error  (sysref_error)
   );
 
   // Schedule to the partitions, as deep as the basis path
+  // The buffers take sched_run as leave to arm, so it carries the arm level,
+  // which rises one multiblock before the release.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       slot_pipe <= '0;
@@ -177,14 +181,14 @@ module pimc_top (
       arm_pipe <= '0;
       read_pipe <= '0;
       frame_pipe <= '0;
-      run_pipe <= '0;
+      open_pipe <= '0;
     end else begin
       slot_pipe <= {slot_pipe[SLOT_STAGES-2:0], slot};
       release_pipe <= {release_pipe[SLOT_STAGES-2:0], slot_release};
       arm_pipe <= {arm_pipe[SLOT_STAGES-2:0], slot_arm};
       read_pipe <= {read_pipe[SLOT_STAGES-2:0], slot_read};
       frame_pipe <= {frame_pipe[SLOT_STAGES-2:0], frame};
-      run_pipe <= {run_pipe[SLOT_STAGES-2:0], run};
+      open_pipe <= {open_pipe[SLOT_STAGES-2:0], arm_open};
     end
   end
 
@@ -231,7 +235,7 @@ module pimc_top (
     .slot            (slot),
     .slot_delayed    (slot_pipe[0]),
     .release_delayed (release_pipe[0]),
-    .run_delayed     (run_pipe[0]),
+    .run             (run),
     .delay           (cfg_delay),
     .basis_data      (basis_data),
     .basis_term      (basis_term),
@@ -267,7 +271,7 @@ module pimc_top (
     .sched_read     (read_pipe[SLOT_STAGES-1]),
     .sched_frame    (frame_pipe[SLOT_STAGES-1]),
     .sched_release  (release_pipe[SLOT_STAGES-1]),
-    .sched_run      (run_pipe[SLOT_STAGES-1]),
+    .sched_run      (open_pipe[SLOT_STAGES-1]),
     .cfg_mask0      (slot_mask[7:0]),
     .cfg_mask1      (slot_mask[15:8]),
     .cfg_rls_enable (cfg_rls_enable[1:0]),
@@ -305,7 +309,7 @@ module pimc_top (
     .sched_read     (read_pipe[SLOT_STAGES-1]),
     .sched_frame    (frame_pipe[SLOT_STAGES-1]),
     .sched_release  (release_pipe[SLOT_STAGES-1]),
-    .sched_run      (run_pipe[SLOT_STAGES-1]),
+    .sched_run      (open_pipe[SLOT_STAGES-1]),
     .cfg_mask0      (slot_mask[23:16]),
     .cfg_mask1      (slot_mask[31:24]),
     .cfg_rls_enable (cfg_rls_enable[3:2]),
@@ -343,7 +347,7 @@ module pimc_top (
     .sched_read     (read_pipe[SLOT_STAGES-1]),
     .sched_frame    (frame_pipe[SLOT_STAGES-1]),
     .sched_release  (release_pipe[SLOT_STAGES-1]),
-    .sched_run      (run_pipe[SLOT_STAGES-1]),
+    .sched_run      (open_pipe[SLOT_STAGES-1]),
     .cfg_mask0      (slot_mask[39:32]),
     .cfg_mask1      (slot_mask[47:40]),
     .cfg_rls_enable (cfg_rls_enable[5:4]),
@@ -381,7 +385,7 @@ module pimc_top (
     .sched_read     (read_pipe[SLOT_STAGES-1]),
     .sched_frame    (frame_pipe[SLOT_STAGES-1]),
     .sched_release  (release_pipe[SLOT_STAGES-1]),
-    .sched_run      (run_pipe[SLOT_STAGES-1]),
+    .sched_run      (open_pipe[SLOT_STAGES-1]),
     .cfg_mask0      (slot_mask[55:48]),
     .cfg_mask1      (slot_mask[63:56]),
     .cfg_rls_enable (cfg_rls_enable[7:6]),

@@ -166,6 +166,12 @@ def check(config, log_path):
     for part, rows in ports.items():
         by_cycle = {int(r[1]): r for r in rows}
         starts = [int(r[1]) for r in rows if r[3][0] == "1" and r[3][4] == "1"]
+        # sched_run opens with the first arm slot, one multiblock before the release
+        arm_slot = model.slot_strobe(config["sysref"], 64 * (config["release_index"] - 1) + 32) + SLOT_STAGES
+        opened = min(int(r[1]) for r in rows if r[3][5] == "1")
+        arms = [int(r[1]) for r in rows if r[3][1] == "1"]
+        if opened != arm_slot or not arms or arms[0] != arm_slot:
+            errors.append(f"partition {part}: sched_run from {opened}, first arm {arms[:1]}, expected {arm_slot}")
         if not starts or starts[0] != strobes[0] + SLOT_STAGES:
             errors.append(f"partition {part}: release at {starts[:1]}, expected {strobes[0] + SLOT_STAGES}")
             continue

@@ -41,15 +41,18 @@ module pimc_part #(
 
   localparam int LATENCY = 4;
 
+  logic released;
   logic [LATENCY-1:0] valid_pipe;
   logic [31:0] data_pipe0 [LATENCY];
   logic [31:0] data_pipe1 [LATENCY];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      released <= 1'b0;
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[LATENCY-2:0], sched_slot && sched_run};
+      released <= released || (sched_slot && sched_release);
+      valid_pipe <= {valid_pipe[LATENCY-2:0], sched_slot && (released || sched_release)};
     end
     data_pipe0[0] <= basis_data0;
     data_pipe1[0] <= basis_data1;

@@ -17,6 +17,7 @@ module tb_scheduler;
   logic slot_read;
   logic frame;
   logic run;
+  logic arm_open;
   logic apply;
   logic phase_set;
   logic sysref_error;
@@ -24,6 +25,7 @@ module tb_scheduler;
   int cycle = 0;
   int first_edge = -1;
   int release_cycle = -1;
+  int open_cycle = -1;
   int slot_count = 0;
   int errors = 0;
 
@@ -42,6 +44,7 @@ module tb_scheduler;
     .slot_read     (slot_read),
     .frame         (frame),
     .run           (run),
+    .arm_open      (arm_open),
     .apply         (apply),
     .phase_set     (phase_set),
     .sysref_error  (sysref_error)
@@ -83,6 +86,7 @@ module tb_scheduler;
           errors++;
         end
         if (is_release) release_cycle = cycle;
+        if (is_arm && open_cycle < 0) open_cycle = cycle;
         slot_count++;
       end else if (slot_release || slot_read || slot_arm) begin
         $display("ERROR cycle %0d: pulse outside a strobe", cycle);
@@ -90,6 +94,10 @@ module tb_scheduler;
       end
       if (cycle > first_edge + 1 && apply !== slot) begin
         $display("ERROR cycle %0d: apply %b with slot %b", cycle, apply, slot);
+        errors++;
+      end
+      if (arm_open !== (open_cycle >= 0)) begin
+        $display("ERROR cycle %0d: arm_open %b", cycle, arm_open);
         errors++;
       end
       if (run !== (release_cycle >= 0)) begin
