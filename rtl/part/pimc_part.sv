@@ -56,7 +56,6 @@ module pimc_part #(
   logic        read_q;
   logic        frame_q;
   logic        release_q;
-  logic        run_q;
   logic        clear_q;
 
   always_ff @(posedge core_clk) begin
@@ -79,7 +78,6 @@ module pimc_part #(
       read_q <= 1'b0;
       frame_q <= 1'b0;
       release_q <= 1'b0;
-      run_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
       slot_q <= sched_slot;
@@ -87,7 +85,6 @@ module pimc_part #(
       read_q <= sched_read;
       frame_q <= sched_frame;
       release_q <= sched_release;
-      run_q <= sched_run;
       clear_q <= cfg_clear;
     end
   end
@@ -156,7 +153,6 @@ module pimc_part #(
     .slot          (slot_q),
     .arm_slot      (arm_q),
     .read_slot     (read_q),
-    .run           (run_q),
     .clear         (clear_q),
     .sample        (sample0),
     .running       (running0),
@@ -177,7 +173,6 @@ module pimc_part #(
     .slot          (slot_q),
     .arm_slot      (arm_q),
     .read_slot     (read_q),
-    .run           (run_q),
     .clear         (clear_q),
     .sample        (sample1),
     .running       (running1),

@@ -60,7 +60,7 @@ module pimc_tap_filter #(
   assign clear_now = slot && release_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_now || slot) begin
+    if (!rst_n || slot) begin
       load_pending <= 1'b0;
     end else if (weight_load) begin
       load_pending <= 1'b1;
