@@ -14,6 +14,7 @@ module pimc_buffer_read (
   input  logic         slot,
   input  logic         arm_slot,
   input  logic         read_slot,
+  input  logic         run,
   input  logic         clear,
   output logic [3:0]   read_gray,
   output logic         arm,
@@ -55,7 +56,7 @@ module pimc_buffer_read (
 
   // Idle is arm low, Armed is arm high alone, Run has running high too. The
   // arm level crosses to the lane side, so it must come straight from a flop.
-  assign can_arm = !arm && slot && arm_slot && lane_ready && lane_locked
+  assign can_arm = !arm && slot && arm_slot && run && lane_ready && lane_locked
                    && write_count == 4'd0;
   assign take_first = slot && !second_half && (running || (arm && read_slot));
   assign take_second = slot && second_half && running;

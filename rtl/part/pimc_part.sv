@@ -56,6 +56,7 @@ module pimc_part #(
   logic        read_q;
   logic        frame_q;
   logic        release_q;
+  logic        run_q;
   logic        clear_q;
 
   always_ff @(posedge core_clk) begin
@@ -78,6 +79,7 @@ module pimc_part #(
       read_q <= 1'b0;
       frame_q <= 1'b0;
       release_q <= 1'b0;
+      run_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
       slot_q <= sched_slot;
@@ -85,6 +87,7 @@ module pimc_part #(
       read_q <= sched_read;
       frame_q <= sched_frame;
       release_q <= sched_release;
+      run_q <= sched_run;
       clear_q <= cfg_clear;
     end
   end
@@ -153,6 +156,7 @@ module pimc_part #(
     .slot          (slot_q),
     .arm_slot      (arm_q),
     .read_slot     (read_q),
+    .run           (run_q),
     .clear         (clear_q),
     .sample        (sample0),
     .running       (running0),
@@ -173,6 +177,7 @@ module pimc_part #(
     .slot          (slot_q),
     .arm_slot      (arm_q),
     .read_slot     (read_q),
+    .run           (run_q),
     .clear         (clear_q),
     .sample        (sample1),
     .running       (running1),
