@@ -1,0 +1,105 @@
+{
+  "top": "pimc_part",
+  "files": [
+    "rtl/common/pimc_sync.sv",
+    "rtl/common/pimc_reset_sync.sv",
+    "rtl/common/pimc_clock_gate.sv",
+    "rtl/mem/pimc_delay_ram.sv",
+    "rtl/mem/pimc_factor_ram.sv",
+    "rtl/part/pimc_lane_rx.sv",
+    "rtl/part/pimc_buffer_write.sv",
+    "rtl/part/pimc_buffer_read.sv",
+    "rtl/part/pimc_elastic_buffer.sv",
+    "rtl/part/pimc_tap_filter.sv",
+    "rtl/part/pimc_rsqrt_table.sv",
+    "rtl/part/pimc_rsqrt.sv",
+    "rtl/part/pimc_givens_unit.sv",
+    "rtl/part/pimc_rls_engine.sv",
+    "rtl/part/pimc_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "rtl/common/pimc_sync.sv",
+      "rtl/common/pimc_reset_sync.sv",
+      "rtl/common/pimc_clock_gate.sv",
+      "rtl/mem/pimc_delay_ram.sv",
+      "rtl/mem/pimc_factor_ram.sv",
+      "rtl/top/pimc_tx_input.sv",
+      "rtl/top/pimc_nco_table.sv",
+      "rtl/top/pimc_nco.sv",
+      "rtl/top/pimc_basis_gen.sv",
+      "rtl/top/pimc_delay_lines.sv",
+      "rtl/top/pimc_crossbar.sv",
+      "rtl/top/pimc_scheduler.sv",
+      "rtl/top/pimc_output_align.sv",
+      "rtl/top/pimc_ring_node.sv",
+      "rtl/top/pimc_ring_cross.sv",
+      "rtl/top/pimc_ring.sv",
+      "rtl/top/pimc_top.sv",
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pimc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/pimc_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
