@@ -1,0 +1,81 @@
+# Layout stages of both levels: floorplan with scan flops, supply grid,
+# placement with stitched chains. Included by the Makefile.
+
+# Routing layers of each level, held to signoff/*.limits.toml by the floorplan check
+pimc_part_TOP_LAYER = M5
+pimc_top_TOP_LAYER = M7
+
+pimc_part_PLACE_DENSITY = 0.62
+pimc_top_PLACE_DENSITY = 0.60
+
+# Partition views for the top: the view step's, or an abstract of the
+# partition's grid until those exist
+PART_VIEWS = $(BUILD)/pimc_part/views
+PART_LEF = $(or $(wildcard $(PART_VIEWS)/pimc_part.lef),$(BUILD)/pimc_part/abstract/pimc_part.lef)
+PART_LIB = $(wildcard $(PART_VIEWS)/pimc_part_SS.lib)
+pimc_top_LAYOUT_LEFS = $(PART_LEF)
+pimc_top_LAYOUT_LIBS = $(PART_LIB)
+
+layout_env = DESIGN=$(1) THREADS=$(THREADS) \
+  LEF_FILES="$(call macro_lefs,$(1)) $($(1)_LAYOUT_LEFS)" \
+  LIB_FILES="$(LIB_SS) $(call macro_libs,$(1)) $($(1)_LAYOUT_LIBS)" \
+  SDC=$(LAYOUT_SDC_DIR)/$(1).sdc TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY)
+
+# Constraints are the flow SDC, read with SIGNOFF_MODE=func
+LAYOUT_SDC_DIR ?= flow/sdc
+
+openroad_run = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+openroad_python = PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -python
+
+define layout_level
+# Floorplan, then the flops' scan twins
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_LEFS) \
+  flow/floorplan/floorplan.tcl flow/floorplan/read_kit.tcl flow/floorplan/pins.tcl flow/floorplan/$(1).tcl \
+  flow/phy/pin_order.txt flow/scan/scan_cells.py flow/scan/scan_swap.py
+	$(call layout_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v RESULT=$(BUILD)/$(1)/2_1_floorplan.odb \
+	  $(openroad_run) flow/floorplan/floorplan.tcl > $(BUILD)/$(1)/2_1_floorplan.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/2_1_floorplan.log; exit 1; }
+	$(openroad_python) flow/scan/scan_swap.py $(BUILD)/$(1)/2_1_floorplan.odb $$@ > $(BUILD)/$(1)/2_2_scan_swap.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/2_2_scan_swap.log; exit 1; }
+
+# Supply grid
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pdn/pdn.tcl flow/pdn/$(1).tcl
+	$(call layout_env,$(1)) FLOORPLAN=$$< RESULT=$$@ \
+	  $(openroad_run) flow/pdn/pdn.tcl > $(BUILD)/$(1)/3_pdn.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/3_pdn.log; exit 1; }
+
+# Placement: a wirelength-driven pass for the chain order, the stitch, then
+# the timing-driven pass, repair and legalization
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_pdn.odb $(LAYOUT_SDC_DIR)/$(1).sdc flow/place/setup.tcl \
+  flow/place/global_place.tcl flow/place/place.tcl flow/scan/scan_cells.py flow/scan/scan_stitch.py
+	$(call layout_env,$(1)) DATABASE=$$< RESULT=$(BUILD)/$(1)/4_1_global.odb \
+	  $(openroad_run) flow/place/global_place.tcl > $(BUILD)/$(1)/4_1_global.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/4_1_global.log; exit 1; }
+	$(openroad_python) flow/scan/scan_stitch.py $(1) $(BUILD)/$(1)/4_1_global.odb $(BUILD)/$(1)/4_2_scan.odb \
+	  > $(BUILD)/$(1)/4_2_scan_stitch.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/4_2_scan_stitch.log; exit 1; }
+	$(call layout_env,$(1)) DATABASE=$(BUILD)/$(1)/4_2_scan.odb RESULT=$$@ \
+	  $(openroad_run) flow/place/place.tcl > $(BUILD)/$(1)/4_place.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/4_place.log; exit 1; }
+	$(openroad_python) flow/check/layout_png.py $$@ $(BUILD)/$(1)/4_place.png > /dev/null 2>&1
+
+check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb
+	TOP_LAYER=$($(1)_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py $(1) $$<
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+# Abstract of the partition for the top's floorplan
+$(BUILD)/pimc_part/abstract/pimc_part.lef: $(BUILD)/pimc_part/3_pdn.odb flow/floorplan/write_abstract.tcl
+	mkdir -p $(@D)
+	DATABASE=$< RESULT=$@ $(openroad_run) flow/floorplan/write_abstract.tcl > $(@D)/write_abstract.log 2>&1
+
+# Bump feed points of the top, for the signoff configuration
+$(BUILD)/pimc_top/power_sources.toml: $(BUILD)/pimc_top/3_pdn.odb flow/pdn/power_sources.tcl
+	DATABASE=$< RESULT=$@ $(openroad_run) flow/pdn/power_sources.tcl
+
+power-sources: $(BUILD)/pimc_top/power_sources.toml
+	cp $< flow/pdn/power_sources.toml
+
+check-floorplan: check-floorplan-pimc_part check-floorplan-pimc_top
+
+.PHONY: check-floorplan power-sources $(foreach level,$(LEVELS),check-floorplan-$(level))

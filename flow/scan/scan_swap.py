@@ -1,0 +1,57 @@
+"""Swap plain flops for their scan twins and tie their scan enable.
+
+Run as: openroad -python flow/scan/scan_swap.py IN.odb OUT.odb
+Synchronizer first stages keep their plain flop, so that no chain can hold
+one, and the reset synchronizers' flops have no twin. SI stays open until
+the chains are stitched after global placement.
+"""
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_cells import PLAIN_FLOP, Domains, first_stages  # noqa: E402
+
+
+def main():
+    source, result = sys.argv[1], sys.argv[2]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+
+    enable = block.findBTerm("scan_en")
+    net = enable.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, "scan_en")
+        enable.connect(net)
+
+    keep = first_stages(block, Domains(block))
+    swapped = 0
+    for inst in list(block.getInsts()):
+        match = PLAIN_FLOP.match(inst.getMaster().getName())
+        if not match or inst.getName() in keep:
+            continue
+        twin = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+        if twin is None:
+            sys.exit(f"scan_swap: no scan twin for {inst.getName()}")
+
+        # The twin has two more pins, which swapMaster refuses: the flop is
+        # rebuilt under its own name instead.
+        name = inst.getName()
+        nets = {pin: inst.findITerm(pin).getNet() for pin in ("CLK", "D", "QN")}
+        odb.dbInst_destroy(inst)
+        scan = odb.dbInst_create(block, twin, name)
+        for pin, pin_net in nets.items():
+            if pin_net is not None:
+                scan.findITerm(pin).connect(pin_net)
+        scan.findITerm("SE").connect(net)
+        swapped += 1
+
+    print(f"scan_swap: {swapped} flops swapped, {len(keep)} synchronizer first stages kept plain")
+    for name in sorted(keep):
+        print(f"  kept {name}")
+    odb.write_db(db, result)
+
+
+main()
