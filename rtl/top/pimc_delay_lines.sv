@@ -2,7 +2,8 @@
 // sample n is written into half n mod 2 of word (n >> 1) mod 128 as its terms
 // leave the basis generator. At slot n, position s, line j is read for branch
 // (j - s) mod 8 at sample n - D, with D clamped to 2..254; samples before 1
-// read as zero. A position is read four cycles after it starts.
+// read as zero. Position s starts one cycle after the strobe plus s, and its
+// word leaves the register after the macro four cycles later.
 module pimc_delay_lines (
   input  logic         clk,
   input  logic         rst_n,
