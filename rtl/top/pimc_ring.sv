@@ -39,17 +39,17 @@ module pimc_ring (
   logic        ring_in_core_n;
   logic        state_rst_n;
   logic        copies_rst_n;
-  logic        link_valid [6];
-  logic [7:0]  link_data [6];
-  logic        link_ack [6];
+  wire [5:0]        link_valid;
+  wire [5:0][7:0]   link_data;
+  wire [5:0]        link_ack;
   logic        entry_pass;
   logic        entry_drop;
-  logic [11:0] node_status [5];
-  logic        pending [5];
-  logic [4:0]  pending_address [5];
-  logic [31:0] pending_data [5];
-  logic        port_busy [5];
-  logic        sent [5];
+  logic [4:0][11:0] node_status;
+  wire [4:0]        pending;
+  wire [4:0][4:0]   pending_address;
+  wire [4:0][31:0]  pending_data;
+  wire [4:0]        port_busy;
+  logic [4:0]       sent;
   logic [2:0]  first;
   logic        any_pending;
   logic        load_pending;
@@ -108,11 +108,13 @@ module pimc_ring (
 
   assign node_status[0] = {ring_status[10:3], loaded, ring_status[2:0]};
 
-  for (genvar node = 1; node < 5; node++) begin : g_status
-    assign node_status[node] = {4'd0, ring_status[11 + 8 * (node - 1) +: 8]};
+  for (genvar part = 0; part < 4; part++) begin : g_status
+    assign node_status[part + 1] = {4'd0, ring_status[11 + 8 * part +: 8]};
   end
 
-  for (genvar node = 0; node < 5; node++) begin : g_node
+  genvar node;
+
+  for (node = 0; node < 5; node++) begin : g_node
     pimc_ring_node #(
       .NODE (node)
     ) u_node (
@@ -142,19 +144,14 @@ module pimc_ring (
   // Next transfer
   always_comb begin
     first = 3'd0;
-    for (int node = 4; node >= 0; node--) begin
-      if (pending[node]) begin
-        first = 3'(node);
+    for (int index = 4; index >= 0; index--) begin
+      if (pending[index]) begin
+        first = 3'(index);
       end
     end
   end
 
-  always_comb begin
-    any_pending = 1'b0;
-    for (int node = 0; node < 5; node++) begin
-      any_pending = any_pending | pending[node];
-    end
-  end
+  assign any_pending = |pending;
 
   assign item_ready = !any_pending || !port_busy[first];
 
@@ -169,8 +166,8 @@ module pimc_ring (
   end
 
   always_comb begin
-    for (int node = 0; node < 5; node++) begin
-      sent[node] = take && any_pending && first == 3'(node);
+    for (int index = 0; index < 5; index++) begin
+      sent[index] = take && any_pending && first == 3'(index);
     end
   end
 

@@ -263,13 +263,9 @@ module tb_pimc_ring;
   end
 
   // Packet scoreboard
-  typedef struct {
-    logic [7:0] bytes [6];
-    logic [31:0] care;
-    int cycle;
-  } packet_t;
-
-  packet_t expected [$];
+  logic [0:5][7:0] expected_bytes [$];
+  logic [31:0] expected_care [$];
+  int expected_cycle [$];
   logic [7:0] received [6];
   int received_count = 0;
   int packets_checked = 0;
@@ -281,20 +277,24 @@ module tb_pimc_ring;
       if (received_count < 6) received[received_count] = ring_out_data;
       received_count++;
     end else if (received_count != 0) begin
-      if (expected.size() == 0) begin
+      if (expected_cycle.size() == 0) begin
         fail("packet out with none expected");
       end else begin
-        packet_t want;
-        want = expected.pop_front();
+        logic [0:5][7:0] want;
+        logic [31:0] want_care;
+        int want_cycle;
+        want = expected_bytes.pop_front();
+        want_care = expected_care.pop_front();
+        want_cycle = expected_cycle.pop_front();
         if (received_count != 6) fail($sformatf("packet of %0d bytes", received_count));
-        if (received_cycle - want.cycle != LATENCY) begin
-          fail($sformatf("latency %0d cycles", received_cycle - want.cycle));
+        if (received_cycle - want_cycle != LATENCY) begin
+          fail($sformatf("latency %0d cycles", received_cycle - want_cycle));
         end
         for (int index = 0; index < 6; index++) begin
           logic [7:0] care;
-          care = index < 2 ? 8'hff : want.care[8 * (5 - index) +: 8];
-          if ((received[index] & care) !== (want.bytes[index] & care)) begin
-            fail($sformatf("byte %0d is %02h, expected %02h", index, received[index], want.bytes[index]));
+          care = index < 2 ? 8'hff : want_care[8 * (5 - index) +: 8];
+          if ((received[index] & care) !== (want[index] & care)) begin
+            fail($sformatf("byte %0d is %02h, expected %02h", index, received[index], want[index]));
           end
         end
         packets_checked++;
@@ -307,7 +307,7 @@ module tb_pimc_ring;
   task automatic send(input bit write, input int node, input int address, input logic [31:0] data,
                       input bit ack_in = 1'b0, input int gap = 1, input bit dropped = 1'b0,
                       input logic [31:0] care = 32'hffffffff);
-    packet_t want;
+    logic [0:5][7:0] want;
     logic [7:0] header;
     logic [7:0] bytes [6];
     bit served;
@@ -318,9 +318,7 @@ module tb_pimc_ring;
     served = !ack_in && (write ? is_writable(node, address) : is_readable(node, address));
     answer = data;
     if (served && !write) answer = model_read(node, address);
-    want.bytes = '{served ? header | 8'h40 : header, 8'(address),
-                   answer[31:24], answer[23:16], answer[15:8], answer[7:0]};
-    want.care = care;
+    want = {served ? header | 8'h40 : header, 8'(address), answer};
     if (served && write && !dropped) model_write(node, address, data);
 
     for (int index = 0; index < 6; index++) begin
@@ -328,8 +326,9 @@ module tb_pimc_ring;
       ring_in_data = bytes[index];
       ring_step();
       if (index == 0 && !dropped) begin
-        want.cycle = ring_cycle;
-        expected.push_back(want);
+        expected_bytes.push_back(want);
+        expected_care.push_back(care);
+        expected_cycle.push_back(ring_cycle);
       end
     end
     ring_in_valid = 1'b0;
@@ -348,8 +347,10 @@ module tb_pimc_ring;
 
   task automatic drain();
     ring_step(LATENCY + 4);
-    if (expected.size() != 0) fail($sformatf("%0d packets missing", expected.size()));
-    expected.delete();
+    if (expected_cycle.size() != 0) fail($sformatf("%0d packets missing", expected_cycle.size()));
+    expected_bytes.delete();
+    expected_care.delete();
+    expected_cycle.delete();
   endtask
 
   // Wait until every mark has crossed, then compare all copies.
@@ -447,6 +448,10 @@ module tb_pimc_ring;
     drain();
   endtask
 
+  bit request_last = 1'b0;
+
+  always @(posedge ring_clk) request_last <= dut.u_cross.request;
+
   // A reset pulse shorter than a ring cycle, just after a register request rises
   task automatic short_reset(input bit ring, input logic [2:0] node);
     bit seen;
@@ -465,10 +470,6 @@ module tb_pimc_ring;
     core_rst_n = 1'b1;
     checks++;
   endtask
-
-  bit request_last = 1'b0;
-
-  always @(posedge ring_clk) request_last <= dut.u_cross.request;
 
   task automatic ring_reset(input int length);
     ring_step();
