@@ -47,7 +47,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pdn/pdn.tcl flow/pdn
 # Placement: a wirelength-driven pass for the chain order, the stitch, then
 # the timing-driven pass, repair and legalization
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_pdn.odb $(LAYOUT_SDC_DIR)/$(1).sdc flow/place/setup.tcl \
-  flow/place/global_place.tcl flow/place/place.tcl flow/scan/scan_cells.py flow/scan/scan_stitch.py
+  flow/place/global_place.tcl flow/place/port_strips.tcl flow/place/place.tcl flow/scan/scan_cells.py flow/scan/scan_stitch.py
 	$(call layout_env,$(1)) DATABASE=$$< RESULT=$(BUILD)/$(1)/4_1_global.odb \
 	  $(openroad_run) flow/place/global_place.tcl > $(BUILD)/$(1)/4_1_global.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/4_1_global.log; exit 1; }

@@ -6,6 +6,13 @@ estimate_parasitics -placement
 
 # Slew, capacitance and fanout, the scan enable's fanout above all
 repair_design
+
+# Port registers held FIRM until now are legalized with the rest.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,7 @@
 """Flops, clock domains and synchronizer first stages of an OpenDB block."""
+import os
 import re
+import sys
 
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
@@ -13,6 +15,13 @@ CHAINS = {
 
 # A cone wider than this is datapath logic, never a synchronizer's input.
 CONE_LIMIT = 64
+
+
+def fail(message):
+    """Stop with a message and a failing exit code (sys.exit prints a trace under openroad)."""
+    print(message)
+    sys.stdout.flush()
+    os._exit(1)
 
 
 def is_register(inst):

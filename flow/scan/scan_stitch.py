@@ -13,7 +13,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_cells import CHAINS, SCAN_FLOP, Domains  # noqa: E402
+from scan_cells import CHAINS, SCAN_FLOP, Domains, fail  # noqa: E402
 
 
 def centre(obj):
@@ -51,7 +51,7 @@ def distance(a, b):
 def port_net(block, name):
     bterm = block.findBTerm(name)
     if bterm is None:
-        sys.exit(f"scan_stitch: no port {name}")
+        fail(f"scan_stitch: no port {name}")
     return bterm
 
 
@@ -81,7 +81,7 @@ def main():
             by_domain.setdefault(domains.of_register(inst), []).append(inst)
     unknown = set(by_domain) - set(CHAINS[design])
     if unknown:
-        sys.exit(f"scan_stitch: scan flops in domains without a chain: {sorted(map(str, unknown))}")
+        fail(f"scan_stitch: scan flops in domains without a chain: {sorted(map(str, unknown))}")
 
     for domain, numbers in CHAINS[design].items():
         order = serpentine(by_domain.get(domain, []))

@@ -11,7 +11,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_cells import PLAIN_FLOP, Domains, first_stages  # noqa: E402
+from scan_cells import PLAIN_FLOP, Domains, fail, first_stages  # noqa: E402
 
 
 def main():
@@ -34,7 +34,7 @@ def main():
             continue
         twin = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
         if twin is None:
-            sys.exit(f"scan_swap: no scan twin for {inst.getName()}")
+            fail(f"scan_swap: no scan twin for {inst.getName()}")
 
         # The twin has two more pins, which swapMaster refuses: the flop is
         # rebuilt under its own name instead.
