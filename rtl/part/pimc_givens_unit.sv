@@ -1,6 +1,4 @@
-// Complex Givens rotation of one factor element and the matching row input:
-// r' = SAT(RND(c * b + conj(s) * v, 16), 24) and v' = SAT(RND(c * v - s * b, 16), 24),
-// where b is the forgotten element beta * r. One element a cycle, result three cycles later.
+// Complex Givens rotation of a forgotten factor element and its row input, one element a cycle
 module pimc_givens_unit (
   input  logic               clk,
   input  logic signed [17:0] c,

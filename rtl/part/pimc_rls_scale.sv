@@ -1,5 +1,4 @@
-// Three lanes of SAT(RND(value * g, 15 + sh / 2), 18 or 24), for the rotation
-// coefficients and for the back-substitution
+// Three lanes of SAT(RND(value * g, 15 + sh / 2), 18 or 24) for c, s and w
 module pimc_rls_scale (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,5 +1,4 @@
 // Reciprocal square root of the row norm: table seed and one Newton step
-// g = RND(3 G0 2^30 - m G3, 31) with an even shift sh, five stages from a to g
 module pimc_rsqrt (
   input  logic              clk,
   input  logic [47:0]       a,

@@ -3,9 +3,21 @@
 
 import argparse
 import random
+import sys
 from pathlib import Path
 
-import rls_reference as ref
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "rtl" / "part"))
+
+import gen_rsqrt_table
+import pimc_model as ref
+
+
+def check_tables():
+    seeds, cubes = gen_rsqrt_table.tables()
+    for index in range(64, 256):
+        assert seeds[index] == ref.G0_TABLE[index] and cubes[index] == ref.G3_TABLE[index], index
 
 
 def pack_complex(value):
@@ -86,6 +98,7 @@ def main():
     parser.add_argument("--restart", type=int, default=40)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
+    check_tables()
     stimulus, expected = build(args.taps, args.seed, args.frames, args.restart)
     args.out.mkdir(parents=True, exist_ok=True)
     with open(args.out / "stimulus.hex", "w") as handle:

@@ -1,5 +1,4 @@
-// Unit testbench of pimc_rls_engine: frame pulses every 256 cycles, one snapshot per
-// frame, weights checked at every load strobe against the Python reference
+// Unit testbench of pimc_rls_engine, weights checked against the reference model
 module tb_rls_engine;
 
   parameter int TAPS = 8;
