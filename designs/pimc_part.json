@@ -11,6 +11,8 @@
     "rtl/part/pimc_buffer_read.sv",
     "rtl/part/pimc_elastic_buffer.sv",
     "rtl/part/pimc_tap_filter.sv",
+    "rtl/part/pimc_rls_multiply.sv",
+    "rtl/part/pimc_rls_scale.sv",
     "rtl/part/pimc_rsqrt_table.sv",
     "rtl/part/pimc_rsqrt.sv",
     "rtl/part/pimc_givens_unit.sv",
@@ -68,6 +70,9 @@
       "rtl/top/pimc_crossbar.sv",
       "rtl/top/pimc_scheduler.sv",
       "rtl/top/pimc_output_align.sv",
+      "rtl/top/pimc_ring_top_regs.sv",
+      "rtl/top/pimc_ring_part_regs.sv",
+      "rtl/top/pimc_ring_copies.sv",
       "rtl/top/pimc_ring_node.sv",
       "rtl/top/pimc_ring_cross.sv",
       "rtl/top/pimc_ring.sv",
@@ -86,7 +91,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/pimc_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

@@ -11,6 +11,8 @@
     "rtl/part/pimc_buffer_read.sv",
     "rtl/part/pimc_elastic_buffer.sv",
     "rtl/part/pimc_tap_filter.sv",
+    "rtl/part/pimc_rls_multiply.sv",
+    "rtl/part/pimc_rls_scale.sv",
     "rtl/part/pimc_rsqrt_table.sv",
     "rtl/part/pimc_rsqrt.sv",
     "rtl/part/pimc_givens_unit.sv",
@@ -24,6 +26,9 @@
     "rtl/top/pimc_crossbar.sv",
     "rtl/top/pimc_scheduler.sv",
     "rtl/top/pimc_output_align.sv",
+    "rtl/top/pimc_ring_top_regs.sv",
+    "rtl/top/pimc_ring_part_regs.sv",
+    "rtl/top/pimc_ring_copies.sv",
     "rtl/top/pimc_ring_node.sv",
     "rtl/top/pimc_ring_cross.sv",
     "rtl/top/pimc_ring.sv",
@@ -161,7 +166,11 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/pimc_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "pimc_part"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

@@ -377,5 +377,5 @@ name            value  meaning
 =============== ====== ===============================================
 ``K_SYSREF``    3      sysref pin edge to the strobe of slot 0
 ``K_TX``        1      transmit beat at the pin to the first slot that can take it
-``K_OUT``       tbd    slot strobe (at the scheduler) to the cleaned sample at the east pins
+``K_OUT``       22     slot strobe (at the scheduler) to the cleaned sample at the east pins
 =============== ====== ===============================================

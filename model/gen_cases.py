@@ -354,10 +354,10 @@ def write_lines(path, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parents[1] / "tests" / "cases"))
-    parser.add_argument("--k-out", type=int, default=0, help="K_OUT of the RTL in cycles")
-    parser.add_argument("--rx-lane-cycles", type=float, default=4.0,
+    parser.add_argument("--k-out", type=int, default=22, help="K_OUT of the RTL in cycles")
+    parser.add_argument("--rx-lane-cycles", type=float, default=3.0,
                         help="lane cycles from a word at the pin to its entry in the buffer")
-    parser.add_argument("--rx-core-cycles", type=float, default=3.0,
+    parser.add_argument("--rx-core-cycles", type=float, default=6.0,
                         help="core cycles for the write pointer to reach the read side")
     parser.add_argument("--min-link-ns", type=int, default=1)
     parser.add_argument("--case", action="append", help="generate only these cases")
