@@ -85,7 +85,11 @@ Register ring
 -------------
 
 The ring carries packets of six bytes, ``ring_in_valid`` high for all six in
-consecutive ring cycles, with at least one idle cycle between packets.
+consecutive ring cycles, with at least one idle cycle between packets. The
+byte count restarts after every idle cycle, so a packet shorter than six bytes
+writes nothing, and bytes after the sixth pass unchanged. A packet whose
+first byte arrives while the ring is in reset is dropped whole; one whose
+first byte arrives in the first ring cycle after the reset is taken.
 
 ===== ===================================================================
 byte  content
@@ -106,12 +110,14 @@ clear. A packet that arrives with the acknowledge bit set is passed
 unchanged.
 
 Register values reach the core through a level request and acknowledge
-handshake. A write is applied in the core a few ring cycles later; writes to
-one register are applied in order, and the core never sees a value that was
-not written. After either side leaves reset the ring side sends every
+handshake. A write is applied in the core within about 15 ring cycles, at the
+next slot strobe once slots run. Writes to one register reach the core in
+order, and the core never sees a value that was not written. A value that is
+overwritten before it has crossed is skipped, and the last one always stays. After either side leaves reset the ring side sends every
 register again and then marks the copies loaded. Reads return the ring
 side's value. Status registers are sampled from the core continuously and
-lag by a few ring cycles.
+lag by about 7 ring cycles, and read zero while the core is in reset.
+Registers keep only their defined bits and read back zero-extended.
 
 Node 0 (top)
 
@@ -156,7 +162,8 @@ case                                            outcome
 ring write to a register during traffic         applied between two slots; a delay or mask is
                                                 used whole from the next slot, never half
 ring write and status sample in one cycle       both served; status reads lag by a few cycles
-two writes to one register in a row             both applied in order; the last one stays
+two writes to one register in a row             applied in order, the first possibly skipped;
+                                                the last one stays
 delay-line write and read in one slot           a delay of 2 to 254 never reads the word being
                                                 written; the order is free
 new weights and a slot in progress              weights change only at a slot strobe

@@ -96,10 +96,11 @@ Delay lines
 
 Slots are numbered ``n`` from the release slot (``n = 0``). Transmit sample
 ``i`` is taken from the transmit FIFOs at slot ``i``. Basis sample ``n`` is
-formed from transmit sample ``n - 1`` and written at slot ``n``, position 0,
-into half ``n mod 2`` (bits [31:0] for even ``n``) of word ``(n >> 1) mod
-128`` of term ``t``'s delay line, through the write mask. Basis sample 0
-does not exist, and writing starts at slot 1.
+formed from transmit sample ``n - 1`` and written during slot ``n`` into half
+``n mod 2`` (bits [31:0] for even ``n``) of word ``(n >> 1) mod 128`` of term
+``t``'s delay line, through the write mask. Term ``t`` is written ``12 + t``
+cycles after the strobe of slot ``n - 1``, as it leaves the basis generator.
+Basis sample 0 does not exist, and writing starts at slot 1.
 
 At slot ``n`` branch ``b`` uses, for term ``t``, basis sample ``m = n -
 D[b][t]``, where ``D[b][t]`` is the branch's delay register for that term.
@@ -156,7 +157,8 @@ x_r`` (complex, the row's current input after the rows above):
 1. ``br = RND(RLS_BETA * rho, 16)`` and ``a = br**2 + Re(x)**2 + Im(x)**2``
    (exact).
 2. The row is rotated as the identity when the row is beyond the selected
-   terms or ``a < RLS_FLOOR**2``. ``R`` row ``r``, ``z[r]`` and the rotated
+   terms, when ``a < RLS_FLOOR**2``, or when ``a = 0`` (possible only with a
+   zero floor). ``R`` row ``r``, ``z[r]`` and the rotated
    inputs are then unchanged (no forgetting), and the row's inverse is set
    to zero, which forces its weight to zero.
 3. Otherwise ``g, sh = RSQRT(a)`` and, with ``k = 15 + sh / 2``:
@@ -212,7 +214,12 @@ replace the old ones for every slot whose strobe is at or after cycle ``F0 +
 256 f + 288``.
 
 Frame 0 is spent writing ``R = delta I``, so the first update uses the
-snapshot of frame 1.
+snapshot of frame 1. ``RLS_BETA``, ``RLS_FLOOR``, the masks and enables are
+taken at the snapshot and ``RLS_DELTA`` at the release. The weights are
+loaded at every frame from frame 1 on, also when no branch was updated. A
+branch that skips an update also skips its back-substitution and keeps its
+weights, even if its mask has changed. A new release stops any update in
+progress.
 
 One complex Givens rotation unit serves both branches, interleaved. A row's
 rotated vector must reach the next row within 20 cycles of the row's factor
@@ -263,7 +270,9 @@ The core side of each buffer runs this sequence:
 * *Idle*: the branch is muted, the read pointer is zero and the arm level to
   the write side is low. The buffer leaves Idle at an arm slot (slot index 32
   of a multiblock ``N - 1``) once the synchronized write pointer reads zero,
-  the lane is out of reset in both domains, and the scheduler has released.
+  the lane is out of reset in both domains, the lane is locked, and
+  ``sched_run`` is high. ``sched_run`` rises at the arm slot before the
+  release, so that every buffer is armed for the released multiblock.
 * *Armed*: the arm level is high. The write side, once it sees the arm level,
   a zero read pointer and lock, starts writing at the next multiblock start.
 * *Run*: at the read slot of multiblock ``N`` (slot ``64 N + RELEASE_DELAY``)
@@ -271,12 +280,15 @@ The core side of each buffer runs this sequence:
   branch is then unmuted and reads one word every two slots. Each word read
   at a multiblock boundary must carry the mark.
 
-Any fault returns the buffer to Idle: an empty buffer at a read (underflow),
-more than seven words seen (overflow), a missing or misplaced
-multiblock-start mark, a word without the locked mark, or a lane reset.
+Any fault returns the buffer to Idle: an empty buffer when the first sample
+of a word is due (underflow), eight or more words seen while Armed or in Run
+(overflow), a multiblock-start mark where none is due or none where one is
+due, a word without the locked mark, or a lane reset. Overflow sets the
+overflow flag, the other faults but the lane reset set the fault flag.
 Returning to Idle mutes the branch in the same cycle and clears the read
 pointer and the arm level. The write side clears its pointer when it sees the
-arm level low. The branch then rejoins at a later multiblock in the same slot
+arm level low, one lane cycle after its reset at the earliest, so that the
+core has stopped reading first. The branch then rejoins at a later multiblock in the same slot
 as the other seven, so no data from before the fault leaves after it.
 
 Overflow and underflow are judged on the core side against the synchronized
@@ -287,13 +299,15 @@ Release and latency
 ~~~~~~~~~~~~~~~~~~~
 
 The scheduler arms when ``CONTROL.enable`` is set and the register copies are
-loaded. The first rising edge of ``sysref`` after that sets the phase: slot 0
+loaded. Once the phase is set, ``CONTROL.enable`` is not looked at again until
+the next core reset. The first rising edge of ``sysref`` after that sets the phase: slot 0
 of multiblock 0 starts ``K_SYSREF`` cycles after the first core edge that
 samples ``sysref`` high. Later edges are checked against this phase; an edge
 off the grid of 53,125 cycles sets ``sysref_error`` and changes nothing.
 
 The release is the slot ``64 R + RELEASE_DELAY`` with ``R = RELEASE_INDEX``
-(at least 1). All eight buffers read word 0 of multiblock ``R`` in that slot,
+(at least 1) and ``RELEASE_DELAY`` from 0 to 32. A larger delay would put the
+read slot after the next arm slot, which the buffers do not support. All eight buffers read word 0 of multiblock ``R`` in that slot,
 and every branch that joins later reads word 0 of its multiblock ``N`` in slot
 ``64 N + RELEASE_DELAY``.
 
@@ -314,13 +328,22 @@ that the latest lane's first word is visible before the read slot.
 Transmit FIFO
 ~~~~~~~~~~~~~
 
-Each transmit stream has a 4-beat FIFO. Until the release it keeps only the
-newest two beats. At the release slot it gives up the older of them as
-transmit sample 0, and then one beat per slot. A beat present at the pin at
-core edge ``c`` can be taken by a slot whose strobe is at cycle ``c +
-K_TX`` or later. An empty FIFO at a slot gives a zero sample and sets the
-stream's underflow flag; a full one drops the new beat and sets overflow.
-The four beats of one sample arrive in the same cycle.
+Each transmit stream has a 4-beat FIFO. The four beats of one sample arrive
+in the same cycle. A beat present at the pin at core edge ``c`` can be taken
+by a slot whose strobe is at cycle ``c + K_TX`` or later.
+
+Until the release the FIFO keeps only the newest two beats, and a third beat
+drops the oldest without a flag. At the release slot it gives up the older of
+the two as transmit sample 0 (or the only one, if just one has arrived), and
+after that one beat per slot. Beats that arrive in a strobe cycle are counted
+before that slot's take. From the release on, a beat that finds the FIFO full
+after the slot's take is dropped and sets the stream's overflow flag, and a
+take from an empty FIFO gives a zero sample and sets its underflow flag.
+
+For example, if a beat arrives in the release slot's strobe cycle and the
+previous one 8 cycles earlier, the release takes the previous beat and the
+next slot (8 or 9 cycles later) takes the new one, so the numbering does not
+slip whatever the phase of the beats against the slots.
 
 Partition ports
 ---------------
@@ -344,7 +367,7 @@ sched_arm         in    1      with ``sched_slot``: the arm slot (index 32)
 sched_read        in    1      with ``sched_slot``: a read slot ``64 N + RELEASE_DELAY``
 sched_frame       in    1      RLS frame start, every 256 cycles from the release
 sched_release     in    1      with ``sched_slot``: the release slot
-sched_run         in    1      level: released, until the next core reset
+sched_run         in    1      level: from the arm slot before the release until the next core reset
 cfg_mask0/1       in    8      TERM_MASK of the local branches
 cfg_rls_enable    in    2      RLS_CONTROL enables
 cfg_beta          in    16     RLS_BETA
@@ -356,7 +379,8 @@ clean_data0/1     out   32     cleaned sample
 clean_valid0/1    out   1      one cycle per slot of a running branch
 scan_en           in    1      scan shift
 test_mode         in    1      test mode
-scan_in/out       in/out 4     chains: 0 lane 0, 1 lane 1, 2 and 3 core
+scan_in           in    4      chains: 0 lane 0, 1 lane 1, 2 and 3 core
+scan_out          out   4      chain outputs
 ================= ===== ====== ================================================
 
 ``basis_*`` carries position ``s`` of a slot ``s`` cycles after the cycle of
