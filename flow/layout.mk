@@ -32,15 +32,17 @@ define layout_level
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_LEFS) \
   flow/floorplan/floorplan.tcl flow/floorplan/read_kit.tcl flow/floorplan/pins.tcl flow/floorplan/$(1).tcl \
   flow/phy/pin_order.txt flow/scan/scan_cells.py flow/scan/scan_swap.py
-	$(call layout_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v RESULT=$(BUILD)/$(1)/2_1_floorplan.odb \
+	@echo "$(1): floorplan and scan swap"
+	@$(call layout_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v RESULT=$(BUILD)/$(1)/2_1_floorplan.odb \
 	  $(openroad_run) flow/floorplan/floorplan.tcl > $(BUILD)/$(1)/2_1_floorplan.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/2_1_floorplan.log; exit 1; }
-	$(openroad_python) flow/scan/scan_swap.py $(BUILD)/$(1)/2_1_floorplan.odb $$@ > $(BUILD)/$(1)/2_2_scan_swap.log 2>&1 \
+	@$(openroad_python) flow/scan/scan_swap.py $(BUILD)/$(1)/2_1_floorplan.odb $$@ > $(BUILD)/$(1)/2_2_scan_swap.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/2_2_scan_swap.log; exit 1; }
 
 # Supply grid
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pdn/pdn.tcl flow/pdn/$(1).tcl
-	$(call layout_env,$(1)) FLOORPLAN=$$< RESULT=$$@ \
+	@echo "$(1): supply grid"
+	@$(call layout_env,$(1)) FLOORPLAN=$$< RESULT=$$@ \
 	  $(openroad_run) flow/pdn/pdn.tcl > $(BUILD)/$(1)/3_pdn.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/3_pdn.log; exit 1; }
 
@@ -48,26 +50,29 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pdn/pdn.tcl flow/pdn
 # the timing-driven pass, repair and legalization
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_pdn.odb $(LAYOUT_SDC_DIR)/$(1).sdc flow/place/setup.tcl \
   flow/place/global_place.tcl flow/place/port_strips.tcl flow/place/place.tcl flow/scan/scan_cells.py flow/scan/scan_stitch.py
-	$(call layout_env,$(1)) DATABASE=$$< RESULT=$(BUILD)/$(1)/4_1_global.odb \
+	@echo "$(1): global placement, scan stitch, timing-driven placement"
+	@$(call layout_env,$(1)) DATABASE=$$< RESULT=$(BUILD)/$(1)/4_1_global.odb \
 	  $(openroad_run) flow/place/global_place.tcl > $(BUILD)/$(1)/4_1_global.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/4_1_global.log; exit 1; }
-	$(openroad_python) flow/scan/scan_stitch.py $(1) $(BUILD)/$(1)/4_1_global.odb $(BUILD)/$(1)/4_2_scan.odb \
+	@$(openroad_python) flow/scan/scan_stitch.py $(1) $(BUILD)/$(1)/4_1_global.odb $(BUILD)/$(1)/4_2_scan.odb \
 	  > $(BUILD)/$(1)/4_2_scan_stitch.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/4_2_scan_stitch.log; exit 1; }
-	$(call layout_env,$(1)) DATABASE=$(BUILD)/$(1)/4_2_scan.odb RESULT=$$@ \
+	@$(call layout_env,$(1)) DATABASE=$(BUILD)/$(1)/4_2_scan.odb RESULT=$$@ \
 	  $(openroad_run) flow/place/place.tcl > $(BUILD)/$(1)/4_place.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/4_place.log; exit 1; }
-	$(openroad_python) flow/check/layout_png.py $$@ $(BUILD)/$(1)/4_place.png > /dev/null 2>&1
+	@$(openroad_python) flow/check/layout_png.py $$@ $(BUILD)/$(1)/4_place.png > /dev/null 2>&1
+	@grep -E "^(Design area|tns max|wns max)" $(BUILD)/$(1)/4_place.log | sed 's/^/$(1): /'
 
 check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb
-	TOP_LAYER=$($(1)_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py $(1) $$<
+	@TOP_LAYER=$($(1)_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py $(1) $$< 2>&1 \
+	  | grep -E "^(PASS|FAIL|NOTE|[0-9]+ passed)"; exit $$$${PIPESTATUS[0]}
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
 # Abstract of the partition for the top's floorplan
 $(BUILD)/pimc_part/abstract/pimc_part.lef: $(BUILD)/pimc_part/3_pdn.odb flow/floorplan/write_abstract.tcl
-	mkdir -p $(@D)
-	DATABASE=$< RESULT=$@ $(openroad_run) flow/floorplan/write_abstract.tcl > $(@D)/write_abstract.log 2>&1
+	@mkdir -p $(@D)
+	@DATABASE=$< RESULT=$@ $(openroad_run) flow/floorplan/write_abstract.tcl > $(@D)/write_abstract.log 2>&1
 
 # Bump feed points of the top, for the signoff configuration
 $(BUILD)/pimc_top/power_sources.toml: $(BUILD)/pimc_top/3_pdn.odb flow/pdn/power_sources.tcl

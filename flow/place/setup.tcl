@@ -2,7 +2,9 @@
 source flow/floorplan/read_kit.tcl
 read_db $::env(DATABASE)
 
-set ::env(SIGNOFF_MODE) func
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
