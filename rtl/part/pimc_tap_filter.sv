@@ -1,7 +1,7 @@
 // Tap filter and subtractor of one branch. Each cycle of a slot brings one
-// basis term, which we multiply by that term's weight and add into an exact
-// accumulator, and after the eighth position the rounded sum is taken from
-// the received sample. The filter also holds the weight set (swapped only at
+// basis term, which we multiply by that term's weight and take off an exact
+// accumulator that started from the received sample, so after the eighth
+// position the accumulator holds the cleaned sample before saturation. The filter also holds the weight set (swapped only at
 // a slot strobe) and captures the frame's snapshot for the RLS engine.
 module pimc_tap_filter #(
   parameter int TAPS = 8
@@ -116,9 +116,16 @@ module pimc_tap_filter #(
   assign last_a = in_slot_a && position_a == 3'd7;
   assign active_a = in_slot_a && selected[term_a];
 
-  // Weight lookup
+  // Weight lookup and Booth digits of the basis value
+  // Each 16-bit component becomes eight radix-4 digits, held as one, two and
+  // negative flags, so the product stage starts straight from registers.
   logic [31:0] w_w;
-  logic [31:0] x_w;
+  logic [7:0]  one_re_w;
+  logic [7:0]  two_re_w;
+  logic [7:0]  negative_re_w;
+  logic [7:0]  one_im_w;
+  logic [7:0]  two_im_w;
+  logic [7:0]  negative_im_w;
   logic        first_w;
   logic        last_w;
 
@@ -134,36 +141,113 @@ module pimc_tap_filter #(
 
   always_ff @(posedge clk) begin
     w_w <= active_a ? weights[32*term_a +: 32] : 32'd0;
-    x_w <= x_a;
+    for (int digit = 0; digit < 8; digit++) begin
+      logic [2:0] group_re;
+      logic [2:0] group_im;
+      group_re = digit == 0 ? {x_a[1:0], 1'b0} : x_a[2*digit-1 +: 3];
+      group_im = digit == 0 ? {x_a[17:16], 1'b0} : x_a[16+2*digit-1 +: 3];
+      one_re_w[digit] <= group_re[1] ^ group_re[0];
+      two_re_w[digit] <= group_re == 3'b011 || group_re == 3'b100;
+      negative_re_w[digit] <= group_re[2];
+      one_im_w[digit] <= group_im[1] ^ group_im[0];
+      two_im_w[digit] <= group_im == 3'b011 || group_im == 3'b100;
+      negative_im_w[digit] <= group_im[2];
+    end
   end
 
-  // Partial products
-  // Each 16x16 product is split on the basis value into a signed high byte
-  // and an unsigned low byte, which gives the multiplier its two stages.
-  logic signed [15:0] weight_re;
-  logic signed [15:0] weight_im;
-  logic signed [7:0]  basis_re_high;
-  logic signed [7:0]  basis_im_high;
-  logic signed [8:0]  basis_re_low;
-  logic signed [8:0]  basis_im_low;
+  // Negated complex product in carry-save form
+  // The accumulator counts down from the received sample, so both trees
+  // produce -(W * x): Booth rows with their sign flags inverted.
+  localparam int WIDTH = 36;
 
-  assign weight_re = w_w[15:0];
-  assign weight_im = w_w[31:16];
-  assign basis_re_high = x_w[15:8];
-  assign basis_im_high = x_w[31:24];
-  assign basis_re_low = {1'b0, x_w[7:0]};
-  assign basis_im_low = {1'b0, x_w[23:16]};
+  typedef logic [WIDTH-1:0] row_t;
+  typedef row_t rows_t [18];
+  typedef row_t product_rows_t [9];
 
-  logic signed [23:0] rr_high;
-  logic signed [23:0] rr_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ri_high;
-  logic signed [23:0] ri_low;
-  logic signed [23:0] ir_high;
-  logic signed [23:0] ir_low;
-  logic               first_b;
-  logic               last_b;
+  function automatic row_t sign_correction();
+    row_t correction;
+    correction = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      correction -= row_t'(1) << (16 + 2*digit);
+    end
+    return correction;
+  endfunction
+
+  localparam row_t SIGN_CORRECTION = sign_correction();
+
+  // Rows of a * d for the digits d, with the sign flags inverted when flip is set.
+  // The top bit of each row is inverted and the last row takes back the sign
+  // extension, which keeps every row 17 bits wide.
+  function automatic product_rows_t booth_rows(input logic [15:0] a, input logic [7:0] one,
+                                               input logic [7:0] two, input logic [7:0] negative,
+                                               input logic flip);
+    product_rows_t rows;
+    rows[8] = SIGN_CORRECTION;
+    for (int digit = 0; digit < 8; digit++) begin
+      logic [16:0] magnitude;
+      logic [16:0] value;
+      logic        invert;
+      invert = negative[digit] ^ flip;
+      magnitude = one[digit] ? {a[15], a} : two[digit] ? {a, 1'b0} : 17'd0;
+      value = invert ? ~magnitude : magnitude;
+      rows[digit] = '0;
+      rows[digit][2*digit +: 17] = {~value[16], value[15:0]};
+      rows[8][2*digit] = invert;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [2*WIDTH-1:0] reduce(input rows_t rows);
+    rows_t level;
+    int    count;
+    level = rows;
+    count = 18;
+    while (count > 2) begin
+      rows_t next_level;
+      int    next_count;
+      next_count = 0;
+      for (int row = 0; row + 2 < count; row += 3) begin
+        next_level[next_count] = level[row] ^ level[row+1] ^ level[row+2];
+        next_level[next_count+1] = ((level[row] & level[row+1]) | (level[row] & level[row+2])
+                                    | (level[row+1] & level[row+2])) << 1;
+        next_count += 2;
+      end
+      for (int row = count - count % 3; row < count; row++) begin
+        next_level[next_count] = level[row];
+        next_count++;
+      end
+      level = next_level;
+      count = next_count;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  rows_t rows_re;
+  rows_t rows_im;
+
+  always_comb begin
+    product_rows_t first_rows;
+    product_rows_t second_rows;
+    first_rows = booth_rows(w_w[15:0], one_re_w, two_re_w, negative_re_w, 1'b1);
+    second_rows = booth_rows(w_w[31:16], one_im_w, two_im_w, negative_im_w, 1'b0);
+    for (int row = 0; row < 9; row++) begin
+      rows_re[row] = first_rows[row];
+      rows_re[9 + row] = second_rows[row];
+    end
+    first_rows = booth_rows(w_w[15:0], one_im_w, two_im_w, negative_im_w, 1'b1);
+    second_rows = booth_rows(w_w[31:16], one_re_w, two_re_w, negative_re_w, 1'b1);
+    for (int row = 0; row < 9; row++) begin
+      rows_im[row] = first_rows[row];
+      rows_im[9 + row] = second_rows[row];
+    end
+  end
+
+  row_t sum_re;
+  row_t carry_re;
+  row_t sum_im;
+  row_t carry_im;
+  logic first_b;
+  logic last_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,92 +260,71 @@ module pimc_tap_filter #(
   end
 
   always_ff @(posedge clk) begin
-    rr_high <= 24'(weight_re * basis_re_high);
-    rr_low <= 24'(weight_re * basis_re_low);
-    ii_high <= 24'(weight_im * basis_im_high);
-    ii_low <= 24'(weight_im * basis_im_low);
-    ri_high <= 24'(weight_re * basis_im_high);
-    ri_low <= 24'(weight_re * basis_im_low);
-    ir_high <= 24'(weight_im * basis_re_high);
-    ir_low <= 24'(weight_im * basis_re_low);
+    {carry_re, sum_re} <= reduce(rows_re);
+    {carry_im, sum_im} <= reduce(rows_im);
   end
 
-  // Complex product
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
-  logic               first_p;
-  logic               last_p;
+  // Accumulator
+  // It starts from y * 2^12 + 2047 and takes off each product, so the
+  // arithmetic shift by 12 at the end gives y - RND(sum, 12) with no
+  // subtractor and no copy of y.
+  logic signed [WIDTH-1:0] acc_re;
+  logic signed [WIDTH-1:0] acc_im;
+  logic signed [WIDTH-1:0] start_re;
+  logic signed [WIDTH-1:0] start_im;
+  logic                    first_p;
+  logic                    done;
+
+  assign start_re = first_b ? {{8{sample[15]}}, sample[15:0], 12'h7ff} : acc_re;
+  assign start_im = first_b ? {{8{sample[31]}}, sample[31:16], 12'h7ff} : acc_im;
+
+  always_ff @(posedge clk) begin
+    acc_re <= start_re + sum_re + carry_re;
+    acc_im <= start_im + sum_im + carry_im;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_p <= 1'b0;
-      last_p <= 1'b0;
-    end else begin
-      first_p <= first_b;
-      last_p <= last_b;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_re <= ((33'(rr_high) - 33'(ii_high)) <<< 8) + 33'(rr_low) - 33'(ii_low);
-    product_im <= ((33'(ri_high) + 33'(ir_high)) <<< 8) + 33'(ri_low) + 33'(ir_low);
-  end
-
-  // Accumulator
-  // The first position starts from 2048, half of the 2^12 step, so the
-  // rounding at the output is a plain arithmetic shift.
-  logic signed [35:0] acc_re;
-  logic signed [35:0] acc_im;
-  logic               done;
-
-  always_ff @(posedge clk) begin
-    if (first_p) begin
-      acc_re <= 36'sd2048 + 36'(product_re);
-      acc_im <= 36'sd2048 + 36'(product_im);
-    end else begin
-      acc_re <= acc_re + 36'(product_re);
-      acc_im <= acc_im + 36'(product_im);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= last_p;
+      first_p <= first_b;
+      done <= last_b;
     end
   end
 
-  // Received sample of the slot
-  logic [31:0] y_slot;
-  logic        run_slot;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      y_slot <= '0;
-      run_slot <= 1'b0;
-    end else if (first_p) begin
-      y_slot <= sample;
-      run_slot <= running;
-    end
-  end
-
-  // Subtractor
-  function automatic logic [15:0] saturate(input logic signed [24:0] value);
-    if (value > 25'sd32767) begin
+  // Slot result
+  function automatic logic [15:0] saturate(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
       return 16'h7fff;
-    end else if (value < -25'sd32768) begin
+    end else if (value < -24'sd32768) begin
       return 16'h8000;
     end else begin
       return value[15:0];
     end
   endfunction
 
-  logic signed [24:0] error_re;
-  logic signed [24:0] error_im;
+  logic [31:0] result;
+  logic        result_ready;
+  logic        run_slot;
 
-  assign error_re = 25'($signed(y_slot[15:0])) - 25'($signed(acc_re[35:12]));
-  assign error_im = 25'($signed(y_slot[31:16])) - 25'($signed(acc_im[35:12]));
+  always_ff @(posedge clk) begin
+    if (done) begin
+      result <= {saturate(acc_im[35:12]), saturate(acc_re[35:12])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_slot <= 1'b0;
+      result_ready <= 1'b0;
+    end else begin
+      result_ready <= done;
+      if (first_p) begin
+        run_slot <= running;
+      end
+    end
+  end
 
   // A branch that mutes mid-flight drops the samples already in the pipe.
   always_ff @(posedge clk) begin
@@ -269,9 +332,9 @@ module pimc_tap_filter #(
       clean_data <= '0;
       clean_valid <= 1'b0;
     end else begin
-      clean_valid <= done && run_slot && running;
-      if (done) begin
-        clean_data <= {saturate(error_im), saturate(error_re)};
+      clean_valid <= result_ready && run_slot && running;
+      if (result_ready) begin
+        clean_data <= result;
       end
     end
   end
