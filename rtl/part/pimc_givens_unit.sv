@@ -1,4 +1,6 @@
-// Complex Givens rotation of a forgotten factor element and its row input, one element a cycle
+// Complex Givens rotation of a forgotten factor element and its row input, one
+// element a cycle. Each of the four outputs is one tree over three Booth products
+// and the rounding constant, cut at four rows, and then one adder and the clamp.
 module pimc_givens_unit (
   input  logic               clk,
   input  logic signed [17:0] c,
@@ -14,54 +16,64 @@ module pimc_givens_unit (
   output logic signed [23:0] vector_out_im
 );
 
-  localparam logic signed [43:0] HALF = 44'sd32768;
+  localparam int WIDTH = 43;
+  localparam logic [WIDTH-1:0] HALF = WIDTH'(32768);
 
-  logic signed [23:0] data [4];
-  logic signed [17:0] coefficient [3];
-  logic signed [41:0] product [3][4];
-  logic signed [43:0] sum [4];
+  // Output k sums the data words DATA[k] times c, s_re and s_im, negated where NEGATE[k] is set
+  localparam logic [2:0] NEGATE [4] = '{3'b000, 3'b100, 3'b010, 3'b110};
 
-  assign data = '{element_re, element_im, vector_re, vector_im};
-  assign coefficient = '{c, s_re, s_im};
+  logic signed [23:0] data [4][3];
+  logic [WIDTH-1:0]   partial [4][4];
+  logic [WIDTH-1:0]   pair [4][2];
+  logic [WIDTH-1:0]   total [4];
+  logic signed [23:0] result [4];
 
-  // Products of every coefficient with every data word
-  for (genvar i = 0; i < 3; i++) begin : g_coefficient
-    for (genvar j = 0; j < 4; j++) begin : g_data
-      pimc_rls_multiply #(
-        .A_WIDTH (24),
-        .B_WIDTH (18)
-      ) u_multiply (
-        .clk     (clk),
-        .a       (data[j]),
-        .b       (coefficient[i]),
-        .product (product[i][j])
-      );
+  assign data[0] = '{element_re, vector_re, vector_im};
+  assign data[1] = '{element_im, vector_im, vector_re};
+  assign data[2] = '{vector_re, element_re, element_im};
+  assign data[3] = '{vector_im, element_im, element_re};
+
+  for (genvar k = 0; k < 4; k++) begin : g_output
+    pimc_rls_product_sum #(
+      .COUNT    (3),
+      .A_WIDTH  (24),
+      .B_WIDTH  (18),
+      .WIDTH    (WIDTH),
+      .OUT_ROWS (4),
+      .NEGATE   (NEGATE[k]),
+      .OFFSET   (HALF)
+    ) u_tree (
+      .clk    (clk),
+      .a      (data[k]),
+      .b      ('{c, s_re, s_im}),
+      .addend ('{default: '0}),
+      .rows   (partial[k])
+    );
+
+    pimc_rls_compress #(
+      .ROWS     (4),
+      .OUT_ROWS (2),
+      .WIDTH    (WIDTH)
+    ) u_finish (
+      .rows   (partial[k]),
+      .result (pair[k])
+    );
+
+    assign total[k] = pair[k][0] + pair[k][1];
+
+    // Clamp to 24 bits after the shift by 16
+    always_ff @(posedge clk) begin
+      if (total[k][WIDTH-1:39] == '0 || total[k][WIDTH-1:39] == '1) begin
+        result[k] <= total[k][39:16];
+      end else begin
+        result[k] <= total[k][WIDTH-1] ? -24'sd8388608 : 24'sd8388607;
+      end
     end
   end
 
-  // Sums with the rounding constant
-  always_ff @(posedge clk) begin
-    sum[0] <= 44'(product[0][0]) + 44'(product[1][2]) + 44'(product[2][3]) + HALF;
-    sum[1] <= 44'(product[0][1]) + 44'(product[1][3]) - 44'(product[2][2]) + HALF;
-    sum[2] <= 44'(product[0][2]) - 44'(product[1][0]) + 44'(product[2][1]) + HALF;
-    sum[3] <= 44'(product[0][3]) - 44'(product[1][1]) - 44'(product[2][0]) + HALF;
-  end
-
-  // Saturate
-  function automatic logic signed [23:0] saturate(input logic signed [43:0] value);
-    logic signed [27:0] shifted;
-    shifted = 28'(value >>> 16);
-    if (shifted > 28'sd8388607) begin
-      return 24'sd8388607;
-    end else if (shifted < -28'sd8388608) begin
-      return -24'sd8388608;
-    end
-    return 24'(shifted);
-  endfunction
-
-  assign element_out_re = saturate(sum[0]);
-  assign element_out_im = saturate(sum[1]);
-  assign vector_out_re = saturate(sum[2]);
-  assign vector_out_im = saturate(sum[3]);
+  assign element_out_re = result[0];
+  assign element_out_im = result[1];
+  assign vector_out_re = result[2];
+  assign vector_out_im = result[3];
 
 endmodule

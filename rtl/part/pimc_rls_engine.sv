@@ -74,7 +74,7 @@ module pimc_rls_engine #(
 
   localparam int FIRST_ROW = 5;
   localparam int LAST_ROW = FIRST_ROW + 20 * (TAPS - 1);
-  localparam int BACK_START = LAST_ROW + 26;
+  localparam int BACK_START = LAST_ROW + 27;
   localparam int LAST_STEP = BACK_START + 10 * TAPS;
   localparam int START_COUNT = 25;
   localparam int LOAD_COUNT = 31;
@@ -278,7 +278,7 @@ module pimc_rls_engine #(
   token_t     diag_new;
   token_t     read_line [1:4];
   token_t     diag_line [1:4];
-  token_t     rotate_line [0:3];
+  token_t     rotate_line [0:2];
   logic [1:0] row_ident;
   logic [5:0] read_address [2];
   logic [63:0] read_data [2];
@@ -338,7 +338,7 @@ module pimc_rls_engine #(
       end else begin
         rotate_line[0] <= '0;
       end
-      for (int stage = 1; stage <= 3; stage++) begin
+      for (int stage = 1; stage <= 2; stage++) begin
         rotate_line[stage] <= rotate_line[stage - 1];
       end
     end
@@ -525,10 +525,10 @@ module pimc_rls_engine #(
           write_address[b] <= INVERSE_BASE + 6'(row_line[8].row);
           write_data[b] <= ident_line[8] ? '0 : {32'(root_sh), 14'd0, root_g};
         end
-        if (running && rotate_line[3].valid && rotate_line[3].branch == 1'(b)) begin
-          write_enable[b] <= rotate_line[3].write_ok;
-          write_address[b] <= rotate_line[3].address;
-          if (rotate_line[3].diag) begin
+        if (running && rotate_line[2].valid && rotate_line[2].branch == 1'(b)) begin
+          write_enable[b] <= rotate_line[2].write_ok;
+          write_address[b] <= rotate_line[2].address;
+          if (rotate_line[2].diag) begin
             write_data[b] <= pack_word(element_out_re, 24'sd0);
           end else begin
             write_data[b] <= pack_word(element_out_re, element_out_im);
@@ -841,14 +841,14 @@ module pimc_rls_engine #(
             end
           end
         end
-      end else if (running && rotate_line[3].valid && rotate_line[3].branch == 1'(b)
-                   && rotate_line[3].write_ok && !rotate_line[3].diag) begin
-        if (rotate_line[3].column == 4'd8) begin
+      end else if (running && rotate_line[2].valid && rotate_line[2].branch == 1'(b)
+                   && rotate_line[2].write_ok && !rotate_line[2].diag) begin
+        if (rotate_line[2].column == 4'd8) begin
           vz_re[b] <= vector_out_re;
           vz_im[b] <= vector_out_im;
         end else begin
-          v_re[b][3'(rotate_line[3].column)] <= vector_out_re;
-          v_im[b][3'(rotate_line[3].column)] <= vector_out_im;
+          v_re[b][3'(rotate_line[2].column)] <= vector_out_re;
+          v_im[b][3'(rotate_line[2].column)] <= vector_out_im;
         end
       end
     end
@@ -857,10 +857,10 @@ module pimc_rls_engine #(
   // Accumulators: z[r] from the rotation, then the back-substitution products
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (running && rotate_line[3].valid && rotate_line[3].branch == 1'(b)
-          && rotate_line[3].column == 4'd8) begin
-        acc_re[b][rotate_line[3].row] <= (ACC_WIDTH'(element_out_re) <<< 16) + ACC_WIDTH'(32768);
-        acc_im[b][rotate_line[3].row] <= (ACC_WIDTH'(element_out_im) <<< 16) + ACC_WIDTH'(32768);
+      if (running && rotate_line[2].valid && rotate_line[2].branch == 1'(b)
+          && rotate_line[2].column == 4'd8) begin
+        acc_re[b][rotate_line[2].row] <= (ACC_WIDTH'(element_out_re) <<< 16) + ACC_WIDTH'(32768);
+        acc_im[b][rotate_line[2].row] <= (ACC_WIDTH'(element_out_im) <<< 16) + ACC_WIDTH'(32768);
       end
       if (mac_valid[3] && mac_branch[3] == 1'(b)) begin
         acc_re[b][mac_row[3]] <= acc_re[b][mac_row[3]] - ACC_WIDTH'(wide_product[0])

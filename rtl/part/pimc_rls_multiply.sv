@@ -1,4 +1,4 @@
-// Signed multiplier in two register stages: two half products, then their sum
+// Signed multiplier in two register stages: carry-save product, then its sum
 module pimc_rls_multiply #(
   parameter int A_WIDTH = 24,
   parameter int B_WIDTH = 18
@@ -9,17 +9,23 @@ module pimc_rls_multiply #(
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int LOW = B_WIDTH / 2;
-  localparam int HIGH = B_WIDTH - LOW;
   localparam int WIDTH = A_WIDTH + B_WIDTH;
 
-  logic signed [A_WIDTH+LOW:0]    low_part;
-  logic signed [A_WIDTH+HIGH-1:0] high_part;
+  logic [WIDTH-1:0] rows [2];
+
+  pimc_rls_product_sum #(
+    .A_WIDTH (A_WIDTH),
+    .B_WIDTH (B_WIDTH)
+  ) u_tree (
+    .clk    (clk),
+    .a      ('{a}),
+    .b      ('{b}),
+    .addend ('{default: '0}),
+    .rows   (rows)
+  );
 
   always_ff @(posedge clk) begin
-    low_part <= a * $signed({1'b0, b[LOW-1:0]});
-    high_part <= a * $signed(b[B_WIDTH-1:LOW]);
-    product <= (WIDTH'(high_part) <<< LOW) + WIDTH'(low_part);
+    product <= rows[0] + rows[1];
   end
 
 endmodule

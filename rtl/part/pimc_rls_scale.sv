@@ -10,25 +10,36 @@ module pimc_rls_scale (
   output logic signed [23:0] result [3]
 );
 
-  logic [4:0]         shift_1;
-  logic [4:0]         shift_2;
-  logic [2:0]         valid;
-  logic [2:0]         narrow_line;
-  logic signed [42:0] product [3];
-  logic signed [42:0] shifted [3];
-  logic signed [42:0] rounded [3];
+  localparam int WIDTH = 43;
 
-  // Multiply
+  logic [4:0]       round_bit;
+  logic [4:0]       shift_1;
+  logic [4:0]       shift_2;
+  logic [1:0]       valid;
+  logic [1:0]       narrow_line;
+  logic [WIDTH-1:0] rows [3][2];
+  logic [WIDTH-1:0] total [3];
+
+  // The rounding constant 2^(k-1) enters the product tree
+  assign round_bit = 5'(6'sd14 + (sh >>> 1));
+
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-    pimc_rls_multiply #(
+    pimc_rls_product_sum #(
       .A_WIDTH (24),
-      .B_WIDTH (19)
-    ) u_multiply (
-      .clk     (clk),
-      .a       (value[lane]),
-      .b       ($signed({1'b0, g})),
-      .product (product[lane])
+      .B_WIDTH (19),
+      .WIDTH   (WIDTH),
+      .ADDENDS (1)
+    ) u_tree (
+      .clk    (clk),
+      .a      ('{value[lane]}),
+      .b      ('{$signed({1'b0, g})}),
+      .addend ('{WIDTH'(1) << round_bit, '0}),
+      .rows   (rows[lane])
     );
+
+    always_ff @(posedge clk) begin
+      total[lane] <= rows[lane][0] + rows[lane][1];
+    end
   end
 
   // Control line
@@ -36,48 +47,33 @@ module pimc_rls_scale (
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[1:0], start};
+      valid <= {valid[0], start};
     end
   end
 
   always_ff @(posedge clk) begin
-    shift_1 <= 5'(6'sd14 + (sh >>> 1));
+    shift_1 <= round_bit + 5'd1;
     shift_2 <= shift_1;
-    narrow_line <= {narrow_line[1:0], narrow};
+    narrow_line <= {narrow_line[0], narrow};
   end
 
-  // Round in two steps: shift by k - 1, then add one and drop a bit
+  // Shift, clamp and hold
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 3; lane++) begin
-      shifted[lane] <= product[lane] >>> shift_2;
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 3; lane++) begin
-      rounded[lane] = (shifted[lane] + 43'sd1) >>> 1;
-    end
-  end
-
-  // Saturate and hold
-  always_ff @(posedge clk) begin
-    if (valid[2]) begin
+    if (valid[1]) begin
       for (int lane = 0; lane < 3; lane++) begin
-        if (narrow_line[2]) begin
-          if (rounded[lane] > 43'sd131071) begin
-            result[lane] <= 24'sd131071;
-          end else if (rounded[lane] < -43'sd131072) begin
-            result[lane] <= -24'sd131072;
+        logic signed [WIDTH-1:0] shifted;
+        shifted = $signed(total[lane]) >>> shift_2;
+        if (narrow_line[1]) begin
+          if (shifted[WIDTH-1:17] == '0 || shifted[WIDTH-1:17] == '1) begin
+            result[lane] <= 24'($signed(shifted[17:0]));
           end else begin
-            result[lane] <= 24'(rounded[lane]);
+            result[lane] <= shifted[WIDTH-1] ? -24'sd131072 : 24'sd131071;
           end
         end else begin
-          if (rounded[lane] > 43'sd8388607) begin
-            result[lane] <= 24'sd8388607;
-          end else if (rounded[lane] < -43'sd8388608) begin
-            result[lane] <= -24'sd8388608;
+          if (shifted[WIDTH-1:23] == '0 || shifted[WIDTH-1:23] == '1) begin
+            result[lane] <= shifted[23:0];
           end else begin
-            result[lane] <= 24'(rounded[lane]);
+            result[lane] <= shifted[WIDTH-1] ? -24'sd8388608 : 24'sd8388607;
           end
         end
       end
