@@ -1,8 +1,10 @@
 // Basis generator. A transmit sample taken at a slot enters the pipeline one
 // term per cycle, term 0 first, in the eight cycles after the take. Every
 // term passes three complex multiplies (u_a * u_b, then times conj(u_c), then
-// times C + jS from the NCO), each as partial products, a rounded sum and a
-// saturation stage, so term t leaves 10 cycles after it entered.
+// times C + jS from the NCO). Each multiply reduces its Booth rows to carry
+// and sum in one stage, adds the upper bits and the carry out of the rounded-off
+// bits in the next, and finishes the carry and saturates in the third, so
+// term t leaves 10 cycles after it entered.
 module pimc_basis_gen (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,20 +18,107 @@ module pimc_basis_gen (
 );
 
   localparam int LATENCY = 10;
+  localparam int WIDTH = 33;
 
-  logic        active;
-  logic [2:0]  position;
-  logic [1:0]  index_a;
-  logic [1:0]  index_b;
-  logic [1:0]  index_c;
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
-  logic [31:0] conj_operand [4];
-  logic [15:0] cosine;
-  logic [15:0] sine;
-  logic [31:0] multiplicand [3];
-  logic [31:0] multiplier [3];
-  logic [31:0] product [3];
+  typedef logic [WIDTH-1:0] row_t;
+  typedef row_t rows_t [18];
+  typedef row_t product_rows_t [9];
+
+  // Radix-4 digits of one 16-bit value, as one, two and negative flags
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negative;
+  } digits_t;
+
+  function automatic digits_t booth_digits(input logic [15:0] value);
+    logic [16:0] extended;
+    extended = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      logic [2:0] group;
+      group = extended[2*digit +: 3];
+      booth_digits.one[digit] = group[1] ^ group[0];
+      booth_digits.two[digit] = group == 3'b011 || group == 3'b100;
+      booth_digits.negative[digit] = group[2];
+    end
+  endfunction
+
+  // Both sign corrections of a complex product and half of the rounding half
+  // of RND(x, 15). The other 2^13 goes into the second product's sign row,
+  // because bit 14 of either sign row is taken by the last digit's sign.
+  function automatic row_t correction();
+    row_t sum;
+    sum = row_t'(1) << 13;
+    for (int digit = 0; digit < 8; digit++) begin
+      sum -= row_t'(2) << (16 + 2*digit);
+    end
+    return sum;
+  endfunction
+
+  localparam row_t CORRECTION = correction();
+
+  // Rows of a * d, negated when flip is set. The top bit of each row is
+  // inverted and the correction takes back the sign extension, so every row
+  // stays 17 bits wide.
+  function automatic product_rows_t booth_rows(input logic [15:0] a, input digits_t d, input logic flip);
+    product_rows_t rows;
+    rows[8] = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      logic [16:0] magnitude;
+      logic [16:0] value;
+      logic        invert;
+      invert = d.negative[digit] ^ flip;
+      magnitude = d.one[digit] ? {a[15], a} : d.two[digit] ? {a, 1'b0} : 17'd0;
+      value = invert ? ~magnitude : magnitude;
+      rows[digit] = '0;
+      rows[digit][2*digit +: 17] = {~value[16], value[15:0]};
+      rows[8][2*digit] = invert;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [2*WIDTH-1:0] reduce(input rows_t rows);
+    rows_t level;
+    int    count;
+    level = rows;
+    count = 18;
+    while (count > 2) begin
+      rows_t next_level;
+      int    next_count;
+      next_count = 0;
+      for (int row = 0; row + 2 < count; row += 3) begin
+        next_level[next_count] = level[row] ^ level[row+1] ^ level[row+2];
+        next_level[next_count+1] = ((level[row] & level[row+1]) | (level[row] & level[row+2])
+                                    | (level[row+1] & level[row+2])) << 1;
+        next_count += 2;
+      end
+      for (int row = count - count % 3; row < count; row++) begin
+        next_level[next_count] = level[row];
+        next_count++;
+      end
+      level = next_level;
+      count = next_count;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  logic               active;
+  logic [2:0]         position;
+  logic [1:0]         index_a;
+  logic [1:0]         index_b;
+  logic [1:0]         index_c;
+  logic [31:0]        operand_a;
+  digits_t            operand_b_re;
+  digits_t            operand_b_im;
+  logic [31:0]        conj_operand [3];
+  digits_t            conj_re;
+  digits_t            conj_im;
+  digits_t            cosine;
+  digits_t            sine;
+  logic [31:0]        multiplicand [3];
+  digits_t            multiplier_re [3];
+  digits_t            multiplier_im [3];
+  logic [31:0]        product [3];
   logic [LATENCY-1:0] valid_pipe;
 
   // Term sequence
@@ -53,11 +142,13 @@ module pimc_basis_gen (
 
   always_ff @(posedge clk) begin
     operand_a <= sample[32*index_a +: 32];
-    operand_b <= sample[32*index_b +: 32];
+    operand_b_re <= booth_digits(sample[32*index_b +: 16]);
+    operand_b_im <= booth_digits(sample[32*index_b + 16 +: 16]);
     conj_operand[0] <= sample[32*index_c +: 32];
     conj_operand[1] <= conj_operand[0];
     conj_operand[2] <= conj_operand[1];
-    conj_operand[3] <= conj_operand[2];
+    conj_re <= booth_digits(conj_operand[2][15:0]);
+    conj_im <= booth_digits(conj_operand[2][31:16]);
   end
 
   pimc_nco u_nco (
@@ -71,89 +162,90 @@ module pimc_basis_gen (
   );
 
   // Complex multiplies
+  // Unit 1 takes conj(u_c) by adding pi * ci into the real part and taking
+  // pr * ci off the imaginary part, with the digits of u_c as they are.
   assign multiplicand[0] = operand_a;
-  assign multiplier[0] = operand_b;
+  assign multiplier_re[0] = operand_b_re;
+  assign multiplier_im[0] = operand_b_im;
   assign multiplicand[1] = product[0];
-  assign multiplier[1] = conj_operand[3];
+  assign multiplier_re[1] = conj_re;
+  assign multiplier_im[1] = conj_im;
   assign multiplicand[2] = product[1];
-  assign multiplier[2] = {sine, cosine};
+  assign multiplier_re[2] = cosine;
+  assign multiplier_im[2] = sine;
 
   for (genvar unit = 0; unit < 3; unit++) begin : g_multiply
-    logic signed [15:0] x_re;
-    logic signed [15:0] x_im;
-    logic        [15:0] y_re;
-    logic        [15:0] y_im;
-    logic signed [24:0] rr_low;
-    logic signed [24:0] ii_low;
-    logic signed [24:0] ri_low;
-    logic signed [24:0] ir_low;
-    logic signed [23:0] rr_high;
-    logic signed [23:0] ii_high;
-    logic signed [23:0] ri_high;
-    logic signed [23:0] ir_high;
-    logic signed [33:0] rr;
-    logic signed [33:0] ii;
-    logic signed [33:0] ri;
-    logic signed [33:0] ir;
-    logic signed [18:0] re_sum;
-    logic signed [18:0] im_sum;
-    logic signed [18:0] re_round;
-    logic signed [18:0] im_round;
-    logic        [15:0] re_sat;
-    logic        [15:0] im_sat;
+    localparam logic CONJUGATE = unit == 1;
 
-    assign x_re = multiplicand[unit][15:0];
-    assign x_im = multiplicand[unit][31:16];
-    assign y_re = multiplier[unit][15:0];
-    assign y_im = multiplier[unit][31:16];
+    rows_t              rows_re;
+    rows_t              rows_im;
+    row_t               sum_re;
+    row_t               carry_re;
+    row_t               sum_im;
+    row_t               carry_im;
+    logic        [17:0] upper_re;
+    logic        [17:0] upper_im;
+    logic               round_carry_re;
+    logic               round_carry_im;
+    logic        [17:0] rounded_re;
+    logic        [17:0] rounded_im;
+    logic        [15:0] saturated_re;
+    logic        [15:0] saturated_im;
 
-    // Partial products on the low and high bytes of y
-    always_ff @(posedge clk) begin
-      rr_low <= x_re * $signed({1'b0, y_re[7:0]});
-      ii_low <= x_im * $signed({1'b0, y_im[7:0]});
-      ri_low <= x_re * $signed({1'b0, y_im[7:0]});
-      ir_low <= x_im * $signed({1'b0, y_re[7:0]});
-      rr_high <= x_re * $signed(y_re[15:8]);
-      ii_high <= x_im * $signed(y_im[15:8]);
-      ri_high <= x_re * $signed(y_im[15:8]);
-      ir_high <= x_im * $signed(y_re[15:8]);
+    always_comb begin
+      product_rows_t first_rows;
+      product_rows_t second_rows;
+      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_re[unit], 1'b0);
+      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_im[unit], !CONJUGATE);
+      for (int row = 0; row < 9; row++) begin
+        rows_re[row] = first_rows[row];
+        rows_re[9 + row] = second_rows[row];
+      end
+      rows_re[8] |= CORRECTION;
+      rows_re[17][13] = 1'b1;
+      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_im[unit], CONJUGATE);
+      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_re[unit], 1'b0);
+      for (int row = 0; row < 9; row++) begin
+        rows_im[row] = first_rows[row];
+        rows_im[9 + row] = second_rows[row];
+      end
+      rows_im[8] |= CORRECTION;
+      rows_im[17][13] = 1'b1;
     end
 
-    // Exact sums, rounded by 15 bits
-    assign rr = {{2{rr_high[23]}}, rr_high, 8'd0} + {{9{rr_low[24]}}, rr_low};
-    assign ii = {{2{ii_high[23]}}, ii_high, 8'd0} + {{9{ii_low[24]}}, ii_low};
-    assign ri = {{2{ri_high[23]}}, ri_high, 8'd0} + {{9{ri_low[24]}}, ri_low};
-    assign ir = {{2{ir_high[23]}}, ir_high, 8'd0} + {{9{ir_low[24]}}, ir_low};
-
-    if (unit == 1) begin : g_conj
-      assign re_sum = 19'((rr + ii + 34'sd16384) >>> 15);
-      assign im_sum = 19'((ir - ri + 34'sd16384) >>> 15);
-    end else begin : g_plain
-      assign re_sum = 19'((rr - ii + 34'sd16384) >>> 15);
-      assign im_sum = 19'((ri + ir + 34'sd16384) >>> 15);
+    // Carry and sum rows
+    always_ff @(posedge clk) begin
+      {carry_re, sum_re} <= reduce(rows_re);
+      {carry_im, sum_im} <= reduce(rows_im);
     end
 
+    // Upper bits and the carry out of the 15 bits rounded off
     always_ff @(posedge clk) begin
-      re_round <= re_sum;
-      im_round <= im_sum;
+      upper_re <= sum_re[32:15] + carry_re[32:15];
+      upper_im <= sum_im[32:15] + carry_im[32:15];
+      round_carry_re <= ({1'b0, sum_re[14:0]} + {1'b0, carry_re[14:0]}) >> 15;
+      round_carry_im <= ({1'b0, sum_im[14:0]} + {1'b0, carry_im[14:0]}) >> 15;
     end
 
     // Saturation to 16 bits
+    assign rounded_re = upper_re + 18'(round_carry_re);
+    assign rounded_im = upper_im + 18'(round_carry_im);
+
     always_comb begin
-      if (re_round[18:15] == 4'b0000 || re_round[18:15] == 4'b1111) begin
-        re_sat = re_round[15:0];
+      if (rounded_re[17:15] == 3'b000 || rounded_re[17:15] == 3'b111) begin
+        saturated_re = rounded_re[15:0];
       end else begin
-        re_sat = {re_round[18], {15{~re_round[18]}}};
+        saturated_re = {rounded_re[17], {15{~rounded_re[17]}}};
       end
-      if (im_round[18:15] == 4'b0000 || im_round[18:15] == 4'b1111) begin
-        im_sat = im_round[15:0];
+      if (rounded_im[17:15] == 3'b000 || rounded_im[17:15] == 3'b111) begin
+        saturated_im = rounded_im[15:0];
       end else begin
-        im_sat = {im_round[18], {15{~im_round[18]}}};
+        saturated_im = {rounded_im[17], {15{~rounded_im[17]}}};
       end
     end
 
     always_ff @(posedge clk) begin
-      product[unit] <= {im_sat, re_sat};
+      product[unit] <= {saturated_im, saturated_re};
     end
   end
 
