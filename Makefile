@@ -1,0 +1,173 @@
+# Penang-PIMC implementation flow
+
+SHELL := /bin/bash
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+LEVELS = pimc_part pimc_top
+
+include flow/files.mk
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# The first threshold voltage named gives the flops, ties and clock buffers.
+ASAP7_USE_VT ?= LVT RVT
+PRIMARY_VT = $(patsubst %VT,%,$(firstword $(ASAP7_USE_VT)))
+
+corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIB_SS = $(strip $(call corner_libs,SS))
+LIB_TT = $(strip $(call corner_libs,TT))
+LIB_FF = $(strip $(call corner_libs,FF))
+DFF_LIB_SS = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(ASAP7_USE_VT))_SS_nldm_220123.lib
+
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEFS = $(foreach vt,$(ASAP7_USE_VT),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+# Register files have a typical view only, used at every corner.
+pimc_part_MACROS = fakeregfile_64x64
+pimc_top_MACROS = fakeregfile_128x64
+macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
+
+export PLATFORM_DIR TECH_LEF SC_LEFS LIB_SS LIB_TT LIB_FF THREADS
+
+# Content stamps
+# A stage output depends on its stamp only. The stamp is rewritten when the
+# hash of its prerequisites or of STAMP_SETTINGS changes, and keeps its date
+# otherwise, so a rebuild that gives the same bytes stops there.
+%.stamp: FORCE
+	@$(PYTHON) flow/stamp.py $@ --settings '$(STAMP_SETTINGS)' $(filter-out FORCE,$^)
+
+FORCE:
+
+YOSYS_VERSION = $(shell $(YOSYS) -V)
+OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | tail -n 1)
+
+# Synthesis
+CLOCK_PERIOD_PS = 941
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+define synth_level
+$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $($(1)_RTL) $($(1)_BLACKBOX_MODULES)
+$(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $($(1)_RTL) $($(1)_BLACKBOX_RTL) $(LIB_SS) $(call macro_libs,$(1))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@echo "synth $(1): log in $(BUILD)/$(1)/1_synth.log"
+	@DESIGN=$(1) \
+	RTL_FILES="$($(1)_RTL)" \
+	BLACKBOX_FILES="$($(1)_BLACKBOX_RTL)" \
+	BLACKBOX_MODULES="$($(1)_BLACKBOX_MODULES)" \
+	LIB_FILES="$(LIB_SS)" \
+	DFF_LIB_FILE="$(DFF_LIB_SS)" \
+	MACRO_LIB_FILES="$(call macro_libs,$(1))" \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H" \
+	TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_$(PRIMARY_VT) L" \
+	MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y" \
+	ABC_DRIVER_CELL=BUFx2_ASAP7_75t_$(PRIMARY_VT) \
+	STAT_REPORT=$(BUILD)/$(1)/1_synth.stat.txt \
+	CHECK_REPORT=$(BUILD)/$(1)/1_synth.check.txt \
+	RESULT=$$@ \
+	TMPDIR=/tmp \
+	$(YOSYS) -q -l $(BUILD)/$(1)/1_synth.log -c flow/synth/synth.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+synth-part: $(BUILD)/pimc_part/1_synth.v
+synth-top: $(BUILD)/pimc_top/1_synth.v
+
+# Constraint check on a netlist (sta) or a placed database (openroad), one
+# session for each mode
+CHECK_MODES = func shift
+check_tool = $(if $(filter %.odb,$(1)),$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS),sta -no_init -exit)
+
+define check_stage
+	@for mode in $(CHECK_MODES); do \
+	  SIGNOFF_MODE=$$mode DESIGN=$(1) STAGE=$(2) SDC=flow/sdc/$(1).sdc \
+	  LIB_FILES="$(LIB_SS) $(call macro_libs,$(1))" \
+	  $(call check_tool,$(2)) flow/check_stage.tcl > $(basename $(2)).check_$$mode.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(note|mode|worst|tns|FAIL|CHECK)' $(basename $(2)).check_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+endef
+
+check-synth-part: $(BUILD)/pimc_part/1_synth.v
+	$(call check_stage,pimc_part,$<)
+
+check-synth-top: $(BUILD)/pimc_top/1_synth.v
+	$(call check_stage,pimc_top,$<)
+
+# Layout stages (2_floorplan.odb, 3_pdn.odb, 4_place.odb) come from the layout include.
+-include flow/layout.mk
+
+place-part: $(BUILD)/pimc_part/4_place.odb
+place-top: $(BUILD)/pimc_top/4_place.odb
+
+# Partition views for the top, one session for each corner
+VIEWS = $(BUILD)/pimc_part/views
+VIEW_CORNERS = SS TT FF
+
+$(VIEWS)/pimc_part.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(ASAP7_USE_VT) $(VIEW_CORNERS)
+$(VIEWS)/pimc_part.stamp: $(BUILD)/pimc_part/4_place.odb flow/views/write_views.tcl flow/sdc/pimc_part.sdc \
+  $(LIB_SS) $(LIB_TT) $(LIB_FF) $(call macro_libs,pimc_part)
+
+$(VIEWS)/pimc_part.lef: $(VIEWS)/pimc_part.stamp
+	for corner in $(VIEW_CORNERS); do \
+	  DATABASE=$(BUILD)/pimc_part/4_place.odb SDC=flow/sdc/pimc_part.sdc VIEWS=$(VIEWS) CORNER=$$corner \
+	  LIB_FILES="$(call corner_libs,$$corner) $(call macro_libs,pimc_part)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views/write_views.tcl \
+	    > $(VIEWS)/write_views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/write_views_$$corner.log; exit 1; }; \
+	done
+
+views-part: $(VIEWS)/pimc_part.lef
+
+# Early sign-off: constraints and taps, from the placed database where the
+# layout stages exist and from the netlist otherwise
+EARLY_STAGE ?= $(if $(wildcard flow/layout.mk),4_place.odb,1_synth.v)
+
+early-part: $(BUILD)/pimc_part/$(EARLY_STAGE)
+	$(SIGNOFF) run signoff/pimc_part.toml --early $<
+
+early-top: $(BUILD)/pimc_top/$(EARLY_STAGE)
+	$(SIGNOFF) run signoff/pimc_top.toml --early $<
+
+# Continuous integration: the partition through global placement, then the
+# constraints, macros and supplies checked on the placed database
+ci-flow: $(BUILD)/pimc_part/4_place.odb
+	$(call check_stage,pimc_part,$<)
+
+# Lists for the signoff design files
+print-files-%:
+	@echo $($*_RTL)
+
+check-files:
+	@listed="$(sort $(COMMON_RTL) $(MEM_RTL) $(PART_RTL) $(TOP_RTL))"; \
+	found="$(sort $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/part/*.sv rtl/top/*.sv))"; \
+	status=0; \
+	for file in $$found; do [[ " $$listed " == *" $$file "* ]] || { echo "not listed: $$file"; status=1; }; done; \
+	for file in $$listed; do [[ -f $$file ]] || { echo "missing: $$file"; status=1; }; done; \
+	exit $$status
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+.PHONY: synth-part synth-top check-synth-part check-synth-top place-part place-top views-part \
+  early-part early-top ci-flow check-files FORCE

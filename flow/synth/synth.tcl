@@ -1,0 +1,76 @@
+# Hierarchical synthesis of one level for the slow corner
+yosys -import
+
+set top $::env(DESIGN)
+set result $::env(RESULT)
+set period $::env(CLOCK_PERIOD_PS)
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $pattern
+}
+
+# Cell libraries
+foreach lib $::env(LIB_FILES) {
+  read_liberty -lib -overwrite -setattr liberty_cell $lib
+}
+foreach lib $::env(MACRO_LIB_FILES) {
+  read_liberty -lib -overwrite $lib
+}
+
+# Read RTL
+set slang_args [list --top $top --keep-hierarchy --ignore-initial]
+foreach module $::env(BLACKBOX_MODULES) {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES) {*}$::env(BLACKBOX_FILES)
+hierarchy -check -top $top
+
+# Coarse synthesis, hierarchy kept
+synth -top $top -run :fine -booth
+foreach module $::env(BLACKBOX_MODULES) {
+  blackbox $module
+}
+
+# Fine synthesis
+# The generic ABC pass is skipped so that the Liberty mapping below sees the
+# whole adder and multiplier structure, and adders get a Kogge-Stone carry
+# instead of the ripple default.
+synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
+chformal -remove
+delete t:\$print
+
+# Flop names
+# Each flop takes the name of the register bit it drives, before mapping, so
+# that equivalence checking can pair registers by name.
+splitnets
+yosys rename -wire t:\$_*DFF*
+opt -purge
+
+# Flops
+# Only flops with a scan twin are allowed: the x4 part has none. The reset
+# synchronizers' asynchronous flops land on DFFASRHQNx1 with SETN tied high.
+dfflibmap -liberty $::env(DFF_LIB_FILE) -dont_use DFFHQx4* -dont_use DFFHQNx3* -dont_use DFFL* {*}$dont_use
+opt
+setundef -zero
+
+# Logic
+set constraints [file rootname $result].abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $handle "set_load 3.9"
+close $handle
+abc -D $period -constr $constraints {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]] {*}$dont_use
+opt_clean -purge
+
+# Netlist cleanup
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports
+tee -o $::env(CHECK_REPORT) check -mapped
+tee -o $::env(STAT_REPORT) stat {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]] {*}[concat {*}[lmap lib $::env(MACRO_LIB_FILES) {list -liberty $lib}]]
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $result
