@@ -42,6 +42,10 @@ SC_LEFS = $(foreach vt,$(ASAP7_USE_VT),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,
 pimc_part_MACROS = fakeregfile_64x64
 pimc_top_MACROS = fakeregfile_128x64
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Both memory wrappers are in every level's list, so synthesis reads both
+# register files as black boxes.
+SYNTH_MACRO_LIBS = $(call macro_libs,pimc_part) $(call macro_libs,pimc_top)
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 
 export PLATFORM_DIR TECH_LEF SC_LEFS LIB_SS LIB_TT LIB_FF THREADS
@@ -64,7 +68,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 define synth_level
 $(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $($(1)_RTL) $($(1)_BLACKBOX_MODULES)
-$(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $($(1)_RTL) $($(1)_BLACKBOX_RTL) $(LIB_SS) $(call macro_libs,$(1))
+$(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $($(1)_RTL) $($(1)_BLACKBOX_RTL) $(LIB_SS) $(SYNTH_MACRO_LIBS)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@echo "synth $(1): log in $(BUILD)/$(1)/1_synth.log"
@@ -74,7 +78,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	BLACKBOX_MODULES="$($(1)_BLACKBOX_MODULES)" \
 	LIB_FILES="$(LIB_SS)" \
 	DFF_LIB_FILE="$(DFF_LIB_SS)" \
-	MACRO_LIB_FILES="$(call macro_libs,$(1))" \
+	MACRO_LIB_FILES="$(SYNTH_MACRO_LIBS)" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H" \

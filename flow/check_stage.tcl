@@ -52,8 +52,24 @@ if {[llength $held_gates]} {
   puts "note: [llength $held_gates] clock gates held open by test_mode are checked with SE at 0"
 }
 
+# Black boxes
+# A hardened block without its timing view has no arcs, so the paths through
+# it end unconstrained. Those are left to the run with views.
+set black_boxes {}
+foreach inst [get_cells -hierarchical *] {
+  if {[$inst is_leaf] && [$inst liberty_cell] eq "NULL"} {
+    lappend black_boxes [get_full_name $inst]
+  }
+}
+set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
+if {[llength $black_boxes]} {
+  puts "note: unconstrained endpoints not judged, black boxes [join $black_boxes]"
+} else {
+  lappend checks -unconstrained_endpoints
+}
+
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose {*}$checks
 set problems {}
 foreach line [split [sta::redirect_string_end] "\n"] {
   if {[regexp {differs from constraint value of 0 on pin (\S+)\.$} $line -> pin] && $pin in $held_gates} continue

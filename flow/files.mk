@@ -49,7 +49,8 @@ TOP_RTL = \
 
 pimc_part_RTL = $(COMMON_RTL) $(MEM_RTL) $(PART_RTL)
 
-# The partition stays a black box at the top: only its port list is read.
+# The partition stays a black box at the top. Its files are parsed so that
+# its ports are known, but nothing below it is elaborated.
 pimc_top_RTL = $(COMMON_RTL) $(MEM_RTL) $(TOP_RTL)
-pimc_top_BLACKBOX_RTL = rtl/part/pimc_part.sv
+pimc_top_BLACKBOX_RTL = $(PART_RTL)
 pimc_top_BLACKBOX_MODULES = pimc_part

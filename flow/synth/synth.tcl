@@ -18,6 +18,8 @@ foreach lib $::env(MACRO_LIB_FILES) {
 }
 
 # Read RTL
+# A hardened block is left as a bare instance: its files are parsed for the
+# ports, and the netlist names it without a body.
 set slang_args [list --top $top --keep-hierarchy --ignore-initial]
 foreach module $::env(BLACKBOX_MODULES) {
   lappend slang_args --blackboxed-module $module
@@ -25,11 +27,18 @@ foreach module $::env(BLACKBOX_MODULES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES) {*}$::env(BLACKBOX_FILES)
 hierarchy -check -top $top
 
+# The front end records every parameter of a bare instance, defaults too.
+# The block's views have none, so they are removed.
+foreach module $::env(BLACKBOX_MODULES) {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach parameter [lsort -unique [regexp -all -inline {parameter \\(\S+)} $cells]] {
+    if {[string match "parameter*" $parameter]} continue
+    setparam -unset $parameter t:$module
+  }
+}
+
 # Coarse synthesis, hierarchy kept
 synth -top $top -run :fine -booth
-foreach module $::env(BLACKBOX_MODULES) {
-  blackbox $module
-}
 
 # Fine synthesis
 # The generic ABC pass is skipped so that the Liberty mapping below sees the
