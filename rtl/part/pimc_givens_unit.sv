@@ -1,6 +1,7 @@
 // Complex Givens rotation of a forgotten factor element and its row input, one
 // element a cycle. Each of the four outputs is one tree over three Booth products
-// and the rounding constant, cut at four rows, and then one adder and the clamp.
+// and the rounding constant, cut at five rows, and then one adder; the clamp
+// follows the sum register.
 module pimc_givens_unit (
   input  logic               clk,
   input  logic signed [17:0] c,
@@ -23,7 +24,7 @@ module pimc_givens_unit (
   localparam logic [2:0] NEGATE [4] = '{3'b000, 3'b100, 3'b010, 3'b110};
 
   logic signed [23:0] data [4][3];
-  logic [WIDTH-1:0]   partial [4][4];
+  logic [WIDTH-1:0]   partial [4][5];
   logic [WIDTH-1:0]   pair [4][2];
   logic [WIDTH-1:0]   total [4];
   logic signed [23:0] result [4];
@@ -39,7 +40,7 @@ module pimc_givens_unit (
       .A_WIDTH  (24),
       .B_WIDTH  (18),
       .WIDTH    (WIDTH),
-      .OUT_ROWS (4),
+      .OUT_ROWS (5),
       .NEGATE   (NEGATE[k]),
       .OFFSET   (HALF)
     ) u_tree (
@@ -51,7 +52,7 @@ module pimc_givens_unit (
     );
 
     pimc_rls_compress #(
-      .ROWS     (4),
+      .ROWS     (5),
       .OUT_ROWS (2),
       .WIDTH    (WIDTH)
     ) u_finish (
@@ -59,14 +60,16 @@ module pimc_givens_unit (
       .result (pair[k])
     );
 
-    assign total[k] = pair[k][0] + pair[k][1];
+    always_ff @(posedge clk) begin
+      total[k] <= pair[k][0] + pair[k][1];
+    end
 
     // Clamp to 24 bits after the shift by 16
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (total[k][WIDTH-1:39] == '0 || total[k][WIDTH-1:39] == '1) begin
-        result[k] <= total[k][39:16];
+        result[k] = total[k][39:16];
       end else begin
-        result[k] <= total[k][WIDTH-1] ? -24'sd8388608 : 24'sd8388607;
+        result[k] = total[k][WIDTH-1] ? -24'sd8388608 : 24'sd8388607;
       end
     end
   end

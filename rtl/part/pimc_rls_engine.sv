@@ -41,7 +41,8 @@ module pimc_rls_engine #(
   //
   // Cycle table, in steps from the processing start (frame pulse + 26). Row r of
   // branch b starts at B = 5 + 20 r + 10 b. A row reads its factor words at B-5 and
-  // B+8 to B+16 and must hand column r+1 to the next row by B+19.
+  // B+8 to B+16 and must hand column r+1 to the next row by B+19. The rotation
+  // takes two cycles and the scaling unit three.
   //
   //   step        row r of branch b
   //   B-5         read R[r][r]
@@ -50,27 +51,28 @@ module pimc_rls_engine #(
   //   B+3         identity test, reciprocal square root starts
   //   B+8         g and sh ready, load the scaling unit
   //   B+9         write inverse (g, sh) or zero
-  //   B+13        c and s ready, held for ten cycles
+  //   B+12        c and s ready, held until B+21
   //   B+8..B+14   read R[r][r+1..T-1] and z[r], one word a cycle, the eighth at B+16
-  //   B+13..B+19  rotate them, column r+1 first, so x_(r+1) is ready at B+17
+  //   B+13..B+19  rotate them, column r+1 first, so x_(r+1) is ready at B+16
   //   B+20        rotate the diagonal (no read: br and x_r are held)
   //   B+21        rotate the eighth word
-  //   B+17..B+25  write the rotated words, capture z[r] for the back-substitution
+  //   B+16..B+24  write the rotated words, capture z[r] for the back-substitution
   //
   // Back-substitution, column j of branch b starts at A = BACK_START + 10 (T-1-j) + 5 b,
-  // with BACK_START = 5 + 20 (T-1) + 26, late enough for the diagonal of the last row
+  // with BACK_START = 5 + 20 (T-1) + 27, late enough for the diagonal of the last row
   // to be rotated before the back-substitution takes over the scaling unit.
   //
   //   step        column j of branch b
   //   A-1         read inverse j
   //   A           num_j = SAT(RND(acc_j, 16), 24), load the scaling unit
   //   A+4         read R[j-1][j]
-  //   A+5         w_j ready: weight of row j, load R[j-1][j] and w_j into the wide multipliers
+  //   A+4         w_j ready, held until A+8
+  //   A+5         weight of row j, load R[j-1][j] and w_j into the wide multipliers
   //   A+5..A+8    read four more R[i][k] (i < k-1) for pending updates, oldest column first
   //   A+8         acc_(j-1) -= R[j-1][j] w_j, so acc_(j-1) is final at A+9
   //   A+9         read inverse j-1
   //
-  // For TAPS = 8 the last weights are written at step 251 (frame pulse + 277).
+  // For TAPS = 8 the last weights are written at step 252 (frame pulse + 278).
 
   localparam int FIRST_ROW = 5;
   localparam int LAST_ROW = FIRST_ROW + 20 * (TAPS - 1);

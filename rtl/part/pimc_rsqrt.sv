@@ -14,10 +14,10 @@ module pimc_rsqrt (
   logic [47:0]        a_1;
   logic [29:0]        mantissa_2;
   logic [29:0]        mantissa_3;
-  logic [16:0]        seed;
   logic [18:0]        cube;
   logic [18:0]        cube_3;
   logic signed [6:0]  shift_0;
+  logic [18:0]        triple;
   logic [18:0]        triple_3;
   logic [18:0]        triple_4;
   logic [18:0]        triple_5;
@@ -53,15 +53,15 @@ module pimc_rsqrt (
 
   // Seed tables
   pimc_rsqrt_table u_table (
-    .index (mantissa_2[29:22]),
-    .seed  (seed),
-    .cube  (cube)
+    .index  (mantissa_2[29:22]),
+    .triple (triple),
+    .cube   (cube)
   );
 
   always_ff @(posedge clk) begin
     mantissa_3 <= mantissa_2;
     cube_3 <= cube;
-    triple_3 <= 19'(seed) + 19'({seed, 1'b0});
+    triple_3 <= triple;
     shift_3 <= shift_2;
   end
 
