@@ -31,7 +31,7 @@ module pimc_basis_gen (
     logic [7:0] negative;
   } digits_t;
 
-  function automatic digits_t booth_digits(input logic [15:0] value);
+  function automatic digits_t booth_digits(input logic [15:0] value, input logic inverted);
     logic [16:0] extended;
     extended = {value, 1'b0};
     for (int digit = 0; digit < 8; digit++) begin
@@ -40,6 +40,9 @@ module pimc_basis_gen (
       booth_digits.one[digit] = group[1] ^ group[0];
       booth_digits.two[digit] = group == 3'b011 || group == 3'b100;
       booth_digits.negative[digit] = group[2];
+    end
+    if (inverted) begin
+      booth_digits = ~booth_digits;
     end
   endfunction
 
@@ -60,8 +63,11 @@ module pimc_basis_gen (
   // Rows of a * d, negated when flip is set. The top bit of each row is
   // inverted and the correction takes back the sign extension, so every row
   // stays 17 bits wide.
-  function automatic product_rows_t booth_rows(input logic [15:0] a, input digits_t d, input logic flip);
+  function automatic product_rows_t booth_rows(input logic [15:0] a, input digits_t stored, input logic inverted,
+                                               input logic flip);
     product_rows_t rows;
+    digits_t       d;
+    d = inverted ? ~stored : stored;
     rows[8] = '0;
     for (int digit = 0; digit < 8; digit++) begin
       logic [16:0] magnitude;
@@ -108,16 +114,18 @@ module pimc_basis_gen (
   logic [1:0]         index_b;
   logic [1:0]         index_c;
   logic [31:0]        operand_a;
-  digits_t            operand_b_re;
-  digits_t            operand_b_im;
+  digits_t            operand_b_re [2];
+  digits_t            operand_b_im [2];
   logic [31:0]        conj_operand [3];
-  digits_t            conj_re;
-  digits_t            conj_im;
-  digits_t            cosine;
-  digits_t            sine;
+  digits_t            conj_re [2];
+  digits_t            conj_im [2];
+  logic [15:0]        cosine_value;
+  logic [15:0]        sine_value;
+  digits_t            cosine [2];
+  digits_t            sine [2];
   logic [31:0]        multiplicand [3];
-  digits_t            multiplier_re [3];
-  digits_t            multiplier_im [3];
+  digits_t            multiplier_re [3][2];
+  digits_t            multiplier_im [3][2];
   logic [31:0]        product [3];
   logic [LATENCY-1:0] valid_pipe;
 
@@ -140,15 +148,21 @@ module pimc_basis_gen (
   assign index_b = position[1:0] + {1'b0, position[2]};
   assign index_c = position[1:0] + {position[2], 1'b0};
 
+  // Multiplier digits
+  // Each tree of a multiply gets its own copy of the digit flags to halve
+  // their fanout. The copy for the imaginary tree is stored inverted, so
+  // synthesis keeps both.
   always_ff @(posedge clk) begin
     operand_a <= sample[32*index_a +: 32];
-    operand_b_re <= booth_digits(sample[32*index_b +: 16]);
-    operand_b_im <= booth_digits(sample[32*index_b + 16 +: 16]);
     conj_operand[0] <= sample[32*index_c +: 32];
     conj_operand[1] <= conj_operand[0];
     conj_operand[2] <= conj_operand[1];
-    conj_re <= booth_digits(conj_operand[2][15:0]);
-    conj_im <= booth_digits(conj_operand[2][31:16]);
+    for (int tree = 0; tree < 2; tree++) begin
+      operand_b_re[tree] <= booth_digits(sample[32*index_b +: 16], tree == 1);
+      operand_b_im[tree] <= booth_digits(sample[32*index_b + 16 +: 16], tree == 1);
+      conj_re[tree] <= booth_digits(conj_operand[2][15:0], tree == 1);
+      conj_im[tree] <= booth_digits(conj_operand[2][31:16], tree == 1);
+    end
   end
 
   pimc_nco u_nco (
@@ -157,9 +171,19 @@ module pimc_basis_gen (
     .run       (run),
     .increment (nco_increment),
     .position  (position),
-    .cosine    (cosine),
-    .sine      (sine)
+    .cosine    (cosine_value),
+    .sine      (sine_value)
   );
+
+  // C and S are held for the eight terms of a sample
+  always_ff @(posedge clk) begin
+    if (position == 3'd6) begin
+      for (int tree = 0; tree < 2; tree++) begin
+        cosine[tree] <= booth_digits(cosine_value, tree == 1);
+        sine[tree] <= booth_digits(sine_value, tree == 1);
+      end
+    end
+  end
 
   // Complex multiplies
   // Unit 1 takes conj(u_c) by adding pi * ci into the real part and taking
@@ -195,16 +219,16 @@ module pimc_basis_gen (
     always_comb begin
       product_rows_t first_rows;
       product_rows_t second_rows;
-      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_re[unit], 1'b0);
-      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_im[unit], !CONJUGATE);
+      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_re[unit][0], 1'b0, 1'b0);
+      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_im[unit][0], 1'b0, !CONJUGATE);
       for (int row = 0; row < 9; row++) begin
         rows_re[row] = first_rows[row];
         rows_re[9 + row] = second_rows[row];
       end
       rows_re[8] |= CORRECTION;
       rows_re[17][13] = 1'b1;
-      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_im[unit], CONJUGATE);
-      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_re[unit], 1'b0);
+      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_im[unit][1], 1'b1, CONJUGATE);
+      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_re[unit][1], 1'b1, 1'b0);
       for (int row = 0; row < 9; row++) begin
         rows_im[row] = first_rows[row];
         rows_im[9 + row] = second_rows[row];
