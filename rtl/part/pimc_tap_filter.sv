@@ -55,6 +55,7 @@ module pimc_tap_filter #(
   logic         clear_now;
   logic         weight_clk;
   logic [255:0] weights;
+  logic         weights_cleared;
 
   assign load_now = slot && (load_pending || weight_load);
   assign clear_now = slot && release_slot;
@@ -67,19 +68,25 @@ module pimc_tap_filter #(
     end
   end
 
+  // A release or reset only marks the set as cleared, and the lookup gives
+  // zero while the mark is set, so the 256 weight flops need no clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now) begin
+      weights_cleared <= 1'b1;
+    end else if (load_now) begin
+      weights_cleared <= 1'b0;
+    end
+  end
+
   pimc_clock_gate u_weight_gate (
     .clk         (clk),
-    .enable      (!rst_n || load_now || clear_now),
+    .enable      (load_now),
     .test_enable (scan_en),
     .gated_clk   (weight_clk)
   );
 
   always_ff @(posedge weight_clk) begin
-    if (!rst_n || clear_now) begin
-      weights <= '0;
-    end else begin
-      weights <= weight;
-    end
+    weights <= weight;
   end
 
   // Position register
@@ -148,7 +155,7 @@ module pimc_tap_filter #(
   end
 
   always_ff @(posedge clk) begin
-    w_w <= active_a ? weights[32*term_a +: 32] : 32'd0;
+    w_w <= active_a && !weights_cleared ? weights[32*term_a +: 32] : 32'd0;
     for (int digit = 0; digit < 8; digit++) begin
       logic [2:0] group_re;
       logic [2:0] group_im;
@@ -281,20 +288,42 @@ module pimc_tap_filter #(
   // Accumulator
   // It starts from y * 2^12 + 2047 and takes off each product, so the
   // arithmetic shift by 12 at the end gives y - RND(sum, 12) with no
-  // subtractor and no copy of y.
-  logic signed [WIDTH-1:0] acc_re;
-  logic signed [WIDTH-1:0] acc_im;
-  logic signed [WIDTH-1:0] start_re;
-  logic signed [WIDTH-1:0] start_im;
-  logic                    first_p;
-  logic                    done;
+  // subtractor and no copy of y. It is kept in three 12-bit chunks, each
+  // taking the carry of the chunk below one cycle late, so no carry runs
+  // further than 12 bits in a cycle. The last carries are added at the end.
+  localparam int CHUNK = 12;
 
-  assign start_re = first_b ? {{8{sample[15]}}, sample[15:0], 12'h7ff} : acc_re;
-  assign start_im = first_b ? {{8{sample[31]}}, sample[31:16], 12'h7ff} : acc_im;
+  logic [WIDTH-1:0] start_value [2];
+  logic [WIDTH-1:0] product_sum [2];
+  logic [WIDTH-1:0] product_carry [2];
+  logic [WIDTH-1:0] acc [2];
+  logic [1:0]       chunk_carry [2][2];
+  logic             first_p;
+  logic             done;
+
+  assign start_value[0] = {{8{sample[15]}}, sample[15:0], 12'h7ff};
+  assign start_value[1] = {{8{sample[31]}}, sample[31:16], 12'h7ff};
+  assign product_sum[0] = sum_re;
+  assign product_sum[1] = sum_im;
+  assign product_carry[0] = carry_re;
+  assign product_carry[1] = carry_im;
 
   always_ff @(posedge clk) begin
-    acc_re <= start_re + sum_re + carry_re;
-    acc_im <= start_im + sum_im + carry_im;
+    for (int part = 0; part < 2; part++) begin
+      for (int chunk = 0; chunk < 3; chunk++) begin
+        logic [CHUNK+1:0] total;
+        total = (CHUNK+2)'(first_b ? start_value[part][CHUNK*chunk +: CHUNK] : acc[part][CHUNK*chunk +: CHUNK])
+                + (CHUNK+2)'(product_sum[part][CHUNK*chunk +: CHUNK])
+                + (CHUNK+2)'(product_carry[part][CHUNK*chunk +: CHUNK]);
+        if (chunk > 0 && !first_b) begin
+          total += (CHUNK+2)'(chunk_carry[part][chunk-1]);
+        end
+        acc[part][CHUNK*chunk +: CHUNK] <= total[CHUNK-1:0];
+        if (chunk < 2) begin
+          chunk_carry[part][chunk] <= total[CHUNK+1:CHUNK];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -308,13 +337,11 @@ module pimc_tap_filter #(
   end
 
   // Slot result
-  function automatic logic [15:0] saturate(input logic signed [23:0] value);
-    if (value > 24'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -24'sd32768) begin
-      return 16'h8000;
-    end else begin
+  function automatic logic [15:0] saturate(input logic [23:0] value);
+    if (value[23:15] == '0 || value[23:15] == '1) begin
       return value[15:0];
+    end else begin
+      return {value[23], {15{!value[23]}}};
     end
   endfunction
 
@@ -323,8 +350,12 @@ module pimc_tap_filter #(
   logic        run_slot;
 
   always_ff @(posedge clk) begin
-    if (done) begin
-      result <= {saturate(acc_im[35:12]), saturate(acc_re[35:12])};
+    for (int part = 0; part < 2; part++) begin
+      logic [CHUNK:0]   middle;
+      logic [CHUNK-1:0] upper;
+      middle = (CHUNK+1)'(acc[part][CHUNK +: CHUNK]) + (CHUNK+1)'(chunk_carry[part][0]);
+      upper = acc[part][2*CHUNK +: CHUNK] + CHUNK'(chunk_carry[part][1]) + CHUNK'(middle[CHUNK]);
+      result[16*part +: 16] <= saturate({upper, middle[CHUNK-1:0]});
     end
   end
 
