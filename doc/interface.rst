@@ -146,8 +146,8 @@ address     name             type  reset   function
 0x11        TERM_MASK_B      RW    0xFF    selected terms of branch 2p+1
 0x12        RLS_CONTROL      RW    0       bit 0 enable branch 2p, bit 1 enable branch 2p+1
 0x13        RLS_BETA         RW    65207   square root of the forgetting factor, Q0.16
-0x14        RLS_DELTA        RW    256     initial diagonal, Q8.16
-0x15        RLS_FLOOR        RW    16      diagonal floor, Q8.16
+0x14        RLS_DELTA        RW    64      initial diagonal, Q6.14
+0x15        RLS_FLOOR        RW    4       diagonal floor, Q6.14
 0x16        STATUS           RO    0       per lane (bits 3:0 lane 2p, 7:4 lane 2p+1): bit 0
                                            locked, bit 1 running, bit 2 overflow (sticky), bit 3
                                            fault (sticky: underflow, lost mark or lock)

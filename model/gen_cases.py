@@ -154,8 +154,8 @@ def build_cases():
     case = base_rls_case("silent", 31, samples=1800)
     case.silent = (600, 1400)
     case.config.beta = [60948] * 4
-    case.config.delta = [8192] * 4
-    case.config.floor = [8192] * 4
+    case.config.delta = [2048] * 4
+    case.config.floor = [2048] * 4
     cases.append(case)
 
     for name, index in (("latency_r1", 1), ("latency_r3", 3), ("skew_over", 1)):

@@ -37,8 +37,8 @@ RESET_REGS = {
     "delay": 2,
     "mask": 0xFF,
     "beta": 65207,
-    "delta": 256,
-    "floor": 16,
+    "delta": 64,
+    "floor": 4,
 }
 
 
@@ -144,7 +144,7 @@ G3_TABLE = tuple(rnd(g0 ** 3, 32) if g0 else 0 for g0 in G0_TABLE)
 
 
 def rsqrt(a):
-    """Return (g, sh) with g / 65536 * 2**(1 - sh/2) close to 1/sqrt(a / 2**32)."""
+    """Return (g, sh) with g / 65536 * 2**(-1 - sh/2) close to 1/sqrt(a / 2**28)."""
     if a < 1:
         raise ValueError("rsqrt needs a >= 1")
     sh = 2 * -((30 - a.bit_length()) // 2)
@@ -193,15 +193,16 @@ def rls_update(state, x_list, y, mask, beta, floor, taps=None):
     """Fold one snapshot into the factor of state.
 
     x_list holds the eight 16-bit basis values in term order and y the 16-bit
-    received sample. The state is changed in place and returned.
+    received sample. Internal values are Q6.14 in 20 bits, rotation
+    coefficients Q2.14 in 16 bits. The state is changed in place and returned.
     """
     taps = state.taps if taps is None else taps
     terms = selected_terms(mask, taps)
     state.terms = terms
 
-    inputs = [(2 * x_list[t][0], 2 * x_list[t][1]) for t in terms]
+    inputs = [crnd(x_list[t], 1) for t in terms]
     inputs += [(0, 0)] * (taps - len(inputs))
-    rhs = (2 * y[0], 2 * y[1])
+    rhs = crnd(y, 1)
 
     for row in range(taps):
         rho = state.r[row][row][0]
@@ -214,12 +215,14 @@ def rls_update(state, x_list, y, mask, beta, floor, taps=None):
             continue
 
         g, sh = rsqrt(a)
-        k = 15 + sh // 2
-        c = sat(rnd(br * g, k), 18)
-        s = csat(crnd(cscale(x, g), k), 18)
+        k = 17 + sh // 2
+        c = sat(rnd(br * g, k), 16)
+        s = csat(crnd(cscale(x, g), k), 16)
+        cb = sat(rnd(c * beta, 16), 16)
+        sb = csat(crnd(cscale(s, beta), 16), 16)
 
-        diagonal = c * br + s[0] * x[0] + s[1] * x[1]
-        state.r[row][row] = (sat(rnd(diagonal, 16), 24), 0)
+        diagonal = cb * rho + s[0] * x[0] + s[1] * x[1]
+        state.r[row][row] = (sat(rnd(diagonal, 14), 20), 0)
         state.inverse[row] = (g, sh)
 
         for column in range(row + 1, taps + 1):
@@ -229,9 +232,8 @@ def rls_update(state, x_list, y, mask, beta, floor, taps=None):
             else:
                 rj = state.z[row]
                 v = rhs
-            bj = crnd(cscale(rj, beta), 16)
-            rotated = csat(crnd(cadd(cscale(bj, c), cmul(conj(s), v)), 16), 24)
-            passed = csat(crnd(csub(cscale(v, c), cmul(s, bj)), 16), 24)
+            rotated = csat(crnd(cadd(cscale(rj, cb), cmul(conj(s), v)), 14), 20)
+            passed = csat(crnd(csub(cscale(v, c), cmul(sb, rj)), 14), 20)
             if column < taps:
                 state.r[row][column] = rotated
                 inputs[column] = passed
@@ -243,24 +245,27 @@ def rls_update(state, x_list, y, mask, beta, floor, taps=None):
 
 
 def back_substitute(state):
-    """Solve R w = z, convert to Q4.12 and return the eight weights in term order."""
+    """Solve R w = z with the rounded tap weights of the rows below, and return
+    the eight Q4.12 weights in term order."""
     taps = state.taps
     w = [(0, 0)] * taps
+    tap = [(0, 0)] * taps
     for row in range(taps - 1, -1, -1):
-        acc = (state.z[row][0] << 16, state.z[row][1] << 16)
+        acc = (state.z[row][0] << 12, state.z[row][1] << 12)
         for column in range(row + 1, taps):
-            acc = csub(acc, cmul(state.r[row][column], w[column]))
-        num = csat(crnd(acc, 16), 24)
+            acc = csub(acc, cmul(state.r[row][column], tap[column]))
+        num = csat(crnd(acc, 12), 20)
         if state.inverse[row] is None:
             w[row] = (0, 0)
         else:
             g, sh = state.inverse[row]
-            w[row] = csat(crnd(cscale(num, g), 15 + sh // 2), 24)
+            w[row] = csat(crnd(cscale(num, g), 17 + sh // 2), 20)
+        tap[row] = csat(crnd(w[row], 2), 16)
     state.w = w
 
     weights = [(0, 0)] * TERMS
     for row, term in enumerate(state.terms):
-        weights[term] = csat(crnd(w[row], 4), 16)
+        weights[term] = tap[row]
     state.weights = weights
     return weights
 
