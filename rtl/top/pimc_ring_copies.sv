@@ -69,8 +69,8 @@ module pimc_ring_copies (
       for (int part = 0; part < 4; part++) begin
         rls_enable[part] <= 2'd0;
         beta[part] <= 16'd65207;
-        delta[part] <= 16'd256;
-        floor_value[part] <= 16'd16;
+        delta[part] <= 16'd64;
+        floor_value[part] <= 16'd4;
       end
     end else if (write) begin
       for (int part = 0; part < 4; part++) begin

@@ -58,8 +58,8 @@ module pimc_ring_part_regs (
       mask[1] <= 8'hff;
       rls_control <= 2'd0;
       beta <= 16'd65207;
-      delta <= 16'd256;
-      floor_value <= 16'd16;
+      delta <= 16'd64;
+      floor_value <= 16'd4;
     end else if (write) begin
       if (write_address <= 5'h0f) begin
         delay[write_address[3:0]] <= write_data[7:0];

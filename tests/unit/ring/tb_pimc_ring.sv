@@ -135,8 +135,8 @@ module tb_pimc_ring;
     if (address <= 'h11) return 32'hff;
     case (address)
       'h13: return 32'd65207;
-      'h14: return 32'd256;
-      'h15: return 32'd16;
+      'h14: return 32'd64;
+      'h15: return 32'd4;
       default: return 32'd0;
     endcase
   endfunction
