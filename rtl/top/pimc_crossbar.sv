@@ -19,14 +19,21 @@ module pimc_crossbar (
   end
 
   for (genvar branch = 0; branch < 8; branch++) begin : g_branch
-    logic [2:0] line;
+    logic [2:0]  line;
+    logic [31:0] data_complement;
+    logic [2:0]  term_complement;
 
     assign line = 3'(branch) + position;
 
+    // Output registers hold the complement: the library flop has only an
+    // inverted output, so the ports are then driven without an inverter.
     always_ff @(posedge clk) begin
-      branch_data[32*branch +: 32] <= line_data[32*line +: 32];
-      branch_term[3*branch +: 3] <= line;
+      data_complement <= ~line_data[32*line +: 32];
+      term_complement <= ~line;
     end
+
+    assign branch_data[32*branch +: 32] = ~data_complement;
+    assign branch_term[3*branch +: 3] = ~term_complement;
   end
 
 endmodule

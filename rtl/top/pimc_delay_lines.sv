@@ -181,8 +181,6 @@ module pimc_delay_lines (
     logic [6:0]  read_address;
     logic        read_half;
     logic        read_zero;
-    logic        data_half;
-    logic        data_zero;
 
     // Delay of the branch served at this position, clamped
     assign branch = 3'(line) - position[2:0];
@@ -211,18 +209,22 @@ module pimc_delay_lines (
     assign read_addresses[line] = read_address;
 
     // Register after the macro, with the half selected
+    // It holds the complement: the library flop has only an inverted output,
+    // so the port is then driven without an inverter.
+    logic        select_high;
+    logic        select_low;
+    logic [31:0] data_complement;
+
     always_ff @(posedge clk) begin
-      data_half <= read_half;
-      data_zero <= read_zero;
+      select_high <= !read_zero && read_half;
+      select_low <= !read_zero && !read_half;
     end
 
     always_ff @(posedge clk) begin
-      if (data_zero) begin
-        line_data[32*line +: 32] <= '0;
-      end else begin
-        line_data[32*line +: 32] <= data_half ? read_data[line][63:32] : read_data[line][31:0];
-      end
+      data_complement <= ~(({32{select_high}} & read_data[line][63:32]) | ({32{select_low}} & read_data[line][31:0]));
     end
+
+    assign line_data[32*line +: 32] = ~data_complement;
   end
 
 endmodule
