@@ -345,17 +345,24 @@ module pimc_tap_filter #(
     end
   endfunction
 
-  logic [31:0] result;
-  logic        result_ready;
-  logic        run_slot;
+  // The carries still pending in the accumulator are added over the two
+  // cycles to the output, the middle chunk first.
+  logic [CHUNK:0]   middle [2];
+  logic [CHUNK-1:0] upper [2];
+  logic [31:0]      result;
+  logic             result_ready;
+  logic             run_slot;
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
-      logic [CHUNK:0]   middle;
-      logic [CHUNK-1:0] upper;
-      middle = (CHUNK+1)'(acc[part][CHUNK +: CHUNK]) + (CHUNK+1)'(chunk_carry[part][0]);
-      upper = acc[part][2*CHUNK +: CHUNK] + CHUNK'(chunk_carry[part][1]) + CHUNK'(middle[CHUNK]);
-      result[16*part +: 16] <= saturate({upper, middle[CHUNK-1:0]});
+      middle[part] <= (CHUNK+1)'(acc[part][CHUNK +: CHUNK]) + (CHUNK+1)'(chunk_carry[part][0]);
+      upper[part] <= acc[part][2*CHUNK +: CHUNK] + CHUNK'(chunk_carry[part][1]);
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      result[16*part +: 16] = saturate({upper[part] + CHUNK'(middle[part][CHUNK]), middle[part][CHUNK-1:0]});
     end
   end
 
@@ -372,17 +379,24 @@ module pimc_tap_filter #(
   end
 
   // A branch that mutes mid-flight drops the samples already in the pipe.
+  // The output and snapshot registers hold the complement: the library flop
+  // has only an inverted output, so the ports are then driven without an
+  // inverter.
+  logic [31:0] clean_complement;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clean_data <= '0;
+      clean_complement <= '1;
       clean_valid <= 1'b0;
     end else begin
       clean_valid <= result_ready && run_slot && running;
       if (result_ready) begin
-        clean_data <= result;
+        clean_complement <= ~result;
       end
     end
   end
+
+  assign clean_data = ~clean_complement;
 
   // Snapshot for the RLS engine
   logic frame_pending;
@@ -412,7 +426,7 @@ module pimc_tap_filter #(
 
   for (genvar term = 0; term < 8; term++) begin : g_snap_term
     logic        term_clk;
-    logic [31:0] term_value;
+    logic [31:0] term_complement;
 
     pimc_clock_gate u_gate (
       .clk         (clk),
@@ -422,10 +436,10 @@ module pimc_tap_filter #(
     );
 
     always_ff @(posedge term_clk) begin
-      term_value <= selected[term] ? x_a : 32'd0;
+      term_complement <= ~(selected[term] ? x_a : 32'd0);
     end
 
-    assign snap_x[32*term +: 32] = term_value;
+    assign snap_x[32*term +: 32] = ~term_complement;
   end
 
   logic sample_clk;
@@ -437,10 +451,14 @@ module pimc_tap_filter #(
     .gated_clk   (sample_clk)
   );
 
+  logic [7:0] mask_complement;
+
   always_ff @(posedge sample_clk) begin
     snap_y <= sample;
     snap_run <= running;
-    snap_mask <= selected;
+    mask_complement <= ~selected;
   end
+
+  assign snap_mask = ~mask_complement;
 
 endmodule

@@ -69,11 +69,17 @@ module pimc_tx_input (
       end
     end
 
+    // The sample register holds the complement: the library flop has only an
+    // inverted output, so the port is then driven without an inverter.
+    logic [31:0] sample_complement;
+
     always_ff @(posedge clk) begin
       if (take) begin
-        sample[32*stream +: 32] <= empty ? 32'd0 : entry[read_pointer];
+        sample_complement <= ~(empty ? 32'd0 : entry[read_pointer]);
       end
     end
+
+    assign sample[32*stream +: 32] = ~sample_complement;
 
     // Sticky flags
     always_ff @(posedge clk) begin
