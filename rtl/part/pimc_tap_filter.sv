@@ -209,7 +209,7 @@ module pimc_tap_filter #(
       logic [16:0] value;
       logic        invert;
       invert = negative[digit] ^ flip;
-      magnitude = one[digit] ? {a[15], a} : two[digit] ? {a, 1'b0} : 17'd0;
+      magnitude = ({17{one[digit]}} & {a[15], a}) | ({17{two[digit]}} & {a, 1'b0});
       value = invert ? ~magnitude : magnitude;
       rows[digit] = '0;
       rows[digit][2*digit +: 17] = {~value[16], value[15:0]};

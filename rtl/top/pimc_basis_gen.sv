@@ -74,7 +74,7 @@ module pimc_basis_gen (
       logic [16:0] value;
       logic        invert;
       invert = d.negative[digit] ^ flip;
-      magnitude = d.one[digit] ? {a[15], a} : d.two[digit] ? {a, 1'b0} : 17'd0;
+      magnitude = ({17{d.one[digit]}} & {a[15], a}) | ({17{d.two[digit]}} & {a, 1'b0});
       value = invert ? ~magnitude : magnitude;
       rows[digit] = '0;
       rows[digit][2*digit +: 17] = {~value[16], value[15:0]};
@@ -268,8 +268,20 @@ module pimc_basis_gen (
       end
     end
 
-    always_ff @(posedge clk) begin
-      product[unit] <= {saturated_im, saturated_re};
+    // The last unit holds the complement: the library flop has only an
+    // inverted output, so the port is then driven without an inverter.
+    if (unit == 2) begin : g_output
+      logic [31:0] product_complement;
+
+      always_ff @(posedge clk) begin
+        product_complement <= ~{saturated_im, saturated_re};
+      end
+
+      assign product[unit] = ~product_complement;
+    end else begin : g_internal
+      always_ff @(posedge clk) begin
+        product[unit] <= {saturated_im, saturated_re};
+      end
     end
   end
 
