@@ -126,8 +126,6 @@ module pimc_tap_filter #(
   // Weight lookup and Booth digits of the basis value
   // Each 16-bit component becomes eight radix-4 digits, held as one, two and
   // negative flags, so the product stage starts straight from registers.
-  // Each tree gets its own copy of the flags to halve their fanout. The copy
-  // for the imaginary tree is stored inverted, so synthesis keeps both.
   logic [31:0] w_w;
   logic [7:0]  one_re_w;
   logic [7:0]  two_re_w;
@@ -135,12 +133,6 @@ module pimc_tap_filter #(
   logic [7:0]  one_im_w;
   logic [7:0]  two_im_w;
   logic [7:0]  negative_im_w;
-  logic [7:0]  one_re_n;
-  logic [7:0]  two_re_n;
-  logic [7:0]  negative_re_n;
-  logic [7:0]  one_im_n;
-  logic [7:0]  two_im_n;
-  logic [7:0]  negative_im_n;
   logic        first_w;
   logic        last_w;
 
@@ -167,12 +159,6 @@ module pimc_tap_filter #(
       one_im_w[digit] <= group_im[1] ^ group_im[0];
       two_im_w[digit] <= group_im == 3'b011 || group_im == 3'b100;
       negative_im_w[digit] <= group_im[2];
-      one_re_n[digit] <= !(group_re[1] ^ group_re[0]);
-      two_re_n[digit] <= !(group_re == 3'b011 || group_re == 3'b100);
-      negative_re_n[digit] <= !group_re[2];
-      one_im_n[digit] <= !(group_im[1] ^ group_im[0]);
-      two_im_n[digit] <= !(group_im == 3'b011 || group_im == 3'b100);
-      negative_im_n[digit] <= !group_im[2];
     end
   end
 
@@ -255,8 +241,8 @@ module pimc_tap_filter #(
       rows_re[row] = first_rows[row];
       rows_re[9 + row] = second_rows[row];
     end
-    first_rows = booth_rows(w_w[15:0], ~one_im_n, ~two_im_n, negative_im_n, 1'b0);
-    second_rows = booth_rows(w_w[31:16], ~one_re_n, ~two_re_n, negative_re_n, 1'b0);
+    first_rows = booth_rows(w_w[15:0], one_im_w, two_im_w, negative_im_w, 1'b1);
+    second_rows = booth_rows(w_w[31:16], one_re_w, two_re_w, negative_re_w, 1'b1);
     for (int row = 0; row < 9; row++) begin
       rows_im[row] = first_rows[row];
       rows_im[9 + row] = second_rows[row];

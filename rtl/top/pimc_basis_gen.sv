@@ -31,7 +31,7 @@ module pimc_basis_gen (
     logic [7:0] negative;
   } digits_t;
 
-  function automatic digits_t booth_digits(input logic [15:0] value, input logic inverted);
+  function automatic digits_t booth_digits(input logic [15:0] value);
     logic [16:0] extended;
     extended = {value, 1'b0};
     for (int digit = 0; digit < 8; digit++) begin
@@ -40,9 +40,6 @@ module pimc_basis_gen (
       booth_digits.one[digit] = group[1] ^ group[0];
       booth_digits.two[digit] = group == 3'b011 || group == 3'b100;
       booth_digits.negative[digit] = group[2];
-    end
-    if (inverted) begin
-      booth_digits = ~booth_digits;
     end
   endfunction
 
@@ -63,11 +60,8 @@ module pimc_basis_gen (
   // Rows of a * d, negated when flip is set. The top bit of each row is
   // inverted and the correction takes back the sign extension, so every row
   // stays 17 bits wide.
-  function automatic product_rows_t booth_rows(input logic [15:0] a, input digits_t stored, input logic inverted,
-                                               input logic flip);
+  function automatic product_rows_t booth_rows(input logic [15:0] a, input digits_t d, input logic flip);
     product_rows_t rows;
-    digits_t       d;
-    d = inverted ? ~stored : stored;
     rows[8] = '0;
     for (int digit = 0; digit < 8; digit++) begin
       logic [16:0] magnitude;
@@ -114,18 +108,18 @@ module pimc_basis_gen (
   logic [1:0]         index_b;
   logic [1:0]         index_c;
   logic [31:0]        operand_a;
-  digits_t            operand_b_re [2];
-  digits_t            operand_b_im [2];
+  digits_t            operand_b_re;
+  digits_t            operand_b_im;
   logic [31:0]        conj_operand [3];
-  digits_t            conj_re [2];
-  digits_t            conj_im [2];
+  digits_t            conj_re;
+  digits_t            conj_im;
   logic [15:0]        cosine_value;
   logic [15:0]        sine_value;
-  digits_t            cosine [2];
-  digits_t            sine [2];
+  digits_t            cosine;
+  digits_t            sine;
   logic [31:0]        multiplicand [3];
-  digits_t            multiplier_re [3][2];
-  digits_t            multiplier_im [3][2];
+  digits_t            multiplier_re [3];
+  digits_t            multiplier_im [3];
   logic [31:0]        product [3];
   logic [LATENCY-1:0] valid_pipe;
 
@@ -148,21 +142,16 @@ module pimc_basis_gen (
   assign index_b = position[1:0] + {1'b0, position[2]};
   assign index_c = position[1:0] + {position[2], 1'b0};
 
-  // Multiplier digits
-  // Each tree of a multiply gets its own copy of the digit flags to halve
-  // their fanout. The copy for the imaginary tree is stored inverted, so
-  // synthesis keeps both.
+  // Operands, the multipliers as Booth digits
   always_ff @(posedge clk) begin
     operand_a <= sample[32*index_a +: 32];
+    operand_b_re <= booth_digits(sample[32*index_b +: 16]);
+    operand_b_im <= booth_digits(sample[32*index_b + 16 +: 16]);
     conj_operand[0] <= sample[32*index_c +: 32];
     conj_operand[1] <= conj_operand[0];
     conj_operand[2] <= conj_operand[1];
-    for (int tree = 0; tree < 2; tree++) begin
-      operand_b_re[tree] <= booth_digits(sample[32*index_b +: 16], tree == 1);
-      operand_b_im[tree] <= booth_digits(sample[32*index_b + 16 +: 16], tree == 1);
-      conj_re[tree] <= booth_digits(conj_operand[2][15:0], tree == 1);
-      conj_im[tree] <= booth_digits(conj_operand[2][31:16], tree == 1);
-    end
+    conj_re <= booth_digits(conj_operand[2][15:0]);
+    conj_im <= booth_digits(conj_operand[2][31:16]);
   end
 
   pimc_nco u_nco (
@@ -178,10 +167,8 @@ module pimc_basis_gen (
   // C and S are held for the eight terms of a sample
   always_ff @(posedge clk) begin
     if (position == 3'd6) begin
-      for (int tree = 0; tree < 2; tree++) begin
-        cosine[tree] <= booth_digits(cosine_value, tree == 1);
-        sine[tree] <= booth_digits(sine_value, tree == 1);
-      end
+      cosine <= booth_digits(cosine_value);
+      sine <= booth_digits(sine_value);
     end
   end
 
@@ -219,16 +206,16 @@ module pimc_basis_gen (
     always_comb begin
       product_rows_t first_rows;
       product_rows_t second_rows;
-      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_re[unit][0], 1'b0, 1'b0);
-      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_im[unit][0], 1'b0, !CONJUGATE);
+      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_re[unit], 1'b0);
+      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_im[unit], !CONJUGATE);
       for (int row = 0; row < 9; row++) begin
         rows_re[row] = first_rows[row];
         rows_re[9 + row] = second_rows[row];
       end
       rows_re[8] |= CORRECTION;
       rows_re[17][13] = 1'b1;
-      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_im[unit][1], 1'b1, CONJUGATE);
-      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_re[unit][1], 1'b1, 1'b0);
+      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_im[unit], CONJUGATE);
+      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_re[unit], 1'b0);
       for (int row = 0; row < 9; row++) begin
         rows_im[row] = first_rows[row];
         rows_im[9 + row] = second_rows[row];
