@@ -170,14 +170,21 @@ module tb_pimc_tap_filter;
   logic [31:0]  plan_sample [CYCLES];
   logic         plan_running [CYCLES];
 
+  // Scale 0 is full range, 1 is an eighth of it, 2 takes only the extremes
+  // -32768, -32767 and 32767, which exercise the ends of the Booth rows.
   function automatic logic [31:0] random_word(int scale);
     logic [15:0] re;
     logic [15:0] im;
+    logic [15:0] extremes [3];
     re = 16'($urandom);
     im = 16'($urandom);
+    extremes = '{16'h8000, 16'h8001, 16'h7fff};
     if (scale == 1) begin
       re = 16'($signed(re) >>> 3);
       im = 16'($signed(im) >>> 3);
+    end else if (scale == 2) begin
+      re = extremes[$urandom % 3];
+      im = extremes[$urandom % 3];
     end
     return {im, re};
   endfunction
@@ -213,7 +220,7 @@ module tb_pimc_tap_filter;
       slots[n].y = random_word(0);
       slots[n].run = ($urandom % 8) != 0;
       for (int t = 0; t < 8; t++) begin
-        slots[n].x[t] = random_word($urandom % 2);
+        slots[n].x[t] = random_word($urandom % 3);
       end
       fraction += 53125;
       next_strobe = 20 + int'(fraction / 6144);
@@ -237,7 +244,7 @@ module tb_pimc_tap_filter;
       if ($urandom % 150 == 0) begin
         plan_load[c] = 1'b1;
         plan_weight[c] = '0;
-        for (int t = 0; t < 8; t++) plan_weight[c][32*t +: 32] = random_word(1);
+        for (int t = 0; t < 8; t++) plan_weight[c][32*t +: 32] = random_word($urandom % 4 == 0 ? 2 : 1);
         for (int h = 1; h < 12; h++) plan_weight[c + h] = plan_weight[c];
         c += 12;
       end
