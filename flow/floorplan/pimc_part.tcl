@@ -57,8 +57,8 @@ foreach name $memories {
 }
 
 # Core-side pins on the east edge
-# The clock and reset sit in the middle, the buses of branch 0 below them and
-# those of branch 1 above, so that each tap filter sees its own group.
+# The buses of branch 0 lie below the clock and reset and those of branch 1
+# above them, so that each tap filter sees its own group.
 set east {}
 lappend east {*}[bus_bits scan_in 4] scan_en test_mode
 lappend east {*}[bus_bits cfg_rls_enable 2] cfg_clear

@@ -23,6 +23,8 @@ def centre(obj):
 
 def serpentine(flops):
     """Order flops west to east and back in bands about two flop pitches tall."""
+    if not flops:
+        return []
     points = {inst.getName(): centre(inst) for inst in flops}
     ys = [y for _, y in points.values()]
     xs = [x for x, _ in points.values()]
@@ -85,9 +87,11 @@ def main():
 
     for domain, numbers in CHAINS[design].items():
         order = serpentine(by_domain.get(domain, []))
-        size = math.ceil(len(order) / len(numbers)) if order else 0
+        start = 0
         for part, number in enumerate(numbers):
-            chain = order[part * size:(part + 1) * size]
+            size = len(order) // len(numbers) + (1 if part < len(order) % len(numbers) else 0)
+            chain = order[start:start + size]
+            start += size
             scan_in = port_net(block, f"scan_in[{number}]")
             scan_out = port_net(block, f"scan_out[{number}]")
             start = pin_centre(scan_in)
