@@ -87,15 +87,15 @@ def main():
 
     for domain, numbers in CHAINS[design].items():
         order = serpentine(by_domain.get(domain, []))
-        start = 0
+        first = 0
         for part, number in enumerate(numbers):
             size = len(order) // len(numbers) + (1 if part < len(order) % len(numbers) else 0)
-            chain = order[start:start + size]
-            start += size
+            chain = order[first:first + size]
+            first += size
             scan_in = port_net(block, f"scan_in[{number}]")
             scan_out = port_net(block, f"scan_out[{number}]")
-            start = pin_centre(scan_in)
-            if chain and start and distance(start, centre(chain[-1])) < distance(start, centre(chain[0])):
+            entry = pin_centre(scan_in)
+            if chain and entry and distance(entry, centre(chain[-1])) < distance(entry, centre(chain[0])):
                 chain.reverse()
 
             # Scan input
