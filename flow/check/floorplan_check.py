@@ -11,7 +11,6 @@ import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "flow", "scan"))
-sys.path.insert(0, os.path.join(ROOT, "flow", "check"))
 from scan_cells import CHAINS, SCAN_FLOP, Domains, first_stages  # noqa: E402
 
 UTILIZATION = {"pimc_part": (0.48, 0.65), "pimc_top": (0.05, 0.50)}
@@ -116,10 +115,23 @@ def check_layers(report, design, block, top_layer):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
-            if shape.getTechLayer() is not None and shape.getTechLayer().getName() in LAYERS[highest + 1:]:
-                high_wires += 1
-    report.item("routing_layers:wires", high_wires == 0, f"{high_wires} signal shapes above {top_layer}")
+        if wire_layers(net.getWire()) & set(LAYERS[highest + 1:]):
+            high_wires += 1
+    report.item("routing_layers:wires", high_wires == 0, f"{high_wires} signal nets above {top_layer}")
+
+
+def wire_layers(wire):
+    """Layers that a routed signal wire uses."""
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE,
+                      odb.dbWireDecoder.RECT):
+            layers.add(decoder.getLayer().getName())
 
 
 def supply_layers(block, net_name):
