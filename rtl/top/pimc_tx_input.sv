@@ -35,7 +35,7 @@ module pimc_tx_input (
   assign take = slot && run;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_stream
-    logic [31:0] entry [4];
+    logic [31:0] entry_complement [4];
     logic [1:0]  read_pointer;
     logic [1:0]  write_pointer;
     logic [2:0]  count;
@@ -51,9 +51,12 @@ module pimc_tx_input (
     assign push = beat_valid[stream] && (!run || !full);
     assign drop_oldest = beat_valid[stream] && !run && count == 3'd2;
 
+    // The entries and the sample register hold the complement: the library
+    // flop has only an inverted output, so neither the hold paths nor the
+    // port need an inverter.
     always_ff @(posedge clk) begin
       if (push) begin
-        entry[write_pointer] <= beat_data[32*stream +: 32];
+        entry_complement[write_pointer] <= ~beat_data[32*stream +: 32];
       end
     end
 
@@ -69,13 +72,12 @@ module pimc_tx_input (
       end
     end
 
-    // The sample register holds the complement: the library flop has only an
-    // inverted output, so the port is then driven without an inverter.
+    // Sample of the slot
     logic [31:0] sample_complement;
 
     always_ff @(posedge clk) begin
       if (take) begin
-        sample_complement <= ~(empty ? 32'd0 : entry[read_pointer]);
+        sample_complement <= empty ? 32'hffffffff : entry_complement[read_pointer];
       end
     end
 
