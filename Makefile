@@ -65,10 +65,12 @@ OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | tail -n 1)
 # Synthesis
 CLOCK_PERIOD_PS = 941
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_ADDER_MAP ?= +/choices/kogge-stone.v
+SYNTH_ABC_SCRIPT ?=
 
 define synth_level
-$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $($(1)_RTL) $($(1)_BLACKBOX_MODULES)
-$(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $($(1)_RTL) $($(1)_BLACKBOX_RTL) $(LIB_SS) $(SYNTH_MACRO_LIBS)
+$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $(SYNTH_ADDER_MAP) $(SYNTH_ABC_SCRIPT) $($(1)_RTL) $($(1)_BLACKBOX_MODULES)
+$(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $(SYNTH_ABC_SCRIPT) $($(1)_RTL) $($(1)_BLACKBOX_RTL) $(LIB_SS) $(SYNTH_MACRO_LIBS)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@echo "synth $(1): log in $(BUILD)/$(1)/1_synth.log"
@@ -81,6 +83,8 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	MACRO_LIB_FILES="$(SYNTH_MACRO_LIBS)" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	ADDER_MAP="$(SYNTH_ADDER_MAP)" \
+	ABC_SCRIPT="$(SYNTH_ABC_SCRIPT)" \
 	TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H" \
 	TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_$(PRIMARY_VT) L" \
 	MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y" \
@@ -162,12 +166,11 @@ ci-flow: $(BUILD)/pimc_part/4_place.odb
 print-files-%:
 	@echo $($*_RTL)
 
+# The signoff design files must name the same sources.
 check-files:
-	@listed="$(sort $(COMMON_RTL) $(MEM_RTL) $(PART_RTL) $(TOP_RTL))"; \
-	found="$(sort $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/part/*.sv rtl/top/*.sv))"; \
-	status=0; \
-	for file in $$found; do [[ " $$listed " == *" $$file "* ]] || { echo "not listed: $$file"; status=1; }; done; \
-	for file in $$listed; do [[ -f $$file ]] || { echo "missing: $$file"; status=1; }; done; \
+	@status=0; \
+	$(PYTHON) flow/check_files.py designs/pimc_part.json $(pimc_part_RTL) || status=1; \
+	$(PYTHON) flow/check_files.py designs/pimc_top.json $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL) || status=1; \
 	exit $$status
 
 clean-%:

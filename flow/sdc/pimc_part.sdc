@@ -95,10 +95,9 @@ foreach lane {0 1} {
 # Chains 0 and 1 run on the lane clocks and chains 2 and 3 on core_clk. The
 # chain ends are wired straight to the top's scan pins, so in shift mode they
 # take the top's 3 ns budget. Outside shift they take the core budgets.
-set chain_clocks {lane_clk0 lane_clk1 core_clk core_clk}
+set chain_references [list [at_mean_arrival lane_clk0] [at_mean_arrival lane_clk1] $core $core]
 for {set chain 0} {$chain < 4} {incr chain} {
-  set clock [lindex $chain_clocks $chain]
-  set reference [expr {$clock eq "core_clk" ? $core : [list -clock $clock]}]
+  set reference [lindex $chain_references $chain]
   set chain_in [get_ports "scan_in[$chain]"]
   set chain_out [get_ports "scan_out[$chain]"]
   set_input_delay {*}$reference -min [expr {$shift ? 0 : 25}] $chain_in

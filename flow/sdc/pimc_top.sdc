@@ -59,6 +59,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Budgets count from each clock's mean arrival at its registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
@@ -96,14 +97,17 @@ foreach partition {0 1 2 3} {
   lappend chain_clocks lane_clk[expr {2 * $partition}] lane_clk[expr {2 * $partition + 1}] core_clk core_clk
 }
 lappend chain_clocks core_clk core_clk core_clk core_clk ring_clk
+foreach clock [lsort -unique $chain_clocks] {
+  set arrival($clock) [at_mean_arrival $clock]
+}
 for {set chain 0} {$chain < 21} {incr chain} {
-  set reference [at_mean_arrival [lindex $chain_clocks $chain]]
+  set chain_reference $arrival([lindex $chain_clocks $chain])
   set chain_in [get_ports "scan_in[$chain]"]
   set chain_out [get_ports "scan_out[$chain]"]
-  set_input_delay {*}$reference -min 0 $chain_in
-  set_input_delay {*}$reference -max [expr {$shift ? 3000 : 425}] $chain_in
-  set_output_delay {*}$reference -min 0 $chain_out
-  set_output_delay {*}$reference -max [expr {$shift ? 3000 : 470}] $chain_out
+  set_input_delay {*}$chain_reference -min 0 $chain_in
+  set_input_delay {*}$chain_reference -max [expr {$shift ? 3000 : 425}] $chain_in
+  set_output_delay {*}$chain_reference -min 0 $chain_out
+  set_output_delay {*}$chain_reference -max [expr {$shift ? 3000 : 470}] $chain_out
 }
 
 # Asynchronous resets

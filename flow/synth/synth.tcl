@@ -39,12 +39,22 @@ foreach module $::env(BLACKBOX_MODULES) {
 
 # Coarse synthesis, hierarchy kept
 synth -top $top -run :fine -booth
+if {[info exists ::env(KEEP_MIN_COST)] && $::env(KEEP_MIN_COST) ne ""} {
+  setattr -mod -set keep_hierarchy 1 A:blackbox
+  keep_hierarchy -min_cost $::env(KEEP_MIN_COST)
+  flatten
+  opt_clean
+}
 
 # Fine synthesis
 # The generic ABC pass is skipped so that the Liberty mapping below sees the
 # whole adder and multiplier structure, and adders get a Kogge-Stone carry
 # instead of the ripple default.
-synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
+set extra_map {}
+if {$::env(ADDER_MAP) ne ""} {
+  set extra_map [list -extra-map $::env(ADDER_MAP)]
+}
+synth -top $top -run fine:check -noabc {*}$extra_map
 chformal -remove
 delete t:\$print
 
@@ -68,7 +78,11 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $handle "set_load 3.9"
 close $handle
-abc -D $period -constr $constraints {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]] {*}$dont_use
+set script {}
+if {$::env(ABC_SCRIPT) ne ""} {
+  set script [list -script $::env(ABC_SCRIPT)]
+}
+abc -D $period -constr $constraints {*}$script {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]] {*}$dont_use
 opt_clean -purge
 
 # Netlist cleanup
