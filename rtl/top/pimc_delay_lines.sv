@@ -177,7 +177,7 @@ module pimc_delay_lines (
     logic [2:0]  branch;
     logic [7:0]  raw_delay;
     logic [7:0]  line_delay;
-    logic [7:0]  sample;
+    logic [8:0]  sample;
     logic [6:0]  read_address;
     logic        read_half;
     logic        read_zero;
@@ -197,12 +197,13 @@ module pimc_delay_lines (
     end
 
     // Address of sample n - D
-    assign sample = slot_number - line_delay;
+    // The borrow of the subtraction also tells whether sample n - D is before 1
+    assign sample = {1'b0, slot_number} - {1'b0, line_delay};
 
     always_ff @(posedge clk) begin
       read_address <= sample[7:1];
       read_half <= sample[0];
-      read_zero <= !lookup_active || (!history_full && slot_number <= line_delay);
+      read_zero <= !lookup_active || (!history_full && (sample[8] || sample[7:0] == 8'd0));
     end
 
     assign read_enable[line] = !read_zero;
