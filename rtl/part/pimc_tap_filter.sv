@@ -1,8 +1,9 @@
 // Tap filter and subtractor of one branch. Each cycle of a slot brings one
 // basis term, which we multiply by that term's weight and take off an exact
 // accumulator that started from the received sample, so after the eighth
-// position the accumulator holds the cleaned sample before saturation. The filter also holds the weight set (swapped only at
-// a slot strobe) and captures the frame's snapshot for the RLS engine.
+// position the accumulator holds the cleaned sample before saturation. The
+// filter also holds the weight set (swapped only at a slot strobe) and
+// captures the frame's snapshot for the RLS engine.
 module pimc_tap_filter #(
   parameter int TAPS = 8
 ) (
@@ -204,6 +205,7 @@ module pimc_tap_filter #(
     return rows;
   endfunction
 
+  // Rows to carry and sum, three into two per level
   function automatic logic [2*WIDTH-1:0] reduce(input rows_t rows);
     rows_t level;
     int    count;

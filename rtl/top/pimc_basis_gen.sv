@@ -2,9 +2,9 @@
 // term per cycle, term 0 first, in the eight cycles after the take. Every
 // term passes three complex multiplies (u_a * u_b, then times conj(u_c), then
 // times C + jS from the NCO). Each multiply reduces its Booth rows to carry
-// and sum in one stage, adds the upper bits and the carry out of the rounded-off
-// bits in the next, and finishes the carry and saturates in the third, so
-// term t leaves 10 cycles after it entered.
+// and sum in one stage, adds the upper bits and the carry out of the
+// rounded-off bits in the next, and finishes the carry and saturates in the
+// third, so term t leaves 10 cycles after it entered.
 module pimc_basis_gen (
   input  logic         clk,
   input  logic         rst_n,
@@ -77,6 +77,7 @@ module pimc_basis_gen (
     return rows;
   endfunction
 
+  // Rows to carry and sum, three into two per level
   function automatic logic [2*WIDTH-1:0] reduce(input rows_t rows);
     rows_t level;
     int    count;
