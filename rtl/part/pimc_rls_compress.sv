@@ -4,8 +4,8 @@ module pimc_rls_compress #(
   parameter int OUT_ROWS = 2,
   parameter int WIDTH = 32
 ) (
-  input  logic [WIDTH-1:0] rows [ROWS],
-  output logic [WIDTH-1:0] result [OUT_ROWS]
+  input  logic [ROWS-1:0][WIDTH-1:0]     rows,
+  output logic [OUT_ROWS-1:0][WIDTH-1:0] result
 );
 
   function automatic int rows_at(input int level);
@@ -22,16 +22,18 @@ module pimc_rls_compress #(
     int level;
     count = ROWS;
     level = 0;
-    while (count > OUT_ROWS) begin
-      count = count - count / 3;
-      level++;
+    for (int step = 0; step < 32; step++) begin
+      if (count > OUT_ROWS) begin
+        count = count - count / 3;
+        level++;
+      end
     end
     return level;
   endfunction
 
   localparam int LEVELS = tree_levels();
 
-  logic [WIDTH-1:0] tree [LEVELS+1][ROWS];
+  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
 
   assign tree[0] = rows;
 

@@ -1,10 +1,10 @@
-// QR-RLS engine of one partition. Once a frame it folds the snapshot row of each
+// QR-RLS engine of one partition. Once a frame we fold the snapshot row of each
 // updating branch into that branch's triangular factor with complex Givens
-// rotations, then solves R w = z by back-substitution and presents the new tap
-// weights with a load strobe 288 cycles after the frame pulse. Both branches share
-// one rotation unit, one reciprocal square root, one scaling unit and four wide
-// multipliers, offset by 10 cycles per row and by 5 cycles per back-substitution
-// column.
+// rotations, then solve R w = z by back-substitution on the new tap weights and
+// present them with a load strobe 288 cycles after the frame pulse. Both
+// branches share one boundary path (forgetting, row norm, reciprocal square
+// root, scaling) and one rotation unit, whose twelve 20 x 16 products also form
+// the back-substitution sums, two branches at a time.
 module pimc_rls_engine #(
   parameter int TAPS = 8
 ) (
@@ -29,62 +29,81 @@ module pimc_rls_engine #(
   output logic         weight_load
 );
 
-  // Factor memory map, one pimc_factor_ram per branch. A complex word holds the
-  // real part in bits 23:0 and the imaginary part in bits 55:32, each sign-extended
-  // to 32 bits. A diagonal word has a zero imaginary part.
+  // Factor memory map, one pimc_factor_ram per branch. A word holds the real part
+  // in bits 19:0 and the imaginary part in bits 39:20. The z word of row r also
+  // holds the row inverse: g in bits 57:40 and k = 17 + sh / 2 in bits 62:58.
   //
   //   address  content
-  //   0-35     R[r][j] for j >= r, row by row: address ROW_BASE[r] + j - r
-  //   36-43    z[r] at 36 + r
-  //   44-51    inverse of row r at 44 + r: g in bits 17:0, sh in bits 37:32
-  //   52-63    unused
+  //   0-35     R[r][j] for j >= r, row by row at ROW_BASE[r] + j - r
+  //   36-43    z[r] and the inverse of row r at 36 + r
   //
   // Cycle table, in steps from the processing start (frame pulse + 26). Row r of
-  // branch b starts at B = 5 + 20 r + 10 b. A row reads its factor words at B-5 and
-  // B+8 to B+16 and must hand column r+1 to the next row by B+19. The rotation
-  // takes two cycles and the scaling unit three.
+  // branch b starts at B = 20 r + 10 b.
   //
   //   step        row r of branch b
-  //   B-5         read R[r][r]
-  //   B-1         br = RND(beta R[r][r], 16), load br and x_r into the wide multipliers
-  //   B+2         a = br^2 + |x_r|^2
-  //   B+3         identity test, reciprocal square root starts
-  //   B+8         g and sh ready, load the scaling unit
-  //   B+9         write inverse (g, sh) or zero
-  //   B+12        c and s ready, held until B+21
-  //   B+8..B+14   read R[r][r+1..T-1] and z[r], one word a cycle, the eighth at B+16
-  //   B+13..B+19  rotate them, column r+1 first, so x_(r+1) is ready at B+16
-  //   B+20        rotate the diagonal (no read: br and x_r are held)
-  //   B+21        rotate the eighth word
-  //   B+16..B+24  write the rotated words, capture z[r] for the back-substitution
+  //   B           read R[r][r]
+  //   B+2         forgetting br = RND(beta R[r][r], 16) in the beta unit
+  //   B+9         load br and x_r (the first column rotated by row r-1)
+  //   B+10        row norm tree, a ready at B+12
+  //   B+12        identity test against RLS_FLOOR^2, reciprocal square root
+  //   B+16        g and k ready, load the scaling unit
+  //   B+17        inverse (or zero) held for the z word
+  //   B+20        c and s ready, cb and sb in the beta unit
+  //   B+22        cb and sb ready, Booth digits of all coefficients registered
+  //   B+21..B+29  read R[r][r+1..T-1], z[r], R[r][r], one a cycle
+  //   B+23..B+31  rotate them (column r+1 first, the diagonal last)
+  //   B+25..B+33  write back the factor and the rotated row inputs
   //
-  // Back-substitution, column j of branch b starts at A = BACK_START + 10 (T-1-j) + 5 b,
-  // with BACK_START = 5 + 20 (T-1) + 27, late enough for the diagonal of the last row
-  // to be rotated before the back-substitution takes over the scaling unit.
+  // Back-substitution of branch b starts at 20 (T-1) + 33 + 3 b. Row r needs the
+  // weight W_(r+1) of the row below at step Y(r+1); its reads end there:
   //
-  //   step        column j of branch b
-  //   A-1         read inverse j
-  //   A           num_j = SAT(RND(acc_j, 16), 24), load the scaling unit
-  //   A+4         read R[j-1][j]
-  //   A+4         w_j ready, held until A+8
-  //   A+5         weight of row j, load R[j-1][j] and w_j into the wide multipliers
-  //   A+5..A+8    read four more R[i][k] (i < k-1) for pending updates, oldest column first
-  //   A+8         acc_(j-1) -= R[j-1][j] w_j, so acc_(j-1) is final at A+9
-  //   A+9         read inverse j-1
+  //   step        row r of branch b
+  //   ..Y-3       read R[r][j] for j > r+1, products accumulate
+  //   Y-2         read z[r] with the inverse
+  //   Y-1         read R[r][r+1]
+  //   Y           Booth digits of W_(r+1) straight from the scaling unit
+  //   Y+3         row sum ready, num = SAT(RND(acc, 12), 20) and the inverse loaded
+  //   Y+7         W_r ready
   //
-  // For TAPS = 8 the last weights are written at step 252 (frame pulse + 278).
+  // Y(r) - Y(r+1) is 7, or 8 where row r-1 has eight reads. For TAPS = 8 the last
+  // weight is written at step 234 (frame pulse + 260).
 
-  localparam int FIRST_ROW = 5;
-  localparam int LAST_ROW = FIRST_ROW + 20 * (TAPS - 1);
-  localparam int BACK_START = LAST_ROW + 27;
-  localparam int LAST_STEP = BACK_START + 10 * TAPS;
+  localparam int ROW_STEPS = 20;
+  localparam int BACK_START = ROW_STEPS * (TAPS - 1) + 33;
+  localparam int BACK_OFFSET = 3;
   localparam int START_COUNT = 25;
   localparam int LOAD_COUNT = 31;
-  localparam int ACC_WIDTH = 52;
   localparam logic [5:0] Z_BASE = 6'd36;
-  localparam logic [5:0] INVERSE_BASE = 6'd44;
 
-  localparam logic [5:0] ROW_BASE [8] = '{6'd0, 6'd8, 6'd15, 6'd21, 6'd26, 6'd30, 6'd33, 6'd35};
+  function automatic logic [5:0] row_base(input int row);
+    return 6'(8 * row - row * (row - 1) / 2);
+  endfunction
+
+  function automatic int back_delay(input int row);
+    if (row >= 1 && TAPS - row + 1 > 7) begin
+      return TAPS - row + 1;
+    end
+    return 7;
+  endfunction
+
+  // Local step at which W of each row is ready, row TAPS meaning the start
+  function automatic logic [8:0][7:0] ready_table();
+    logic [8:0][7:0] table_value;
+    int              ready;
+    table_value = '0;
+    ready = 1;
+    table_value[TAPS] = 8'(ready);
+    for (int row = 7; row >= 0; row--) begin
+      if (row < TAPS) begin
+        ready = ready + back_delay(row);
+        table_value[row] = 8'(ready);
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [8:0][7:0] READY = ready_table();
+  localparam int LAST_STEP = BACK_START + BACK_OFFSET + int'(READY[0]) + 1;
 
   // Frame timing
   logic [8:0] frame_count;
@@ -129,21 +148,43 @@ module pimc_rls_engine #(
     end
   end
 
-  // Snapshot latch
-  logic [15:0]        beta_hold;
-  logic [15:0]        floor_hold;
-  logic [7:0]         mask_hold [2];
-  logic [1:0]         update;
-  logic [1:0]         active;
-  logic signed [23:0] v_re [2][8];
-  logic signed [23:0] v_im [2][8];
-  logic signed [23:0] vz_re [2];
-  logic signed [23:0] vz_im [2];
-  logic [255:0]       snap_x [2];
-  logic [31:0]        snap_y [2];
+  // Snapshot
+  logic [1:0]  update;
+  logic [1:0]  active;
+  logic [26:0] beta_digits;
+  logic [26:0] beta_next;
+  logic [15:0] floor_hold;
+  logic [1:0][7:0] mask_hold;
+  logic [1:0][7:0] mask_in;
+  logic [1:0][7:0] take_select;
 
-  assign snap_x = '{snap_x0, snap_x1};
-  assign snap_y = '{snap_y0, snap_y1};
+  assign mask_in = {mask1, mask0};
+
+  // Selected terms: the first TAPS set bits of the mask
+  function automatic logic [7:0] first_set(input logic [7:0] mask);
+    logic [3:0] seen;
+    first_set = '0;
+    seen = '0;
+    for (int term = 0; term < 8; term++) begin
+      if (mask[term] && seen < 4'(TAPS)) begin
+        first_set[term] = 1'b1;
+      end
+      if (mask[term]) begin
+        seen = seen + 4'd1;
+      end
+    end
+  endfunction
+
+  assign take_select[0] = first_set(mask0);
+  assign take_select[1] = first_set(mask1);
+
+  pimc_rls_encode #(
+    .WIDTH (17)
+  ) u_beta_encode (
+    .value  ({1'b0, beta}),
+    .negate (1'b0),
+    .digits (beta_next)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,13 +202,13 @@ module pimc_rls_engine #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      beta_hold <= beta;
+      beta_digits <= beta_next;
       floor_hold <= floor_value;
-      mask_hold <= '{mask0, mask1};
+      mask_hold <= mask_in;
     end
   end
 
-  // Processing steps
+  // Processing steps and the row clock of branch 0
   always_ff @(posedge clk) begin
     if (!rst_n || release_start) begin
       running <= 1'b0;
@@ -188,59 +229,80 @@ module pimc_rls_engine #(
       step <= step + 9'd1;
       if (row_phase == 5'd19) begin
         row_phase <= '0;
-        row_period <= row_period + 4'd1;
+        if (row_period != 4'hf) begin
+          row_period <= row_period + 4'd1;
+        end
       end else begin
         row_phase <= row_phase + 5'd1;
       end
     end
   end
 
-  // Rows of each branch: the first TAPS selected terms in ascending order
-  logic [7:0]  row_term [2][8];
-  logic [63:0] selection [2];
+  // Row order: selected terms ascending, then the others ascending, so that
+  // rows beyond the selection take the zeroed inputs of unselected terms
+  logic [1:0][7:0][2:0] row_term;
+  logic [1:0][3:0]      row_count;
+  logic [1:0][7:0][2:0] order;
+  logic [1:0][3:0]      selected_count;
+  logic [1:0][7:0][3:0] position;
 
-  function automatic logic [63:0] select_rows(input logic [7:0] mask);
-    int count;
-    select_rows = '0;
-    count = 0;
-    for (int term = 0; term < 8; term++) begin
-      if (mask[term] && count < TAPS) begin
-        select_rows[8 * count + term] = 1'b1;
-        count++;
-      end
-    end
-  endfunction
+  logic [1:0][7:0]      chosen;
+  logic [1:0][7:0][3:0] below;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      selection[b] = select_rows(mask_hold[b]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (running && step == 9'd0) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int r = 0; r < 8; r++) begin
-          row_term[b][r] <= selection[b][8 * r +: 8];
+      chosen[b] = first_set(mask_hold[b]);
+      selected_count[b] = '0;
+      for (int term = 0; term < 8; term++) begin
+        selected_count[b] = selected_count[b] + 4'(chosen[b][term]);
+      end
+      for (int term = 0; term < 8; term++) begin
+        below[b][term] = '0;
+        for (int lower = 0; lower < term; lower++) begin
+          below[b][term] = below[b][term] + 4'(chosen[b][lower]);
+        end
+        if (chosen[b][term]) begin
+          position[b][term] = below[b][term];
+        end else begin
+          position[b][term] = selected_count[b] + 4'(term) - below[b][term];
+        end
+      end
+      for (int row = 0; row < 8; row++) begin
+        order[b][row] = '0;
+        for (int term = 0; term < 8; term++) begin
+          if (position[b][term] == 4'(row)) begin
+            order[b][row] = order[b][row] | 3'(term);
+          end
         end
       end
     end
   end
 
-  // Row loop sequencing, per branch in its own time (branch 1 runs 10 steps late)
-  logic [4:0] phase [2];
-  logic [3:0] period [2];
-  logic [1:0] in_rows;
-  logic [1:0] pre_read;
-  logic [1:0] element_read;
-  logic [1:0] diag_token;
-  logic [3:0] element_index [2];
-  logic [2:0] element_row [2];
+  always_ff @(posedge clk) begin
+    if (running && step == 9'd0) begin
+      row_term <= order;
+      row_count <= selected_count;
+    end
+  end
+
+  // Row loop events per branch (branch 1 runs 10 steps late)
+  logic [1:0][4:0] phase;
+  logic [1:0][3:0] period;
+  logic [1:0]      in_rows;
+  logic [1:0]      rho_read;
+  logic [1:0]      bound_load;
+  logic [1:0]      ident_test;
+  logic [1:0]      hold_write;
+  logic [1:0]      encode_row;
+  logic [1:0]      coefficient_row;
+  logic [1:0]      element_read;
+  logic [1:0][4:0] element_index;
+  logic [1:0][2:0] element_row;
 
   always_comb begin
     phase[0] = row_phase;
     period[0] = row_period;
-    in_rows[0] = running & (row_period <= 4'(TAPS));
+    in_rows[0] = running & active[0];
     if (row_phase >= 5'd10) begin
       phase[1] = row_phase - 5'd10;
       period[1] = row_period;
@@ -248,203 +310,195 @@ module pimc_rls_engine #(
       phase[1] = row_phase + 5'd10;
       period[1] = row_period - 4'd1;
     end
-    in_rows[1] = running & (row_period != 4'd0 || row_phase >= 5'd10) & (period[1] <= 4'(TAPS));
+    in_rows[1] = running & active[1] & (row_period != 4'd0 || row_phase >= 5'd10);
     for (int b = 0; b < 2; b++) begin
-      pre_read[b] = in_rows[b] & (phase[b] == 5'd0) & (period[b] < 4'(TAPS));
-      diag_token[b] = in_rows[b] & (phase[b] == 5'd0) & (period[b] != 4'd0);
-      element_index[b] = 4'(phase[b] - 5'd13);
-      element_row[b] = 3'(period[b]);
-      element_read[b] = in_rows[b] & (phase[b] >= 5'd13) & (period[b] < 4'(TAPS))
-                      & (5'(element_index[b]) < 5'(TAPS) - 5'(period[b]));
-      if (TAPS == 8 && in_rows[b] && phase[b] == 5'd1 && period[b] == 4'd1) begin
-        element_read[b] = 1'b1;
-        element_index[b] = 4'd7;
-        element_row[b] = 3'd0;
-      end
+      rho_read[b] = in_rows[b] & (phase[b] == 5'd0) & (period[b] < 4'(TAPS));
+      bound_load[b] = in_rows[b] & (phase[b] == 5'd9) & (period[b] < 4'(TAPS));
+      ident_test[b] = in_rows[b] & (phase[b] == 5'd12) & (period[b] < 4'(TAPS));
+      hold_write[b] = in_rows[b] & (phase[b] == 5'd17) & (period[b] < 4'(TAPS));
+      coefficient_row[b] = in_rows[b] & (phase[b] == 5'd0) & (period[b] >= 4'd1) & (period[b] <= 4'(TAPS));
+      encode_row[b] = in_rows[b] & (phase[b] == 5'd2) & (period[b] >= 4'd1) & (period[b] <= 4'(TAPS));
+      element_row[b] = 3'(period[b] - 4'd1);
+      element_index[b] = phase[b] - 5'd1;
+      element_read[b] = in_rows[b] & (period[b] >= 4'd1) & (period[b] <= 4'(TAPS)) & (phase[b] >= 5'd1)
+                      & (element_index[b] <= 5'(TAPS) - 5'(element_row[b]));
     end
   end
 
-  // Read tokens: factor reads for the row norm (pre) and for rotation
-  typedef struct packed {
-    logic       valid;
-    logic       pre;
-    logic       diag;
-    logic       branch;
-    logic [2:0] row;
-    logic [3:0] column;
-    logic       write_ok;
-    logic [5:0] address;
-  } token_t;
+  // Element tokens: one factor word through read, operand, tree, sum and write
+  localparam logic [1:0] KIND_COLUMN = 2'd0;
+  localparam logic [1:0] KIND_Z = 2'd1;
+  localparam logic [1:0] KIND_DIAGONAL = 2'd2;
 
-  token_t     read_token;
-  token_t     diag_new;
-  token_t     read_line [1:4];
-  token_t     diag_line [1:4];
-  token_t     rotate_line [0:2];
-  logic [1:0] row_ident;
-  logic [5:0] read_address [2];
-  logic [63:0] read_data [2];
+  logic           read_valid;
+  logic           read_side;
+  logic [1:0]     read_kind;
+  logic [3:0]     read_slot;
+  logic [5:0]     read_word;
+  logic           read_first;
+  logic [4:1]     element_valid;
+  logic [4:1]     element_branch;
+  logic [4:1][1:0] element_kind;
+  logic [4:1][3:0] element_slot;
+  logic [4:1][5:0] element_address;
+  logic [4:1]     element_first;
 
   always_comb begin
-    read_token = '0;
-    diag_new = '0;
+    read_valid = 1'b0;
+    read_side = 1'b0;
+    read_kind = KIND_COLUMN;
+    read_slot = '0;
+    read_word = '0;
+    read_first = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      if (pre_read[b]) begin
-        read_token.valid = 1'b1;
-        read_token.pre = 1'b1;
-        read_token.branch = 1'(b);
-        read_token.row = 3'(period[b]);
-        read_token.address = ROW_BASE[3'(period[b])];
-      end
       if (element_read[b]) begin
-        read_token.valid = 1'b1;
-        read_token.branch = 1'(b);
-        read_token.row = element_row[b];
-        read_token.write_ok = active[b] & !row_ident[b];
-        if (5'(element_index[b]) == 5'(TAPS - 1) - 5'(element_row[b])) begin
-          read_token.column = 4'd8;
-          read_token.address = Z_BASE + 6'(element_row[b]);
+        read_valid = 1'b1;
+        read_side = 1'(b);
+        read_first = element_index[b] == 5'd0 && 5'(element_row[b]) < 5'(TAPS - 1);
+        if (element_index[b] == 5'(TAPS) - 5'(element_row[b])) begin
+          read_kind = KIND_DIAGONAL;
+          read_slot = 4'(row_term[b][element_row[b]]);
+          read_word = row_base_of(element_row[b]);
+        end else if (element_index[b] == 5'(TAPS - 1) - 5'(element_row[b])) begin
+          read_kind = KIND_Z;
+          read_slot = 4'd8;
+          read_word = Z_BASE + 6'(element_row[b]);
         end else begin
-          read_token.column = 4'(element_row[b]) + element_index[b] + 4'd1;
-          read_token.address = ROW_BASE[element_row[b]] + 6'(element_index[b]) + 6'd1;
+          read_slot = 4'(row_term[b][3'(element_row[b] + 3'(element_index[b]) + 3'd1)]);
+          read_word = row_base_of(element_row[b]) + 6'(element_index[b]) + 6'd1;
         end
       end
-      if (diag_token[b]) begin
-        diag_new.valid = 1'b1;
-        diag_new.diag = 1'b1;
-        diag_new.branch = 1'(b);
-        diag_new.row = 3'(period[b] - 4'd1);
-        diag_new.column = 4'(period[b] - 4'd1);
-        diag_new.write_ok = active[b] & !row_ident[b];
-        diag_new.address = ROW_BASE[3'(period[b] - 4'd1)];
-      end
     end
   end
+
+  function automatic logic [5:0] row_base_of(input logic [2:0] row);
+    logic [5:0] base;
+    base = '0;
+    for (int r = 0; r < 8; r++) begin
+      if (row == 3'(r)) begin
+        base = row_base(r);
+      end
+    end
+    return base;
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !running) begin
-      read_line <= '{default: '0};
-      diag_line <= '{default: '0};
-      rotate_line <= '{default: '0};
+    if (!rst_n || !running || release_start) begin
+      element_valid <= '0;
     end else begin
-      read_line[1] <= read_token;
-      diag_line[1] <= diag_new;
-      for (int stage = 2; stage <= 4; stage++) begin
-        read_line[stage] <= read_line[stage - 1];
-        diag_line[stage] <= diag_line[stage - 1];
-      end
-      if (diag_line[4].valid) begin
-        rotate_line[0] <= diag_line[4];
-      end else if (read_line[4].valid && !read_line[4].pre) begin
-        rotate_line[0] <= read_line[4];
-      end else begin
-        rotate_line[0] <= '0;
-      end
-      for (int stage = 1; stage <= 2; stage++) begin
-        rotate_line[stage] <= rotate_line[stage - 1];
-      end
+      element_valid <= {element_valid[3:1], read_valid};
+    end
+    element_branch <= {element_branch[3:1], read_side};
+    element_kind <= {element_kind[3:1], read_kind};
+    element_slot <= {element_slot[3:1], read_slot};
+    element_address <= {element_address[3:1], read_word};
+    element_first <= {element_first[3:1], read_first};
+  end
+
+  // Diagonal reads for the forgetting factor
+  logic       rho_any;
+  logic       rho_branch;
+  logic [5:0] rho_address;
+  logic [2:1] rho_valid;
+
+  assign rho_any = rho_read != '0;
+  assign rho_branch = rho_read[1];
+  assign rho_address = rho_read[1] ? row_base_of(3'(period[1])) : row_base_of(3'(period[0]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running || release_start) begin
+      rho_valid <= '0;
+    end else begin
+      rho_valid <= {rho_valid[1], rho_any};
     end
   end
 
-  // Back-substitution sequencing, per branch
-  logic [3:0]        back_phase [2];
-  logic signed [4:0] back_column [2];
-  logic [1:0]        back_run;
-  logic [1:0]        back_active;
-  logic signed [4:0] fifo_row [2];
-  logic signed [4:0] fifo_column [2];
-  logic [1:0]        fifo_issue;
-  logic [1:0]        fifo_loaded;
-  logic [2:0]        fifo_row_loaded [2];
-  logic [2:0]        fifo_column_loaded [2];
-  logic [1:0]        back_scale;
-  logic [1:0]        back_critical_read;
-  logic [1:0]        back_weight;
-  logic [1:0]        back_inverse_read;
-  logic [5:0]        back_address [2];
+  // Back-substitution reads, per branch in its own time
+  localparam logic [1:0] BACK_OTHER = 2'd0;
+  localparam logic [1:0] BACK_Z = 2'd1;
+  localparam logic [1:0] BACK_CRITICAL = 2'd2;
+
+  logic [1:0]           back_phase;
+  logic [1:0][8:0]      back_local;
+  logic [1:0]           fetch_valid;
+  logic [1:0][2:0]      fetch_row;
+  logic [1:0][3:0]      fetch_index;
+  logic [1:0][1:0]      fetch_kind;
+  logic [1:0][5:0]      fetch_address;
+  logic [1:0][4:1]      back_valid;
+  logic [1:0][1:0]      back_kind;
+  logic [1:0][2:0]      back_column;
+  logic [1:0][2:1]      back_first;
+  logic [1:0][4:1]      back_last;
+  logic [1:0][8:1][2:0] back_row;
+  logic [1:0][8:5]      ready_valid;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      back_active[b] = back_run[b] & running;
-      back_scale[b] = back_active[b] & (back_phase[b] == 4'd0) & (back_column[b] < 5'(TAPS));
-      back_critical_read[b] = back_active[b] & (back_phase[b] == 4'd4) & (back_column[b] >= 5'sd1)
-                            & (back_column[b] < 5'(TAPS));
-      back_weight[b] = back_active[b] & (back_phase[b] == 4'd5) & (back_column[b] < 5'(TAPS));
-      back_inverse_read[b] = back_active[b] & (back_phase[b] == 4'd9) & (back_column[b] >= 5'sd1);
-      fifo_issue[b] = back_active[b] & (back_phase[b] >= 4'd5) & (back_phase[b] <= 4'd8)
-                    & (back_column[b] >= 5'sd1) & (back_column[b] < 5'(TAPS))
-                    & (fifo_column[b] >= 5'sd2) & (fifo_column[b] >= back_column[b]);
-      back_address[b] = '0;
-      if (back_critical_read[b]) begin
-        back_address[b] = ROW_BASE[3'(back_column[b] - 5'sd1)] + 6'd1;
+      back_phase[b] = running & active[b] & (step >= 9'(BACK_START + BACK_OFFSET * b));
+      back_local[b] = step - 9'(BACK_START + BACK_OFFSET * b);
+      fetch_valid[b] = 1'b0;
+      fetch_row[b] = '0;
+      fetch_index[b] = '0;
+      for (int r = 0; r < TAPS; r++) begin
+        if (back_phase[b] && back_local[b] >= 9'(int'(READY[r + 1]) - (TAPS - r))
+            && back_local[b] <= 9'(int'(READY[r + 1]) - 1)) begin
+          fetch_valid[b] = 1'b1;
+          fetch_row[b] = 3'(r);
+          fetch_index[b] = 4'(9'(int'(READY[r + 1]) - 1) - back_local[b]);
+        end
       end
-      if (fifo_issue[b]) begin
-        back_address[b] = ROW_BASE[3'(fifo_row[b])] + 6'(fifo_column[b] - fifo_row[b]);
-      end
-      if (back_inverse_read[b]) begin
-        back_address[b] = INVERSE_BASE + 6'(back_column[b] - 5'sd1);
+      if (fetch_index[b] == 4'd1 || fetch_row[b] == 3'(TAPS - 1)) begin
+        fetch_kind[b] = BACK_Z;
+        fetch_address[b] = Z_BASE + 6'(fetch_row[b]);
+      end else begin
+        fetch_kind[b] = fetch_index[b] == 4'd0 ? BACK_CRITICAL : BACK_OTHER;
+        fetch_address[b] = row_base_of(fetch_row[b]) + (fetch_index[b] == 4'd0 ? 6'd1 : 6'(fetch_index[b]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !running) begin
-      back_run <= '0;
-      fifo_loaded <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (step == 9'(BACK_START - 2 + 5 * b)) begin
-          back_run[b] <= active[b];
-          back_phase[b] <= 4'd9;
-          back_column[b] <= 5'(TAPS);
-          fifo_column[b] <= 5'(TAPS - 1);
-          fifo_row[b] <= 5'(TAPS - 3);
-        end else if (back_run[b]) begin
-          if (back_phase[b] == 4'd9) begin
-            back_phase[b] <= '0;
-            back_column[b] <= back_column[b] - 5'sd1;
-          end else begin
-            back_phase[b] <= back_phase[b] + 4'd1;
-          end
-          if (back_column[b] == 5'sd0 && back_phase[b] == 4'd5) begin
-            back_run[b] <= 1'b0;
-          end
-        end
-        if (fifo_issue[b]) begin
-          if (fifo_row[b] == 5'sd0) begin
-            fifo_column[b] <= fifo_column[b] - 5'sd1;
-            fifo_row[b] <= fifo_column[b] - 5'sd3;
-          end else begin
-            fifo_row[b] <= fifo_row[b] - 5'sd1;
-          end
-        end
-        fifo_loaded[b] <= fifo_issue[b];
-        fifo_row_loaded[b] <= 3'(fifo_row[b]);
-        fifo_column_loaded[b] <= 3'(fifo_column[b]);
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n || !running || release_start) begin
+        back_valid[b] <= '0;
+        ready_valid[b] <= '0;
+      end else begin
+        back_valid[b] <= {back_valid[b][3:1], fetch_valid[b]};
+        ready_valid[b] <= {ready_valid[b][7:5], back_valid[b][4] & back_last[b][4]};
       end
+      back_row[b] <= {back_row[b][7:1], fetch_row[b]};
+      back_last[b] <= {back_last[b][3:1], fetch_index[b] == 4'd0};
+      back_kind[b] <= fetch_kind[b];
+      back_column[b] <= 3'(4'(fetch_row[b]) + fetch_index[b]);
+      back_first[b] <= {back_first[b][1], fetch_index[b] == 4'(TAPS - 1) - 4'(fetch_row[b])};
     end
   end
 
-  // Factor memories and their write ports
-  logic        init_run;
-  logic [5:0]  init_address;
-  logic [15:0] delta_hold;
-  logic        write_enable [2];
-  logic [5:0]  write_address [2];
-  logic [63:0] write_data [2];
-  logic        read_enable [2];
+  // Factor memories
+  logic [1:0]       read_enable;
+  logic [1:0][5:0]  read_address;
+  logic [1:0][63:0] read_data;
+  logic [1:0]       write_enable;
+  logic [1:0][5:0]  write_address;
+  logic [1:0][63:0] write_data;
+  logic             read_branch;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_enable[b] = 1'b0;
       read_address[b] = '0;
-      if (read_token.valid && read_token.branch == 1'(b)) begin
+      if (rho_any && rho_branch == 1'(b)) begin
         read_enable[b] = 1'b1;
-        read_address[b] = read_token.address;
+        read_address[b] = rho_address;
       end
-      if (back_critical_read[b] || fifo_issue[b] || back_inverse_read[b]) begin
+      if (read_valid && read_side == 1'(b)) begin
         read_enable[b] = 1'b1;
-        read_address[b] = back_address[b];
+        read_address[b] = read_word;
+      end
+      if (fetch_valid[b]) begin
+        read_enable[b] = 1'b1;
+        read_address[b] = fetch_address[b];
       end
     end
   end
@@ -469,443 +523,245 @@ module pimc_rls_engine #(
     .read_data     (read_data[1])
   );
 
-  function automatic logic [63:0] pack_word(input logic signed [23:0] real_part,
-                                            input logic signed [23:0] imag_part);
-    return {32'(imag_part), 32'(real_part)};
-  endfunction
-
-  function automatic logic is_diagonal(input logic [5:0] address);
-    is_diagonal = 1'b0;
-    for (int r = 0; r < 8; r++) begin
-      if (address == ROW_BASE[r]) begin
-        is_diagonal = 1'b1;
-      end
-    end
-  endfunction
-
-  // Reciprocal square root and coefficient path signals, declared ahead of the write port
-  typedef struct packed {
-    logic       valid;
-    logic       branch;
-    logic [2:0] row;
-    logic       selected;
-  } row_token_t;
-
-  row_token_t         row_line [0:8];
-  logic [8:4]         ident_line;
-  logic [17:0]        root_g;
-  logic signed [5:0]  root_sh;
-
-  // Rotation results
-  logic signed [23:0] element_out_re;
-  logic signed [23:0] element_out_im;
-  logic signed [23:0] vector_out_re;
-  logic signed [23:0] vector_out_im;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      init_run <= 1'b0;
-      write_enable <= '{default: 1'b0};
-    end else begin
-      if (release_start) begin
-        init_run <= 1'b1;
-        init_address <= '0;
-        delta_hold <= delta;
-      end else if (init_run) begin
-        init_run <= init_address != 6'd63;
-        init_address <= init_address + 6'd1;
-      end
-      for (int b = 0; b < 2; b++) begin
-        write_enable[b] <= 1'b0;
-        if (init_run) begin
-          write_enable[b] <= 1'b1;
-          write_address[b] <= init_address;
-          write_data[b] <= is_diagonal(init_address) ? 64'(delta_hold) : '0;
-        end
-        if (running && row_line[8].valid && row_line[8].branch == 1'(b)) begin
-          write_enable[b] <= active[b];
-          write_address[b] <= INVERSE_BASE + 6'(row_line[8].row);
-          write_data[b] <= ident_line[8] ? '0 : {32'(root_sh), 14'd0, root_g};
-        end
-        if (running && rotate_line[2].valid && rotate_line[2].branch == 1'(b)) begin
-          write_enable[b] <= rotate_line[2].write_ok;
-          write_address[b] <= rotate_line[2].address;
-          if (rotate_line[2].diag) begin
-            write_data[b] <= pack_word(element_out_re, 24'sd0);
-          end else begin
-            write_data[b] <= pack_word(element_out_re, element_out_im);
-          end
-        end
-      end
-    end
+    read_branch <= rho_any ? rho_branch : read_side;
   end
 
-  // Forgetting: b = RND(beta * r, 16) on the read word
-  logic signed [23:0] read_re;
-  logic signed [23:0] read_im;
-  logic signed [40:0] forget_re;
-  logic signed [40:0] forget_im;
-  logic signed [23:0] bj_re;
-  logic signed [23:0] bj_im;
-  logic signed [23:0] brh [2];
-
-  always_ff @(posedge clk) begin
-    read_re <= read_data[read_line[1].branch][23:0];
-    read_im <= read_data[read_line[1].branch][55:32];
-  end
-
-  pimc_rls_multiply #(
-    .A_WIDTH (24),
-    .B_WIDTH (17)
-  ) u_forget_re (
-    .clk     (clk),
-    .a       (read_re),
-    .b       ($signed({1'b0, beta_hold})),
-    .product (forget_re)
-  );
-
-  pimc_rls_multiply #(
-    .A_WIDTH (24),
-    .B_WIDTH (17)
-  ) u_forget_im (
-    .clk     (clk),
-    .a       (read_im),
-    .b       ($signed({1'b0, beta_hold})),
-    .product (forget_im)
-  );
-
-  assign bj_re = 24'((forget_re + 41'sd32768) >>> 16);
-  assign bj_im = 24'((forget_im + 41'sd32768) >>> 16);
-
-  // Wide multipliers: row norm and floor square in the row loop, back-substitution products after it
-  logic signed [23:0] wide_a [4];
-  logic signed [23:0] wide_b [4];
-  logic signed [47:0] wide_product [4];
-  logic [47:0]        norm;
-  logic [31:0]        floor_square;
-  logic               mac_valid [1:3];
-  logic               mac_branch [1:3];
-  logic [2:0]         mac_row [1:3];
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_wide
-    pimc_rls_multiply #(
-      .A_WIDTH (24),
-      .B_WIDTH (24)
-    ) u_multiply (
-      .clk     (clk),
-      .a       (wide_a[lane]),
-      .b       (wide_b[lane]),
-      .product (wide_product[lane])
-    );
-  end
-
-  // Scaling unit: c and s in the row loop, w in the back-substitution
-  logic               scale_start;
-  logic               scale_narrow;
-  logic signed [23:0] scale_value [3];
-  logic [17:0]        scale_g;
-  logic signed [5:0]  scale_sh;
-  logic signed [23:0] scale_result [3];
-
-  pimc_rls_scale u_scale (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (scale_start),
-    .narrow (scale_narrow),
-    .value  (scale_value),
-    .g      (scale_g),
-    .sh     (scale_sh),
-    .result (scale_result)
-  );
-
-  // Back-substitution state
-  logic signed [ACC_WIDTH-1:0] acc_re [2][8];
-  logic signed [ACC_WIDTH-1:0] acc_im [2][8];
-  logic signed [23:0]          w_re [2][8];
-  logic signed [23:0]          w_im [2][8];
-  logic signed [15:0]          weight_re [2][8];
-  logic signed [15:0]          weight_im [2][8];
-
-  function automatic logic signed [23:0] saturate_acc(input logic signed [ACC_WIDTH-1:0] value);
-    logic signed [ACC_WIDTH-17:0] shifted;
-    shifted = (ACC_WIDTH - 16)'(value >>> 16);
-    if (shifted > (ACC_WIDTH - 16)'(8388607)) begin
-      return 24'sd8388607;
-    end else if (shifted < -(ACC_WIDTH - 16)'(8388608)) begin
-      return -24'sd8388608;
-    end
-    return 24'(shifted);
-  endfunction
-
-  function automatic logic signed [15:0] weight_of(input logic signed [23:0] value);
-    logic signed [20:0] rounded;
-    rounded = 21'((25'(value) + 25'sd8) >>> 4);
-    if (rounded > 21'sd32767) begin
-      return 16'sd32767;
-    end else if (rounded < -21'sd32768) begin
-      return -16'sd32768;
-    end
-    return 16'(rounded);
-  endfunction
-
-  logic signed [23:0] num_re [2];
-  logic signed [23:0] num_im [2];
+  // Row inputs by term, slot 8 for y. A snapshot value is stored raw and
+  // converted by RND(x, 1) when it is first read.
+  logic [1:0][8:0][19:0] input_re;
+  logic [1:0][8:0][19:0] input_im;
+  logic [1:0][8:0]       input_raw;
+  logic [1:0][19:0]      next_re;
+  logic [1:0][19:0]      next_im;
+  logic                  pick_branch;
+  logic [3:0]            pick_slot;
+  logic [19:0]           pick_re;
+  logic [19:0]           pick_im;
+  logic                  pick_raw;
+  logic [19:0]           picked_re;
+  logic [19:0]           picked_im;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      num_re[b] = saturate_acc(acc_re[b][3'(back_column[b])]);
-      num_im[b] = saturate_acc(acc_im[b][3'(back_column[b])]);
-    end
-  end
-
-  // Operand loads: wide multipliers, scaling unit, rotation
-  logic signed [23:0] rotate_bj_re;
-  logic signed [23:0] rotate_bj_im;
-  logic signed [23:0] rotate_v_re;
-  logic signed [23:0] rotate_v_im;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_line <= '{default: '0};
-      mac_valid <= '{default: 1'b0};
-      scale_start <= 1'b0;
-      row_ident <= '0;
+    if (bound_load[0] && period[0] == 4'd0) begin
+      pick_branch = 1'b0;
+      pick_slot = 4'(row_term[0][0]);
+    end else if (bound_load[1] && period[1] == 4'd0) begin
+      pick_branch = 1'b1;
+      pick_slot = 4'(row_term[1][0]);
     end else begin
-
-      // Row norm entry, four cycles after the diagonal read
-      row_line[0] <= '0;
-      if (running && read_line[4].valid && read_line[4].pre) begin
-        row_line[0].valid <= 1'b1;
-        row_line[0].branch <= read_line[4].branch;
-        row_line[0].row <= read_line[4].row;
-        row_line[0].selected <= row_term[read_line[4].branch][read_line[4].row] != '0;
-      end
-      for (int stage = 1; stage <= 8; stage++) begin
-        row_line[stage] <= running ? row_line[stage - 1] : '0;
-      end
-
-      // Identity rows skip the rotation and get a zero inverse
-      if (row_line[3].valid) begin
-        row_ident[row_line[3].branch] <= !row_line[3].selected || norm < 48'(floor_square) || norm == '0;
-      end
-
-      // Back-substitution products
-      mac_valid[1] <= 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        if ((back_weight[b] && back_column[b] >= 5'sd1) || fifo_loaded[b]) begin
-          mac_valid[1] <= 1'b1;
+      pick_branch = element_branch[1];
+      pick_slot = element_slot[1];
+    end
+    pick_re = '0;
+    pick_im = '0;
+    pick_raw = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      for (int slot = 0; slot < 9; slot++) begin
+        if (pick_branch == 1'(b) && pick_slot == 4'(slot)) begin
+          pick_re = input_re[b][slot];
+          pick_im = input_im[b][slot];
+          pick_raw = input_raw[b][slot];
         end
       end
-      mac_valid[2] <= mac_valid[1];
-      mac_valid[3] <= mac_valid[2];
-
-      // Scaling unit start
-      scale_start <= (row_line[8].valid & running) | (back_scale != '0);
+    end
+    if (pick_raw) begin
+      picked_re = 20'(($signed(pick_re) + 21'sd1) >>> 1);
+      picked_im = 20'(($signed(pick_im) + 21'sd1) >>> 1);
+    end else begin
+      picked_re = pick_re;
+      picked_im = pick_im;
     end
   end
+
+  // Rotation results
+  logic [3:0][39:0] givens_sum;
+  logic [3:0][19:0] rotated;
+
+  function automatic logic [19:0] clamp_rotated(input logic [39:0] total);
+    if (total[39:33] != '0 && total[39:33] != '1) begin
+      return total[39] ? 20'h80000 : 20'h7ffff;
+    end
+    return total[33:14];
+  endfunction
+
+  function automatic logic [19:0] clamp_sum(input logic [39:0] total);
+    if (total[39:31] != '0 && total[39:31] != '1) begin
+      return total[39] ? 20'h80000 : 20'h7ffff;
+    end
+    return total[31:12];
+  endfunction
+
+  always_comb begin
+    for (int tree = 0; tree < 4; tree++) begin
+      rotated[tree] = clamp_rotated(givens_sum[tree]);
+    end
+  end
+
+  logic             element_write;
+  logic             element_side;
+
+  assign element_write = element_valid[4];
+  assign element_side = element_branch[4];
 
   always_ff @(posedge clk) begin
-
-    // Wide operands
-    if (running && step == 9'd1) begin
-      wide_a[3] <= 24'(floor_hold);
-      wide_b[3] <= 24'(floor_hold);
-    end
-    if (running && read_line[4].valid && read_line[4].pre) begin
-      wide_a[0] <= bj_re;
-      wide_b[0] <= bj_re;
-      wide_a[1] <= v_re[read_line[4].branch][read_line[4].row];
-      wide_b[1] <= v_re[read_line[4].branch][read_line[4].row];
-      wide_a[2] <= v_im[read_line[4].branch][read_line[4].row];
-      wide_b[2] <= v_im[read_line[4].branch][read_line[4].row];
-      brh[read_line[4].branch] <= bj_re;
-    end
     for (int b = 0; b < 2; b++) begin
-      if (back_weight[b] && back_column[b] >= 5'sd1) begin
-        wide_a[0] <= read_data[b][23:0];
-        wide_a[1] <= read_data[b][55:32];
-        wide_a[2] <= read_data[b][23:0];
-        wide_a[3] <= read_data[b][55:32];
-        wide_b[0] <= scale_result[0];
-        wide_b[1] <= scale_result[1];
-        wide_b[2] <= scale_result[1];
-        wide_b[3] <= scale_result[0];
+      for (int slot = 0; slot < 9; slot++) begin
+        if (take) begin
+          if (slot == 8) begin
+            input_re[b][slot] <= 20'($signed(b == 0 ? snap_y0[15:0] : snap_y1[15:0]));
+            input_im[b][slot] <= 20'($signed(b == 0 ? snap_y0[31:16] : snap_y1[31:16]));
+          end else if (take_select[b][slot]) begin
+            input_re[b][slot] <= 20'($signed(b == 0 ? snap_x0[32*slot +: 16] : snap_x1[32*slot +: 16]));
+            input_im[b][slot] <= 20'($signed(b == 0 ? snap_x0[32*slot+16 +: 16] : snap_x1[32*slot+16 +: 16]));
+          end else begin
+            input_re[b][slot] <= '0;
+            input_im[b][slot] <= '0;
+          end
+          input_raw[b][slot] <= 1'b1;
+        end else if (element_write && element_side == 1'(b) && element_kind[4] != KIND_DIAGONAL
+                     && element_slot[4] == 4'(slot)) begin
+          input_re[b][slot] <= rotated[2];
+          input_im[b][slot] <= rotated[3];
+          input_raw[b][slot] <= 1'b0;
+        end
       end
-      if (fifo_loaded[b]) begin
-        wide_a[0] <= read_data[b][23:0];
-        wide_a[1] <= read_data[b][55:32];
-        wide_a[2] <= read_data[b][23:0];
-        wide_a[3] <= read_data[b][55:32];
-        wide_b[0] <= w_re[b][fifo_column_loaded[b]];
-        wide_b[1] <= w_im[b][fifo_column_loaded[b]];
-        wide_b[2] <= w_im[b][fifo_column_loaded[b]];
-        wide_b[3] <= w_re[b][fifo_column_loaded[b]];
-      end
-    end
-    for (int b = 0; b < 2; b++) begin
-      if ((back_weight[b] && back_column[b] >= 5'sd1) || fifo_loaded[b]) begin
-        mac_branch[1] <= 1'(b);
-        mac_row[1] <= fifo_loaded[b] ? fifo_row_loaded[b] : 3'(back_column[b] - 5'sd1);
-      end
-    end
-    mac_branch[2] <= mac_branch[1];
-    mac_branch[3] <= mac_branch[2];
-    mac_row[2] <= mac_row[1];
-    mac_row[3] <= mac_row[2];
-
-    // Row norm and floor square
-    norm <= 48'(wide_product[0]) + 48'(wide_product[1]) + 48'(wide_product[2]);
-    if (running && step == 9'd4) begin
-      floor_square <= 32'(wide_product[3]);
-    end
-    ident_line[4] <= !row_line[3].selected || norm < 48'(floor_square) || norm == '0;
-    for (int stage = 5; stage <= 8; stage++) begin
-      ident_line[stage] <= ident_line[stage - 1];
-    end
-
-    // Scaling unit operands
-    if (row_line[8].valid) begin
-      scale_narrow <= 1'b1;
-      scale_value <= '{wide_a[0], wide_a[1], wide_a[2]};
-      scale_g <= root_g;
-      scale_sh <= root_sh;
-    end
-    for (int b = 0; b < 2; b++) begin
-      if (back_scale[b]) begin
-        scale_narrow <= 1'b0;
-        scale_value <= '{num_re[b], num_im[b], 24'sd0};
-        scale_g <= read_data[b][17:0];
-        scale_sh <= read_data[b][37:32];
-      end
-    end
-
-    // Rotation operands
-    if (diag_line[4].valid) begin
-      rotate_bj_re <= brh[diag_line[4].branch];
-      rotate_bj_im <= '0;
-      rotate_v_re <= v_re[diag_line[4].branch][diag_line[4].row];
-      rotate_v_im <= v_im[diag_line[4].branch][diag_line[4].row];
-    end else begin
-      rotate_bj_re <= bj_re;
-      rotate_bj_im <= bj_im;
-      if (read_line[4].column == 4'd8) begin
-        rotate_v_re <= vz_re[read_line[4].branch];
-        rotate_v_im <= vz_im[read_line[4].branch];
-      end else begin
-        rotate_v_re <= v_re[read_line[4].branch][3'(read_line[4].column)];
-        rotate_v_im <= v_im[read_line[4].branch][3'(read_line[4].column)];
+      if (element_write && element_side == 1'(b) && element_first[4]) begin
+        next_re[b] <= rotated[2];
+        next_im[b] <= rotated[3];
       end
     end
   end
 
-  // Reciprocal square root of the row norm
+  // Boundary operands: br and x_r for the norm, held for the scaling unit; in
+  // the back-substitution the row sum num
+  logic [19:0] bound_br;
+  logic [19:0] bound_re;
+  logic [19:0] bound_im;
+  logic [2:0][19:0] beta_result;
+  logic [39:0] norm;
+  logic [31:0] floor_square;
+  logic [17:0] root_g;
+  logic [4:0]  root_k;
+  logic [17:0] scale_g;
+  logic [4:0]  scale_k;
+  logic        scale_wide;
+  logic [2:0][15:0] scale_result;
+  logic [1:0][22:0] inverse_hold;
+  logic [1:0]  ident;
+
+  always_ff @(posedge clk) begin
+    if (running && step == 9'd0) begin
+      bound_br <= 20'(floor_hold);
+      bound_re <= '0;
+      bound_im <= '0;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (bound_load[b]) begin
+        bound_br <= beta_result[0];
+        if (period[b] == 4'd0) begin
+          bound_re <= picked_re;
+          bound_im <= picked_im;
+        end else begin
+          bound_re <= next_re[b];
+          bound_im <= next_im[b];
+        end
+      end
+      if (back_valid[b][4] && back_last[b][4]) begin
+        bound_re <= clamp_sum(givens_sum[2 * b]);
+        bound_im <= clamp_sum(givens_sum[2 * b + 1]);
+      end
+    end
+    if (running && step == 9'd3) begin
+      floor_square <= norm[31:0];
+    end
+  end
+
+  // Forgetting and coefficient products with beta
+  logic [19:0] element_re;
+  logic [19:0] element_im;
+  logic [19:0] vector_re;
+  logic [19:0] vector_im;
+
+  pimc_rls_beta u_beta (
+    .clk         (clk),
+    .beta_digits (beta_digits),
+    .value       ({20'($signed(scale_result[2])), 20'($signed(scale_result[1])),
+                   rho_valid[2] ? element_re : 20'($signed(scale_result[0]))}),
+    .saturate    (!rho_valid[2]),
+    .load        (rho_valid[2] || coefficient_row != '0),
+    .result      (beta_result)
+  );
+
+  // Row norm and reciprocal square root
+  pimc_rls_norm u_norm (
+    .clk  (clk),
+    .br   (bound_br),
+    .x_re (bound_re),
+    .x_im (bound_im),
+    .norm (norm)
+  );
+
   pimc_rsqrt u_rsqrt (
     .clk (clk),
     .a   (norm),
     .g   (root_g),
-    .sh  (root_sh)
+    .k   (root_k)
   );
 
-  // Rotation
-  pimc_givens_unit u_givens (
-    .clk            (clk),
-    .c              (18'(scale_result[0])),
-    .s_re           (18'(scale_result[1])),
-    .s_im           (18'(scale_result[2])),
-    .element_re     (rotate_bj_re),
-    .element_im     (rotate_bj_im),
-    .vector_re      (rotate_v_re),
-    .vector_im      (rotate_v_im),
-    .element_out_re (element_out_re),
-    .element_out_im (element_out_im),
-    .vector_out_re  (vector_out_re),
-    .vector_out_im  (vector_out_im)
+  // Identity rows: beyond the selection, or under the floor
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (ident_test[b]) begin
+        ident[b] <= period[b] >= row_count[b] || norm < 40'(floor_square) || norm == '0;
+      end
+      if (hold_write[b]) begin
+        inverse_hold[b] <= {scale_k, ident[b] ? 18'd0 : scale_g};
+      end
+      if (back_valid[b][1] && back_kind[b] == BACK_Z) begin
+        inverse_hold[b] <= read_data[b][62:40];
+      end
+    end
+  end
+
+  // Scaling unit: c and s in the row loop, the weights in the back-substitution
+  always_ff @(posedge clk) begin
+    scale_wide <= back_phase != '0;
+    for (int b = 0; b < 2; b++) begin
+      if (in_rows[b] && phase[b] == 5'd16 && period[b] < 4'(TAPS)) begin
+        scale_g <= root_g;
+        scale_k <= root_k;
+      end
+      if (back_valid[b][4] && back_last[b][4]) begin
+        scale_g <= inverse_hold[b][17:0];
+        scale_k <= inverse_hold[b][22:18];
+      end
+    end
+  end
+
+  pimc_rls_scale u_scale (
+    .clk    (clk),
+    .value  ({bound_im, bound_re, bound_br}),
+    .g      (scale_g),
+    .k      (scale_k),
+    .wide   (scale_wide),
+    .result (scale_result)
   );
 
-  // Row inputs: snapshot, compaction into rows, rotated columns
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (take) begin
-        for (int term = 0; term < 8; term++) begin
-          v_re[b][term] <= 24'($signed(snap_x[b][32 * term +: 16])) <<< 1;
-          v_im[b][term] <= 24'($signed(snap_x[b][32 * term + 16 +: 16])) <<< 1;
-        end
-        vz_re[b] <= 24'($signed(snap_y[b][15:0])) <<< 1;
-        vz_im[b] <= 24'($signed(snap_y[b][31:16])) <<< 1;
-      end else if (running && step == 9'd1) begin
-        for (int r = 0; r < TAPS; r++) begin
-          v_re[b][r] <= '0;
-          v_im[b][r] <= '0;
-          for (int term = 0; term < 8; term++) begin
-            if (row_term[b][r][term]) begin
-              v_re[b][r] <= v_re[b][term];
-              v_im[b][r] <= v_im[b][term];
-            end
-          end
-        end
-      end else if (running && rotate_line[2].valid && rotate_line[2].branch == 1'(b)
-                   && rotate_line[2].write_ok && !rotate_line[2].diag) begin
-        if (rotate_line[2].column == 4'd8) begin
-          vz_re[b] <= vector_out_re;
-          vz_im[b] <= vector_out_im;
-        end else begin
-          v_re[b][3'(rotate_line[2].column)] <= vector_out_re;
-          v_im[b][3'(rotate_line[2].column)] <= vector_out_im;
-        end
-      end
-    end
-  end
-
-  // Accumulators: z[r] from the rotation, then the back-substitution products
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (running && rotate_line[2].valid && rotate_line[2].branch == 1'(b)
-          && rotate_line[2].column == 4'd8) begin
-        acc_re[b][rotate_line[2].row] <= (ACC_WIDTH'(element_out_re) <<< 16) + ACC_WIDTH'(32768);
-        acc_im[b][rotate_line[2].row] <= (ACC_WIDTH'(element_out_im) <<< 16) + ACC_WIDTH'(32768);
-      end
-      if (mac_valid[3] && mac_branch[3] == 1'(b)) begin
-        acc_re[b][mac_row[3]] <= acc_re[b][mac_row[3]] - ACC_WIDTH'(wide_product[0])
-                                 + ACC_WIDTH'(wide_product[1]);
-        acc_im[b][mac_row[3]] <= acc_im[b][mac_row[3]] - ACC_WIDTH'(wide_product[2])
-                                 - ACC_WIDTH'(wide_product[3]);
-      end
-    end
-  end
-
-  // Solutions and weights
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (back_weight[b]) begin
-        w_re[b][3'(back_column[b])] <= scale_result[0];
-        w_im[b][3'(back_column[b])] <= scale_result[1];
-      end
-    end
-  end
+  // Tap weights by term
+  logic [1:0][7:0][15:0] weight_re;
+  logic [1:0][7:0][15:0] weight_im;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || release_start) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int term = 0; term < 8; term++) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int term = 0; term < 8; term++) begin
+        if (!rst_n || release_start
+            || (back_phase[b] && back_local[b] == 9'd0)) begin
           weight_re[b][term] <= '0;
           weight_im[b][term] <= '0;
-        end
-      end
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (running && step == 9'(BACK_START - 2 + 5 * b) && active[b]) begin
-          for (int term = 0; term < 8; term++) begin
-            weight_re[b][term] <= '0;
-            weight_im[b][term] <= '0;
-          end
-        end
-        if (back_weight[b]) begin
-          for (int term = 0; term < 8; term++) begin
-            if (row_term[b][3'(back_column[b])][term]) begin
-              weight_re[b][term] <= weight_of(scale_result[0]);
-              weight_im[b][term] <= weight_of(scale_result[1]);
-            end
-          end
+        end else if (ready_valid[b][8] && row_term[b][back_row[b][8]] == 3'(term)) begin
+          weight_re[b][term] <= scale_result[1];
+          weight_im[b][term] <= scale_result[2];
         end
       end
     end
@@ -915,6 +771,177 @@ module pimc_rls_engine #(
     for (int term = 0; term < 8; term++) begin
       weight0[32 * term +: 32] = {weight_im[0][term], weight_re[0][term]};
       weight1[32 * term +: 32] = {weight_im[1][term], weight_re[1][term]};
+    end
+  end
+
+  // Rotation operands: the factor word and the row input, or in the
+  // back-substitution the factor words of branch 1 and branch 0
+  always_ff @(posedge clk) begin
+    if (back_valid[0][1] || back_valid[1][1]) begin
+      element_re <= read_data[1][19:0];
+      element_im <= read_data[1][39:20];
+      vector_re <= read_data[0][19:0];
+      vector_im <= read_data[0][39:20];
+    end else begin
+      element_re <= read_data[read_branch][19:0];
+      element_im <= read_data[read_branch][39:20];
+      vector_re <= picked_re;
+      vector_im <= picked_im;
+    end
+  end
+
+  // Coefficient digits: per tree (c or cb, s or sb, sign) in the row loop, per
+  // branch pair (0, -W_re, +-W_im) in the back-substitution
+  logic [3:0][2:0][15:0] coefficient;
+  logic [3:0][2:0]       coefficient_negate;
+  logic [3:0][2:0][23:0] coefficient_digits;
+  logic [3:0][2:0][23:0] digits;
+  logic [3:0]            coefficient_load;
+
+  logic                  identity;
+  logic [1:0][15:0]      back_re;
+  logic [1:0][15:0]      back_im;
+
+  assign identity = encode_row[1] ? ident[1] : ident[0];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (back_kind[b] == BACK_Z) begin
+        back_re[b] = 16'hf000;
+        back_im[b] = '0;
+      end else if (back_kind[b] == BACK_CRITICAL) begin
+        back_re[b] = scale_result[1];
+        back_im[b] = scale_result[2];
+      end else begin
+        back_re[b] = weight_re[b][row_term[b][back_column[b]]];
+        back_im[b] = weight_im[b][row_term[b][back_column[b]]];
+      end
+    end
+  end
+
+  always_comb begin
+    coefficient = '0;
+    coefficient_negate = '0;
+    coefficient_load = '0;
+    if (encode_row != '0) begin
+      coefficient_load = '1;
+      for (int tree = 0; tree < 4; tree++) begin
+        if (identity) begin
+          coefficient[tree][0] = 16'd16384;
+        end else if (tree < 2) begin
+          coefficient[tree][0] = beta_result[0][15:0];
+          coefficient[tree][1] = scale_result[1];
+          coefficient[tree][2] = scale_result[2];
+        end else begin
+          coefficient[tree][0] = scale_result[0];
+          coefficient[tree][1] = beta_result[1][15:0];
+          coefficient[tree][2] = beta_result[2][15:0];
+        end
+      end
+      coefficient_negate[1][2] = 1'b1;
+      coefficient_negate[2][1] = 1'b1;
+      coefficient_negate[3][1] = 1'b1;
+      coefficient_negate[3][2] = 1'b1;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (back_valid[b][1]) begin
+        coefficient_load[2 * b] = 1'b1;
+        coefficient_load[2 * b + 1] = 1'b1;
+        coefficient[2 * b] = {back_im[b], back_re[b], 16'd0};
+        coefficient[2 * b + 1] = {back_im[b], back_re[b], 16'd0};
+        coefficient_negate[2 * b] = 3'b010;
+        coefficient_negate[2 * b + 1] = 3'b110;
+      end
+    end
+  end
+
+  for (genvar tree = 0; tree < 4; tree++) begin : g_coefficient
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      pimc_rls_encode #(
+        .WIDTH (16)
+      ) u_encode (
+        .value  (coefficient[tree][slot]),
+        .negate (coefficient_negate[tree][slot]),
+        .digits (coefficient_digits[tree][slot])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (coefficient_load[tree]) begin
+        digits[tree] <= coefficient_digits[tree];
+      end
+    end
+  end
+
+  // Rotation unit
+  logic [1:0] accumulate;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      accumulate[b] = back_valid[b][2] & !back_first[b][2];
+    end
+  end
+
+  pimc_givens_unit u_givens (
+    .clk        (clk),
+    .element_re (element_re),
+    .element_im (element_im),
+    .vector_re  (vector_re),
+    .vector_im  (vector_im),
+    .digits     (digits),
+    .accumulate (accumulate),
+    .narrow     (back_valid[0][2] | back_valid[1][2]),
+    .sum        (givens_sum)
+  );
+
+  // Factor writes: delta I and zeros after a release, rotated words in the row loop
+  logic        init_run;
+  logic [5:0]  init_address;
+  logic [15:0] delta_hold;
+
+  function automatic logic is_diagonal(input logic [5:0] address);
+    is_diagonal = 1'b0;
+    for (int r = 0; r < 8; r++) begin
+      if (address == row_base(r)) begin
+        is_diagonal = 1'b1;
+      end
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_run <= 1'b0;
+    end else if (release_start) begin
+      init_run <= 1'b1;
+    end else if (init_address == 6'd63) begin
+      init_run <= 1'b0;
+    end
+    if (release_start) begin
+      init_address <= '0;
+      delta_hold <= delta;
+    end else if (init_run) begin
+      init_address <= init_address + 6'd1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      write_enable[b] = 1'b0;
+      write_address[b] = element_address[4];
+      write_data[b] = {24'd0, rotated[1], rotated[0]};
+      if (element_kind[4] == KIND_Z) begin
+        write_data[b] = {1'b0, inverse_hold[b], rotated[1], rotated[0]};
+      end else if (element_kind[4] == KIND_DIAGONAL) begin
+        write_data[b] = {44'd0, rotated[0]};
+      end
+      if (element_write && element_side == 1'(b)) begin
+        write_enable[b] = 1'b1;
+      end
+      if (init_run) begin
+        write_enable[b] = 1'b1;
+        write_address[b] = init_address;
+        write_data[b] = is_diagonal(init_address) ? 64'(delta_hold) : '0;
+      end
     end
   end
 

@@ -1,29 +1,26 @@
-// Sum of signed products, a constant and up to two addends, kept in carry-save
-// form. Every product contributes radix-4 Booth rows of b, and all rows go
-// through one counter tree down to OUT_ROWS rows, which are registered. The
-// caller finishes the sum in the next stage, so a sum of products with its
-// rounding constant costs one carry-propagate adder.
+// Sum of signed products, a constant and up to two addends, in carry-save form.
+// Each product is a multiplicand times a multiplier given as Booth digits; every
+// digit gives one row, and all rows go through one counter tree down to OUT_ROWS
+// rows, which are registered. The caller finishes the sum in the next stage.
 module pimc_rls_product_sum #(
-  parameter int                COUNT = 1,
-  parameter int                A_WIDTH = 24,
-  parameter int                B_WIDTH = 18,
-  parameter int                WIDTH = A_WIDTH + B_WIDTH,
-  parameter int                ADDENDS = 0,
-  parameter int                OUT_ROWS = 2,
-  parameter logic [COUNT-1:0]  NEGATE = '0,
-  parameter logic [WIDTH-1:0]  OFFSET = '0
+  parameter int               COUNT = 1,
+  parameter int               A_WIDTH = 20,
+  parameter int               DIGITS = 8,
+  parameter int               WIDTH = 40,
+  parameter int               ADDENDS = 0,
+  parameter int               OUT_ROWS = 2,
+  parameter logic [WIDTH-1:0] OFFSET = '0
 ) (
-  input  logic                      clk,
-  input  logic signed [A_WIDTH-1:0] a [COUNT],
-  input  logic signed [B_WIDTH-1:0] b [COUNT],
-  input  logic        [WIDTH-1:0]   addend [2],
-  output logic        [WIDTH-1:0]   rows [OUT_ROWS]
+  input  logic                               clk,
+  input  logic [COUNT-1:0][A_WIDTH-1:0]      a,
+  input  logic [COUNT-1:0][3*DIGITS-1:0]     digits,
+  input  logic [1:0][WIDTH-1:0]              addend,
+  output logic [OUT_ROWS-1:0][WIDTH-1:0]     rows
 );
 
-  localparam int DIGITS = (B_WIDTH + 1) / 2;
   localparam int ROWS = COUNT * (DIGITS + 1) + ADDENDS + 1;
 
-  // Each row sign is inverted in place, and the constant row takes the
+  // Each row has its sign bit inverted, and the constant row takes the
   // matching -2^position for every row.
   function automatic logic [WIDTH-1:0] constant_row();
     logic [WIDTH-1:0] total;
@@ -38,47 +35,50 @@ module pimc_rls_product_sum #(
     return total;
   endfunction
 
-  logic [WIDTH-1:0] booth [ROWS];
-  logic [WIDTH-1:0] reduced [OUT_ROWS];
+  localparam logic [WIDTH-1:0] CONSTANT = constant_row();
+
+  logic [ROWS-1:0][WIDTH-1:0]     booth;
+  logic [OUT_ROWS-1:0][WIDTH-1:0] reduced;
 
   // Booth rows
   for (genvar product = 0; product < COUNT; product++) begin : g_product
-    logic [2*DIGITS:0] digits;
-    logic [DIGITS-1:0] negative;
+    logic [A_WIDTH:0] single;
+    logic [A_WIDTH:0] double;
+    logic [WIDTH-1:0] negative;
 
-    assign digits = {(2 * DIGITS)'(b[product]), 1'b0};
+    assign single = {a[product][A_WIDTH-1], a[product]};
+    assign double = {a[product], 1'b0};
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      logic [2:0]       code;
       logic             one;
       logic             two;
-      logic [A_WIDTH:0] magnitude;
+      logic             minus;
       logic [A_WIDTH:0] row;
 
-      assign code = digits[2*digit +: 3];
-      assign one = code[1] ^ code[0];
-      assign two = (code == 3'b100) | (code == 3'b011);
-      assign negative[digit] = code[2] ^ NEGATE[product];
-      assign magnitude = ({(A_WIDTH + 1){one}} & {a[product][A_WIDTH-1], a[product]})
-                       | ({(A_WIDTH + 1){two}} & {a[product], 1'b0});
-      assign row = magnitude ^ {(A_WIDTH + 1){negative[digit]}};
+      assign one = digits[product][3*digit];
+      assign two = digits[product][3*digit+1];
+      assign minus = digits[product][3*digit+2];
+      assign row = (({(A_WIDTH + 1){one}} & single) | ({(A_WIDTH + 1){two}} & double))
+                 ^ {(A_WIDTH + 1){minus}};
       assign booth[product * (DIGITS + 1) + digit] = WIDTH'({!row[A_WIDTH], row[A_WIDTH-1:0]}) << (2 * digit);
     end
 
     // Plus one for every inverted row
     always_comb begin
-      booth[product * (DIGITS + 1) + DIGITS] = '0;
+      negative = '0;
       for (int digit = 0; digit < DIGITS; digit++) begin
-        booth[product * (DIGITS + 1) + DIGITS][2 * digit] = negative[digit];
+        negative[2*digit] = digits[product][3*digit+2];
       end
     end
+
+    assign booth[product * (DIGITS + 1) + DIGITS] = negative;
   end
 
   for (genvar index = 0; index < ADDENDS; index++) begin : g_addend
     assign booth[COUNT * (DIGITS + 1) + index] = addend[index];
   end
 
-  assign booth[ROWS-1] = constant_row();
+  assign booth[ROWS-1] = CONSTANT;
 
   // Counter tree
   pimc_rls_compress #(

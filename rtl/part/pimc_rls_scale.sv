@@ -1,83 +1,76 @@
-// Three lanes of SAT(RND(value * g, 15 + sh / 2), 18 or 24) for c, s and w
+// Three lanes of SAT(RND(value * g, k), 16) for c and s, or in wide mode the tap
+// weight SAT(RND(SAT(RND(value * g, k), 20), 2), 16) of the back-substitution
 module pimc_rls_scale (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               start,
-  input  logic               narrow,
-  input  logic signed [23:0] value [3],
-  input  logic        [17:0] g,
-  input  logic signed [5:0]  sh,
-  output logic signed [23:0] result [3]
+  input  logic                  clk,
+  input  logic [2:0][19:0]      value,
+  input  logic [17:0]           g,
+  input  logic [4:0]            k,
+  input  logic                  wide,
+  output logic [2:0][15:0]      result
 );
 
-  localparam int WIDTH = 43;
+  localparam int WIDTH = 40;
 
-  logic [4:0]       round_bit;
-  logic [4:0]       shift_1;
-  logic [4:0]       shift_2;
-  logic [1:0]       valid;
-  logic [1:0]       narrow_line;
-  logic [WIDTH-1:0] rows [3][2];
-  logic [WIDTH-1:0] total [3];
+  logic [29:0]                digits;
+  logic [WIDTH-1:0]           round;
+  logic [2:0][1:0][WIDTH-1:0] rows;
+  logic [2:0][WIDTH-1:0]      total;
+  logic [4:0]                 shift_1;
+  logic [4:0]                 shift_2;
 
-  // The rounding constant 2^(k-1) enters the product tree
-  assign round_bit = 5'(6'sd14 + (sh >>> 1));
+  pimc_rls_encode #(
+    .WIDTH (19)
+  ) u_encode (
+    .value  ({1'b0, g}),
+    .negate (1'b0),
+    .digits (digits)
+  );
+
+  // The weight is rounded twice, at k and then by 2. Both roundings fold into
+  // one: add 2^(k-1) + 2^(k+1) and shift by k + 2. The 20-bit clamp between
+  // them cannot change the 16-bit result.
+  always_comb begin
+    round = WIDTH'(1) << (k - 5'd1);
+    if (wide) begin
+      round = round | (WIDTH'(4) << (k - 5'd1));
+    end
+  end
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+    logic signed [WIDTH-1:0] shifted;
+
     pimc_rls_product_sum #(
-      .A_WIDTH (24),
-      .B_WIDTH (19),
-      .WIDTH   (WIDTH),
-      .ADDENDS (1)
+      .COUNT    (1),
+      .A_WIDTH  (20),
+      .DIGITS   (10),
+      .WIDTH    (WIDTH),
+      .ADDENDS  (1)
     ) u_tree (
       .clk    (clk),
-      .a      ('{value[lane]}),
-      .b      ('{$signed({1'b0, g})}),
-      .addend ('{WIDTH'(1) << round_bit, '0}),
+      .a      (value[lane]),
+      .digits (digits),
+      .addend ({{WIDTH{1'b0}}, round}),
       .rows   (rows[lane])
     );
 
     always_ff @(posedge clk) begin
       total[lane] <= rows[lane][0] + rows[lane][1];
     end
-  end
 
-  // Control line
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= {valid[0], start};
-    end
-  end
+    assign shifted = $signed(total[lane]) >>> shift_2;
 
-  always_ff @(posedge clk) begin
-    shift_1 <= round_bit + 5'd1;
-    shift_2 <= shift_1;
-    narrow_line <= {narrow_line[0], narrow};
-  end
-
-  // Shift, clamp and hold
-  always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      for (int lane = 0; lane < 3; lane++) begin
-        logic signed [WIDTH-1:0] shifted;
-        shifted = $signed(total[lane]) >>> shift_2;
-        if (narrow_line[1]) begin
-          if (shifted[WIDTH-1:17] == '0 || shifted[WIDTH-1:17] == '1) begin
-            result[lane] <= 24'($signed(shifted[17:0]));
-          end else begin
-            result[lane] <= shifted[WIDTH-1] ? -24'sd131072 : 24'sd131071;
-          end
-        end else begin
-          if (shifted[WIDTH-1:23] == '0 || shifted[WIDTH-1:23] == '1) begin
-            result[lane] <= shifted[23:0];
-          end else begin
-            result[lane] <= shifted[WIDTH-1] ? -24'sd8388608 : 24'sd8388607;
-          end
-        end
+    always_ff @(posedge clk) begin
+      if (shifted[WIDTH-1:15] != '0 && shifted[WIDTH-1:15] != '1) begin
+        result[lane] <= shifted[WIDTH-1] ? 16'h8000 : 16'h7fff;
+      end else begin
+        result[lane] <= shifted[15:0];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    shift_1 <= wide ? k + 5'd2 : k;
+    shift_2 <= shift_1;
   end
 
 endmodule

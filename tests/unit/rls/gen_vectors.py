@@ -65,7 +65,7 @@ def build(taps, seed, frames, restart):
         if rng.random() < 0.15:
             masks = [random_mask(rng), random_mask(rng)]
         beta = 65207 if rng.random() < 0.8 else rng.randint(50000, 65535)
-        floor = 16 if rng.random() < 0.85 else rng.choice([0, 3000, 20000, 65535])
+        floor = 4 if rng.random() < 0.85 else rng.choice([0, 300, 3000, 65535])
         enable = rng.choice([3, 3, 3, 1, 2, 0])
         run = rng.choice([3, 3, 3, 3, 1, 2])
         delay = rng.randint(0, 24)

@@ -37,7 +37,7 @@ module tb_rls_engine;
 
   always #1 clk = ~clk;
 
-  pimc_rls_engine #(
+  rls_dut #(
     .TAPS (TAPS)
   ) dut (
     .clk           (clk),
