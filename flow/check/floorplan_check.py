@@ -1,7 +1,4 @@
-"""Holds a placed database and the flow's settings to the floorplan and scan targets.
-
-Run as: TOP_LAYER=M5 openroad -python flow/check/floorplan_check.py pimc_part build/pimc_part/4_place.odb
-"""
+"""Floorplan and scan targets (TOP_LAYER=M5 openroad -python flow/check/floorplan_check.py pimc_part DB)."""
 import os
 import re
 import sys

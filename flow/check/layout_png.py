@@ -1,7 +1,4 @@
-"""Small PNG of a database: cells, macros with their pin edge, blockages and pins.
-
-Run as: openroad -python flow/check/layout_png.py DATABASE IMAGE [WIDTH]
-"""
+"""Small PNG of a database (openroad -python flow/check/layout_png.py DATABASE IMAGE [WIDTH])."""
 import struct
 import sys
 import zlib
@@ -20,6 +17,8 @@ BLOCKAGE = (150, 30, 30)
 PIN = (240, 240, 240)
 
 
+# OpenROAD's save_image fails without a display here (GUI-0078), so the
+# picture is drawn from the database and written as a plain RGB PNG.
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))

@@ -1,4 +1,4 @@
-# Partition grid: rails, M5 and M6 straps, the M6 straps being the block's supply pins
+# Partition supply grid, up to the M6 straps that are its supply pins
 
 # Standard cells
 # M6 pairs every 5.4 um leave most of M6 free above the rows, and the top

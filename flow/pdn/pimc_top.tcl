@@ -1,5 +1,4 @@
-# Top grid: rails and M5/M6 straps for the top's own cells, M7 over the
-# partitions onto their M6 pins, and an M8/M9 mesh fed at the bumps
+# Top supply grid, from the rails to the bump mesh
 
 # Standard cells and mesh
 # M7 pairs every 10.8 um cross each partition's M6 pairs (5.4 um) at many

@@ -1,11 +1,10 @@
 # Port registers of the top, pre-placed in the west and east edge strips
-#
+
 # The transmit input registers and the cleaned-stream output registers (with
-# any inverter or buffer between such a flop and its pin) are set beside
-# their pin and held FIRM through global placement, so that the placer
-# builds the rest around them. Detailed placement legalizes them inside the
-# strip. This happens here rather than at the floorplan because the scan
-# swap rebuilds every flop.
+# any gate between such a flop and its pin) are set beside their pin and held
+# FIRM through global placement, and detailed placement legalizes them later.
+# Exclusive fences were tried first, but global placement diverged on them
+# (GPL-0304). This runs after the scan swap, which rebuilds every flop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

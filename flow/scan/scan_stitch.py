@@ -1,11 +1,4 @@
-"""Stitch the scan flops of a placed block into chains, one clock domain each.
-
-Run as: openroad -python flow/scan/scan_stitch.py DESIGN IN.odb OUT.odb
-Flops are ordered along a serpentine through horizontal bands of the block,
-and a domain with several chains is cut into equal runs of that order. Each
-chain starts at the end nearer its scan_in pin. The RTL ties scan_out low:
-the tie is replaced by the chain's last QN, so the chains shift inverted.
-"""
+"""Scan chains by location (openroad -python flow/scan/scan_stitch.py DESIGN IN.odb OUT.odb)."""
 import math
 import os
 import sys
@@ -85,6 +78,8 @@ def main():
     if unknown:
         fail(f"scan_stitch: scan flops in domains without a chain: {sorted(map(str, unknown))}")
 
+    # A domain with several chains is cut into equal runs of the serpentine,
+    # and each chain starts at the end nearer its scan_in pin.
     for domain, numbers in CHAINS[design].items():
         order = serpentine(by_domain.get(domain, []))
         first = 0
@@ -113,6 +108,7 @@ def main():
                     inst.findITerm("QN").connect(net)
 
             # Scan output, in place of the RTL's tie
+            # SDFH has only QN, so every chain shifts inverted.
             tied = scan_out.getNet()
             if tied is not None:
                 scan_out.disconnect()

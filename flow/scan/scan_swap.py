@@ -1,10 +1,4 @@
-"""Swap plain flops for their scan twins and tie their scan enable.
-
-Run as: openroad -python flow/scan/scan_swap.py IN.odb OUT.odb
-Synchronizer first stages keep their plain flop, so that no chain can hold
-one, and the reset synchronizers' flops have no twin. SI stays open until
-the chains are stitched after global placement.
-"""
+"""Scan twins for plain flops (openroad -python flow/scan/scan_swap.py IN.odb OUT.odb)."""
 import os
 import sys
 
@@ -26,6 +20,9 @@ def main():
         net = odb.dbNet_create(block, "scan_en")
         enable.connect(net)
 
+    # Synchronizer first stages keep their plain flop, so that no chain can
+    # hold one. The reset synchronizers' flops have no twin. SI stays open
+    # until the chains are stitched after global placement.
     keep = first_stages(block, Domains(block))
     swapped = 0
     for inst in list(block.getInsts()):
