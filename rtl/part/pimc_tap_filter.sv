@@ -169,8 +169,8 @@ module pimc_tap_filter #(
   localparam int WIDTH = 36;
 
   typedef logic [WIDTH-1:0] row_t;
-  typedef row_t rows_t [18];
-  typedef row_t product_rows_t [9];
+  typedef logic [17:0][WIDTH-1:0] rows_t;
+  typedef logic [8:0][WIDTH-1:0] product_rows_t;
 
   function automatic row_t sign_correction();
     row_t correction;
@@ -190,30 +190,35 @@ module pimc_tap_filter #(
                                                input logic [7:0] two, input logic [7:0] negative,
                                                input logic flip);
     product_rows_t rows;
-    rows[8] = SIGN_CORRECTION;
+    row_t          row;
+    row_t          signs;
+    logic [16:0]   magnitude;
+    logic [16:0]   value;
+    logic          invert;
+    signs = SIGN_CORRECTION;
     for (int digit = 0; digit < 8; digit++) begin
-      logic [16:0] magnitude;
-      logic [16:0] value;
-      logic        invert;
       invert = negative[digit] ^ flip;
       magnitude = ({17{one[digit]}} & {a[15], a}) | ({17{two[digit]}} & {a, 1'b0});
       value = invert ? ~magnitude : magnitude;
-      rows[digit] = '0;
-      rows[digit][2*digit +: 17] = {~value[16], value[15:0]};
-      rows[8][2*digit] = invert;
+      row = '0;
+      row[2*digit +: 17] = {~value[16], value[15:0]};
+      rows[digit] = row;
+      signs[2*digit] = invert;
     end
+    rows[8] = signs;
     return rows;
   endfunction
 
   // Rows to carry and sum, three into two per level
   function automatic logic [2*WIDTH-1:0] reduce(input rows_t rows);
     rows_t level;
+    rows_t next_level;
     int    count;
+    int    next_count;
     level = rows;
     count = 18;
     while (count > 2) begin
-      rows_t next_level;
-      int    next_count;
+      next_level = '0;
       next_count = 0;
       for (int row = 0; row + 2 < count; row += 3) begin
         next_level[next_count] = level[row] ^ level[row+1] ^ level[row+2];
@@ -234,22 +239,10 @@ module pimc_tap_filter #(
   rows_t rows_re;
   rows_t rows_im;
 
-  always_comb begin
-    product_rows_t first_rows;
-    product_rows_t second_rows;
-    first_rows = booth_rows(w_w[15:0], one_re_w, two_re_w, negative_re_w, 1'b1);
-    second_rows = booth_rows(w_w[31:16], one_im_w, two_im_w, negative_im_w, 1'b0);
-    for (int row = 0; row < 9; row++) begin
-      rows_re[row] = first_rows[row];
-      rows_re[9 + row] = second_rows[row];
-    end
-    first_rows = booth_rows(w_w[15:0], one_im_w, two_im_w, negative_im_w, 1'b1);
-    second_rows = booth_rows(w_w[31:16], one_re_w, two_re_w, negative_re_w, 1'b1);
-    for (int row = 0; row < 9; row++) begin
-      rows_im[row] = first_rows[row];
-      rows_im[9 + row] = second_rows[row];
-    end
-  end
+  assign rows_re = {booth_rows(w_w[31:16], one_im_w, two_im_w, negative_im_w, 1'b0),
+                    booth_rows(w_w[15:0], one_re_w, two_re_w, negative_re_w, 1'b1)};
+  assign rows_im = {booth_rows(w_w[31:16], one_re_w, two_re_w, negative_re_w, 1'b1),
+                    booth_rows(w_w[15:0], one_im_w, two_im_w, negative_im_w, 1'b1)};
 
   row_t sum_re;
   row_t carry_re;

@@ -21,8 +21,8 @@ module pimc_basis_gen (
   localparam int WIDTH = 33;
 
   typedef logic [WIDTH-1:0] row_t;
-  typedef row_t rows_t [18];
-  typedef row_t product_rows_t [9];
+  typedef logic [17:0][WIDTH-1:0] rows_t;
+  typedef logic [8:0][WIDTH-1:0] product_rows_t;
 
   // Radix-4 digits of one 16-bit value, as one, two and negative flags
   typedef struct packed {
@@ -33,14 +33,18 @@ module pimc_basis_gen (
 
   function automatic digits_t booth_digits(input logic [15:0] value);
     logic [16:0] extended;
+    logic [2:0]  group;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
     extended = {value, 1'b0};
     for (int digit = 0; digit < 8; digit++) begin
-      logic [2:0] group;
       group = extended[2*digit +: 3];
-      booth_digits.one[digit] = group[1] ^ group[0];
-      booth_digits.two[digit] = group == 3'b011 || group == 3'b100;
-      booth_digits.negative[digit] = group[2];
+      one[digit] = group[1] ^ group[0];
+      two[digit] = group == 3'b011 || group == 3'b100;
+      negative[digit] = group[2];
     end
+    return {one, two, negative};
   endfunction
 
   // Both sign corrections of a complex product and half of the rounding half
@@ -56,36 +60,48 @@ module pimc_basis_gen (
   endfunction
 
   localparam row_t CORRECTION = correction();
+  localparam row_t ROUND_HALF = row_t'(1) << 13;
 
-  // Rows of a * d, negated when flip is set. The top bit of each row is
-  // inverted and the correction takes back the sign extension, so every row
-  // stays 17 bits wide.
-  function automatic product_rows_t booth_rows(input logic [15:0] a, input digits_t d, input logic flip);
+  // Rows of a * d, negated when flip is set, and a last row with the digit
+  // signs over the given constant. The top bit of each row is inverted and
+  // the correction takes back the sign extension, so every row stays 17 bits
+  // wide.
+  function automatic product_rows_t booth_rows(input logic [15:0] a, input digits_t d, input logic flip,
+                                               input row_t constant);
     product_rows_t rows;
-    rows[8] = '0;
+    row_t          row;
+    row_t          signs;
+    logic [7:0]    one;
+    logic [7:0]    two;
+    logic [7:0]    negative;
+    logic [16:0]   magnitude;
+    logic [16:0]   value;
+    logic          invert;
+    {one, two, negative} = d;
+    signs = constant;
     for (int digit = 0; digit < 8; digit++) begin
-      logic [16:0] magnitude;
-      logic [16:0] value;
-      logic        invert;
-      invert = d.negative[digit] ^ flip;
-      magnitude = ({17{d.one[digit]}} & {a[15], a}) | ({17{d.two[digit]}} & {a, 1'b0});
+      invert = negative[digit] ^ flip;
+      magnitude = ({17{one[digit]}} & {a[15], a}) | ({17{two[digit]}} & {a, 1'b0});
       value = invert ? ~magnitude : magnitude;
-      rows[digit] = '0;
-      rows[digit][2*digit +: 17] = {~value[16], value[15:0]};
-      rows[8][2*digit] = invert;
+      row = '0;
+      row[2*digit +: 17] = {~value[16], value[15:0]};
+      rows[digit] = row;
+      signs[2*digit] = invert;
     end
+    rows[8] = signs;
     return rows;
   endfunction
 
   // Rows to carry and sum, three into two per level
   function automatic logic [2*WIDTH-1:0] reduce(input rows_t rows);
     rows_t level;
+    rows_t next_level;
     int    count;
+    int    next_count;
     level = rows;
     count = 18;
     while (count > 2) begin
-      rows_t next_level;
-      int    next_count;
+      next_level = '0;
       next_count = 0;
       for (int row = 0; row + 2 < count; row += 3) begin
         next_level[next_count] = level[row] ^ level[row+1] ^ level[row+2];
@@ -204,26 +220,10 @@ module pimc_basis_gen (
     logic        [15:0] saturated_re;
     logic        [15:0] saturated_im;
 
-    always_comb begin
-      product_rows_t first_rows;
-      product_rows_t second_rows;
-      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_re[unit], 1'b0);
-      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_im[unit], !CONJUGATE);
-      for (int row = 0; row < 9; row++) begin
-        rows_re[row] = first_rows[row];
-        rows_re[9 + row] = second_rows[row];
-      end
-      rows_re[8] |= CORRECTION;
-      rows_re[17][13] = 1'b1;
-      first_rows = booth_rows(multiplicand[unit][15:0], multiplier_im[unit], CONJUGATE);
-      second_rows = booth_rows(multiplicand[unit][31:16], multiplier_re[unit], 1'b0);
-      for (int row = 0; row < 9; row++) begin
-        rows_im[row] = first_rows[row];
-        rows_im[9 + row] = second_rows[row];
-      end
-      rows_im[8] |= CORRECTION;
-      rows_im[17][13] = 1'b1;
-    end
+    assign rows_re = {booth_rows(multiplicand[unit][31:16], multiplier_im[unit], !CONJUGATE, ROUND_HALF),
+                      booth_rows(multiplicand[unit][15:0], multiplier_re[unit], 1'b0, CORRECTION)};
+    assign rows_im = {booth_rows(multiplicand[unit][31:16], multiplier_re[unit], 1'b0, ROUND_HALF),
+                      booth_rows(multiplicand[unit][15:0], multiplier_im[unit], CONJUGATE, CORRECTION)};
 
     // Carry and sum rows
     always_ff @(posedge clk) begin
@@ -267,9 +267,13 @@ module pimc_basis_gen (
 
       assign product[unit] = ~product_complement;
     end else begin : g_internal
+      logic [31:0] product_value;
+
       always_ff @(posedge clk) begin
-        product[unit] <= {saturated_im, saturated_re};
+        product_value <= {saturated_im, saturated_re};
       end
+
+      assign product[unit] = product_value;
     end
   end
 
