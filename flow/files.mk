@@ -19,6 +19,13 @@ MEM_MODELS = \
 PART_RTL = $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL = $(sort $(wildcard rtl/top/*.sv))
 
+# Units keep their own module in the netlist. Everything else is flattened
+# into the unit that instantiates it.
+pimc_part_UNITS = pimc_lane_rx pimc_elastic_buffer pimc_buffer_write pimc_buffer_read \
+  pimc_tap_filter pimc_rls_engine pimc_givens_unit pimc_rsqrt pimc_rls_scale
+pimc_top_UNITS = pimc_tx_input pimc_basis_gen pimc_nco pimc_delay_lines pimc_crossbar \
+  pimc_scheduler pimc_output_align pimc_ring pimc_ring_node pimc_ring_cross
+
 pimc_part_RTL = $(COMMON_RTL) $(MEM_RTL) $(PART_RTL)
 
 # The partition stays a black box at the top. Its files are parsed so that

@@ -39,12 +39,15 @@ foreach module $::env(BLACKBOX_MODULES) {
 
 # Coarse synthesis, hierarchy kept
 synth -top $top -run :fine -booth
-if {[info exists ::env(KEEP_MIN_COST)] && $::env(KEEP_MIN_COST) ne ""} {
-  setattr -mod -set keep_hierarchy 1 A:blackbox
-  keep_hierarchy -min_cost $::env(KEEP_MIN_COST)
-  flatten
-  opt_clean
+# Units
+# The units keep their own modules. Helpers below them (synchronizers,
+# memory wrappers, compressor trees) are flattened into their unit, which
+# lets ABC absorb the inverters that the QN-only flops leave at every port.
+foreach module $::env(KEEP_MODULES) {
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
+flatten
+opt_clean
 
 # Fine synthesis
 # The generic ABC pass is skipped so that the Liberty mapping below sees the
@@ -78,11 +81,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $handle "set_load 3.9"
 close $handle
-set script {}
-if {$::env(ABC_SCRIPT) ne ""} {
-  set script [list -script $::env(ABC_SCRIPT)]
-}
-abc -D $period -constr $constraints {*}$script {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]] {*}$dont_use
+abc -D $period -constr $constraints -script $::env(ABC_SCRIPT) {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]] {*}$dont_use
 opt_clean -purge
 
 # Netlist cleanup
