@@ -230,7 +230,69 @@ One complex Givens rotation unit serves both branches, interleaved. A row's
 rotated vector must reach the next row within 20 cycles of the row's factor
 read (the row loop), so the eight rows take 160 cycles for both branches, and
 back-substitution of both branches fits in the next 80. The cycle table is in
-the section on the engine below.
+`RLS engine cycle table`_.
+
+RLS engine cycle table
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine starts processing 26 cycles after the frame pulse, two cycles after
+the latest snapshot. Steps below count from that cycle. Row ``r`` of branch
+``b`` starts at step ``B = 20 r + 10 b``, so the two branches share the
+boundary path and the rotation unit in alternate 10-cycle windows. A row never
+needs more than nine rotation cycles (row 0 with ``T = 8``: seven columns,
+``z`` and the diagonal), so one window is enough.
+
+=============== ========================================================
+step            row ``r`` of branch ``b``
+=============== ========================================================
+B               read ``R[r][r]``
+B+2 to B+4      ``br = RND(RLS_BETA * rho, 16)`` in the beta unit
+B+9             load ``br`` and ``x_r`` with their Booth digits
+B+10 to B+12    row norm ``a``
+B+12            identity test, reciprocal square root starts
+B+16            ``g`` and ``k`` ready
+B+17 to B+20    ``c`` and ``s``
+B+20 to B+22    ``cb`` and ``sb`` in the beta unit
+B+22            Booth digits of the coefficients registered
+B+21 to B+29    read ``R[r][r+1..T-1]``, ``z[r]``, ``R[r][r]``
+B+23 to B+31    rotate them, column ``r+1`` first, the diagonal last
+B+26 to B+34    write back the factor and the rotated inputs
+=============== ========================================================
+
+The rotated input of column ``r+1`` is ready at ``B+27`` and row ``r+1`` loads
+it at ``B+29``, so the row loop closes with two cycles to spare. An identity
+row is rotated with ``c = cb = 1`` and ``s = sb = 0`` (16384 and 0 in Q2.14),
+which writes back every word unchanged, and its inverse is stored as zero.
+
+Back-substitution of branch ``b`` starts at step ``20 (T-1) + 33 + 4 b``,
+after the last rotation. It uses the rotation unit two branches at a time:
+trees 0 and 1 accumulate the row sum of branch 0 and trees 2 and 3 that of
+branch 1. Row ``r`` has to wait for the weight ``W_(r+1)`` of the row below,
+which is ready at step ``Y(r+1)``. Its other products are accumulated before,
+and each row takes eight steps, ``Y(r) = Y(r+1) + 8``.
+
+=============== ========================================================
+step            row ``r`` of branch ``b``
+=============== ========================================================
+up to Y-3       read ``R[r][j]`` for ``j > r+1``, products accumulate
+Y-2             read ``z[r]`` and the row inverse (same word)
+Y-1             read ``R[r][r+1]``
+Y               Booth digits of ``W_(r+1)`` taken from the scaling unit
+Y+4             row sum ready, ``num`` and the inverse go to the scaling unit
+Y+8             ``W_r`` ready
+=============== ========================================================
+
+With ``T = 8`` the last weight is written at step 242 (frame pulse + 268),
+20 cycles before the load strobe at frame pulse + 288. The next snapshot can
+arrive from frame pulse + 256 on. It only replaces the row inputs, the
+masks, ``RLS_BETA`` and ``RLS_FLOOR``, and the back-substitution works on
+its own copy of the row order, so an update in progress is not disturbed.
+
+Each factor macro holds one word per element, with the real part in bits 19:0
+and the imaginary part in bits 39:20. ``R[r][j]`` (``j >= r``) is at address
+``8 r - r (r - 1) / 2 + j - r`` and ``z[r]`` at ``36 + r``. The ``z`` word also
+carries the row inverse, ``g`` in bits 57:40 and ``k = 17 + sh / 2`` in bits
+62:58, so the back-substitution reads both with one access.
 
 Elastic buffer and release
 --------------------------

@@ -1,8 +1,9 @@
 // Complex rotation unit: four sums of three 20 x 16 products each, one element a
-// cycle. In the row loop the trees form rj' and v' of one element; in the
-// back-substitution trees 0-1 and 2-3 each accumulate one branch's row sum, fed
-// back at the second stage. The products are a Booth tree to three rows, then the
-// final adder with the rounding constant or the running sum.
+// cycle, three register stages. In the row loop the trees form rj' and v' of one
+// element; in the back-substitution trees 0-1 and 2-3 each accumulate one
+// branch's row sum. The products are a Booth tree to four rows, then a short
+// carry-save stage that adds the rounding constant or keeps the running sum, then
+// the final adder.
 module pimc_givens_unit (
   input  logic                    clk,
   input  logic [19:0]             element_re,
@@ -18,7 +19,8 @@ module pimc_givens_unit (
   localparam int WIDTH = 40;
 
   logic [3:0][2:0][19:0]       data;
-  logic [3:0][2:0][WIDTH-1:0]  rows;
+  logic [3:0][3:0][WIDTH-1:0]  rows;
+  logic [3:0][1:0][WIDTH-1:0]  carry_save;
   logic [1:0]                  accumulate_q;
   logic                        narrow_q;
 
@@ -33,8 +35,8 @@ module pimc_givens_unit (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_tree
-    logic [WIDTH-1:0]      start;
-    logic [3:0][WIDTH-1:0] pending;
+    logic [1:0][WIDTH-1:0] feedback;
+    logic [5:0][WIDTH-1:0] pending;
     logic [1:0][WIDTH-1:0] pair;
 
     pimc_rls_product_sum #(
@@ -42,7 +44,7 @@ module pimc_givens_unit (
       .A_WIDTH  (20),
       .DIGITS   (8),
       .WIDTH    (WIDTH),
-      .OUT_ROWS (3)
+      .OUT_ROWS (4)
     ) u_tree (
       .clk    (clk),
       .a      (data[k]),
@@ -54,18 +56,18 @@ module pimc_givens_unit (
     // A new sum starts from its rounding constant
     always_comb begin
       if (accumulate_q[k / 2]) begin
-        start = sum[k];
+        feedback = carry_save[k];
       end else if (narrow_q) begin
-        start = WIDTH'(2048);
+        feedback = {WIDTH'(0), WIDTH'(2048)};
       end else begin
-        start = WIDTH'(8192);
+        feedback = {WIDTH'(0), WIDTH'(8192)};
       end
     end
 
-    assign pending = {start, rows[k]};
+    assign pending = {feedback, rows[k]};
 
     pimc_rls_compress #(
-      .ROWS     (4),
+      .ROWS     (6),
       .OUT_ROWS (2),
       .WIDTH    (WIDTH)
     ) u_finish (
@@ -74,7 +76,8 @@ module pimc_givens_unit (
     );
 
     always_ff @(posedge clk) begin
-      sum[k] <= pair[0] + pair[1];
+      carry_save[k] <= pair;
+      sum[k] <= carry_save[k][0] + carry_save[k][1];
     end
   end
 

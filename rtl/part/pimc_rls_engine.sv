@@ -42,35 +42,35 @@ module pimc_rls_engine #(
   //
   //   step        row r of branch b
   //   B           read R[r][r]
-  //   B+2         forgetting br = RND(beta R[r][r], 16) in the beta unit
-  //   B+9         load br and x_r (the first column rotated by row r-1)
+  //   B+2         br = RND(beta R[r][r], 16) in the beta unit, held from B+5
+  //   B+7         row 0 only: x_0 from the inputs into next_re/next_im
+  //   B+9         load br and x_r with their Booth digits
   //   B+10        row norm tree, a ready at B+12
   //   B+12        identity test against RLS_FLOOR^2, reciprocal square root
-  //   B+16        g and k ready, load the scaling unit
-  //   B+17        inverse (or zero) held for the z word
+  //   B+16        g and k ready, loaded into the scaling unit
+  //   B+17        c and s tree; g (zero for an identity row) and k held for the z word
   //   B+20        c and s ready, cb and sb in the beta unit
-  //   B+22        cb and sb ready, Booth digits of all coefficients registered
+  //   B+22        Booth digits of c, s, cb, sb (or of the identity) registered
   //   B+21..B+29  read R[r][r+1..T-1], z[r], R[r][r], one a cycle
-  //   B+23..B+31  rotate them (column r+1 first, the diagonal last)
-  //   B+25..B+33  write back the factor and the rotated row inputs
+  //   B+23..B+31  rotate them, column r+1 first and the diagonal last
+  //   B+26..B+34  write back; x_(r+1) is in next_re/next_im at B+27
   //
-  // Back-substitution of branch b starts at 20 (T-1) + 33 + 3 b. Row r needs the
-  // weight W_(r+1) of the row below at step Y(r+1); its reads end there:
+  // Back-substitution of branch b starts at 20 (T-1) + 33 + 4 b. Row r needs the
+  // weight W_(r+1) of the row below at step Y(r+1), and Y(r) = Y(r+1) + 8:
   //
   //   step        row r of branch b
   //   ..Y-3       read R[r][j] for j > r+1, products accumulate
   //   Y-2         read z[r] with the inverse
   //   Y-1         read R[r][r+1]
   //   Y           Booth digits of W_(r+1) straight from the scaling unit
-  //   Y+3         row sum ready, num = SAT(RND(acc, 12), 20) and the inverse loaded
-  //   Y+7         W_r ready
+  //   Y+4         row sum ready, num = SAT(RND(acc, 12), 20) and the inverse loaded
+  //   Y+8         W_r ready
   //
-  // Y(r) - Y(r+1) is 7, or 8 where row r-1 has eight reads. For TAPS = 8 the last
-  // weight is written at step 234 (frame pulse + 260).
+  // For TAPS = 8 the last weight is written at step 242 (frame pulse + 268).
 
   localparam int ROW_STEPS = 20;
   localparam int BACK_START = ROW_STEPS * (TAPS - 1) + 33;
-  localparam int BACK_OFFSET = 3;
+  localparam int BACK_OFFSET = 4;
   localparam int START_COUNT = 25;
   localparam int LOAD_COUNT = 31;
   localparam logic [5:0] Z_BASE = 6'd36;
@@ -79,12 +79,6 @@ module pimc_rls_engine #(
     return 6'(8 * row - row * (row - 1) / 2);
   endfunction
 
-  function automatic int back_delay(input int row);
-    if (row >= 1 && TAPS - row + 1 > 7) begin
-      return TAPS - row + 1;
-    end
-    return 7;
-  endfunction
 
   // Local step at which W of each row is ready, row TAPS meaning the start
   function automatic logic [8:0][7:0] ready_table();
@@ -95,7 +89,7 @@ module pimc_rls_engine #(
     table_value[TAPS] = 8'(ready);
     for (int row = 7; row >= 0; row--) begin
       if (row < TAPS) begin
-        ready = ready + back_delay(row);
+        ready = ready + 8;
         table_value[row] = 8'(ready);
       end
     end
@@ -294,7 +288,6 @@ module pimc_rls_engine #(
   logic [1:0]      ident_test;
   logic [1:0]      hold_write;
   logic [1:0]      encode_row;
-  logic [1:0]      coefficient_row;
   logic [1:0]      element_read;
   logic [1:0][4:0] element_index;
   logic [1:0][2:0] element_row;
@@ -316,7 +309,6 @@ module pimc_rls_engine #(
       bound_load[b] = in_rows[b] & (phase[b] == 5'd9) & (period[b] < 4'(TAPS));
       ident_test[b] = in_rows[b] & (phase[b] == 5'd12) & (period[b] < 4'(TAPS));
       hold_write[b] = in_rows[b] & (phase[b] == 5'd17) & (period[b] < 4'(TAPS));
-      coefficient_row[b] = in_rows[b] & (phase[b] == 5'd0) & (period[b] >= 4'd1) & (period[b] <= 4'(TAPS));
       encode_row[b] = in_rows[b] & (phase[b] == 5'd2) & (period[b] >= 4'd1) & (period[b] <= 4'(TAPS));
       element_row[b] = 3'(period[b] - 4'd1);
       element_index[b] = phase[b] - 5'd1;
@@ -336,12 +328,12 @@ module pimc_rls_engine #(
   logic [3:0]     read_slot;
   logic [5:0]     read_word;
   logic           read_first;
-  logic [4:1]     element_valid;
-  logic [4:1]     element_branch;
-  logic [4:1][1:0] element_kind;
-  logic [4:1][3:0] element_slot;
-  logic [4:1][5:0] element_address;
-  logic [4:1]     element_first;
+  logic [5:1]      element_valid;
+  logic [5:1]      element_branch;
+  logic [5:1][1:0] element_kind;
+  logic [5:1][3:0] element_slot;
+  logic [5:1][5:0] element_address;
+  logic [5:1]      element_first;
 
   always_comb begin
     read_valid = 1'b0;
@@ -386,20 +378,20 @@ module pimc_rls_engine #(
     if (!rst_n || !running || release_start) begin
       element_valid <= '0;
     end else begin
-      element_valid <= {element_valid[3:1], read_valid};
+      element_valid <= {element_valid[4:1], read_valid};
     end
-    element_branch <= {element_branch[3:1], read_side};
-    element_kind <= {element_kind[3:1], read_kind};
-    element_slot <= {element_slot[3:1], read_slot};
-    element_address <= {element_address[3:1], read_word};
-    element_first <= {element_first[3:1], read_first};
+    element_branch <= {element_branch[4:1], read_side};
+    element_kind <= {element_kind[4:1], read_kind};
+    element_slot <= {element_slot[4:1], read_slot};
+    element_address <= {element_address[4:1], read_word};
+    element_first <= {element_first[4:1], read_first};
   end
 
   // Diagonal reads for the forgetting factor
   logic       rho_any;
   logic       rho_branch;
   logic [5:0] rho_address;
-  logic [2:1] rho_valid;
+  logic [4:1] rho_valid;
 
   assign rho_any = rho_read != '0;
   assign rho_branch = rho_read[1];
@@ -409,7 +401,7 @@ module pimc_rls_engine #(
     if (!rst_n || !running || release_start) begin
       rho_valid <= '0;
     end else begin
-      rho_valid <= {rho_valid[1], rho_any};
+      rho_valid <= {rho_valid[3:1], rho_any};
     end
   end
 
@@ -425,13 +417,13 @@ module pimc_rls_engine #(
   logic [1:0][3:0]      fetch_index;
   logic [1:0][1:0]      fetch_kind;
   logic [1:0][5:0]      fetch_address;
-  logic [1:0][4:1]      back_valid;
+  logic [1:0][5:1]      back_valid;
   logic [1:0][1:0]      back_kind;
   logic [1:0][2:0]      back_column;
   logic [1:0][2:1]      back_first;
-  logic [1:0][4:1]      back_last;
-  logic [1:0][8:1][2:0] back_row;
-  logic [1:0][8:5]      ready_valid;
+  logic [1:0][5:1]      back_last;
+  logic [1:0][9:1][2:0] back_row;
+  logic [1:0][9:6]      ready_valid;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -464,11 +456,11 @@ module pimc_rls_engine #(
         back_valid[b] <= '0;
         ready_valid[b] <= '0;
       end else begin
-        back_valid[b] <= {back_valid[b][3:1], fetch_valid[b]};
-        ready_valid[b] <= {ready_valid[b][7:5], back_valid[b][4] & back_last[b][4]};
+        back_valid[b] <= {back_valid[b][4:1], fetch_valid[b]};
+        ready_valid[b] <= {ready_valid[b][8:6], back_valid[b][5] & back_last[b][5]};
       end
-      back_row[b] <= {back_row[b][7:1], fetch_row[b]};
-      back_last[b] <= {back_last[b][3:1], fetch_index[b] == 4'd0};
+      back_row[b] <= {back_row[b][8:1], fetch_row[b]};
+      back_last[b] <= {back_last[b][4:1], fetch_index[b] == 4'd0};
       back_kind[b] <= fetch_kind[b];
       back_column[b] <= 3'(4'(fetch_row[b]) + fetch_index[b]);
       back_first[b] <= {back_first[b][1], fetch_index[b] == 4'(TAPS - 1) - 4'(fetch_row[b])};
@@ -542,17 +534,19 @@ module pimc_rls_engine #(
   logic [19:0]           picked_re;
   logic [19:0]           picked_im;
 
-  always_comb begin
-    if (bound_load[0] && period[0] == 4'd0) begin
-      pick_branch = 1'b0;
-      pick_slot = 4'(row_term[0][0]);
-    end else if (bound_load[1] && period[1] == 4'd0) begin
-      pick_branch = 1'b1;
-      pick_slot = 4'(row_term[1][0]);
-    end else begin
-      pick_branch = element_branch[1];
-      pick_slot = element_slot[1];
+  // Row 0 takes x_0 from the inputs into next_re/next_im at phase 7
+  always_ff @(posedge clk) begin
+    pick_branch <= read_side;
+    pick_slot <= read_slot;
+    for (int b = 0; b < 2; b++) begin
+      if (in_rows[b] && phase[b] == 5'd6 && period[b] == 4'd0) begin
+        pick_branch <= 1'(b);
+        pick_slot <= 4'(row_term[b][0]);
+      end
     end
+  end
+
+  always_comb begin
     pick_re = '0;
     pick_im = '0;
     pick_raw = 1'b0;
@@ -585,6 +579,13 @@ module pimc_rls_engine #(
     return total[33:14];
   endfunction
 
+  function automatic logic [15:0] clamp_coefficient(input logic [21:0] value);
+    if (value[21:15] != '0 && value[21:15] != '1) begin
+      return value[21] ? 16'h8000 : 16'h7fff;
+    end
+    return value[15:0];
+  endfunction
+
   function automatic logic [19:0] clamp_sum(input logic [39:0] total);
     if (total[39:31] != '0 && total[39:31] != '1) begin
       return total[39] ? 20'h80000 : 20'h7ffff;
@@ -601,8 +602,8 @@ module pimc_rls_engine #(
   logic             element_write;
   logic             element_side;
 
-  assign element_write = element_valid[4];
-  assign element_side = element_branch[4];
+  assign element_write = element_valid[5];
+  assign element_side = element_branch[5];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
@@ -619,16 +620,20 @@ module pimc_rls_engine #(
             input_im[b][slot] <= '0;
           end
           input_raw[b][slot] <= 1'b1;
-        end else if (element_write && element_side == 1'(b) && element_kind[4] != KIND_DIAGONAL
-                     && element_slot[4] == 4'(slot)) begin
+        end else if (element_write && element_side == 1'(b) && element_kind[5] != KIND_DIAGONAL
+                     && element_slot[5] == 4'(slot)) begin
           input_re[b][slot] <= rotated[2];
           input_im[b][slot] <= rotated[3];
           input_raw[b][slot] <= 1'b0;
         end
       end
-      if (element_write && element_side == 1'(b) && element_first[4]) begin
+      if (element_write && element_side == 1'(b) && element_first[5]) begin
         next_re[b] <= rotated[2];
         next_im[b] <= rotated[3];
+      end
+      if (in_rows[b] && phase[b] == 5'd7 && period[b] == 4'd0) begin
+        next_re[b] <= picked_re;
+        next_im[b] <= picked_im;
       end
     end
   end
@@ -638,7 +643,8 @@ module pimc_rls_engine #(
   logic [19:0] bound_br;
   logic [19:0] bound_re;
   logic [19:0] bound_im;
-  logic [2:0][19:0] beta_result;
+  logic [2:0][21:0] beta_result;
+  logic [2:0][15:0] beta_clamped;
   logic [39:0] norm;
   logic [31:0] floor_square;
   logic [17:0] root_g;
@@ -650,27 +656,56 @@ module pimc_rls_engine #(
   logic [1:0][22:0] inverse_hold;
   logic [1:0]  ident;
 
-  always_ff @(posedge clk) begin
+  logic             bound_enable;
+  logic [2:0][19:0] bound_next;
+  logic [2:0][29:0] bound_next_digits;
+  logic [2:0][29:0] bound_digits;
+  logic [19:0]      br_hold;
+
+  always_comb begin
+    bound_enable = 1'b0;
+    bound_next = {bound_im, bound_re, bound_br};
     if (running && step == 9'd0) begin
-      bound_br <= 20'(floor_hold);
-      bound_re <= '0;
-      bound_im <= '0;
+      bound_enable = 1'b1;
+      bound_next = {20'd0, 20'd0, 20'(floor_hold)};
     end
     for (int b = 0; b < 2; b++) begin
       if (bound_load[b]) begin
-        bound_br <= beta_result[0];
-        if (period[b] == 4'd0) begin
-          bound_re <= picked_re;
-          bound_im <= picked_im;
-        end else begin
-          bound_re <= next_re[b];
-          bound_im <= next_im[b];
-        end
+        bound_enable = 1'b1;
+        bound_next = {next_im[b], next_re[b], br_hold};
       end
-      if (back_valid[b][4] && back_last[b][4]) begin
-        bound_re <= clamp_sum(givens_sum[2 * b]);
-        bound_im <= clamp_sum(givens_sum[2 * b + 1]);
+      if (back_valid[b][5] && back_last[b][5]) begin
+        bound_enable = 1'b1;
+        bound_next = {clamp_sum(givens_sum[2 * b + 1]), clamp_sum(givens_sum[2 * b]), bound_br};
       end
+    end
+  end
+
+  // Only the row norm uses the digits, so the back-substitution sum stays off
+  // the encoder path
+  logic [2:0][19:0] digit_source;
+
+  assign digit_source = bound_load[1] ? {next_im[1], next_re[1], br_hold}
+                      : bound_load[0] ? {next_im[0], next_re[0], br_hold}
+                      : {40'd0, 20'(floor_hold)};
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_bound_encode
+    pimc_rls_encode #(
+      .WIDTH (20)
+    ) u_encode (
+      .value  (digit_source[lane]),
+      .negate (1'b0),
+      .digits (bound_next_digits[lane])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (bound_enable) begin
+      {bound_im, bound_re, bound_br} <= bound_next;
+      bound_digits <= bound_next_digits;
+    end
+    if (rho_valid[4]) begin
+      br_hold <= beta_result[0][19:0];
     end
     if (running && step == 9'd3) begin
       floor_square <= norm[31:0];
@@ -688,18 +723,23 @@ module pimc_rls_engine #(
     .beta_digits (beta_digits),
     .value       ({20'($signed(scale_result[2])), 20'($signed(scale_result[1])),
                    rho_valid[2] ? element_re : 20'($signed(scale_result[0]))}),
-    .saturate    (!rho_valid[2]),
-    .load        (rho_valid[2] || coefficient_row != '0),
     .result      (beta_result)
   );
 
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      beta_clamped[lane] = clamp_coefficient(beta_result[lane]);
+    end
+  end
+
   // Row norm and reciprocal square root
   pimc_rls_norm u_norm (
-    .clk  (clk),
-    .br   (bound_br),
-    .x_re (bound_re),
-    .x_im (bound_im),
-    .norm (norm)
+    .clk    (clk),
+    .br     (bound_br),
+    .x_re   (bound_re),
+    .x_im   (bound_im),
+    .digits (bound_digits),
+    .norm   (norm)
   );
 
   pimc_rsqrt u_rsqrt (
@@ -732,7 +772,7 @@ module pimc_rls_engine #(
         scale_g <= root_g;
         scale_k <= root_k;
       end
-      if (back_valid[b][4] && back_last[b][4]) begin
+      if (back_valid[b][5] && back_last[b][5]) begin
         scale_g <= inverse_hold[b][17:0];
         scale_k <= inverse_hold[b][22:18];
       end
@@ -759,7 +799,7 @@ module pimc_rls_engine #(
             || (back_phase[b] && back_local[b] == 9'd0)) begin
           weight_re[b][term] <= '0;
           weight_im[b][term] <= '0;
-        end else if (ready_valid[b][8] && row_term[b][back_row[b][8]] == 3'(term)) begin
+        end else if (ready_valid[b][9] && row_term[b][back_row[b][9]] == 3'(term)) begin
           weight_re[b][term] <= scale_result[1];
           weight_im[b][term] <= scale_result[2];
         end
@@ -829,13 +869,13 @@ module pimc_rls_engine #(
         if (identity) begin
           coefficient[tree][0] = 16'd16384;
         end else if (tree < 2) begin
-          coefficient[tree][0] = beta_result[0][15:0];
+          coefficient[tree][0] = beta_clamped[0];
           coefficient[tree][1] = scale_result[1];
           coefficient[tree][2] = scale_result[2];
         end else begin
           coefficient[tree][0] = scale_result[0];
-          coefficient[tree][1] = beta_result[1][15:0];
-          coefficient[tree][2] = beta_result[2][15:0];
+          coefficient[tree][1] = beta_clamped[1];
+          coefficient[tree][2] = beta_clamped[2];
         end
       end
       coefficient_negate[1][2] = 1'b1;
@@ -927,11 +967,11 @@ module pimc_rls_engine #(
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       write_enable[b] = 1'b0;
-      write_address[b] = element_address[4];
+      write_address[b] = element_address[5];
       write_data[b] = {24'd0, rotated[1], rotated[0]};
-      if (element_kind[4] == KIND_Z) begin
+      if (element_kind[5] == KIND_Z) begin
         write_data[b] = {1'b0, inverse_hold[b], rotated[1], rotated[0]};
-      end else if (element_kind[4] == KIND_DIAGONAL) begin
+      end else if (element_kind[5] == KIND_DIAGONAL) begin
         write_data[b] = {44'd0, rotated[0]};
       end
       if (element_write && element_side == 1'(b)) begin
