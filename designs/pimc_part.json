@@ -6,18 +6,22 @@
     "rtl/common/pimc_clock_gate.sv",
     "rtl/mem/pimc_delay_ram.sv",
     "rtl/mem/pimc_factor_ram.sv",
-    "rtl/part/pimc_lane_rx.sv",
-    "rtl/part/pimc_buffer_write.sv",
     "rtl/part/pimc_buffer_read.sv",
+    "rtl/part/pimc_buffer_write.sv",
     "rtl/part/pimc_elastic_buffer.sv",
-    "rtl/part/pimc_tap_filter.sv",
-    "rtl/part/pimc_rls_multiply.sv",
-    "rtl/part/pimc_rls_scale.sv",
-    "rtl/part/pimc_rsqrt_table.sv",
-    "rtl/part/pimc_rsqrt.sv",
     "rtl/part/pimc_givens_unit.sv",
+    "rtl/part/pimc_lane_rx.sv",
+    "rtl/part/pimc_part.sv",
+    "rtl/part/pimc_rls_beta.sv",
+    "rtl/part/pimc_rls_compress.sv",
+    "rtl/part/pimc_rls_encode.sv",
     "rtl/part/pimc_rls_engine.sv",
-    "rtl/part/pimc_part.sv"
+    "rtl/part/pimc_rls_norm.sv",
+    "rtl/part/pimc_rls_product_sum.sv",
+    "rtl/part/pimc_rls_scale.sv",
+    "rtl/part/pimc_rsqrt.sv",
+    "rtl/part/pimc_rsqrt_table.sv",
+    "rtl/part/pimc_tap_filter.sv"
   ],
   "inc": [],
   "clocks": [
@@ -62,21 +66,21 @@
       "rtl/common/pimc_clock_gate.sv",
       "rtl/mem/pimc_delay_ram.sv",
       "rtl/mem/pimc_factor_ram.sv",
-      "rtl/top/pimc_tx_input.sv",
-      "rtl/top/pimc_nco_table.sv",
-      "rtl/top/pimc_nco.sv",
       "rtl/top/pimc_basis_gen.sv",
-      "rtl/top/pimc_delay_lines.sv",
       "rtl/top/pimc_crossbar.sv",
-      "rtl/top/pimc_scheduler.sv",
+      "rtl/top/pimc_delay_lines.sv",
+      "rtl/top/pimc_nco.sv",
+      "rtl/top/pimc_nco_table.sv",
       "rtl/top/pimc_output_align.sv",
-      "rtl/top/pimc_ring_top_regs.sv",
-      "rtl/top/pimc_ring_part_regs.sv",
-      "rtl/top/pimc_ring_copies.sv",
-      "rtl/top/pimc_ring_node.sv",
-      "rtl/top/pimc_ring_cross.sv",
       "rtl/top/pimc_ring.sv",
+      "rtl/top/pimc_ring_copies.sv",
+      "rtl/top/pimc_ring_cross.sv",
+      "rtl/top/pimc_ring_node.sv",
+      "rtl/top/pimc_ring_part_regs.sv",
+      "rtl/top/pimc_ring_top_regs.sv",
+      "rtl/top/pimc_scheduler.sv",
       "rtl/top/pimc_top.sv",
+      "rtl/top/pimc_tx_input.sv",
       "tb/pimc_tb.sv"
     ],
     "inc": [],
