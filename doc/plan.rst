@@ -470,3 +470,113 @@ name            value  meaning
 ``K_TX``        1      transmit beat at the pin to the first slot that can take it
 ``K_OUT``       22     slot strobe (at the scheduler) to the cleaned sample at the east pins
 =============== ====== ===============================================
+
+Clocks and resets
+-----------------
+
+================ =============== =========== ================= ===================================
+clock            source          period      uncertainty       sinks
+================ =============== =========== ================= ===================================
+core_clk         north pin       0.941 ns    28 ps setup, 8 ps top and all four partitions
+                                             hold
+lane_clk0..7     south pins      16.276 ns   330 ps, 8 ps      one partition each: receiver and
+                                                               buffer write side
+ring_clk         north pin       10.0 ns     300 ps, 8 ps      the top's ring nodes
+================ =============== =========== ================= ===================================
+
+All clocks are asynchronous to each other. In the ``shift`` mode every clock
+port runs at 10 ns and ``scan_en`` and ``test_mode`` are 1; in ``func`` both
+are 0. Every crossing is one of three kinds: a Gray pointer through a
+two-flop synchronizer, a word held stable and qualified by a synchronized
+pointer or level, or a reset synchronizer. Each crossing path is bounded by
+``set_max_delay 941 ps -ignore_clock_latency`` with its hold check removed, so
+a Gray bus cannot skew by more than a core period. The 16 Gray buses (a write
+and a read pointer per lane) are also held to 200 ps of bit-to-bit spread.
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``pimc_reset_sync`` in its own domain. The core reset is
+synchronized once in the top and reaches the four partitions through two
+pipeline stages each, so all partitions leave reset in the same cycle. Lane
+resets are also synchronized into the core domain, and followed there by two
+plain flops before any core logic reads them. The core reset is synchronized
+into each lane domain. All other flops use synchronous resets, because no
+ASAP7 scan flop has an asynchronous one.
+
+The clock budgets are:
+
+* ``core_clk``: insertion at most 595 ps and skew within 100 ps across the
+  whole block. The partition's own tree takes up to 250 ps, and the top
+  balances its own sinks to the partitions' flops, with up to 250 ps from the
+  north pin to the partition pins.
+* Lane clocks: at most 595 ps from the south pin and 100 ps of skew. The top
+  only buffers them to the partition pins.
+* The SRAM clock pins hang on the register tree, not on a separate macro tree,
+  so that the SRAM read path sees the same insertion as the flops around it.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Lanes enter on the south edge below
+their partitions, the transmit streams on the west edge, the cleaned streams
+leave on the east edge, and core_clk, SYSREF, the ring and the scan ports
+enter on the north edge. The four partitions stand in two columns with the
+top's central column between them. ``u_part0`` (south-west) and ``u_part1``
+(north-west) are placed R0, ``u_part2`` (south-east) and ``u_part3``
+(north-east) MY, so one pin plan serves all four with the core-side pins on
+the edge facing the central column.
+
+The central column holds the eight delay-line SRAMs near the crossbar, the
+basis generator, the scheduler, the ring and the output registers. The 70 x
+40 um keep-out for the PHY's lane PLL sits at the south end of the column and
+carries a placement blockage and a routing blockage on every layer. Strips of
+10 um along the west and east edges hold the 132 transmit and 264 cleaned
+pins with their port registers, since a 12 um channel cannot hold them.
+
+The partition's outline is derived from its synthesized area at 53%
+starting utilization, with a height-to-width ratio that puts its core-side
+edge on the central column. The die then follows from two partitions, the
+central column (the keep-out plus 20 um each side), two channels of 10.8 um
+and the edge strips. The plan's estimate was a partition of about 100 x 66 um
+for 27,000 cells and a die of about 330 x 165 um. The synthesized partition
+is several times larger (see ``runs/``), so the outline is larger in the same
+proportions. The outline is fixed at RTL freeze.
+
+Inside the partition the two factor SRAMs sit at its west edge, mirrored so
+that their pins face the core and the RLS rotation unit. The lane pins are on
+the south edge, with each lane clock and reset in the middle of its data
+bits. The north partitions' lanes run over the south partitions on M7, which
+the partitions leave free, and drop into the channel to their south pins.
+
+Power
+-----
+
+Partitions route signals on M1 to M5 and carry their supply up to M6, whose
+straps are their power pins. The top routes on M1 to M7, joins the
+partitions' M6 pins with M7 straps, and has an M8/M9 mesh fed at bump sites
+that ``flow/pdn/power_sources.toml`` lists for signoff. The static IR-drop
+limit of 3% of the supply is shared between the levels, because their drops
+add: 1.0% inside a partition and 2.0% in the top. The SRAMs are counted at
+1.5 mW each (delay lines) and 0.9 mW each (factor memories), figures that rest
+on the macros' typical-only views and so are estimates.
+
+Scan
+----
+
+Flops are mapped to ``DFFHQNx*`` cells, whose scan twins ``SDFHx*`` have only
+an inverted output, so chains invert at every stage. After floorplan the flow
+swaps every plain flop for its scan twin, leaving out the reset synchronizers'
+asynchronous flops and every synchronizer's first stage, and after global
+placement it stitches chains by location, one clock domain per chain.
+
+=========== =================== ====================================================
+level       chains              domain
+=========== =================== ====================================================
+pimc_part   0, 1                lane_clk0, lane_clk1
+pimc_part   2, 3                core_clk, balanced
+pimc_top    0 to 15             the partitions' chains (4p to 4p+3 for partition p)
+pimc_top    16 to 19            the top's own core_clk flops, balanced
+pimc_top    20                  ring_clk
+=========== =================== ====================================================
+
+Chain lengths follow from the flop counts and are recorded with each placement
+run in ``runs/``.
