@@ -55,15 +55,17 @@ if {[llength $held_gates]} {
 # Black boxes
 # A hardened block without its timing view has no arcs, so the paths through
 # it end unconstrained. Those are left to the run with views.
+# Physical-only cells (taps, end caps) have no Liberty either and are skipped.
 set black_boxes {}
 foreach inst [get_cells -hierarchical *] {
-  if {[$inst is_leaf] && [$inst liberty_cell] eq "NULL"} {
-    lappend black_boxes [get_full_name $inst]
-  }
+  if {![$inst is_leaf] || [$inst liberty_cell] ne "NULL"} continue
+  set name [get_full_name $inst]
+  if {$is_database && ![[[[ord::get_db_block] findInst $name] getMaster] isBlock]} continue
+  lappend black_boxes $name
 }
 set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
 if {[llength $black_boxes]} {
-  puts "note: unconstrained endpoints not judged, black boxes [join $black_boxes]"
+  puts "note: unconstrained endpoints not judged, black boxes [join [lrange $black_boxes 0 7]]"
 } else {
   lappend checks -unconstrained_endpoints
 }
