@@ -139,9 +139,10 @@ $(VIEWS)/pimc_part.stamp: $(BUILD)/pimc_part/4_place.odb flow/views/write_views.
   $(LIB_SS) $(LIB_TT) $(LIB_FF) $(call macro_libs,pimc_part)
 
 $(VIEWS)/pimc_part.lef: $(VIEWS)/pimc_part.stamp
-	for corner in $(VIEW_CORNERS); do \
+	@echo "pimc_part views: $(VIEW_CORNERS)"
+	@for corner in $(VIEW_CORNERS); do \
 	  DATABASE=$(BUILD)/pimc_part/4_place.odb SDC=flow/sdc/pimc_part.sdc VIEWS=$(VIEWS) CORNER=$$corner \
-	  LIB_FILES="$(call corner_libs,$$corner) $(call macro_libs,pimc_part)" \
+	  LIB_FILES="$(call corner_libs,$${corner}) $(call macro_libs,pimc_part)" \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views/write_views.tcl \
 	    > $(VIEWS)/write_views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/write_views_$$corner.log; exit 1; }; \
 	done
