@@ -10,6 +10,7 @@ BUILD ?= build
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
+STA ?= sta
 SIGNOFF ?= signoff
 LEVELS = pimc_part pimc_top
 
@@ -42,11 +43,11 @@ SC_LEFS = $(foreach vt,$(ASAP7_USE_VT),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,
 pimc_part_MACROS = fakeregfile_64x64
 pimc_top_MACROS = fakeregfile_128x64
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 
 # Both memory wrappers are in every level's list, so synthesis reads both
 # register files as black boxes.
 SYNTH_MACRO_LIBS = $(call macro_libs,pimc_part) $(call macro_libs,pimc_top)
-macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 
 export PLATFORM_DIR TECH_LEF SC_LEFS LIB_SS LIB_TT LIB_FF THREADS
 
@@ -105,7 +106,7 @@ synth-top: $(BUILD)/pimc_top/1_synth.v
 # Constraint check on a netlist (sta) or a placed database (openroad), one
 # session for each mode
 CHECK_MODES = func shift
-check_tool = $(if $(filter %.odb,$(1)),$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS),sta -no_init -exit)
+check_tool = $(if $(filter %.odb,$(1)),$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS),$(STA) -no_init -exit)
 
 define check_stage
 	@for mode in $(CHECK_MODES); do \
@@ -166,7 +167,7 @@ ci-flow: $(BUILD)/pimc_part/4_place.odb
 
 # Lists for the signoff design files
 print-files-%:
-	@echo $($*_RTL)
+	@echo $($*_RTL) $($*_BLACKBOX_RTL)
 
 # The signoff design files must name the same sources.
 check-files:
