@@ -12,11 +12,9 @@
     "rtl/part/pimc_givens_unit.sv",
     "rtl/part/pimc_lane_rx.sv",
     "rtl/part/pimc_part.sv",
-    "rtl/part/pimc_rls_beta.sv",
     "rtl/part/pimc_rls_compress.sv",
     "rtl/part/pimc_rls_encode.sv",
     "rtl/part/pimc_rls_engine.sv",
-    "rtl/part/pimc_rls_norm.sv",
     "rtl/part/pimc_rls_product_sum.sv",
     "rtl/part/pimc_rls_scale.sv",
     "rtl/part/pimc_rsqrt.sv",

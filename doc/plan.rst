@@ -242,25 +242,32 @@ boundary path and the rotation unit in alternate 10-cycle windows. A row never
 needs more than nine rotation cycles (row 0 with ``T = 8``: seven columns,
 ``z`` and the diagonal), so one window is enough.
 
+The boundary path has a single product unit of three 20-bit lanes, each
+followed by its own adder, a shift and a 16-bit clamp. It forms ``br``, the
+norm ``a`` (the three lanes added together), ``c`` and ``s``, and ``cb`` and
+``sb``, each in its own cycle. A row starts these operations at ``B+2``,
+``B+8``, ``B+17`` and ``B+20``. The four steps differ modulo 10, so the rows
+of the other branch, ten steps away, never need the unit in the same cycle.
+
 =============== ========================================================
 step            row ``r`` of branch ``b``
 =============== ========================================================
 B               read ``R[r][r]``
-B+2 to B+4      ``br = RND(RLS_BETA * rho, 16)`` in the beta unit
-B+9             load ``br`` and ``x_r`` with their Booth digits
-B+10 to B+12    row norm ``a``
-B+12            identity test, reciprocal square root starts
-B+16            ``g`` and ``k`` ready
+B+2 to B+4      ``br = RND(RLS_BETA * rho, 16)``
+B+7             load ``br`` and ``x_r`` with their Booth digits
+B+8 to B+10     row norm ``a``
+B+10            identity test, reciprocal square root starts
+B+14            ``g`` and ``k`` ready and held
 B+17 to B+20    ``c`` and ``s``
-B+20 to B+22    ``cb`` and ``sb`` in the beta unit
+B+20 to B+22    ``cb`` and ``sb``
 B+22            Booth digits of the coefficients registered
 B+21 to B+29    read ``R[r][r+1..T-1]``, ``z[r]``, ``R[r][r]``
 B+23 to B+31    rotate them, column ``r+1`` first, the diagonal last
 B+26 to B+34    write back the factor and the rotated inputs
 =============== ========================================================
 
-The rotated input of column ``r+1`` is ready at ``B+27`` and row ``r+1`` loads
-it at ``B+29``, so the row loop closes with two cycles to spare. An identity
+The rotated input of column ``r+1`` is ready at ``B+27``, and row ``r+1``
+loads it in that cycle, so the row loop has no spare cycle. An identity
 row is rotated with ``c = cb = 1`` and ``s = sb = 0`` (16384 and 0 in Q2.14),
 which writes back every word unchanged, and its inverse is stored as zero.
 
@@ -277,8 +284,8 @@ step            row ``r`` of branch ``b``
 up to Y-3       read ``R[r][j]`` for ``j > r+1``, products accumulate
 Y-2             read ``z[r]`` and the row inverse (same word)
 Y-1             read ``R[r][r+1]``
-Y               Booth digits of ``W_(r+1)`` taken from the scaling unit
-Y+4             row sum ready, ``num`` and the inverse go to the scaling unit
+Y               Booth digits of ``W_(r+1)`` taken from the product unit
+Y+4             row sum ready, ``num`` and the inverse go to the product unit
 Y+8             ``W_r`` ready
 =============== ========================================================
 

@@ -10,7 +10,7 @@ module pimc_givens_unit (
   input  logic [19:0]             element_im,
   input  logic [19:0]             vector_re,
   input  logic [19:0]             vector_im,
-  input  logic [3:0][2:0][23:0]   digits,
+  input  logic [1:0][2:0][23:0]   digits,
   input  logic [1:0]              accumulate,
   input  logic                    narrow,
   output logic [3:0][39:0]        sum
@@ -19,6 +19,8 @@ module pimc_givens_unit (
   localparam int WIDTH = 40;
 
   logic [3:0][2:0][19:0]       data;
+  logic [3:0][2:0][23:0]       tree_digits;
+  logic [23:0]                 sign_flip;
   logic [3:0][3:0][WIDTH-1:0]  rows;
   logic [3:0][1:0][WIDTH-1:0]  carry_save;
   logic [1:0]                  accumulate_q;
@@ -28,6 +30,19 @@ module pimc_givens_unit (
   assign data[1] = {vector_re, vector_im, element_im};
   assign data[2] = {element_im, element_re, vector_re};
   assign data[3] = {element_re, element_im, vector_im};
+
+  // The second tree of each pair takes slot 2 negated: flipping the sign bit of
+  // every digit negates it exactly, zero digits included.
+  always_comb begin
+    sign_flip = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      sign_flip[3 * digit + 2] = 1'b1;
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      tree_digits[2 * pair] = digits[pair];
+      tree_digits[2 * pair + 1] = {digits[pair][2] ^ sign_flip, digits[pair][1:0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     accumulate_q <= accumulate;
@@ -48,7 +63,7 @@ module pimc_givens_unit (
     ) u_tree (
       .clk    (clk),
       .a      (data[k]),
-      .digits (digits[k]),
+      .digits (tree_digits[k]),
       .addend ('0),
       .rows   (rows[k])
     );

@@ -2,9 +2,10 @@
 // updating branch into that branch's triangular factor with complex Givens
 // rotations, then solve R w = z by back-substitution on the new tap weights and
 // present them with a load strobe 288 cycles after the frame pulse. Both
-// branches share one boundary path (forgetting, row norm, reciprocal square
-// root, scaling) and one rotation unit, whose twelve 20 x 16 products also form
-// the back-substitution sums, two branches at a time.
+// branches share one boundary path, where a single three-lane product unit
+// forms br, the row norm, c and s, and cb and sb in turn, and one rotation
+// unit, whose twelve 20 x 16 products also form the back-substitution sums,
+// two branches at a time.
 module pimc_rls_engine #(
   parameter int TAPS = 8
 ) (
@@ -42,18 +43,23 @@ module pimc_rls_engine #(
   //
   //   step        row r of branch b
   //   B           read R[r][r]
-  //   B+2         br = RND(beta R[r][r], 16) in the beta unit, held from B+5
-  //   B+7         row 0 only: x_0 from the inputs into next_re/next_im
-  //   B+9         load br and x_r with their Booth digits
-  //   B+10        row norm tree, a ready at B+12
-  //   B+12        identity test against RLS_FLOOR^2, reciprocal square root
-  //   B+16        g and k ready, loaded into the scaling unit
-  //   B+17        c and s tree; g (zero for an identity row) and k held for the z word
-  //   B+20        c and s ready, cb and sb in the beta unit
+  //   B+2         br = RND(beta R[r][r], 16) in the product unit, held from B+5
+  //   B+6         row 0 only: x_0 from the inputs into next_re/next_im
+  //   B+7         load br and x_r, and their Booth digits
+  //   B+8         row norm in the product unit, a ready at B+10
+  //   B+10        identity test against RLS_FLOOR^2, reciprocal square root
+  //   B+14        g and k ready and held
+  //   B+17        c and s in the product unit; g (zero for an identity row) and k
+  //               held for the z word
+  //   B+20        c and s ready, cb and sb in the product unit
   //   B+22        Booth digits of c, s, cb, sb (or of the identity) registered
   //   B+21..B+29  read R[r][r+1..T-1], z[r], R[r][r], one a cycle
   //   B+23..B+31  rotate them, column r+1 first and the diagonal last
   //   B+26..B+34  write back; x_(r+1) is in next_re/next_im at B+27
+  //
+  // The product unit starts operations at B+2, B+8, B+17 and B+20, which differ
+  // modulo 10, so the two branches never meet there. The row loop closes with
+  // no spare step: x_(r+1) reaches next_re/next_im at B+27 and is loaded then.
   //
   // Back-substitution of branch b starts at 20 (T-1) + 33 + 4 b. Row r needs the
   // weight W_(r+1) of the row below at step Y(r+1), and Y(r) = Y(r+1) + 8:
@@ -62,7 +68,7 @@ module pimc_rls_engine #(
   //   ..Y-3       read R[r][j] for j > r+1, products accumulate
   //   Y-2         read z[r] with the inverse
   //   Y-1         read R[r][r+1]
-  //   Y           Booth digits of W_(r+1) straight from the scaling unit
+  //   Y           Booth digits of W_(r+1) straight from the product unit
   //   Y+4         row sum ready, num = SAT(RND(acc, 12), 20) and the inverse loaded
   //   Y+8         W_r ready
   //
@@ -286,6 +292,9 @@ module pimc_rls_engine #(
   logic [1:0]      rho_read;
   logic [1:0]      bound_load;
   logic [1:0]      ident_test;
+  logic [1:0]      root_take;
+  logic [1:0]      scale_start;
+  logic [1:0]      beta_start;
   logic [1:0]      hold_write;
   logic [1:0]      encode_row;
   logic [1:0]      element_read;
@@ -306,9 +315,12 @@ module pimc_rls_engine #(
     in_rows[1] = running & active[1] & (row_period != 4'd0 || row_phase >= 5'd10);
     for (int b = 0; b < 2; b++) begin
       rho_read[b] = in_rows[b] & (phase[b] == 5'd0) & (period[b] < 4'(TAPS));
-      bound_load[b] = in_rows[b] & (phase[b] == 5'd9) & (period[b] < 4'(TAPS));
-      ident_test[b] = in_rows[b] & (phase[b] == 5'd12) & (period[b] < 4'(TAPS));
+      bound_load[b] = in_rows[b] & (phase[b] == 5'd7) & (period[b] < 4'(TAPS));
+      ident_test[b] = in_rows[b] & (phase[b] == 5'd10) & (period[b] < 4'(TAPS));
+      root_take[b] = in_rows[b] & (phase[b] == 5'd14) & (period[b] < 4'(TAPS));
+      scale_start[b] = in_rows[b] & (phase[b] == 5'd16) & (period[b] < 4'(TAPS));
       hold_write[b] = in_rows[b] & (phase[b] == 5'd17) & (period[b] < 4'(TAPS));
+      beta_start[b] = in_rows[b] & (phase[b] == 5'd19) & (period[b] < 4'(TAPS));
       encode_row[b] = in_rows[b] & (phase[b] == 5'd2) & (period[b] >= 4'd1) & (period[b] <= 4'(TAPS));
       element_row[b] = 3'(period[b] - 4'd1);
       element_index[b] = phase[b] - 5'd1;
@@ -534,12 +546,12 @@ module pimc_rls_engine #(
   logic [19:0]           picked_re;
   logic [19:0]           picked_im;
 
-  // Row 0 takes x_0 from the inputs into next_re/next_im at phase 7
+  // Row 0 takes x_0 from the inputs into next_re/next_im at phase 6
   always_ff @(posedge clk) begin
     pick_branch <= read_side;
     pick_slot <= read_slot;
     for (int b = 0; b < 2; b++) begin
-      if (in_rows[b] && phase[b] == 5'd6 && period[b] == 4'd0) begin
+      if (in_rows[b] && phase[b] == 5'd5 && period[b] == 4'd0) begin
         pick_branch <= 1'(b);
         pick_slot <= 4'(row_term[b][0]);
       end
@@ -631,36 +643,40 @@ module pimc_rls_engine #(
         next_re[b] <= rotated[2];
         next_im[b] <= rotated[3];
       end
-      if (in_rows[b] && phase[b] == 5'd7 && period[b] == 4'd0) begin
+      if (in_rows[b] && phase[b] == 5'd6 && period[b] == 4'd0) begin
         next_re[b] <= picked_re;
         next_im[b] <= picked_im;
       end
     end
   end
 
-  // Boundary operands: br and x_r for the norm, held for the scaling unit; in
-  // the back-substitution the row sum num
-  logic [19:0] bound_br;
-  logic [19:0] bound_re;
-  logic [19:0] bound_im;
-  logic [2:0][21:0] beta_result;
+  // Boundary operands: br and x_r for the norm, held for c and s; in the
+  // back-substitution the row sum num
+  logic [19:0]      bound_br;
+  logic [19:0]      bound_re;
+  logic [19:0]      bound_im;
+  logic [2:0][39:0] product_total;
   logic [2:0][15:0] beta_clamped;
-  logic [39:0] norm;
-  logic [31:0] floor_square;
-  logic [17:0] root_g;
-  logic [4:0]  root_k;
-  logic [17:0] scale_g;
-  logic [4:0]  scale_k;
-  logic        scale_wide;
+  logic [39:0]      norm;
+  logic [31:0]      floor_square;
+  logic [17:0]      root_g;
+  logic [4:0]       root_k;
+  logic [17:0]      scale_g;
+  logic [4:0]       scale_k;
+  logic             scale_wide;
   logic [2:0][15:0] scale_result;
+  logic [2:0][15:0] scale_next;
   logic [1:0][22:0] inverse_hold;
-  logic [1:0]  ident;
+  logic [1:0]       ident;
 
   logic             bound_enable;
   logic [2:0][19:0] bound_next;
-  logic [2:0][29:0] bound_next_digits;
-  logic [2:0][29:0] bound_digits;
   logic [19:0]      br_hold;
+
+  logic [19:0]      element_re;
+  logic [19:0]      element_im;
+  logic [19:0]      vector_re;
+  logic [19:0]      vector_im;
 
   always_comb begin
     bound_enable = 1'b0;
@@ -681,67 +697,131 @@ module pimc_rls_engine #(
     end
   end
 
-  // Only the row norm uses the digits, so the back-substitution sum stays off
-  // the encoder path
-  logic [2:0][19:0] digit_source;
-
-  assign digit_source = bound_load[1] ? {next_im[1], next_re[1], br_hold}
-                      : bound_load[0] ? {next_im[0], next_re[0], br_hold}
-                      : {40'd0, 20'(floor_hold)};
-
-  for (genvar lane = 0; lane < 3; lane++) begin : g_bound_encode
-    pimc_rls_encode #(
-      .WIDTH (20)
-    ) u_encode (
-      .value  (digit_source[lane]),
-      .negate (1'b0),
-      .digits (bound_next_digits[lane])
-    );
-  end
-
   always_ff @(posedge clk) begin
     if (bound_enable) begin
       {bound_im, bound_re, bound_br} <= bound_next;
-      bound_digits <= bound_next_digits;
     end
     if (rho_valid[4]) begin
-      br_hold <= beta_result[0][19:0];
+      br_hold <= product_total[0][35:16];
     end
     if (running && step == 9'd3) begin
       floor_square <= norm[31:0];
     end
   end
 
-  // Forgetting and coefficient products with beta
-  logic [19:0] element_re;
-  logic [19:0] element_im;
-  logic [19:0] vector_re;
-  logic [19:0] vector_im;
+  // Product unit set-up, one cycle ahead of each operation
+  logic             norm_start;
+  logic             rho_start;
+  logic             coefficient_start;
+  logic             back_start;
+  logic             digit_enable;
+  logic [2:0][19:0] digit_source;
+  logic [2:0][29:0] norm_digits;
+  logic [17:0]      g_source;
+  logic [29:0]      g_digits;
+  logic [2:0][29:0] digit_next;
+  logic [2:0][29:0] product_digits;
+  logic             product_norm;
+  logic             product_beta;
+  logic             product_scale;
+  logic [2:0][19:0] product_value;
 
-  pimc_rls_beta u_beta (
-    .clk         (clk),
-    .beta_digits (beta_digits),
-    .value       ({20'($signed(scale_result[2])), 20'($signed(scale_result[1])),
-                   rho_valid[2] ? element_re : 20'($signed(scale_result[0]))}),
-    .result      (beta_result)
-  );
+  assign norm_start = (running && step == 9'd0) || bound_load != '0;
+  assign rho_start = rho_valid[1];
+  assign coefficient_start = beta_start != '0;
+  assign back_start = (back_valid[0][5] & back_last[0][5]) | (back_valid[1][5] & back_last[1][5]);
+  assign digit_enable = norm_start | rho_start | coefficient_start | scale_start != '0 | back_start;
+
+  // Only the row norm uses these digits, so the back-substitution sum stays
+  // off the encoder path
+  assign digit_source = bound_load[1] ? {next_im[1], next_re[1], br_hold}
+                      : bound_load[0] ? {next_im[0], next_re[0], br_hold}
+                      : {40'd0, 20'(floor_hold)};
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_norm_encode
+    pimc_rls_encode #(
+      .WIDTH (20)
+    ) u_encode (
+      .value  (digit_source[lane]),
+      .negate (1'b0),
+      .digits (norm_digits[lane])
+    );
+  end
 
   always_comb begin
-    for (int lane = 0; lane < 3; lane++) begin
-      beta_clamped[lane] = clamp_coefficient(beta_result[lane]);
+    g_source = scale_g;
+    for (int b = 0; b < 2; b++) begin
+      if (back_valid[b][5] && back_last[b][5]) begin
+        g_source = inverse_hold[b][17:0];
+      end
     end
   end
 
-  // Row norm and reciprocal square root
-  pimc_rls_norm u_norm (
-    .clk    (clk),
-    .br     (bound_br),
-    .x_re   (bound_re),
-    .x_im   (bound_im),
-    .digits (bound_digits),
-    .norm   (norm)
+  pimc_rls_encode #(
+    .WIDTH (19)
+  ) u_g_encode (
+    .value  ({1'b0, g_source}),
+    .negate (1'b0),
+    .digits (g_digits)
   );
 
+  always_comb begin
+    if (norm_start) begin
+      digit_next = norm_digits;
+    end else if (rho_start || coefficient_start) begin
+      digit_next = {3{3'b000, beta_digits}};
+    end else begin
+      digit_next = {3{g_digits}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (digit_enable) begin
+      product_digits <= digit_next;
+    end
+    product_norm <= norm_start;
+    product_beta <= rho_start | coefficient_start;
+    product_scale <= scale_start != '0 || back_start;
+  end
+
+  // Multiplicands: rho for br, c and s for cb and sb as they leave the result
+  // stage, the boundary operands otherwise. They are registered here because
+  // a select in front of the Booth rows fans out to 60 bits.
+  always_ff @(posedge clk) begin
+    if (norm_start || back_start) begin
+      product_value <= bound_next;
+    end else if (coefficient_start) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        product_value[lane] <= 20'($signed(scale_next[lane]));
+      end
+    end else begin
+      product_value <= {bound_im, bound_re, rho_start ? read_data[read_branch][19:0] : bound_br};
+    end
+  end
+
+  pimc_rls_scale u_scale (
+    .clk    (clk),
+    .value       (product_value),
+    .digits      (product_digits),
+    .norm        (product_norm),
+    .beta        (product_beta),
+    .scale       (product_scale),
+    .k           (scale_k),
+    .wide        (scale_wide),
+    .total       (product_total),
+    .result_next (scale_next),
+    .result      (scale_result)
+  );
+
+  assign norm = product_total[0];
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      beta_clamped[lane] = clamp_coefficient(product_total[lane][37:16]);
+    end
+  end
+
+  // Reciprocal square root
   pimc_rsqrt u_rsqrt (
     .clk (clk),
     .a   (norm),
@@ -764,29 +844,20 @@ module pimc_rls_engine #(
     end
   end
 
-  // Scaling unit: c and s in the row loop, the weights in the back-substitution
+  // g and k: from the root in the row loop, from the row inverse in the
+  // back-substitution
   always_ff @(posedge clk) begin
     scale_wide <= back_phase != '0;
     for (int b = 0; b < 2; b++) begin
-      if (in_rows[b] && phase[b] == 5'd16 && period[b] < 4'(TAPS)) begin
+      if (root_take[b]) begin
         scale_g <= root_g;
         scale_k <= root_k;
       end
       if (back_valid[b][5] && back_last[b][5]) begin
-        scale_g <= inverse_hold[b][17:0];
         scale_k <= inverse_hold[b][22:18];
       end
     end
   end
-
-  pimc_rls_scale u_scale (
-    .clk    (clk),
-    .value  ({bound_im, bound_re, bound_br}),
-    .g      (scale_g),
-    .k      (scale_k),
-    .wide   (scale_wide),
-    .result (scale_result)
-  );
 
   // Tap weights by term
   logic [1:0][7:0][15:0] weight_re;
@@ -830,13 +901,14 @@ module pimc_rls_engine #(
     end
   end
 
-  // Coefficient digits: per tree (c or cb, s or sb, sign) in the row loop, per
-  // branch pair (0, -W_re, +-W_im) in the back-substitution
-  logic [3:0][2:0][15:0] coefficient;
-  logic [3:0][2:0]       coefficient_negate;
-  logic [3:0][2:0][23:0] coefficient_digits;
-  logic [3:0][2:0][23:0] digits;
-  logic [3:0]            coefficient_load;
+  // Coefficient digits, one set per tree pair: (cb, s) and (c, -sb) in the row
+  // loop, (0, -W_re, W_im) of branch 0 and of branch 1 in the
+  // back-substitution. The second tree of a pair negates slot 2 itself.
+  logic [1:0][2:0][15:0] coefficient;
+  logic [1:0][2:0]       coefficient_negate;
+  logic [1:0][2:0][23:0] coefficient_digits;
+  logic [1:0][2:0][23:0] digits;
+  logic [1:0]            coefficient_load;
 
   logic                  identity;
   logic [1:0][15:0]      back_re;
@@ -865,50 +937,38 @@ module pimc_rls_engine #(
     coefficient_load = '0;
     if (encode_row != '0) begin
       coefficient_load = '1;
-      for (int tree = 0; tree < 4; tree++) begin
-        if (identity) begin
-          coefficient[tree][0] = 16'd16384;
-        end else if (tree < 2) begin
-          coefficient[tree][0] = beta_clamped[0];
-          coefficient[tree][1] = scale_result[1];
-          coefficient[tree][2] = scale_result[2];
-        end else begin
-          coefficient[tree][0] = scale_result[0];
-          coefficient[tree][1] = beta_clamped[1];
-          coefficient[tree][2] = beta_clamped[2];
-        end
+      if (identity) begin
+        coefficient[0][0] = 16'd16384;
+        coefficient[1][0] = 16'd16384;
+      end else begin
+        coefficient[0] = {scale_result[2], scale_result[1], beta_clamped[0]};
+        coefficient[1] = {beta_clamped[2], beta_clamped[1], scale_result[0]};
       end
-      coefficient_negate[1][2] = 1'b1;
-      coefficient_negate[2][1] = 1'b1;
-      coefficient_negate[3][1] = 1'b1;
-      coefficient_negate[3][2] = 1'b1;
+      coefficient_negate[1] = 3'b010;
     end
     for (int b = 0; b < 2; b++) begin
       if (back_valid[b][1]) begin
-        coefficient_load[2 * b] = 1'b1;
-        coefficient_load[2 * b + 1] = 1'b1;
-        coefficient[2 * b] = {back_im[b], back_re[b], 16'd0};
-        coefficient[2 * b + 1] = {back_im[b], back_re[b], 16'd0};
-        coefficient_negate[2 * b] = 3'b010;
-        coefficient_negate[2 * b + 1] = 3'b110;
+        coefficient_load[b] = 1'b1;
+        coefficient[b] = {back_im[b], back_re[b], 16'd0};
+        coefficient_negate[b] = 3'b010;
       end
     end
   end
 
-  for (genvar tree = 0; tree < 4; tree++) begin : g_coefficient
+  for (genvar pair = 0; pair < 2; pair++) begin : g_coefficient
     for (genvar slot = 0; slot < 3; slot++) begin : g_slot
       pimc_rls_encode #(
         .WIDTH (16)
       ) u_encode (
-        .value  (coefficient[tree][slot]),
-        .negate (coefficient_negate[tree][slot]),
-        .digits (coefficient_digits[tree][slot])
+        .value  (coefficient[pair][slot]),
+        .negate (coefficient_negate[pair][slot]),
+        .digits (coefficient_digits[pair][slot])
       );
     end
 
     always_ff @(posedge clk) begin
-      if (coefficient_load[tree]) begin
-        digits[tree] <= coefficient_digits[tree];
+      if (coefficient_load[pair]) begin
+        digits[pair] <= coefficient_digits[pair];
       end
     end
   end

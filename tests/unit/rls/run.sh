@@ -23,7 +23,7 @@ build=${BUILD_DIR:-$root/build/unit_rls}/unit_rls_${kind}_t${taps}_s${seed}
 mkdir -p "$build"
 
 engine_files="$root/rtl/part/pimc_rls_engine.sv $root/rtl/part/pimc_givens_unit.sv \
-  $root/rtl/part/pimc_rls_beta.sv $root/rtl/part/pimc_rls_norm.sv $root/rtl/part/pimc_rls_scale.sv \
+  $root/rtl/part/pimc_rls_scale.sv \
   $root/rtl/part/pimc_rls_encode.sv $root/rtl/part/pimc_rls_product_sum.sv \
   $root/rtl/part/pimc_rls_compress.sv $root/rtl/part/pimc_rsqrt.sv $root/rtl/part/pimc_rsqrt_table.sv"
 
