@@ -301,6 +301,15 @@ and the imaginary part in bits 39:20. ``R[r][j]`` (``j >= r``) is at address
 carries the row inverse, ``g`` in bits 57:40 and ``k = 17 + sh / 2`` in bits
 62:58, so the back-substitution reads both with one access.
 
+The rotated row inputs of one branch are kept in the other branch's macro,
+term ``t`` at ``48 + t`` and ``y`` at 56. In the row loop branch 0 reads at
+steps ``20 m`` to ``20 m + 9`` and writes at ``20 m + 6`` to ``20 m + 14``,
+and branch 1 does the same ten steps later, so two reads of one macro never
+meet and neither do two writes. Row 0 reads the snapshot registers instead,
+through ``RND(x, 1)``. The last vector
+read of branch 1 comes at step ``20 (T-1) + 32``, one step before branch 0's
+back-substitution starts reading macro 0.
+
 Elastic buffer and release
 --------------------------
 

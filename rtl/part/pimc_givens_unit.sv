@@ -25,6 +25,11 @@ module pimc_givens_unit (
   logic [3:0][1:0][WIDTH-1:0]  carry_save;
   logic [1:0]                  accumulate_q;
   logic                        narrow_q;
+  logic [3:0][WIDTH-1:0]       sum_complement;
+
+  // The sum registers hold the complement, so the flops' inverted outputs
+  // drive the ports directly.
+  assign sum = ~sum_complement;
 
   assign data[0] = {vector_im, vector_re, element_re};
   assign data[1] = {vector_re, vector_im, element_im};
@@ -92,7 +97,7 @@ module pimc_givens_unit (
 
     always_ff @(posedge clk) begin
       carry_save[k] <= pair;
-      sum[k] <= carry_save[k][0] + carry_save[k][1];
+      sum_complement[k] <= ~(carry_save[k][0] + carry_save[k][1]);
     end
   end
 

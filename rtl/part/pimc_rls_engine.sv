@@ -37,6 +37,12 @@ module pimc_rls_engine #(
   //   address  content
   //   0-35     R[r][j] for j >= r, row by row at ROW_BASE[r] + j - r
   //   36-43    z[r] and the inverse of row r at 36 + r
+  //   48-56    rotated row inputs of the other branch by slot (term t at 48 + t,
+  //            y at 56)
+  //
+  // A branch reads and writes the other branch's macro only in the half of the
+  // row window where that branch leaves it idle, so the row inputs need no
+  // flops beyond the snapshot.
   //
   // Cycle table, in steps from the processing start (frame pulse + 26). Row r of
   // branch b starts at B = 20 r + 10 b.
@@ -80,6 +86,7 @@ module pimc_rls_engine #(
   localparam int START_COUNT = 25;
   localparam int LOAD_COUNT = 31;
   localparam logic [5:0] Z_BASE = 6'd36;
+  localparam logic [5:0] INPUT_BASE = 6'd48;
 
   function automatic logic [5:0] row_base(input int row);
     return 6'(8 * row - row * (row - 1) / 2);
@@ -340,6 +347,7 @@ module pimc_rls_engine #(
   logic [3:0]     read_slot;
   logic [5:0]     read_word;
   logic           read_first;
+  logic           read_stored;
   logic [5:1]      element_valid;
   logic [5:1]      element_branch;
   logic [5:1][1:0] element_kind;
@@ -354,10 +362,12 @@ module pimc_rls_engine #(
     read_slot = '0;
     read_word = '0;
     read_first = 1'b0;
+    read_stored = 1'b0;
     for (int b = 0; b < 2; b++) begin
       if (element_read[b]) begin
         read_valid = 1'b1;
         read_side = 1'(b);
+        read_stored = element_row[b] != 3'd0;
         read_first = element_index[b] == 5'd0 && 5'(element_row[b]) < 5'(TAPS - 1);
         if (element_index[b] == 5'(TAPS) - 5'(element_row[b])) begin
           read_kind = KIND_DIAGONAL;
@@ -500,6 +510,10 @@ module pimc_rls_engine #(
         read_enable[b] = 1'b1;
         read_address[b] = read_word;
       end
+      if (read_valid && read_stored && read_side != 1'(b)) begin
+        read_enable[b] = 1'b1;
+        read_address[b] = INPUT_BASE + 6'(read_slot);
+      end
       if (fetch_valid[b]) begin
         read_enable[b] = 1'b1;
         read_address[b] = fetch_address[b];
@@ -531,29 +545,49 @@ module pimc_rls_engine #(
     read_branch <= rho_any ? rho_branch : read_side;
   end
 
-  // Row inputs by term, slot 8 for y. A snapshot value is stored raw and
-  // converted by RND(x, 1) when it is first read.
-  logic [1:0][8:0][19:0] input_re;
-  logic [1:0][8:0][19:0] input_im;
-  logic [1:0][8:0]       input_raw;
+  // Snapshot by term, slot 8 for y, zero for terms the filter did not use.
+  // Row 0 reads it through RND(x, 1), later rows read the rotated inputs from
+  // the other branch's macro.
+  logic [1:0][8:0][15:0] snapshot_re;
+  logic [1:0][8:0][15:0] snapshot_im;
   logic [1:0][19:0]      next_re;
   logic [1:0][19:0]      next_im;
   logic                  pick_branch;
   logic [3:0]            pick_slot;
-  logic [19:0]           pick_re;
-  logic [19:0]           pick_im;
-  logic                  pick_raw;
+  logic                  pick_stored;
+  logic [15:0]           pick_re;
+  logic [15:0]           pick_im;
   logic [19:0]           picked_re;
   logic [19:0]           picked_im;
 
-  // Row 0 takes x_0 from the inputs into next_re/next_im at phase 6
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (take) begin
+        snapshot_re[b][8] <= b == 0 ? snap_y0[15:0] : snap_y1[15:0];
+        snapshot_im[b][8] <= b == 0 ? snap_y0[31:16] : snap_y1[31:16];
+        for (int slot = 0; slot < 8; slot++) begin
+          if (take_select[b][slot]) begin
+            snapshot_re[b][slot] <= b == 0 ? snap_x0[32*slot +: 16] : snap_x1[32*slot +: 16];
+            snapshot_im[b][slot] <= b == 0 ? snap_x0[32*slot+16 +: 16] : snap_x1[32*slot+16 +: 16];
+          end else begin
+            snapshot_re[b][slot] <= '0;
+            snapshot_im[b][slot] <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  // Row 0 takes x_0 from the snapshot into next_re/next_im at phase 6
   always_ff @(posedge clk) begin
     pick_branch <= read_side;
     pick_slot <= read_slot;
+    pick_stored <= read_stored;
     for (int b = 0; b < 2; b++) begin
       if (in_rows[b] && phase[b] == 5'd5 && period[b] == 4'd0) begin
         pick_branch <= 1'(b);
         pick_slot <= 4'(row_term[b][0]);
+        pick_stored <= 1'b0;
       end
     end
   end
@@ -561,22 +595,19 @@ module pimc_rls_engine #(
   always_comb begin
     pick_re = '0;
     pick_im = '0;
-    pick_raw = 1'b0;
     for (int b = 0; b < 2; b++) begin
       for (int slot = 0; slot < 9; slot++) begin
         if (pick_branch == 1'(b) && pick_slot == 4'(slot)) begin
-          pick_re = input_re[b][slot];
-          pick_im = input_im[b][slot];
-          pick_raw = input_raw[b][slot];
+          pick_re = snapshot_re[b][slot];
+          pick_im = snapshot_im[b][slot];
         end
       end
     end
-    if (pick_raw) begin
-      picked_re = 20'(($signed(pick_re) + 21'sd1) >>> 1);
-      picked_im = 20'(($signed(pick_im) + 21'sd1) >>> 1);
-    end else begin
-      picked_re = pick_re;
-      picked_im = pick_im;
+    picked_re = 20'(($signed(pick_re) + 17'sd1) >>> 1);
+    picked_im = 20'(($signed(pick_im) + 17'sd1) >>> 1);
+    if (pick_stored) begin
+      picked_re = read_data[!pick_branch][19:0];
+      picked_im = read_data[!pick_branch][39:20];
     end
   end
 
@@ -619,26 +650,6 @@ module pimc_rls_engine #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      for (int slot = 0; slot < 9; slot++) begin
-        if (take) begin
-          if (slot == 8) begin
-            input_re[b][slot] <= 20'($signed(b == 0 ? snap_y0[15:0] : snap_y1[15:0]));
-            input_im[b][slot] <= 20'($signed(b == 0 ? snap_y0[31:16] : snap_y1[31:16]));
-          end else if (take_select[b][slot]) begin
-            input_re[b][slot] <= 20'($signed(b == 0 ? snap_x0[32*slot +: 16] : snap_x1[32*slot +: 16]));
-            input_im[b][slot] <= 20'($signed(b == 0 ? snap_x0[32*slot+16 +: 16] : snap_x1[32*slot+16 +: 16]));
-          end else begin
-            input_re[b][slot] <= '0;
-            input_im[b][slot] <= '0;
-          end
-          input_raw[b][slot] <= 1'b1;
-        end else if (element_write && element_side == 1'(b) && element_kind[5] != KIND_DIAGONAL
-                     && element_slot[5] == 4'(slot)) begin
-          input_re[b][slot] <= rotated[2];
-          input_im[b][slot] <= rotated[3];
-          input_raw[b][slot] <= 1'b0;
-        end
-      end
       if (element_write && element_side == 1'(b) && element_first[5]) begin
         next_re[b] <= rotated[2];
         next_im[b] <= rotated[3];
@@ -677,6 +688,15 @@ module pimc_rls_engine #(
   logic [19:0]      element_im;
   logic [19:0]      vector_re;
   logic [19:0]      vector_im;
+  logic [19:0]      element_re_complement;
+  logic [19:0]      element_im_complement;
+  logic [19:0]      vector_re_complement;
+  logic [19:0]      vector_im_complement;
+
+  assign element_re = ~element_re_complement;
+  assign element_im = ~element_im_complement;
+  assign vector_re = ~vector_re_complement;
+  assign vector_im = ~vector_im_complement;
 
   always_comb begin
     bound_enable = 1'b0;
@@ -721,10 +741,15 @@ module pimc_rls_engine #(
   logic [29:0]      g_digits;
   logic [2:0][29:0] digit_next;
   logic [2:0][29:0] product_digits;
+  logic [2:0][29:0] product_digits_complement;
   logic             product_norm;
   logic             product_beta;
   logic             product_scale;
   logic [2:0][19:0] product_value;
+  logic [2:0][19:0] product_value_complement;
+
+  assign product_digits = ~product_digits_complement;
+  assign product_value = ~product_value_complement;
 
   assign norm_start = (running && step == 9'd0) || bound_load != '0;
   assign rho_start = rho_valid[1];
@@ -777,7 +802,7 @@ module pimc_rls_engine #(
 
   always_ff @(posedge clk) begin
     if (digit_enable) begin
-      product_digits <= digit_next;
+      product_digits_complement <= ~digit_next;
     end
     product_norm <= norm_start;
     product_beta <= rho_start | coefficient_start;
@@ -789,13 +814,13 @@ module pimc_rls_engine #(
   // a select in front of the Booth rows fans out to 60 bits.
   always_ff @(posedge clk) begin
     if (norm_start || back_start) begin
-      product_value <= bound_next;
+      product_value_complement <= ~bound_next;
     end else if (coefficient_start) begin
       for (int lane = 0; lane < 3; lane++) begin
-        product_value[lane] <= 20'($signed(scale_next[lane]));
+        product_value_complement[lane] <= ~20'($signed(scale_next[lane]));
       end
     end else begin
-      product_value <= {bound_im, bound_re, rho_start ? read_data[read_branch][19:0] : bound_br};
+      product_value_complement <= ~{bound_im, bound_re, rho_start ? read_data[read_branch][19:0] : bound_br};
     end
   end
 
@@ -859,24 +884,32 @@ module pimc_rls_engine #(
     end
   end
 
-  // Tap weights by term
+  // Tap weights by term. These registers, and the others that drive a port
+  // of the engine or of a unit below it, hold the complement: the library flop
+  // has only an inverted output, so the port is then driven without an
+  // inverter.
   logic [1:0][7:0][15:0] weight_re;
   logic [1:0][7:0][15:0] weight_im;
+  logic [1:0][7:0][15:0] weight_re_complement;
+  logic [1:0][7:0][15:0] weight_im_complement;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int term = 0; term < 8; term++) begin
         if (!rst_n || release_start
             || (back_phase[b] && back_local[b] == 9'd0)) begin
-          weight_re[b][term] <= '0;
-          weight_im[b][term] <= '0;
+          weight_re_complement[b][term] <= '1;
+          weight_im_complement[b][term] <= '1;
         end else if (ready_valid[b][9] && row_term[b][back_row[b][9]] == 3'(term)) begin
-          weight_re[b][term] <= scale_result[1];
-          weight_im[b][term] <= scale_result[2];
+          weight_re_complement[b][term] <= ~scale_result[1];
+          weight_im_complement[b][term] <= ~scale_result[2];
         end
       end
     end
   end
+
+  assign weight_re = ~weight_re_complement;
+  assign weight_im = ~weight_im_complement;
 
   always_comb begin
     for (int term = 0; term < 8; term++) begin
@@ -889,15 +922,15 @@ module pimc_rls_engine #(
   // back-substitution the factor words of branch 1 and branch 0
   always_ff @(posedge clk) begin
     if (back_valid[0][1] || back_valid[1][1]) begin
-      element_re <= read_data[1][19:0];
-      element_im <= read_data[1][39:20];
-      vector_re <= read_data[0][19:0];
-      vector_im <= read_data[0][39:20];
+      element_re_complement <= ~read_data[1][19:0];
+      element_im_complement <= ~read_data[1][39:20];
+      vector_re_complement <= ~read_data[0][19:0];
+      vector_im_complement <= ~read_data[0][39:20];
     end else begin
-      element_re <= read_data[read_branch][19:0];
-      element_im <= read_data[read_branch][39:20];
-      vector_re <= picked_re;
-      vector_im <= picked_im;
+      element_re_complement <= ~read_data[read_branch][19:0];
+      element_im_complement <= ~read_data[read_branch][39:20];
+      vector_re_complement <= ~picked_re;
+      vector_im_complement <= ~picked_im;
     end
   end
 
@@ -908,6 +941,9 @@ module pimc_rls_engine #(
   logic [1:0][2:0]       coefficient_negate;
   logic [1:0][2:0][23:0] coefficient_digits;
   logic [1:0][2:0][23:0] digits;
+  logic [1:0][2:0][23:0] digits_complement;
+
+  assign digits = ~digits_complement;
   logic [1:0]            coefficient_load;
 
   logic                  identity;
@@ -968,7 +1004,7 @@ module pimc_rls_engine #(
 
     always_ff @(posedge clk) begin
       if (coefficient_load[pair]) begin
-        digits[pair] <= coefficient_digits[pair];
+        digits_complement[pair] <= ~coefficient_digits[pair];
       end
     end
   end
@@ -1036,6 +1072,11 @@ module pimc_rls_engine #(
       end
       if (element_write && element_side == 1'(b)) begin
         write_enable[b] = 1'b1;
+      end
+      if (element_write && element_side != 1'(b) && element_kind[5] != KIND_DIAGONAL) begin
+        write_enable[b] = 1'b1;
+        write_address[b] = INPUT_BASE + 6'(element_slot[5]);
+        write_data[b] = {24'd0, rotated[3], rotated[2]};
       end
       if (init_run) begin
         write_enable[b] = 1'b1;

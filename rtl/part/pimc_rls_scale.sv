@@ -28,6 +28,13 @@ module pimc_rls_scale (
   logic                       scale_2;
   logic [4:0]                 shift_1;
   logic [4:0]                 shift_2;
+  logic [2:0][WIDTH-1:0]      total_complement;
+  logic [2:0][15:0]           result_complement;
+
+  // The output registers hold the complement, so the flops' inverted outputs
+  // drive the ports directly.
+  assign total = ~total_complement;
+  assign result = ~result_complement;
 
   // The weight is rounded twice, at k and then by 2. Both roundings fold into
   // one: add 2^(k-1) + 2^(k+1) and shift by k + 2. The 20-bit clamp between
@@ -76,9 +83,9 @@ module pimc_rls_scale (
 
   always_ff @(posedge clk) begin
     norm_1 <= norm;
-    total[0] <= first_pair[0] + first_pair[1];
-    total[1] <= rows[1][0] + rows[1][1];
-    total[2] <= rows[2][0] + rows[2][1];
+    total_complement[0] <= ~(first_pair[0] + first_pair[1]);
+    total_complement[1] <= ~(rows[1][0] + rows[1][1]);
+    total_complement[2] <= ~(rows[2][0] + rows[2][1]);
   end
 
   // Shift and clamp
@@ -104,7 +111,7 @@ module pimc_rls_scale (
 
     always_ff @(posedge clk) begin
       if (scale_2) begin
-        result[lane] <= result_next[lane];
+        result_complement[lane] <= ~result_next[lane];
       end
     end
   end
