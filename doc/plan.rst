@@ -246,7 +246,7 @@ The boundary path has a single product unit of three 20-bit lanes, each
 followed by its own adder, a shift and a 16-bit clamp. It forms ``br``, the
 norm ``a`` (the three lanes added together), ``c`` and ``s``, and ``cb`` and
 ``sb``, each in its own cycle. A row starts these operations at ``B+2``,
-``B+8``, ``B+17`` and ``B+20``. The four steps differ modulo 10, so the rows
+``B+8``, ``B+16`` and ``B+20``. The four steps differ modulo 10, so the rows
 of the other branch, ten steps away, never need the unit in the same cycle.
 
 =============== ========================================================
@@ -258,7 +258,7 @@ B+7             load ``br`` and ``x_r`` with their Booth digits
 B+8 to B+10     row norm ``a``
 B+10            identity test, reciprocal square root starts
 B+14            ``g`` and ``k`` ready and held
-B+17 to B+20    ``c`` and ``s``
+B+16 to B+19    ``c`` and ``s``
 B+20 to B+22    ``cb`` and ``sb``
 B+22            Booth digits of the coefficients registered
 B+21 to B+29    read ``R[r][r+1..T-1]``, ``z[r]``, ``R[r][r]``

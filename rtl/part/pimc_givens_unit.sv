@@ -13,7 +13,7 @@ module pimc_givens_unit (
   input  logic [1:0][2:0][23:0]   digits,
   input  logic [1:0]              accumulate,
   input  logic                    narrow,
-  output logic [3:0][39:0]        sum
+  output logic [3:0][39:12]       sum
 );
 
   localparam int WIDTH = 40;
@@ -25,7 +25,7 @@ module pimc_givens_unit (
   logic [3:0][1:0][WIDTH-1:0]  carry_save;
   logic [1:0]                  accumulate_q;
   logic                        narrow_q;
-  logic [3:0][WIDTH-1:0]       sum_complement;
+  logic [3:0][WIDTH-1:12]      sum_complement;
 
   // The sum registers hold the complement, so the flops' inverted outputs
   // drive the ports directly.
@@ -84,6 +84,8 @@ module pimc_givens_unit (
       end
     end
 
+    logic [WIDTH-1:0]      total;
+
     assign pending = {feedback, rows[k]};
 
     pimc_rls_compress #(
@@ -95,9 +97,12 @@ module pimc_givens_unit (
       .result (pair)
     );
 
+    // Bits below 12 only carry into the bits the engine uses
+    assign total = carry_save[k][0] + carry_save[k][1];
+
     always_ff @(posedge clk) begin
       carry_save[k] <= pair;
-      sum_complement[k] <= ~(carry_save[k][0] + carry_save[k][1]);
+      sum_complement[k] <= ~total[WIDTH-1:12];
     end
   end
 

@@ -55,15 +55,15 @@ module pimc_rls_engine #(
   //   B+8         row norm in the product unit, a ready at B+10
   //   B+10        identity test against RLS_FLOOR^2, reciprocal square root
   //   B+14        g and k ready and held
-  //   B+17        c and s in the product unit; g (zero for an identity row) and k
-  //               held for the z word
-  //   B+20        c and s ready, cb and sb in the product unit
+  //   B+16        c and s in the product unit, ready at B+19
+  //   B+17        g (zero for an identity row) and k held for the z word
+  //   B+20        cb and sb in the product unit
   //   B+22        Booth digits of c, s, cb, sb (or of the identity) registered
   //   B+21..B+29  read R[r][r+1..T-1], z[r], R[r][r], one a cycle
   //   B+23..B+31  rotate them, column r+1 first and the diagonal last
   //   B+26..B+34  write back; x_(r+1) is in next_re/next_im at B+27
   //
-  // The product unit starts operations at B+2, B+8, B+17 and B+20, which differ
+  // The product unit starts operations at B+2, B+8, B+16 and B+20, which differ
   // modulo 10, so the two branches never meet there. The row loop closes with
   // no spare step: x_(r+1) reaches next_re/next_im at B+27 and is loaded then.
   //
@@ -163,7 +163,6 @@ module pimc_rls_engine #(
   logic [15:0] floor_hold;
   logic [1:0][7:0] mask_hold;
   logic [1:0][7:0] mask_in;
-  logic [1:0][7:0] take_select;
 
   assign mask_in = {mask1, mask0};
 
@@ -181,9 +180,6 @@ module pimc_rls_engine #(
       end
     end
   endfunction
-
-  assign take_select[0] = first_set(mask0);
-  assign take_select[1] = first_set(mask1);
 
   pimc_rls_encode #(
     .WIDTH (17)
@@ -325,7 +321,7 @@ module pimc_rls_engine #(
       bound_load[b] = in_rows[b] & (phase[b] == 5'd7) & (period[b] < 4'(TAPS));
       ident_test[b] = in_rows[b] & (phase[b] == 5'd10) & (period[b] < 4'(TAPS));
       root_take[b] = in_rows[b] & (phase[b] == 5'd14) & (period[b] < 4'(TAPS));
-      scale_start[b] = in_rows[b] & (phase[b] == 5'd16) & (period[b] < 4'(TAPS));
+      scale_start[b] = in_rows[b] & (phase[b] == 5'd15) & (period[b] < 4'(TAPS));
       hold_write[b] = in_rows[b] & (phase[b] == 5'd17) & (period[b] < 4'(TAPS));
       beta_start[b] = in_rows[b] & (phase[b] == 5'd19) & (period[b] < 4'(TAPS));
       encode_row[b] = in_rows[b] & (phase[b] == 5'd2) & (period[b] >= 4'd1) & (period[b] <= 4'(TAPS));
@@ -545,9 +541,9 @@ module pimc_rls_engine #(
     read_branch <= rho_any ? rho_branch : read_side;
   end
 
-  // Snapshot by term, slot 8 for y, zero for terms the filter did not use.
-  // Row 0 reads it through RND(x, 1), later rows read the rotated inputs from
-  // the other branch's macro.
+  // Snapshot by term, slot 8 for y. Row 0 reads it through RND(x, 1), with
+  // zero for the terms outside the selection, and later rows read the rotated
+  // inputs from the other branch's macro.
   logic [1:0][8:0][15:0] snapshot_re;
   logic [1:0][8:0][15:0] snapshot_im;
   logic [1:0][19:0]      next_re;
@@ -566,13 +562,8 @@ module pimc_rls_engine #(
         snapshot_re[b][8] <= b == 0 ? snap_y0[15:0] : snap_y1[15:0];
         snapshot_im[b][8] <= b == 0 ? snap_y0[31:16] : snap_y1[31:16];
         for (int slot = 0; slot < 8; slot++) begin
-          if (take_select[b][slot]) begin
-            snapshot_re[b][slot] <= b == 0 ? snap_x0[32*slot +: 16] : snap_x1[32*slot +: 16];
-            snapshot_im[b][slot] <= b == 0 ? snap_x0[32*slot+16 +: 16] : snap_x1[32*slot+16 +: 16];
-          end else begin
-            snapshot_re[b][slot] <= '0;
-            snapshot_im[b][slot] <= '0;
-          end
+          snapshot_re[b][slot] <= b == 0 ? snap_x0[32*slot +: 16] : snap_x1[32*slot +: 16];
+          snapshot_im[b][slot] <= b == 0 ? snap_x0[32*slot+16 +: 16] : snap_x1[32*slot+16 +: 16];
         end
       end
     end
@@ -597,7 +588,7 @@ module pimc_rls_engine #(
     pick_im = '0;
     for (int b = 0; b < 2; b++) begin
       for (int slot = 0; slot < 9; slot++) begin
-        if (pick_branch == 1'(b) && pick_slot == 4'(slot)) begin
+        if (pick_branch == 1'(b) && pick_slot == 4'(slot) && (slot == 8 || chosen[b][slot % 8])) begin
           pick_re = snapshot_re[b][slot];
           pick_im = snapshot_im[b][slot];
         end
@@ -611,15 +602,15 @@ module pimc_rls_engine #(
     end
   end
 
-  // Rotation results
-  logic [3:0][39:0] givens_sum;
+  // Rotation results; the sums arrive without their low 12 bits
+  logic [3:0][27:0] givens_sum;
   logic [3:0][19:0] rotated;
 
-  function automatic logic [19:0] clamp_rotated(input logic [39:0] total);
-    if (total[39:33] != '0 && total[39:33] != '1) begin
-      return total[39] ? 20'h80000 : 20'h7ffff;
+  function automatic logic [19:0] clamp_rotated(input logic [27:0] total);
+    if (total[27:21] != '0 && total[27:21] != '1) begin
+      return total[27] ? 20'h80000 : 20'h7ffff;
     end
-    return total[33:14];
+    return total[21:2];
   endfunction
 
   function automatic logic [15:0] clamp_coefficient(input logic [21:0] value);
@@ -629,11 +620,11 @@ module pimc_rls_engine #(
     return value[15:0];
   endfunction
 
-  function automatic logic [19:0] clamp_sum(input logic [39:0] total);
-    if (total[39:31] != '0 && total[39:31] != '1) begin
-      return total[39] ? 20'h80000 : 20'h7ffff;
+  function automatic logic [19:0] clamp_sum(input logic [27:0] total);
+    if (total[27:19] != '0 && total[27:19] != '1) begin
+      return total[27] ? 20'h80000 : 20'h7ffff;
     end
-    return total[31:12];
+    return total[19:0];
   endfunction
 
   always_comb begin
@@ -676,7 +667,6 @@ module pimc_rls_engine #(
   logic [4:0]       scale_k;
   logic             scale_wide;
   logic [2:0][15:0] scale_result;
-  logic [2:0][15:0] scale_next;
   logic [1:0][22:0] inverse_hold;
   logic [1:0]       ident;
 
@@ -809,15 +799,15 @@ module pimc_rls_engine #(
     product_scale <= scale_start != '0 || back_start;
   end
 
-  // Multiplicands: rho for br, c and s for cb and sb as they leave the result
-  // stage, the boundary operands otherwise. They are registered here because
-  // a select in front of the Booth rows fans out to 60 bits.
+  // Multiplicands: rho for br, c and s for cb and sb, the boundary operands
+  // otherwise. They are registered here because a select in front of the
+  // Booth rows fans out to 60 bits.
   always_ff @(posedge clk) begin
     if (norm_start || back_start) begin
       product_value_complement <= ~bound_next;
     end else if (coefficient_start) begin
       for (int lane = 0; lane < 3; lane++) begin
-        product_value_complement[lane] <= ~20'($signed(scale_next[lane]));
+        product_value_complement[lane] <= ~20'($signed(scale_result[lane]));
       end
     end else begin
       product_value_complement <= ~{bound_im, bound_re, rho_start ? read_data[read_branch][19:0] : bound_br};
@@ -826,16 +816,15 @@ module pimc_rls_engine #(
 
   pimc_rls_scale u_scale (
     .clk    (clk),
-    .value       (product_value),
-    .digits      (product_digits),
-    .norm        (product_norm),
-    .beta        (product_beta),
-    .scale       (product_scale),
-    .k           (scale_k),
-    .wide        (scale_wide),
-    .total       (product_total),
-    .result_next (scale_next),
-    .result      (scale_result)
+    .value  (product_value),
+    .digits (product_digits),
+    .norm   (product_norm),
+    .beta   (product_beta),
+    .scale  (product_scale),
+    .k      (scale_k),
+    .wide   (scale_wide),
+    .total  (product_total),
+    .result (scale_result)
   );
 
   assign norm = product_total[0];

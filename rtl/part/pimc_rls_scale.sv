@@ -13,7 +13,6 @@ module pimc_rls_scale (
   input  logic [4:0]            k,
   input  logic                  wide,
   output logic [2:0][39:0]      total,
-  output logic [2:0][15:0]      result_next,
   output logic [2:0][15:0]      result
 );
 
@@ -101,17 +100,13 @@ module pimc_rls_scale (
 
     assign shifted = $signed(total[lane]) >>> shift_2;
 
-    always_comb begin
-      if (shifted[WIDTH-1:15] != '0 && shifted[WIDTH-1:15] != '1) begin
-        result_next[lane] = shifted[WIDTH-1] ? 16'h8000 : 16'h7fff;
-      end else begin
-        result_next[lane] = shifted[15:0];
-      end
-    end
-
     always_ff @(posedge clk) begin
       if (scale_2) begin
-        result_complement[lane] <= ~result_next[lane];
+        if (shifted[WIDTH-1:15] != '0 && shifted[WIDTH-1:15] != '1) begin
+          result_complement[lane] <= shifted[WIDTH-1] ? 16'h7fff : 16'h8000;
+        end else begin
+          result_complement[lane] <= ~shifted[15:0];
+        end
       end
     end
   end
