@@ -84,6 +84,11 @@ if {[string trim $problems] ne ""} {
 }
 
 # Timing with ideal clocks
+# A placed database gets wire parasitics estimated from its placement.
+if {$is_database} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 puts "mode $mode"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
