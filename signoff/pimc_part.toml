@@ -16,6 +16,26 @@ sdc = ["flow/sdc/pimc_part.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pimc_part.sdc"]
 
+# Port budgets of the partition, derived in flow/sdc/pimc_part.sdc from the
+# top's registers and about 100 um of wire to each core-side pin.
+[[timing.port]]
+name = ["lane_data*"]
+input_ns = [0.85, 5.85]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.025, 0.2]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/mem/fakeregfile_64x64.v"]

@@ -15,6 +15,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 detailed_placement
 optimize_mirroring
+
+# Repair buffers join the supplies like every other cell.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
