@@ -263,11 +263,11 @@ B+20 to B+22    ``cb`` and ``sb``
 B+22            Booth digits of the coefficients registered
 B+21 to B+29    read ``R[r][r+1..T-1]``, ``z[r]``, ``R[r][r]``
 B+23 to B+31    rotate them, column ``r+1`` first, the diagonal last
-B+26 to B+34    write back the factor and the rotated inputs
+B+25 to B+33    write back the factor and the rotated inputs
 =============== ========================================================
 
-The rotated input of column ``r+1`` is ready at ``B+27``, and row ``r+1``
-loads it in that cycle, so the row loop has no spare cycle. An identity
+The rotated input of column ``r+1`` is ready at ``B+26`` and row ``r+1``
+loads it at ``B+27``, so the row loop has one cycle to spare. An identity
 row is rotated with ``c = cb = 1`` and ``s = sb = 0`` (16384 and 0 in Q2.14),
 which writes back every word unchanged, and its inverse is stored as zero.
 
@@ -285,8 +285,8 @@ up to Y-3       read ``R[r][j]`` for ``j > r+1``, products accumulate
 Y-2             read ``z[r]`` and the row inverse (same word)
 Y-1             read ``R[r][r+1]``
 Y               Booth digits of ``W_(r+1)`` taken from the product unit
-Y+4             row sum ready, ``num`` and the inverse go to the product unit
-Y+8             ``W_r`` ready
+Y+3             row sum ready, ``num`` and the inverse go to the product unit
+Y+7             ``W_r`` ready, written to its term register at ``Y+8``
 =============== ========================================================
 
 With ``T = 8`` the last weight is written at step 242 (frame pulse + 268),
@@ -303,7 +303,7 @@ carries the row inverse, ``g`` in bits 57:40 and ``k = 17 + sh / 2`` in bits
 
 The rotated row inputs of one branch are kept in the other branch's macro,
 term ``t`` at ``48 + t`` and ``y`` at 56. In the row loop branch 0 reads at
-steps ``20 m`` to ``20 m + 9`` and writes at ``20 m + 6`` to ``20 m + 14``,
+steps ``20 m`` to ``20 m + 9`` and writes at ``20 m + 5`` to ``20 m + 13``,
 and branch 1 does the same ten steps later, so two reads of one macro never
 meet and neither do two writes. Row 0 reads the snapshot registers instead,
 through ``RND(x, 1)``. The last vector

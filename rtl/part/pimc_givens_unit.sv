@@ -1,9 +1,8 @@
 // Complex rotation unit: four sums of three 20 x 16 products each, one element a
-// cycle, three register stages. In the row loop the trees form rj' and v' of one
+// cycle, two register stages. In the row loop the trees form rj' and v' of one
 // element; in the back-substitution trees 0-1 and 2-3 each accumulate one
-// branch's row sum. The products are a Booth tree to four rows, then a short
-// carry-save stage that adds the rounding constant or keeps the running sum, then
-// the final adder.
+// branch's row sum. The products are a Booth tree to four rows, then the second
+// stage adds them to the rounding constant or to the running sum.
 module pimc_givens_unit (
   input  logic                    clk,
   input  logic [19:0]             element_re,
@@ -22,14 +21,17 @@ module pimc_givens_unit (
   logic [3:0][2:0][23:0]       tree_digits;
   logic [23:0]                 sign_flip;
   logic [3:0][3:0][WIDTH-1:0]  rows;
-  logic [3:0][1:0][WIDTH-1:0]  carry_save;
   logic [1:0]                  accumulate_q;
   logic                        narrow_q;
-  logic [3:0][WIDTH-1:12]      sum_complement;
+  logic [3:0][WIDTH-1:0]       sum_complement;
 
   // The sum registers hold the complement, so the flops' inverted outputs
-  // drive the ports directly.
-  assign sum = ~sum_complement;
+  // drive the ports directly. Bits below 12 only feed the running sum.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sum[k] = ~sum_complement[k][WIDTH-1:12];
+    end
+  end
 
   assign data[0] = {vector_im, vector_re, element_re};
   assign data[1] = {vector_re, vector_im, element_im};
@@ -55,8 +57,8 @@ module pimc_givens_unit (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_tree
-    logic [1:0][WIDTH-1:0] feedback;
-    logic [5:0][WIDTH-1:0] pending;
+    logic [WIDTH-1:0]      feedback;
+    logic [4:0][WIDTH-1:0] pending;
     logic [1:0][WIDTH-1:0] pair;
 
     pimc_rls_product_sum #(
@@ -76,20 +78,18 @@ module pimc_givens_unit (
     // A new sum starts from its rounding constant
     always_comb begin
       if (accumulate_q[k / 2]) begin
-        feedback = carry_save[k];
+        feedback = ~sum_complement[k];
       end else if (narrow_q) begin
-        feedback = {WIDTH'(0), WIDTH'(2048)};
+        feedback = WIDTH'(2048);
       end else begin
-        feedback = {WIDTH'(0), WIDTH'(8192)};
+        feedback = WIDTH'(8192);
       end
     end
-
-    logic [WIDTH-1:0]      total;
 
     assign pending = {feedback, rows[k]};
 
     pimc_rls_compress #(
-      .ROWS     (6),
+      .ROWS     (5),
       .OUT_ROWS (2),
       .WIDTH    (WIDTH)
     ) u_finish (
@@ -97,12 +97,8 @@ module pimc_givens_unit (
       .result (pair)
     );
 
-    // Bits below 12 only carry into the bits the engine uses
-    assign total = carry_save[k][0] + carry_save[k][1];
-
     always_ff @(posedge clk) begin
-      carry_save[k] <= pair;
-      sum_complement[k] <= ~total[WIDTH-1:12];
+      sum_complement[k] <= ~(pair[0] + pair[1]);
     end
   end
 

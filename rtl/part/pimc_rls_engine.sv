@@ -61,11 +61,11 @@ module pimc_rls_engine #(
   //   B+22        Booth digits of c, s, cb, sb (or of the identity) registered
   //   B+21..B+29  read R[r][r+1..T-1], z[r], R[r][r], one a cycle
   //   B+23..B+31  rotate them, column r+1 first and the diagonal last
-  //   B+26..B+34  write back; x_(r+1) is in next_re/next_im at B+27
+  //   B+25..B+33  write back; x_(r+1) is in next_re/next_im at B+26
   //
   // The product unit starts operations at B+2, B+8, B+16 and B+20, which differ
-  // modulo 10, so the two branches never meet there. The row loop closes with
-  // no spare step: x_(r+1) reaches next_re/next_im at B+27 and is loaded then.
+  // modulo 10, so the two branches never meet there. The row loop has one spare
+  // step: x_(r+1) reaches next_re/next_im at B+26 and is loaded at B+27.
   //
   // Back-substitution of branch b starts at 20 (T-1) + 33 + 4 b. Row r needs the
   // weight W_(r+1) of the row below at step Y(r+1), and Y(r) = Y(r+1) + 8:
@@ -75,8 +75,8 @@ module pimc_rls_engine #(
   //   Y-2         read z[r] with the inverse
   //   Y-1         read R[r][r+1]
   //   Y           Booth digits of W_(r+1) straight from the product unit
-  //   Y+4         row sum ready, num = SAT(RND(acc, 12), 20) and the inverse loaded
-  //   Y+8         W_r ready
+  //   Y+3         row sum ready, num = SAT(RND(acc, 12), 20) and the inverse loaded
+  //   Y+7         W_r ready, written to its term at Y+8
   //
   // For TAPS = 8 the last weight is written at step 242 (frame pulse + 268).
 
@@ -344,12 +344,12 @@ module pimc_rls_engine #(
   logic [5:0]     read_word;
   logic           read_first;
   logic           read_stored;
-  logic [5:1]      element_valid;
-  logic [5:1]      element_branch;
-  logic [5:1][1:0] element_kind;
-  logic [5:1][3:0] element_slot;
-  logic [5:1][5:0] element_address;
-  logic [5:1]      element_first;
+  logic [4:1]      element_valid;
+  logic [4:1]      element_branch;
+  logic [4:1][1:0] element_kind;
+  logic [4:1][3:0] element_slot;
+  logic [4:1][5:0] element_address;
+  logic [4:1]      element_first;
 
   always_comb begin
     read_valid = 1'b0;
@@ -396,13 +396,13 @@ module pimc_rls_engine #(
     if (!rst_n || !running || release_start) begin
       element_valid <= '0;
     end else begin
-      element_valid <= {element_valid[4:1], read_valid};
+      element_valid <= {element_valid[3:1], read_valid};
     end
-    element_branch <= {element_branch[4:1], read_side};
-    element_kind <= {element_kind[4:1], read_kind};
-    element_slot <= {element_slot[4:1], read_slot};
-    element_address <= {element_address[4:1], read_word};
-    element_first <= {element_first[4:1], read_first};
+    element_branch <= {element_branch[3:1], read_side};
+    element_kind <= {element_kind[3:1], read_kind};
+    element_slot <= {element_slot[3:1], read_slot};
+    element_address <= {element_address[3:1], read_word};
+    element_first <= {element_first[3:1], read_first};
   end
 
   // Diagonal reads for the forgetting factor
@@ -636,12 +636,12 @@ module pimc_rls_engine #(
   logic             element_write;
   logic             element_side;
 
-  assign element_write = element_valid[5];
-  assign element_side = element_branch[5];
+  assign element_write = element_valid[4];
+  assign element_side = element_branch[4];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (element_write && element_side == 1'(b) && element_first[5]) begin
+      if (element_write && element_side == 1'(b) && element_first[4]) begin
         next_re[b] <= rotated[2];
         next_im[b] <= rotated[3];
       end
@@ -700,7 +700,7 @@ module pimc_rls_engine #(
         bound_enable = 1'b1;
         bound_next = {next_im[b], next_re[b], br_hold};
       end
-      if (back_valid[b][5] && back_last[b][5]) begin
+      if (back_valid[b][4] && back_last[b][4]) begin
         bound_enable = 1'b1;
         bound_next = {clamp_sum(givens_sum[2 * b + 1]), clamp_sum(givens_sum[2 * b]), bound_br};
       end
@@ -744,7 +744,7 @@ module pimc_rls_engine #(
   assign norm_start = (running && step == 9'd0) || bound_load != '0;
   assign rho_start = rho_valid[1];
   assign coefficient_start = beta_start != '0;
-  assign back_start = (back_valid[0][5] & back_last[0][5]) | (back_valid[1][5] & back_last[1][5]);
+  assign back_start = (back_valid[0][4] & back_last[0][4]) | (back_valid[1][4] & back_last[1][4]);
   assign digit_enable = norm_start | rho_start | coefficient_start | scale_start != '0 | back_start;
 
   // Only the row norm uses these digits, so the back-substitution sum stays
@@ -766,7 +766,7 @@ module pimc_rls_engine #(
   always_comb begin
     g_source = scale_g;
     for (int b = 0; b < 2; b++) begin
-      if (back_valid[b][5] && back_last[b][5]) begin
+      if (back_valid[b][4] && back_last[b][4]) begin
         g_source = inverse_hold[b][17:0];
       end
     end
@@ -867,7 +867,7 @@ module pimc_rls_engine #(
         scale_g <= root_g;
         scale_k <= root_k;
       end
-      if (back_valid[b][5] && back_last[b][5]) begin
+      if (back_valid[b][4] && back_last[b][4]) begin
         scale_k <= inverse_hold[b][22:18];
       end
     end
@@ -1052,19 +1052,19 @@ module pimc_rls_engine #(
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       write_enable[b] = 1'b0;
-      write_address[b] = element_address[5];
+      write_address[b] = element_address[4];
       write_data[b] = {24'd0, rotated[1], rotated[0]};
-      if (element_kind[5] == KIND_Z) begin
+      if (element_kind[4] == KIND_Z) begin
         write_data[b] = {1'b0, inverse_hold[b], rotated[1], rotated[0]};
-      end else if (element_kind[5] == KIND_DIAGONAL) begin
+      end else if (element_kind[4] == KIND_DIAGONAL) begin
         write_data[b] = {44'd0, rotated[0]};
       end
       if (element_write && element_side == 1'(b)) begin
         write_enable[b] = 1'b1;
       end
-      if (element_write && element_side != 1'(b) && element_kind[5] != KIND_DIAGONAL) begin
+      if (element_write && element_side != 1'(b) && element_kind[4] != KIND_DIAGONAL) begin
         write_enable[b] = 1'b1;
-        write_address[b] = INPUT_BASE + 6'(element_slot[5]);
+        write_address[b] = INPUT_BASE + 6'(element_slot[4]);
         write_data[b] = {24'd0, rotated[3], rotated[2]};
       end
       if (init_run) begin
