@@ -160,10 +160,27 @@ early-part: $(BUILD)/pimc_part/$(EARLY_STAGE)
 early-top: $(BUILD)/pimc_top/$(EARLY_STAGE)
 	$(SIGNOFF) run signoff/pimc_top.toml --early $<
 
-# Continuous integration: the partition through global placement, then the
-# constraints, macros and supplies checked on the placed database
-ci-flow: $(BUILD)/pimc_part/4_place.odb
+# Continuous integration: the partition through global placement and the
+# scan stitch, then the constraints, macros and supplies checked on that
+# database
+CI_STAGE = 4_2_scan
+
+ci-flow: $(BUILD)/pimc_part/$(CI_STAGE).odb
 	$(call check_stage,pimc_part,$<)
+
+# What .ci/run calls
+CI_OUT = $(BUILD)/signoff/ci
+
+ci:
+	$(PYTHON) -m pytest -q tests/model
+	BUILD_DIR=$(abspath $(BUILD))/unit_rls tests/unit/rls/run.sh --netlist 8 1
+	$(SIGNOFF) run signoff/pimc_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/pimc_part
+	$(SIGNOFF) run signoff/pimc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/pimc_top
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-pimc_part CHECK_STAGE=$(CI_STAGE)
+	$(SIGNOFF) run signoff/pimc_part.toml --early $(BUILD)/pimc_part/$(CI_STAGE).odb --out $(CI_OUT)/pimc_part.early
+	$(MAKE) synth-top
+	$(SIGNOFF) run signoff/pimc_top.toml --early $(BUILD)/pimc_top/1_synth.v --out $(CI_OUT)/pimc_top.early
 
 # Lists for the signoff design files
 print-files-%:
@@ -180,4 +197,4 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 .PHONY: synth-part synth-top check-synth-part check-synth-top place-part place-top views-part \
-  early-part early-top ci-flow check-files FORCE
+  early-part early-top ci-flow ci check-files FORCE

@@ -21,17 +21,26 @@ layout_env = DESIGN=$(1) THREADS=$(THREADS) \
   LIB_FILES="$(LIB_SS) $(call macro_libs,$(1)) $($(1)_LAYOUT_LIBS)" \
   SDC=$(LAYOUT_SDC_DIR)/$(1).sdc TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY)
 
+# The floorplan check reads the placed database unless told otherwise (CI
+# stops after global placement).
+CHECK_STAGE ?= 4_place
+
 # Constraints are the flow SDC, read with SIGNOFF_MODE=func
 LAYOUT_SDC_DIR ?= flow/sdc
 
 openroad_run = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 openroad_python = PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -python
 
+# Each stage reruns when the content of its inputs or its settings changes
+# (content stamps, see the Makefile), not when only their dates do.
 define layout_level
 # Floorplan, then the flops' scan twins
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_LEFS) \
+$(BUILD)/$(1)/2_floorplan.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(1) $($(1)_TOP_LAYER) $(ASAP7_USE_VT)
+$(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_LEFS) \
   flow/floorplan/floorplan.tcl flow/floorplan/read_kit.tcl flow/floorplan/pins.tcl flow/floorplan/$(1).tcl \
   flow/phy/pin_order.txt flow/scan/scan_cells.py flow/scan/scan_swap.py
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
 	@echo "$(1): floorplan and scan swap"
 	@$(call layout_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v RESULT=$(BUILD)/$(1)/2_1_floorplan.odb \
 	  $(openroad_run) flow/floorplan/floorplan.tcl > $(BUILD)/$(1)/2_1_floorplan.log 2>&1 \
@@ -40,29 +49,42 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_LEFS) \
 	  || { tail -n 20 $(BUILD)/$(1)/2_2_scan_swap.log; exit 1; }
 
 # Supply grid
-$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pdn/pdn.tcl flow/pdn/$(1).tcl
+$(BUILD)/$(1)/3_pdn.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(1)
+$(BUILD)/$(1)/3_pdn.stamp: $(BUILD)/$(1)/2_floorplan.odb flow/pdn/pdn.tcl flow/pdn/$(1).tcl
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp
 	@echo "$(1): supply grid"
-	@$(call layout_env,$(1)) FLOORPLAN=$$< RESULT=$$@ \
+	@$(call layout_env,$(1)) FLOORPLAN=$(BUILD)/$(1)/2_floorplan.odb RESULT=$$@ \
 	  $(openroad_run) flow/pdn/pdn.tcl > $(BUILD)/$(1)/3_pdn.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/3_pdn.log; exit 1; }
 
-# Placement: a wirelength-driven pass for the chain order, the stitch, then
-# the timing-driven pass, repair and legalization
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_pdn.odb $(LAYOUT_SDC_DIR)/$(1).sdc flow/place/setup.tcl \
-  flow/place/global_place.tcl flow/place/port_strips.tcl flow/place/place.tcl flow/scan/scan_cells.py flow/scan/scan_stitch.py
-	@echo "$(1): global placement, scan stitch, timing-driven placement"
-	@$(call layout_env,$(1)) DATABASE=$$< RESULT=$(BUILD)/$(1)/4_1_global.odb \
+# Placement: a wirelength-driven pass for the chain order and the stitch,
+# then the timing-driven pass, repair and legalization
+$(BUILD)/$(1)/4_2_scan.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(1) $($(1)_PLACE_DENSITY) $(THREADS)
+$(BUILD)/$(1)/4_2_scan.stamp: $(BUILD)/$(1)/3_pdn.odb $(LAYOUT_SDC_DIR)/$(1).sdc flow/place/setup.tcl \
+  flow/place/global_place.tcl flow/place/port_strips.tcl flow/scan/scan_cells.py flow/scan/scan_stitch.py \
+  $($(1)_LAYOUT_LIBS)
+
+$(BUILD)/$(1)/4_2_scan.odb: $(BUILD)/$(1)/4_2_scan.stamp
+	@echo "$(1): global placement and scan stitch"
+	@$(call layout_env,$(1)) DATABASE=$(BUILD)/$(1)/3_pdn.odb RESULT=$(BUILD)/$(1)/4_1_global.odb \
 	  $(openroad_run) flow/place/global_place.tcl > $(BUILD)/$(1)/4_1_global.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/4_1_global.log; exit 1; }
-	@$(openroad_python) flow/scan/scan_stitch.py $(1) $(BUILD)/$(1)/4_1_global.odb $(BUILD)/$(1)/4_2_scan.odb \
+	@$(openroad_python) flow/scan/scan_stitch.py $(1) $(BUILD)/$(1)/4_1_global.odb $$@ \
 	  > $(BUILD)/$(1)/4_2_scan_stitch.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/4_2_scan_stitch.log; exit 1; }
+
+$(BUILD)/$(1)/4_place.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(1) $(THREADS)
+$(BUILD)/$(1)/4_place.stamp: $(BUILD)/$(1)/4_2_scan.odb flow/place/place.tcl
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp
+	@echo "$(1): timing-driven placement"
 	@$(call layout_env,$(1)) DATABASE=$(BUILD)/$(1)/4_2_scan.odb RESULT=$$@ \
 	  $(openroad_run) flow/place/place.tcl > $(BUILD)/$(1)/4_place.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/4_place.log; exit 1; }
 	@$(openroad_python) flow/check/layout_png.py $$@ $(BUILD)/$(1)/4_place.png > /dev/null 2>&1
 	@grep -E "^(Design area|tns max|wns max)" $(BUILD)/$(1)/4_place.log | sed 's/^/$(1): /'
 
-check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb
+check-floorplan-$(1): $(BUILD)/$(1)/$(CHECK_STAGE).odb
 	@TOP_LAYER=$($(1)_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py $(1) $$< 2>&1 \
 	  | grep -E "^(PASS|FAIL|NOTE|[0-9]+ passed)"; exit $$$${PIPESTATUS[0]}
 endef
