@@ -252,7 +252,9 @@ module pimc_part #(
   );
 
   // QR-RLS engine
-  pimc_rls_engine u_rls (
+  pimc_rls_engine #(
+    .TAPS (TAPS)
+  ) u_rls (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .release_start (release_q && slot_q),
