@@ -1,5 +1,5 @@
-// Product unit of the boundary path, three lanes of value times Booth digits
-// plus a rounding constant, then one adder a lane and a shift-and-clamp stage.
+// Product unit of the boundary path: three lanes of value times Booth digits
+// plus a rounding constant, then an adder per lane and a shift-and-clamp stage.
 // In the row loop it forms, in different cycles, the row norm (all lanes added
 // into lane 0), br, c and s, and cb and sb. In the back-substitution it scales
 // the row sum into the tap weight SAT(RND(SAT(RND(value * g, k), 20), 2), 16).
