@@ -291,8 +291,8 @@ Y+7             ``W_r`` ready, written to its term register at ``Y+8``
 
 With ``T = 8`` the last weight is written at step 242 (frame pulse + 268),
 20 cycles before the load strobe at frame pulse + 288. The next snapshot can
-arrive from frame pulse + 256 on. It only replaces the row inputs, the
-masks, ``RLS_BETA`` and ``RLS_FLOOR``, and the back-substitution works on
+arrive from frame pulse + 256 on. It only replaces the snapshot registers,
+the masks, ``RLS_BETA`` and ``RLS_FLOOR``, and the back-substitution works on
 its own copy of the row order, so an update in progress is not disturbed.
 
 Each factor macro holds one word per element, with the real part in bits 19:0
@@ -306,9 +306,9 @@ term ``t`` at ``48 + t`` and ``y`` at 56. In the row loop branch 0 reads at
 steps ``20 m`` to ``20 m + 9`` and writes at ``20 m + 5`` to ``20 m + 13``,
 and branch 1 does the same ten steps later, so two reads of one macro never
 meet and neither do two writes. Row 0 reads the snapshot registers instead,
-through ``RND(x, 1)``. The last vector
-read of branch 1 comes at step ``20 (T-1) + 32``, one step before branch 0's
-back-substitution starts reading macro 0.
+through ``RND(x, 1)``. The last vector read of branch 1 comes at step
+``20 (T-1) + 32``, one step before branch 0's back-substitution starts reading
+macro 0.
 
 Elastic buffer and release
 --------------------------
