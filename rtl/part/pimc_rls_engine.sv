@@ -2,8 +2,8 @@
 // updating branch into that branch's triangular factor with complex Givens
 // rotations, then solve R w = z by back-substitution on the new tap weights and
 // present them with a load strobe 288 cycles after the frame pulse. Both
-// branches share one boundary path, where a single three-lane product unit
-// forms br, the row norm, c and s, and cb and sb in turn, and one rotation
+// branches share the boundary path, where one three-lane product unit forms
+// br, the row norm, c and s, and cb and sb in turn. They also share one rotation
 // unit, whose twelve 20 x 16 products also form the back-substitution sums,
 // two branches at a time.
 module pimc_rls_engine #(
@@ -1019,7 +1019,8 @@ module pimc_rls_engine #(
     .sum        (givens_sum)
   );
 
-  // Factor writes: delta I and zeros after a release, rotated words in the row loop
+  // Factor writes: delta I and zeros after a release; in the row loop the
+  // rotated words, and the other branch's rotated inputs
   logic        init_run;
   logic [5:0]  init_address;
   logic [15:0] delta_hold;
