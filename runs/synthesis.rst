@@ -1,0 +1,35 @@
+Synthesis cell counts and TAPS
+==============================
+
+Counts are from ``make synth-part`` and ``make synth-top`` (Yosys with
+``read_slang``, ASAP7 SS libraries, LVT and RVT, 941 ps). Buffers and ties
+are included. The top counts its own logic only, with ``pimc_part`` as a
+black box.
+
+================================================ =========== =========== ======================
+netlist                                          pimc_part   pimc_top    worst slack, ideal
+================================================ =========== =========== ======================
+first full synthesis, RLS at 24/18 bits          127,261     40,015      -388 ps after placing
+RLS narrowed to 20/16 bits, engine rebuilt       76,829      35,538      +61 ps (part)
+engine sharing one product unit, TAPS 8          65,767      35,550      +213 ps (part)
+the same at TAPS 6                               66,006      -           -
+specification's estimate                         27,000      18,000      -
+================================================ =========== =========== ======================
+
+The first full synthesis put the partition at 4.7 times its estimate. Most of
+it was the QR-RLS engine (about 94,000 cells), whose full-rate rotation needed
+twelve 24 x 18 products, four 24 x 24 back-substitution products and two
+per-element forgetting products. We narrowed the internal values to Q6.14 in
+20 bits and the coefficients to Q2.14 in 16 bits, folded the forgetting
+factor into the coefficients, and let the back-substitution use the rotation
+unit with the 16-bit tap weights as coefficients. The model still cancels 48
+to 52 dB in the workload case. The engine then came to about 41,000 cells.
+
+TAPS does not change the size: the rotation unit is full rate whatever the
+row count, and only the sequencer's constants depend on TAPS. TAPS 8 and
+TAPS 6 give 65,767 and 66,006 cells, so TAPS stays at 8, the plan's figure,
+which also comes nearest 27,000. The partition remains 2.4 times the
+estimate and the top's own logic 2.0 times, mostly because an ASAP7 Booth
+multiplier of 20 x 16 bits takes about 1,300 cells in this flow. The placed
+total is 4 x 65,767 + 35,550 = 298,618 cells against about 126,000 planned.
+Both levels are within the locked size bars (1.5 times 54,000 and 36,000).
