@@ -93,6 +93,14 @@ def main():
             if chain and entry and distance(entry, centre(chain[-1])) < distance(entry, centre(chain[0])):
                 chain.reverse()
 
+            # The chain ends on the flop nearest its scan_out pin, because in
+            # func mode that output keeps the port budget of the functional
+            # outputs. The extra hop only carries shift data, at 10 ns.
+            exit_point = pin_centre(scan_out)
+            if chain and exit_point:
+                nearest = min(range(len(chain)), key=lambda i: distance(exit_point, centre(chain[i])))
+                chain.append(chain.pop(nearest))
+
             # Scan input
             net = scan_in.getNet()
             if net is None:

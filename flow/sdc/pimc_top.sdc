@@ -137,3 +137,17 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Core to ring: asynchronous, so no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Core to lane clocks inside the partitions: the synchronized core reset and
+# the Gray read pointers and arm levels enter each partition's lane-domain
+# synchronizers. Each direction is bounded to one core period.
+foreach lane $lanes {
+  # Core to lane: core reset, Gray read pointer and arm level.
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+  # Core to lane: asynchronous, so no hold relation.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+  # Lane to core: Gray write pointer, buffer words and lock level.
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+  # Lane to core: asynchronous, so no hold relation.
+  set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+}
