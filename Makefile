@@ -168,19 +168,34 @@ CI_STAGE = 4_2_scan
 ci-flow: $(BUILD)/pimc_part/$(CI_STAGE).odb
 	$(call check_stage,pimc_part,$<)
 
-# What .ci/run calls
+# What .ci/run calls, with -k so that every step runs and any failure fails
+# the whole: model tests, the RLS engine on its Yosys-read netlist, lock,
+# design, bench and mutants of both levels, the partition through global
+# placement with its checks, and early sign-off of both levels.
 CI_OUT = $(BUILD)/signoff/ci
 
-ci:
+ci: ci-model ci-engine ci-signoff-part ci-signoff-top ci-flow ci-floorplan ci-early-part ci-early-top
+
+ci-model:
 	$(PYTHON) -m pytest -q tests/model
+
+ci-engine:
 	BUILD_DIR=$(abspath $(BUILD))/unit_rls tests/unit/rls/run.sh --netlist 8 1
+
+ci-signoff-part:
 	$(SIGNOFF) run signoff/pimc_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/pimc_part
+
+ci-signoff-top:
 	$(SIGNOFF) run signoff/pimc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/pimc_top
-	$(MAKE) ci-flow
+
+ci-floorplan: $(BUILD)/pimc_part/$(CI_STAGE).odb
 	$(MAKE) check-floorplan-pimc_part CHECK_STAGE=$(CI_STAGE)
-	$(SIGNOFF) run signoff/pimc_part.toml --early $(BUILD)/pimc_part/$(CI_STAGE).odb --out $(CI_OUT)/pimc_part.early
-	$(MAKE) synth-top
-	$(SIGNOFF) run signoff/pimc_top.toml --early $(BUILD)/pimc_top/1_synth.v --out $(CI_OUT)/pimc_top.early
+
+ci-early-part: $(BUILD)/pimc_part/$(CI_STAGE).odb
+	$(SIGNOFF) run signoff/pimc_part.toml --early $< --out $(CI_OUT)/pimc_part.early
+
+ci-early-top: $(BUILD)/pimc_top/1_synth.v
+	$(SIGNOFF) run signoff/pimc_top.toml --early $< --out $(CI_OUT)/pimc_top.early
 
 # Lists for the signoff design files
 print-files-%:
@@ -197,4 +212,5 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 .PHONY: synth-part synth-top check-synth-part check-synth-top place-part place-top views-part \
-  early-part early-top ci-flow ci check-files FORCE
+  early-part early-top ci-flow ci ci-model ci-engine ci-signoff-part ci-signoff-top \
+  ci-floorplan ci-early-part ci-early-top check-files FORCE
