@@ -27,6 +27,12 @@ SYSREF_MIN = 8000
 TX_LEAD_SLOTS = 32
 TAIL_MULTIBLOCKS = 2
 
+# The bench writes a mask in traffic 40 cycles before the frame ahead of the
+# one that first uses it, and compares nothing on the branch until that use.
+# The model switches the mask halfway through the frame ahead.
+MASK_SWITCH_CYCLES = 128
+MASK_FIRST_FRAME = 8
+
 
 # Release timing
 
@@ -98,6 +104,7 @@ class Case:
         self.extra_multiblocks = 0
         self.lane_samples = False
         self.channel = None
+        self.new_masks = {}
         self.config = pm.ChipConfig(0, release_index)
         self.notes = []
 
@@ -148,6 +155,7 @@ def build_cases():
     case.channel[4][0] = (0, 0)
     config.masks[5] = 0xBF
     case.channel[5][6] = (0, 0)
+    case.new_masks = {branch: config.masks[branch] & 0xFE for branch in (1, 3, 5, 7)}
     cases.append(case)
 
     # a short memory and a high floor, so most rows reach the floor while silent
@@ -168,6 +176,87 @@ def build_cases():
     cases.append(case)
 
     return cases
+
+
+# Masks changed in traffic
+
+class MaskChangeRun(pm.ChipRun):
+    """ChipRun with term masks that change at given slots, as (slot, branch, mask)."""
+
+    def __init__(self, config, history, received, count, changes):
+        self.changes = changes
+        super().__init__(config, history, received, count)
+
+    def _run(self, history, received, count):
+        config = self.config
+        masks = list(config.masks)
+        strobes = config.strobes(count)
+        release = strobes[0]
+        states = [pm.RlsState(config.taps, config.delta[b // 2]) for b in range(pm.BRANCHES)]
+        weights = [[(0, 0)] * pm.TERMS for _ in range(pm.BRANCHES)]
+        pending = []
+        frame = 1
+
+        for n, strobe in enumerate(strobes):
+            for slot, branch, mask in self.changes:
+                if slot == n:
+                    masks[branch] = mask
+            while pending and strobe >= pending[0][0]:
+                weights = pending.pop(0)[1]
+
+            inputs = [pm.filter_inputs(history, config.delays[b], n) for b in range(pm.BRANCHES)]
+
+            for b in range(pm.BRANCHES):
+                e = pm.tap_filter(inputs[b], received[b][n], weights[b], masks[b], config.taps)
+                self.clean[b].append(e)
+
+            if strobe >= release + pm.FRAME_CYCLES * frame:
+                for b in range(pm.BRANCHES):
+                    if config.rls_enable[b]:
+                        part = b // 2
+                        pm.rls_update(states[b], inputs[b], received[b][n], masks[b],
+                                      config.beta[part], config.floor[part], config.taps)
+                        pm.back_substitute(states[b])
+                idle = sum(state.inverse[:len(state.terms)].count(None) for state in states)
+                self.updates.append((frame, n, idle))
+                load = release + pm.FRAME_CYCLES * frame + pm.LOAD_CYCLES
+                pending.append((load, [list(state.weights) for state in states]))
+                frame += 1
+
+        self.states = states
+
+
+def mask_frames(config, count, branches):
+    """Frames whose snapshot slot starts exactly at the frame start, one per branch.
+
+    The update before such a frame is still writing its last weight when the
+    next snapshot, with the new mask, arrives, so a row order that is not held
+    for the whole update shows there.
+    """
+    strobes = config.strobes(count)
+    release = strobes[0]
+    frames = []
+    frame = MASK_FIRST_FRAME
+    while len(frames) < len(branches):
+        start = release + pm.FRAME_CYCLES * frame
+        later = [n for n, strobe in enumerate(strobes) if strobe >= start]
+        if len(later) < 64:
+            raise AssertionError("not enough frames for the mask changes")
+        if strobes[later[0]] == start:
+            frames.append(frame)
+        frame += 1
+    return frames
+
+
+def mask_change_slots(config, count, frames, branches, new_masks):
+    strobes = config.strobes(count)
+    release = strobes[0]
+    changes = []
+    for frame, branch in zip(frames, branches):
+        switch = release + pm.FRAME_CYCLES * (frame - 1) + MASK_SWITCH_CYCLES
+        slot = next(n for n, strobe in enumerate(strobes) if strobe >= switch)
+        changes.append((slot, branch, new_masks[branch]))
+    return changes
 
 
 # Register writes
@@ -255,7 +344,16 @@ def generate(case, release_delay, link_ns, k_out, out_root, log):
         lanes.append(lane)
     received = [lane[first:] for lane in lanes]
 
-    run = pm.ChipRun(config, history, received, case.samples)
+    mask_keys = []
+    if case.new_masks:
+        branches = sorted(case.new_masks)
+        frames = mask_frames(config, case.samples, branches)
+        changes = mask_change_slots(config, case.samples, frames, branches, case.new_masks)
+        run = MaskChangeRun(config, history, received, case.samples, changes)
+        for frame, branch in zip(frames, branches):
+            mask_keys += [(f"mask_frame_{branch}", frame), (f"mask_value_{branch}", case.new_masks[branch])]
+    else:
+        run = pm.ChipRun(config, history, received, case.samples)
     latency = pm.latency_cycles(case.release_index, release_delay, k_out)
 
     folder = out_root / case.name
@@ -276,6 +374,7 @@ def generate(case, release_delay, link_ns, k_out, out_root, log):
         ("k_out", k_out),
     ]
     keys += [(f"offset_{lane}", offsets[lane]) for lane in range(pm.BRANCHES)]
+    keys += mask_keys
     write_lines(folder / "case.txt", [f"{key} {value}" for key, value in keys])
     write_lines(folder / "regs.txt", [f"{node:x} {address:02x} {value:08x}" for node, address, value in writes])
     write_lines(folder / "tx.txt", [f"{cycle} {pm.pack_terms(streams):032x}" for cycle, streams in beats])
