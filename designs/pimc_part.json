@@ -88,7 +88,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency +case=latency_r1 +seed=1",
+      "+test=latency +case=latency_r3 +seed=2",
+      "+test=latency +case=latency_r3 +seed=3",
+      "+test=tx_shift +case=tx_early",
+      "+test=tx_shift +case=tx_late",
+      "+test=masks +case=masks",
+      "+test=masks +case=silent",
+      "+test=resets",
+      "+test=registers",
+      "+test=overflow +seed=4",
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/plan.rst",
