@@ -1,5 +1,5 @@
 # Top level pimc_top with four copies of pimc_part.
-include = "signoff/pimc_top.limits.toml"
+include = ["signoff/pimc_top.limits.toml", "flow/pdn/power_sources.toml"]
 design = "designs/pimc_top.json"
 patience = 8
 

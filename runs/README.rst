@@ -1,0 +1,23 @@
+Runs
+====
+
+One line per run that decided something, newest last. Slack is at the SS
+corner, func mode, with ideal clocks, 28 ps of setup uncertainty and the 5%
+derate (10% on the SRAMs). No run has reached clock tree synthesis or
+routing, so hold, overflow and DRC have no figures yet. Figures that involve
+the SRAMs rest on their typical-only Liberty and are estimates.
+
+=================== ========= ============ =========== ========= ===== ========= ===== =============
+run                 level     stage        WNS (ps)    TNS (ns)  hold  overflow  DRC   area (um2)
+=================== ========= ============ =========== ========= ===== ========= ===== =============
+place_part_r1       pimc_part placement    -387.6      -615.7    -     -         -     18,965
+place_part_r2       pimc_part placement    -23.0       -0.23     -     -         -     10,932
+place_part_r3       pimc_part placement    +25.8       0         -     -         -     9,502
+place_part_r4       pimc_part placement    +37.2       0         -     -         -     9,502
+place_top_r1        pimc_top  placement    -869.4      -3.52     -     -         -     83,418
+place_top_r2        pimc_top  placement    +54.2       0         -     -         -     83,410
+=================== ========= ============ =========== ========= ===== ========= ===== =============
+
+Each run has a record beside this file, and ``synthesis.rst`` gives the cell
+counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and
+``pimc_top_place.png`` are of runs place_part_r4 and place_top_r2.
