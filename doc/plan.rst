@@ -487,6 +487,30 @@ name            value  meaning
 ``K_OUT``       22     slot strobe (at the scheduler) to the cleaned sample at the east pins
 =============== ====== ===============================================
 
+Memories
+--------
+
+======================= ====== =================== =========================================
+macro                   count  where               use
+======================= ====== =================== =========================================
+fakeregfile_128x64      8      top, central column one basis term's 256-sample delay line
+fakeregfile_64x64       2      each partition      one branch's factor, right-hand column,
+                                                   row inverses and the other branch's
+                                                   rotated row inputs
+======================= ====== =================== =========================================
+
+Both macros are used through wrappers (``pimc_delay_ram``, ``pimc_factor_ram``)
+with their read and write clocks on ``core_clk``. The read is synchronous: the
+address is taken at an edge and the word is valid after the next one. The
+kit's Verilog for these macros has other port names than its LEF and Liberty,
+so the project has its own models in ``rtl/mem``. In the models, a read and a
+write of one address in the same cycle return the old word, and bits whose
+mask bit is clear keep their value. The design never relies on the
+read-during-write result: the delay range of 2 to 254 keeps reads away from
+the word being written, and the RLS engine never reads a word in the cycle it
+writes it. The macros' Liberty is a single typical view, so they get a 10%
+derate, and every figure that rests on them is an estimate.
+
 Clocks and resets
 -----------------
 
