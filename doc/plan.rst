@@ -505,10 +505,11 @@ address is taken at an edge and the word is valid after the next one. The
 kit's Verilog for these macros has other port names than its LEF and Liberty,
 so the project has its own models in ``rtl/mem``. In the models, a read and a
 write of one address in the same cycle return the old word, and bits whose
-mask bit is clear keep their value. The design never relies on the
-read-during-write result: the delay range of 2 to 254 keeps reads away from
-the word being written, and the RLS engine never reads a word in the cycle it
-writes it. The macros' Liberty is a single typical view, so they get a 10%
+mask bit is clear keep their value. The delay lines never rely on the
+read-during-write result, because the delay range of 2 to 254 keeps reads
+away from the word being written. Whether the RLS engine ever reads a word in
+the cycle it writes it has not been checked, so its bit-exact tests hold for
+this model's behaviour. The macros' Liberty is a single typical view, so they get a 10%
 derate, and every figure that rests on them is an estimate.
 
 Clocks and resets
