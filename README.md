@@ -45,6 +45,19 @@ runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`
 | Gray buses | 200 ps spread, 941 ps each bit | bounded in the constraints, not measured | - |
 | static IR drop | 1.0% partition, 2.0% top | not measured | - |
 
+## Closed
+
+- RTL of both levels, hand-written and pipelined for 941 ps, with the
+  specification, the review table and a bit-exact Python reference model
+  that writes the testbench's vectors.
+- The self-checking chip testbench: twelve runs pass on both levels'
+  configurations, and the mutant bars pass at both levels (top 27 of 30 and
+  15 of 20 in control logic, partition 28 of 30 and 16 of 20).
+- Placement of both levels at the 941 ps clock with timing met at SS
+  (ideal clocks), scan flops swapped in and chains stitched by domain, and the
+  floorplan, keep-out, pin-side, macro and chain checks passing.
+- CI (`.ci/run`, about 15 minutes) and early sign-off of both levels.
+
 ## Open items
 
 - Clock trees, routing, GDS, parasitics and every check that needs them, at
