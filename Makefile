@@ -130,6 +130,7 @@ check-synth-top: $(BUILD)/pimc_top/1_synth.v
 
 place-part: $(BUILD)/pimc_part/4_place.odb
 place-top: $(BUILD)/pimc_top/4_place.odb
+-include flow/route.mk
 
 # Partition views for the top, one session for each corner
 VIEWS = $(BUILD)/pimc_part/views
@@ -214,3 +215,4 @@ clean-%:
 .PHONY: synth-part synth-top check-synth-part check-synth-top place-part place-top views-part \
   early-part early-top ci-flow ci ci-model ci-engine ci-signoff-part ci-signoff-top \
   ci-floorplan ci-early-part ci-early-top check-files FORCE
+-include flow/checks.mk

@@ -1,0 +1,114 @@
+# Clock trees of the partition, with timing repair at SS and FF
+source flow/cts/setup.tcl
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Scan enable
+# Placement ran with scan_en held by case analysis, so its net still drives
+# every scan flop unbuffered. The flow mode leaves it free, so repair_design
+# buffers it here for slew and capacitance.
+repair_design
+
+# Register file clocks off the tree
+# The tree builder would put both register files on a macro tree of their
+# own, clocked well apart from the flops around them. Their clock pins are
+# taken off core_clk here and hung on the register tree below.
+set core_net [$block findNet core_clk]
+set core_flops {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend core_flops [$inst getName]
+  }
+}
+set memory_clocks {}
+foreach iterm [$core_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend memory_clocks $iterm
+  }
+}
+foreach iterm $memory_clocks {
+  $iterm disconnect
+}
+puts "Register file clock pins taken off core_clk: [llength $memory_clocks]"
+
+# Tree
+# Clusters of up to 30 sinks within 60 um and a BUFx16f root gave five
+# buffer levels and the shortest core_clk insertion of the settings tried.
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
+  -repair_clock_nets
+
+# Register file clocks on the tree
+# Each register file gets a leaf buffer of its own, driven from the net above
+# the leaf of its nearest core_clk flop, so it is clocked like a sibling leaf.
+# Hung straight on a leaf, its two 25 fF clock pins would slow that leaf and
+# its flops by tens of ps. The buffer is a BUFx16f for the same load.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set memories {}
+foreach iterm $memory_clocks {
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $memories {
+  set memory [$block findInst $name]
+  set pin [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best_flop NULL
+  set best_distance inf
+  foreach flop_name $core_flops {
+    set flop [$block findInst $flop_name]
+    set box [$flop getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_flop $flop
+    }
+  }
+  set leaf [[[[$best_flop findITerm CLK] getNet] getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] "clkbuf_memory_[string map {/ _ . _} $name]"]
+  $buffer setLocation [expr {$pin_x + round(1.0 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_memory_[string map {/ _ . _} $name]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts [format "%s: clock pins on %s from %s, beside leaf %s" $name [$buffer getName] [$parent getName] [$leaf getName]]
+}
+
+detailed_placement
+
+# Port budgets after the tree
+# The port delays count from the mean register arrival once the clocks
+# propagate, so the constraints are read again now.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage tree
+
+# Repair
+repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# New buffers join the supplies.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+estimate_parasitics -placement
+report_stage repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
+write_db $::env(RESULT)
