@@ -1,0 +1,73 @@
+# Checks of the project's own, on the placed databases and the RTL.
+# Included at the end of the Makefile.
+
+CHECKS = $(BUILD)/checks
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+CHECK_OPENROAD_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -python
+
+# Scan shift
+# Each level simulates only its own chains. At the top the partitions are
+# empty modules, so chains 0 to 15 are left to the partition's run.
+pimc_part_SHIFT_CHAINS = 0 1 2 3
+pimc_top_SHIFT_CHAINS = 16 17 18 19 20
+pimc_part_SHIFT_MODELS = rtl/mem/fakeregfile_64x64.v
+pimc_top_SHIFT_MODELS = rtl/mem/fakeregfile_128x64.v
+pimc_top_SHIFT_STUBS = --stub pimc_part=$(CHECKS)/pimc_part/netlist.v
+
+define scan_netlist
+$(CHECKS)/$(1)/netlist.v: $(BUILD)/$(1)/4_place.odb flow/check/scan_shift.tcl
+	@mkdir -p $$(@D)
+	@DATABASE=$$< NETLIST=$$@ CHAINS_FILE=$(CHECKS)/$(1)/chains.txt CHAINS="$($(1)_SHIFT_CHAINS)" \
+	  $(CHECK_OPENROAD) flow/check/scan_shift.tcl > $(CHECKS)/$(1)/netlist.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/$(1)/netlist.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_netlist,$(level))))
+
+scan_shift = $(PYTHON) flow/check/scan_shift.py --design $(1) --netlist $(CHECKS)/$(1)/netlist.v \
+  --chains $(CHECKS)/$(1)/chains.txt --work $(CHECKS)/$(1)/shift --liberty $(LIB_SS) \
+  --models $($(1)_SHIFT_MODELS) $($(1)_SHIFT_STUBS)
+
+scan-shift-part: $(CHECKS)/pimc_part/netlist.v
+	@grep "^note" $(CHECKS)/pimc_part/netlist.log || true
+	$(call scan_shift,pimc_part)
+
+scan-shift-top: $(CHECKS)/pimc_top/netlist.v $(CHECKS)/pimc_part/netlist.v
+	@grep "^note" $(CHECKS)/pimc_top/netlist.log || true
+	$(call scan_shift,pimc_top)
+
+# Four-state reset check of the RTL
+xcheck:
+	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL)
+
+# SLVT share of the placed levels
+SLVT_LIMIT_PERCENT = 25
+
+slvt-share: $(BUILD)/pimc_part/4_place.odb $(BUILD)/pimc_top/4_place.odb
+	@status=0; \
+	for database in $^; do \
+	  $(CHECK_OPENROAD_PYTHON) flow/check/slvt_share.py $$database $(SLVT_LIMIT_PERCENT) 2>&1 \
+	    | grep -E "^(PASS|FAIL|SLVT|LVT|RVT|SRAM) "; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# Latency over seeds, on the chip bench built as sign-off builds it
+LATENCY_SEEDS = 20
+LATENCY_BENCH = $(CHECKS)/latency/obj/bench
+LATENCY_SOURCES = rtl/mem/fakeregfile_64x64.v rtl/mem/fakeregfile_128x64.v tests/unit/part/ICGx1_ASAP7_75t_R.sv \
+  $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL) tb/pimc_tb.sv
+
+$(LATENCY_BENCH): $(LATENCY_SOURCES)
+	@mkdir -p $(CHECKS)/latency
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --Mdir $(CHECKS)/latency/obj --top-module pimc_tb -o bench \
+	  -Itb -Irtl/common -Irtl/mem -Irtl/part -Irtl/top $(LATENCY_SOURCES) > $(CHECKS)/latency/build.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/latency/build.log; exit 1; }
+
+latency-histogram: $(LATENCY_BENCH)
+	$(PYTHON) flow/check/latency_histogram.py --bench $(LATENCY_BENCH) --out $(CHECKS)/latency/runs \
+	  --seeds $(LATENCY_SEEDS) --jobs $(THREADS)
+
+.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram
