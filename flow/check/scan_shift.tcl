@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 # Nets named after a port
 # When repair buffers an output port, the driver side keeps the port's name
 # (scan_out[20] at the top). write_verilog prints that name unescaped, so in
-# Verilog it shorts to the port bit. We rename it here; the database is not
-# written back.
+# Verilog it shorts to the port bit. We rename it here, and the database is
+# not written back.
 foreach net [$block getNets] {
   set port [$block findBTerm [$net getName]]
   if {$port ne "NULL" && [$port getNet] ne $net} {
@@ -50,6 +50,7 @@ proc chain_sinks {net inversions end} {
   return $found
 }
 
+set limit [llength [$block getInsts]]
 set out [open $::env(CHAINS_FILE) w]
 foreach number $::env(CHAINS) {
   set bterm [$block findBTerm "scan_in\[$number\]"]
@@ -70,6 +71,9 @@ foreach number $::env(CHAINS) {
     }
     incr flops
     incr inversions
+    if {$flops > $limit} {
+      error "chain $number runs in a loop"
+    }
     set net [[$item findITerm QN] getNet]
     if {$net eq "NULL"} {
       error "chain $number stops at an unconnected QN after $flops flops"

@@ -1,0 +1,197 @@
+Project checks
+==============
+
+Four checks that sign-off does not make are run by make from
+``flow/checks.mk`` and write under ``build/checks/``. The scan and SLVT
+checks read the placed databases of runs place_part_r4 and place_top_r2.
+The four-state run and the latency spread read the RTL as committed with
+this record. Each check was also fed a bad input once, to see it fail.
+
+================== ============================== ======================================== ==========
+target             input                          result                                   time
+================== ============================== ======================================== ==========
+scan-shift-part    pimc_part 4_place.odb          chains 0 to 3 shift, 4 of 4              71 to 91 s
+scan-shift-top     pimc_top 4_place.odb           chains 16 to 20 shift, 5 of 5            31 to 47 s
+xcheck             pimc_top RTL                   no unknown control output                40 to 73 s
+slvt-share         both 4_place.odb               0% SLVT at both levels                   4 s
+latency-histogram  chip bench, 20 seeds, 2 cases  189 cycles in 40 of 40 runs              2 min
+================== ============================== ======================================== ==========
+
+The times are wall clock, the lower figure with the machine quiet and the
+higher with other jobs running. The latency figure includes building the
+bench (about 80 s with four threads).
+
+Scan shift
+----------
+
+The database is written out with ``write_verilog`` and each chain is walked
+in the database from its ``scan_in`` pin to its ``scan_out`` pin, through
+any repair buffer or inverter, which gives its length and its number of
+inversions. Cell models are generated from the SS Liberty of the Vt flavours
+in use, with 10 ps of clock-to-output on every flop. Without it, a flop
+behind one of the buffers' clock gates would sample its neighbour's new
+value, because the gate adds a simulation step to its clock. The clock
+gate is modelled by hand, because Liberty gives it as a state table. Icarus
+then shifts with ``scan_en`` and ``test_mode`` at 1, every clock at 10 ns
+and every reset released.
+
+Every ``scan_in`` gets 256 random bits followed by zeros. A chain passes
+when every bit at ``scan_out`` from cycle L on (L being its length) equals
+the bit that went in L cycles earlier, inverted when L is odd. Flops start
+unknown, so a chain one flop longer shows X at cycle L, and one flop shorter
+misses about half the random bits. The zero tail keeps most of the design
+quiet, which brought the partition from 4.5 minutes to about 1.2.
+
+::
+
+    PASS chain 2: 2842 flops, 272 bits out after 2842 cycles
+    PASS chain 3: 2841 flops, 273 bits out after 2841 cycles, inverted
+    PASS chain 20: 1117 flops, 272 bits out after 1117 cycles, inverted
+    pimc_top: 5 of 5 chains shift
+
+At the top the partitions are empty modules, so chains 0 to 15 are only
+simulated inside the partition. The lengths agree with the stitch logs
+(837, 837, 2,842 and 2,841 in the partition, 936 four times and 1,117 at the
+top).
+
+The first top run failed on chain 20, with ``scan_out[20]`` unknown in
+every cycle. The cause is in the written netlist, not in the database.
+Placement repair put a buffer (``place6194``) between the chain's last flop
+and the port. The driver side kept the name ``scan_out[20]`` and the port
+moved to the new net ``scan_out[20]6190``. ``write_verilog`` prints the old
+name without escaping it, so in Verilog the flop output and the buffer both
+drive the port bit, which also loops the buffer onto itself::
+
+    BUFx2_ASAP7_75t_R place6194 (.A(scan_out[20]), .Y(\scan_out[20]6190 ));
+    ...    .QN(scan_out[20]),
+    assign scan_out[20] = \scan_out[20]6190 ;
+
+The check now renames any net that carries a port's name without being the
+port's net before it writes the netlist, and prints a note. This is the
+only such net in either database.
+
+============== ======================== =========================
+chain 20       netlist as written       net renamed
+============== ======================== =========================
+result         FAIL, 272 of 272 wrong   PASS, 272 bits out
+scan_out[20]   X in all 1,389 cycles    pattern after 1,117 cycles
+============== ======================== =========================
+
+Any netlist that ``write_verilog`` makes from this database has the same
+short. A later simulation or a netlist comparison of the top will need the
+same rename, or a flow step that keeps port names off internal nets.
+
+Bad input. In a copy of the partition netlist, the SI pin of
+``u_lane_rx0/word_current[31]`` (a lane 0 flop) was tied to 0::
+
+    FAIL chain 0: 126 of 2277 bits wrong after 837 cycles, pattern not found at any delay
+    PASS chain 1: 837 flops, 2277 bits out after 837 cycles, inverted
+    pimc_part: 3 of 4 chains shift
+
+Four-state run
+--------------
+
+The bench in ``tests/xcheck`` drives every clock at its own rate (lane
+clocks with different phases), asserts all resets, releases them, and later
+asserts and releases lane 3, the ring and the core each on its own. It
+writes ``RELEASE_INDEX`` and ``CONTROL.enable`` over the ring and sends one
+SYSREF edge at 6 us, after the ring has loaded the core copies (5.7 us).
+``clean_tvalid`` and ``scan_out`` are sampled on every core cycle and
+``ring_out_valid`` on every ring cycle, from eight cycles after their
+domain's reset is released. Any X or Z fails the run.
+
+Icarus 13 does not take the RTL as written (packed-array parameters and
+non-constant part selects), so ``run.sh`` first elaborates it with Yosys
+(``read_slang``, ``proc``, ``write_verilog``). Registers keep no initial
+value on the way, so an unreset register starts as X in Icarus as it would
+in the RTL. The kit's own ``ICGx1_ASAP7_75t_R`` model and the register-file
+models of ``rtl/mem`` are simulated as they are.
+
+::
+
+    XCHECK clean_tvalid: 8619 core samples, 0 with a valid bit set, 0 unknown
+    XCHECK scan_out: 8619 core samples, 0 unknown
+    XCHECK ring_out_valid: 795 ring samples, 11 high, 0 unknown
+    XCHECK PASS
+
+The lanes carry a constant word and never lock, so the scheduler releases
+but every branch stays muted and ``clean_tvalid`` never rises. A run with
+locked lanes and valid output took 2.6 minutes, which is the chip bench's
+job rather than this one's.
+
+Bad input. In a copy of the RTL, ``running`` in ``pimc_buffer_read`` lost
+its reset. It then holds X, and once slots run the tap filter's valid turns
+X too::
+
+    XCHECK unknown clean_tvalid xxxxxxxx at 5974000 ps
+    XCHECK clean_tvalid: 8619 core samples, 0 with a valid bit set, 244 unknown
+    XCHECK FAIL
+
+A register whose input is known while its reset is asserted is not caught,
+because the clocks run through the reset and load it. Removing the reset of
+``clean_tvalid`` itself in ``pimc_output_align`` still passes for that
+reason. The check finds registers that hold their own state, such as
+``running`` above.
+
+SLVT share
+----------
+
+Instances are counted by the Vt suffix of their master. Cells without a
+signal pin (taps) are left out, because the top has 9,052 of them, and
+blocks and register files are not counted. A master without a known suffix
+fails the check. The limit is 25% of the counted cells.
+
+========== ======= ======= ======= ========
+level      cells   RVT     LVT     SLVT
+========== ======= ======= ======= ========
+pimc_part  61,751  69.53%  30.47%  0.00%
+pimc_top   34,020  62.51%  37.49%  0.00%
+========== ======= ======= ======= ========
+
+Neither level uses SLVT yet (``ASAP7_USE_VT = LVT RVT``).
+
+Bad input. A copy of the partition database with the SLVT LEF read in and
+20,000 RVT cells swapped to their SLVT twins::
+
+    SLVT    20000  32.39%
+    FAIL slvt share pimc_part: 32.39% of 61751 cells (limit 25%)
+
+Latency spread
+--------------
+
+The chip bench is built as sign-off builds it (``verilator --binary
+--timing``, ``--x-initial unique``), with the behavioural clock-gate model of
+``tests/unit/part``. The latency test then runs with ``+case=latency_r1`` and
+``+case=latency_r3`` for seeds 1 to 20, four at a time. Each run must print
+exactly one ``FIGURE latency_cycles`` line and end with ``BENCH PASS``, and
+all runs together must give exactly one value.
+
+::
+
+    latency_cycles over 40 runs
+       189   40 ########################################
+    PASS latency 189 cycles in all 40 runs
+
+Bad input. A copy of ``latency_r1`` with ``RELEASE_DELAY`` set to 21 (and its
+case file saying 21), run beside the real case for three seeds. Two more
+slots add 17 cycles, and the bench itself fails on the expected latency::
+
+       189    3 ########################################
+       206    3 ########################################
+    FAIL 2 latency values, 3 problems
+
+A run list that names a case folder that does not exist gives no latency
+line, and that run fails the check (``0 latency lines``).
+
+Not checked
+-----------
+
+* The partitions' chains 0 to 15 were not simulated through the top netlist.
+  Only the top's own chains and the partition's chains on its own netlist
+  were simulated.
+* Shift was simulated with zero wire and cell delays apart from the flops'
+  10 ps. Hold in shift mode is left to timing.
+* Capture (``scan_en`` at 0 with ``test_mode`` at 1) was not simulated.
+* The four-state run does not reach a released branch, and it sees an
+  unreset register only where that register keeps its own state.
+* None of the five targets is part of ``make ci``.
