@@ -37,10 +37,11 @@ and every reset released.
 
 Every ``scan_in`` gets 256 random bits followed by zeros. A chain passes
 when every bit at ``scan_out`` from cycle L on (L being its length) equals
-the bit that went in L cycles earlier, inverted when L is odd. Flops start
-unknown, so a chain one flop longer shows X at cycle L, and one flop shorter
-misses about half the random bits. The zero tail keeps most of the design
-quiet, which brought the partition from 4.5 minutes to about 1.2.
+the bit that went in L cycles earlier, inverted when the chain has an odd
+number of inverting stages. Flops start unknown, so a chain one flop longer
+shows X at cycle L, and one flop shorter misses about half the random bits.
+The zero tail keeps most of the design quiet, which brought the partition
+from 4.5 minutes to about 1.2.
 
 ::
 
