@@ -29,18 +29,20 @@ runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 8.65 cycles per sample | 8.6468 | bench `+test=workload` |
-| latency, multiblock to east port | same in every run | 189 cycles in all 12 runs (spread 0) | bench, latency runs at release indices 1 and 3, random lane phases, 81 ns skew |
+| latency, multiblock to east port | same in every run | 189 cycles in every run (spread 0) | bench, and `make latency-histogram`: 40 runs, seeds 1 to 20 at release indices 1 and 3, random lane phases, 81 ns skew (runs/checks.rst) |
 | all branches leave together | same cycle | checked on every sample | bench, every run |
 | core_clk, partition placed | WNS no worse than -47 ps (trial) | +37.2 ps at SS, ideal clocks | runs/place_part_r4.rst |
 | core_clk, top placed | WNS no worse than -47 ps (trial) | +54.2 ps at SS, ideal clocks | runs/place_top_r2.rst |
 | partition starting utilization | 53% | 53% by construction, 51.7% placed | floorplan check |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | keep-out 70 x 40 um | no cells, no routing | 0 cells, blockages on every layer | floorplan check |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | synthesis settings |
+| SLVT share | at most 25% | 0% at both levels | `make slvt-share` on the placed databases (runs/checks.rst) |
 | cells, partition | about 27,000 (estimate) | 65,767 synthesized | runs/synthesis.rst |
 | cells, top's own logic | about 18,000 (estimate) | 35,550 synthesized | runs/synthesis.rst |
 | placed cells in all | about 126,000 (estimate) | about 299,000 before repair | runs/synthesis.rst |
-| core_clk skew and insertion | 100 ps, 595 ps | not measured (no clock tree yet) | - |
+| scan chains | every chain shifts | 4 partition and 5 top chains pass | `make scan-shift-part scan-shift-top` (runs/checks.rst) |
+| control outputs after reset | never unknown | no X or Z | `make xcheck`, four-state Icarus (runs/checks.rst) |
+| core_clk skew and insertion | 100 ps, 595 ps | partition only, at global route: 236 to 257 ps, 21 ps spread (estimate) | runs/cts_part_r1.rst |
 | lane clock skew and insertion | 100 ps, 595 ps | not measured (no clock tree yet) | - |
 | Gray buses | 200 ps spread, 941 ps each bit | bounded in the constraints, not measured | - |
 | static IR drop | 1.0% partition, 2.0% top | not measured | - |
@@ -73,8 +75,12 @@ runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`
 - Mutants: the chip testbench catches 27 of 30 mutants over all modules and
   15 of 20 in control logic at the top. The survivors that the bench cannot
   reach are listed in `tb/README.rst` with the reason.
-- The four-state Icarus run, scan-shift simulation, flat timing and the
-  Gray-bus report are not written yet.
+- Flat timing across the hierarchy and the Gray-bus report are not written
+  yet. The four-state run never reaches a running branch (the lanes do not
+  lock in it), and the written top netlist names the net behind `scan_out[20]`
+  like the port, which the scan check works around (runs/checks.rst).
+- `duplicates` lists the Booth product trees of the tap filter and the basis
+  generator as near copies; they were left as two modules.
 
 ## Tools
 
