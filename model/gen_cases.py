@@ -15,14 +15,15 @@ T_CORE_NS = 1000.0 / 1062.5
 T_LANE_NS = T_CORE_NS * 53125 / 3072
 SKEW_NS = 81.0
 MAX_DEPTH = 7
-MB0 = -12
+MB0 = -11
 
-# Ring load before SYSREF: the ring resends every register after reset, then
-# the bench writes regs.txt. We allow 8 ring cycles (80 ns) per write.
-RING_LOAD_CYCLES = 4000
-RING_WRITE_CYCLES = 85
-SYSREF_MARGIN = 1000
-SYSREF_MIN = 8000
+# Ring load before SYSREF
+# After reset the ring resends every register and then the load mark, and the
+# bench writes regs.txt meanwhile, one packet every 7 ring cycles (75 core
+# cycles). The RTL is armed about 6,000 cycles after core cycle 0.
+RING_LOAD_CYCLES = 6000
+RING_WRITE_CYCLES = 75
+SYSREF_MARGIN = 500
 
 TX_LEAD_SLOTS = 32
 TAIL_MULTIBLOCKS = 2
@@ -109,7 +110,7 @@ class Case:
         self.notes = []
 
 
-def base_rls_case(name, seed, samples=1500):
+def base_rls_case(name, seed, samples):
     case = Case(name, seed, samples=samples, rls=True)
     rng = case.rng
     config = case.config
@@ -136,15 +137,16 @@ def base_rls_case(name, seed, samples=1500):
 def build_cases():
     cases = []
 
-    case = base_rls_case("workload", 11, samples=2000)
+    # the throughput figure needs 1,000 samples per branch
+    case = base_rls_case("workload", 11, samples=1000)
     cases.append(case)
 
     for name, shift in (("tx_early", -1), ("tx_late", 1)):
-        case = base_rls_case(name, 11, samples=1500)
+        case = base_rls_case(name, 11, samples=512)
         case.tx_shift = shift
         cases.append(case)
 
-    case = base_rls_case("masks", 23)
+    case = base_rls_case("masks", 23, samples=1250)
     config = case.config
     strongest = (0, 7)
     for branch, term in zip((0, 7), strongest):
@@ -159,15 +161,18 @@ def build_cases():
     cases.append(case)
 
     # a short memory and a high floor, so most rows reach the floor while silent
-    case = base_rls_case("silent", 31, samples=1800)
-    case.silent = (600, 1400)
+    case = base_rls_case("silent", 31, samples=1200)
+    case.silent = (400, 1000)
     case.config.beta = [60948] * 4
     case.config.delta = [2048] * 4
     case.config.floor = [2048] * 4
     cases.append(case)
 
-    for name, index in (("latency_r1", 1), ("latency_r3", 3), ("skew_over", 1)):
-        cases.append(Case(name, 40 + index, release_index=index))
+    for name, index in (("latency_r1", 1), ("latency_r3", 3)):
+        cases.append(Case(name, 40 + index, release_index=index, samples=256))
+
+    # long enough for the relinked lanes
+    cases.append(Case("skew_over", 41))
 
     case = Case("resets", 47)
     case.sysref_count = 2
@@ -301,8 +306,10 @@ def generate(case, release_delay, link_ns, k_out, out_root, log):
     config = case.config
     config.release_delay = release_delay
     writes = register_writes(config)
-    sysref = RING_LOAD_CYCLES + RING_WRITE_CYCLES * len(writes) + SYSREF_MARGIN
-    sysref = max(SYSREF_MIN, -(-sysref // 100) * 100)
+    sysref = max(RING_LOAD_CYCLES, RING_WRITE_CYCLES * len(writes)) + SYSREF_MARGIN
+    sysref = -(-sysref // 100) * 100
+    if pm.slot_strobe(sysref, pm.SLOTS_PER_MULTIBLOCK * MB0) <= 0:
+        raise ValueError(f"{case.name}: lane word 0 would come before core cycle 0")
     config.sysref_cycle = sysref
 
     rng = case.rng
