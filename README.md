@@ -28,7 +28,7 @@ runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 8.65 cycles per sample | 8.6468 | bench `+test=workload` |
+| throughput | at most 8.65 cycles per sample | 8.6466 | bench `+test=workload` |
 | latency, multiblock to east port | same in every run | 189 cycles in every run (spread 0) | bench, and `make latency-histogram`: 40 runs, seeds 1 to 20 at release indices 1 and 3, random lane phases, 81 ns skew (runs/checks.rst) |
 | all branches leave together | same cycle | checked on every sample | bench, every run |
 | core_clk, partition placed | WNS no worse than -47 ps (trial) | +37.2 ps at SS, ideal clocks | runs/place_part_r4.rst |
@@ -70,8 +70,8 @@ runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`
   specification's estimates. The RLS engine's full-rate rotation unit and the
   basis generator's products dominate; `runs/synthesis.rst` gives the
   figures. TAPS (6 to 8) does not move the count, so it stays at 8.
-- The testbench's twelve runs take about 40 to 53 s together on a loaded
-  machine, against a budget of 40 s.
+- The testbench's twelve runs take 21 to 31 s together (budget 40 s); on a
+  heavily loaded machine they can come near the budget.
 - Mutants: the chip testbench catches 27 of 30 mutants over all modules and
   15 of 20 in control logic at the top. The survivors that the bench cannot
   reach are listed in `tb/README.rst` with the reason.
