@@ -5,8 +5,9 @@ One line per run that decided something, newest last. Slack is at the SS
 corner with 28 ps of setup uncertainty and the 5% derate (10% on the SRAMs).
 Placement runs are in func mode with ideal clocks. From the clock tree on,
 clocks are propagated, slack is in the flow mode (func with scan_en free and
-its own paths untimed) and hold is at FF. Figures that involve the SRAMs rest
-on their typical-only Liberty and are estimates.
+its own paths untimed) and hold is at FF, and a routed run is timed on
+extracted parasitics. Figures that involve the SRAMs rest on their
+typical-only Liberty and are estimates.
 
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 run                 level     stage        WNS (ps)    TNS (ns)  hold  overflow  DRC   area (um2)
@@ -18,6 +19,7 @@ place_part_r4       pimc_part placement    +37.2       0         -     -        
 place_top_r1        pimc_top  placement    -869.4      -3.52     -     -         -     83,418
 place_top_r2        pimc_top  placement    +54.2       0         -     -         -     83,410
 cts_part_r1         pimc_part clock tree   +19.7       0         +4.7  -         -     9,947
+route_part_r1       pimc_part routed       -1.6        -0.002    +0.3  0         0     9,967
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Each run has a record beside this file, and ``synthesis.rst`` gives the cell
