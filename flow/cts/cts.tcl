@@ -56,7 +56,6 @@ foreach iterm $memory_clocks {
   dict lappend memories [[$iterm getInst] getName] $iterm
 }
 dict for {name pins} $memories {
-  set memory [$block findInst $name]
   set pin [[lindex $pins 0] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
