@@ -14,7 +14,7 @@ Global route
 ------------
 
 Global route used the kit's 25% adjustment on M2 to M5 and ended without
-overflow. Nearly all wiring went to M2 and M3, and M5 stayed almost empty::
+overflow. Most of the wiring went to M2 and M3, and M5 stayed almost empty::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              462482        248228           53.67%             0 /  0 /  0
@@ -25,7 +25,8 @@ overflow. Nearly all wiring went to M2 and M3, and M5 stayed almost empty::
 
 On the global routes setup fell from +19.7 ps to -34.4 ps (27 endpoints,
 -305.7 ps in total) and hold from +4.7 to -0.9 ps. The routed clock is also
-slower than its estimate, with core_clk 10 to 13 ps later at every register.
+slower than its estimate, with core_clk's earliest and latest registers 10
+and 13 ps later.
 One round of repair (2 buffers, 5 resized cells and 268 hold buffers) closed
 both::
 
@@ -80,6 +81,40 @@ KLayout streamed ``6_final.gds`` from the DEF with the kit's LVT and RVT cell
 layouts in a few seconds (140 cells, no error). The two register files have
 no layout in the kit and remain empty cells.
 
+Sign-off timing
+---------------
+
+We ran the sign-off timing checks alone on the result (``signoff run
+signoff/pimc_part.toml --only timing``, 7 minutes). They extract afresh and
+time func and shift at SS, TT and FF, one corner a session. Func agrees with
+the flow to the tenth of a ps: setup -1.6 ps on the same path, hold +0.3 ps
+at FF, core_clk at 217 ps mean and 22.8 ps of skew at SS.
+
+Shift mode misses hold from ``scan_in[0]``::
+
+    fail hold/shift/SS: -0.023658 ns (at least 0), scan_in[0] to u_buffer0/u_write/g_entry[6].entry[46]$_DFF_P_/SI; 2 of 14906 endpoints miss
+    fail hold/shift/FF: -0.013951 ns (at least 0), scan_in[0] to u_buffer0/u_write/g_entry[6].entry[46]$_DFF_P_/SI; 4 of 14906 endpoints miss
+
+The flow repairs in the flow mode, where the scan ports take the func budget
+(a minimum input delay of 25 ps), while shift gives ``scan_in`` a minimum
+of 0, so these paths were never repaired. The electrical check also finds
+203 ports that meet logic with no buffer between (``clean_data0[0]`` and
+others). The other timing checks pass and now fail only on their rows in
+``signoff/pending``, which can be removed for clocks, sdc, constrained,
+exceptions, parasitics and corners.
+
+======================== =========== ==========
+figure (sign-off)        func        shift
+======================== =========== ==========
+setup WNS SS             -1.6 ps     +85.5 ps
+hold WNS SS              +1.3 ps     -23.7 ps
+hold WNS FF              +0.3 ps     -14.0 ps
+clock latency (core_clk) 217 ps      217 ps
+clock skew               22.8 ps     22.8 ps
+port skew                10.5 ps     10.5 ps
+clock slew               41.7 ps     41.7 ps
+======================== =========== ==========
+
 Results
 -------
 
@@ -112,10 +147,11 @@ Open points
   Flat timing at the top is expected to read hold a few ps worse than the
   block alone. A repair round on the extracted parasitics (an ECO with
   incremental routing) is the next step.
-* Sign-off has not judged this layout yet. The figures here are from the
-  flow mode only, in one session with both corners, where the FF arcs of
-  some RVT XOR, XNOR and HAxp5 cells fall back on SS (see cts_part_r1).
-  Func and shift were not timed apart.
+* Shift hold from ``scan_in[0]`` misses by up to 24 ps, and 203 ports have
+  no port buffer. Both need an ECO round, and the shift budgets for the scan
+  ports in the flow's repair.
+* Only the timing group of sign-off has run. Routing, drc, lvs, placement,
+  grid, power and the netlist checks have not judged this layout yet.
 * M5 carries about 1% of the wire. A higher global-route adjustment on M2
   should move wiring up and shorten the first detailed-route iterations, and
   should be judged at global route.
