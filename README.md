@@ -18,8 +18,9 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The design is **not signed off**. RTL, testbench, constraints and the flow
-through placement exist for both levels; clock trees, routing and GDS do not
-yet. The table gives each target against the latest measured figure and the
+through placement exist for both levels. The partition has also been taken
+through clock tree, routing (0 DRC markers) and GDS, and misses setup by 1.6
+ps there; the top has not been routed yet. The table gives each target against the latest measured figure and the
 run that gave it. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
@@ -42,8 +43,9 @@ runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`
 | placed cells in all | about 126,000 (estimate) | about 299,000 before repair | runs/synthesis.rst |
 | scan chains | every chain shifts | 4 partition and 5 top chains pass | `make scan-shift-part scan-shift-top` (runs/checks.rst) |
 | control outputs after reset | never unknown | no X or Z | `make xcheck`, four-state Icarus (runs/checks.rst) |
-| core_clk skew and insertion | 100 ps, 595 ps | partition only, at global route: 236 to 257 ps, 21 ps spread (estimate) | runs/cts_part_r1.rst |
-| lane clock skew and insertion | 100 ps, 595 ps | not measured (no clock tree yet) | - |
+| core_clk skew and insertion | 100 ps, 595 ps (250 ps planned in a partition) | partition only, routed and extracted: 207 to 230 ps, 23 ps spread (estimate: the SRAM clock pins rest on typical views) | runs/route_part_r1.rst |
+| lane clock skew and insertion | 100 ps, 595 ps | partition only, routed: 150 to 175 ps, 10 ps spread per clock | runs/route_part_r1.rst |
+| partition after routing | setup and hold met | setup -1.6 ps at SS, hold +0.3 ps at FF, shift hold -24 ps from scan_in[0] | runs/route_part_r1.rst |
 | Gray buses | 200 ps spread, 941 ps each bit | bounded in the constraints, not measured | - |
 | static IR drop | 1.0% partition, 2.0% top | not measured | - |
 
@@ -62,10 +64,11 @@ runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`
 
 ## Open items
 
-- Clock trees, routing, GDS, parasitics and every check that needs them, at
-  both levels (`signoff/pending` has a row for each). So clock skew and
-  insertion, the Gray-bus report, hold, IR drop, DRC and LVS have no figures
-  yet.
+- The top's clock tree, routing and GDS, and every check that needs them
+  (`signoff/pending` has a row for each). The routed partition still needs an
+  ECO round for its -1.6 ps setup and -24 ps shift-hold misses and buffers on
+  203 ports, and has not been through a whole signoff run. IR drop, DRC and
+  LVS have no figures yet.
 - The cell counts are 2.4 times (partition) and 2.0 times (top) the
   specification's estimates. The RLS engine's full-rate rotation unit and the
   basis generator's products dominate; `runs/synthesis.rst` gives the
