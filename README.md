@@ -24,8 +24,10 @@ ps there; the top has not been routed yet. The table gives each target against t
 run that gave it. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
-Figures come from commit f0c8eb6 (the RTL is unchanged since), from the
-runs in `runs/` and from `signoff run --only lock,design,bench,coverage,mutants`.
+The RTL has been the same since commit 0d9e3f4. Placement figures come from
+the flow at commit f0c8eb6, the routed partition from commit f66139a, and the
+bench, mutant and check figures from commit ecf0201, through the runs in
+`runs/` and `signoff run --only lock,design,bench,coverage,mutants`.
 
 | target | specification | measured | run |
 |---|---|---|---|
