@@ -171,7 +171,7 @@ ci-flow: $(BUILD)/pimc_part/$(CI_STAGE).odb
 
 # What .ci/run calls, with -k so that every step runs and any failure fails
 # the whole: model tests, the RLS engine on its Yosys-read netlist, lock,
-# design, bench and mutants of both levels, the partition through global
+# design, bench, coverage and mutants of both levels, the partition through global
 # placement with its checks, and early sign-off of both levels.
 CI_OUT = $(BUILD)/signoff/ci
 
@@ -184,10 +184,10 @@ ci-engine:
 	BUILD_DIR=$(abspath $(BUILD))/unit_rls tests/unit/rls/run.sh --netlist 8 1
 
 ci-signoff-part:
-	$(SIGNOFF) run signoff/pimc_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/pimc_part
+	$(SIGNOFF) run signoff/pimc_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/pimc_part
 
 ci-signoff-top:
-	$(SIGNOFF) run signoff/pimc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/pimc_top
+	$(SIGNOFF) run signoff/pimc_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/pimc_top
 
 ci-floorplan: $(BUILD)/pimc_part/$(CI_STAGE).odb
 	$(MAKE) check-floorplan-pimc_part CHECK_STAGE=$(CI_STAGE)

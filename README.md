@@ -45,6 +45,7 @@ bench, mutant and check figures from commit ecf0201, through the runs in
 | placed cells in all | about 126,000 (estimate) | about 299,000 before repair | runs/synthesis.rst |
 | scan chains | every chain shifts | 4 partition and 5 top chains pass | `make scan-shift-part scan-shift-top` (runs/checks.rst) |
 | control outputs after reset | never unknown | no X or Z | `make xcheck`, four-state Icarus (runs/checks.rst) |
+| coverage | 90% of lines and branches | top 99.4% and 98.3%, partition 99.8% and 98.6% | `signoff run --only coverage`, in CI |
 | core_clk skew and insertion | 100 ps, 595 ps (250 ps planned in a partition) | partition only, routed and extracted: 207 to 230 ps, 23 ps spread (estimate: the SRAM clock pins rest on typical views) | runs/route_part_r1.rst |
 | lane clock skew and insertion | 100 ps, 595 ps | partition only, routed: 150 to 175 ps, 10 ps spread per clock | runs/route_part_r1.rst |
 | partition after routing | setup and hold met | setup -1.6 ps at SS, hold +0.3 ps at FF, shift hold -24 ps from scan_in[0] | runs/route_part_r1.rst |
@@ -102,7 +103,7 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's self-tests, the RLS engine's unit test on its Yosys-read
-netlist, `signoff run --only lock,design,bench,mutants` on both levels, the
+netlist, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 partition flow through global placement with its constraint, macro, supply,
 floorplan and scan checks, and `signoff run --early` on both levels.
 
