@@ -45,3 +45,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# Clock-domain crossings of the elastic buffers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer0.u_read.arm", "u_buffer0.u_read.read_count[3]", "u_buffer0.u_read.read_gray", "u_buffer0.u_write.write_count[3]", "u_buffer0.u_write.write_gray", "u_buffer1.u_read.arm", "u_buffer1.u_read.read_count[3]", "u_buffer1.u_read.read_gray", "u_buffer1.u_write.write_count[3]", "u_buffer1.u_write.write_gray", "u_lane_rx0.locked", "u_lane_rx1.locked"]
+reason = "Gray write and read pointers (synthesis merges a pointer's top Gray bit with the count's top bit), the core's arm level and the lane's lock level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n0"]
+to = ["u_buffer0.u_lane_reset.stage1", "u_buffer0.u_lane_reset.stage2", "u_lane_reset0.stage1", "u_lane_reset0.stage2"]
+reason = "lane reset 0, asserted asynchronously, released by a synchronizer in the lane domain and one in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n1"]
+to = ["u_buffer1.u_lane_reset.stage1", "u_buffer1.u_lane_reset.stage2", "u_lane_reset1.stage1", "u_lane_reset1.stage2"]
+reason = "lane reset 1, asserted asynchronously, released by a synchronizer in the lane domain and one in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_buffer*.u_core_reset.stage*"]
+reason = "the core reset synchronized into each lane domain, so that the write side clears while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane_reset0.stage2", "u_lane_reset1.stage2"]
+reason = "the lane-domain reset, seen in the core domain only through the buffer's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer0.u_write.g_entry[*].entry", "u_buffer1.u_write.g_entry[*].entry"]
+reason = "buffer words, written before the write pointer that covers them moves and read only once the synchronized write pointer shows them"
