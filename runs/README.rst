@@ -20,8 +20,9 @@ place_top_r1        pimc_top  placement    -869.4      -3.52     -     -        
 place_top_r2        pimc_top  placement    +54.2       0         -     -         -     83,410
 cts_part_r1         pimc_part clock tree   +19.7       0         +4.7  -         -     9,947
 route_part_r1       pimc_part routed       -1.6        -0.002    +0.3  0         0     9,967
+signoff_part_r1     pimc_part sign-off     -1.6        -0.002    -23.7 0         0     9,439
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
-Each run has a record beside this file, and ``synthesis.rst`` gives the cell
+Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
 counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and
 ``pimc_top_place.png`` are of runs place_part_r4 and place_top_r2.

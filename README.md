@@ -50,7 +50,7 @@ bench, mutant and check figures from commit ecf0201, through the runs in
 | lane clock skew and insertion | 100 ps, 595 ps | partition only, routed: 150 to 175 ps, 10 ps spread per clock | runs/route_part_r1.rst |
 | partition after routing | setup and hold met | setup -1.6 ps at SS, hold +0.3 ps at FF, shift hold -24 ps from scan_in[0] | runs/route_part_r1.rst |
 | Gray buses | 200 ps spread, 941 ps each bit | bounded in the constraints, not measured | - |
-| static IR drop | 1.0% partition, 2.0% top | not measured | - |
+| static IR drop | 1.0% partition, 2.0% top | partition 1.30% at 30.1 mW (estimate, SRAM typical views); top not measured | runs/signoff_part_r1.rst |
 
 ## Closed
 
@@ -70,8 +70,9 @@ bench, mutant and check figures from commit ecf0201, through the runs in
 - The top's clock tree, routing and GDS, and every check that needs them
   (`signoff/pending` has a row for each). The routed partition still needs an
   ECO round for its -1.6 ps setup and -24 ps shift-hold misses and buffers on
-  203 ports, and has not been through a whole signoff run. IR drop, DRC and
-  LVS have no figures yet.
+  203 ports, and its static drop is 1.30% against 1.0%. Its first whole
+  signoff run passes DRC, LVS, equivalence, gate-level simulation, routing,
+  clocks and the rest (runs/signoff_part_r1.rst).
 - The cell counts are 2.4 times (partition) and 2.0 times (top) the
   specification's estimates. The RLS engine's full-rate rotation unit and the
   basis generator's products dominate; `runs/synthesis.rst` gives the
