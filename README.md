@@ -101,7 +101,7 @@ missing.
 
 The test command, which `.ci/run` calls, is
 
-    make ci
+    make -k -j 3 ci THREADS=4
 
 It runs the model's self-tests, the RLS engine's unit test on its Yosys-read
 netlist, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
