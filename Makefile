@@ -132,18 +132,20 @@ place-part: $(BUILD)/pimc_part/4_place.odb
 place-top: $(BUILD)/pimc_top/4_place.odb
 -include flow/route.mk
 
-# Partition views for the top, one session for each corner
+# Partition views for the top from the routed partition, one session for
+# each corner
 VIEWS = $(BUILD)/pimc_part/views
 VIEW_CORNERS = SS TT FF
 
 $(VIEWS)/pimc_part.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(ASAP7_USE_VT) $(VIEW_CORNERS)
-$(VIEWS)/pimc_part.stamp: $(BUILD)/pimc_part/4_place.odb flow/views/write_views.tcl flow/sdc/pimc_part.sdc \
+$(VIEWS)/pimc_part.stamp: $(BUILD)/pimc_part/6_final.odb $(BUILD)/pimc_part/6_final.spef flow/views/write_views.tcl flow/sdc/pimc_part.sdc \
   $(LIB_SS) $(LIB_TT) $(LIB_FF) $(call macro_libs,pimc_part)
 
 $(VIEWS)/pimc_part.lef: $(VIEWS)/pimc_part.stamp
 	@echo "pimc_part views: $(VIEW_CORNERS)"
 	@for corner in $(VIEW_CORNERS); do \
-	  DATABASE=$(BUILD)/pimc_part/4_place.odb SDC=flow/sdc/pimc_part.sdc VIEWS=$(VIEWS) CORNER=$$corner \
+	  DATABASE=$(BUILD)/pimc_part/6_final.odb SPEF=$(BUILD)/pimc_part/6_final.spef \
+	  SDC=flow/sdc/pimc_part.sdc VIEWS=$(VIEWS) CORNER=$$corner \
 	  LIB_FILES="$(call corner_libs,$${corner}) $(call macro_libs,pimc_part)" \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views/write_views.tcl \
 	    > $(VIEWS)/write_views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/write_views_$$corner.log; exit 1; }; \

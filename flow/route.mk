@@ -1,81 +1,101 @@
-# Clock tree, routing, filler and GDS of the partition. Included by the Makefile.
+# Clock tree, routing, filler and GDS of both levels. Included by the Makefile.
+# The partition goes first: the top reads its views (Liberty at SS and FF,
+# LEF) and streams its GDS into the top's.
 
-ROUTE_DIR = $(BUILD)/pimc_part
 ROUTE_THREADS = 8
 
-route_env = DESIGN=pimc_part THREADS=$(ROUTE_THREADS) SDC=flow/sdc/pimc_part.sdc REPORT_DIR=$(ROUTE_DIR) \
-  LIB_SS_FILES="$(LIB_SS) $(call macro_libs,pimc_part)" LIB_FF_FILES="$(LIB_FF) $(call macro_libs,pimc_part)"
+# Timing views of the partition for the top
+pimc_top_ROUTE_LIBS_SS = $(PART_VIEWS)/pimc_part_SS.lib
+pimc_top_ROUTE_LIBS_FF = $(PART_VIEWS)/pimc_part_FF.lib
+# The partition's layout in the top's GDS
+pimc_top_ROUTE_GDS = $(BUILD)/pimc_part/6_final.gds
+
+route_env = DESIGN=$(1) THREADS=$(ROUTE_THREADS) SDC=flow/sdc/$(1).sdc REPORT_DIR=$(BUILD)/$(1) \
+  TOP_LAYER=$($(1)_TOP_LAYER) \
+  LIB_SS_FILES="$(LIB_SS) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_SS)" \
+  LIB_FF_FILES="$(LIB_FF) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_FF)"
 route_run = /usr/bin/time -a -o $(1) -f "elapsed %e s, peak %M kB" \
   $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
-route_timing = flow/cts/setup.tcl flow/sdc/pimc_part.sdc $(LIB_SS) $(LIB_FF) $(call macro_libs,pimc_part)
+route_timing = flow/cts/setup.tcl flow/sdc/$(1).sdc $(LIB_SS) $(LIB_FF) $(call macro_libs,$(1)) \
+  $($(1)_ROUTE_LIBS_SS) $($(1)_ROUTE_LIBS_FF)
 
-# Clock tree and repair at SS and FF
-$(ROUTE_DIR)/5_cts.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(ROUTE_THREADS)
-$(ROUTE_DIR)/5_cts.stamp: $(ROUTE_DIR)/4_place.odb flow/cts/cts.tcl $(route_timing)
-
-$(ROUTE_DIR)/5_cts.odb: $(ROUTE_DIR)/5_cts.stamp
-	@echo "pimc_part: clock tree"
-	@$(route_env) DATABASE=$(ROUTE_DIR)/4_place.odb RESULT=$@ \
-	  $(call route_run,$(ROUTE_DIR)/5_cts.log) flow/cts/cts.tcl > $(ROUTE_DIR)/5_cts.log 2>&1 \
-	  || { tail -n 20 $(ROUTE_DIR)/5_cts.log; exit 1; }
-	@grep -E "^(repaired|elapsed)" $(ROUTE_DIR)/5_cts.log | sed 's/^/pimc_part: /'
-
-# Global route
-$(ROUTE_DIR)/6_groute.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(ROUTE_THREADS)
-$(ROUTE_DIR)/6_groute.stamp: $(ROUTE_DIR)/5_cts.odb flow/route/global_route.tcl $(route_timing)
-
-$(ROUTE_DIR)/6_groute.odb: $(ROUTE_DIR)/6_groute.stamp
-	@echo "pimc_part: global route"
-	@$(route_env) CLOCK_TREE_BUILT=1 DATABASE=$(ROUTE_DIR)/5_cts.odb RESULT=$@ \
-	  $(call route_run,$(ROUTE_DIR)/6_groute.log) flow/route/global_route.tcl > $(ROUTE_DIR)/6_groute.log 2>&1 \
-	  || { tail -n 20 $(ROUTE_DIR)/6_groute.log; exit 1; }
-	@grep -E "^(repaired|elapsed)|GRT-0096|Total +[0-9]" $(ROUTE_DIR)/6_groute.log | tail -n 5 | sed 's/^/pimc_part: /'
-
-# Detailed route
-$(ROUTE_DIR)/6_route.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(ROUTE_THREADS)
-$(ROUTE_DIR)/6_route.stamp: $(ROUTE_DIR)/6_groute.odb flow/route/detail_route.tcl
-
-$(ROUTE_DIR)/6_route.odb: $(ROUTE_DIR)/6_route.stamp
-	@echo "pimc_part: detailed route"
-	@$(route_env) DATABASE=$(ROUTE_DIR)/6_groute.odb RESULT=$@ \
-	  $(call route_run,$(ROUTE_DIR)/6_route.log) flow/route/detail_route.tcl > $(ROUTE_DIR)/6_route.log 2>&1 \
-	  || { tail -n 20 $(ROUTE_DIR)/6_route.log; exit 1; }
-	@grep -E "^(elapsed)|DRT-0199|Total wire length|Total number of violations" $(ROUTE_DIR)/6_route.log | tail -n 4 | sed 's/^/pimc_part: /'
-
-# Filler, DEF and timing on extracted parasitics
-$(ROUTE_DIR)/6_final.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(ROUTE_THREADS)
-$(ROUTE_DIR)/6_final.stamp: $(ROUTE_DIR)/6_route.odb flow/route/final.tcl $(route_timing) \
-  $(PLATFORM_DIR)/rcx_patterns.rules
-
-$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/6_final.stamp
-	@echo "pimc_part: filler and extraction"
-	@$(route_env) CLOCK_TREE_BUILT=1 DATABASE=$(ROUTE_DIR)/6_route.odb RESULT=$@ \
-	  DEF=$(ROUTE_DIR)/6_final.def SPEF=$(ROUTE_DIR)/6_final.spef \
-	  $(call route_run,$(ROUTE_DIR)/6_final.log) flow/route/final.tcl > $(ROUTE_DIR)/6_final.log 2>&1 \
-	  || { tail -n 20 $(ROUTE_DIR)/6_final.log; exit 1; }
-	@grep -E "^(extracted|elapsed)" $(ROUTE_DIR)/6_final.log | sed 's/^/pimc_part: /'
-
-# GDS
 # The register files have no layout in the kit and stay empty cells.
 GDS_ALLOW_EMPTY = fakeregfile_.*
 route_gds = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-route_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,pimc_part)
+route_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1)) $($(1)_LAYOUT_LEFS)
 
-$(ROUTE_DIR)/6_final.gds.stamp: STAMP_SETTINGS = $(shell klayout -v) $(GDS_ALLOW_EMPTY)
-$(ROUTE_DIR)/6_final.gds.stamp: $(ROUTE_DIR)/6_final.odb flow/gds/stream.py $(route_gds) $(route_lefs) \
-  $(PLATFORM_DIR)/KLayout/asap7.lyt
+define route_level
+# Clock tree and repair at SS and FF
+$(BUILD)/$(1)/5_cts.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
+$(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $(call route_timing,$(1))
 
-$(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.gds.stamp
-	@echo "pimc_part: GDS"
-	@klayout -zz -rd design=pimc_part -rd def_file=$(ROUTE_DIR)/6_final.def -rd out_file=$@ \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(route_lefs)" \
-	  -rd gds_files="$(route_gds)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -r flow/gds/stream.py > $(ROUTE_DIR)/6_final_gds.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/6_final_gds.log; exit 1; }
-	@tail -n 1 $(ROUTE_DIR)/6_final_gds.log
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
+	@echo "$(1): clock tree"
+	@$(call route_env,$(1)) DATABASE=$(BUILD)/$(1)/4_place.odb RESULT=$$@ \
+	  $(call route_run,$(BUILD)/$(1)/5_cts.log) flow/cts/cts.tcl > $(BUILD)/$(1)/5_cts.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/5_cts.log; exit 1; }
+	@grep -E "^(repaired|elapsed)" $(BUILD)/$(1)/5_cts.log | sed 's/^/$(1): /'
 
-cts-part: $(ROUTE_DIR)/5_cts.odb
-groute-part: $(ROUTE_DIR)/6_groute.odb
-route-part: $(ROUTE_DIR)/6_route.odb
-final-part: $(ROUTE_DIR)/6_final.gds
+# Global route
+$(BUILD)/$(1)/6_groute.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
+$(BUILD)/$(1)/6_groute.stamp: $(BUILD)/$(1)/5_cts.odb flow/route/global_route.tcl $(call route_timing,$(1))
 
-.PHONY: cts-part groute-part route-part final-part
+$(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/6_groute.stamp
+	@echo "$(1): global route"
+	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/5_cts.odb RESULT=$$@ \
+	  $(call route_run,$(BUILD)/$(1)/6_groute.log) flow/route/global_route.tcl > $(BUILD)/$(1)/6_groute.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/6_groute.log; exit 1; }
+	@grep -E "^(repaired|elapsed)|GRT-0096|Total +[0-9]" $(BUILD)/$(1)/6_groute.log | tail -n 5 | sed 's/^/$(1): /'
+
+# Detailed route
+$(BUILD)/$(1)/6_route.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
+$(BUILD)/$(1)/6_route.stamp: $(BUILD)/$(1)/6_groute.odb flow/route/detail_route.tcl
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
+	@echo "$(1): detailed route"
+	@$(call route_env,$(1)) DATABASE=$(BUILD)/$(1)/6_groute.odb RESULT=$$@ \
+	  $(call route_run,$(BUILD)/$(1)/6_route.log) flow/route/detail_route.tcl > $(BUILD)/$(1)/6_route.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1; }
+	@grep -E "^(elapsed)|DRT-0199|Total wire length|Total number of violations" $(BUILD)/$(1)/6_route.log | tail -n 4 | sed 's/^/$(1): /'
+
+# Filler, DEF and timing on extracted parasitics
+$(BUILD)/$(1)/6_final.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS)
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_route.odb flow/route/final.tcl $(call route_timing,$(1)) \
+  $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
+	@echo "$(1): filler and extraction"
+	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ \
+	  DEF=$(BUILD)/$(1)/6_final.def SPEF=$(BUILD)/$(1)/6_final.spef \
+	  $(call route_run,$(BUILD)/$(1)/6_final.log) flow/route/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/6_final.log; exit 1; }
+	@grep -E "^(extracted|elapsed)" $(BUILD)/$(1)/6_final.log | sed 's/^/$(1): /'
+
+$(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.def: $(BUILD)/$(1)/6_final.odb ;
+
+# GDS
+$(BUILD)/$(1)/6_final.gds.stamp: STAMP_SETTINGS = $$(shell klayout -v) $(GDS_ALLOW_EMPTY)
+$(BUILD)/$(1)/6_final.gds.stamp: $(BUILD)/$(1)/6_final.odb flow/gds/stream.py $(route_gds) $(call route_lefs,$(1)) \
+  $($(1)_ROUTE_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.stamp
+	@echo "$(1): GDS"
+	@klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out_file=$$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(call route_lefs,$(1))" \
+	  -rd gds_files="$(route_gds) $($(1)_ROUTE_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r flow/gds/stream.py > $(BUILD)/$(1)/6_final_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/6_final_gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/6_final_gds.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_level,$(level))))
+
+cts-part: $(BUILD)/pimc_part/5_cts.odb
+groute-part: $(BUILD)/pimc_part/6_groute.odb
+route-part: $(BUILD)/pimc_part/6_route.odb
+final-part: $(BUILD)/pimc_part/6_final.gds
+cts-top: $(BUILD)/pimc_top/5_cts.odb
+groute-top: $(BUILD)/pimc_top/6_groute.odb
+route-top: $(BUILD)/pimc_top/6_route.odb
+final-top: $(BUILD)/pimc_top/6_final.gds
+
+.PHONY: cts-part groute-part route-part final-part cts-top groute-top route-top final-top

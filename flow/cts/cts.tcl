@@ -1,4 +1,7 @@
-# Clock trees of the partition, with timing repair at SS and FF
+# Clock trees of either level, with timing repair at SS and FF
+# At the top, the partitions' clock pins stay on the tree as macro sinks: the
+# tree builder balances the top's own registers to the insertion delay that
+# the partition's timing view gives for them.
 source flow/cts/setup.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -24,7 +27,7 @@ foreach iterm [$core_net getITerms] {
 }
 set memory_clocks {}
 foreach iterm [$core_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  if {[string match fakeregfile_* [[[$iterm getInst] getMaster] getName]]} {
     lappend memory_clocks $iterm
   }
 }
@@ -96,7 +99,11 @@ estimate_parasitics -placement
 report_stage tree
 
 # Repair
-repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100
+# Margins: 10 ps of setup for what extraction takes back (the first routed
+# partition lost 2.2 ps from global route to extraction), and 10 ps of hold
+# since flat timing across the top reads a partition's hold a few ps worse
+# than the partition alone.
+repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -33,7 +33,7 @@ read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform estimates clock wires at 51 ohm/um, M5 has 19.
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M1-M5 -clock M1-M5
+set_routing_layers -signal M1-$::env(TOP_LAYER) -clock M1-$::env(TOP_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Figures of a stage: setup at SS, hold at FF, clock insertion, area
@@ -57,7 +57,7 @@ proc report_stage {label} {
           continue
         }
         set time [expr {[dict get $corners $corner] * 1e12}]
-        if {[[[$pin instance] cell] name] eq "fakeregfile_64x64"} {
+        if {[string match fakeregfile_* [[[$pin instance] cell] name]]} {
           lappend memories [format "%.0f" $time]
         } else {
           lappend flops $time

@@ -100,7 +100,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set reference [lindex $chain_references $chain]
   set chain_in [get_ports "scan_in[$chain]"]
   set chain_out [get_ports "scan_out[$chain]"]
-  set_input_delay {*}$reference -min [expr {$shift ? 0 : 25}] $chain_in
+  # The flow mode repairs hold with the shift mode's minimum, which is the
+  # smaller (the first routed partition missed shift hold by 24 ps from
+  # scan_in[0] after repair with 25 ps).
+  set_input_delay {*}$reference -min [expr {$mode in {shift flow} ? 0 : 25}] $chain_in
   set_input_delay {*}$reference -max [expr {$shift ? 3000 : 200}] $chain_in
   set_output_delay {*}$reference -min 0 $chain_out
   set_output_delay {*}$reference -max [expr {$shift ? 3000 : 150}] $chain_out

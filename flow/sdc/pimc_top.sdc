@@ -85,7 +85,8 @@ set_output_delay {*}$ring -max [expr {$shift ? 3000 : 5000}] $ring_outputs
 # gives them: 1.0 to 5.7 ns after the clock edge.
 foreach lane $lanes {
   set lane_inputs [get_ports lane_data$lane*]
-  set_input_delay -clock lane_clk$lane -min [expr {$shift ? 0 : 1000}] $lane_inputs
+  # The flow mode repairs hold with the shift mode's minimum, the smaller.
+  set_input_delay -clock lane_clk$lane -min [expr {$mode in {shift flow} ? 0 : 1000}] $lane_inputs
   set_input_delay -clock lane_clk$lane -max [expr {$shift ? 3000 : 5700}] $lane_inputs
 }
 

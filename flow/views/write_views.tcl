@@ -15,13 +15,15 @@ read_db $::env(DATABASE)
 # The flow mode leaves scan_en free, so the view carries the scan arcs for the
 # top's shift mode as well as the functional ones. pimc_views drops the
 # driving cell, which write_timing_model would add to every arc.
+# The clocks propagate through the routed tree, so the arcs carry its
+# insertion delay.
 set ::pimc_views 1
 set ::SIGNOFF_MODE flow
+set ::clock_tree_built 1
 source $::env(SDC)
 
-# Parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Parasitics extracted from the routed partition
+read_spef $::env(SPEF)
 
 # Views
 write_timing_model -library_name pimc_part_$corner -cell_name pimc_part $views/pimc_part_$corner.lib
