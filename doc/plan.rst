@@ -582,6 +582,22 @@ for 27,000 cells and a die of about 330 x 165 um. The synthesized partition
 is several times larger (see ``runs/``), so the outline is larger in the same
 proportions. The outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 0d9e3f4, the last commit that changes ``rtl/``.
+The floorplan fixes these outlines from that netlist:
+
+================ =========================== ===============================
+level            die (um)                    core (um)
+================ =========================== ===============================
+pimc_part        168.912 x 112.320           (0.972, 1.080) to (167.940, 111.240)
+pimc_top         467.856 x 259.200           (0.972, 1.080) to (466.884, 258.120)
+================ =========================== ===============================
+
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message and in ``runs/``.
+
 Inside the partition the two factor SRAMs sit at its west edge, mirrored so
 that their pins face the core and the RLS rotation unit. The lane pins are on
 the south edge, with each lane clock and reset in the middle of its data

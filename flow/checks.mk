@@ -40,10 +40,10 @@ scan-shift-top: $(CHECKS)/pimc_top/netlist.v $(CHECKS)/pimc_part/netlist.v
 xcheck:
 	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL)
 
-# SLVT share of the placed levels
+# SLVT share of the routed levels
 SLVT_LIMIT_PERCENT = 25
 
-slvt-share: $(BUILD)/pimc_part/4_place.odb $(BUILD)/pimc_top/4_place.odb
+slvt-share: $(BUILD)/pimc_part/6_final.odb $(BUILD)/pimc_top/6_final.odb
 	@status=0; \
 	for database in $^; do \
 	  $(CHECK_OPENROAD_PYTHON) flow/check/slvt_share.py $$database $(SLVT_LIMIT_PERCENT) 2>&1 \
@@ -70,4 +70,39 @@ latency-histogram: $(LATENCY_BENCH)
 	$(PYTHON) flow/check/latency_histogram.py --bench $(LATENCY_BENCH) --out $(CHECKS)/latency/runs \
 	  --seeds $(LATENCY_SEEDS) --jobs $(THREADS)
 
-.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram
+# Flat timing across the levels
+# Both routed netlists linked into one design, each copy with the partition's
+# SPEF, one sta session for each mode and corner: slack, and in func the
+# block-wide clock insertion and skew and the 16 Gray-pointer buses.
+FLAT = $(CHECKS)/flat
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_INPUTS = $(BUILD)/pimc_top/6_final.v $(BUILD)/pimc_top/6_final.spef \
+  $(BUILD)/pimc_part/6_final.v $(BUILD)/pimc_part/6_final.spef flow/check/flat_timing.tcl flow/sdc/pimc_top.sdc
+
+$(FLAT)/%.rpt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  LIB_FILES="$(call corner_libs,$(word 2,$(subst _, ,$*))) $(call macro_libs,pimc_part) $(call macro_libs,pimc_top)" \
+	  TOP_NETLIST=$(BUILD)/pimc_top/6_final.v PART_NETLIST=$(BUILD)/pimc_part/6_final.v \
+	  TOP_SPEF=$(BUILD)/pimc_top/6_final.spef PART_SPEF=$(BUILD)/pimc_part/6_final.spef \
+	  SDC=flow/sdc/pimc_top.sdc REPORT=$@.tmp \
+	  $(STA) -no_init -exit flow/check/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
+	  status=$$?; grep -E "^(slack|clock|gray|FAIL|RESULT)" $(FLAT)/$*.log | sed 's/^/$*: /'; \
+	  [ $$status -eq 0 ] && mv $@.tmp $@
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt)
+
+# The whole sign-off: signoff on both levels, partition first, then the
+# project's own checks. Run with -k so that every part reports.
+signoff-part: $(BUILD)/pimc_part/6_final.gds
+	$(SIGNOFF) run signoff/pimc_part.toml -j $(THREADS)
+
+signoff-top: $(BUILD)/pimc_top/6_final.gds
+	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS)
+
+own-checks: flat-timing check-floorplan slvt-share xcheck latency-histogram scan-shift-part scan-shift-top
+
+signoff: signoff-part signoff-top own-checks
+
+.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram flat-timing \
+  signoff-part signoff-top own-checks signoff

@@ -66,12 +66,12 @@ $(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_route.odb flow/route/final.tcl $(ca
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 	@echo "$(1): filler and extraction"
 	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ \
-	  DEF=$(BUILD)/$(1)/6_final.def SPEF=$(BUILD)/$(1)/6_final.spef \
+	  DEF=$(BUILD)/$(1)/6_final.def SPEF=$(BUILD)/$(1)/6_final.spef NETLIST=$(BUILD)/$(1)/6_final.v \
 	  $(call route_run,$(BUILD)/$(1)/6_final.log) flow/route/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_final.log; exit 1; }
 	@grep -E "^(extracted|elapsed)" $(BUILD)/$(1)/6_final.log | sed 's/^/$(1): /'
 
-$(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.def: $(BUILD)/$(1)/6_final.odb ;
+$(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb ;
 
 # GDS
 $(BUILD)/$(1)/6_final.gds.stamp: STAMP_SETTINGS = $$(shell klayout -v) $(GDS_ALLOW_EMPTY)

@@ -14,7 +14,7 @@ proc port_needs_buffer {bterm} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }

@@ -15,6 +15,9 @@ report_design_area
 # router's patches.
 write_db $::env(RESULT)
 write_def $::env(DEF)
+# Netlist for flat timing across the levels; filler and tap cells carry no
+# logic.
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(NETLIST)
 
 # Timing on extracted parasitics
 # The SPEF is read for each corner, since a single read leaves the fast

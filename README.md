@@ -24,7 +24,12 @@ ps there; the top has not been routed yet. The table gives each target against t
 run that gave it. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
-The RTL has been the same since commit 0d9e3f4. Placement figures come from
+**RTL freeze** is declared at commit 0d9e3f4, the last commit that changes
+`rtl/`. The floorplan fixes the partition at a 168.912 x 112.320 um die (core
+0.972, 1.080 to 167.940, 111.240) and the top at 467.856 x 259.200 um (core
+0.972, 1.080 to 466.884, 258.120); doc/plan.rst (RTL freeze) has the table.
+An RTL change from here needs a reason from a report, a review finding or a
+failing test. Placement figures come from
 the flow at commit f0c8eb6, the routed partition from commit f66139a, and the
 bench, mutant and check figures from commit ecf0201, through the runs in
 `runs/` and `signoff run --only lock,design,bench,coverage,mutants`.
