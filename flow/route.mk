@@ -58,14 +58,27 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	  || { tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1; }
 	@grep -E "^(elapsed)|DRT-0199|Total wire length|Total number of violations" $(BUILD)/$(1)/6_route.log | tail -n 4 | sed 's/^/$(1): /'
 
+# Timing ECO on the extracted routed database, incremental routes; a copy
+# where nothing misses
+$(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
+$(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl $(call route_timing,$(1)) \
+  $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
+	@echo "$(1): timing ECO"
+	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ \
+	  $(call route_run,$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
+	@grep -E "^(routed|eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
+
 # Filler, DEF and timing on extracted parasitics
 $(BUILD)/$(1)/6_final.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS)
-$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_route.odb flow/route/final.tcl $(call route_timing,$(1)) \
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_eco.odb flow/route/final.tcl $(call route_timing,$(1)) \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 	@echo "$(1): filler and extraction"
-	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ \
+	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco.odb RESULT=$$@ \
 	  DEF=$(BUILD)/$(1)/6_final.def SPEF=$(BUILD)/$(1)/6_final.spef NETLIST=$(BUILD)/$(1)/6_final.v \
 	  $(call route_run,$(BUILD)/$(1)/6_final.log) flow/route/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_final.log; exit 1; }
@@ -92,10 +105,12 @@ $(foreach level,$(LEVELS),$(eval $(call route_level,$(level))))
 cts-part: $(BUILD)/pimc_part/5_cts.odb
 groute-part: $(BUILD)/pimc_part/6_groute.odb
 route-part: $(BUILD)/pimc_part/6_route.odb
+eco-part: $(BUILD)/pimc_part/6_eco.odb
 final-part: $(BUILD)/pimc_part/6_final.gds
 cts-top: $(BUILD)/pimc_top/5_cts.odb
 groute-top: $(BUILD)/pimc_top/6_groute.odb
 route-top: $(BUILD)/pimc_top/6_route.odb
+eco-top: $(BUILD)/pimc_top/6_eco.odb
 final-top: $(BUILD)/pimc_top/6_final.gds
 
-.PHONY: cts-part groute-part route-part final-part cts-top groute-top route-top final-top
+.PHONY: cts-part groute-part route-part eco-part final-part cts-top groute-top route-top eco-top final-top

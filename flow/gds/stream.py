@@ -30,8 +30,12 @@ top = layout.cell(design)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A hardened partition's GDS brings the kit cells it uses as well: each cell
+# read again replaces the one before, so no shape is doubled.
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in gds_files:
-    layout.read(path)
+    layout.read(path, gds_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu

@@ -1,0 +1,101 @@
+# Timing ECO on the routed database
+# The routed database is extracted and timed at SS and FF. Where setup or
+# hold misses the ECO margin, repair_timing sizes and buffers on the
+# extracted parasitics, the changed cells are legalized with every other cell
+# held, the wires of each net whose pins changed or moved are destroyed, and
+# global and detailed routing run incrementally. With nothing to repair the
+# database is written unchanged.
+source flow/cts/setup.tcl
+set block [ord::get_db_block]
+set margin_ps 3
+
+# Extracted parasitics of the routed database
+proc read_extraction {path} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $path
+  read_spef -corner ss $path
+  read_spef -corner ff $path
+}
+read_extraction $::env(REPORT_DIR)/6_eco_before.spef
+report_stage routed
+
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+if {$setup >= $margin_ps && $hold >= $margin_ps} {
+  puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps)" $setup $hold]
+  write_db $::env(RESULT)
+  exit 0
+}
+puts [format "eco: repairing (setup %.1f ps, hold %.1f ps, margin %d ps)" $setup $hold $margin_ps]
+
+# Cells as they are before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup_margin $margin_ps -hold_margin $margin_ps -repair_tns 100
+
+# Only new and resized cells move in legalization.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $changed] nets rerouted, $removed cells removed"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_eco_congestion.rpt
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route \
+  -output_drc $::env(REPORT_DIR)/6_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+check_antennas -report_file $::env(REPORT_DIR)/6_eco_antennas.rpt
+
+read_extraction $::env(REPORT_DIR)/6_eco_after.spef
+report_stage eco
+report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
+write_db $::env(RESULT)
