@@ -4,6 +4,10 @@
 
 ROUTE_THREADS = 8
 
+# Clock tree settings of each level beyond those in flow/cts/cts.tcl
+pimc_part_CTS_ARGS =
+pimc_top_CTS_ARGS = -distance_between_buffers 60
+
 # Timing views of the partition for the top
 pimc_top_ROUTE_LIBS_SS = $(PART_VIEWS)/pimc_part_SS.lib
 pimc_top_ROUTE_LIBS_FF = $(PART_VIEWS)/pimc_part_FF.lib
@@ -11,7 +15,7 @@ pimc_top_ROUTE_LIBS_FF = $(PART_VIEWS)/pimc_part_FF.lib
 pimc_top_ROUTE_GDS = $(BUILD)/pimc_part/6_final.gds
 
 route_env = DESIGN=$(1) THREADS=$(ROUTE_THREADS) SDC=flow/sdc/$(1).sdc REPORT_DIR=$(BUILD)/$(1) \
-  TOP_LAYER=$($(1)_TOP_LAYER) \
+  TOP_LAYER=$($(1)_TOP_LAYER) CTS_ARGS="$($(1)_CTS_ARGS)" \
   LIB_SS_FILES="$(LIB_SS) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_SS)" \
   LIB_FF_FILES="$(LIB_FF) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_FF)"
 route_run = /usr/bin/time -a -o $(1) -f "elapsed %e s, peak %M kB" \
@@ -26,8 +30,8 @@ route_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1)) $($(1)_LAYOUT_LEFS)
 
 define route_level
 # Clock tree and repair at SS and FF
-$(BUILD)/$(1)/5_cts.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
-$(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $(call route_timing,$(1))
+$(BUILD)/$(1)/5_cts.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER) $($(1)_CTS_ARGS)
+$(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $(wildcard flow/cts/$(1).tcl) $(call route_timing,$(1))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
 	@echo "$(1): clock tree"

@@ -36,6 +36,17 @@ foreach iterm $memory_clocks {
 }
 puts "Register file clock pins taken off core_clk: [llength $memory_clocks]"
 
+# Level hooks
+# flow/cts/LEVEL.tcl, where it exists, may define cts_before_tree and
+# cts_after_tree, called around the tree builder.
+set level_hooks flow/cts/$::env(DESIGN).tcl
+if {[file exists $level_hooks]} {
+  source $level_hooks
+}
+if {[llength [info procs cts_before_tree]]} {
+  cts_before_tree
+}
+
 # Tree
 # Clusters of up to 30 sinks within 60 um and a BUFx16f root gave five
 # buffer levels and the shortest core_clk insertion of the settings tried.
@@ -45,7 +56,11 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 60 \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$::env(CTS_ARGS)
+if {[llength [info procs cts_after_tree]]} {
+  cts_after_tree
+}
 
 # Register file clocks on the tree
 # Each register file gets a leaf buffer of its own, driven from the net above
