@@ -15,6 +15,8 @@ set strip_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set strip_tolerance_ps 8.0
 set strip_max_buffers 16
+set leaf_tolerance_ps 20.0
+set leaf_buffer BUFx2_ASAP7_75t_L
 
 proc strip_registers {} {
   set block [ord::get_db_block]
@@ -136,6 +138,51 @@ proc cts_after_tree {} {
     }
     if {$short < -$::strip_tolerance_ps} {
       puts [format "note: strip %s arrives %.1f ps after the other registers" $side [expr {-$short}]]
+    }
+  }
+  pad_early_leaves
+}
+
+# Early leaves
+# After the strips are matched, a leaf buffer whose registers arrive more than
+# leaf_tolerance_ps before the mean of all core_clk registers gets delay
+# buffers at its input, up to the mean. Only early leaves move, so the mean
+# that the partitions were balanced to moves little. Two passes: the first
+# sizes the chains from a nominal buffer delay, the second from what the
+# first measured.
+proc pad_early_leaves {} {
+  set block [ord::get_db_block]
+  set step_ps 18.0
+  set serial 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set pins [all_registers -rise_clock core_clk -clock_pins]
+    set target [mean_arrival $pins]
+    set leaves [dict create]
+    foreach pin $pins {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+    set padded 0
+    set added 0
+    dict for {leaf leaf_pins} $leaves {
+      set short [expr {$target - [mean_arrival $leaf_pins]}]
+      if {$short < $::leaf_tolerance_ps} {
+        continue
+      }
+      set count [expr {int(round($short / $step_ps))}]
+      set input [[$block findInst $leaf] findITerm A]
+      for {set i 0} {$i < $count} {incr i} {
+        incr serial
+        insert_buffer -net [[$input getNet] getName] -load_pins [get_pins $leaf/A] \
+          -buffer_cell $::leaf_buffer -buffer_name clkbuf_pad_$serial -net_name clknet_pad_$serial
+      }
+      incr padded
+      incr added $count
+    }
+    puts [format "early leaves, pass %d: mean %.1f ps, %d leaves padded with %d buffers" $pass $target $padded $added]
+    if {!$added} {
+      break
     }
   }
 }
