@@ -15,7 +15,7 @@ pimc_top_SHIFT_MODELS = rtl/mem/fakeregfile_128x64.v
 pimc_top_SHIFT_STUBS = --stub pimc_part=$(CHECKS)/pimc_part/netlist.v
 
 define scan_netlist
-$(CHECKS)/$(1)/netlist.v: $(BUILD)/$(1)/4_place.odb flow/check/scan_shift.tcl
+$(CHECKS)/$(1)/netlist.v: $(BUILD)/$(1)/6_final.odb flow/check/scan_shift.tcl flow/route/port_net_names.tcl
 	@mkdir -p $$(@D)
 	@DATABASE=$$< NETLIST=$$@ CHAINS_FILE=$(CHECKS)/$(1)/chains.txt CHAINS="$($(1)_SHIFT_CHAINS)" \
 	  $(CHECK_OPENROAD) flow/check/scan_shift.tcl > $(CHECKS)/$(1)/netlist.log 2>&1 \

@@ -77,7 +77,7 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
 
 # Filler, DEF and timing on extracted parasitics
 $(BUILD)/$(1)/6_final.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS)
-$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_eco.odb flow/route/final.tcl $(call route_timing,$(1)) \
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_eco.odb flow/route/final.tcl flow/route/port_net_names.tcl $(call route_timing,$(1)) \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp

@@ -1,20 +1,12 @@
-# Netlist and chain lengths of a placed database for the shift simulation
+# Netlist and chain lengths of a routed database for the shift simulation
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# Nets named after a port
-# When repair buffers an output port, the driver side keeps the port's name
-# (scan_out[20] at the top). write_verilog prints that name unescaped, so in
-# Verilog it shorts to the port bit. We rename it here, and the database is
-# not written back.
-foreach net [$block getNets] {
-  set port [$block findBTerm [$net getName]]
-  if {$port ne "NULL" && [$port getNet] ne $net} {
-    puts "note: net [$net getName] is not its port's net, renamed [$net getName]_driver"
-    $net rename "[$net getName]_driver"
-  }
-}
-write_verilog $::env(NETLIST)
+# Nets named after a port are renamed; the database is not written back.
+source flow/route/port_net_names.tcl
+rename_port_named_nets
+# Filler cells carry no logic.
+write_verilog -remove_cells {FILLER*} $::env(NETLIST)
 
 # Walk each chain
 # A flop output also feeds logic, and repair may have put buffers or

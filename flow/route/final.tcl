@@ -16,7 +16,9 @@ report_design_area
 write_db $::env(RESULT)
 write_def $::env(DEF)
 # Netlist for flat timing across the levels; filler and tap cells carry no
-# logic.
+# logic. Nets named after a port are renamed first (and so in the SPEF too).
+source flow/route/port_net_names.tcl
+rename_port_named_nets
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(NETLIST)
 
 # Timing on extracted parasitics
