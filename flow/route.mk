@@ -2,7 +2,10 @@
 # The partition goes first: the top reads its views (Liberty at SS and FF,
 # LEF) and streams its GDS into the top's.
 
-ROUTE_THREADS = 8
+# Threads of each level's stages, fixed so that runs repeat exactly. The
+# top's detailed route runs with nothing beside it.
+pimc_part_ROUTE_THREADS = 8
+pimc_top_ROUTE_THREADS = 12
 
 # Clock tree settings of each level beyond those in flow/cts/cts.tcl
 pimc_part_CTS_ARGS =
@@ -14,12 +17,12 @@ pimc_top_ROUTE_LIBS_FF = $(PART_VIEWS)/pimc_part_FF.lib
 # The partition's layout in the top's GDS
 pimc_top_ROUTE_GDS = $(BUILD)/pimc_part/6_final.gds
 
-route_env = DESIGN=$(1) THREADS=$(ROUTE_THREADS) SDC=flow/sdc/$(1).sdc REPORT_DIR=$(BUILD)/$(1) \
+route_env = DESIGN=$(1) THREADS=$($(1)_ROUTE_THREADS) SDC=flow/sdc/$(1).sdc REPORT_DIR=$(BUILD)/$(1) \
   TOP_LAYER=$($(1)_TOP_LAYER) CTS_ARGS="$($(1)_CTS_ARGS)" \
   LIB_SS_FILES="$(LIB_SS) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_SS)" \
   LIB_FF_FILES="$(LIB_FF) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_FF)"
-route_run = /usr/bin/time -a -o $(1) -f "elapsed %e s, peak %M kB" \
-  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+route_run = /usr/bin/time -a -o $(2) -f "elapsed %e s, peak %M kB" \
+  $(OPENROAD) -no_init -no_splash -exit -threads $($(1)_ROUTE_THREADS)
 route_timing = flow/cts/setup.tcl flow/sdc/$(1).sdc $(LIB_SS) $(LIB_FF) $(call macro_libs,$(1)) \
   $($(1)_ROUTE_LIBS_SS) $($(1)_ROUTE_LIBS_FF)
 
@@ -30,53 +33,53 @@ route_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1)) $($(1)_LAYOUT_LEFS)
 
 define route_level
 # Clock tree and repair at SS and FF
-$(BUILD)/$(1)/5_cts.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER) $($(1)_CTS_ARGS)
+$(BUILD)/$(1)/5_cts.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER) $($(1)_CTS_ARGS)
 $(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $(wildcard flow/cts/$(1).tcl) $(call route_timing,$(1))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
 	@echo "$(1): clock tree"
 	@$(call route_env,$(1)) DATABASE=$(BUILD)/$(1)/4_place.odb RESULT=$$@ \
-	  $(call route_run,$(BUILD)/$(1)/5_cts.log) flow/cts/cts.tcl > $(BUILD)/$(1)/5_cts.log 2>&1 \
+	  $(call route_run,$(1),$(BUILD)/$(1)/5_cts.log) flow/cts/cts.tcl > $(BUILD)/$(1)/5_cts.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/5_cts.log; exit 1; }
 	@grep -E "^(repaired|elapsed)" $(BUILD)/$(1)/5_cts.log | sed 's/^/$(1): /'
 
 # Global route
-$(BUILD)/$(1)/6_groute.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
+$(BUILD)/$(1)/6_groute.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER)
 $(BUILD)/$(1)/6_groute.stamp: $(BUILD)/$(1)/5_cts.odb flow/route/global_route.tcl $(call route_timing,$(1))
 
 $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/6_groute.stamp
 	@echo "$(1): global route"
 	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/5_cts.odb RESULT=$$@ \
-	  $(call route_run,$(BUILD)/$(1)/6_groute.log) flow/route/global_route.tcl > $(BUILD)/$(1)/6_groute.log 2>&1 \
+	  $(call route_run,$(1),$(BUILD)/$(1)/6_groute.log) flow/route/global_route.tcl > $(BUILD)/$(1)/6_groute.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_groute.log; exit 1; }
 	@grep -E "^(repaired|elapsed)|GRT-0096|Total +[0-9]" $(BUILD)/$(1)/6_groute.log | tail -n 5 | sed 's/^/$(1): /'
 
 # Detailed route
-$(BUILD)/$(1)/6_route.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
+$(BUILD)/$(1)/6_route.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER)
 $(BUILD)/$(1)/6_route.stamp: $(BUILD)/$(1)/6_groute.odb flow/route/detail_route.tcl
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	@echo "$(1): detailed route"
 	@$(call route_env,$(1)) DATABASE=$(BUILD)/$(1)/6_groute.odb RESULT=$$@ \
-	  $(call route_run,$(BUILD)/$(1)/6_route.log) flow/route/detail_route.tcl > $(BUILD)/$(1)/6_route.log 2>&1 \
+	  $(call route_run,$(1),$(BUILD)/$(1)/6_route.log) flow/route/detail_route.tcl > $(BUILD)/$(1)/6_route.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1; }
 	@grep -E "^(elapsed)|DRT-0199|Total wire length|Total number of violations" $(BUILD)/$(1)/6_route.log | tail -n 4 | sed 's/^/$(1): /'
 
 # Timing ECO on the extracted routed database, incremental routes; a copy
 # where nothing misses
-$(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS) $($(1)_TOP_LAYER)
+$(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER)
 $(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl $(call route_timing,$(1)) \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
 	@echo "$(1): timing ECO"
 	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ \
-	  $(call route_run,$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
+	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
 	@grep -E "^(routed|eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
 
 # Filler, DEF and timing on extracted parasitics
-$(BUILD)/$(1)/6_final.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $(ROUTE_THREADS)
+$(BUILD)/$(1)/6_final.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS)
 $(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/6_eco.odb flow/route/final.tcl flow/route/port_net_names.tcl $(call route_timing,$(1)) \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -84,7 +87,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 	@echo "$(1): filler and extraction"
 	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco.odb RESULT=$$@ \
 	  DEF=$(BUILD)/$(1)/6_final.def SPEF=$(BUILD)/$(1)/6_final.spef NETLIST=$(BUILD)/$(1)/6_final.v \
-	  $(call route_run,$(BUILD)/$(1)/6_final.log) flow/route/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1 \
+	  $(call route_run,$(1),$(BUILD)/$(1)/6_final.log) flow/route/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_final.log; exit 1; }
 	@grep -E "^(extracted|elapsed)" $(BUILD)/$(1)/6_final.log | sed 's/^/$(1): /'
 
