@@ -1,12 +1,14 @@
 # Timing ECO on the routed database
 # The routed database is extracted and timed at SS and FF. Where setup or
-# hold misses the ECO margin, repair_timing sizes and buffers on the
+# hold is negative, repair_timing sizes and buffers on the
 # extracted parasitics, the changed cells are legalized with every other cell
 # held, the wires of each net whose pins changed or moved are destroyed, and
 # global and detailed routing run incrementally. With nothing to repair the
 # database is written unchanged.
 source flow/cts/setup.tcl
 set block [ord::get_db_block]
+# The stage repairs only what sign-off would fail: a negative slack. Repair
+# then aims 3 ps beyond zero.
 set margin_ps 3
 
 # Extracted parasitics of the routed database
@@ -21,7 +23,7 @@ report_stage routed
 
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-if {$setup >= $margin_ps && $hold >= $margin_ps} {
+if {$setup >= 0 && $hold >= 0} {
   puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps)" $setup $hold]
   write_db $::env(RESULT)
   exit 0
