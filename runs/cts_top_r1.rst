@@ -68,4 +68,21 @@ buffers that balance the macro tree and from the heavier port net; the
 latest late arrival is 552 ps, against the 595 ps budget. The remaining
 spread comes from registers in the west channel between the partitions (521
 to 546 ps late arrival) and the south end of the east strip (552 ps).
-The top's real tree is built on the views of the routed partition.
+Run e: early leaves padded
+--------------------------
+
+The hook then pads each leaf buffer whose registers arrive more than 20 ps
+before the mean of all core_clk registers with BUFx2 cells at its input, in
+two passes::
+
+    early leaves, pass 1: mean 381.5 ps, 20 leaves padded with 31 buffers
+    early leaves, pass 2: mean 383.4 ps, 6 leaves padded with 6 buffers
+    tree: core_clk ss insertion 433 to 504 ps, mean 457, spread 71 ps, 3749 registers
+    tree: core_clk ff insertion 273 to 362 ps, mean 300, spread 89 ps, 3749 registers
+
+A global route of run d's tree (no overflow; 13.5% of resources used)
+widened its spread from 93 to 117 ps at SS on the router's parasitics, the
+late tail being the south end of the east strip (``clean_tdata[1]`` to
+``[5]``) and registers in the west channel between the partitions; repair
+there closed setup at +11.5 ps and hold at +7.3 ps. The top's real tree is
+built on the views of the routed partition.
