@@ -1,34 +1,41 @@
-# Timing ECO on the routed database
-# The routed database is extracted and timed at SS and FF. Where setup or
-# hold is negative, repair_timing sizes and buffers on the
-# extracted parasitics, the changed cells are legalized with every other cell
-# held, the wires of each net whose pins changed or moved are destroyed, and
-# global and detailed routing run incrementally. With nothing to repair the
-# database is written unchanged.
+# Timing ECO on the routed database, in two sessions
+# ECO_STEP=check extracts the routed database and times it at SS and FF.
+# With no negative slack it copies the database unchanged and the stage ends.
+# Otherwise ECO_STEP=repair reads the routed database afresh with that
+# extraction, repair_timing sizes and buffers, the changed cells are
+# legalized with every other cell held, the wires of each net whose pins
+# changed or moved are destroyed, and global and detailed routing run
+# incrementally. No database is written after extract_parasitics in the same
+# session, since extraction drops the router's patches from the database that
+# the DEF and GDS are later written from.
 source flow/cts/setup.tcl
 set block [ord::get_db_block]
 # The stage repairs only what sign-off would fail: a negative slack. Repair
 # then aims 3 ps beyond zero.
 set margin_ps 3
+set spef $::env(REPORT_DIR)/6_eco_before.spef
 
-# Extracted parasitics of the routed database
-proc read_extraction {path} {
+if {$::env(ECO_STEP) eq "check"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $path
-  read_spef -corner ss $path
-  read_spef -corner ff $path
-}
-read_extraction $::env(REPORT_DIR)/6_eco_before.spef
-report_stage routed
-
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-if {$setup >= 0 && $hold >= 0} {
-  puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps)" $setup $hold]
-  write_db $::env(RESULT)
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  report_stage routed
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+  if {$setup >= 0 && $hold >= 0} {
+    puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps)" $setup $hold]
+    file copy -force $::env(DATABASE) $::env(RESULT)
+  } else {
+    puts [format "eco: repairing (setup %.1f ps, hold %.1f ps, margin %d ps)" $setup $hold $margin_ps]
+  }
   exit 0
 }
-puts [format "eco: repairing (setup %.1f ps, hold %.1f ps, margin %d ps)" $setup $hold $margin_ps]
+if {$::env(ECO_STEP) ne "repair"} {
+  error "ECO_STEP must be check or repair"
+}
+read_spef -corner ss $spef
+read_spef -corner ff $spef
 
 # Cells as they are before the repair
 set before [dict create]
@@ -96,8 +103,4 @@ detailed_route \
   -verbose 1
 check_antennas -report_file $::env(REPORT_DIR)/6_eco_antennas.rpt
 
-read_extraction $::env(REPORT_DIR)/6_eco_after.spef
-report_stage eco
-report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
-report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
 write_db $::env(RESULT)
