@@ -81,10 +81,23 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Clock pins of the top's own core_clk registers. The partitions and the
+# register files are left out: a partition's pin is not where its registers
+# are clocked, and the register files join the tree later.
+proc core_register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Clock pins of the core_clk registers, by strip ("" for the rest)
 proc core_clock_pins {} {
   set groups [dict create]
-  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+  foreach pin [core_register_clock_pins] {
     set name [[[sta::sta_to_db_pin $pin] getInst] getName]
     set group ""
     if {[dict exists $::strip_side $name]} {
@@ -156,11 +169,14 @@ proc pad_early_leaves {} {
   set serial 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
-    set pins [all_registers -rise_clock core_clk -clock_pins]
+    set pins [core_register_clock_pins]
     set target [mean_arrival $pins]
     set leaves [dict create]
     foreach pin $pins {
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "core_clk register pin [get_full_name $pin] is not driven by a clock buffer"
+      }
       dict lappend leaves [[$driver getInst] getName] $pin
     }
     set padded 0
