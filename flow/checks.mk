@@ -94,11 +94,13 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt)
 
 # The whole sign-off: signoff on both levels, partition first, then the
 # project's own checks. Run with -k so that every part reports.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 signoff-part: $(BUILD)/pimc_part/6_final.gds
-	$(SIGNOFF) run signoff/pimc_part.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/pimc_part.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: $(BUILD)/pimc_top/6_final.gds
-	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 own-checks: flat-timing check-floorplan slvt-share xcheck latency-histogram scan-shift-part scan-shift-top
 

@@ -80,6 +80,7 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
 	@[ -f $$@ ] || $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ ECO_STEP=repair \
 	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
+	@touch $$@
 	@grep -E "^(routed|eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
 
 # Filler, DEF and timing on extracted parasitics
