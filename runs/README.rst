@@ -21,8 +21,19 @@ place_top_r2        pimc_top  placement    +54.2       0         -     -        
 cts_part_r1         pimc_part clock tree   +19.7       0         +4.7  -         -     9,947
 route_part_r1       pimc_part routed       -1.6        -0.002    +0.3  0         0     9,967
 signoff_part_r1     pimc_part sign-off     -1.6        -0.002    -23.7 0         0     9,439
+place_part_r5       pimc_part placement    +30.2       0         -     -         -     9,542
+cts_part_r2         pimc_part clock tree   +17.7       0         +9.6  -         -     10,016
+route_part_r2       pimc_part routed       +2.1        0         +3.3  0         0     10,036
+signoff_part_r2     pimc_part sign-off     +2.1        0         +0.2  0         0     9,508
+cts_top_r1          pimc_top  clock tree   +15.8       0         +7.9  -         -     (trials)
+place_top_r3        pimc_top  placement    +60.4       0         -     -         -     83,436
+cts_top_r2          pimc_top  clock tree   +9.9        0         +9.6  -         -     84,112
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
-Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
+Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
+recorded together in ``route_part_r2.rst``; cts_top_r1 is a set of trials on
+a top placed without the partition's timing views (``cts_top_r1.rst``);
+place_top_r3 and cts_top_r2 use the views of route_part_r2 and are recorded
+in ``route_top_r1.rst``. Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
 counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and
 ``pimc_top_place.png`` are of runs place_part_r4 and place_top_r2.
