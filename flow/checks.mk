@@ -104,7 +104,12 @@ signoff-top: $(BUILD)/pimc_top/6_final.gds
 
 own-checks: flat-timing check-floorplan slvt-share xcheck latency-histogram scan-shift-part scan-shift-top
 
-signoff: signoff-part signoff-top own-checks
+# The top reads the partition's views, which must exist before its stages
+# are read (PART_LEF and PART_LIB are found when make starts), so the
+# partition is built in a make of its own first.
+signoff:
+	$(MAKE) final-part views-part
+	$(MAKE) -k signoff-part signoff-top own-checks
 
 .PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram flat-timing \
   signoff-part signoff-top own-checks signoff

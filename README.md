@@ -17,82 +17,97 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow
-through placement exist for both levels. The partition has also been taken
-through clock tree, routing (0 DRC markers) and GDS, and misses setup by 1.6
-ps there; the top has not been routed yet. The table gives each target against the latest measured figure and the
-run that gave it. Figures that rest on the SRAMs' typical-only views are
-estimates.
+The partition **pimc_part is signed off**: `signoff run signoff/pimc_part.toml`
+gave SIGNOFF PASS (27 checks, run signoff_part_r2, commit 98b22cf). The top,
+and so the design as a whole, is **not signed off**: it has been through
+placement, clock tree and global route with the partition's timing views
+and is in detailed routing; its sign-off run has not been made
+(`signoff/pending` has a row for each check that needs it). The table gives
+each target against the latest measured figure and the run that gave it.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 **RTL freeze** is declared at commit 0d9e3f4, the last commit that changes
 `rtl/`. The floorplan fixes the partition at a 168.912 x 112.320 um die (core
 0.972, 1.080 to 167.940, 111.240) and the top at 467.856 x 259.200 um (core
 0.972, 1.080 to 466.884, 258.120); doc/plan.rst (RTL freeze) has the table.
 An RTL change from here needs a reason from a report, a review finding or a
-failing test. Placement figures come from
-the flow at commit f0c8eb6, the routed partition from commit f66139a, and the
-bench, mutant and check figures from commit ecf0201, through the runs in
-`runs/` and `signoff run --only lock,design,bench,coverage,mutants`.
+failing test.
+
+The partition's figures come from one pass of the flow from a clean build
+folder at commits 4a2ae24 to 3f2303c (runs/route_part_r2.rst) and its
+sign-off run at commit 98b22cf; the top's from the same flow with the
+partition's views (runs/cts_top_r1.rst and runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 8.65 cycles per sample | 8.6466 | bench `+test=workload` |
-| latency, multiblock to east port | same in every run | 189 cycles in every run (spread 0) | bench, and `make latency-histogram`: 40 runs, seeds 1 to 20 at release indices 1 and 3, random lane phases, 81 ns skew (runs/checks.rst) |
+| throughput | at most 8.65 cycles per sample | 8.6466 | signoff_part_r2 (bench `+test=workload`) |
+| latency, multiblock to east port | same in every run | 189 cycles in every run (spread 0) | bench, and `make latency-histogram` (runs/checks.rst) |
 | all branches leave together | same cycle | checked on every sample | bench, every run |
-| core_clk, partition placed | WNS no worse than -47 ps (trial) | +37.2 ps at SS, ideal clocks | runs/place_part_r4.rst |
-| core_clk, top placed | WNS no worse than -47 ps (trial) | +54.2 ps at SS, ideal clocks | runs/place_top_r2.rst |
-| partition starting utilization | 53% | 53% by construction, 51.7% placed | floorplan check |
+| partition timing, routed | setup and hold met at every corner and mode | setup +2.1 ps (func, SS), hold +0.2 ps (shift, FF) | signoff_part_r2 |
+| partition static IR drop | at most 1.0% | 0.94% at 30.1 mW (estimate: register files typical only) | signoff_part_r2 |
+| partition core_clk | insertion 250 ps planned, skew 100 ps | 220 ps at SS, skew 27.8 ps | signoff_part_r2 |
+| partition lane clocks | 595 ps, skew 100 ps | 171 and 156 ps at SS, skew 11 ps | route_part_r2 |
+| partition DRC and LVS | clean | 0 violations; every pin and port on its net | signoff_part_r2 |
+| top core_clk skew across the block | 100 ps | own registers 212 to 533 ps at SS after the tree (estimated wires); flat figure not yet measured | cts_top_r2 |
+| top timing after global route | - | setup +0.6 ps, hold +10.0 ps (estimated from global routes) | route_top_r1 |
+| top static IR drop | at most 2.0% | not measured | - |
+| Gray buses | 200 ps spread, 941 ps each bit | `make flat-timing` written, not yet run on a routed top | - |
+| partition starting utilization | 53% | 53% by construction, 52% placed, 54.6% routed | floorplan check, signoff_part_r2 |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | keep-out 70 x 40 um | no cells, no routing | 0 cells, blockages on every layer | floorplan check |
-| SLVT share | at most 25% | 0% at both levels | `make slvt-share` on the placed databases (runs/checks.rst) |
-| cells, partition | about 27,000 (estimate) | 65,767 synthesized | runs/synthesis.rst |
+| SLVT share | at most 25% | 0% (no SLVT cell is used) | `make slvt-share` |
+| cells, partition | about 27,000 (estimate) | 65,767 synthesized, 66,459 placed | runs/synthesis.rst, signoff_part_r2 |
 | cells, top's own logic | about 18,000 (estimate) | 35,550 synthesized | runs/synthesis.rst |
-| placed cells in all | about 126,000 (estimate) | about 299,000 before repair | runs/synthesis.rst |
-| scan chains | every chain shifts | 4 partition and 5 top chains pass | `make scan-shift-part scan-shift-top` (runs/checks.rst) |
-| control outputs after reset | never unknown | no X or Z | `make xcheck`, four-state Icarus (runs/checks.rst) |
-| coverage | 90% of lines and branches | top 99.4% and 98.3%, partition 99.8% and 98.6% | `signoff run --only coverage`, in CI |
-| core_clk skew and insertion | 100 ps, 595 ps (250 ps planned in a partition) | partition only, routed and extracted: 207 to 230 ps, 23 ps spread (estimate: the SRAM clock pins rest on typical views) | runs/route_part_r1.rst |
-| lane clock skew and insertion | 100 ps, 595 ps | partition only, routed: 150 to 175 ps, 10 ps spread per clock | runs/route_part_r1.rst |
-| partition after routing | setup and hold met | setup -1.6 ps at SS, hold +0.3 ps at FF, shift hold -24 ps from scan_in[0] | runs/route_part_r1.rst |
-| Gray buses | 200 ps spread, 941 ps each bit | bounded in the constraints, not measured | - |
-| static IR drop | 1.0% partition, 2.0% top | partition 1.30% at 30.1 mW (estimate, SRAM typical views); top not measured | runs/signoff_part_r1.rst |
+| scan chains | every chain shifts | partition chains 0 to 3 on the routed database | `make scan-shift-part` (runs/checks.rst) |
+| control outputs after reset | never unknown | no X or Z | `make xcheck` (runs/checks.rst) |
+| coverage | 90% of lines and branches | top 99.4% and 98.3%, partition 99.8% and 98.6% | in CI; partition figure from signoff_part_r2 |
 
 ## Closed
 
-- RTL of both levels, hand-written and pipelined for 941 ps, with the
-  specification, the review table and a bit-exact Python reference model
-  that writes the testbench's vectors.
+- RTL of both levels, frozen at 0d9e3f4, with the specification, the review
+  table and a bit-exact Python reference model that writes the testbench's
+  vectors.
 - The self-checking chip testbench: twelve runs pass on both levels'
   configurations, and the mutant bars pass at both levels (top 27 of 30 and
   15 of 20 in control logic, partition 28 of 30 and 16 of 20).
-- Placement of both levels at the 941 ps clock with timing met at SS
-  (ideal clocks), scan flops swapped in and chains stitched by domain, and the
-  floorplan, keep-out, pin-side, macro and chain checks passing.
-- CI (`.ci/run`, about 15 minutes) and early sign-off of both levels.
+- The partition, hardened: placed with port buffers, clock trees, routed
+  with no marker, GDS, views at SS, TT and FF (one session a corner), and
+  SIGNOFF PASS in both modes at every corner (runs/signoff_part_r2.rst).
+- CI (`.ci/run`, about 15 to 20 minutes) with coverage held to 90% at both
+  levels, and early sign-off of both levels.
 
 ## Open items
 
-- The top's clock tree, routing and GDS, and every check that needs them
-  (`signoff/pending` has a row for each). The routed partition still needs an
-  ECO round for its -1.6 ps setup and -24 ps shift-hold misses and buffers on
-  203 ports, and its static drop is 1.30% against 1.0%. Its first whole
-  signoff run passes DRC, LVS, equivalence, gate-level simulation, routing,
-  clocks and the rest (runs/signoff_part_r1.rst).
+- The top's detailed route, GDS and sign-off run, and every check that needs
+  them (`signoff/pending`). The top's clock tree puts the edge-strip port
+  registers on trees of their own and pads early leaves
+  (`flow/cts/pimc_top.tcl`, runs/cts_top_r1.rst); the tree builder leaves
+  one strip root unconnected, which the hook joins to the port's net.
+- Flat timing, the Gray-bus report and the block-wide clock report
+  (`make flat-timing`) need the routed top.
 - The cell counts are 2.4 times (partition) and 2.0 times (top) the
-  specification's estimates. The RLS engine's full-rate rotation unit and the
-  basis generator's products dominate; `runs/synthesis.rst` gives the
-  figures. TAPS (6 to 8) does not move the count, so it stays at 8.
+  specification's estimates (`signoff/pending`, row cells_estimate). The RLS
+  engine's full-rate rotation unit and the basis generator's products
+  dominate; `runs/synthesis.rst` gives the figures. TAPS (6 to 8) does not
+  move the count, so it stays at 8.
+- The ECO stage's repair branch (incremental global and detailed route) has
+  not completed on a routed database: its first try, in a session that had
+  extracted the database, had 840,564 markers half way and was stopped. Both
+  routed levels so far needed no repair, and the stage copied the database.
+- Detailed routing of the partition took 105 minutes, twice the first pass;
+  global route puts most wire on M2 (54% of its resources, 1.7% of M5).
+- Placement stages are stamped with `THREADS`: the results here were built
+  with `THREADS=8`, and another value rebuilds from global placement.
 - The testbench's twelve runs take 21 to 31 s together (budget 40 s); on a
   heavily loaded machine they can come near the budget.
 - Mutants: the chip testbench catches 27 of 30 mutants over all modules and
-  15 of 20 in control logic at the top. The survivors that the bench cannot
-  reach are listed in `tb/README.rst` with the reason.
-- Flat timing across the hierarchy and the Gray-bus report are not written
-  yet. The four-state run never reaches a running branch (the lanes do not
-  lock in it), and the written top netlist names the net behind `scan_out[20]`
-  like the port, which the scan check works around (runs/checks.rst).
+  15 of 20 in control logic at the top. The survivors are listed in
+  `tb/README.rst` with the reason.
+- The four-state run never reaches a running branch (the lanes do not lock
+  in it).
 - `duplicates` lists the Booth product trees of the tap filter and the basis
-  generator as near copies; they were left as two modules.
+  generator, and the four partition instances of the top, as near copies;
+  they were left as they are at RTL freeze.
 
 ## Tools
 
@@ -113,10 +128,21 @@ netlist, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 partition flow through global placement with its constraint, macro, supply,
 floorplan and scan checks, and `signoff run --early` on both levels.
 
-Other targets: `make synth-part`, `make place-part`, `make views-part`,
-`make place-top`, `make check-floorplan`, the partition's `make cts-part
-groute-part route-part final-part` (clock tree to GDS), and the checks
-`make scan-shift-part scan-shift-top xcheck slvt-share latency-histogram`.
-There is no `make signoff` yet. `build/` holds every result and can
-be deleted; each stage reruns when the content of its inputs changes. Test
+The whole sign-off is
+
+    make -k signoff THREADS=8
+
+which builds both levels from synthesis to GDS (partition first; the top
+reads its views and GDS), runs `signoff run` on each level and then the
+project's own checks: `make flat-timing` (both routed netlists in sta, each
+copy with the partition's SPEF, func and shift at SS and FF: slack,
+block-wide clock insertion and skew, and the 16 Gray-pointer buses),
+`check-floorplan`, `slvt-share`, `xcheck`, `latency-histogram` and
+`scan-shift-part scan-shift-top`. On 15 cores the partition takes about
+three hours to GDS, most of it in detailed routing.
+
+Stage targets: `synth-part`, `place-part`, `cts-part`, `groute-part`,
+`route-part`, `eco-part`, `final-part` (GDS), `views-part`, and the same
+with `-top`. `build/` holds every result and can be deleted; each stage
+reruns when the content of its inputs changes. Test
 vectors are generated by `python3 model/gen_cases.py` into `tests/cases/`.
