@@ -1,11 +1,28 @@
 Project checks
 ==============
 
-Four checks that sign-off does not make are run by make from
-``flow/checks.mk`` and write under ``build/checks/``. The scan and SLVT
-checks read the placed databases of runs place_part_r4 and place_top_r2.
-The four-state run and the latency spread read the RTL as committed with
-this record. Each check was also fed a bad input once, to see it fail.
+The checks that sign-off does not make are run by make from
+``flow/checks.mk`` and write under ``build/checks/``; ``make signoff`` runs
+them all after the two sign-off runs. Each check was also fed a bad input
+once, to see it fail.
+
+Latest results, from the routed partition of route_part_r2 and the RTL of
+commit 0d9e3f4 (flow of commit a5e5c9b):
+
+================== ============================== ======================================== ==========
+target             input                          result                                   time
+================== ============================== ======================================== ==========
+scan-shift-part    pimc_part 6_final.odb          chains 0 to 3 shift, 4 of 4              about 2 min
+check-floorplan    pimc_part 4_place.odb          17 passed, 0 failed                      1 min
+xcheck             pimc_top RTL                   no unknown control output                about 1 min
+latency-histogram  chip bench, 20 seeds, 2 cases  189 cycles in 40 of 40 runs              4 min
+scan-shift-top     pimc_top 6_final.odb           not yet run (top in routing)             -
+slvt-share         both 6_final.odb               not yet run (top in routing)             -
+flat-timing        both routed levels             not yet run (top in routing)             -
+================== ============================== ======================================== ==========
+
+Earlier results, on the placed databases of runs place_part_r4 and
+place_top_r2 (scan and SLVT) and the same RTL:
 
 ================== ============================== ======================================== ==========
 target             input                          result                                   time
