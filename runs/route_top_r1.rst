@@ -49,7 +49,34 @@ repair (415 hold buffers) closed both::
     repaired: ff hold worst 10.0 ps tns 0.0 ps
     repaired: core_clk ss insertion 190 to 566 ps, mean 485, spread 377 ps, 3753 registers
 
-The top's own core_clk registers then reach 485 ps on average at SS and the
-partitions' pins 190 ps, so the partitions' registers sit near 380 to 405
-ps: about 80 to 100 ps before the top's. Whether the block stays within the
-100 ps skew budget is for the flat report on the routed top.
+In the stage report, the top's own core_clk registers reach 485 ps on
+average at SS and the partitions' pins 190 ps; with the view's 177 to 215 ps
+inside, the partitions' registers would come about 100 ps before the top's.
+The stage report measures registers and pins differently, though: the
+clock-tree hook, which reads arrivals the way ``make flat-timing`` does, had
+the four partitions' registers at 383 to 408 ps against 396 ps for the
+top's own right after the tree (a trial of a partition-balancing step in the
+hook, not kept, found nothing to add). The flat report settles it.
+
+Detailed route
+--------------
+
+0 violations after five iterations (12,484, 1,387, 825, 14, 0), 59 minutes
+on 12 threads, 18.8 GB; 478,095 um of wire (M2 137,854, M3 148,603, M4
+109,524, M5 45,315, M6 32,383, M7 4,413 um) and 443,020 vias.
+
+Timing ECO
+----------
+
+Extracted, the routed top missed both::
+
+    routed: ss setup worst -17.1 ps tns -599.2 ps
+    routed: ff hold worst -24.8 ps tns -108.8 ps
+    eco: repairing (setup -17.1 ps, hold -24.8 ps, margin 3 ps)
+
+The repair session read the routed database afresh with that extraction.
+One resize closed setup (+9.6 ps on the estimate) and three hold buffers
+closed hold (+3.0 ps; the worst endpoint was ``u_part1/scan_in[0]``); 149
+nets lost their wires. The incremental detailed route then ran the whole
+top again (four iterations: 461, 58, 56, 0 markers) in 50 minutes and ended
+with no violation.
