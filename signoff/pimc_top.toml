@@ -36,3 +36,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after placement; the RTL ties the top's own scan_out low"
+
+# Clock-domain crossings of the top
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_cross.ack", "u_ring.u_cross.request"]
+reason = "four-phase handshake between ring_clk and core_clk: the request and the acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cross.held_address", "u_ring.u_cross.held_data", "u_ring.u_cross.held_node"]
+reason = "register word held on the ring side from before the request rises until the synchronized acknowledge; the core side takes it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cross.status_held"]
+to = ["u_ring.u_cross.ring_status"]
+reason = "status held on the core side while the acknowledge is high; the ring side takes it when it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_ring_reset.stage1", "u_ring.u_ring_reset.stage2", "u_ring.u_ring_reset_core.stage1", "u_ring.u_ring_reset_core.stage2"]
+reason = "ring reset, asserted asynchronously, released by a synchronizer in the ring domain and one in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring.u_core_reset_ring.stage1", "u_ring.u_core_reset_ring.stage2"]
+reason = "core reset, asserted asynchronously, released by a synchronizer in the core domain and one in the ring domain"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+to = ["u_part*.lane_rst_n*"]
+reason = "lane resets go straight to the partitions' pins; inside, each reaches only reset synchronizers of its lane and the core domain, as the partition's own crossings check shows (signoff_part_r2)"
+
+[[crossing]]
+scheme = "other"
+from = ["part_reset_pipe[2][1]"]
+to = ["u_part*.core_rst_n"]
+reason = "the synchronized core reset, pipelined per partition in core_clk; inside a partition it is also released into each lane domain through the buffers' lane-reset synchronizers, as the partition's own crossings check shows (signoff_part_r2)"

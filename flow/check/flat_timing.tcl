@@ -46,14 +46,15 @@ read_verilog $::env(TOP_NETLIST)
 link_design pimc_top
 
 set copies {}
-foreach cell [get_cells *] {
-  if {[get_property [get_lib_cells -of_objects $cell] name] eq "pimc_part"} {
-    error "partition [get_full_name $cell] linked as a library cell, not as the netlist"
-  }
-}
 foreach copy {u_part0 u_part1 u_part2 u_part3} {
   if {[llength [get_cells -quiet $copy]] != 1} {
     fail "copy $copy not found in the top netlist"
+    continue
+  }
+  # A copy linked from the netlist has cells inside it; one linked as a
+  # library cell has none.
+  if {[llength [get_cells -quiet $copy/*]] == 0} {
+    fail "copy $copy has no cells: linked as a library cell, not from the partition's netlist"
     continue
   }
   lappend copies $copy
