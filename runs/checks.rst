@@ -6,8 +6,8 @@ The checks that sign-off does not make are run by make from
 them all after the two sign-off runs. Each check was also fed a bad input
 once, to see it fail.
 
-Latest results, from the routed partition of route_part_r2 and the RTL of
-commit 0d9e3f4 (flow of commit a5e5c9b):
+Latest results, from the routed partition of route_part_r2, the routed top
+of route_top_r1 and the RTL of commit 0d9e3f4:
 
 ================== ============================== ======================================== ==========
 target             input                          result                                   time
@@ -16,9 +16,12 @@ scan-shift-part    pimc_part 6_final.odb          chains 0 to 3 shift, 4 of 4   
 check-floorplan    pimc_part 4_place.odb          17 passed, 0 failed                      1 min
 xcheck             pimc_top RTL                   no unknown control output                about 1 min
 latency-histogram  chip bench, 20 seeds, 2 cases  189 cycles in 40 of 40 runs              4 min
-scan-shift-top     pimc_top 6_final.odb           not yet run (top in routing)             -
-slvt-share         both 6_final.odb               not yet run (top in routing)             -
-flat-timing        both routed levels             not yet run (top in routing)             -
+scan-shift-top     pimc_top 6_final.odb           chains 16 to 20 shift, 5 of 5            about 2 min
+check-floorplan    pimc_top 4_place.odb           40 passed, 0 failed                      1 min
+slvt-share         both 6_final.odb               0% SLVT at both levels                   1 min
+flat-timing        both routed levels             FAIL: setup -22.4 ps (func SS), hold     about 12 min
+                                                  -7.4 ps (func FF), -5.7 ps (shift FF);   a session
+                                                  clock and Gray sections not reported
 ================== ============================== ======================================== ==========
 
 Earlier results, on the placed databases of runs place_part_r4 and
@@ -213,3 +216,43 @@ Not checked
 * The four-state run does not reach a released branch, and it sees an
   unreset register only where that register keeps its own state.
 * None of the five targets is part of ``make ci``.
+
+Flat timing
+-----------
+
+``flow/check/flat_timing.tcl`` links both routed netlists (``6_final.v`` of
+each level, written by the final stage), reads the top's SPEF at the top
+and the partition's into each of ``u_part0`` to ``u_part3``, and sources the
+top's SDC in the session's mode, with the clocks propagated. It judges the
+worst setup and hold slack; in func mode it also reports every clock's
+insertion at each register, flat, against 595 ps and a 100 ps skew, and the
+16 Gray-pointer buses against 941 ps a bit and a 200 ps spread. Any miss,
+an unread file or a loaded net without parasitics prints FAIL and exits 1.
+
+First runs on the routed top (four sessions, two at a time)::
+
+    slack func SS setup worst -22.4 ps tns -971.3 ps
+    slack func SS hold worst -5.8 ps tns -5.8 ps
+    slack func FF setup worst 229.0 ps tns 0.0 ps
+    slack func FF hold worst -7.4 ps tns -182.8 ps
+    slack shift SS setup worst 71.6 ps tns 0.0 ps
+    slack shift SS hold worst -4.0 ps tns -4.0 ps
+    slack shift FF setup worst 358.7 ps tns 0.0 ps
+    slack shift FF hold worst -5.7 ps tns -139.8 ps
+
+The setup miss runs from the top's ``part_reset_pipe[2][1]`` (clocked at
+447.5 ps) into ``u_part0/u_rls/weight_im_complement[94]`` and its
+neighbours, clocked about 115 ps earlier inside the partition: the
+block-wide skew that the partition's 200 ps input budget does not cover.
+Neither level's own sign-off sees it.
+
+Bad input, seen to fail: the first func sessions counted the tree builder's
+dummy loads and unused outputs (742 drivers with no load) as nets without
+parasitics and failed on them (``FAIL 742 nets without parasitics``); a
+first version also stopped on a copy check that could not read a
+hierarchical instance. Both were fixed; the shift sessions ran with the
+fixes. The func sessions' clock and Gray sections did not report: the
+script was edited while they ran and sta stopped there (``incomplete
+command at end of file``). They were started again and had not finished
+when this was written, so the block-wide clock and Gray-bus figures are
+still open.

@@ -79,19 +79,36 @@ say "flat timing: pimc_top with [llength $copies] partition copies, mode $mode, 
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set unannotated 0
+# A driver with no load (the tree builder's dummy loads, unused outputs)
+# has no net to annotate and is left out.
+set unannotated {}
+set unloaded 0
 foreach line [split $annotation "\n"] {
-  if {[regexp {^Found\s+(\d+)\s+(partially )?unannotated drivers} $line -> count]} {
-    incr unannotated $count
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
   }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    fail "unannotated driver $name not found"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+    incr unloaded
+    continue
+  }
+  lappend unannotated $name
 }
 if {![regexp {Found\s+\d+\s+unannotated drivers} $annotation]} {
   fail "parasitic annotation report not understood"
-} elseif {$unannotated > 0} {
-  fail "$unannotated nets without parasitics"
-  say $annotation
+} elseif {[llength $unannotated] > 0} {
+  fail "[llength $unannotated] loaded nets without parasitics: [lrange $unannotated 0 9]"
 } else {
-  say "parasitics: every driven net annotated"
+  say "parasitics: every loaded net annotated ($unloaded drivers without a load left out)"
 }
 
 # Slack

@@ -1,0 +1,62 @@
+Top sign-off, run 1 (first whole run, incomplete record)
+========================================================
+
+``make signoff-top THREADS=8 SIGNOFF_ARGS=--record`` on the routed top of
+route_top_r1 (``build/pimc_top/6_final.odb`` and ``6_final.gds``, with the
+partition of signoff_part_r2 inside), commit 2b40ac1 for the flow. The run
+was started with no pending row for the top, so that every check shows its
+own result. This record was written while the run was still in its last
+checks (DRC, routing, clocks, the constraint checks, rtl and levels had not
+reported); ``signoff/pending`` says so for each of those.
+
+Results so far
+--------------
+
+Passed: lock, design, size, structure, equiv, bench, coverage, placement,
+gatesim, power, grid, parasitics, corners, macros, mutants. Not applicable:
+rebuilt, frozen, antenna (the kit has no antenna rules).
+
+Failed, each now a row in ``signoff/pending``::
+
+    FAIL  crossings    1 of 2 items passed
+        fail unlisted/func: 7502 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_core_reset.stage2 (core_clk), ...
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 24 pins over; worst u_ring/_5095_/A 0.4512 ns (at most 0.32), u_ring/_5094_/B 0.4253 ns (at most 0.32)
+        fail slew/func/TT: 6 pins over; worst clkbuf_0_core_clk_strip_east/A 0.3806 ns (at most 0.32), u_ring/_5095_/A 0.3643 ns (at most 0.32)
+    FAIL  slack        40 of 42 items passed
+        fail hold/func/FF: -0.005658 ns (at least 0), u_tx_input/g_stream[2].entry_complement[3][16]$_DFFE_PP_/QN to u_tx_input/g_stream[2].sample_complement[16]$_SDFFCE_PP1P_/D; 56 of 11992 endpoints miss, by 0.1399 ns in all
+    FAIL  lvs          1 of 3 items passed
+        fail gds/cells: 4 cells differ between the GDS and the database: u_part2 (pimc_part) is not at its place in the GDS, u_part3 (pimc_part) is not at its place in the GDS, only the GDS has a pimc_part at 288.984 10.800 um, only the GDS has a pimc_part at 288.984 133.920 um
+
+The static drop on VDD, from the run's ``ir`` folder before the check
+reported: 3.13% (21.9 mV) against 2.0%, worst at the supply pins of the
+central delay-line register files ``u_delay_lines/u_line5`` and ``u_line4``
+(estimate: their power rests on a typical-only view).
+
+Diagnosis and next steps
+------------------------
+
+- crossings: the top had no ``[[crossing]]`` entries. They were written from
+  the run's drafts with their reasons (ring handshake synchronizers, the held
+  register word and status, the core and ring resets, and the lane and core
+  resets passed on to the partitions), and have not been run yet.
+- electrical: the east strip's root feeds its tree over a long wire, and the
+  delay buffers that the clock hook puts at that root are BUFx4 cells
+  (``flow/cts/pimc_top.tcl``). The ring's ``_5094_``/``_5095_`` inputs are
+  on a long net too. A stronger delay cell or the chain placed at the strip,
+  and repair_design after the hook, are the next changes.
+- slack: the timing ECO closed hold on its own estimate (+3.0 ps), and the
+  extraction after it found -5.7 ps on 56 endpoints of ``u_tx_input``. A
+  second ECO round with a hold margin is next.
+- lvs: the GDS streamed from the DEF places the two mirrored copies
+  differently from the database. The partition's GDS cell and its LEF must
+  share an origin and outline for a mirrored placement to land on the same
+  place; the stream script does not check that yet.
+- ir: the top's M8/M9 mesh and its M7 straps over the central register-file
+  bank need more metal or more feed points there.
+
+Flat timing (``make flat-timing``, runs/checks.rst) adds what neither level
+sees alone: the synchronous core reset from the top's ``part_reset_pipe``
+registers into the partitions misses setup by 22.4 ps at SS, because the
+top's registers are clocked later than the partitions' (447 ps at the
+launching register against about 332 ps at the partition's capturing one).
