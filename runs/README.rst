@@ -28,6 +28,8 @@ signoff_part_r2     pimc_part sign-off     +2.1        0         +0.2  0        
 cts_top_r1          pimc_top  clock tree   +15.8       0         +7.9  -         -     (trials)
 place_top_r3        pimc_top  placement    +60.4       0         -     -         -     83,436
 cts_top_r2          pimc_top  clock tree   +9.9        0         +9.6  -         -     84,112
+route_top_r1        pimc_top  routed       +2.6        0         -5.7  0         0     -
+signoff_top_r1      pimc_top  sign-off     (see rec.)  -         -5.7  0         -     -
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,

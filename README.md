@@ -19,12 +19,17 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The partition **pimc_part is signed off**: `signoff run signoff/pimc_part.toml`
 gave SIGNOFF PASS (27 checks, run signoff_part_r2, commit 98b22cf). The top,
-and so the design as a whole, is **not signed off**: it has been through
-placement, clock tree and global route with the partition's timing views
-and is in detailed routing; its sign-off run has not been made
-(`signoff/pending` has a row for each check that needs it). The table gives
-each target against the latest measured figure and the run that gave it.
-Figures that rest on the SRAMs' typical-only views are estimates.
+and so the design as a whole, is **not signed off**. It has been placed on
+the partition's views, given its clock trees, routed with no violation,
+repaired by one timing ECO and streamed to GDS (runs/route_top_r1.rst). Its
+first whole sign-off run (runs/signoff_top_r1.rst) fails crossings (entries
+added since, not yet run), electrical (clock-root slew), slack (hold -5.7 ps
+at FF), LVS (mirrored partitions placed differently in the GDS) and IR
+(3.13% against 2.0%); `signoff/pending` has each with its figure and cause.
+Flat timing across both levels misses setup by 22.4 ps (runs/checks.rst).
+The table gives each target against the latest measured figure and the run
+that gave it. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 **RTL freeze** is declared at commit 0d9e3f4, the last commit that changes
 `rtl/`. The floorplan fixes the partition at a 168.912 x 112.320 um die (core
@@ -48,17 +53,19 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
 | partition core_clk | insertion 250 ps planned, skew 100 ps | 220 ps at SS, skew 27.8 ps | signoff_part_r2 |
 | partition lane clocks | 595 ps, skew 100 ps | 171 and 156 ps at SS, skew 11 ps | route_part_r2 |
 | partition DRC and LVS | clean | 0 violations; every pin and port on its net | signoff_part_r2 |
-| top core_clk skew across the block | 100 ps | own registers 212 to 533 ps at SS after the tree (estimated wires); flat figure not yet measured | cts_top_r2 |
-| top timing after global route | - | setup +0.6 ps, hold +10.0 ps (estimated from global routes) | route_top_r1 |
-| top static IR drop | at most 2.0% | not measured | - |
-| Gray buses | 200 ps spread, 941 ps each bit | `make flat-timing` written, not yet run on a routed top | - |
+| top timing, routed and extracted | setup and hold met | setup +2.6 ps (SS), hold -5.7 ps (FF, 56 endpoints in u_tx_input) | route_top_r1, signoff_top_r1 |
+| flat timing across both levels | setup and hold met | setup -22.4 ps (func SS, top reset pipe into the partitions), hold -7.4 ps (func FF), -5.7 ps (shift FF) | `make flat-timing` (runs/checks.rst) |
+| core_clk skew and insertion across the block | 100 ps, 595 ps | not reported yet: the flat clock section has not completed; the flat setup miss shows the top's registers about 115 ps after the partitions' | runs/checks.rst |
+| top static IR drop | at most 2.0% | 3.13% on VDD (estimate: register files typical only) | signoff_top_r1 |
+| Gray buses | 200 ps spread, 941 ps each bit | not reported yet (flat func sessions) | - |
+| top DRC and LVS | clean | router 0 violations; LVS fails on the mirrored partitions' placement in the GDS | signoff_top_r1 |
 | partition starting utilization | 53% | 53% by construction, 52% placed, 54.6% routed | floorplan check, signoff_part_r2 |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | keep-out 70 x 40 um | no cells, no routing | 0 cells, blockages on every layer | floorplan check |
-| SLVT share | at most 25% | 0% (no SLVT cell is used) | `make slvt-share` |
+| SLVT share | at most 25% | 0% at both levels, routed | `make slvt-share` (runs/checks.rst) |
 | cells, partition | about 27,000 (estimate) | 65,767 synthesized, 66,459 placed | runs/synthesis.rst, signoff_part_r2 |
 | cells, top's own logic | about 18,000 (estimate) | 35,550 synthesized | runs/synthesis.rst |
-| scan chains | every chain shifts | partition chains 0 to 3 on the routed database | `make scan-shift-part` (runs/checks.rst) |
+| scan chains | every chain shifts | partition chains 0 to 3 and top chains 16 to 20, on the routed databases | `make scan-shift-part scan-shift-top` (runs/checks.rst) |
 | control outputs after reset | never unknown | no X or Z | `make xcheck` (runs/checks.rst) |
 | coverage | 90% of lines and branches | top 99.4% and 98.3%, partition 99.8% and 98.6% | in CI; partition figure from signoff_part_r2 |
 
@@ -78,22 +85,29 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
 
 ## Open items
 
-- The top's detailed route, GDS and sign-off run, and every check that needs
-  them (`signoff/pending`). The top's clock tree puts the edge-strip port
-  registers on trees of their own and pads early leaves
-  (`flow/cts/pimc_top.tcl`, runs/cts_top_r1.rst); the tree builder leaves
-  one strip root unconnected, which the hook joins to the port's net.
-- Flat timing, the Gray-bus report and the block-wide clock report
-  (`make flat-timing`) need the routed top.
+- The top's sign-off: crossings (entries added, to be run), electrical
+  (slew at the east strip's clock root and two ring pins), slack (hold -5.7
+  ps at FF), LVS (the mirrored partitions in the GDS) and IR (3.13%); the
+  run's last checks (DRC, routing, clocks, constraints, rtl, levels) had not
+  reported when this was written. Each is a row in `signoff/pending`.
+- Block-wide clock skew: flat timing shows the top's core_clk registers
+  about 115 ps after the partitions' (setup -22.4 ps on the partition reset
+  path). The top's tree needs the partitions' pins later or its own
+  registers earlier; the flat clock and Gray-bus sections have not reported.
+- The top's clock tree puts the edge-strip port registers on trees of their
+  own and pads early leaves (`flow/cts/pimc_top.tcl`, runs/cts_top_r1.rst);
+  the tree builder leaves one strip root unconnected, which the hook joins
+  to the port's net.
 - The cell counts are 2.4 times (partition) and 2.0 times (top) the
   specification's estimates (`signoff/pending`, row cells_estimate). The RLS
   engine's full-rate rotation unit and the basis generator's products
   dominate; `runs/synthesis.rst` gives the figures. TAPS (6 to 8) does not
   move the count, so it stays at 8.
-- The ECO stage's repair branch (incremental global and detailed route) has
-  not completed on a routed database: its first try, in a session that had
-  extracted the database, had 840,564 markers half way and was stopped. Both
-  routed levels so far needed no repair, and the stage copied the database.
+- The ECO stage's repair branch ran once on the top (one resize, three hold
+  buffers, 149 nets rerouted, 0 violations after 50 minutes), but the
+  extraction after it still found hold -5.7 ps; its first try on the
+  partition, in a session that had extracted the database, had 840,564
+  markers half way and was stopped.
 - Detailed routing of the partition took 105 minutes, twice the first pass;
   global route puts most wire on M2 (54% of its resources, 1.7% of M5).
 - Placement stages are stamped with `THREADS`: the results here were built
