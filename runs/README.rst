@@ -38,4 +38,7 @@ a top placed without the partition's timing views (``cts_top_r1.rst``);
 place_top_r3 and cts_top_r2 use the views of route_part_r2 and are recorded
 in ``route_top_r1.rst``. Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
 counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and
-``pimc_top_place.png`` are of runs place_part_r4 and place_top_r2.
+``pimc_top_place.png`` are of runs place_part_r4 and place_top_r2;
+``pimc_part_final.png`` and ``pimc_top_final.png`` are the routed databases
+of route_part_r2 and route_top_r1 (cells, buffers in orange, macros in green,
+the keep-out in red; wires are not drawn).

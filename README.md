@@ -10,7 +10,9 @@ partition keeps its weights up to date. The block is one hardened partition
 (`pimc_part`, two branches) placed four times under a top level
 (`pimc_top`).
 
-![placed partition](runs/pimc_part_place.png)
+![routed partition](runs/pimc_part_final.png)
+
+![routed top](runs/pimc_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
