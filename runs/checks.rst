@@ -20,8 +20,9 @@ scan-shift-top     pimc_top 6_final.odb           chains 16 to 20 shift, 5 of 5 
 check-floorplan    pimc_top 4_place.odb           40 passed, 0 failed                      1 min
 slvt-share         both 6_final.odb               0% SLVT at both levels                   1 min
 flat-timing        both routed levels             FAIL: setup -22.4 ps (func SS), hold     about 12 min
-                                                  -7.4 ps (func FF), -5.7 ps (shift FF);   a session
-                                                  clock and Gray sections not reported
+                                                  -7.4 ps (func FF), -5.7 ps (shift FF),   a session
+                                                  core_clk skew 161.7 ps (SS); lane
+                                                  clocks pass; Gray buses not reported
 ================== ============================== ======================================== ==========
 
 Earlier results, on the placed databases of runs place_part_r4 and
@@ -251,8 +252,18 @@ dummy loads and unused outputs (742 drivers with no load) as nets without
 parasitics and failed on them (``FAIL 742 nets without parasitics``); a
 first version also stopped on a copy check that could not read a
 hierarchical instance. Both were fixed; the shift sessions ran with the
-fixes. The func sessions' clock and Gray sections did not report: the
-script was edited while they ran and sta stopped there (``incomplete
-command at end of file``). They were started again and had not finished
-when this was written, so the block-wide clock and Gray-bus figures are
-still open.
+fixes. The func sessions' clock and Gray sections did not report the first
+time: the script was edited while they ran and sta stopped there
+(``incomplete command at end of file``). Run again, the clock section gave::
+
+    clock core_clk SS registers 26561 insertion 352.9 to 514.6 ps latest 552.1 ps (u_tx_input/g_stream[2].entry_complement[0][1]$_DFFE_PP_/CLK) skew 161.7 ps
+    FAIL core_clk skew 161.7 ps over 100 ps at SS
+    clock core_clk FF registers 26561 insertion 232.2 to 349.9 ps latest 379.2 ps skew 117.7 ps
+    FAIL core_clk skew 117.7 ps over 100 ps at FF
+    clock lane_clk2 SS registers 846 insertion 365.1 to 376.2 ps latest 404.3 ps skew 11.1 ps
+
+core_clk's latest arrival (552 ps) is within the 595 ps budget and every
+lane clock is within 405 ps with at most 15 ps of skew, but core_clk's
+block-wide skew is 162 ps at SS against 100 ps: the four partitions'
+registers are clocked well before the top's own. The Gray-bus section was
+still running when this was written.

@@ -6,8 +6,8 @@ route_top_r1 (``build/pimc_top/6_final.odb`` and ``6_final.gds``, with the
 partition of signoff_part_r2 inside), commit 2b40ac1 for the flow. The run
 was started with no pending row for the top, so that every check shows its
 own result. This record was written while the run was still in its last
-checks (DRC, routing, clocks, the constraint checks, rtl and levels had not
-reported); ``signoff/pending`` says so for each of those.
+checks (DRC, routing, sdc, rtl and levels had not reported);
+``signoff/pending`` says so for each of those.
 
 Results so far
 --------------
@@ -28,10 +28,22 @@ Failed, each now a row in ``signoff/pending``::
     FAIL  lvs          1 of 3 items passed
         fail gds/cells: 4 cells differ between the GDS and the database: u_part2 (pimc_part) is not at its place in the GDS, u_part3 (pimc_part) is not at its place in the GDS, only the GDS has a pimc_part at 288.984 10.800 um, only the GDS has a pimc_part at 288.984 133.920 um
 
-The static drop on VDD, from the run's ``ir`` folder before the check
-reported: 3.13% (21.9 mV) against 2.0%, worst at the supply pins of the
-central delay-line register files ``u_delay_lines/u_line5`` and ``u_line4``
-(estimate: their power rests on a typical-only view).
+Reported later in the same run::
+
+    FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 3.1274 % (at most 2), 21.9 mV at u_delay_lines/u_line5.u_macro (240.268, 168.72)
+        fail drop/VSS: 2.7597 % (at most 2), 19.3 mV at u_delay_lines/u_line2.u_macro (227.588, 130.416)
+    FAIL  clocks       13 of 16 items passed
+        fail slew/func/TT: 215.85 ps (at most 60), u_output_align/clean_tdata[1]$_DFF_P_/CLK; 40 of 4871 pins over
+        fail port_skew/func/FF/core_clk: 0.05136 ns (at most 0.04705), u_output_align/clean_tdata[1]$_DFF_P_/CLK at 0.3326, mean 0.2812; 3 of 403 port registers over
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained
+
+The drop is an estimate: the register files' power rests on a typical-only
+view. The clock faults are the south end of the east edge strip
+(``clean_tdata[1]``, ``[3]``, ``[5]``), which its strip tree reaches over a
+long leaf wire; the trial runs had already shown it as the late tail
+(runs/cts_top_r1.rst).
 
 Diagnosis and next steps
 ------------------------

@@ -26,9 +26,11 @@ the partition's views, given its clock trees, routed with no violation,
 repaired by one timing ECO and streamed to GDS (runs/route_top_r1.rst). Its
 first whole sign-off run (runs/signoff_top_r1.rst) fails crossings (entries
 added since, not yet run), electrical (clock-root slew), slack (hold -5.7 ps
-at FF), LVS (mirrored partitions placed differently in the GDS) and IR
-(3.13% against 2.0%); `signoff/pending` has each with its figure and cause.
-Flat timing across both levels misses setup by 22.4 ps (runs/checks.rst).
+at FF), LVS (mirrored partitions placed differently in the GDS), IR (3.13%
+against 2.0%) and clocks (east-strip slew and port skew); `signoff/pending`
+has each with its figure and cause. Flat timing across both levels misses
+setup by 22.4 ps and core_clk's block-wide skew is 162 ps against 100 ps
+(runs/checks.rst).
 The table gives each target against the latest measured figure and the run
 that gave it. Figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -57,7 +59,8 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
 | partition DRC and LVS | clean | 0 violations; every pin and port on its net | signoff_part_r2 |
 | top timing, routed and extracted | setup and hold met | setup +2.6 ps (SS), hold -5.7 ps (FF, 56 endpoints in u_tx_input) | route_top_r1, signoff_top_r1 |
 | flat timing across both levels | setup and hold met | setup -22.4 ps (func SS, top reset pipe into the partitions), hold -7.4 ps (func FF), -5.7 ps (shift FF) | `make flat-timing` (runs/checks.rst) |
-| core_clk skew and insertion across the block | 100 ps, 595 ps | not reported yet: the flat clock section has not completed; the flat setup miss shows the top's registers about 115 ps after the partitions' | runs/checks.rst |
+| core_clk skew and insertion across the block | 100 ps, 595 ps | skew 161.7 ps at SS (117.7 at FF), latest 552 ps, 26,561 registers flat | `make flat-timing` (runs/checks.rst) |
+| lane clock skew and insertion across the block | 100 ps, 595 ps | at most 15 ps skew, latest 404 ps (lane_clk2, SS) | `make flat-timing` (runs/checks.rst) |
 | top static IR drop | at most 2.0% | 3.13% on VDD (estimate: register files typical only) | signoff_top_r1 |
 | Gray buses | 200 ps spread, 941 ps each bit | not reported yet (flat func sessions) | - |
 | top DRC and LVS | clean | router 0 violations; LVS fails on the mirrored partitions' placement in the GDS | signoff_top_r1 |
@@ -89,13 +92,15 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
 
 - The top's sign-off: crossings (entries added, to be run), electrical
   (slew at the east strip's clock root and two ring pins), slack (hold -5.7
-  ps at FF), LVS (the mirrored partitions in the GDS) and IR (3.13%); the
-  run's last checks (DRC, routing, clocks, constraints, rtl, levels) had not
-  reported when this was written. Each is a row in `signoff/pending`.
-- Block-wide clock skew: flat timing shows the top's core_clk registers
-  about 115 ps after the partitions' (setup -22.4 ps on the partition reset
-  path). The top's tree needs the partitions' pins later or its own
-  registers earlier; the flat clock and Gray-bus sections have not reported.
+  ps at FF), LVS (the mirrored partitions in the GDS), IR (3.13% VDD, 2.76%
+  VSS) and clocks (216 ps slew and 51 ps port skew at the south end of the
+  east strip); DRC, routing, sdc, rtl and levels had not reported when this
+  was written. Each is a row in `signoff/pending`.
+- Block-wide clock skew: core_clk spreads 162 ps at SS across the block
+  (flat), the partitions' registers before the top's own, which costs 22.4
+  ps of setup on the partition reset path. The top's tree needs the
+  partitions' pins later or its own registers earlier. The Gray-bus section
+  had not reported.
 - The top's clock tree puts the edge-strip port registers on trees of their
   own and pads early leaves (`flow/cts/pimc_top.tcl`, runs/cts_top_r1.rst);
   the tree builder leaves one strip root unconnected, which the hook joins
