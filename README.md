@@ -94,7 +94,7 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
   (slew at the east strip's clock root and two ring pins), slack (hold -5.7
   ps at FF), LVS (the mirrored partitions in the GDS), IR (3.13% VDD, 2.76%
   VSS) and clocks (216 ps slew and 51 ps port skew at the south end of the
-  east strip); DRC, routing, sdc, rtl and levels had not reported when this
+  east strip); DRC, routing, rtl and levels had not reported when this
   was written. Each is a row in `signoff/pending`.
 - Block-wide clock skew: core_clk spreads 162 ps at SS across the block
   (flat), the partitions' registers before the top's own, which costs 22.4
