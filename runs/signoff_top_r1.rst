@@ -6,7 +6,7 @@ route_top_r1 (``build/pimc_top/6_final.odb`` and ``6_final.gds``, with the
 partition of signoff_part_r2 inside), commit 2b40ac1 for the flow. The run
 was started with no pending row for the top, so that every check shows its
 own result. This record was written while the run was still in its last
-checks (DRC, routing, rtl and levels had not reported; sdc passed);
+checks (DRC, rtl and levels had not reported; sdc and routing passed);
 ``signoff/pending`` says so for each of those.
 
 Results so far

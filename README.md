@@ -63,7 +63,7 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
 | lane clock skew and insertion across the block | 100 ps, 595 ps | at most 15 ps skew, latest 404 ps (lane_clk2, SS) | `make flat-timing` (runs/checks.rst) |
 | top static IR drop | at most 2.0% | 3.13% on VDD (estimate: register files typical only) | signoff_top_r1 |
 | Gray buses | 200 ps spread, 941 ps each bit | not reported yet (flat func sessions) | - |
-| top DRC and LVS | clean | router 0 violations; LVS fails on the mirrored partitions' placement in the GDS | signoff_top_r1 |
+| top DRC and LVS | clean | routing check passes (0 router violations); LVS fails on the mirrored partitions' placement in the GDS | signoff_top_r1 |
 | partition starting utilization | 53% | 53% by construction, 52% placed, 54.6% routed | floorplan check, signoff_part_r2 |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | keep-out 70 x 40 um | no cells, no routing | 0 cells, blockages on every layer | floorplan check |
@@ -94,7 +94,7 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
   (slew at the east strip's clock root and two ring pins), slack (hold -5.7
   ps at FF), LVS (the mirrored partitions in the GDS), IR (3.13% VDD, 2.76%
   VSS) and clocks (216 ps slew and 51 ps port skew at the south end of the
-  east strip); DRC, routing, rtl and levels had not reported when this
+  east strip); DRC, rtl and levels had not reported when this
   was written. Each is a row in `signoff/pending`.
 - Block-wide clock skew: core_clk spreads 162 ps at SS across the block
   (flat), the partitions' registers before the top's own, which costs 22.4
