@@ -85,7 +85,7 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
 - The partition, hardened: placed with port buffers, clock trees, routed
   with no marker, GDS, views at SS, TT and FF (one session a corner), and
   SIGNOFF PASS in both modes at every corner (runs/signoff_part_r2.rst).
-- CI (`.ci/run`, about 15 to 20 minutes) with coverage held to 90% at both
+- CI (`.ci/run`, 19 to 25 minutes on a loaded machine) with coverage held to 90% at both
   levels, and early sign-off of both levels.
 
 ## Open items
