@@ -16,6 +16,7 @@ pimc_top_ROUTE_LIBS_SS = $(PART_VIEWS)/pimc_part_SS.lib
 pimc_top_ROUTE_LIBS_FF = $(PART_VIEWS)/pimc_part_FF.lib
 # The partition's layout in the top's GDS
 pimc_top_ROUTE_GDS = $(BUILD)/pimc_part/6_final.gds
+pimc_top_ROUTE_BLOCKS = pimc_part
 
 route_env = DESIGN=$(1) THREADS=$($(1)_ROUTE_THREADS) SDC=flow/sdc/$(1).sdc REPORT_DIR=$(BUILD)/$(1) \
   TOP_LAYER=$($(1)_TOP_LAYER) CTS_ARGS="$($(1)_CTS_ARGS)" \
@@ -99,7 +100,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb ;
 
 # GDS
-$(BUILD)/$(1)/6_final.gds.stamp: STAMP_SETTINGS = $$(shell klayout -v) $(GDS_ALLOW_EMPTY)
+$(BUILD)/$(1)/6_final.gds.stamp: STAMP_SETTINGS = $$(shell klayout -v) $(GDS_ALLOW_EMPTY) $($(1)_ROUTE_BLOCKS)
 $(BUILD)/$(1)/6_final.gds.stamp: $(BUILD)/$(1)/6_final.odb flow/gds/stream.py $(route_gds) $(call route_lefs,$(1)) \
   $($(1)_ROUTE_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -108,6 +109,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.stamp
 	@klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out_file=$$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(call route_lefs,$(1))" \
 	  -rd gds_files="$(route_gds) $($(1)_ROUTE_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd block_cells="$($(1)_ROUTE_BLOCKS)" \
 	  -r flow/gds/stream.py > $(BUILD)/$(1)/6_final_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/6_final_gds.log; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/6_final_gds.log
 endef

@@ -196,8 +196,8 @@ if {$mode eq "func"} {
       continue
     }
     set launch_clock [clock_pin_arrival [get_pins $launch/CLK] max]
-    set arrival [get_property [lindex $points end] arrival]
-    set delay [expr {$arrival - $launch_clock}]
+    set data_arrival [get_property [lindex $points end] arrival]
+    set delay [expr {$data_arrival - $launch_clock}]
     lappend bus($copy/$buffer/$direction) [list $bit $delay $launch]
   }
   set bus_names [lsort [array names bus]]

@@ -1,22 +1,246 @@
 # Clock tree hooks of the top, sourced by flow/cts/cts.tcl
 #
-# The port registers of the transmit and cleaned streams sit in 10 um strips
-# along the west and east die edges, across a partition from the central
-# column. Built as one register tree, the east strip was reached over a
-# detour round the north-east partition: its registers came 150 to 170 ps
-# after the central ones at SS (runs/cts_top_r1.rst), and registers on port
-# paths must lie near the mean arrival. Each strip therefore gets a tree of
-# its own, rooted at a buffer beside the core_clk port, and after the tree a
-# chain of buffers at that root brings the strip's mean arrival to the mean
-# of the other core_clk registers.
+# Before the tree:
+#   - The port registers of the transmit and cleaned streams sit in 10 um
+#     strips along the west and east die edges, across a partition from the
+#     central column. Built as one register tree, the east strip was reached
+#     over a detour round the north-east partition: its registers came 150 to
+#     170 ps after the central ones at SS (runs/cts_top_r1.rst), and registers
+#     on port paths must lie near the mean arrival. Each strip therefore gets
+#     a tree of its own, rooted at a buffer beside the core_clk port.
+#   - Each lane clock runs from its south port to one partition pin. Left to
+#     the router, lane_clk6 crossed 130 um unbuffered: 390 ps of slew at the
+#     pin at SS, and its 118 to 129 ps of early and late wire delay, shared
+#     by the partition's two trees behind the pin but not credited as common
+#     path, cost 7 ps of hold inside u_part3 in flat timing (runs/checks.rst).
+#     A buffer now sits at each partition clock pin, fed by a chain of
+#     repeaters along the channels.
+#   - test_mode is held by case analysis in every mode, so repair skipped its
+#     net: 451 ps of slew at u_ring/_5095_/A (runs/signoff_top_r1.rst). It is
+#     repaired here with the case analysis lifted.
+# After the tree:
+#   - leaves whose registers spread over more than leaf_span_um are split
+#     into sibling leaves (one east strip leaf spanned 247 um: 221 ps of slew);
+#   - each strip's root feeds its tree over a chain of repeaters, lengthened
+#     until the strip's mean arrival meets the other registers';
+#   - early leaves are padded;
+#   - each partition's core_clk pin gets a buffer and a chain of repeaters,
+#     lengthened until the partition's registers (pin arrival plus the mean
+#     insertion of its timing view) meet the top's mean: the first routed top
+#     clocked the partitions' registers about 115 ps before its own, and
+#     flat timing missed setup by 22 ps on that skew (runs/checks.rst).
 
 set strip_width_um 12.0
 set strip_buffer BUFx16f_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer BUFx8_ASAP7_75t_L
 set strip_tolerance_ps 8.0
 set strip_max_buffers 16
 set leaf_tolerance_ps 20.0
 set leaf_buffer BUFx2_ASAP7_75t_L
+set leaf_span_um 50.0
+set leaf_group_um 30.0
+set branch_span_um 70.0
+set branch_step_um 60.0
+set chain_buffer BUFx8_ASAP7_75t_L
+set pin_buffer BUFx16f_ASAP7_75t_L
+set chain_spacing_um 45.0
+set partition_tolerance_ps 8.0
+# About the delay of one more repeater in a partition's chain (19 to 22 ps
+# at SS): a chain is lengthened while that brings it closer.
+set partition_step_ps 21.0
+set partition_max_buffers 16
+
+# Geometry
+proc to_dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc to_um {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Length of a polyline {{x y} ...} in um, and the point at a distance along it
+proc path_length {points} {
+  set total 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $total
+}
+proc path_point {points distance} {
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step || $i == [llength $points] - 1} {
+      set f [expr {$step > 0 ? min(1.0, $distance / $step) : 0.0}]
+      return [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+}
+
+# Channels of the floorplan, from the partitions' outlines: the south margin,
+# the channel between the partition rows, and the vertical channels (west
+# strip, both sides of the central column, east strip), in um.
+proc channels {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pimc_part"} {
+      set box [$inst getBBox]
+      lappend boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+    }
+  }
+  set mid_x [expr {[to_um [$die xMax]] / 2.0}]
+  set mid_y [expr {[to_um [$die yMax]] / 2.0}]
+  set west_min inf; set west_max -inf; set east_min inf; set east_max -inf
+  set low_min inf; set south_top -inf; set north_bottom inf
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 < $mid_x} {
+      set west_min [expr {min($west_min, $x0)}]; set west_max [expr {max($west_max, $x1)}]
+    } else {
+      set east_min [expr {min($east_min, $x0)}]; set east_max [expr {max($east_max, $x1)}]
+    }
+    set low_min [expr {min($low_min, $y0)}]
+    if {$y1 < $mid_y} {
+      set south_top [expr {max($south_top, $y1)}]
+    } else {
+      set north_bottom [expr {min($north_bottom, $y0)}]
+    }
+  }
+  return [dict create \
+    south [expr {$low_min / 2.0}] \
+    between [expr {($south_top + $north_bottom) / 2.0}] \
+    columns [list [expr {$west_min / 2.0}] [expr {$west_max + 5.0}] [expr {$east_min - 5.0}] \
+      [expr {($east_max + [to_um [$die xMax]]) / 2.0}]]]
+}
+
+# A chain of buffers on net, from its driver to the load pin (an odb
+# ITerm): the last, at the end of the path, drives the pin; the others
+# stand evenly along the path. Returns the chain's instances (odb), first to
+# last.
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# A chain of count buffers on net, from its driver to the load pins (odb
+# ITerms), evenly along the path: with to_end, the last stands at the path's
+# end, beside the loads; else one step short of it. Returns the chain's
+# instances (odb), first to last.
+proc insert_chain {net loads points count cell name to_end} {
+  set length [path_length $points]
+  set parts [expr {$to_end ? $count : $count + 1}]
+  set pins {}
+  foreach load $loads {
+    lappend pins [sta_pin $load]
+  }
+  set chain {}
+  for {set k $count} {$k >= 1} {incr k -1} {
+    lassign [path_point $points [expr {$length * $k / $parts}]] x y
+    set inst [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+      -location [list $x $y] -buffer_name ${name}_$k -net_name ${name}_net$k]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set chain [linsert $chain 0 $db_inst]
+    set pins [list [sta_pin [$db_inst findITerm A]]]
+  }
+  return $chain
+}
+
+# One more buffer at the head of a chain, then the chain placed again
+proc lengthen_chain {chain points to_end cell name} {
+  set head [[lindex $chain 0] findITerm A]
+  set inst [insert_buffer -net [[$head getNet] getName] -load_pins [list [sta_pin $head]] \
+    -buffer_cell $cell -buffer_name $name -net_name ${name}_net]
+  set chain [linsert $chain 0 [sta::sta_to_db_inst $inst]]
+  place_chain $chain $points $to_end
+  return $chain
+}
+
+# Places a chain's instances evenly along the path, the last at its end
+# when to_end, else one step short of it.
+proc place_chain {chain points to_end} {
+  set length [path_length $points]
+  set count [llength $chain]
+  set parts [expr {$to_end ? $count : $count + 1}]
+  set k 0
+  foreach inst $chain {
+    incr k
+    lassign [path_point $points [expr {$length * $k / $parts}]] x y
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc location_um {inst} {
+  lassign [$inst getLocation] x y
+  return [list [to_um $x] [to_um $y]]
+}
+
+# Lane clocks
+# Path from a south port to a partition's south-edge pin: along the south
+# margin, and for the north row up the nearest vertical channel and along
+# the channel between the rows.
+proc lane_path {port_xy pin_xy} {
+  set ch [channels]
+  lassign $port_xy px py
+  lassign $pin_xy qx qy
+  set south [dict get $ch south]
+  set between [dict get $ch between]
+  set end [list $qx [expr {$qy - 1.3}]]
+  if {$qy < $between} {
+    return [list $port_xy [list $px $south] [list $qx $south] $end]
+  }
+  set best {}
+  foreach column [dict get $ch columns] {
+    set path [list $port_xy [list $px $south] [list $column $south] [list $column $between] [list $qx $between] $end]
+    if {![llength $best] || [path_length $path] < [path_length $best]} {
+      set best $path
+    }
+  }
+  return $best
+}
+
+proc buffer_lane_clocks {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pimc_part"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match lane_clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      set ports [$net getBTerms]
+      if {[llength $ports] != 1 || [llength [$net getITerms]] != 1} {
+        error "[$inst getName]/[[$iterm getMTerm] getName]: expected a net from one port to this pin alone"
+      }
+      set port [[lindex $ports 0] getBBox]
+      set port_xy [list [to_um [expr {([$port xMin] + [$port xMax]) / 2}]] [to_um [$port yMax]]]
+      lassign [$iterm getAvgXY] ok x y
+      set path [lane_path $port_xy [list [to_um $x] [to_um $y]]]
+      set count [expr {max(1, int(ceil([path_length $path] / $::chain_spacing_um)))}]
+      set name clkbuf_[$inst getName]_[[$iterm getMTerm] getName]
+      set chain [insert_chain $net [list $iterm] $path $count $::chain_buffer $name 1]
+      # The last buffer drives the partition's pin: the strongest cell.
+      [lindex $chain end] swapMaster [[ord::get_db] findMaster $::pin_buffer]
+      puts [format "lane clock %s to %s/%s: %.0f um, %d buffers" [$net getName] [$inst getName] \
+        [[$iterm getMTerm] getName] [path_length $path] $count]
+    }
+  }
+}
+
+# test_mode
+proc repair_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_design
+  read_constraints
+}
 
 proc strip_registers {} {
   set block [ord::get_db_block]
@@ -41,6 +265,8 @@ proc strip_registers {} {
 }
 
 proc cts_before_tree {} {
+  repair_test_mode
+  buffer_lane_clocks
   set block [ord::get_db_block]
   set db [ord::get_db]
   set core_net [$block findNet core_clk]
@@ -72,11 +298,21 @@ proc cts_before_tree {} {
   }
 }
 
-# Mean of the earliest and latest rising arrival at a set of clock pins, in ps
+# Arrival of core_clk at a pin at SS in ps: the mean of its early and late
+# rising arrival, as sign-off measures insertion
+proc arrival_ss {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found core_clk ss]} {
+    error "no core_clk arrival at SS at [get_full_name $pin]"
+  }
+  return [expr {[dict get $found core_clk ss] * 1e12}]
+}
 proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set total [expr {$total + [arrival_ss $pin]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -108,21 +344,201 @@ proc core_clock_pins {} {
   return $groups
 }
 
-proc cts_after_tree {} {
+# Long leaves
+# A leaf whose registers spread over more than leaf_span_um along either
+# axis is split into groups of at most leaf_group_um along that axis; the
+# group nearest the leaf keeps it, each other gets a sibling leaf of the
+# same cell at its centre, fed from the leaf's input net.
+proc split_long_leaves {} {
   set block [ord::get_db_block]
-  # The tree builder takes the strip roots as macro sinks of core_clk, and
-  # has left one of them unconnected (one sink fewer in its own count): such
-  # a root joins the core_clk port's net, and the delay chain below brings
-  # its strip to the others.
-  set core_net [$block findNet core_clk]
-  foreach {side net} $::strip_nets {
-    set root_input [[$block findInst clkbuf_strip_$side] findITerm A]
-    if {[$root_input getNet] eq "NULL"} {
-      $root_input connect $core_net
-      puts "note: strip $side: the tree builder left its root unconnected; joined to the core_clk port's net"
+  set serial 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      # The tree builder's dummy loads stay on the leaf.
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm [to_um $x] [to_um $y]]
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($span_x, $span_y) <= $::leaf_span_um} {
+      continue
+    }
+    set axis [expr {$span_y >= $span_x ? 2 : 1}]
+    set groups {}
+    set group {}
+    set start {}
+    foreach sink [lsort -real -index $axis $sinks] {
+      set at [lindex $sink $axis]
+      if {[llength $group] && $at - $start > $::leaf_group_um} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set start $at
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    set leaf_inst [$driver getInst]
+    set leaf_at [lindex [location_um $leaf_inst] [expr {$axis - 1}]]
+    set keep -1
+    set best inf
+    set index 0
+    foreach group $groups {
+      set centre [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink $axis}]] / [llength $group]}]
+      if {abs($centre - $leaf_at) < $best} {
+        set best [expr {abs($centre - $leaf_at)}]
+        set keep $index
+      }
+      incr index
+    }
+    set parent [[$leaf_inst findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      if {$index == $keep} {
+        incr index
+        continue
+      }
+      incr index
+      incr serial
+      while {[$block findInst clkbuf_split_$serial] ne "NULL" || [$block findNet clknet_split_$serial] ne "NULL"} {
+        incr serial
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      set buffer [odb::dbInst_create $block [$leaf_inst getMaster] clkbuf_split_$serial]
+      $buffer setLocation [to_dbu $x] [to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block clknet_split_$serial]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $new_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    puts [format "leaf %s: sinks over %.0f x %.0f um, split into %d leaves" [$net getName] $span_x $span_y [llength $groups]]
   }
-  set_propagated_clock [all_clocks]
+  return $serial
+}
+
+# Long branches
+# A net inside a tree whose buffers spread over more than branch_span_um
+# gets a repeater halfway from its driver to its farthest load (at least
+# branch_step_um from the driver), which takes the loads beyond it. One branch of the register
+# tree ran 165 um along the channel between the west partitions: 287 ps of
+# slew at its far leaves at SS.
+proc repeat_long_branches {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set branch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set branch 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm [to_um $x] [to_um $y]]
+    }
+    if {!$branch || [llength $loads] < 2} {
+      continue
+    }
+    lassign [location_um [$driver getInst]] dx dy
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($span_x, $span_y) <= $::branch_span_um} {
+      continue
+    }
+    # Along the longer axis, towards the side farther from the driver
+    set axis [expr {$span_y > $span_x ? 2 : 1}]
+    set origin [expr {$axis == 1 ? $dx : $dy}]
+    set values [expr {$axis == 1 ? $xs : $ys}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set sign [expr {$high - $origin >= $origin - $low ? 1 : -1}]
+    set far [expr {$sign > 0 ? $high : $low}]
+    # One repeater, halfway to the farthest load: each more stage would
+    # delay the far leaves by another 20 ps or so.
+    set stage_net $net
+    set stages 0
+    set step [expr {max($::branch_step_um, abs($far - $origin) / 2.0)}]
+    for {set cut [expr {$origin + $sign * $step}]} {$sign * ($far - $cut) > 0 && $stages < 1} \
+        {set cut [expr {$cut + $sign * $step}]} {
+      set beyond {}
+      set across {}
+      foreach load $loads {
+        if {$sign * ([lindex $load $axis] - $cut) > 0} {
+          lappend beyond [sta_pin [lindex $load 0]]
+          lappend across [lindex $load $axis]
+        }
+      }
+      if {![llength $beyond]} {
+        break
+      }
+      set other [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load [expr {3 - $axis}]}]] / [llength $loads]}]
+      set at [expr {$axis == 1 ? [list $cut $other] : [list $other $cut]}]
+      incr ::branch_serial
+      set inst [insert_buffer -net [$stage_net getName] -load_pins $beyond -buffer_cell [[[$driver getInst] getMaster] getName] \
+        -location $at -buffer_name clkbuf_branch_$::branch_serial -net_name clknet_branch_$::branch_serial]
+      set stage_net [[[sta::sta_to_db_inst $inst] findITerm Y] getNet]
+      incr stages
+    }
+    puts [format "branch %s: buffers over %.0f x %.0f um, %d repeaters" [$net getName] $span_x $span_y $stages]
+    incr count
+  }
+  return $count
+}
+set branch_serial 0
+
+# Strip roots
+# Each strip's root, beside the core_clk port, feeds the strip's tree over
+# a chain of repeaters at most chain_spacing_um apart, along the north
+# margin and down the strip; the chain is lengthened until the strip's mean
+# arrival is within strip_tolerance_ps of the other registers'.
+proc balance_strips {} {
+  set block [ord::get_db_block]
   estimate_parasitics -placement
   set groups [core_clock_pins]
   foreach {side net} $::strip_nets {
@@ -132,28 +548,187 @@ proc cts_after_tree {} {
   }
   set target [mean_arrival [dict get $groups ""]]
   foreach {side net} $::strip_nets {
+    set root [$block findInst clkbuf_strip_$side]
+    set root_net [[$root findITerm Y] getNet]
+    # The tree builder's repair may have put wire buffers between the root
+    # and the strip's tree (across a partition): they go, and the chain
+    # below takes their place.
+    set removed 0
+    while 1 {
+      set loads {}
+      foreach iterm [$root_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      set next_net [[$next findITerm Y] getNet]
+      set fanout 0
+      foreach iterm [$next_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr fanout
+        }
+      }
+      if {$fanout != 1 || ![string match wire* [$next getName]]} {
+        break
+      }
+      foreach iterm [$next_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set after $iterm
+        }
+      }
+      $after disconnect
+      odb::dbInst_destroy $next
+      odb::dbNet_destroy $next_net
+      $after connect $root_net
+      incr removed
+    }
+    if {$removed} {
+      puts "strip $side: $removed wire buffers of the tree builder removed between the root and the strip's tree"
+      estimate_parasitics -placement
+    }
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [location_um $root] x0 y0
+    lassign [location_um [[lindex $loads 0] getInst]] x1 y1
+    set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    set count [expr {max(0, int(ceil([path_length $path] / $::chain_spacing_um)) - 1)}]
+    set chain {}
+    if {$count} {
+      set chain [insert_chain $root_net $loads $path $count $::delay_buffer clkbuf_strip_${side}_chain 0]
+    }
     set pins [dict get $groups $side]
     set added 0
     while 1 {
+      estimate_parasitics -placement
       set mean [mean_arrival $pins]
       set short [expr {$target - $mean}]
-      puts [format "strip %s: mean arrival %.1f ps, others %.1f ps, %d delay buffers" $side $mean $target $added]
+      puts [format "strip %s: %.0f um, %d repeaters, mean arrival %.1f ps, others %.1f ps" \
+        $side [path_length $path] [llength $chain] $mean $target]
       if {$short < $::strip_tolerance_ps || $added >= $::strip_max_buffers} {
         break
       }
-      # A buffer between the strip's root and its tree
-      set root [[$block findInst clkbuf_strip_$side] findITerm Y]
-      set root_net [$root getNet]
       incr added
-      insert_buffer -net [$root_net getName] -buffer_cell $::delay_buffer \
-        -buffer_name clkbuf_strip_${side}_delay$added -net_name core_clk_strip_${side}_delay$added
-      estimate_parasitics -placement
+      if {![llength $chain]} {
+        set chain [insert_chain $root_net $loads $path 1 $::delay_buffer clkbuf_strip_${side}_chain 0]
+      } else {
+        set chain [lengthen_chain $chain $path 0 $::delay_buffer clkbuf_strip_${side}_delay$added]
+      }
     }
     if {$short < -$::strip_tolerance_ps} {
       puts [format "note: strip %s arrives %.1f ps after the other registers" $side [expr {-$short}]]
     }
   }
+}
+
+# Partitions
+# Mean insertion of core_clk inside the partition at a corner, in ps: the
+# midpoint of the minimum and maximum clock tree path of its timing view.
+proc view_insertion {corner} {
+  set key [expr {$corner eq "ss" ? "LIB_SS_FILES" : "LIB_FF_FILES"}]
+  set view [lsearch -inline -glob $::env($key) */pimc_part_*.lib]
+  if {$view eq ""} {
+    error "no timing view of pimc_part in $key"
+  }
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$view: time unit is not 1ps"
+  }
+  set start [string first {pin("core_clk")} $text]
+  if {$start < 0} {
+    error "$view: no pin core_clk"
+  }
+  set end [string first {pin(} $text [expr {$start + 5}]]
+  set section [string range $text $start $end]
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $section -> value]} {
+      error "$view: no ${kind}_clock_tree_path on core_clk"
+    }
+    set $kind $value
+  }
+  return [expr {($min + $max) / 2.0}]
+}
+
+proc balance_partitions {} {
+  set block [ord::get_db_block]
+  set inside [view_insertion ss]
+  set chains [dict create]
+  set paths [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pimc_part"} {
+      continue
+    }
+    set iterm [$inst findITerm core_clk]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "[$inst getName]/core_clk has no driver after the tree"
+    }
+    lassign [$iterm getAvgXY] ok px py
+    set box [$inst getBBox]
+    # The pin buffer stands just outside the partition's edge at the pin.
+    set bx [expr {abs($px - [$box xMax]) < abs($px - [$box xMin]) ? [to_um $px] + 0.5 : [to_um $px] - 2.5}]
+    lassign [location_um [$driver getInst]] dx dy
+    set path [list [list $dx $dy] [list $dx [to_um $py]] [list $bx [to_um $py]]]
+    set count [expr {max(1, int(ceil([path_length $path] / $::chain_spacing_um)))}]
+    set chain [insert_chain $net [list $iterm] $path $count $::chain_buffer clkbuf_[$inst getName]_core_clk 1]
+    [lindex $chain end] swapMaster [[ord::get_db] findMaster $::pin_buffer]
+    dict set chains [$inst getName] $chain
+    dict set paths [$inst getName] $path
+  }
+  for {set round 0} {$round <= $::partition_max_buffers} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival [core_register_clock_pins]]
+    set short_any 0
+    dict for {name chain} $chains {
+      set at [arrival_ss [get_pins $name/core_clk]]
+      set short [expr {$target - $at - $inside}]
+      puts [format "partition %s: %.0f um, %d buffers, pin %.1f ps + view %.1f ps, top registers %.1f ps (SS)" \
+        $name [path_length [dict get $paths $name]] [llength $chain] $at $inside $target]
+      if {$short >= $::partition_step_ps / 2 && $round < $::partition_max_buffers} {
+        dict set chains $name [lengthen_chain $chain [dict get $paths $name] 1 $::chain_buffer \
+          clkbuf_${name}_core_clk_delay$round]
+        set short_any 1
+      } elseif {$short <= -$::partition_tolerance_ps} {
+        puts [format "note: partition %s is clocked %.1f ps after the top's registers" $name [expr {-$short}]]
+      }
+    }
+    if {!$short_any} {
+      break
+    }
+  }
+}
+
+proc cts_after_tree {} {
+  set block [ord::get_db_block]
+  # The tree builder takes the strip roots as macro sinks of core_clk, and
+  # has left one of them unconnected (one sink fewer in its own count): such
+  # a root joins the core_clk port's net, and the chain below brings its
+  # strip to the others.
+  set core_net [$block findNet core_clk]
+  foreach {side net} $::strip_nets {
+    set root_input [[$block findInst clkbuf_strip_$side] findITerm A]
+    if {[$root_input getNet] eq "NULL"} {
+      $root_input connect $core_net
+      puts "note: strip $side: the tree builder left its root unconnected; joined to the core_clk port's net"
+    }
+  }
+  set_propagated_clock [all_clocks]
+  split_long_leaves
+  repeat_long_branches
+  balance_strips
   pad_early_leaves
+  balance_partitions
 }
 
 # Early leaves

@@ -27,9 +27,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells pimc_part
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Delay-line memories: M4 supply across them, joined by the M5 straps above
+# Delay-line memories: M4 supply rails across them (45 a net, 0.77 um
+# apart), joined by M5 straps of their own every 1.08 um, which the M6
+# straps above cross. With the core grid's M5 alone (one or two straps of
+# each net over a register file 8.4 um wide) the eight register files,
+# 7.4 mW each, dropped 16 to 22 mV at their pins against 2 to 7 mV over the
+# partitions (runs/signoff_top_r1.rst).
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid memory -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
+add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memory -layers {M7 M8}
 
 pdngen
 

@@ -8,7 +8,9 @@ set die [$block getDieArea]
 # Each rail has a bump every 50 um in both directions, and the two rails are
 # offset by half that, so that a bump of the other rail sits in the middle of
 # every square. A bump's pad is 16 um wide and feeds every M9 strap of its net
-# under it, at the height of the bump.
+# under it along the pad's whole height: a point every 2 um on each strap.
+# Fed at one point a strap instead, the current crowds into 1.6 um of strap
+# under each pad, which no pad does.
 set pitch 50.0
 set pad 16.0
 set keepout [lindex [$block getObstructions] 0]
@@ -34,7 +36,13 @@ foreach {net offset} {VDD 20.0 VSS 45.0} {
       foreach box $wires {
         set center [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$center >= $left && $center <= $right && [$box yMin] <= $height && [$box yMax] >= $height} {
-          dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {$center / double($dbu)}] $y]
+          for {set step -4} {$step <= 4} {incr step} {
+            set point [expr {$y + 2.0 * $step}]
+            set point_dbu [expr {round($point * $dbu)}]
+            if {$point_dbu >= [$box yMin] && $point_dbu <= [$box yMax]} {
+              dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {$center / double($dbu)}] $point]
+            }
+          }
         }
       }
     }
@@ -51,4 +59,4 @@ foreach net {VDD VSS} {
   puts $handle "\]"
 }
 close $handle
-puts "power sources: [llength [dict get $sources VDD]] VDD, [llength [dict get $sources VSS]] VSS"
+puts "power sources: [llength [dict get $sources VDD]] VDD, [llength [dict get $sources VSS]] VSS points"
