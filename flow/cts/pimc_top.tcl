@@ -34,6 +34,11 @@ set strip_width_um 12.0
 set strip_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx8_ASAP7_75t_L
 set strip_tolerance_ps 8.0
+# The strip's own tree is deep (672 registers down 250 um of the west strip),
+# so its feed has few, strong stages: BUFx8 every 45 um brought the west
+# strip 113 ps after the other registers.
+set strip_chain_buffer BUFx16f_ASAP7_75t_L
+set strip_chain_spacing_um 90.0
 set strip_max_buffers 16
 set leaf_tolerance_ps 20.0
 set leaf_buffer BUFx2_ASAP7_75t_L
@@ -599,10 +604,10 @@ proc balance_strips {} {
     lassign [location_um $root] x0 y0
     lassign [location_um [[lindex $loads 0] getInst]] x1 y1
     set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
-    set count [expr {max(0, int(ceil([path_length $path] / $::chain_spacing_um)) - 1)}]
+    set count [expr {max(0, int(ceil([path_length $path] / $::strip_chain_spacing_um)) - 1)}]
     set chain {}
     if {$count} {
-      set chain [insert_chain $root_net $loads $path $count $::delay_buffer clkbuf_strip_${side}_chain 0]
+      set chain [insert_chain $root_net $loads $path $count $::strip_chain_buffer clkbuf_strip_${side}_chain 0]
     }
     set pins [dict get $groups $side]
     set added 0
