@@ -72,3 +72,31 @@ sees alone: the synchronous core reset from the top's ``part_reset_pipe``
 registers into the partitions misses setup by 22.4 ps at SS, because the
 top's registers are clocked later than the partitions' (447 ps at the
 launching register against about 332 ps at the partition's capturing one).
+
+Partial runs on the same build
+------------------------------
+
+``signoff run signoff/pimc_top.toml --only crossings`` with the top's
+``[[crossing]]`` entries (commit 2f7becb), and ``--only rtl,levels`` (about
+10 minutes), on the routed top of route_top_r1::
+
+    FAIL  crossings    9 of 10 items passed, 119 s
+        fail pending/*: nothing fails under the pending row pimc_top:crossings: remove the row
+        note: listed with a reason, and not verified: other/lane_rst_n*, other/part_reset_pipe[2][1]
+    OPEN  rtl          4 of 6 items passed, 612 s
+        fail registers: 2211 of 4791 registers' next states differ from the RTL: slot_mask[0], ...
+        fail macros: 60 of 2324 macro inputs differ from the RTL: u_part3/basis_term1[0], ...
+        note: 58 registers of the RTL have no partner: rst_n, part_reset_pipe[3][0], part_reset_pipe[1][0], ...
+    FAIL  levels       1 of 2 items passed, 1 s
+        fail pending/*: nothing fails under the pending row pimc_top:levels: remove the row
+
+Crossings and levels pass; their pending rows were removed. The rtl check
+fails because synthesis merged registers that compute the same value: the
+per-partition reset pipes ``part_reset_pipe[1..3][*]`` became the top's own
+``top_reset_pipe`` flops, and the RTL's copies then have no partner, so every
+register they feed reads as different. A trial synthesis of the top with a
+``keep`` attribute on every flop from ``proc`` to mapping, cleared before the
+last clean-up, kept all eight ``part_reset_pipe`` flops (35,665 cells
+against 35,550) but still left 29 of the 58 registers without a partner; it
+was not taken into the flow, since it changes the top's netlist and needs a
+full rerun of the top.
