@@ -265,5 +265,22 @@ time: the script was edited while they ran and sta stopped there
 core_clk's latest arrival (552 ps) is within the 595 ps budget and every
 lane clock is within 405 ps with at most 15 ps of skew, but core_clk's
 block-wide skew is 162 ps at SS against 100 ps: the four partitions'
-registers are clocked well before the top's own. The Gray-bus section was
-still running when this was written.
+registers are clocked well before the top's own.
+
+The Gray-bus section had not reported: it stopped on a script error
+(``can't set "arrival": variable is array``, a name the clock section
+already used), which the session's exit status turned into a failure. With
+the variable renamed, a func SS session on the same routed top (a copy of
+route_top_r1's netlist and SPEF) reported all 16 buses::
+
+    gray u_part0/u_buffer0/read SS bits 92.9 93.6 92.4 108.2 ps worst 108.2 ps spread 15.8 ps
+    gray u_part0/u_buffer1/write SS bits 94.0 93.8 91.5 112.6 ps worst 112.6 ps spread 21.1 ps
+    ...
+    RESULT FAIL 3
+
+Each bit takes at most 112.6 ps from its launching clock pin to the
+synchronizer's D pin (limit 941 ps) and a bus's bits spread by at most
+21.1 ps (limit 200 ps); the four copies read alike, since each bus lies
+inside a partition and every copy has the partition's SPEF. The three
+failures are the setup, hold and core_clk skew items above. The FF session
+was not run on that build.
