@@ -71,3 +71,36 @@ repair at global route::
     repaired: ss setup worst 10.9 ps tns 0.0 ps
     repaired: ff hold worst 9.6 ps tns 0.0 ps
     repaired: core_clk ss insertion 274 to 581 ps, mean 490, ...
+
+Detailed route
+--------------
+
+44 minutes on 12 threads (peak 19.4 GB), 12,302 violations after the first
+pass and 0 after the last; 479,115 um of wire and 447,097 vias.
+
+Timing ECO and final extraction
+-------------------------------
+
+::
+
+    routed: ss setup worst 8.7 ps tns 0.0 ps
+    routed: ff hold worst -28.0 ps tns -2420.9 ps
+    routed: core_clk ss insertion 244 to 530 ps, mean 432, ...
+    eco: repairing (setup 8.7 ps, hold -28.0 ps, margin 3 ps)
+    [INFO RSZ-0046] Found 156 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    eco: 850 nets rerouted, 0 cells removed
+    extracted: ss setup worst 13.9 ps tns 0.0 ps
+    extracted: ff hold worst -5.4 ps tns -5.4 ps
+
+The ECO's incremental route ended with 0 violations (38 minutes). One hold
+endpoint is left at FF: the scan path from
+``u_crossbar/g_branch[0].data_complement[20]`` into ``[24]``/SI, whose
+capturing clock passes the halfway repeater that the hook put on the
+register tree's branch ``clknet_3_3_0_core_clk_regs`` (57.5 ps on that
+stage at FF against about 25 ps on the launching side). The top's stage
+report counts the partitions' clock pins among core_clk's registers, so
+its range starts at a pin (244 ps); flat timing gives the block-wide
+figures (runs/checks.rst).
+
+The picture ``pimc_top_final.png`` is of this run's routed database.
