@@ -20,17 +20,22 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The partition **pimc_part is signed off**: `signoff run signoff/pimc_part.toml`
-gave SIGNOFF PASS (27 checks, run signoff_part_r2, commit 98b22cf). The top,
-and so the design as a whole, is **not signed off**. It has been placed on
-the partition's views, given its clock trees, routed with no violation,
-repaired by one timing ECO and streamed to GDS (runs/route_top_r1.rst). Its
-first whole sign-off run (runs/signoff_top_r1.rst) fails crossings (entries
-added since, not yet run), electrical (clock-root slew), slack (hold -5.7 ps
-at FF), LVS (mirrored partitions placed differently in the GDS), IR (3.13%
-against 2.0%) and clocks (east-strip slew and port skew); `signoff/pending`
-has each with its figure and cause. Flat timing across both levels misses
-setup by 22.4 ps and core_clk's block-wide skew is 162 ps against 100 ps
-(runs/checks.rst).
+gave SIGNOFF PASS (27 checks) in run signoff_part_r2 (commit 98b22cf) and
+again in signoff_part_r3 (commit 0400fd2), on the GDS that the top now
+reads. The top, and so the design as a whole, is **not signed off**. Its
+second pass (runs/route_top_r2.rst: new supply grid over the register files,
+buffered partition clock pins, balanced partitions, split clock leaves)
+routed with no violation, and its second whole sign-off run
+(runs/signoff_top_r2.rst) passes crossings, LVS, levels, bench, coverage,
+gatesim, equiv, mutants, grid, routing, power and 12 other checks, and fails
+electrical (7 pins over 320 ps of slew), slack (hold -5.4 ps on one scan
+endpoint at FF), clocks (port skew 68.3 ps against 47.1 ps at the south end
+of the east edge strip, clock slew 89.9 ps against 60 ps on 13 pins) and rtl
+(registers merged by synthesis); IR and DRC are in runs/signoff_top_r2.rst.
+`signoff/pending` has each miss with its figure and cause. Flat timing
+across both levels (runs/checks.rst) misses setup by 15.9 ps on the
+partition reset path and core_clk's block-wide skew is 148.1 ps at SS
+against 100 ps; the 16 Gray buses pass.
 The table gives each target against the latest measured figure and the run
 that gave it. Figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -44,26 +49,26 @@ failing test.
 
 The partition's figures come from one pass of the flow from a clean build
 folder at commits 4a2ae24 to 3f2303c (runs/route_part_r2.rst) and its
-sign-off run at commit 98b22cf; the top's from the same flow with the
-partition's views (runs/cts_top_r1.rst and runs/README.rst).
+sign-off runs; the top's from the flow at commit b0f410a on the partition's
+views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 8.65 cycles per sample | 8.6466 | signoff_part_r2 (bench `+test=workload`) |
+| throughput | at most 8.65 cycles per sample | 8.6466 | signoff_part_r3 (bench `+test=workload`) |
 | latency, multiblock to east port | same in every run | 189 cycles in every run (spread 0) | bench, and `make latency-histogram` (runs/checks.rst) |
 | all branches leave together | same cycle | checked on every sample | bench, every run |
-| partition timing, routed | setup and hold met at every corner and mode | setup +2.1 ps (func, SS), hold +0.2 ps (shift, FF) | signoff_part_r2 |
+| partition timing, routed | setup and hold met at every corner and mode | setup +2.1 ps (func, SS), hold +0.2 ps (shift, FF) | signoff_part_r3 |
 | partition static IR drop | at most 1.0% | 0.94% at 30.1 mW (estimate: register files typical only) | signoff_part_r2 |
 | partition core_clk | insertion 250 ps planned, skew 100 ps | 220 ps at SS, skew 27.8 ps | signoff_part_r2 |
 | partition lane clocks | 595 ps, skew 100 ps | 171 and 156 ps at SS, skew 11 ps | route_part_r2 |
-| partition DRC and LVS | clean | 0 violations; every pin and port on its net | signoff_part_r2 |
-| top timing, routed and extracted | setup and hold met | setup +2.6 ps (SS), hold -5.7 ps (FF, 56 endpoints in u_tx_input) | route_top_r1, signoff_top_r1 |
-| flat timing across both levels | setup and hold met | setup -22.4 ps (func SS, top reset pipe into the partitions), hold -7.4 ps (func FF), -5.7 ps (shift FF) | `make flat-timing` (runs/checks.rst) |
-| core_clk skew and insertion across the block | 100 ps, 595 ps | skew 161.7 ps at SS (117.7 at FF), latest 552 ps, 26,561 registers flat | `make flat-timing` (runs/checks.rst) |
-| lane clock skew and insertion across the block | 100 ps, 595 ps | at most 15 ps skew, latest 404 ps (lane_clk2, SS) | `make flat-timing` (runs/checks.rst) |
-| top static IR drop | at most 2.0% | 3.13% on VDD (estimate: register files typical only) | signoff_top_r1 |
-| Gray buses | 200 ps spread, 941 ps each bit | not reported yet (flat func sessions) | - |
-| top DRC and LVS | clean | routing check passes (0 router violations); LVS fails on the mirrored partitions' placement in the GDS | signoff_top_r1 |
+| partition DRC and LVS | clean | 0 violations; every pin and port on its net | signoff_part_r3 |
+| top timing, routed and extracted | setup and hold met | setup +13.9 ps (SS), hold -5.4 ps (FF, 1 of 11,992 endpoints) | route_top_r2, signoff_top_r2 |
+| flat timing across both levels | setup and hold met | setup -15.9 ps (func SS, top reset pipe into the partitions), hold -5.8 ps (func FF, the same scan endpoint as the top's) | `make flat-timing` (runs/checks.rst) |
+| core_clk skew and insertion across the block | 100 ps, 595 ps | skew 148.1 ps at SS (105.1 at FF), latest 568.8 ps, 26,561 registers flat | `make flat-timing` (runs/checks.rst) |
+| lane clock skew and insertion across the block | 100 ps, 595 ps | at most 12.2 ps skew, latest 430 ps (lane_clk2, SS) | `make flat-timing` (runs/checks.rst) |
+| top static IR drop | at most 2.0% | 1.77% on VDD, 1.57% on VSS at 196.7 mW (estimate: register files typical only) | signoff_top_r2 (power and ir run again on their own) |
+| Gray buses | 200 ps spread, 941 ps each bit | worst bit 112.6 ps, spread 21.1 ps (SS); 58.4 and 11.3 ps (FF) | `make flat-timing` (runs/checks.rst) |
+| top DRC and LVS | clean | LVS passes, router 0 violations; DRC in runs/signoff_top_r2.rst | signoff_top_r2 |
 | partition starting utilization | 53% | 53% by construction, 52% placed, 54.6% routed | floorplan check, signoff_part_r2 |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | keep-out 70 x 40 um | no cells, no routing | 0 cells, blockages on every layer | floorplan check |
@@ -84,43 +89,54 @@ partition's views (runs/cts_top_r1.rst and runs/README.rst).
   15 of 20 in control logic, partition 28 of 30 and 16 of 20).
 - The partition, hardened: placed with port buffers, clock trees, routed
   with no marker, GDS, views at SS, TT and FF (one session a corner), and
-  SIGNOFF PASS in both modes at every corner (runs/signoff_part_r2.rst).
-- CI (`.ci/run`, 19 to 25 minutes on a loaded machine) with coverage held to 90% at both
-  levels, and early sign-off of both levels.
+  SIGNOFF PASS in both modes at every corner (runs/signoff_part_r2.rst,
+  runs/signoff_part_r3.rst).
+- The top's crossings, LVS (the stream places mirrored partitions from the
+  DEF) and levels checks pass (runs/signoff_top_r2.rst).
+- CI (`.ci/run`, 19 to 25 minutes on a loaded machine; 1,370 s at commit
+  5d66371) with coverage held to 90% at both levels, and early sign-off of
+  both levels.
 
 ## Open items
 
-- The top's sign-off: crossings (entries added, to be run), electrical
-  (slew at the east strip's clock root and two ring pins), slack (hold -5.7
-  ps at FF), LVS (the mirrored partitions in the GDS), IR (3.13% VDD, 2.76%
-  VSS) and clocks (216 ps slew and 51 ps port skew at the south end of the
-  east strip); DRC, rtl and levels had not reported when this
-  was written. Each is a row in `signoff/pending`.
-- Block-wide clock skew: core_clk spreads 162 ps at SS across the block
-  (flat), the partitions' registers before the top's own, which costs 22.4
-  ps of setup on the partition reset path. The top's tree needs the
-  partitions' pins later or its own registers earlier. The Gray-bus section
-  had not reported.
-- The top's clock tree puts the edge-strip port registers on trees of their
-  own and pads early leaves (`flow/cts/pimc_top.tcl`, runs/cts_top_r1.rst);
+- The top's sign-off, each a row in `signoff/pending` with its figure:
+  electrical (scan-in and placement-buffer nets whose routed wire came out
+  longer than their repair's estimate; the ECO stage repairs timing only),
+  slack (one hold endpoint, -5.4 ps, behind a branch repeater of the clock
+  hook), clocks (the east strip's south end, and 13 clock pins over 60 ps at
+  TT), rtl (synthesis merges registers that compute the same value, so the
+  register correspondence fails; a synthesis that keeps them apart was tried
+  on the top and needs a full rerun), and the IR and DRC results of
+  runs/signoff_top_r2.rst; record waits for a run with no miss.
+- Block-wide clock skew: core_clk spreads 148.1 ps at SS across the block
+  (flat). The tree builder's own latency balancing puts nine delay buffers
+  (about 180 ps) ahead of the top's register tree to match the partitions'
+  view insertion, and the hook then delays the partitions' pins to the
+  registers: every core_clk register ends up late (latest 568.8 ps of 595),
+  and the partitions' registers still arrive about 45 ps before the top's on
+  the reset path that misses setup by 15.9 ps. The next tree is to be built
+  without the builder's macro latency balancing (`-no_insertion_delay`) and
+  balanced by the hook alone.
+- The top's clock hook (`flow/cts/pimc_top.tcl`): edge strips on trees of
+  their own fed over BUFx16f repeaters, split leaves, a repeater halfway on
+  long branches, padded early leaves, buffered and balanced partition pins;
   the tree builder leaves one strip root unconnected, which the hook joins
-  to the port's net.
+  to the port's net. `split_long_leaves` and `repeat_long_branches` share
+  their net walk (listed by `duplicates`); they were left as they are
+  because an edit reruns the top from its clock tree.
 - The cell counts are 2.4 times (partition) and 2.0 times (top) the
   specification's estimates (`signoff/pending`, row cells_estimate). The RLS
   engine's full-rate rotation unit and the basis generator's products
   dominate; `runs/synthesis.rst` gives the figures. TAPS (6 to 8) does not
   move the count, so it stays at 8.
-- The ECO stage's repair branch ran once on the top (one resize, three hold
-  buffers, 149 nets rerouted, 0 violations after 50 minutes), but the
-  extraction after it still found hold -5.7 ps; its first try on the
-  partition, in a session that had extracted the database, had 840,564
-  markers half way and was stopped.
+- Each ECO round closes hold on its own estimate and the extraction after it
+  finds a few ps less (-5.7 ps in route_top_r1, -5.4 ps in route_top_r2).
 - Detailed routing of the partition took 105 minutes, twice the first pass;
   global route puts most wire on M2 (54% of its resources, 1.7% of M5).
 - Placement stages are stamped with `THREADS`: the results here were built
   with `THREADS=8`, and another value rebuilds from global placement.
-- The testbench's twelve runs take 21 to 31 s together (budget 40 s); on a
-  heavily loaded machine they can come near the budget.
+- The testbench's twelve runs take 21 to 49 s together (budget 40 s); on a
+  heavily loaded machine they go over, which slows gatesim and mutants.
 - Mutants: the chip testbench catches 27 of 30 mutants over all modules and
   15 of 20 in control logic at the top. The survivors are listed in
   `tb/README.rst` with the reason.
