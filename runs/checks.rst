@@ -7,7 +7,8 @@ them all after the two sign-off runs. Each check was also fed a bad input
 once, to see it fail.
 
 Latest results, from the routed partition of route_part_r2, the routed top
-of route_top_r1 and the RTL of commit 0d9e3f4:
+of route_top_r2 (flat timing, top scan shift and SLVT share, commit
+0400fd2) or route_top_r1 (the rest) and the RTL of commit 0d9e3f4:
 
 ================== ============================== ======================================== ==========
 target             input                          result                                   time
@@ -16,13 +17,25 @@ scan-shift-part    pimc_part 6_final.odb          chains 0 to 3 shift, 4 of 4   
 check-floorplan    pimc_part 4_place.odb          17 passed, 0 failed                      1 min
 xcheck             pimc_top RTL                   no unknown control output                about 1 min
 latency-histogram  chip bench, 20 seeds, 2 cases  189 cycles in 40 of 40 runs              4 min
+scan-shift-top     pimc_top 6_final.odb (r2)      chains 16 to 20 shift, 5 of 5            about 2 min
+check-floorplan    pimc_top 4_place.odb (r1)      40 passed, 0 failed                      1 min
+slvt-share         both 6_final.odb (top r2)      0% SLVT at both levels                   1 min
+flat-timing        both routed levels (top r2)    FAIL: setup -15.9 ps (func SS), hold     about 12 min
+                                                  -5.8 ps (func and shift FF), core_clk    a session
+                                                  skew 148.1 ps (SS) and 105.1 ps (FF);
+                                                  lane clocks and Gray buses pass
+================== ============================== ======================================== ==========
+
+Results on route_top_r1, before the top's second pass:
+
+================== ============================== ======================================== ==========
+target             input                          result                                   time
+================== ============================== ======================================== ==========
 scan-shift-top     pimc_top 6_final.odb           chains 16 to 20 shift, 5 of 5            about 2 min
-check-floorplan    pimc_top 4_place.odb           40 passed, 0 failed                      1 min
-slvt-share         both 6_final.odb               0% SLVT at both levels                   1 min
 flat-timing        both routed levels             FAIL: setup -22.4 ps (func SS), hold     about 12 min
                                                   -7.4 ps (func FF), -5.7 ps (shift FF),   a session
                                                   core_clk skew 161.7 ps (SS); lane
-                                                  clocks pass; Gray buses not reported
+                                                  clocks pass; Gray buses pass (func SS)
 ================== ============================== ======================================== ==========
 
 Earlier results, on the placed databases of runs place_part_r4 and
@@ -284,3 +297,42 @@ synchronizer's D pin (limit 941 ps) and a bus's bits spread by at most
 inside a partition and every copy has the partition's SPEF. The three
 failures are the setup, hold and core_clk skew items above. The FF session
 was not run on that build.
+
+Second pass of the top (route_top_r2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -j2 flat-timing`` on route_top_r2 (func sessions; the shift sessions
+were started by hand after make stopped on the func failures)::
+
+    slack func SS setup worst -15.9 ps tns -426.5 ps
+    slack func SS hold worst 16.3 ps tns 0.0 ps
+    clock core_clk SS registers 26561 insertion 381.9 to 529.9 ps latest 568.8 ps (u_tx_input/g_stream[2].entry_complement[1][9]$_DFFE_PP_/CLK) skew 148.1 ps
+    clock lane_clk2 SS registers 846 insertion 388.2 to 400.3 ps latest 430.3 ps (u_part1/u_buffer0/u_write/g_entry[1].entry[41]$_DFF_P_/CLK) skew 12.1 ps
+    gray u_part0/u_buffer1/write SS bits 94.0 93.8 91.5 112.6 ps worst 112.6 ps spread 21.1 ps
+    RESULT FAIL 2
+    slack func FF setup worst 205.6 ps tns 0.0 ps
+    slack func FF hold worst -5.8 ps tns -5.8 ps
+    clock core_clk FF registers 26561 insertion 250.3 to 355.4 ps latest 381.3 ps skew 105.1 ps
+    gray u_part0/u_buffer1/write FF bits 47.5 47.6 47.1 58.4 ps worst 58.4 ps spread 11.3 ps
+    RESULT FAIL 2
+    slack shift SS setup worst 82.3 ps tns 0.0 ps
+    slack shift SS hold worst 20.1 ps tns 0.0 ps
+    RESULT PASS
+    slack shift FF setup worst 395.1 ps tns 0.0 ps
+    slack shift FF hold worst -5.8 ps tns -5.8 ps
+    RESULT FAIL 1
+
+The hold miss inside u_part3 (-7.4 ps on lane_clk6, whose pin saw 390 ps
+of slew from an unbuffered 130 um wire) is gone with the lane clocks'
+repeaters; the one hold miss left is the top's own scan endpoint of
+runs/signoff_top_r2.rst. The setup miss is the same reset path as before:
+``part_reset_pipe[2][1]`` is clocked at 453 ps and ``u_part0``'s pin at
+225 ps (its registers at about 407 ps); the path itself takes 861 ps, most
+of it in the reset's buffer tree inside the partition. The top's register
+tree starts behind nine delay buffers (about 180 ps) that the tree
+builder's latency balancing put there against the partitions' view
+insertion, and the hook then delays the partitions' pins to meet the top's
+registers, so all of core_clk is late: 568.8 ps at the latest against 595
+ps, and still 148.1 ps of skew. Every lane clock is within 430 ps with at
+most 12.2 ps of skew, and every Gray bus within 112.6 ps a bit and 21.1 ps
+of spread.
