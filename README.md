@@ -25,17 +25,19 @@ again in signoff_part_r3 (commit 0400fd2), on the GDS that the top now
 reads. The top, and so the design as a whole, is **not signed off**. Its
 second pass (runs/route_top_r2.rst: new supply grid over the register files,
 buffered partition clock pins, balanced partitions, split clock leaves)
-routed with no violation, and its second whole sign-off run
-(runs/signoff_top_r2.rst) passes crossings, LVS, levels, bench, coverage,
-gatesim, equiv, mutants, grid, routing, power and 12 other checks, and fails
-electrical (7 pins over 320 ps of slew), slack (hold -5.4 ps on one scan
-endpoint at FF), clocks (port skew 68.3 ps against 47.1 ps at the south end
-of the east edge strip, clock slew 89.9 ps against 60 ps on 13 pins) and rtl
-(registers merged by synthesis); IR and DRC are in runs/signoff_top_r2.rst.
-`signoff/pending` has each miss with its figure and cause. Flat timing
-across both levels (runs/checks.rst) misses setup by 15.9 ps on the
-partition reset path and core_clk's block-wide skew is 148.1 ps at SS
-against 100 ps; the 16 Gray buses pass.
+routed with no violation. Its second whole sign-off run
+(runs/signoff_top_r2.rst, commit 0400fd2) passes 20 checks, among them
+crossings, bench, coverage, gatesim, equiv, mutants, grid, routing and
+corners, and DRC and LVS are clean; power and IR, which that run could not
+read the partition's report for, pass when run on their own (drop 1.77%
+against 2.0%). It fails electrical (7 pins over 320 ps of slew), slack (hold
+-5.4 ps on one scan endpoint at FF), clocks (port skew 68.3 ps against 47.1
+ps at the south end of the east edge strip, clock slew 89.9 ps against 60 ps
+on 13 pins) and rtl (registers merged by synthesis). `signoff/pending` has
+each miss with its figure and cause. Flat timing across both levels
+(runs/checks.rst) misses setup by 15.9 ps on the partition reset path and
+core_clk's block-wide skew is 148.1 ps at SS against 100 ps; the lane
+clocks and the 16 Gray buses pass.
 The table gives each target against the latest measured figure and the run
 that gave it. Figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -68,7 +70,7 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
 | lane clock skew and insertion across the block | 100 ps, 595 ps | at most 12.2 ps skew, latest 430 ps (lane_clk2, SS) | `make flat-timing` (runs/checks.rst) |
 | top static IR drop | at most 2.0% | 1.77% on VDD, 1.57% on VSS at 196.7 mW (estimate: register files typical only) | signoff_top_r2 (power and ir run again on their own) |
 | Gray buses | 200 ps spread, 941 ps each bit | worst bit 112.6 ps, spread 21.1 ps (SS); 58.4 and 11.3 ps (FF) | `make flat-timing` (runs/checks.rst) |
-| top DRC and LVS | clean | LVS passes, router 0 violations; DRC in runs/signoff_top_r2.rst | signoff_top_r2 |
+| top DRC and LVS | clean | DRC and LVS pass, router 0 violations | signoff_top_r2 |
 | partition starting utilization | 53% | 53% by construction, 52% placed, 54.6% routed | floorplan check, signoff_part_r2 |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | keep-out 70 x 40 um | no cells, no routing | 0 cells, blockages on every layer | floorplan check |
@@ -91,8 +93,8 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
   with no marker, GDS, views at SS, TT and FF (one session a corner), and
   SIGNOFF PASS in both modes at every corner (runs/signoff_part_r2.rst,
   runs/signoff_part_r3.rst).
-- The top's crossings, LVS (the stream places mirrored partitions from the
-  DEF) and levels checks pass (runs/signoff_top_r2.rst).
+- The top's crossings, DRC, LVS (the stream places mirrored partitions from
+  the DEF) and IR (1.77%, estimate) pass (runs/signoff_top_r2.rst).
 - CI (`.ci/run`, 19 to 25 minutes on a loaded machine; 1,370 s at commit
   5d66371) with coverage held to 90% at both levels, and early sign-off of
   both levels.
@@ -106,8 +108,8 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
   hook), clocks (the east strip's south end, and 13 clock pins over 60 ps at
   TT), rtl (synthesis merges registers that compute the same value, so the
   register correspondence fails; a synthesis that keeps them apart was tried
-  on the top and needs a full rerun), and the IR and DRC results of
-  runs/signoff_top_r2.rst; record waits for a run with no miss.
+  on the top and needs a full rerun). The levels check of that run could
+  not read the partition's report and is being run again on its own.
 - Block-wide clock skew: core_clk spreads 148.1 ps at SS across the block
   (flat). The tree builder's own latency balancing puts nine delay buffers
   (about 180 ps) ahead of the top's register tree to match the partitions'
