@@ -60,3 +60,9 @@ The drop was 3.13% and 2.76% in signoff_top_r1; the register files' own M5,
 M6 and M7 straps and the pads fed along their width brought it under the
 2.0% limit. Power and drop are estimates: the register files have a typical
 view only.
+
+``signoff run signoff/pimc_top.toml --only levels,power`` on the same build,
+after the partition's run::
+
+    PASS  power        12 of 12 items passed, 447 s
+    PASS  levels       1 of 1 items passed, 0 s

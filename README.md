@@ -28,9 +28,9 @@ buffered partition clock pins, balanced partitions, split clock leaves)
 routed with no violation. Its second whole sign-off run
 (runs/signoff_top_r2.rst, commit 0400fd2) passes 20 checks, among them
 crossings, bench, coverage, gatesim, equiv, mutants, grid, routing and
-corners, and DRC and LVS are clean; power and IR, which that run could not
-read the partition's report for, pass when run on their own (drop 1.77%
-against 2.0%). It fails electrical (7 pins over 320 ps of slew), slack (hold
+corners, and DRC and LVS are clean; power, IR and levels, which that run
+could not read the partition's report for, pass when run on their own
+(drop 1.77% against 2.0%). It fails electrical (7 pins over 320 ps of slew), slack (hold
 -5.4 ps on one scan endpoint at FF), clocks (port skew 68.3 ps against 47.1
 ps at the south end of the east edge strip, clock slew 89.9 ps against 60 ps
 on 13 pins) and rtl (registers merged by synthesis). `signoff/pending` has
@@ -108,8 +108,9 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
   hook), clocks (the east strip's south end, and 13 clock pins over 60 ps at
   TT), rtl (synthesis merges registers that compute the same value, so the
   register correspondence fails; a synthesis that keeps them apart was tried
-  on the top and needs a full rerun). The levels check of that run could
-  not read the partition's report and is being run again on its own.
+  on the top and needs a full rerun). A whole run with every check
+  reporting is still to come: power, IR and levels passed in runs of their
+  own on the same build.
 - Block-wide clock skew: core_clk spreads 148.1 ps at SS across the block
   (flat). The tree builder's own latency balancing puts nine delay buffers
   (about 180 ps) ahead of the top's register tree to match the partitions'
