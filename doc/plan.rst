@@ -616,6 +616,15 @@ add: 1.0% inside a partition and 2.0% in the top. The SRAMs are counted at
 1.5 mW each (delay lines) and 0.9 mW each (factor memories), figures that rest
 on the macros' typical-only views and so are estimates.
 
+As built, sign-off reads 7.36 mW for each delay-line register file from its
+typical Liberty, five times the plan's figure, so the eight of them draw 59 mW
+from the middle of the central column. The top therefore gives them a grid of
+their own: M5 straps every 1.08 um over their M4 rails and M6 and M7 straps
+every 2.16 um up to the M8 mesh. Each bump's 16 um pad feeds every M9 strap of
+its net under it along the pad's whole height (a point every 2 um in
+``power_sources.toml``). The top's drop is then 1.77% (runs/signoff_top_r2.rst,
+an estimate).
+
 Scan
 ----
 
