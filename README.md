@@ -95,9 +95,10 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
   runs/signoff_part_r3.rst).
 - The top's crossings, DRC, LVS (the stream places mirrored partitions from
   the DEF) and IR (1.77%, estimate) pass (runs/signoff_top_r2.rst).
-- CI (`.ci/run`, 19 to 25 minutes on a loaded machine; 1,370 s at commit
-  5d66371) with coverage held to 90% at both levels, and early sign-off of
-  both levels.
+- CI (`.ci/run`, 16 to 25 minutes; dry runs from a clean clone with an
+  empty HOME passed in 1,370 s at commit 5d66371, beside the top's ECO, and
+  in 984 s at commit 0c87bd2) with coverage held to 90% at both levels, and
+  early sign-off of both levels.
 
 ## Open items
 
