@@ -104,3 +104,25 @@ its range starts at a pin (244 ps); flat timing gives the block-wide
 figures (runs/checks.rst).
 
 The picture ``pimc_top_final.png`` is of this run's routed database.
+
+Trial: the tree without the builder's latency balancing
+-------------------------------------------------------
+
+Flat timing of this run (runs/checks.rst) shows the top's register tree
+behind nine of the 17 delay buffers that the tree builder inserts to balance
+core_clk's register tree against its macro sinks (``CTS-0036 inserted 17
+delay buffers``). A trial of the clock-tree stage on this run's placement,
+outside the flow (its database in the scratch folder), added
+``-no_insertion_delay`` to the top's CTS_ARGS::
+
+    strip west: 2 wire buffers of the tree builder removed between the root and the strip's tree
+    strip west: 374 um, 4 repeaters, mean arrival 671.5 ps, others 332.5 ps
+    note: strip west arrives 339.0 ps after the other registers
+    strip east: 335 um, 4 repeaters, mean arrival 328.8 ps, others 332.5 ps
+
+The builder then inserts no delay buffer, and the mean of the top's own
+registers falls from 467.0 to 332.5 ps at SS (placement parasitics), which
+would leave room to balance the partitions without pushing core_clk near
+its 595 ps budget. The west strip, however, came 339 ps late with the same
+feed that met the others in this run; the cause was not found before the
+trial was stopped, during its leaf padding. The flow is unchanged.
