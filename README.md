@@ -118,9 +118,10 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
   view insertion, and the hook then delays the partitions' pins to the
   registers: every core_clk register ends up late (latest 568.8 ps of 595),
   and the partitions' registers still arrive about 45 ps before the top's on
-  the reset path that misses setup by 15.9 ps. The next tree is to be built
-  without the builder's macro latency balancing (`-no_insertion_delay`) and
-  balanced by the hook alone.
+  the reset path that misses setup by 15.9 ps. A trial without the
+  builder's latency balancing (`-no_insertion_delay`, runs/route_top_r2.rst)
+  brought the top registers' mean from 467 to 332.5 ps at SS, but left the
+  west strip 339 ps late for a reason not yet found; the flow is unchanged.
 - The top's clock hook (`flow/cts/pimc_top.tcl`): edge strips on trees of
   their own fed over BUFx16f repeaters, split leaves, a repeater halfway on
   long branches, padded early leaves, buffered and balanced partition pins;
