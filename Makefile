@@ -65,12 +65,16 @@ OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | tail -n 1)
 
 # Synthesis
 CLOCK_PERIOD_PS = 941
+# The top keeps registers that compute the same value apart (see synth.tcl);
+# the partition has none to merge.
+pimc_part_KEEP_EQUAL_FLOPS = 0
+pimc_top_KEEP_EQUAL_FLOPS = 1
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_ADDER_MAP ?= +/choices/kogge-stone.v
 SYNTH_ABC_SCRIPT ?= flow/synth/abc.script
 
 define synth_level
-$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $(SYNTH_ADDER_MAP) $(SYNTH_ABC_SCRIPT) $($(1)_UNITS) $($(1)_RTL) $($(1)_BLACKBOX_MODULES)
+$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $(SYNTH_ADDER_MAP) $(SYNTH_ABC_SCRIPT) $($(1)_UNITS) $($(1)_RTL) $($(1)_BLACKBOX_MODULES) $($(1)_KEEP_EQUAL_FLOPS)
 $(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $(SYNTH_ABC_SCRIPT) $($(1)_RTL) $($(1)_BLACKBOX_RTL) $(LIB_SS) $(SYNTH_MACRO_LIBS)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
@@ -87,6 +91,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	ADDER_MAP="$(SYNTH_ADDER_MAP)" \
 	ABC_SCRIPT="$(SYNTH_ABC_SCRIPT)" \
 	KEEP_MODULES="$($(1)_UNITS)" \
+	KEEP_EQUAL_FLOPS=$($(1)_KEEP_EQUAL_FLOPS) \
 	TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H" \
 	TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_$(PRIMARY_VT) L" \
 	MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y" \

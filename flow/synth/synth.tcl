@@ -38,7 +38,26 @@ foreach module $::env(BLACKBOX_MODULES) {
 }
 
 # Coarse synthesis, hierarchy kept
-synth -top $top -run :fine -booth
+# With KEEP_EQUAL_FLOPS, registers that compute the same value (copies made
+# on purpose, such as the per-partition reset pipes, or equal bits) are not
+# merged: each keeps its place in the floorplan and its partner in the RTL
+# for the register-correspondence check. The keep attribute, which stops
+# opt_merge, is set right after proc and taken off after mapping, where a
+# last opt_clean removes the registers that drive nothing.
+if {$::env(KEEP_EQUAL_FLOPS)} {
+  synth -top $top -run :coarse
+  yosys proc
+  # Register arrays become flops here, one per RTL element and named by its
+  # index: left to the coarse step, words were merged into wide ones (the
+  # 64 ring delay bytes into two words of 256 bits), and the flops' names no
+  # longer matched the RTL's.
+  memory_collect
+  memory_map
+  setattr -set keep 1 t:\$*dff* t:\$*dlatch*
+  synth -top $top -run coarse:fine -booth
+} else {
+  synth -top $top -run :fine -booth
+}
 # Units
 # The units keep their own modules. Helpers below them (synchronizers,
 # memory wrappers, compressor trees) are flattened into their unit, which
@@ -57,7 +76,25 @@ set extra_map {}
 if {$::env(ADDER_MAP) ne ""} {
   set extra_map [list -extra-map $::env(ADDER_MAP)]
 }
-synth -top $top -run fine:check -noabc {*}$extra_map
+if {$::env(KEEP_EQUAL_FLOPS)} {
+  # synth's fine step, written out so that the flops that memory_map and
+  # techmap create get the attribute too
+  opt -fast -full
+  memory_map
+  setattr -set keep 1 t:\$*dff* t:\$*dlatch*
+  opt -full
+  if {$::env(ADDER_MAP) ne ""} {
+    techmap -map +/techmap.v -map $::env(ADDER_MAP)
+  } else {
+    techmap
+  }
+  setattr -set keep 1 t:\$_*DFF* t:\$_*DLATCH* t:\$_*SR*
+  opt -fast
+  hierarchy -check
+  check
+} else {
+  synth -top $top -run fine:check -noabc {*}$extra_map
+}
 chformal -remove
 delete t:\$print
 
@@ -72,6 +109,10 @@ opt -purge
 # Only flops with a scan twin are allowed: the x4 part has none. The reset
 # synchronizers' asynchronous flops land on DFFASRHQNx1 with SETN tied high.
 dfflibmap -liberty $::env(DFF_LIB_FILE) -dont_use DFFHQx4* -dont_use DFFHQNx3* -dont_use DFFL* {*}$dont_use
+# The mapped flops are new cells, without the attribute.
+if {$::env(KEEP_EQUAL_FLOPS)} {
+  setattr -set keep 1 t:DFF*
+}
 opt
 setundef -zero
 
@@ -82,6 +123,9 @@ puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $handle "set_load 3.9"
 close $handle
 abc -D $period -constr $constraints -script $::env(ABC_SCRIPT) {*}[concat {*}[lmap lib $::env(LIB_FILES) {list -liberty $lib}]] {*}$dont_use
+if {$::env(KEEP_EQUAL_FLOPS)} {
+  setattr -unset keep
+}
 opt_clean -purge
 
 # Netlist cleanup
