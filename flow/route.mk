@@ -7,9 +7,12 @@
 pimc_part_ROUTE_THREADS = 8
 pimc_top_ROUTE_THREADS = 12
 
-# Clock tree settings of each level beyond those in flow/cts/cts.tcl
+# Clock tree settings of each level beyond those in flow/cts/cts.tcl. The
+# top's tree is built without the builder's latency balancing, which put
+# about 180 ps of delay buffers ahead of the top's register tree; the
+# top's hooks (flow/cts/pimc_top.tcl) balance the partitions and strips.
 pimc_part_CTS_ARGS =
-pimc_top_CTS_ARGS = -distance_between_buffers 60
+pimc_top_CTS_ARGS = -distance_between_buffers 60 -no_insertion_delay
 
 # Timing views of the partition for the top
 pimc_top_ROUTE_LIBS_SS = $(PART_VIEWS)/pimc_part_SS.lib
@@ -67,20 +70,27 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	@grep -E "^(elapsed)|DRT-0199|Total wire length|Total number of violations" $(BUILD)/$(1)/6_route.log | tail -n 4 | sed 's/^/$(1): /'
 
 # Timing ECO on the extracted routed database, incremental routes; a copy
-# where nothing misses
+# where nothing misses. A second round checks the first's result afresh: the
+# first routed top's single round left a hold miss of 5.4 ps that its own
+# estimate had closed (runs/signoff_top_r2.rst).
 $(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER)
 $(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl $(call route_timing,$(1)) \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
 	@echo "$(1): timing ECO"
-	@rm -f $$@
+	@rm -f $$@ $(BUILD)/$(1)/6_eco_1.odb
 	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ ECO_STEP=check \
 	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
-	@[ -f $$@ ] || $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ ECO_STEP=repair \
+	@[ -f $$@ ] || { $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$(BUILD)/$(1)/6_eco_1.odb ECO_STEP=repair \
 	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1 \
+	  && $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco_1.odb RESULT=$$@ ECO_STEP=check \
+	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1 \
+	  && { [ -f $$@ ] || $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco_1.odb RESULT=$$@ ECO_STEP=repair \
+	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1; }; } \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
+	@rm -f $(BUILD)/$(1)/6_eco_1.odb
 	@touch $$@
 	@grep -E "^(routed|eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
 

@@ -18,17 +18,32 @@
 #   - test_mode is held by case analysis in every mode, so repair skipped its
 #     net: 451 ps of slew at u_ring/_5095_/A (runs/signoff_top_r1.rst). It is
 #     repaired here with the case analysis lifted.
+# The tree builder runs without its own latency balancing
+# (-no_insertion_delay in the flow's settings): with it, it put the
+# partitions on a macro tree and nine delay buffers (about 180 ps) ahead of
+# the top's register tree, so that all of core_clk came late and the
+# partitions were then delayed to match (runs/route_top_r2.rst). Without it,
+# the partitions' pins and the strip roots are plain sinks of the register
+# tree, and the hooks below take them off again.
 # After the tree:
-#   - leaves whose registers spread over more than leaf_span_um are split
-#     into sibling leaves (one east strip leaf spanned 247 um: 221 ps of slew);
+#   - the strip roots and a root for the partitions are fed from the core_clk
+#     port's net: in a trial without the builder's balancing, the west strip's
+#     root had been hung on a register leaf and came 339 ps late;
+#   - each partition's core_clk pin gets a buffer and a chain of repeaters
+#     from that root along the channels;
+#   - leaves whose registers spread too far are split into sibling leaves
+#     (one east strip leaf spanned 247 um: 221 ps of slew);
+#   - the common target is the later of the top's registers' mean arrival
+#     and the earliest that each partition's registers can be clocked (pin
+#     arrival plus the mean insertion of its timing view);
 #   - each strip's root feeds its tree over a chain of repeaters, lengthened
-#     until the strip's mean arrival meets the other registers';
-#   - early leaves are padded;
-#   - each partition's core_clk pin gets a buffer and a chain of repeaters,
-#     lengthened until the partition's registers (pin arrival plus the mean
-#     insertion of its timing view) meet the top's mean: the first routed top
-#     clocked the partitions' registers about 115 ps before its own, and
-#     flat timing missed setup by 22 ps on that skew (runs/checks.rst).
+#     until the strip's mean arrival meets the target;
+#   - where the partitions set the target, the register tree's root is
+#     delayed towards it, and early leaves are padded up to it;
+#   - the partitions' chains are lengthened until their registers meet the
+#     top's mean: the first routed top clocked the partitions' registers
+#     about 115 ps before its own, and flat timing missed setup by 22 ps on
+#     that skew (runs/checks.rst).
 
 set strip_width_um 12.0
 set strip_buffer BUFx16f_ASAP7_75t_L
@@ -42,8 +57,12 @@ set strip_chain_spacing_um 90.0
 set strip_max_buffers 16
 set leaf_tolerance_ps 20.0
 set leaf_buffer BUFx2_ASAP7_75t_L
-set leaf_span_um 50.0
-set leaf_group_um 30.0
+# A leaf is split while its registers' bounding box exceeds leaf_span_um in
+# width plus height: one leaf of 31 registers over 31 x 32 um, in two groups
+# 27 um apart, routed round a register file to 90 ps of clock slew at TT,
+# twice its estimate, against the limit of 60 ps (runs/signoff_top_r2.rst).
+set leaf_span_um 45.0
+set leaf_group_um 25.0
 set branch_span_um 70.0
 set branch_step_um 60.0
 set chain_buffer BUFx8_ASAP7_75t_L
@@ -350,13 +369,26 @@ proc core_clock_pins {} {
 }
 
 # Long leaves
-# A leaf whose registers spread over more than leaf_span_um along either
-# axis is split into groups of at most leaf_group_um along that axis; the
-# group nearest the leaf keeps it, each other gets a sibling leaf of the
-# same cell at its centre, fed from the leaf's input net.
+# A leaf whose registers' bounding box is wider plus higher than
+# leaf_span_um is split along its longer side into groups of at most
+# leaf_group_um; the group nearest the leaf keeps it, each other gets a
+# sibling leaf of the same cell at its centre, fed from the leaf's input net.
+# Passes repeat until no leaf is split, so a group can be split again along
+# the other side. Returns the number of leaves split in the last pass.
 proc split_long_leaves {} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set split [split_long_leaves_once]
+    puts "long leaves, pass $pass: $split leaves split"
+    if {!$split} {
+      break
+    }
+  }
+  return $split
+}
+proc split_long_leaves_once {} {
   set block [ord::get_db_block]
   set serial 0
+  set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -390,7 +422,7 @@ proc split_long_leaves {} {
     set ys [lmap sink $sinks {lindex $sink 2}]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($span_x, $span_y) <= $::leaf_span_um} {
+    if {$span_x + $span_y <= $::leaf_span_um} {
       continue
     }
     set axis [expr {$span_y >= $span_x ? 2 : 1}]
@@ -450,8 +482,11 @@ proc split_long_leaves {} {
       }
     }
     puts [format "leaf %s: sinks over %.0f x %.0f um, split into %d leaves" [$net getName] $span_x $span_y [llength $groups]]
+    if {[llength $groups] > 1} {
+      incr split
+    }
   }
-  return $serial
+  return $split
 }
 
 # Long branches
@@ -542,7 +577,7 @@ set branch_serial 0
 # a chain of repeaters at most chain_spacing_um apart, along the north
 # margin and down the strip; the chain is lengthened until the strip's mean
 # arrival is within strip_tolerance_ps of the other registers'.
-proc balance_strips {} {
+proc balance_strips {target} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set groups [core_clock_pins]
@@ -551,7 +586,6 @@ proc balance_strips {} {
       error "strip $side: not every register is clocked after the tree"
     }
   }
-  set target [mean_arrival [dict get $groups ""]]
   foreach {side net} $::strip_nets {
     set root [$block findInst clkbuf_strip_$side]
     set root_net [[$root findITerm Y] getNet]
@@ -615,7 +649,7 @@ proc balance_strips {} {
       estimate_parasitics -placement
       set mean [mean_arrival $pins]
       set short [expr {$target - $mean}]
-      puts [format "strip %s: %.0f um, %d repeaters, mean arrival %.1f ps, others %.1f ps" \
+      puts [format "strip %s: %.0f um, %d repeaters, mean arrival %.1f ps, target %.1f ps" \
         $side [path_length $path] [llength $chain] $mean $target]
       if {$short < $::strip_tolerance_ps || $added >= $::strip_max_buffers} {
         break
@@ -628,7 +662,7 @@ proc balance_strips {} {
       }
     }
     if {$short < -$::strip_tolerance_ps} {
-      puts [format "note: strip %s arrives %.1f ps after the other registers" $side [expr {-$short}]]
+      puts [format "note: strip %s arrives %.1f ps after the target" $side [expr {-$short}]]
     }
   }
 }
@@ -664,44 +698,76 @@ proc view_insertion {corner} {
   return [expr {($min + $max) / 2.0}]
 }
 
-proc balance_partitions {} {
+# Partition clock pins off the tree: each pin gets a chain of strong
+# repeaters, at most strip_chain_spacing_um apart, from a root beside the
+# core_clk port, down from the north margin and along the channel between
+# the partition rows, the last a pin buffer just outside the partition's
+# edge. Sets ::partition_chains and ::partition_paths.
+proc feed_partitions {} {
   set block [ord::get_db_block]
-  set inside [view_insertion ss]
-  set chains [dict create]
-  set paths [dict create]
+  set db [ord::get_db]
+  set core_net [$block findNet core_clk]
+  set port [[$block findBTerm core_clk] getBBox]
+  set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+  set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
+  set root [odb::dbInst_create $block [$db findMaster $::strip_buffer] clkbuf_partitions]
+  $root setLocation $port_x [expr {$port_y - 10 * [$block getDbUnitsPerMicron]}]
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block core_clk_partitions]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $core_net
+  [$root findITerm Y] connect $net
+  set pins {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pimc_part"} {
-      continue
+    if {[[$inst getMaster] getName] eq "pimc_part"} {
+      set iterm [$inst findITerm core_clk]
+      $iterm disconnect
+      $iterm connect $net
+      lappend pins $iterm
     }
-    set iterm [$inst findITerm core_clk]
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "[$inst getName]/core_clk has no driver after the tree"
-    }
+  }
+  set ::partition_chains [dict create]
+  set ::partition_paths [dict create]
+  lassign [location_um $root] rx ry
+  foreach iterm $pins {
+    set inst [$iterm getInst]
     lassign [$iterm getAvgXY] ok px py
     set box [$inst getBBox]
     # The pin buffer stands just outside the partition's edge at the pin.
     set bx [expr {abs($px - [$box xMax]) < abs($px - [$box xMin]) ? [to_um $px] + 0.5 : [to_um $px] - 2.5}]
-    lassign [location_um [$driver getInst]] dx dy
-    set path [list [list $dx $dy] [list $dx [to_um $py]] [list $bx [to_um $py]]]
-    set count [expr {max(1, int(ceil([path_length $path] / $::chain_spacing_um)))}]
-    set chain [insert_chain $net [list $iterm] $path $count $::chain_buffer clkbuf_[$inst getName]_core_clk 1]
-    [lindex $chain end] swapMaster [[ord::get_db] findMaster $::pin_buffer]
-    dict set chains [$inst getName] $chain
-    dict set paths [$inst getName] $path
+    set path [list [list $rx $ry] [list $rx [to_um $py]] [list $bx [to_um $py]]]
+    set count [expr {max(1, int(ceil([path_length $path] / $::strip_chain_spacing_um)))}]
+    set chain [insert_chain $net [list $iterm] $path $count $::strip_chain_buffer clkbuf_[$inst getName]_core_clk 1]
+    [lindex $chain end] swapMaster [$db findMaster $::pin_buffer]
+    dict set ::partition_chains [$inst getName] $chain
+    dict set ::partition_paths [$inst getName] $path
   }
+}
+
+# Latest of the partitions' registers at SS (pin plus view), in ps
+proc partition_arrival {} {
+  set inside [view_insertion ss]
+  set latest 0.0
+  foreach name [dict keys $::partition_chains] {
+    set latest [expr {max($latest, [arrival_ss [get_pins $name/core_clk]] + $inside)}]
+  }
+  return $latest
+}
+
+proc balance_partitions {} {
+  set inside [view_insertion ss]
   for {set round 0} {$round <= $::partition_max_buffers} {incr round} {
     estimate_parasitics -placement
     set target [mean_arrival [core_register_clock_pins]]
     set short_any 0
-    dict for {name chain} $chains {
+    dict for {name chain} $::partition_chains {
+      set path [dict get $::partition_paths $name]
       set at [arrival_ss [get_pins $name/core_clk]]
       set short [expr {$target - $at - $inside}]
       puts [format "partition %s: %.0f um, %d buffers, pin %.1f ps + view %.1f ps, top registers %.1f ps (SS)" \
-        $name [path_length [dict get $paths $name]] [llength $chain] $at $inside $target]
+        $name [path_length $path] [llength $chain] $at $inside $target]
       if {$short >= $::partition_step_ps / 2 && $round < $::partition_max_buffers} {
-        dict set chains $name [lengthen_chain $chain [dict get $paths $name] 1 $::chain_buffer \
+        dict set ::partition_chains $name [lengthen_chain $chain $path 1 $::chain_buffer \
           clkbuf_${name}_core_clk_delay$round]
         set short_any 1
       } elseif {$short <= -$::partition_tolerance_ps} {
@@ -723,34 +789,81 @@ proc cts_after_tree {} {
   set core_net [$block findNet core_clk]
   foreach {side net} $::strip_nets {
     set root_input [[$block findInst clkbuf_strip_$side] findITerm A]
-    if {[$root_input getNet] eq "NULL"} {
+    set was [$root_input getNet]
+    if {$was ne $core_net} {
+      if {$was ne "NULL"} {
+        $root_input disconnect
+      }
       $root_input connect $core_net
-      puts "note: strip $side: the tree builder left its root unconnected; joined to the core_clk port's net"
+      puts "strip $side: root moved to the core_clk port's net from [expr {$was eq "NULL" ? "none" : [$was getName]}]"
     }
   }
+  feed_partitions
   set_propagated_clock [all_clocks]
   split_long_leaves
   repeat_long_branches
-  balance_strips
-  pad_early_leaves
+  estimate_parasitics -placement
+  set groups [core_clock_pins]
+  set others [mean_arrival [dict get $groups ""]]
+  set partitions [partition_arrival]
+  set target [expr {max($others, $partitions)}]
+  puts [format "core_clk target %.1f ps at SS: top registers outside the strips %.1f ps, latest partition at its shortest feed %.1f ps" \
+    $target $others $partitions]
+  delay_register_tree $target
+  balance_strips $target
+  pad_early_leaves $target
   balance_partitions
+}
+
+# Register tree delay
+# Where the partitions set the target, the register tree's root gets delay
+# buffers at its input until the top's registers outside the strips are
+# within half a buffer of it: one chain for all of them, in place of a pad
+# at every leaf.
+proc delay_register_tree {target} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [[$block findNet core_clk] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] || [string match clkbuf_strip_* $name] || $name eq "clkbuf_partitions"} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  if {![llength $loads]} {
+    error "core_clk: no register tree on the port's net"
+  }
+  set pins [lmap iterm $loads {sta_pin $iterm}]
+  lassign [location_um [[lindex $loads 0] getInst]] x y
+  set added 0
+  while 1 {
+    estimate_parasitics -placement
+    set others [mean_arrival [dict get [core_clock_pins] ""]]
+    puts [format "register tree: %d delay buffers at its root, top registers outside the strips %.1f ps, target %.1f ps" \
+      $added $others $target]
+    if {$target - $others < $::partition_step_ps / 2 || $added >= $::strip_max_buffers} {
+      break
+    }
+    incr added
+    set inst [insert_buffer -net core_clk -load_pins $pins -buffer_cell $::chain_buffer \
+      -location [list $x $y] -buffer_name clkbuf_tree_delay$added -net_name clknet_tree_delay$added]
+    set pins [list [sta_pin [[sta::sta_to_db_inst $inst] findITerm A]]]
+  }
 }
 
 # Early leaves
 # After the strips are matched, a leaf buffer whose registers arrive more than
-# leaf_tolerance_ps before the mean of all core_clk registers gets delay
-# buffers at its input, up to the mean. Only early leaves move, so the mean
-# that the partitions were balanced to moves little. Two passes: the first
+# leaf_tolerance_ps before the target gets delay buffers at its input, up to
+# the target. Only early leaves move. Two passes: the first
 # sizes the chains from a nominal buffer delay, the second from what the
 # first measured.
-proc pad_early_leaves {} {
+proc pad_early_leaves {target} {
   set block [ord::get_db_block]
   set step_ps 18.0
   set serial 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
     set pins [core_register_clock_pins]
-    set target [mean_arrival $pins]
     set leaves [dict create]
     foreach pin $pins {
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -776,7 +889,8 @@ proc pad_early_leaves {} {
       incr padded
       incr added $count
     }
-    puts [format "early leaves, pass %d: mean %.1f ps, %d leaves padded with %d buffers" $pass $target $padded $added]
+    puts [format "early leaves, pass %d: mean %.1f ps, target %.1f ps, %d leaves padded with %d buffers" \
+      $pass [mean_arrival $pins] $target $padded $added]
     if {!$added} {
       break
     }

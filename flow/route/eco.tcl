@@ -1,8 +1,11 @@
 # Timing ECO on the routed database, in two sessions
 # ECO_STEP=check extracts the routed database and times it at SS and FF.
-# With no negative slack it copies the database unchanged and the stage ends.
-# Otherwise ECO_STEP=repair reads the routed database afresh with that
-# extraction, repair_timing sizes and buffers, the changed cells are
+# With no negative slack and no pin over its slew or capacitance limit it
+# copies the database unchanged and the stage ends. Otherwise ECO_STEP=repair
+# reads the routed database afresh with that extraction, repair_design
+# mends slew and capacitance (the first routed top had 7 pins over the slew
+# limit, on wires that came out longer than their estimate:
+# runs/signoff_top_r2.rst), repair_timing sizes and buffers, the changed cells are
 # legalized with every other cell held, the wires of each net whose pins
 # changed or moved are destroyed, and global and detailed routing run
 # incrementally. No database is written after extract_parasitics in the same
@@ -23,11 +26,15 @@ if {$::env(ECO_STEP) eq "check"} {
   report_stage routed
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-  if {$setup >= 0 && $hold >= 0} {
-    puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps)" $setup $hold]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set figures [format "setup %.1f ps, hold %.1f ps, %d pins over slew, %d over capacitance" \
+    $setup $hold $slew $capacitance]
+  if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance} {
+    puts "eco: nothing to repair ($figures)"
     file copy -force $::env(DATABASE) $::env(RESULT)
   } else {
-    puts [format "eco: repairing (setup %.1f ps, hold %.1f ps, margin %d ps)" $setup $hold $margin_ps]
+    puts "eco: repairing ($figures, margin $margin_ps ps)"
   }
   exit 0
 }
@@ -44,6 +51,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -setup_margin $margin_ps -hold_margin $margin_ps -repair_tns 100
 
 # Only new and resized cells move in legalization.
