@@ -12,7 +12,7 @@ it.
 Scan enable and the flow mode
 -----------------------------
 
-Our first attempt ran in the flow mode (func with ``scan_en`` left free, so
+The first attempt ran in the flow mode (func with ``scan_en`` left free, so
 that hold repair sees the shift paths) and showed 4,906 setup failures, worst
 -923 ps. Every one was ``scan_en`` reaching an ``SE`` pin. Placement had run
 in the func mode, where ``scan_en`` is held by case analysis, so its net
@@ -23,7 +23,7 @@ still drove all 7,357 scan flops unbuffered::
     Iter | ... |    WNS   | ...
        0* | ... | -923.336 | ... | u_rls/u_givens/g_tree\[0\].u_tree.rows\[73\]$_DFF_P_/SE
 
-We stopped that run. ``scan_en`` is held in both sign-off modes, so its own
+That run was stopped. ``scan_en`` is held in both sign-off modes, so its own
 paths have no timing requirement. The stages from the tree on now read the
 flow mode with a false path from ``scan_en``, and ``repair_design`` still
 buffers the net for slew and capacitance. The shift paths themselves (flop
@@ -34,8 +34,8 @@ Tree settings
 
 With BUFx4 to BUFx12 buffers and automatic clustering the tree had six
 buffer levels and core_clk reached 284 ps, well over the 250 ps that the plan
-gives the partition. We compared
-settings on the tree alone, before repair. ``-balance_levels`` changed
+gives the partition. Settings were compared
+on the tree alone, before repair. ``-balance_levels`` changed
 nothing in either case where it was tried.
 
 ========================================= ======== ====== ============= ======== =========
@@ -50,8 +50,8 @@ BUFx16f root, x8/x12/x16f, 30 in 60 um     181     5      226 to 244    +19.7   
 BUFx16f root, x12/x16f, 40 in 70 um        142     5      225 to 244    +15.2    -24.1
 ========================================= ======== ====== ============= ======== =========
 
-Buffers are those of the core_clk register tree, and core_clk is at SS. We
-kept the fifth row. Its spread (18 ps) is the smallest, and it is the only one
+Buffers are those of the core_clk register tree, and core_clk is at SS. The
+flow keeps the fifth row. Its spread (18 ps) is the smallest, and it is the only one
 with no register past 250 ps.
 
 The tree builder puts the 20 core_clk clock gates on a short tree of their

@@ -35,7 +35,7 @@ both::
     repaired: core_clk ss insertion 236 to 257 ps, mean 246, spread 21 ps, 5699 registers, register files 263 261 ps
     elapsed 321.65 s, peak 2261512 kB
 
-With no overflow and timing met, we went on to detailed route.
+With no overflow and timing met, the run went on to detailed route.
 
 Detailed route
 --------------
@@ -84,7 +84,7 @@ no layout in the kit and remain empty cells.
 Sign-off timing
 ---------------
 
-We ran the sign-off timing checks alone on the result (``signoff run
+The sign-off timing checks ran alone on the result (``signoff run
 signoff/pimc_part.toml --only timing``, 7 minutes). They extract afresh and
 time func and shift at SS, TT and FF, one corner a session. Func agrees with
 the flow to the tenth of a ps: setup -1.6 ps on the same path, hold +0.3 ps

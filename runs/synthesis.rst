@@ -12,6 +12,7 @@ netlist                                          pimc_part   pimc_top    worst s
 first full synthesis, RLS at 24/18 bits          127,261     40,015      -388 ps after placing
 RLS narrowed to 20/16 bits, engine rebuilt       76,829      35,538      +61 ps (part)
 engine sharing one product unit, TAPS 8          65,767      35,550      +213 ps (part)
+top keeps equal registers and array elements     65,767      35,738      +52 ps (top, placed)
 the same at TAPS 6                               66,006      -           -
 specification's estimate                         27,000      18,000      -
 ================================================ =========== =========== ======================
@@ -19,10 +20,10 @@ specification's estimate                         27,000      18,000      -
 The first full synthesis put the partition at 4.7 times its estimate. Most of
 it was the QR-RLS engine (about 94,000 cells), whose full-rate rotation needed
 twelve 24 x 18 products, four 24 x 24 back-substitution products and two
-per-element forgetting products. We narrowed the internal values to Q6.14 in
-20 bits and the coefficients to Q2.14 in 16 bits, folded the forgetting
-factor into the coefficients, and let the back-substitution use the rotation
-unit with the 16-bit tap weights as coefficients. The model still cancels 48
+per-element forgetting products. The engine now keeps its internal values
+in Q6.14 in 20 bits and its coefficients in Q2.14 in 16 bits, folds the
+forgetting factor into the coefficients, and runs the back-substitution on
+the rotation unit with the 16-bit tap weights as coefficients. The model still cancels 48
 to 52 dB in the workload case. The engine then came to about 41,000 cells.
 
 TAPS does not change the size: the rotation unit is full rate whatever the
@@ -32,4 +33,10 @@ which also comes nearest 27,000. The partition remains 2.4 times the
 estimate and the top's own logic 2.0 times, mostly because an ASAP7 Booth
 multiplier of 20 x 16 bits takes about 1,300 cells in this flow. The placed
 total is 4 x 65,767 + 35,550 = 298,618 cells against about 126,000 planned.
+
+The top's synthesis keeps registers that compute the same value apart and
+maps register arrays to one flop per element (KEEP_EQUAL_FLOPS, so that the
+netlist's registers match the RTL's: runs/cts_top_r4.rst): 35,738 cells,
+188 more, from ``make synth-top`` at commit 476670d. The partition's
+netlist is unchanged byte for byte.
 Both levels are within the locked size bars (1.5 times 54,000 and 36,000).
