@@ -35,6 +35,11 @@ cts_top_r3          pimc_top  clock tree   +12.4       0         +9.6  -        
 route_top_r2        pimc_top  routed       +13.9       0         -5.4  0         0     -
 signoff_part_r3     pimc_part sign-off     +2.1        0         +0.2  0         0     9,508
 signoff_top_r2      pimc_top  sign-off     +13.9       0         -5.4  0         0     5,911
+cts_top_r4          pimc_top  clock tree   -           -         -     -         -     (trials)
+place_top_r5        pimc_top  placement    +52.4       0         -     -         -     83,470
+cts_top_r5          pimc_top  clock tree   +13.8       0         +8.4  -         -     -
+route_top_r3        pimc_top  routed       +3.1        0         +0.5  0         0     -
+signoff_top_r3      pimc_top  sign-off     +3.1        0         +0.5  0         0     5,901
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -42,10 +47,13 @@ recorded together in ``route_part_r2.rst``; cts_top_r1 is a set of trials on
 a top placed without the partition's timing views (``cts_top_r1.rst``);
 place_top_r3 and cts_top_r2 use the views of route_part_r2 and are recorded
 in ``route_top_r1.rst``; place_top_r4 and cts_top_r3 (the second pass of the
-top, with the same views) in ``route_top_r2.rst``. The area of
-signoff_top_r2 is the top's own cells, without the partitions. Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
+top, with the same views) in ``route_top_r2.rst``; cts_top_r4 is a set of
+trials of the tree without the builder's latency balancing
+(``cts_top_r4.rst``), and place_top_r5 and cts_top_r5 (the third pass, from
+synthesis) are recorded in ``route_top_r3.rst``. The areas of
+signoff_top_r2 and signoff_top_r3 are the top's own cells, without the partitions. Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
 counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and
-``pimc_top_place.png`` are of runs place_part_r4 and place_top_r2;
+``pimc_top_place.png`` are of runs place_part_r4 and place_top_r5;
 ``pimc_part_final.png`` and ``pimc_top_final.png`` are the routed databases
-of route_part_r2 and route_top_r2 (cells, buffers in orange, macros in green,
+of route_part_r2 and route_top_r3 (cells, buffers in orange, macros in green,
 the keep-out in red; wires are not drawn).

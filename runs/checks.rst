@@ -7,8 +7,9 @@ them all after the two sign-off runs. Each check was also fed a bad input
 once, to see it fail.
 
 Latest results, from the routed partition of route_part_r2, the routed top
-of route_top_r2 (flat timing, top scan shift and SLVT share, commit
-0400fd2) or route_top_r1 (the rest) and the RTL of commit 0d9e3f4:
+of route_top_r3 (flat timing, top scan shift and SLVT share, build of
+commit 7ecb946) or route_top_r1 (the top's floorplan check) and the RTL of
+commit 0d9e3f4:
 
 ================== ============================== ======================================== ==========
 target             input                          result                                   time
@@ -17,14 +18,35 @@ scan-shift-part    pimc_part 6_final.odb          chains 0 to 3 shift, 4 of 4   
 check-floorplan    pimc_part 4_place.odb          17 passed, 0 failed                      1 min
 xcheck             pimc_top RTL                   no unknown control output                about 1 min
 latency-histogram  chip bench, 20 seeds, 2 cases  189 cycles in 40 of 40 runs              4 min
-scan-shift-top     pimc_top 6_final.odb (r2)      chains 16 to 20 shift, 5 of 5            about 2 min
+scan-shift-top     pimc_top 6_final.odb (r3)      chains 16 to 20 shift, 5 of 5            about 2 min
 check-floorplan    pimc_top 4_place.odb (r1)      40 passed, 0 failed                      1 min
-slvt-share         both 6_final.odb (top r2)      0% SLVT at both levels                   1 min
-flat-timing        both routed levels (top r2)    FAIL: setup -15.9 ps (func SS), hold     about 12 min
-                                                  -5.8 ps (func and shift FF), core_clk    a session
-                                                  skew 148.1 ps (SS) and 105.1 ps (FF);
+slvt-share         both 6_final.odb (top r3)      0% SLVT at both levels (43,685 top       1 min
+                                                  cells)
+flat-timing        both routed levels (top r3)    FAIL: hold -5.0 ps (func and shift FF,   about 12 min
+                                                  7 endpoints, tns -31.4 ps); setup +2.1   a session
+                                                  ps (func SS); core_clk skew 91.6 ps
+                                                  (SS) and 64.8 ps (FF), latest 470.4 ps;
                                                   lane clocks and Gray buses pass
 ================== ============================== ======================================== ==========
+
+Flat timing on route_top_r3 (``make -j 2 THREADS=8 flat-timing``)::
+
+    func_SS: slack func SS setup worst 2.1 ps tns 0.0 ps
+    func_SS: slack func SS hold worst 16.3 ps tns 0.0 ps
+    func_SS: clock core_clk SS registers 26579 insertion 348.0 to 439.6 ps latest 470.4 ps (u_output_align/clean_tdata[1]$_DFF_P_/CLK) skew 91.6 ps
+    func_FF: slack func FF hold worst -5.0 ps tns -31.4 ps
+    func_FF: clock core_clk FF registers 26579 insertion 217.9 to 282.7 ps latest 305.9 ps (u_delay_lines/g_line[3].read_address[6]$_DFF_P_/CLK) skew 64.8 ps
+    shift_SS: slack shift SS setup worst 153.9 ps tns 0.0 ps
+    shift_FF: slack shift FF hold worst -5.0 ps tns -31.4 ps
+
+The hold misses run from the top's crossbar registers
+(``u_crossbar/g_branch[5].data_complement[*]``) into
+``u_part2/basis_data1_q[*]``: at FF the launching register is clocked at
+214.7 ps and u_part2's capturing register at 280.8 ps, 66 ps later, behind
+the partition's chain of repeaters (balanced at SS, where u_part2 came
+12 ps after the top's registers). The top's own sign-off, which times the
+partition by its FF view, passes hold on the same paths; flat timing reads
+them 5 ps worse, as it did in route_top_r2.
 
 Results on route_top_r1, before the top's second pass:
 

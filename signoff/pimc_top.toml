@@ -74,6 +74,6 @@ reason = "lane resets go straight to the partitions' pins; inside, each reaches 
 
 [[crossing]]
 scheme = "other"
-from = ["part_reset_pipe[2][1]"]
+from = ["part_reset_pipe"]
 to = ["u_part*.core_rst_n"]
-reason = "the synchronized core reset, pipelined per partition in core_clk; inside a partition it is also released into each lane domain through the buffers' lane-reset synchronizers, as the partition's own crossings check shows (signoff_part_r2)"
+reason = "the synchronized core reset, pipelined per partition in core_clk (one pipe a partition: synthesis keeps them apart since route_top_r3); inside a partition it is also released into each lane domain through the buffers' lane-reset synchronizers, as the partition's own crossings check shows (signoff_part_r2)"

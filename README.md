@@ -21,23 +21,25 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The partition **pimc_part is signed off**: `signoff run signoff/pimc_part.toml`
 gave SIGNOFF PASS (27 checks) in run signoff_part_r2 (commit 98b22cf) and
-again in signoff_part_r3 (commit 0400fd2), on the GDS that the top now
-reads. The top, and so the design as a whole, is **not signed off**. Its
-second pass (runs/route_top_r2.rst: new supply grid over the register files,
-buffered partition clock pins, balanced partitions, split clock leaves)
-routed with no violation. Its second whole sign-off run
-(runs/signoff_top_r2.rst, commit 0400fd2) passes 20 checks, among them
-crossings, bench, coverage, gatesim, equiv, mutants, grid, routing and
-corners, and DRC and LVS are clean; power, IR and levels, which that run
-could not read the partition's report for, pass when run on their own
-(drop 1.77% against 2.0%). It fails electrical (7 pins over 320 ps of slew), slack (hold
--5.4 ps on one scan endpoint at FF), clocks (port skew 68.3 ps against 47.1
-ps at the south end of the east edge strip, clock slew 89.9 ps against 60 ps
-on 13 pins) and rtl (registers merged by synthesis). `signoff/pending` has
-each miss with its figure and cause. Flat timing across both levels
-(runs/checks.rst) misses setup by 15.9 ps on the partition reset path and
-core_clk's block-wide skew is 148.1 ps at SS against 100 ps; the lane
-clocks and the 16 Gray buses pass.
+again in signoff_part_r3 (commit 0400fd2), on the GDS that the top reads;
+its netlist, layout and views are unchanged since. The top, and so the
+design as a whole, is **not signed off**. Its third pass
+(runs/route_top_r3.rst, flow of commit 7ecb946) keeps the registers that
+synthesis used to merge, builds core_clk's tree without the tree builder's
+latency balancing and balances partitions, strips and the register tree to
+one target, and repairs slew in a two-round ECO. Its whole sign-off run
+signoff_top_r3 (commit d43ff56; runs/signoff_top_r3.rst) passes slack
+(setup and hold at every corner and mode), rtl, equiv, LVS, power, grid,
+gatesim, mutants and the rest listed there; crossings passes in a run of
+its own after the reset pipe's [[crossing]] entry was widened to all four
+pipes, and slack and rtl failed there only on their pending rows, since
+removed. Still open, each a row in `signoff/pending`: electrical (11
+scan-enable pins at 320.2 to 323.4 ps against 320 ps, at FF only) and
+clocks (port skew 58.5 ps against 47.1 ps on 3 of 405 port registers at SS,
+at the south end of the east strip). Flat timing across both levels
+(runs/checks.rst) meets setup (+2.1 ps, func SS) and core_clk's block-wide
+skew (91.6 ps at SS, 64.8 ps at FF, latest 470.4 ps), and misses hold by
+5.0 ps at FF on 7 endpoints.
 The table gives each target against the latest measured figure and the run
 that gave it. Figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -51,8 +53,9 @@ failing test.
 
 The partition's figures come from one pass of the flow from a clean build
 folder at commits 4a2ae24 to 3f2303c (runs/route_part_r2.rst) and its
-sign-off runs; the top's from the flow at commit b0f410a on the partition's
-views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
+sign-off runs; the top's from the flow at commit 7ecb946 on the partition's
+views (runs/route_top_r3.rst), its sign-off run signoff_top_r3 at commit
+d43ff56 and the project's own checks on that build (runs/checks.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,19 +67,19 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
 | partition core_clk | insertion 250 ps planned, skew 100 ps | 220 ps at SS, skew 27.8 ps | signoff_part_r2 |
 | partition lane clocks | 595 ps, skew 100 ps | 171 and 156 ps at SS, skew 11 ps | route_part_r2 |
 | partition DRC and LVS | clean | 0 violations; every pin and port on its net | signoff_part_r3 |
-| top timing, routed and extracted | setup and hold met | setup +13.9 ps (SS), hold -5.4 ps (FF, 1 of 11,992 endpoints) | route_top_r2, signoff_top_r2 |
-| flat timing across both levels | setup and hold met | setup -15.9 ps (func SS, top reset pipe into the partitions), hold -5.8 ps (func FF, the same scan endpoint as the top's) | `make flat-timing` (runs/checks.rst) |
-| core_clk skew and insertion across the block | 100 ps, 595 ps | skew 148.1 ps at SS (105.1 at FF), latest 568.8 ps, 26,561 registers flat | `make flat-timing` (runs/checks.rst) |
-| lane clock skew and insertion across the block | 100 ps, 595 ps | at most 12.2 ps skew, latest 430 ps (lane_clk2, SS) | `make flat-timing` (runs/checks.rst) |
-| top static IR drop | at most 2.0% | 1.77% on VDD, 1.57% on VSS at 196.7 mW (estimate: register files typical only) | signoff_top_r2 (power and ir run again on their own) |
-| Gray buses | 200 ps spread, 941 ps each bit | worst bit 112.6 ps, spread 21.1 ps (SS); 58.4 and 11.3 ps (FF) | `make flat-timing` (runs/checks.rst) |
-| top DRC and LVS | clean | DRC and LVS pass, router 0 violations | signoff_top_r2 |
+| top timing, routed and extracted | setup and hold met | slack passes at every corner and mode (flow's extraction: setup +3.1 ps at SS, hold +0.5 ps at FF) | route_top_r3, signoff_top_r3 |
+| flat timing across both levels | setup and hold met | setup +2.1 ps (func SS); hold -5.0 ps (func and shift FF, 7 endpoints, tns -31.4 ps: top crossbar registers into u_part2's basis inputs) | `make flat-timing` on route_top_r3 (runs/checks.rst) |
+| core_clk skew and insertion across the block | 100 ps, 595 ps | skew 91.6 ps at SS (64.8 at FF), insertion 348.0 to 439.6 ps, latest 470.4 ps, 26,579 registers flat | `make flat-timing` on route_top_r3 (runs/checks.rst) |
+| lane clock skew and insertion across the block | 100 ps, 595 ps | at most 12.2 ps skew, latest 436.0 ps (lane_clk6, SS) | `make flat-timing` on route_top_r3 (runs/checks.rst) |
+| top static IR drop | at most 2.0% | 1.837% (12.9 mV) at 197.2 mW (estimate: register files typical only) | signoff_top_r3 |
+| Gray buses | 200 ps spread, 941 ps each bit | worst bit 112.6 ps, spread 21.1 ps (SS); 58.4 and 11.3 ps (FF) | `make flat-timing` on route_top_r3 (runs/checks.rst) |
+| top DRC and LVS | clean | DRC and LVS pass, router 0 violations | signoff_top_r3 |
 | partition starting utilization | 53% | 53% by construction, 52% placed, 54.6% routed | floorplan check, signoff_part_r2 |
 | channels between partitions | at most 12 um | 10.8 um | floorplan check |
 | keep-out 70 x 40 um | no cells, no routing | 0 cells, blockages on every layer | floorplan check |
 | SLVT share | at most 25% | 0% at both levels, routed | `make slvt-share` (runs/checks.rst) |
 | cells, partition | about 27,000 (estimate) | 65,767 synthesized, 66,459 placed | runs/synthesis.rst, signoff_part_r2 |
-| cells, top's own logic | about 18,000 (estimate) | 35,550 synthesized | runs/synthesis.rst |
+| cells, top's own logic | about 18,000 (estimate) | 35,738 synthesized, 43,685 routed | runs/synthesis.rst, `make slvt-share` on route_top_r3 |
 | scan chains | every chain shifts | partition chains 0 to 3 and top chains 16 to 20, on the routed databases | `make scan-shift-part scan-shift-top` (runs/checks.rst) |
 | control outputs after reset | never unknown | no X or Z | `make xcheck` (runs/checks.rst) |
 | coverage | 90% of lines and branches | top 99.4% and 98.3%, partition 99.8% and 98.6% | in CI; partition figure from signoff_part_r2 |
@@ -93,49 +96,48 @@ views (runs/route_top_r2.rst) and its sign-off run at commit 0400fd2.
   with no marker, GDS, views at SS, TT and FF (one session a corner), and
   SIGNOFF PASS in both modes at every corner (runs/signoff_part_r2.rst,
   runs/signoff_part_r3.rst).
-- The top's crossings, DRC, LVS (the stream places mirrored partitions from
-  the DEF) and IR (1.77%, estimate) pass (runs/signoff_top_r2.rst).
+- The top's synthesis keeps registers that compute the same value apart
+  and maps register arrays per element, so the rtl check passes
+  (signoff_top_r3); its slack passes at every corner and mode, and its
+  crossings, LVS and power pass (runs/signoff_top_r3.rst).
+- core_clk's block-wide skew (91.6 ps at SS against 100 ps) and flat setup
+  (+2.1 ps), with the tree built without the builder's latency balancing
+  (runs/cts_top_r4.rst, runs/route_top_r3.rst).
 - CI (`.ci/run`, 16 to 25 minutes; dry runs from a clean clone with an
-  empty HOME passed in 1,370 s at commit 5d66371, beside the top's ECO, and
-  in 984 s at commit 0c87bd2) with coverage held to 90% at both levels, and
+  empty HOME passed in 1,370 s at commit 5d66371, beside the top's ECO, in
+  984 s at commit 0c87bd2, and in about 1,000 s at commit 7ecb946, beside
+  the top's clock-tree stage) with coverage held to 90% at both levels, and
   early sign-off of both levels.
 
 ## Open items
 
-- The top's sign-off, each a row in `signoff/pending` with its figure:
-  electrical (scan-in and placement-buffer nets whose routed wire came out
-  longer than their repair's estimate; the ECO stage repairs timing only),
-  slack (one hold endpoint, -5.4 ps, behind a branch repeater of the clock
-  hook), clocks (the east strip's south end, and 13 clock pins over 60 ps at
-  TT), rtl (synthesis merges registers that compute the same value, so the
-  register correspondence fails; a synthesis that keeps them apart was tried
-  on the top and needs a full rerun). A whole run with every check
-  reporting is still to come: power, IR and levels passed in runs of their
-  own on the same build.
-- Block-wide clock skew: core_clk spreads 148.1 ps at SS across the block
-  (flat). The tree builder's own latency balancing puts nine delay buffers
-  (about 180 ps) ahead of the top's register tree to match the partitions'
-  view insertion, and the hook then delays the partitions' pins to the
-  registers: every core_clk register ends up late (latest 568.8 ps of 595),
-  and the partitions' registers still arrive about 45 ps before the top's on
-  the reset path that misses setup by 15.9 ps. A trial without the
-  builder's latency balancing (`-no_insertion_delay`, runs/route_top_r2.rst)
-  brought the top registers' mean from 467 to 332.5 ps at SS, but left the
-  west strip 339 ps late for a reason not yet found; the flow is unchanged.
+- The top's sign-off (signoff_top_r3), each a row in `signoff/pending`
+  with its figure: electrical (11 scan-enable pins on one BUFx24 branch of
+  the scan_en tree at 320.2 to 323.4 ps against 320 ps, at FF only; the
+  ECO's repair_design, which estimates the nets it buffers, saw 2 of the 12
+  pins that the ECO's own check counted), and clocks (port skew 58.5 ps
+  against 47.1 ps on 3 registers at the south end of the east strip, whose
+  feed is balanced on the strip's mean; clock slew passes).
+- Flat timing misses hold by 5.0 ps at FF on 7 paths from the top's
+  crossbar into u_part2, whose chain of repeaters was balanced at SS; the
+  top's own sign-off passes them on the partition's FF view.
 - The top's clock hook (`flow/cts/pimc_top.tcl`): edge strips on trees of
-  their own fed over BUFx16f repeaters, split leaves, a repeater halfway on
-  long branches, padded early leaves, buffered and balanced partition pins;
-  the tree builder leaves one strip root unconnected, which the hook joins
-  to the port's net. `split_long_leaves` and `repeat_long_branches` share
-  their net walk (listed by `duplicates`); they were left as they are
-  because an edit reruns the top from its clock tree.
+  their own fed over BUFx16f repeaters from the port, partition pins fed
+  from a root beside the port, the register tree's root delayed to the
+  common target, split leaves, a repeater halfway on long branches, padded
+  early leaves. `split_long_leaves` and `repeat_long_branches` share their
+  net walk (listed by `duplicates`); they were left as they are because an
+  edit reruns the top from its clock tree. The partitions' chains are
+  lengthened in steps of one BUFx8 (about 21 ps), so a partition can end up
+  to 12 ps from the target (u_part2 and u_part3 in route_top_r3).
 - The cell counts are 2.4 times (partition) and 2.0 times (top) the
   specification's estimates (`signoff/pending`, row cells_estimate). The RLS
   engine's full-rate rotation unit and the basis generator's products
   dominate; `runs/synthesis.rst` gives the figures. TAPS (6 to 8) does not
   move the count, so it stays at 8.
 - Each ECO round closes hold on its own estimate and the extraction after it
-  finds a few ps less (-5.7 ps in route_top_r1, -5.4 ps in route_top_r2).
+  finds a few ps less (-5.7 ps in route_top_r1, -5.4 ps in route_top_r2);
+  since route_top_r3 a second round checks and repairs the first's result.
 - Detailed routing of the partition took 105 minutes, twice the first pass;
   global route puts most wire on M2 (54% of its resources, 1.7% of M5).
 - Placement stages are stamped with `THREADS`: the results here were built
