@@ -598,6 +598,42 @@ pimc_top         467.856 x 259.200           (0.972, 1.080) to (466.884, 258.120
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message and in ``runs/``.
 
+Planned size
+~~~~~~~~~~~~
+
+The first estimates were about 27,000 cells a partition and 18,000 for the
+top's own logic, about 126,000 placed. They did not count the arithmetic at
+the rate the function needs. The planned size is corrected to what the
+full-size function takes at TAPS 8, with nothing padded or cut:
+
+================================ ================= ==========================
+                                 first estimate    planned (corrected)
+================================ ================= ==========================
+pimc_part                        about 27,000      about 66,000
+pimc_top, own logic              about 18,000      about 36,000
+placed, four copies and the top  about 126,000     about 300,000
+================================ ================= ==========================
+
+Derivation, from the synthesized netlists at TAPS 8 (``make synth-part``
+and ``make synth-top``, counts by unit in ``runs/synthesis.rst``). An
+ASAP7 Booth product of 20 x 16 bits takes about 1,300 cells in this flow
+(Kogge-Stone final adder, SS libraries at 941 ps). The partition's QR-RLS
+engine rotates one complex row a cycle at full rate, with twelve such
+products in its rotation unit, and runs the back-substitution on that
+unit: 40,868 cells with its scaling, reciprocal square root and
+sequencing. The two tap filters' complex multiply-accumulates and
+subtractors take 12,907, the lane receivers 5,550 and the elastic and
+deskew buffers 6,130, which comes to 65,767 for the partition. The top's
+own logic is led by the basis generator's products (14,356 cells with its
+NCO) and the register ring (12,705), then the transmit input stage, the
+delay lines' ports and the crossbar: 35,738. Four partitions and the top's own logic come to
+298,806 synthesized cells, about 300,000 placed before the clock trees and
+repair buffers. TAPS from 6 to 8 does not move the count, since the
+rotation unit is full rate whatever the row count (66,006 cells at TAPS 6).
+
+The locked size bars (54,000 and 36,000 cells, each held within 1.5 times)
+stand, and both levels meet them.
+
 Inside the partition the two factor SRAMs sit at its west edge, mirrored so
 that their pins face the core and the RLS rotation unit. The lane pins are on
 the south edge, with each lane clock and reset in the middle of its data

@@ -92,6 +92,14 @@ $(FLAT)/%.rpt: $(FLAT_INPUTS)
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt)
 
+# Ten worst setup and hold paths of each level, from the last sign-off
+# run's reports (times there are in ns)
+worst-paths:
+	@for level in $(LEVELS); do \
+	  echo "$$level"; \
+	  $(PYTHON) flow/check/worst_paths.py $(BUILD)/signoff/$$level/timing --unit 1000 || exit 1; \
+	done
+
 # The whole sign-off: signoff on both levels, partition first, then the
 # project's own checks. Run with -k so that every part reports.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
@@ -111,5 +119,5 @@ signoff:
 	$(MAKE) final-part views-part
 	$(MAKE) -k signoff-part signoff-top own-checks
 
-.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram flat-timing \
+.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram flat-timing worst-paths \
   signoff-part signoff-top own-checks signoff

@@ -21,13 +21,18 @@ pimc_top_ROUTE_LIBS_FF = $(PART_VIEWS)/pimc_part_FF.lib
 pimc_top_ROUTE_GDS = $(BUILD)/pimc_part/6_final.gds
 pimc_top_ROUTE_BLOCKS = pimc_part
 
-route_env = DESIGN=$(1) THREADS=$($(1)_ROUTE_THREADS) SDC=flow/sdc/$(1).sdc REPORT_DIR=$(BUILD)/$(1) \
+# Constraints of the routing stages: the level's SDC, or for the top a file
+# that adds an allowance for what the partition's views leave out
+pimc_part_ROUTE_SDC = flow/sdc/pimc_part.sdc
+pimc_top_ROUTE_SDC = flow/sdc/pimc_top_route.sdc flow/sdc/pimc_top.sdc
+
+route_env = DESIGN=$(1) THREADS=$($(1)_ROUTE_THREADS) SDC=$(firstword $($(1)_ROUTE_SDC)) REPORT_DIR=$(BUILD)/$(1) \
   TOP_LAYER=$($(1)_TOP_LAYER) CTS_ARGS="$($(1)_CTS_ARGS)" \
   LIB_SS_FILES="$(LIB_SS) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_SS)" \
   LIB_FF_FILES="$(LIB_FF) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_FF)"
 route_run = /usr/bin/time -a -o $(2) -f "elapsed %e s, peak %M kB" \
   $(OPENROAD) -no_init -no_splash -exit -threads $($(1)_ROUTE_THREADS)
-route_timing = flow/cts/setup.tcl flow/sdc/$(1).sdc $(LIB_SS) $(LIB_FF) $(call macro_libs,$(1)) \
+route_timing = flow/cts/setup.tcl $($(1)_ROUTE_SDC) $(LIB_SS) $(LIB_FF) $(call macro_libs,$(1)) \
   $($(1)_ROUTE_LIBS_SS) $($(1)_ROUTE_LIBS_FF)
 
 # The register files have no layout in the kit and stay empty cells.
@@ -38,7 +43,7 @@ route_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1)) $($(1)_LAYOUT_LEFS)
 define route_level
 # Clock tree and repair at SS and FF
 $(BUILD)/$(1)/5_cts.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER) $($(1)_CTS_ARGS)
-$(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $(wildcard flow/cts/$(1).tcl) $(call route_timing,$(1))
+$(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $(wildcard flow/cts/$(1)*.tcl) $(call route_timing,$(1))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
 	@echo "$(1): clock tree"

@@ -40,3 +40,36 @@ netlist's registers match the RTL's: runs/cts_top_r4.rst): 35,738 cells,
 188 more, from ``make synth-top`` at commit 476670d. The partition's
 netlist is unchanged byte for byte.
 Both levels are within the locked size bars (1.5 times 54,000 and 36,000).
+
+Counts by unit, each module's own cells summed over its submodules, from
+each level's Yosys statistics
+(``build/LEVEL/1_synth.stat.txt``, same runs as the last two rows above,
+TAPS 8); doc/plan.rst (Planned size) derives the planned size from them.
+
+========================================== ========
+pimc_part unit                             cells
+========================================== ========
+QR-RLS engine: rotation unit (u_givens)    15,390
+QR-RLS engine: sequencing (u_rls)          13,078
+QR-RLS engine: scaling (u_scale)           7,131
+QR-RLS engine: reciprocal root (u_rsqrt)   5,269
+tap filters (two)                          12,907
+lane receivers (two)                       5,550
+elastic and deskew buffers (two)           6,130
+partition level                            312
+total                                      65,767
+========================================== ========
+
+========================================== ========
+pimc_top unit (own logic)                  cells
+========================================== ========
+basis generator (with its NCO)             14,356
+register ring (nodes and crossing)         12,705
+transmit input                             3,290
+delay lines' ports                         2,442
+crossbar                                   1,656
+output alignment                           536
+scheduler                                  362
+top level                                  391
+total                                      35,738
+========================================== ========

@@ -15,9 +15,10 @@
 #     path, cost 7 ps of hold inside u_part3 in flat timing (runs/checks.rst).
 #     A buffer now sits at each partition clock pin, fed by a chain of
 #     repeaters along the channels.
-#   - test_mode is held by case analysis in every mode, so repair skipped its
-#     net: 451 ps of slew at u_ring/_5095_/A (runs/signoff_top_r1.rst). It is
-#     repaired here with the case analysis lifted.
+#   - scan_en and test_mode get planned distribution trees
+#     (flow/cts/pimc_top_fanout.tcl) in place of repair's buffering.
+#   - The strips' registers are cut into north and south halves, each with a
+#     root of its own.
 # The tree builder runs without its own latency balancing
 # (-no_insertion_delay in the flow's settings): with it, it put the
 # partitions on a macro tree and nine delay buffers (about 180 ps) ahead of
@@ -36,8 +37,9 @@
 #   - the common target is the later of the top's registers' mean arrival
 #     and the earliest that each partition's registers can be clocked (pin
 #     arrival plus the mean insertion of its timing view);
-#   - each strip's root feeds its tree over a chain of repeaters, lengthened
-#     until the strip's mean arrival meets the target;
+#   - each strip half's root feeds its tree over a chain of repeaters,
+#     lengthened until the half's latest leaf meets the target; its earlier
+#     leaves are then padded up with the others;
 #   - where the partitions set the target, the register tree's root is
 #     delayed towards it, and early leaves are padded up to it;
 #   - the partitions' chains are lengthened until their registers meet the
@@ -45,10 +47,15 @@
 #     about 115 ps before its own, and flat timing missed setup by 22 ps on
 #     that skew (runs/checks.rst).
 
+source flow/cts/pimc_top_fanout.tcl
+
 set strip_width_um 12.0
 set strip_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx8_ASAP7_75t_L
 set strip_tolerance_ps 8.0
+# Nominal delay of one more BUFx8 in a strip's feed at SS (21 to 22 ps on
+# the estimate)
+set strip_step_ps 21.5
 # The strip's own tree is deep (672 registers down 250 um of the west strip),
 # so its feed has few, strong stages: BUFx8 every 45 um brought the west
 # strip 113 ps after the other registers.
@@ -70,8 +77,12 @@ set pin_buffer BUFx16f_ASAP7_75t_L
 set chain_spacing_um 45.0
 set partition_tolerance_ps 8.0
 # About the delay of one more repeater in a partition's chain (19 to 22 ps
-# at SS): a chain is lengthened while that brings it closer.
-set partition_step_ps 21.0
+# at SS on the estimate, 18 to 26 ps at FF with its wire in flat timing of
+# route_top_r3): a chain is lengthened while that leaves it late by half a
+# repeater at most at both corners. Balanced at SS only, u_part2 came 17 ps after the top's
+# registers at FF, and flat timing missed hold by 5.0 ps on paths into it
+# (runs/checks.rst).
+set partition_step_ps [dict create ss 21.0 ff 18.0]
 set partition_max_buffers 16
 
 # Geometry
@@ -258,38 +269,50 @@ proc buffer_lane_clocks {} {
   }
 }
 
-# test_mode
-proc repair_test_mode {} {
-  unset_case_analysis [get_ports test_mode]
-  estimate_parasitics -placement
-  repair_design
-  read_constraints
-}
 
+# Registers of the edge strips, in four groups: each strip's north and south
+# halves (west_north, west_south, east_north, east_south). One tree down a
+# whole strip reached its south end last: in route_top_r3 the east strip's
+# three southernmost leaves came 35 to 57 ps after the strip's mean, through
+# a leaf of the tree builder that had spanned 247 um and the repeaters that
+# split it, and port skew missed on 3 registers there (runs/signoff_top_r3.rst).
 proc strip_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set width [expr {round($::strip_width_um * $dbu)}]
-  set strips [dict create west {} east {}]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set strips [dict create west_north {} west_south {} east_north {} east_south {}]
   foreach iterm [[$block findNet core_clk] getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} {
       continue
     }
-    set x [lindex [$inst getLocation] 0]
+    lassign [$inst getLocation] x y
+    set half [expr {$y + [$master getHeight] / 2 >= $middle ? "north" : "south"}]
     if {$x < [$die xMin] + $width} {
-      dict lappend strips west $iterm
+      dict lappend strips west_$half $iterm
     } elseif {$x + [$master getWidth] > [$die xMax] - $width} {
-      dict lappend strips east $iterm
+      dict lappend strips east_$half $iterm
     }
   }
   return $strips
 }
 
 proc cts_before_tree {} {
-  repair_test_mode
+  build_fanout_tree scan_en
+  build_fanout_tree test_mode
+  detailed_placement
+  repeat_fanout_reach scan_en
+  repeat_fanout_reach test_mode
+  detailed_placement
+  # test_mode is held by case analysis in every mode: lifted for the report.
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  report_fanout_tree scan_en
+  report_fanout_tree test_mode
+  read_constraints
   buffer_lane_clocks
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -322,21 +345,22 @@ proc cts_before_tree {} {
   }
 }
 
-# Arrival of core_clk at a pin at SS in ps: the mean of its early and late
-# rising arrival, as sign-off measures insertion
-proc arrival_ss {pin} {
+# Arrival of core_clk at a pin in ps, at SS unless another corner is named:
+# the mean of its early and late rising arrival, as sign-off measures
+# insertion
+proc arrival_ss {pin {corner ss}} {
   sta::worst_slack_cmd max
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $found core_clk ss]} {
-    error "no core_clk arrival at SS at [get_full_name $pin]"
+  if {![dict exists $found core_clk $corner]} {
+    error "no core_clk arrival at $corner at [get_full_name $pin]"
   }
-  return [expr {[dict get $found core_clk ss] * 1e12}]
+  return [expr {[dict get $found core_clk $corner] * 1e12}]
 }
-proc mean_arrival {pins} {
+proc mean_arrival {pins {corner ss}} {
   sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [arrival_ss $pin]}]
+    set total [expr {$total + [arrival_ss $pin $corner]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -368,6 +392,47 @@ proc core_clock_pins {} {
   return $groups
 }
 
+# Clock nets driven by a buffer, with their loads: kind "leaf" takes nets
+# whose every load is a register or clock gate of the top, kind "branch"
+# nets whose every load is a buffer. The tree builder's dummy loads are
+# left out. Returns a list of {net driver loads}, each load {iterm x y} in
+# um, for nets of two loads or more.
+proc buffered_clock_nets {kind} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set match 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {$kind eq "leaf"} {
+        set match [expr {![$master isBlock] && ([$master isSequential] || [string match ICG* [$master getName]])}]
+      } else {
+        set match [string match BUF* [$master getName]]
+      }
+      if {!$match} {
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm [to_um $x] [to_um $y]]
+    }
+    if {$match && [llength $loads] >= 2} {
+      lappend found [list $net $driver $loads]
+    }
+  }
+  return $found
+}
+
 # Long leaves
 # A leaf whose registers' bounding box is wider plus higher than
 # leaf_span_um is split along its longer side into groups of at most
@@ -389,35 +454,8 @@ proc split_long_leaves_once {} {
   set block [ord::get_db_block]
   set serial 0
   set split 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      # The tree builder's dummy loads stay on the leaf.
-      if {[string match clkload* [[$iterm getInst] getName]]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![$master isSequential] && ![string match ICG* [$master getName]]} {
-        set leaf 0
-        break
-      }
-      lassign [$iterm getAvgXY] ok x y
-      lappend sinks [list $iterm [to_um $x] [to_um $y]]
-    }
-    if {!$leaf || [llength $sinks] < 2} {
-      continue
-    }
+  foreach found [buffered_clock_nets leaf] {
+    lassign $found net driver sinks
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -499,30 +537,8 @@ proc repeat_long_branches {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set loads {}
-    set branch 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
-        continue
-      }
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set branch 0
-        break
-      }
-      lassign [$iterm getAvgXY] ok x y
-      lappend loads [list $iterm [to_um $x] [to_um $y]]
-    }
-    if {!$branch || [llength $loads] < 2} {
-      continue
-    }
+  foreach found [buffered_clock_nets branch] {
+    lassign $found net driver loads
     lassign [location_um [$driver getInst]] dx dy
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
@@ -573,10 +589,12 @@ proc repeat_long_branches {} {
 set branch_serial 0
 
 # Strip roots
-# Each strip's root, beside the core_clk port, feeds the strip's tree over
-# a chain of repeaters at most chain_spacing_um apart, along the north
-# margin and down the strip; the chain is lengthened until the strip's mean
-# arrival is within strip_tolerance_ps of the other registers'.
+# Each strip half's root, beside the core_clk port, feeds the half's tree
+# over a chain of repeaters at most strip_chain_spacing_um apart, along the
+# north margin and down the strip; the chain is lengthened until the half's
+# latest leaf is within strip_tolerance_ps of the target. Balanced on its
+# mean, the east strip's south end came 57 ps late (runs/signoff_top_r3.rst);
+# pad_early_leaves brings the half's early leaves up afterwards.
 proc balance_strips {target} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -645,13 +663,21 @@ proc balance_strips {target} {
     }
     set pins [dict get $groups $side]
     set added 0
+    set step $::strip_step_ps
+    set previous {}
     while 1 {
       estimate_parasitics -placement
-      set mean [mean_arrival $pins]
-      set short [expr {$target - $mean}]
-      puts [format "strip %s: %.0f um, %d repeaters, mean arrival %.1f ps, target %.1f ps" \
-        $side [path_length $path] [llength $chain] $mean $target]
-      if {$short < $::strip_tolerance_ps || $added >= $::strip_max_buffers} {
+      lassign [leaf_arrivals $pins] mean latest
+      set short [expr {$target - $latest}]
+      puts [format "strip %s: %.0f um, %d repeaters, mean arrival %.1f ps, latest leaf %.1f ps, target %.1f ps" \
+        $side [path_length $path] [llength $chain] $mean $latest $target]
+      # The step is what the last delay buffer gave; one more is added only
+      # if the latest leaf then stays within strip_tolerance_ps of the target.
+      if {$previous ne ""} {
+        set step [expr {$latest - $previous}]
+      }
+      set previous $latest
+      if {$short < $step - $::strip_tolerance_ps || $added >= $::strip_max_buffers} {
         break
       }
       incr added
@@ -665,6 +691,21 @@ proc balance_strips {target} {
       puts [format "note: strip %s arrives %.1f ps after the target" $side [expr {-$short}]]
     }
   }
+}
+
+# Mean arrival of pins at SS and the latest of their leaves' mean
+# arrivals, in ps
+proc leaf_arrivals {pins} {
+  set leaves [dict create]
+  foreach pin $pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    dict lappend leaves [[$driver getInst] getName] $pin
+  }
+  set latest -inf
+  dict for {leaf leaf_pins} $leaves {
+    set latest [expr {max($latest, [mean_arrival $leaf_pins])}]
+  }
+  return [list [mean_arrival $pins] $latest]
 }
 
 # Partitions
@@ -755,23 +796,35 @@ proc partition_arrival {} {
 }
 
 proc balance_partitions {} {
-  set inside [view_insertion ss]
+  set inside [dict create ss [view_insertion ss] ff [view_insertion ff]]
   for {set round 0} {$round <= $::partition_max_buffers} {incr round} {
     estimate_parasitics -placement
-    set target [mean_arrival [core_register_clock_pins]]
+    set pins [core_register_clock_pins]
+    set target [dict create ss [mean_arrival $pins ss] ff [mean_arrival $pins ff]]
     set short_any 0
     dict for {name chain} $::partition_chains {
       set path [dict get $::partition_paths $name]
-      set at [arrival_ss [get_pins $name/core_clk]]
-      set short [expr {$target - $at - $inside}]
-      puts [format "partition %s: %.0f um, %d buffers, pin %.1f ps + view %.1f ps, top registers %.1f ps (SS)" \
-        $name [path_length $path] [llength $chain] $at $inside $target]
-      if {$short >= $::partition_step_ps / 2 && $round < $::partition_max_buffers} {
+      set lengthen [expr {$round < $::partition_max_buffers}]
+      set figures {}
+      set late 0.0
+      foreach corner {ss ff} {
+        set at [arrival_ss [get_pins $name/core_clk] $corner]
+        set short [expr {[dict get $target $corner] - $at - [dict get $inside $corner]}]
+        lappend figures [format "%s pin %.1f ps + view %.1f ps, top registers %.1f ps" [string toupper $corner] \
+          $at [dict get $inside $corner] [dict get $target $corner]]
+        # One more buffer may leave the partition late by half a buffer at most.
+        if {$short < [dict get $::partition_step_ps $corner] / 2} {
+          set lengthen 0
+        }
+        set late [expr {max($late, -$short)}]
+      }
+      puts [format "partition %s: %.0f um, %d buffers, %s" $name [path_length $path] [llength $chain] [join $figures {; }]]
+      if {$lengthen} {
         dict set ::partition_chains $name [lengthen_chain $chain $path 1 $::chain_buffer \
           clkbuf_${name}_core_clk_delay$round]
         set short_any 1
-      } elseif {$short <= -$::partition_tolerance_ps} {
-        puts [format "note: partition %s is clocked %.1f ps after the top's registers" $name [expr {-$short}]]
+      } elseif {$late >= $::partition_tolerance_ps} {
+        puts [format "note: partition %s is clocked up to %.1f ps after the top's registers" $name $late]
       }
     }
     if {!$short_any} {
@@ -841,7 +894,7 @@ proc delay_register_tree {target} {
     set others [mean_arrival [dict get [core_clock_pins] ""]]
     puts [format "register tree: %d delay buffers at its root, top registers outside the strips %.1f ps, target %.1f ps" \
       $added $others $target]
-    if {$target - $others < $::partition_step_ps / 2 || $added >= $::strip_max_buffers} {
+    if {$target - $others < [dict get $::partition_step_ps ss] / 2 || $added >= $::strip_max_buffers} {
       break
     }
     incr added

@@ -18,6 +18,36 @@ set block [ord::get_db_block]
 set margin_ps 3
 set spef $::env(REPORT_DIR)/6_eco_before.spef
 
+# Pins over Liberty's slew or capacitance limit, counted at each corner
+# alone as sign-off counts them (its electrical check reads each corner in a
+# session of its own), and listed in the log. Returns the number of pins
+# over the limit at SS and FF together.
+proc limit_violations {kind} {
+  set total 0
+  foreach corner {ss ff} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators -scenes $corner -digits 1 -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[string match "*VIOLATED*" $line]} {
+        lappend pins [lindex $line 0]
+      }
+    }
+    set count [llength $pins]
+    set listed [lrange $pins 0 19]
+    puts [format "eco check: %s at %s: %d pins over the limit%s" $kind $corner $count \
+      [expr {$count ? ": [join $listed {, }][expr {$count > 20 ? {, ...} : {}}]" : ""}]]
+    incr total $count
+  }
+  # The timer's own count covers both corners: a report that lists nothing
+  # while the timer counts pins over the limit is not read as a pass.
+  if {!$total && [sta::${kind}_violation_count]} {
+    error "eco check: $kind: the timer counts pins over the limit that the report does not list"
+  }
+  return $total
+}
+
 if {$::env(ECO_STEP) eq "check"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
@@ -26,8 +56,8 @@ if {$::env(ECO_STEP) eq "check"} {
   report_stage routed
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
+  set slew [limit_violations max_slew]
+  set capacitance [limit_violations max_capacitance]
   set figures [format "setup %.1f ps, hold %.1f ps, %d pins over slew, %d over capacitance" \
     $setup $hold $slew $capacitance]
   if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance} {
@@ -51,7 +81,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+# repair_design judges slew and capacitance on its own estimate, not on the
+# extraction that the check reads: in route_top_r3 it found 2 of the 12 pins
+# that the check counted, all within 1.1% of the limit. A margin of 10% on
+# both covers that difference.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $margin_ps -hold_margin $margin_ps -repair_tns 100
 
 # Only new and resized cells move in legalization.
