@@ -36,7 +36,7 @@ scan-shift-top: $(CHECKS)/pimc_top/netlist.v $(CHECKS)/pimc_part/netlist.v
 	@grep "^note" $(CHECKS)/pimc_top/netlist.log || true
 	$(call scan_shift,pimc_top)
 
-# Four-state reset check of the RTL
+# Four-state run of the RTL through lock, release and RLS traffic
 xcheck:
 	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL)
 
@@ -53,22 +53,70 @@ slvt-share: $(BUILD)/pimc_part/6_final.odb $(BUILD)/pimc_top/6_final.odb
 	exit $$status
 
 # Latency over seeds, on the chip bench built as sign-off builds it
-LATENCY_SEEDS = 20
+LATENCY_SEEDS = 40
 LATENCY_BENCH = $(CHECKS)/latency/obj/bench
 LATENCY_SOURCES = rtl/mem/fakeregfile_64x64.v rtl/mem/fakeregfile_128x64.v tests/unit/part/ICGx1_ASAP7_75t_R.sv \
   $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL) tb/pimc_tb.sv
 
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  --top-module pimc_tb -o bench -Itb -Irtl/common -Irtl/mem -Irtl/part -Irtl/top
+
 $(LATENCY_BENCH): $(LATENCY_SOURCES)
 	@mkdir -p $(CHECKS)/latency
-	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-	  --Mdir $(CHECKS)/latency/obj --top-module pimc_tb -o bench \
-	  -Itb -Irtl/common -Irtl/mem -Irtl/part -Irtl/top $(LATENCY_SOURCES) > $(CHECKS)/latency/build.log 2>&1 \
+	$(BENCH_VERILATOR) --Mdir $(CHECKS)/latency/obj $(LATENCY_SOURCES) > $(CHECKS)/latency/build.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/latency/build.log; exit 1; }
 
 latency-histogram: $(LATENCY_BENCH)
 	$(PYTHON) flow/check/latency_histogram.py --bench $(LATENCY_BENCH) --out $(CHECKS)/latency/runs \
 	  --seeds $(LATENCY_SEEDS) --jobs $(THREADS)
+
+# Throughput over the sizing range
+# pimc_top gives its partitions no TAPS, and verilator sets neither a
+# parameter below the top (-G) nor a defparam path of more than one level.
+# Each bench is therefore built from a copy of pimc_part.sv with only the
+# default of TAPS changed, and plays the workload case made for that TAPS.
+THROUGHPUT_TAPS = 6 7 8
+THROUGHPUT_LIMIT = 8.65
+THROUGHPUT_TEST = workload
+THROUGHPUT = $(CHECKS)/throughput
+THROUGHPUT_SOURCES = $(filter-out rtl/part/pimc_part.sv,$(LATENCY_SOURCES))
+
+$(THROUGHPUT)/taps%/pimc_part.sv: rtl/part/pimc_part.sv
+	@mkdir -p $(@D)
+	sed 's/^  parameter int TAPS = 8$$/  parameter int TAPS = $*/' $< > $@
+	grep -q "^  parameter int TAPS = $*$$" $@
+
+$(THROUGHPUT)/taps%/obj/bench: $(THROUGHPUT)/taps%/pimc_part.sv $(THROUGHPUT_SOURCES)
+	$(BENCH_VERILATOR) --Mdir $(@D) $(THROUGHPUT_SOURCES) $< > $(THROUGHPUT)/taps$*/build.log 2>&1 \
+	  || { tail -n 20 $(THROUGHPUT)/taps$*/build.log; exit 1; }
+
+$(THROUGHPUT)/taps%/tests/cases/workload/case.txt: model/gen_cases.py model/pimc_model.py
+	@mkdir -p $(THROUGHPUT)/taps$*
+	$(PYTHON) model/gen_cases.py --case workload --taps $* --out $(THROUGHPUT)/taps$*/tests/cases \
+	  > $(THROUGHPUT)/taps$*/cases.log
+
+# The bench reads its case from tests/cases below the folder it runs in.
+throughput: $(foreach taps,$(THROUGHPUT_TAPS),$(THROUGHPUT)/taps$(taps)/obj/bench $(THROUGHPUT)/taps$(taps)/tests/cases/workload/case.txt)
+	@status=0; \
+	for taps in $(THROUGHPUT_TAPS); do \
+	  log=$(THROUGHPUT)/taps$$taps/workload.log; \
+	  (cd $(THROUGHPUT)/taps$$taps && obj/bench +test=$(THROUGHPUT_TEST) +case=workload +seed=1) > $$log 2>&1; \
+	  figures=$$(grep -c "^FIGURE cycles_per_sample " $$log); \
+	  figure=$$(sed -n 's/^FIGURE cycles_per_sample \([0-9.]*\)$$/\1/p' $$log); \
+	  bench=$$(grep -E "^BENCH (PASS|FAIL)" $$log || echo "no BENCH line"); \
+	  if [ "$$figures" -ne 1 ] || [ -z "$$figure" ]; then \
+	    echo "FAIL TAPS $$taps: $$figures cycles_per_sample lines, $$bench ($$log)"; status=1; \
+	  elif ! awk -v value=$$figure -v limit=$(THROUGHPUT_LIMIT) 'BEGIN { exit !(value <= limit) }'; then \
+	    echo "FAIL TAPS $$taps: cycles_per_sample $$figure over $(THROUGHPUT_LIMIT), $$bench ($$log)"; status=1; \
+	  elif [ "$$bench" != "BENCH PASS" ]; then \
+	    echo "FAIL TAPS $$taps: cycles_per_sample $$figure, $$bench ($$log)"; status=1; \
+	  else \
+	    echo "TAPS $$taps: cycles_per_sample $$figure, $$bench"; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS cycles_per_sample at most $(THROUGHPUT_LIMIT) at TAPS $(THROUGHPUT_TAPS)"; \
+	exit $$status
 
 # Flat timing across the levels
 # Both routed netlists linked into one design, each copy with the partition's
@@ -119,5 +167,5 @@ signoff:
 	$(MAKE) final-part views-part
 	$(MAKE) -k signoff-part signoff-top own-checks
 
-.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram flat-timing worst-paths \
+.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram throughput flat-timing worst-paths \
   signoff-part signoff-top own-checks signoff

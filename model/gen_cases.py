@@ -467,6 +467,7 @@ def main():
                         help="core cycles for the write pointer to reach the read side")
     parser.add_argument("--min-link-ns", type=int, default=1)
     parser.add_argument("--case", action="append", help="generate only these cases")
+    parser.add_argument("--taps", type=int, default=8, choices=(6, 7, 8), help="TAPS of pimc_part")
     args = parser.parse_args()
 
     rx_ns = args.rx_lane_cycles * T_LANE_NS + args.rx_core_cycles * T_CORE_NS
@@ -480,6 +481,7 @@ def main():
     for case in build_cases():
         if args.case and case.name not in args.case:
             continue
+        case.config.taps = args.taps
         generate(case, release_delay, link_ns, args.k_out, out_root, print)
 
 

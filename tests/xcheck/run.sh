@@ -34,6 +34,8 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
   "$out/pimc_top_rtl.v" "$here/xcheck_tb.sv" > "$out/compile.log" 2>&1 \
   || { grep -v "sorry: ifnone" "$out/compile.log" | tail -n 20; exit 1; }
 
-vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1 || { tail -n 20 "$out/run.log"; exit 1; }
+# The bench plays the workload case, whose files it reads at run time.
+vvp -n "$out/xcheck.vvp" +case="$root/tests/cases/workload" > "$out/run.log" 2>&1 \
+  || { tail -n 20 "$out/run.log"; exit 1; }
 grep "^XCHECK" "$out/run.log"
 grep -q "^XCHECK PASS" "$out/run.log"
