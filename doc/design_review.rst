@@ -3,8 +3,12 @@ Design review
 
 The plan was reviewed before any RTL was written, by reading it against the
 requirements and working concrete cases through it. Every finding below was
-fixed in the specification, and each names the testbench run or layout run
-that covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
+fixed in the specification, and each names what covers it now: a run of the
+chip testbench, a model test, a sign-off check or a make target, with the
+record of its last run where ``runs/`` has one. Bench runs are named by their plusargs (see
+``tb/README.rst``), model tests by their names in ``tests/model`` (``python3
+-m pytest -q tests/model``, which ``make ci`` runs). Where a part of a fix has
+no covering test, the entry says so.
 Findings R1 to R12 come from the first review of the plan. S1 to S6 come from
 a second reading of the plan, done after the specification was written.
 
@@ -21,89 +25,89 @@ a second reading of the plan, done after the specification was written.
      - high
      - A release delay counted in core cycles after a multiblock boundary gives two latencies, because a multiblock is 553.39 cycles, and which multiblock is released first depends on when the lanes lock.
      - The release is a multiblock index counted from SYSREF plus a delay in slots. The latency is stated in slots, and for the released multiblock in cycles.
-     - ``test=latency`` at release indices 1 and 3, random lane phases and 81 ns of skew, prints ``FIGURE latency_cycles``; the spread over all runs must be zero.
+     - ``test=latency`` at release indices 1 and 3 (three runs, lane skews of 0 to 81 ns from the seed) prints ``FIGURE latency_cycles``, and every other run checks the same 189 cycles. ``make latency-histogram`` gave 189 cycles in 40 of 40 runs (20 seeds, both cases, runs/checks.rst). Model test ``test_latency_same_for_release_indices``.
    * - R2
      - high
      - Transmit beats are not tied to the slots, so a beat in the last cycle of a slot can be written into the word being read, and sample numbering depends on the source's start.
      - Four-beat FIFO per stream, one sample per slot, written at position 0, first sample taken at the release slot (see S4).
-     - ``test=tx_shift`` with the beats one cycle early and late, delays 2 and 254, compared with the model.
+     - ``test=tx_shift`` with every beat one cycle early (``tx_early``) and late (``tx_late``), and ``test=workload`` at phase 0, all compared with the model. Model test ``test_transmit_fifo_phase``.
    * - R3
      - medium
      - Delay 255 reads the other half of the word written in the same slot; the macro does not define read-during-write.
      - Delays 2 to 254; other values clamped; reads before the written history return zero.
-     - ``test=tx_shift`` and ``test=workload`` use 2 and 254 at both sample parities.
+     - Delays 2 and 254 at both sample parities in ``test=workload``, ``test=tx_shift`` and ``test=masks``, compared with the model, including the slots that read before the written history. The clamp of 0, 1 and 255 is checked only in the model (``test_delay_clamp_and_history``). ``test=registers`` writes these values in traffic, but its case has the RLS off, so the weights are zero and the RTL's clamp does not show in the data.
    * - R4
      - high
      - A lane reset clears a Gray pointer in one edge (two bits change), so the core can read a value that never existed and send stale words. A stopped lane clock never applies its synchronous reset.
-     - Each lane reset also synchronized into the core, the core reset into each lane; the far pointer is used only while both sides run; the branch   f is muted and rejoins aligned (see S2, S3).
-     - ``test=resets``: lane reset with the clock running and stopped, core reset alone, irst access after each, samples checked against the lane stream after the rejoin.
+     - Each lane reset also synchronized into the core, the core reset into each lane; the far pointer is used only while both sides run; the branch is muted and rejoins aligned (see S2, S3).
+     - ``test=resets``: all eight lane resets with the clocks running, all eight again with each release placed before a chosen lane edge and the rejoin multiblock checked, one lane reset with its clock stopped, and the core reset alone; the branches are compared with the lane stream after every rejoin. ``test=overflow`` relinks two lanes by lane resets. The reset synchronizers are checked by the sign-off crossings check at both levels (signoff_part_r3, and signoff_top_r3 with its rerun).
    * - R5
      - high
      - Register crossings by toggle leave the core copy and the ring register different after a ring reset, depending on the parity of writes.
      - Level request and acknowledge handshake; every register sent again after either side leaves reset.
-     - ``test=resets`` (ring reset alone and core reset alone after one and after two writes) and ``test=registers``.
+     - ``test=resets`` (ring reset alone, first read in the first ring cycle and all registers read back; core reset alone after one write of ``RELEASE_INDEX`` and two of ``RELEASE_DELAY``, the last still in flight, then the same latency) and ``test=registers``. The handshake's synchronizers and held words are checked by the top's crossings check (signoff_top_r3, passed on its rerun).
    * - R6
      - high
      - After reset the factor macros hold X or old values and the delay lines old samples; one X in R spreads to every weight.
-     - R = delta I and z = 0 written at every release; weights zero until the first back-substitution; ` reads beyond the written history return zero.
-     - Four-state Icarus run (make xcheck) and `test=resets`` (core reset in mid-traffic, outputs compared afterwards).
+     - R = delta I and z = 0 written at every release; weights zero until the first back-substitution; reads beyond the written history return zero.
+     - Every RLS run is compared with the model from its first sample, with the factor memories and delay lines in whatever state reset leaves them: zeros in the bench check, and three random starts and all ones on both netlists in the gatesim check (signoff_part_r3, signoff_top_r3). ``test=resets`` compares the outputs after its core reset, but its case has the RLS off, so it does not reach the factor memories. The four-state run (``make xcheck``, runs/checks.rst) passes but never reaches a released branch, so X in R is not covered.
    * - R7
      - high
      - A silent stream or a deselected term drives a diagonal to zero, and back-substitution divides by zero.
      - Deselected or small rows are rotated as the identity with a floor on the diagonal and the weight forced to zero.
-     - ``test=masks`` (a deselected term, silent streams then restarted), compared with the model.
+     - ``test=masks +case=masks`` (deselected terms, strongest term at rows 0 and 7) and ``test=masks +case=silent`` (rows at the floor rotated as the identity, then restarted), compared with the model. Model tests ``test_identity_rows_keep_state`` and ``test_floor_stops_forgetting``.
    * - R8
      - medium
      - With fewer than eight taps the rotating crossbar drops different terms on each branch.
      - Position s of branch b is active when its term is selected; weights and rows in term order.
-     - ``test=masks`` at TAPS 8; the model checks TAPS 6, 7 and 8 (tests/model).
+     - ``test=masks +case=masks`` at TAPS 8, with term 0 dropped in traffic on the odd branches. TAPS 6 and 7 only in the model: ``test_masked_chip_taps_six``, ``test_masked_chip_taps_seven``, ``test_masked_chip_taps_eight`` and ``test_rls_converges_taps_six_and_seven``.
    * - R9
      - high
      - Partitions 100 um tall with the long side on the central column do not fit a 155 um die; the crossbar reach was underestimated.
      - Partitions 100 x 66 um with the short side on the central column; the crossbar output and the partition input are both registered.
-     - Trial placement timing of the crossbar to partition path; floorplan check in CI.
+     - The top's floorplan check (``make check-floorplan-pimc_top``, ``flow/check/floorplan_check.py``): each partition's column, row, orientation and core side facing the central column, and a channel of at most 12 um in each column. It passed 40 of 40 on place_top_r2 (channels of 10.80 um) and on route_top_r1's placement (runs/checks.rst). CI runs only the partition's own floorplan check (``make ci-floorplan``). The crossbar-to-partition path meets setup in the placement of place_top_r2 and in every corner of signoff_top_r3; flat timing (``make flat-timing`` on route_top_r3, runs/checks.rst) misses hold by 5.0 ps at FF on 7 of these paths into u_part2. The partition outline grew to 168.912 x 112.320 um in the same proportions (doc/plan.rst).
    * - R10
      - high
      - A 12 um channel cannot hold the 264 east and 132 west pins.
      - Strips of about 10 um along the west and east edges for pins and port registers.
-     - Pin placement of the top with the pin-side check in CI.
+     - The same floorplan runs: pins on their sides (transmit west, cleaned east, lanes south in the PHY's order, the rest north) and edge strips of 8 to 12 um, 10 um in place_top_r2. The check does not look at where the port registers sit.
    * - R11
      - high
      - Throughput over the whole run includes about 2,200 cycles of start-up and fails 8.65.
      - Measured per branch from the first cleaned sample to the last, worst branch reported.
-     - ``test=workload`` prints ``FIGURE cycles_per_sample``.
+     - ``test=workload`` prints ``FIGURE cycles_per_sample``: 8.6466 at both levels in the bench check (``signoff run ... --only bench,coverage``).
    * - R12
      - medium
      - A write side that judges fullness from the lagging read pointer sees up to nine words.
      - Overflow and underflow judged on the core side against the synchronized write pointer.
-     - ``test=latency`` (no flag at 81 ns) and ``test=overflow`` (flag raised beyond it).
+     - ``test=latency`` (lanes at 0 and 81 ns, every lane must read no sticky flag) and ``test=overflow`` (a lane 80 ns early raises the overflow flag and one 50 ns beyond the window the fault flag, both cleared after the relink).
    * - S1
      - high
      - A lane that loses lock without a reset resumes writing in a non-zero entry, so the branch stays some samples late with valid output.
      - Loss of block or multiblock lock, overflow, underflow or a misplaced multiblock mark returns the buffer to Idle (mute, clear both pointers), and the branch rejoins at a multiblock.
-     - ``test=lock_loss``: header errors in mid-stream, the branch is muted and rejoins with the right samples.
+     - ``test=lock_loss``: 40 header errors on one lane lose block lock, and the pilot missing in two multiblocks in a row on every lane loses multiblock lock; each branch stops, sets its fault flag and rejoins with its samples compared, and after the missing pilots every branch must rejoin at the multiblock that the new lock gives. ``test=overflow`` covers overflow and underflow. No run produces a misplaced multiblock mark.
    * - S2
      - high
      - A lane reset with the lane clock stopped leaves the old write pointer in place, and the core can trust it once its own copy of the reset is released.
-     - The core leaves Idle only when the synchronized write pointer reads zero, and the write side    i starts only on the arm level and a zero read pointer.
-     - ``test=resets`` (lane clock stopped while ts reset is held, then restarted).
+     - The core leaves Idle only when the synchronized write pointer reads zero, and the write side starts only on the arm level and a zero read pointer.
+     - ``test=resets`` (lane clock stopped while its reset is held, then restarted, and the branch compared after the rejoin). The write side's test of a zero read pointer cannot change an output, so no bench run can cover it (mutants 6 and 26 of the top, ``tb/README.rst``).
    * - S3
      - high
      - An asynchronously asserted lane reset reaches running core logic within a setup window.
      - Two plain core flops after the reset synchronizer before any core logic; the lane's pointer clear one lane cycle later.
-     - Structure of the synchronizer (crossings check); ``test=resets``.
+     - The crossings check at both levels (reset scheme of each lane reset). ``test=resets`` requires every branch to be muted within four cycles of its lane reset, and checks the two-edge release in the lane domain through the rejoin multiblock.
    * - S4
      - high
      - With an empty transmit FIFO at the release, one start phase uses every sample one slot late.
      - Until the release each FIFO keeps the newest two beats, takes the older one at the release and then one per slot.
-     - ``test=tx_shift`` (beat phase -1, 0, +1 cycle against the slots).
+     - ``test=tx_shift`` (beat phases -1 and +1 against the slots) and ``test=workload`` (phase 0). Model test ``test_transmit_fifo_phase``.
    * - S5
      - high
      - After a core reset the scheduler can arm on SYSREF before the registers are reloaded.
      - The scheduler arms only once the ring side has sent every register again (loaded level).
-     - ``test=resets`` (core reset, SYSREF on the grid soon after, same latency).
+     - ``test=resets``: a core reset with the last ``RELEASE_DELAY`` write in flight and SYSREF on the grid about 9,000 cycles later; STATUS read 300 cycles before that edge must show the copies loaded and no release, and the second release must have the same latency.
    * - S6
      - medium
      - SYSREF periods that are not a multiple of 96 multiblocks move the slot phase by a cycle.
      - SYSREF edges must be a multiple of 53,125 cycles apart; off-grid edges only set an error.
-     - ``test=lock_loss`` (an off-grid edge sets sysref_error and changes nothing).
+     - ``test=lock_loss``: an off-grid edge sets ``sysref_error`` (STATUS of node 0 reads ``f``) and no branch leaves its slots. No run sends a second edge on the grid while the scheduler runs.
