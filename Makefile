@@ -223,3 +223,4 @@ clean-%:
   early-part early-top ci-flow ci ci-model ci-engine ci-signoff-part ci-signoff-top \
   ci-floorplan ci-early-part ci-early-top check-files FORCE
 -include flow/checks.mk
+-include flow/handoff.mk
