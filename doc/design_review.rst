@@ -50,7 +50,7 @@ a second reading of the plan, done after the specification was written.
      - high
      - After reset the factor macros hold X or old values and the delay lines old samples; one X in R spreads to every weight.
      - R = delta I and z = 0 written at every release; weights zero until the first back-substitution; reads beyond the written history return zero.
-     - Every RLS run is compared with the model from its first sample, with the factor memories and delay lines in whatever state reset leaves them: zeros in the bench check, and three random starts and all ones on both netlists in the gatesim check (signoff_part_r3, signoff_top_r3). ``test=resets`` compares the outputs after its core reset, but its case has the RLS off, so it does not reach the factor memories. The four-state run (``make xcheck``, runs/checks.rst) passes but never reaches a released branch, so X in R is not covered.
+     - Every RLS run is compared with the model from its first sample, with the factor memories and delay lines in whatever state reset leaves them: zeros in the bench check, and three random starts and all ones on both netlists in the gatesim check (signoff_part_r3, signoff_top_r3). ``test=resets`` compares the outputs after its core reset, but its case has the RLS off, so it does not reach the factor memories. The four-state run (``make xcheck``, runs/xcheck_r2.rst) plays the workload case through lock, release and RLS traffic on all eight branches and passes: 10,701 factor-memory reads, none of a word never written and none unknown, and no unknown weight or cleaned sample; it fails when one factor memory's read data is forced to X.
    * - R7
      - high
      - A silent stream or a deselected term drives a diagonal to zero, and back-substitution divides by zero.
@@ -60,7 +60,7 @@ a second reading of the plan, done after the specification was written.
      - medium
      - With fewer than eight taps the rotating crossbar drops different terms on each branch.
      - Position s of branch b is active when its term is selected; weights and rows in term order.
-     - ``test=masks +case=masks`` at TAPS 8, with term 0 dropped in traffic on the odd branches. TAPS 6 and 7 only in the model: ``test_masked_chip_taps_six``, ``test_masked_chip_taps_seven``, ``test_masked_chip_taps_eight`` and ``test_rls_converges_taps_six_and_seven``.
+     - ``test=masks +case=masks`` at TAPS 8, with term 0 dropped in traffic on the odd branches. ``make throughput`` runs the workload on the RTL at TAPS 6, 7 and 8 against the model's case for each (runs/throughput_taps.rst). In the model also: ``test_masked_chip_taps_six``, ``test_masked_chip_taps_seven``, ``test_masked_chip_taps_eight`` and ``test_rls_converges_taps_six_and_seven``.
    * - R9
      - high
      - Partitions 100 um tall with the long side on the central column do not fit a 155 um die; the crossbar reach was underestimated.
