@@ -48,11 +48,27 @@ proc limit_violations {kind} {
   return $total
 }
 
+# Extracted parasitics at both corners. The port budgets' reference register
+# is the one nearest the mean clock arrival, chosen when the constraints are
+# read: read before any parasitics, they took a register that the extraction
+# clocks 30 ps after the mean at FF, and the check passed a scan_in hold path
+# that sign-off failed by 19 ps (runs/signoff_top_r4.rst). The constraints
+# are therefore read again on the extraction, and the SPEF once more, since
+# a load set after it is timed wrongly until it is read again.
+proc read_extraction {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 if {$::env(ECO_STEP) eq "check"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
+  read_extraction $spef
   report_stage routed
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
@@ -71,8 +87,7 @@ if {$::env(ECO_STEP) eq "check"} {
 if {$::env(ECO_STEP) ne "repair"} {
   error "ECO_STEP must be check or repair"
 }
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_extraction $spef
 
 # Cells as they are before the repair
 set before [dict create]
