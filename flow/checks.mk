@@ -158,14 +158,21 @@ signoff-part: $(BUILD)/pimc_part/6_final.gds
 signoff-top: $(BUILD)/pimc_top/6_final.gds
 	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-own-checks: flat-timing check-floorplan slvt-share xcheck latency-histogram scan-shift-part scan-shift-top
+own-checks: flat-timing gray-report check-floorplan slvt-share xcheck latency-histogram throughput \
+  scan-shift-part scan-shift-top
 
 # The top reads the partition's views, which must exist before its stages
 # are read (PART_LEF and PART_LIB are found when make starts), so the
-# partition is built in a make of its own first.
+# partition is built in a make of its own first. The two sign-off runs go
+# one after the other, since the top's reads the partition's report; the
+# project's checks run beside the top's.
 signoff:
 	$(MAKE) final-part views-part
-	$(MAKE) -k signoff-part signoff-top own-checks
+	@status=0; \
+	$(MAKE) -k signoff-part || status=1; \
+	$(MAKE) -k -j 4 signoff-top own-checks || status=1; \
+	$(MAKE) worst-paths || status=1; \
+	exit $$status
 
 .PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram throughput flat-timing worst-paths \
   signoff-part signoff-top own-checks signoff

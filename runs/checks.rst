@@ -7,27 +7,59 @@ them all after the two sign-off runs. Each check was also fed a bad input
 once, to see it fail.
 
 Latest results, from the routed partition of route_part_r2, the routed top
-of route_top_r3 (flat timing, top scan shift and SLVT share, build of
-commit 7ecb946) or route_top_r1 (the top's floorplan check) and the RTL of
-commit 0d9e3f4:
+of route_top_r4 (flat timing, flow of commit c3ec984), route_top_r3 (top
+scan shift and SLVT share) or route_top_r1 (the top's floorplan check), and
+the RTL of commit 0d9e3f4:
 
 ================== ============================== ======================================== ==========
 target             input                          result                                   time
 ================== ============================== ======================================== ==========
 scan-shift-part    pimc_part 6_final.odb          chains 0 to 3 shift, 4 of 4              about 2 min
 check-floorplan    pimc_part 4_place.odb          17 passed, 0 failed                      1 min
-xcheck             pimc_top RTL                   no unknown control output                about 1 min
-latency-histogram  chip bench, 20 seeds, 2 cases  189 cycles in 40 of 40 runs              4 min
+xcheck             pimc_top RTL, workload case    no unknown control output, cleaned       12 min
+                   through lock, release and RLS  sample, weight or register-file read
+                   traffic                        (runs/xcheck_r2.rst)
+latency-histogram  chip bench, 40 seeds, 2 cases  189 cycles in 80 of 80 runs, a lane at   5 min
+                                                  0 and one at 81 ns in every run
+                                                  (runs/latency_r2.rst)
+throughput         chip bench at TAPS 6, 7, 8     8.6466 cycles per sample at each         8 min
+                                                  (runs/throughput_taps.rst)
 scan-shift-top     pimc_top 6_final.odb (r3)      chains 16 to 20 shift, 5 of 5            about 2 min
 check-floorplan    pimc_top 4_place.odb (r1)      40 passed, 0 failed                      1 min
 slvt-share         both 6_final.odb (top r3)      0% SLVT at both levels (43,685 top       1 min
                                                   cells)
-flat-timing        both routed levels (top r3)    FAIL: hold -5.0 ps (func and shift FF,   about 12 min
-                                                  7 endpoints, tns -31.4 ps); setup +2.1   a session
-                                                  ps (func SS); core_clk skew 91.6 ps
-                                                  (SS) and 64.8 ps (FF), latest 470.4 ps;
-                                                  lane clocks and Gray buses pass
+flat-timing        both routed levels (top r4)    FAIL: hold -15.0 ps (func FF), -13.6 ps  12 to 25 min
+                                                  (shift FF), -12.0 ps (func SS), one      a session
+                                                  endpoint, scan_in[18] to the first flop
+                                                  of chain 18; setup +2.1 ps (func SS);
+                                                  core_clk skew 89.9 ps (SS) and 80.1 ps
+                                                  (FF), latest 477.7 ps; lane clocks
+                                                  (skew at most 12.2 ps, latest 441.7 ps)
+                                                  and Gray buses pass
+gray-report        copies of route_part_r2 and    16 buses at SS and FF: worst bit 112.6   9 min a
+                   route_top_r3's final files     ps (SS) and 58.4 ps (FF), spread at      corner
+                                                  most 21.1 ps; fails on a renamed
+                                                  synchronizer
+worst-paths        the last sign-off run's        ten worst setup and hold pairs of each   seconds
+                   reports                        level; fails on a cut report
 ================== ============================== ======================================== ==========
+
+Flat timing on route_top_r4 (``flow/check/flat_timing.tcl`` run directly
+with the make target's settings, because the make target would have
+rebuilt the top's ECO stage while its next pass ran)::
+
+    func_SS:  slack func SS setup worst 2.1 ps tns 0.0 ps
+    func_SS:  slack func SS hold worst -12.0 ps tns -12.0 ps
+    func_SS:  clock core_clk SS registers 26579 insertion 352.9 to 442.9 ps latest 477.7 ps (u_tx_input/g_stream[2].sample_complement[18]$_SDFFCE_PP1P_/CLK) skew 89.9 ps
+    func_FF:  slack func FF setup worst 225.8 ps tns 0.0 ps
+    func_FF:  slack func FF hold worst -15.0 ps tns -15.0 ps
+    func_FF:  clock core_clk FF registers 26579 insertion 213.7 to 293.8 ps latest 316.6 ps (...) skew 80.1 ps
+    shift_SS: slack shift SS hold worst -13.4 ps tns -13.4 ps
+    shift_FF: slack shift FF hold worst -13.6 ps tns -13.6 ps
+
+The one failing endpoint is the one that the top's sign-off fails
+(runs/signoff_top_r4.rst). The hold misses of route_top_r3 into u_part2
+are gone: every other core_clk hold path is at +1.8 ps or more at FF.
 
 Flat timing on route_top_r3 (``make -j 2 THREADS=8 flat-timing``)::
 
@@ -46,7 +78,8 @@ The hold misses run from the top's crossbar registers
 the partition's chain of repeaters (balanced at SS, where u_part2 came
 12 ps after the top's registers). The top's own sign-off, which times the
 partition by its FF view, passes hold on the same paths; flat timing reads
-them 5 ps worse, as it did in route_top_r2.
+them 5 ps worse, as it did in route_top_r2 (runs/route_top_r4.rst gives
+the cause).
 
 Results on route_top_r1, before the top's second pass:
 
