@@ -125,7 +125,8 @@ throughput: $(foreach taps,$(THROUGHPUT_TAPS),$(THROUGHPUT)/taps$(taps)/obj/benc
 FLAT = $(CHECKS)/flat
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 FLAT_INPUTS = $(BUILD)/pimc_top/6_final.v $(BUILD)/pimc_top/6_final.spef \
-  $(BUILD)/pimc_part/6_final.v $(BUILD)/pimc_part/6_final.spef flow/check/flat_timing.tcl flow/sdc/pimc_top.sdc
+  $(BUILD)/pimc_part/6_final.v $(BUILD)/pimc_part/6_final.spef flow/check/flat_timing.tcl flow/check/flat_design.tcl \
+  flow/sdc/pimc_top.sdc
 
 $(FLAT)/%.rpt: $(FLAT_INPUTS)
 	@mkdir -p $(@D)
@@ -163,13 +164,14 @@ own-checks: flat-timing gray-report check-floorplan slvt-share xcheck latency-hi
 
 # The top reads the partition's views, which must exist before its stages
 # are read (PART_LEF and PART_LIB are found when make starts), so the
-# partition is built in a make of its own first. The two sign-off runs go
-# one after the other, since the top's reads the partition's report; the
-# project's checks run beside the top's.
+# partition is built in a make of its own first. The top's layout then runs
+# beside the partition's sign-off. The two sign-off runs go one after the
+# other, since the top's reads the partition's report; the project's checks
+# run beside the top's.
 signoff:
 	$(MAKE) final-part views-part
 	@status=0; \
-	$(MAKE) -k signoff-part || status=1; \
+	$(MAKE) -k -j 2 signoff-part final-top || status=1; \
 	$(MAKE) -k -j 4 signoff-top own-checks || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	exit $$status

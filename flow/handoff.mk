@@ -85,7 +85,8 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
 GRAY = $(BUILD)/checks/gray
 GRAY_CORNERS = SS FF
 GRAY_INPUTS = $(BUILD)/pimc_top/6_final.v $(BUILD)/pimc_top/6_final.spef \
-  $(BUILD)/pimc_part/6_final.v $(BUILD)/pimc_part/6_final.spef flow/check/gray_report.tcl flow/sdc/pimc_top.sdc
+  $(BUILD)/pimc_part/6_final.v $(BUILD)/pimc_part/6_final.spef flow/check/gray_report.tcl flow/check/flat_design.tcl \
+  flow/sdc/pimc_top.sdc
 
 $(GRAY)/%.rpt: $(GRAY_INPUTS)
 	@mkdir -p $(@D)

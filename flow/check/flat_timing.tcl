@@ -36,80 +36,13 @@ set skew_limit_ps 100.0
 set gray_bit_limit_ps 941.0
 set gray_spread_limit_ps 200.0
 
-# Load
-suppress_msg 1212
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_verilog $::env(PART_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design pimc_top
-
-set copies {}
-foreach copy {u_part0 u_part1 u_part2 u_part3} {
-  if {[llength [get_cells -quiet $copy]] != 1} {
-    fail "copy $copy not found in the top netlist"
-    continue
-  }
-  # A copy linked from the netlist has cells inside it; one linked as a
-  # library cell has none.
-  if {[llength [get_cells -quiet $copy/*]] == 0} {
-    fail "copy $copy has no cells: linked as a library cell, not from the partition's netlist"
-    continue
-  }
-  lappend copies $copy
-}
-
-read_spef $::env(TOP_SPEF)
-foreach copy $copies {
-  read_spef -path $copy $::env(PART_SPEF)
-}
-
-# Constraints of the mode, with the clocks propagated through the trees
-set ::SIGNOFF_MODE $mode
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-source $::env(SDC)
-
+source [file join [file dirname [info script]] flat_design.tcl]
+set copies [load_flat_design $mode]
 say "flat timing: pimc_top with [llength $copies] partition copies, mode $mode, corner $corner"
 
-# Parasitics
 # Every net with a driver and a load must carry parasitics from one of the
 # SPEF files.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-# A driver with no load (the tree builder's dummy loads, unused outputs)
-# has no net to annotate and is left out.
-set unannotated {}
-set unloaded 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    fail "unannotated driver $name not found"
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
-    incr unloaded
-    continue
-  }
-  lappend unannotated $name
-}
-if {![regexp {Found\s+\d+\s+unannotated drivers} $annotation]} {
-  fail "parasitic annotation report not understood"
-} elseif {[llength $unannotated] > 0} {
-  fail "[llength $unannotated] loaded nets without parasitics: [lrange $unannotated 0 9]"
-} else {
-  say "parasitics: every loaded net annotated ($unloaded drivers without a load left out)"
-}
+set unannotated [unannotated_drivers]
 
 # Slack
 foreach {side label} {max setup min hold} {
@@ -174,57 +107,7 @@ if {$mode eq "func"} {
   }
 
   # Gray-pointer buses
-  set capture_pattern {^(u_part[0-3])/\\?(u_buffer[01])/\\?g_pointer_sync\\?\[([0-3])\\?\]\\?\.u_(write|read)_sync\\?\.stage1}
-  set launch_pattern {(write|read)_(gray|count)}
-  array unset bus
-  foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
-    if {![regexp $capture_pattern $name -> copy buffer bit direction]} {
-      continue
-    }
-    set d_pin [get_pins $name/D]
-    set path_end [lindex [find_timing_paths -to $d_pin -path_delay max -unique_paths_to_endpoint] 0]
-    if {$path_end eq ""} {
-      fail "no path to $name/D"
-      continue
-    }
-    set points [get_property $path_end points]
-    set first [get_property [lindex $points 0] pin]
-    set launch [get_full_name [get_cells -of_objects $first]]
-    if {![regexp $launch_pattern $launch -> launch_direction] || $launch_direction ne $direction} {
-      fail "$name is fed from $launch, not from the $direction pointer"
-      continue
-    }
-    set launch_clock [clock_pin_arrival [get_pins $launch/CLK] max]
-    set data_arrival [get_property [lindex $points end] arrival]
-    set delay [expr {$data_arrival - $launch_clock}]
-    lappend bus($copy/$buffer/$direction) [list $bit $delay $launch]
-  }
-  set bus_names [lsort [array names bus]]
-  if {[llength $bus_names] != 16} {
-    fail "[llength $bus_names] Gray-pointer buses found, 16 expected"
-  }
-  foreach name $bus_names {
-    set bits [lsort -index 0 $bus($name)]
-    if {[llength $bits] != 4} {
-      fail "Gray bus $name has [llength $bits] bits, 4 expected"
-      continue
-    }
-    set delays {}
-    foreach bit $bits {
-      lappend delays [lindex $bit 1]
-    }
-    set spread [expr {[tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays]}]
-    set worst [tcl::mathfunc::max {*}$delays]
-    say [format "gray %s %s bits %s ps worst %.1f ps spread %.1f ps" $name $corner \
-      [join [lmap delay $delays {format %.1f $delay}] " "] $worst $spread]
-    if {$worst > $gray_bit_limit_ps} {
-      fail [format "Gray bus %s bit delay %.1f ps over %.0f ps at %s" $name $worst $gray_bit_limit_ps $corner]
-    }
-    if {$spread > $gray_spread_limit_ps} {
-      fail [format "Gray bus %s spread %.1f ps over %.0f ps at %s" $name $spread $gray_spread_limit_ps $corner]
-    }
-  }
+  check_gray_buses $corner $copies $gray_bit_limit_ps $gray_spread_limit_ps $unannotated
 }
 
 if {$failures} {
