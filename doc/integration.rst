@@ -1,32 +1,32 @@
 Integration notes
 =================
 
-Penang-PIMC is handed to chip integration as one hard block, ``pimc_top``,
-which contains four placed copies of the hardened partition ``pimc_part``.
-This page lists what the chip must provide and what it can rely on. Ports,
+Penang-PIMC removes transmit intermodulation from the eight receive branches
+of a 64T64R active antenna unit. It is handed to chip integration as one hard
+block, ``pimc_top``, which contains four placed copies of the hardened
+partition ``pimc_part`` (``u_part0`` to ``u_part3``, two branches each)
+around a central column with the basis generator, the delay lines, the
+scheduler, the register ring and the output alignment. The block routes its
+signals on M1 to M7 and carries its supply mesh on M8 and M9. Ports,
 registers and the ring protocol are in :doc:`interface`, the design and its
 budgets in :doc:`plan`.
 
 What the chip provides
 ----------------------
 
-* ``core_clk`` at 1062.5 MHz from the chip PLL on the north edge, and
-  ``ring_clk`` at up to 100 MHz. ``core_clk`` and the lane clocks must come
-  from one reference, since the elastic buffers absorb phase and skew but no
-  frequency offset.
-* One recovered clock per lane on the south edge, with the lane word valid
-  1.0 to 5.7 ns after the clock edge at the pin. The PHY black-box view is
-  ``flow/phy/pimc_phy.v`` and the south-edge pin order ``flow/phy/pin_order.txt``.
-  The eight lanes of one block must arrive within 81 ns of each other.
-* SYSREF edges on one grid of 53,125 core cycles (96 multiblocks) for every
-  block on the chip and after every reset.
+* ``core_clk`` and ``ring_clk`` on the north edge and one recovered clock per
+  lane on the south edge (see `Clocks`_). ``core_clk`` and the lane clocks
+  must come from one reference, since the elastic buffers absorb phase and
+  skew but no frequency offset.
+* Lane words inside the PHY's window at the pins (see `Timing at the block's
+  pins`_). The eight lanes of one block must arrive within 81 ns of each
+  other.
+* SYSREF edges on the chip-wide grid (see `SYSREF and arming`_).
 * The register settings through the ring, with ``CONTROL.enable`` written
-  last. ``RELEASE_DELAY`` must put the read slot after the latest lane's
-  first word; ``tests/cases/README.rst`` derives a setting for a given link
-  delay.
-* Supply bumps over the block's M8/M9 mesh at the sites that
-  ``flow/pdn/power_sources.toml`` lists, and the 70 x 40 um keep-out at the
-  middle of the south edge kept free for the PHY's lane PLL.
+  last and ``RELEASE_DELAY`` chosen for the link delay (see `Bring-up`_).
+* Supply bumps over the block's M8/M9 mesh at the listed sites, and the PHY's
+  lane PLL in the keep-out at the middle of the south edge (see
+  `Supplies`_).
 
 What the block guarantees
 -------------------------
@@ -41,6 +41,130 @@ What the block guarantees
 * A reset of any one domain leaves the others running, and no port accepts a
   transfer while the logic behind it is in reset.
 
+Outline and pins
+----------------
+
+The die is 467.856 x 259.200 um, fixed at RTL freeze (:doc:`plan`). The
+partitions stand in two columns, ``u_part0`` (south-west) and ``u_part1``
+(north-west) in R0, ``u_part2`` (south-east) and ``u_part3`` (north-east)
+mirrored (MY). Partition ``p`` takes lanes and branches ``2p`` and
+``2p + 1``. The keep-out for the PHY's lane PLL is 70 x 40 um and runs from
+x = 198.936 um to x = 268.936 um, from the south edge up to y = 40 um. It
+carries a placement blockage and a routing blockage on every layer, the
+supply grid included.
+
+The pins are placed by ``flow/floorplan/pimc_top.tcl`` with the helpers of
+``flow/floorplan/pins.tcl``. On each edge they are spread evenly over
+the span in the table, in the order given, with bus bits lowest first.
+
+====== ======================== ===== ============= ===================== ==========================================
+edge   ports                    pins  layer         span (um), pitch (um) order
+====== ======================== ===== ============= ===================== ==========================================
+west   ``tx_tdata``,            132   M4            y 5.0 to 254.2,       south to north by stream, each as
+       ``tx_tvalid``                                1.888                 its 32 data bits and then its valid bit
+east   ``clean_tdata``,         264   M4            y 5.0 to 254.2,       south to north by branch, each as
+       ``clean_tvalid``                             0.944                 its 32 data bits and then its valid bit
+north  clocks, resets, SYSREF,  67    M5            x 180.912 to          west to east as listed below
+       ring, scan and test                          286.944, 1.583
+south  lanes 0 to 3             272   M5 (lanes 0,  x 2.0 to 196.936,     ``flow/phy/pin_order.txt``
+                                      1), M7 (2, 3) 0.717
+south  lanes 4 to 7             272   M5 (lanes 4,  x 270.936 to          ``flow/phy/pin_order.txt``
+                                      5), M7 (6, 7) 465.856, 0.717
+====== ======================== ===== ============= ===================== ==========================================
+
+The north pins lie over the central column. From west to east they are:
+
+* ``scan_in[0..7]`` and ``scan_out[0..7]`` (the chains of the west
+  partitions),
+* ``ring_in_data[0..7]``, ``ring_in_valid``, ``ring_clk``, ``ring_rst_n``,
+  ``ring_out_data[0..7]`` and ``ring_out_valid``,
+* ``scan_in[16..20]``, ``scan_en``, ``core_rst_n``, ``core_clk``,
+  ``sysref``, ``test_mode`` and ``scan_out[16..20]``,
+* ``scan_in[8..15]`` and ``scan_out[8..15]`` (the chains of the east
+  partitions).
+
+West and east pins are 0.192 x 0.024 um, north pins 0.024 x 0.192 um and
+south pins 0.032 x 0.192 um, all on the die boundary.
+
+Lane PHY view
+~~~~~~~~~~~~~
+
+``flow/phy/pimc_phy.v`` is the black-box view of the PHY's block-facing
+side, a module ``pimc_phy`` with only outputs. Its ports are listed lane by
+lane from lane 0 to lane 7, each as ``lane_clkN``, ``lane_rst_nN`` and
+``lane_dataN[65:0]``. The PHY launches ``lane_dataN`` on the rising edge of
+``lane_clkN``, bit 0 is the earliest on the line, and ``lane_rst_nN`` is
+asynchronous.
+
+``flow/phy/pin_order.txt`` gives the south-edge order from west to east, one
+pin a line. Each lane runs ``lane_dataN[0]`` to ``lane_dataN[32]``, then
+``lane_clkN`` and ``lane_rst_nN``, then ``lane_dataN[33]`` to
+``lane_dataN[65]``, so that the clock and reset sit in the middle of their
+data bits. Lanes 0 to 3 lie west of the keep-out and lanes 4 to 7 east of
+it. The lanes of the north partitions (2, 3, 6 and 7) enter on M7 and cross
+over the south partitions, and the others enter on M5. The floorplan reads
+this file, so a change in the PHY's order moves the block's pins and needs a
+new layout.
+
+Clocks
+------
+
+================ ============ ======================= =========== ============== ===========================
+clock            pin          position (pin centre)   frequency   uncertainty    sinks
+================ ============ ======================= =========== ============== ===========================
+``core_clk``     north, M5    x = 249.8 um            1062.5 MHz  28 ps setup,   the top's registers and
+                                                                  8 ps hold      the four partitions
+``lane_clk0..7`` south, M5 or x = 26.0, 74.7, 123.5,  61.44 MHz   330 ps setup,  the receiver and the
+                 M7 as their  172.2, 294.9, 343.7,                8 ps hold      buffer write side of the
+                 lane         392.4 and 441.1 um                                 lane's partition
+``ring_clk``     north, M5    x = 221.3 um            100 MHz     300 ps setup,  the ring nodes in the top
+                                                                  8 ps hold
+================ ============ ======================= =========== ============== ===========================
+
+The positions are the pin centres that the floorplan asks for. All
+clocks are asynchronous to each other, and the block's constraints bound
+each crossing to one core period (941 ps). The block's budget for
+``core_clk`` is 595 ps from the pin to any register, with at most 100 ps of
+skew across the whole block, and the same for each lane clock from its south
+pin.
+
+Inside the block, ``core_clk`` feeds the top's register tree, a root beside
+the port for the four partitions (a chain of repeaters to a buffer at each
+partition's clock pin), and one root each for the north and south halves of
+the west and east port strips. The partitions' chains are balanced against
+the top's registers at SS and at FF. The lane clocks are only buffered from
+their south pins to the partitions' pins. The register files' clock pins
+hang on the register tree.
+
+In shift mode all clock ports run at 10 ns and each scan chain shifts on
+the clock of its domain (see `Scan and test mode`_).
+
+Measured clock figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+"flat" is ``flow/check/flat_timing.tcl`` across both routed levels, with the
+partition's SPEF read into each copy, as recorded in ``runs/checks.rst``.
+No run record gives insertion or skew for ``ring_clk``.
+
+================================== ============================== ================ ==============================
+figure                             measured                       budget           run
+================================== ============================== ================ ==============================
+``core_clk`` at the registers, SS  352.9 to 442.9 ps,             latest 595 ps    route_top_r4, flat
+                                   latest 477.7 ps
+``core_clk`` skew, SS              89.9 ps                        100 ps           route_top_r4, flat, and
+                                                                                   signoff_top_r4
+``core_clk`` at the registers, FF  213.7 to 293.8 ps,             latest 595 ps    route_top_r4, flat
+                                   latest 316.6 ps
+``core_clk`` skew, FF              80.1 ps                        100 ps           route_top_r4, flat
+port registers from the mean, SS   36.7 ps                        47.1 ps          signoff_top_r4
+clock slew at the registers, TT    52.0 ps                        60 ps            signoff_top_r4
+``lane_clk0..7``                   latest 441.7 ps (``lane_clk7`` latest 595 ps,    route_top_r4, flat
+                                   at SS), skew at most 12.2 ps   skew 100 ps
+``core_clk`` in one partition, SS  220 ps, skew 27.8 ps           250 ps           signoff_part_r2
+``lane_clk0/1`` in one partition   171 ps and 156 ps at SS,       595 ps,          signoff_part_r2,
+                                   skew 11 ps                     skew 100 ps      route_part_r2
+================================== ============================== ================ ==============================
+
 Timing at the block's pins
 --------------------------
 
@@ -53,7 +177,261 @@ sysref              input 425 ps
 ring_in, ring_out   5.0 ns in and out on ring_clk
 lane_data0..7       1.0 to 5.7 ns at the pin on their own lane clock
 scan ports          3.0 ns in and out, shift mode at 10 ns
+resets              asynchronous, 941 ps from the pin, no hold check
 =================== ==================================================
+
+The budgets on ``core_clk`` count from the mean arrival of the clock at the
+block's registers, and the ring budgets from that of ``ring_clk``. The
+minimum input and output delays are 0 ps, except for the lane words, whose
+minimum is 1.0 ns in func mode. In func mode the scan ports carry the core
+budgets (425 ps in, 470 ps out) on their chain's clock. Sign-off assumes a
+``BUFx4_ASAP7_75t_L`` driving each input and a load of 5 fF on each output.
+
+Supplies
+--------
+
+The supply nets are ``VDD`` and ``VSS``, and the drop figures below are in
+percent of the 0.7 V supply. The top's grid runs from the M1 and M2 rails
+over M5 and M6 pairs every 5.4 um and M7 pairs every 10.8 um up to an
+M8/M9 mesh of 1.6 um straps at an 8 um pitch (``flow/pdn/pimc_top.tcl``).
+The M7 straps land on each partition's supply pins, its M6 straps in pairs
+every 2.7 um. The eight delay-line register files have M5, M6 and M7 straps
+of their own. The top's grid is built without supply pins and is fed at the
+bumps.
+
+``flow/pdn/power_sources.toml`` lists the feed points on the M9 straps, and
+sign-off's drop check reads it. It is written from the top's grid by ``make
+power-sources`` (``flow/pdn/power_sources.tcl``). Each bump is a 16 um pad
+that feeds all M9 straps of its net under it, at a point every 2 um along
+the pad's height. The two nets' bump grids are offset by half a pitch, so
+that a bump of the other net sits in the middle of every square. Sites that
+would overlap the keep-out are left out, two of each net.
+
+===== =================================== ======= ===========
+net   bump centres (um)                   sites   feed points
+===== =================================== ======= ===========
+VDD   x = 20, 70 ... 420, y = 20 ... 220  43      774
+VSS   x = 45, 95 ... 445, y = 45 ... 245  43      756
+===== =================================== ======= ===========
+
+The drop figures hold for pads at these sites. A chip with another bump plan
+must run the drop check again with its own feed points.
+
+The static drop budget of 3% of the supply is shared between the levels,
+1.0% inside a partition and 2.0% in the top, because the two drops add. The
+drop is static, with ideal supplies at the feed points. All figures in the
+table below rest on the register files' typical-only Liberty and are
+estimates (see `Hand-off views`_).
+
+====================================== ==================================== ========== ==================
+figure                                 value (estimate)                     limit      run
+====================================== ==================================== ========== ==================
+power, the whole block                 197.4 mW                             none       signoff_top_r4
+power, one partition                   30.1 mW (register files 13.5 mW,     none       signoff_part_r2,
+                                       clock 3.9 mW)                                   signoff_part_r3
+power, one delay-line register file    7.36 mW (planned 1.5 mW)             none       signoff_top_r2
+static drop in the top                 1.635%                               2.0%       signoff_top_r4
+static drop in one partition           0.94% (6.57 mV) on VDD, 0.87% on VSS 1.0%       signoff_part_r2
+====================================== ==================================== ========== ==================
+
+The block's power includes its four partitions (signoff_top_r2 gives the
+split). The worst points of the partition's drop are the two factor
+register files' supply pins. Taken together, the partition's 0.94% and the
+top's 1.635% come to 2.58% of the 3% budget.
+
+Resets
+------
+
+Each domain has its own active-low reset (``core_rst_n``, ``ring_rst_n`` and
+``lane_rst_n0`` to ``lane_rst_n7``). A reset is asserted asynchronously and
+released through a synchronizer in its own domain. The top synchronizes
+``core_rst_n`` once and sends it to the four partitions through pipelines of
+equal depth, so all partitions leave reset in the same cycle. While a domain
+is in reset no port behind it accepts a transfer, and ``clean_tvalid`` and
+``ring_out_valid`` stay low. The first access after a reset ends is served
+normally.
+
+The four-state run (``runs/checks.rst``) asserts all resets at the start
+and then releases them. Once either the ring or the core leaves reset, the
+ring side sends each register to the core again and then sets
+``STATUS.loaded`` (node 0, bit 3). :doc:`interface` describes what a reset
+of one domain alone does, and `Reset of one domain`_ sums it up for
+integration.
+
+Bring-up
+--------
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring carries packets of six bytes on ``ring_clk``, with
+``ring_in_valid`` high for all six in consecutive cycles and at least one
+idle cycle between packets. Byte 0 holds the write bit (7), the acknowledge
+bit (6) and the node (2:0), byte 1 the register address and bytes 2 to 5
+the data, most significant byte first. Node 0 is the top and nodes 1 to 4
+are partitions 0 to 3. A packet leaves ``ring_out`` five ring cycles after it
+enters, with the acknowledge bit set when a node took it. For example,
+writing 19 to ``RELEASE_DELAY`` (node 0, address 0x03) is sent as ``80 03 00
+00 00 13`` and comes back as ``c0 03 00 00 00 13``. A write reaches the core
+within about 15 ring cycles. The registers themselves are listed in
+:doc:`interface`.
+
+Order of writes
+~~~~~~~~~~~~~~~
+
+We write the registers in the order of the testbench cases
+(``tests/cases/*/regs.txt``). Only registers that differ from their reset
+values need a write, but the cases always write ``RELEASE_INDEX`` and
+``RELEASE_DELAY``.
+
+==== ======================================================= =============================================
+step action                                                  what to check
+==== ======================================================= =============================================
+1    release the resets and let the lanes lock               partition ``STATUS`` bit 0 (locked) per lane
+2    node 0: ``RELEASE_INDEX``, ``RELEASE_DELAY``,           acknowledge bit set on return
+     ``NCO_INCREMENT``
+3    nodes 1 to 4: ``DELAY_A``, ``DELAY_B``, the term masks, acknowledge bit set on return
+     ``RLS_BETA``, ``RLS_DELTA``, ``RLS_FLOOR``,
+     ``RLS_CONTROL``
+4    node 0: ``CONTROL`` = 1 (enable), last                  node 0 ``STATUS`` bit 3 (loaded)
+5    SYSREF edges on the grid                                node 0 ``STATUS`` bit 0 (phase set)
+6    release at slot ``64 R + RELEASE_DELAY``                node 0 ``STATUS`` bit 2 (released), partition
+                                                             ``STATUS`` bit 1 (running) per lane
+==== ======================================================= =============================================
+
+The scheduler arms once ``CONTROL.enable`` is set and the register copies
+are loaded. The cases send one packet every 7 ring cycles while the ring
+reloads the core. Arming then comes about 6,000 core cycles after the core
+reset in all cases, so the cases put their SYSREF edge at cycle 6,500. A lane
+takes part in the release only if it is locked at the arm slot before it
+(slot 32 of the multiblock before the released one). A lane that locks later
+joins at a later multiblock, aligned with the others.
+
+SYSREF and arming
+~~~~~~~~~~~~~~~~~
+
+``sysref`` is synchronous to ``core_clk``. An edge is the first core edge
+that samples ``sysref`` high after one that samples it low, and the cases
+use pulses four cycles high. The rising edges must lie on one grid of 53,125
+core cycles (96 multiblocks, 50 us) for every block on the chip and after
+every reset. The first edge after the scheduler arms sets the phase, and
+slot 0 of multiblock 0 starts ``K_SYSREF`` = 3 cycles after it. Later edges
+are checked against that phase. An edge off the grid sets the sticky
+``sysref_error`` (node 0 ``STATUS`` bit 1) and changes nothing else.
+
+The bench covers an off-grid edge while slots run (``test=lock_loss``) and
+a second on-grid edge after a core reset (``test=resets``). No run sends a
+second on-grid edge while the scheduler runs.
+
+Choosing RELEASE_DELAY
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release is the slot ``64 R + D`` after the phase, with ``R =
+RELEASE_INDEX`` (at least 1) and ``D = RELEASE_DELAY`` (0 to 32). Every
+branch reads word 0 of its multiblock in slot ``64 N + D``, so ``D`` must
+put that read after the latest lane's first word, and before the earliest
+lane fills its buffer.
+
+Let the link delay be the time from the core edge that starts slot ``64 m``
+to the lane clock edge that presents the word holding the first bit of
+multiblock ``m`` at the pin, for the earliest lane. Let ``t_read`` be the
+time from the start of slot ``64 R`` to the read slot, which is
+``ceil((64 R + D) * 53125 / 6144) - ceil(64 R * 53125 / 6144)`` core
+cycles. A word needs ``P`` = 54.5 ns from its lane clock edge until the core
+sees it (3 lane cycles and 6 core cycles, calibrated on the RTL in
+``tests/cases/README.rst``). With ``x = t_read - link delay - P``, the
+setting must give
+
+* ``x >= 81 ns``, so that the latest lane is visible at the read slot, and
+* ``x < 7 * 16.276 = 113.9 ns``, so that the earliest lane holds at most 7
+  words and stays clear of the overflow at 8.
+
+The window is 32.9 ns wide, about four slots, so the link delay must be
+known to that accuracy. Each slot of ``D`` adds 8 or 9 core cycles to
+``t_read`` and to the latency. For example, the cases use ``D = 19`` with a
+link delay of 2 ns. ``t_read`` is then 164 cycles at release index 1 and at
+3, the latest lane is visible 16.9 ns before the read slot and the earliest
+holds 7 words. The latency is ``t_read + K_SYSREF + K_OUT`` = 164 + 3 + 22 =
+189 cycles. If the receiver or the buffer changes depth, ``P`` changes and
+the cases must be regenerated.
+
+Streams in operation
+~~~~~~~~~~~~~~~~~~~~
+
+There is no TREADY in either direction. The four beats of one transmit
+sample arrive in the same cycle, one sample per slot, and a beat present at
+core edge ``c`` can be taken by a slot whose strobe is at ``c + K_TX`` (1)
+or later. Until the release each transmit FIFO keeps only the newest two
+beats. From the release on, each running branch presents one cleaned sample
+per slot on ``clean_tdata`` with its ``clean_tvalid`` bit, all branches in
+the same cycle. :doc:`plan` gives the FIFO rules in full.
+
+Special cases
+-------------
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the others running. :doc:`interface` has the
+outcome of each case, summed up here.
+
+================ ==========================================================
+reset alone      what the chip sees
+================ ==========================================================
+``core_rst_n``   All branches muted. The ring sends each register again
+                 without new writes, and since ``CONTROL.enable`` is still
+                 set, the scheduler arms again and takes its phase from the
+                 next SYSREF edge on the grid. All branches rejoin at the
+                 new release with the same latency, and the release index
+                 counts from that edge. A ring transfer cut by the reset is
+                 repeated after it.
+``lane_rst_nN``  Branch N muted in the cycle its reset reaches the core, its
+                 RLS updates stop, and it rejoins at a later multiblock in
+                 the same slot as the others. The lane clock may stop while
+                 the reset is held.
+``ring_rst_n``   All ring registers and core copies return to their
+                 reset values, ``CONTROL`` included, so the registers must be
+                 written again. The scheduler keeps its phase, because
+                 ``CONTROL.enable`` is not looked at once the phase is set.
+================ ==========================================================
+
+Lane faults and late lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane that underflows, loses lock or its multiblock marks, or overflows
+returns its buffer to idle, and its branch is muted in the same cycle and
+rejoins at a later multiblock. Overflow sets the lane's sticky overflow flag
+(partition ``STATUS`` bit 2) and the other faults its sticky fault flag (bit
+3). A lane that arrives outside the window of the release delay shows the
+same way, as overflow when early and as a fault when late
+(``test=overflow``). While ``CONTROL.clear`` is set the sticky flags are held
+clear. The transmit FIFOs have sticky overflow and underflow flags per stream
+in node 0 ``STATUS`` (bits 7:4 and 11:8).
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+In func mode ``scan_en`` and ``test_mode`` must be 0. In shift mode both are
+1 and all clock ports run at 10 ns. ``test_mode`` also selects the raw
+resets in the reset synchronizers and opens the clock gates. Scan flops have
+only an inverted output, so a chain's pattern comes out inverted when it has
+an odd number of stages. The chain lengths below are from the stitch logs
+and the scan-shift checks (``runs/checks.rst``).
+
+============== ================================= ================ ====================== ================
+chains         pins                              clock            flops                  run
+============== ================================= ================ ====================== ================
+4p, 4p + 1     ``scan_in`` and ``scan_out`` of   lane_clk2p,      837 each               route_part_r2
+               partition p (0 to 15)             lane_clk2p+1
+4p + 2, 4p + 3 as above                          core_clk         2,842 and 2,841        route_part_r2
+16 to 19       north, middle                     core_clk         936 each               route_top_r3
+20             north, middle                     ring_clk         1,117                  route_top_r3
+============== ================================= ================ ====================== ================
+
+The partition's chains 0 to 3 and the top's chains 16 to 20 were simulated
+shifting on the routed databases. The partitions' chains were not simulated
+through the top's netlist, and capture (``scan_en`` at 0 with ``test_mode``
+at 1) was not simulated.
 
 Hand-off views
 --------------
@@ -73,8 +451,8 @@ view fails the target. In the table, LEVEL stands for ``pimc_part`` or
 ============ ===================================== ============= =============================================
 view         files                                 corner        used for
 ============ ===================================== ============= =============================================
-layout       ``LEVEL.gds``                         any           stream-out and physical checks of the chip;
-                                                                 the top's contains the four partitions
+layout       ``LEVEL.gds``                         any           stream-out and physical checks of the chip,
+                                                                 the top's with the four partitions in it
 abstract     ``LEVEL.lef``                         any           placement and routing of the level above
 timing model ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,   SS, TT, FF    timing of the level above at that corner
              ``LEVEL_FF.lib``
@@ -129,12 +507,46 @@ rests on their delay, power or pin capacitance is therefore an estimate,
 namely:
 
 * setup and hold slack of paths that start or end at a register file, in
-  sign-off, flat timing and the stage reports;
-* their power, and the IR drop that rests on it (7.36 mW for each delay-line
-  register file and the top's 1.77% drop, runs/signoff_top_r2.rst).
+  sign-off, flat timing and the stage reports,
+* their power, and the IR drop that rests on it (all figures in the power
+  table under `Supplies`_).
 
 No port path of either level starts or ends at a register file (a query of
 the timer on the routed netlists of route_part_r2 and route_top_r3), so the
 data arcs of the timing models do not rest on those views. Neither do the
 Gray-pointer figures of ``make gray-report``, whose paths run from the
 pointer registers to the synchronizers.
+
+Status at hand-off
+------------------
+
+The partition is signed off. The top is not, because its sign-off fails the
+slack check on one hold endpoint. The open row is in ``signoff/pending`` and
+the details in ``runs/signoff_top_r4.rst``.
+
+========== =================== ============================================== ==============================
+level      run                 result                                         record
+========== =================== ============================================== ==============================
+pimc_part  signoff_part_r3     PASS, 27 checks, setup +2.1 ps (func, SS),     ``runs/signoff_part_r3.rst``
+                               hold +0.2 ps (shift, FF)
+pimc_top   signoff_top_r4      FAIL on slack, 28 checks passed, setup         ``runs/signoff_top_r4.rst``
+                               +2.9 ps (func, SS), hold -19.8 ps at TT
+                               (-18.9 ps SS, -19.1 ps FF) on one endpoint
+both       route_top_r4, flat  FAIL on hold, -15.0 ps (func, FF) on the same  ``runs/checks.rst``
+                               endpoint, setup +2.1 ps (func, SS)
+========== =================== ============================================== ==============================
+
+The failing endpoint is ``scan_in[18]`` into the first flop of scan chain 18
+(``u_basis_gen/valid_pipe[5]``), in func and shift mode, fed from its port
+through the input buffer alone. Every other hold path of the top is at
++1.8 ps or more. The flow's ECO had passed the path because it chose the
+reference register of the port budgets before any parasitics were read, and
+that register is clocked 30 ps later at FF than the one that sign-off
+chooses on the extraction. The ECO now reads the constraints again on the extraction, and on the database of
+route_top_r4 its check reads -19.2 ps, as sign-off does. A top rebuilt with
+it has not yet been through sign-off.
+
+The setup margins are thin at both levels. The partitions' timing views
+carry no derate in their checks, so the top's sign-off reads paths into the
+partitions a few ps better than flat timing, and flat timing is the judge
+for those paths.
