@@ -196,8 +196,9 @@ over M5 and M6 pairs every 5.4 um and M7 pairs every 10.8 um up to an
 M8/M9 mesh of 1.6 um straps at an 8 um pitch (``flow/pdn/pimc_top.tcl``).
 The M7 straps land on each partition's supply pins, its M6 straps in pairs
 every 2.7 um. The eight delay-line register files have M5, M6 and M7 straps
-of their own. The top's grid is built without supply pins and is fed at the
-bumps.
+of their own. The top's grid is built without supply terminals, because the
+block is fed at the bumps, but its abstract still draws ``VDD`` and ``VSS``
+as pins with every shape of the grid, the M8/M9 mesh included.
 
 ``flow/pdn/power_sources.toml`` lists the feed points on the M9 straps, and
 sign-off's drop check reads it. It is written from the top's grid by ``make
