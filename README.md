@@ -132,9 +132,12 @@ views (runs/route_top_r4.rst), its sign-off run signoff_top_r4 at commit
   reads the constraints on the extraction (commit d3965bd), its check reads
   -19.2 ps on that database as sign-off does, and its repair has yet to be
   seen through routing and sign-off.
-- One `make -k signoff` from an empty build folder at one commit has not
-  been run to its end. The partition's stages of such a build (commit
-  8234dea) reproduced the signed-off partition byte for byte.
+- One `make -k signoff` from an empty build folder has not yet been run to
+  its end. In the run recorded in runs/signoff_r1.rst the partition gave
+  the same figures and SIGNOFF PASS again (signoff_part_r4, code of commit
+  7dcf55c), and the top reached its ECO stage, whose check, now reading
+  the constraints on the extraction, found hold -19.3 ps at FF and 62 pins
+  over the slew limit and repaired them.
 - Setup margins are thin at both levels (partition +2.1 ps, top +2.9 ps,
   flat +2.1 ps at SS); the worst paths of each level are listed in
   runs/signoff_top_r4.rst and by `make worst-paths`.
