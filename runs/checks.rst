@@ -6,16 +6,36 @@ The checks that sign-off does not make are run by make from
 them all after the two sign-off runs. Each check was also fed a bad input
 once, to see it fail.
 
-Latest results, from the routed partition of route_part_r2, the routed top
-of route_top_r4 (flat timing, flow of commit c3ec984), route_top_r3 (top
-scan shift and SLVT share) or route_top_r1 (the top's floorplan check), and
-the RTL of commit 0d9e3f4:
+Latest results, from the clean sign-off build of runs/signoff_r1.rst
+(route_part_r3 and route_top_r5, code of commit 7dcf55c). The layout
+checks and flat timing ran beside the top's sign-off run, each as its own
+make target with ``THREADS=8``:
 
 ================== ============================== ======================================== ==========
 target             input                          result                                   time
 ================== ============================== ======================================== ==========
 scan-shift-part    pimc_part 6_final.odb          chains 0 to 3 shift, 4 of 4              about 2 min
 check-floorplan    pimc_part 4_place.odb          17 passed, 0 failed                      1 min
+scan-shift-top     pimc_top 6_final.odb           chains 16 to 20 shift, 5 of 5            about 2 min
+check-floorplan    pimc_top 4_place.odb           40 passed, 0 failed                      1 min
+slvt-share         both 6_final.odb               0% SLVT at both levels (66,459 partition 1 min
+                                                  and 44,170 top cells)
+flat-timing        both routed levels             PASS in func and shift at SS and FF:     12 min
+                                                  setup +2.1 ps (func SS), hold +1.4 ps
+                                                  (func and shift FF); core_clk skew 89.9
+                                                  ps (SS) and 80.1 ps (FF), latest 477.7
+                                                  ps; lane clocks skew at most 14.1 ps,
+                                                  latest 441.7 ps; 16 Gray buses pass
+worst-paths        the last sign-off run's        ten worst setup and hold pairs of each   seconds
+                   reports                        level; fails on a cut report
+================== ============================== ======================================== ==========
+
+The bench-based checks of the table below ran on the bench of commit
+7124a09 during the same build, and again on that of commit 7dcf55c.
+
+================== ============================== ======================================== ==========
+target             input                          result                                   time
+================== ============================== ======================================== ==========
 xcheck             pimc_top RTL, workload case    no unknown control output, cleaned       12 min
                    through lock, release and RLS  sample, weight or register-file read
                    traffic                        (runs/xcheck_r2.rst)
@@ -24,25 +44,25 @@ latency-histogram  chip bench, 40 seeds, 2 cases  189 cycles in 80 of 80 runs, a
                                                   (runs/latency_r2.rst)
 throughput         chip bench at TAPS 6, 7, 8     8.6466 cycles per sample at each         8 min
                                                   (runs/throughput_taps.rst)
-scan-shift-top     pimc_top 6_final.odb (r3)      chains 16 to 20 shift, 5 of 5            about 2 min
-check-floorplan    pimc_top 4_place.odb (r1)      40 passed, 0 failed                      1 min
-slvt-share         both 6_final.odb (top r3)      0% SLVT at both levels (43,685 top       1 min
-                                                  cells)
-flat-timing        both routed levels (top r4)    FAIL: hold -15.0 ps (func FF), -13.6 ps  12 to 25 min
-                                                  (shift FF), -12.0 ps (func SS), one      a session
-                                                  endpoint, scan_in[18] to the first flop
-                                                  of chain 18; setup +2.1 ps (func SS);
-                                                  core_clk skew 89.9 ps (SS) and 80.1 ps
-                                                  (FF), latest 477.7 ps; lane clocks
-                                                  (skew at most 12.2 ps, latest 441.7 ps)
-                                                  and Gray buses pass
-gray-report        copies of route_part_r2 and    16 buses at SS and FF: worst bit 112.6   9 min a
-                   route_top_r3's final files     ps (SS) and 58.4 ps (FF), spread at      corner
-                                                  most 21.1 ps; fails on a renamed
-                                                  synchronizer
-worst-paths        the last sign-off run's        ten worst setup and hold pairs of each   seconds
-                   reports                        level; fails on a cut report
 ================== ============================== ======================================== ==========
+
+Flat timing on route_top_r5 (``make -k -j 4 THREADS=8 flat-timing
+gray-report``)::
+
+    func_SS:  slack func SS setup worst 2.1 ps tns 0.0 ps
+    func_SS:  slack func SS hold worst 16.3 ps tns 0.0 ps
+    func_SS:  clock core_clk SS registers 26579 insertion 353.0 to 442.9 ps latest 477.7 ps (u_tx_input/g_stream[2].sample_complement[18]$_SDFFCE_PP1P_/CLK) skew 89.9 ps
+    func_SS:  clock lane_clk7 SS registers 846 insertion 403.5 to 413.7 ps latest 441.7 ps (...) skew 10.2 ps
+    func_FF:  slack func FF setup worst 225.5 ps tns 0.0 ps
+    func_FF:  slack func FF hold worst 1.4 ps tns 0.0 ps
+    func_FF:  clock core_clk FF registers 26579 insertion 213.7 to 293.8 ps latest 316.6 ps (...) skew 80.1 ps
+    shift_SS: slack shift SS setup worst 156.7 ps tns 0.0 ps
+    shift_SS: slack shift SS hold worst 20.5 ps tns 0.0 ps
+    shift_FF: slack shift FF setup worst 407.5 ps tns 0.0 ps
+    shift_FF: slack shift FF hold worst 1.4 ps tns 0.0 ps
+
+The hold miss of route_top_r4 at ``scan_in[18]`` is gone: the top's ECO
+now reads the port budgets on the extraction and repaired it.
 
 Flat timing on route_top_r4 (``flow/check/flat_timing.tcl`` run directly
 with the make target's settings, because the make target would have

@@ -69,5 +69,51 @@ reading the constraints on the extraction, found::
     eco: 360 nets rerouted, 0 cells removed
 
 The setup figure is the flow mode's, with the allowance of
-``flow/sdc/pimc_top_route.sdc`` on the partitions' pins. At this record's
-commit the top's incremental routing was still running.
+``flow/sdc/pimc_top_route.sdc`` on the partitions' pins. With the
+constraints read on the extraction the check now sees the scan_in[18] hold
+miss that signoff_top_r4 failed (-19.3 ps at FF against sign-off's -19.1
+there), and also 62 pins over the slew limit at SS and FF, most of them
+inputs in u_basis_gen. Its repair and incremental routing took 56 minutes,
+and the second check found nothing left::
+
+    routed: ss setup worst 3.0 ps tns 0.0 ps
+    routed: ff hold worst 1.4 ps tns 0.0 ps
+    eco: nothing to repair (setup 3.0 ps, hold 1.4 ps, 0 pins over slew, 0 over capacitance)
+    extracted: ss setup worst 3.0 ps tns 0.0 ps
+    extracted: ff hold worst 1.4 ps tns 0.0 ps
+    build/pimc_top/6_final.gds: 181 cells, 0 errors
+
+================ ===================================== =========================
+stage            figures                               time (8 threads)
+================ ===================================== =========================
+synthesis        as route_top_r4                       2 min
+placement        70% utilization, 83,470 um2           about 20 min
+clock tree       setup +11.2 ps SS, hold +9.3 ps FF    39 min
+global route     no overflow                           15 min
+detailed route   0 violations                          68 min, 19 GB
+ECO              check 4.6 min, repair and routing     65 min in all, 22 GB
+                 56 min, check 4.3 min
+final and GDS    extracted setup +3.0, hold +1.4 ps    3.3 min, then the GDS
+================ ===================================== =========================
+
+How the make ran
+----------------
+
+The outer ``make -k signoff`` was stopped twice, and its remaining steps
+were run as their own make targets with the same ``THREADS=8``:
+
+- after the partition's views, to change the ``signoff`` recipe so that the
+  top's layout runs beside the partition's sign-off (commit 6f66ca5);
+- when the top's GDS was written, because its ``make -k -j 4 signoff-top
+  own-checks`` step had filled its four job slots with the bench builds of
+  xcheck, latency-histogram and throughput and not yet started the top's
+  sign-off. ``make signoff-top``, ``make -k -j 4 flat-timing gray-report``,
+  ``make -k -j 2 check-floorplan slvt-share scan-shift-part
+  scan-shift-top``, ``make -k -j 3 xcheck latency-histogram throughput``
+  and ``make worst-paths`` then ran, none of which rebuilt a stage.
+
+A first try at the project's checks with ``THREADS=4`` restarted the
+partition's global placement, whose stamp holds the thread count. It was
+stopped within a minute, before it wrote a database, and the stamp was
+written again for ``THREADS=8`` with its old date; no later stage ran
+again.
