@@ -149,20 +149,19 @@ No run record gives insertion or skew for ``ring_clk``.
 ================================== ============================== ================ ==============================
 figure                             measured                       budget           run
 ================================== ============================== ================ ==============================
-``core_clk`` at the registers, SS  352.9 to 442.9 ps,             latest 595 ps    route_top_r4, flat
+``core_clk`` at the registers, SS  353.0 to 442.9 ps,             latest 595 ps    route_top_r5, flat
                                    latest 477.7 ps
-``core_clk`` skew, SS              89.9 ps                        100 ps           route_top_r4, flat, and
-                                                                                   signoff_top_r4
-``core_clk`` at the registers, FF  213.7 to 293.8 ps,             latest 595 ps    route_top_r4, flat
+``core_clk`` skew, SS              89.9 ps                        100 ps           route_top_r5, flat
+``core_clk`` at the registers, FF  213.7 to 293.8 ps,             latest 595 ps    route_top_r5, flat
                                    latest 316.6 ps
-``core_clk`` skew, FF              80.1 ps                        100 ps           route_top_r4, flat
+``core_clk`` skew, FF              80.1 ps                        100 ps           route_top_r5, flat
 port registers from the mean, SS   36.7 ps                        47.1 ps          signoff_top_r4
 clock slew at the registers, TT    52.0 ps                        60 ps            signoff_top_r4
-``lane_clk0..7``                   latest 441.7 ps (``lane_clk7`` latest 595 ps,    route_top_r4, flat
-                                   at SS), skew at most 12.2 ps   skew 100 ps
-``core_clk`` in one partition, SS  220 ps, skew 27.8 ps           250 ps           signoff_part_r2
-``lane_clk0/1`` in one partition   171 ps and 156 ps at SS,       595 ps,          signoff_part_r2,
-                                   skew 11 ps                     skew 100 ps      route_part_r2
+``lane_clk0..7``                   latest 441.7 ps (``lane_clk7`` latest 595 ps,    route_top_r5, flat
+                                   at SS), skew at most 14.1 ps   skew 100 ps
+``core_clk`` in one partition, SS  220 ps, skew 27.8 ps           250 ps           signoff_part_r4
+``lane_clk0/1`` in one partition   171 ps and 156 ps at SS,       595 ps,          signoff_part_r4,
+                                   skew 11 ps                     skew 100 ps      route_part_r3
 ================================== ============================== ================ ==============================
 
 Timing at the block's pins
@@ -422,11 +421,11 @@ and the scan-shift checks (``runs/checks.rst``).
 ============== ================================= ================ ====================== ================
 chains         pins                              clock            flops                  run
 ============== ================================= ================ ====================== ================
-4p, 4p + 1     ``scan_in`` and ``scan_out`` of   lane_clk2p,      837 each               route_part_r2
+4p, 4p + 1     ``scan_in`` and ``scan_out`` of   lane_clk2p,      837 each               route_part_r3
                partition p (0 to 15)             lane_clk2p+1
-4p + 2, 4p + 3 as above                          core_clk         2,842 and 2,841        route_part_r2
-16 to 19       north, middle                     core_clk         936 each               route_top_r3
-20             north, middle                     ring_clk         1,117                  route_top_r3
+4p + 2, 4p + 3 as above                          core_clk         2,842 and 2,841        route_part_r3
+16 to 19       north, middle                     core_clk         941, 941, 940, 940     route_top_r5
+20             north, middle                     ring_clk         1,117                  route_top_r5
 ============== ================================= ================ ====================== ================
 
 The partition's chains 0 to 3 and the top's chains 16 to 20 were simulated

@@ -117,3 +117,71 @@ partition's global placement, whose stamp holds the thread count. It was
 stopped within a minute, before it wrote a database, and the stamp was
 written again for ``THREADS=8`` with its old date; no later stage ran
 again.
+
+Worst paths
+-----------
+
+``make worst-paths`` on the two sign-off runs' reports (start and end pair,
+mode, corner, clock, class). Partition, signoff_part_r4::
+
+    setup: the 10 worst start and end pairs over 2 modes
+           2.1 ps  func  SS  core_clk   register to register       u_rls/pick_branch$_SDFF_PP1_ -> u_rls/next_im[27]$_DFFE_PP_
+           3.6 ps  func  SS  core_clk   register to register       u_rls/pick_branch$_SDFF_PP1_ -> u_rls/next_im[7]$_DFFE_PP_
+          10.4 ps  func  SS  core_clk   register to register       u_rls/pick_branch$_SDFF_PP1_ -> u_rls/vector_re_complement[15]$_DFF_P_
+          11.5 ps  func  SS  core_clk   register to register       u_rls/pick_branch$_SDFF_PP1_ -> u_rls/vector_re_complement[6]$_DFF_P_
+          15.7 ps  func  SS  core_clk   register to register       u_rls/pick_branch$_SDFF_PP1_ -> u_rls/next_re[6]$_DFFE_PP_
+         106.7 ps  shift SS  path       port to register           core_rst_n -> u_buffer1/write_rst_n$_DFF_P_
+         135.9 ps  shift SS  path       port to register           core_rst_n -> u_buffer0/write_rst_n$_DFF_P_
+         222.9 ps  func  TT  core_clk   port to register           core_rst_n -> u_rls/weight_im_complement[91]$_SDFFE_PP1P_
+         222.9 ps  func  TT  core_clk   port to register           core_rst_n -> u_rls/weight_im_complement[73]$_SDFFE_PP1P_
+         223.1 ps  func  TT  core_clk   port to register           core_rst_n -> u_rls/weight_im_complement[76]$_SDFFE_PP1P_
+    hold: the 10 worst start and end pairs over 2 modes
+           0.2 ps  shift FF  core_clk   port to register           scan_in[2] -> u_rls/snapshot_im[68]$_DFFE_PP_
+           6.3 ps  func  FF  core_clk   register to register       u_filter0/two_re_w[3]$_DFF_P_ -> u_filter0/snap_valid$_SDFF_PN0_
+           7.1 ps  func  FF  core_clk   register to register       u_rls/weight_im_complement[129]$_SDFFE_PP1P_ -> u_filter1/weights[17]$_DFF_P_
+           7.3 ps  func  FF  core_clk   register to register       u_rls/weight_im_complement[61]$_SDFFE_PP1P_ -> u_filter0/weights[125]$_DFF_P_
+           7.5 ps  func  FF  core_clk   register to register       u_filter0/g_snap_term[0].term_complement[13]$_DFF_P_ -> u_rls/snapshot_re[13]$_DFFE_PP_
+           7.5 ps  func  FF  core_clk   register to register       u_filter0/g_snap_term[3].term_complement[13]$_DFF_P_ -> u_rls/snapshot_re[61]$_DFFE_PP_
+           8.1 ps  func  FF  lane_clk0  register to register       u_lane_rx0/word_current[65]$_SDFF_PN0_ -> u_lane_rx0/word_previous[53]$_SDFF_PN0_
+           8.4 ps  func  FF  lane_clk0  register to register       u_buffer0/u_write/g_entry[0].entry[44]$_DFF_P_ -> u_buffer0/u_write/g_entry[1].entry[44]$_DFF_P_
+           8.6 ps  func  FF  lane_clk0  register to register       u_buffer0/u_write/g_entry[0].entry[54]$_DFF_P_ -> u_buffer0/u_write/g_entry[1].entry[54]$_DFF_P_
+           9.3 ps  func  FF  lane_clk1  register to register       u_lane_rx1/payload[34]$_SDFF_PN0_ -> u_buffer1/u_write/g_entry[3].entry[61]$_DFF_P_
+
+Top, signoff_top_r5 (the partitions timed by their views)::
+
+    setup: the 10 worst start and end pairs over 2 modes
+           3.0 ps  func  SS  core_clk   register to register       u_scheduler/slot$_SDFF_PN0_ -> u_tx_input/g_stream[3].entry_complement[0][13]$_DFFE_PP_
+           4.4 ps  func  SS  core_clk   register to register       u_scheduler/slot$_SDFF_PN0_ -> u_tx_input/g_stream[0].entry_complement[3][14]$_DFFE_PP_
+           5.2 ps  func  SS  core_clk   register to register       u_basis_gen/operand_a[22]$_DFF_P_ -> u_basis_gen/g_multiply[0].sum_re[7]$_DFF_P_
+           5.3 ps  func  SS  core_clk   register to register       u_scheduler/run$_SDFF_PN0_ -> u_tx_input/g_stream[3].sample_complement[15]$_SDFFCE_PP1P_
+           5.7 ps  func  SS  core_clk   register to register       u_scheduler/run$_SDFF_PN0_ -> u_tx_input/g_stream[0].entry_complement[1][13]$_DFFE_PP_
+         156.7 ps  shift SS  path       port to register           ring_rst_n -> u_ring/g_node[2].u_node/g_part.u_regs.floor_value[11]$_SDFFE_PN0P_
+         157.3 ps  shift SS  path       port to register           ring_rst_n -> u_ring/g_node[2].u_node/g_part.u_regs.floor_value[10]$_SDFFE_PN0P_
+         158.1 ps  shift SS  path       port to register           ring_rst_n -> u_ring/g_node[2].u_node/g_part.u_regs.floor_value[12]$_SDFFE_PN0P_
+         158.5 ps  shift SS  path       port to register           ring_rst_n -> u_ring/g_node[2].u_node/g_part.u_regs.floor_value[9]$_SDFFE_PN0P_
+         159.2 ps  shift SS  path       port to register           ring_rst_n -> u_ring/g_node[2].u_node/g_part.u_regs.floor_value[13]$_SDFFE_PN0P_
+    hold: the 10 worst start and end pairs over 2 modes
+           1.4 ps  func  FF  core_clk   register to register       u_tx_input/g_stream[3].sample_complement[3]$_SDFFCE_PP1P_ -> u_basis_gen/conj_operand[0][3]$_DFF_P_
+           1.8 ps  func  FF  core_clk   register to register       u_tx_input/g_stream[2].sample_complement[25]$_SDFFCE_PP1P_ -> u_basis_gen/conj_operand[0][25]$_DFF_P_
+           2.1 ps  func  FF  core_clk   register to register       u_tx_input/g_stream[2].entry_complement[2][23]$_DFFE_PP_ -> u_tx_input/g_stream[2].sample_complement[23]$_SDFFCE_PP1P_
+           2.4 ps  func  FF  core_clk   register to register       u_tx_input/g_stream[3].sample_complement[22]$_SDFFCE_PP1P_ -> u_basis_gen/conj_operand[0][22]$_DFF_P_
+           2.7 ps  func  FF  core_clk   register to register       u_tx_input/g_stream[2].sample_complement[17]$_SDFFCE_PP1P_ -> u_basis_gen/operand_a[17]$_DFF_P_
+           8.1 ps  func  FF  ring_clk   register to register       u_ring/g_node[2].u_node/g_part.u_regs.delay[9][0]$_SDFFCE_PN0P_ -> u_ring/g_node[2].u_node/g_part.u_regs.delay[8][0]$_SDFFCE_PN0P_
+           8.2 ps  shift FF  lane_clk1  port to partition          lane_data1[2] -> u_part0
+           8.2 ps  shift FF  lane_clk5  port to partition          lane_data5[62] -> u_part2
+           8.4 ps  func  FF  ring_clk   register to register       u_ring/g_node[1].u_node/g_part.u_regs.delay[14][5]$_SDFFCE_PN0P_ -> u_ring/g_node[1].u_node/g_part.u_regs.delay[12][2]$_SDFFCE_PN0P_
+           8.4 ps  shift FF  lane_clk1  port to partition          lane_data1[45] -> u_part0
+
+Setup is thin at both levels and limited at SS in func mode. In the
+partition the five worst setup paths all start at ``u_rls/pick_branch``,
+the RLS engine's branch select, and end in its next-row registers; in the
+top they start at the scheduler's ``slot`` and ``run`` registers and end in
+the transmit input's stream registers, with one basis-product path at
++5.2 ps. Each list is led by one start register that feeds many endpoints,
+so its margin rests on that register's load and the wire to the farthest
+endpoint; the full paths were not read for this record. Hold is closed by
+repair to the flow's margin: the partition's worst is the shift mode's
+``scan_in[2]`` input (+0.2 ps at FF, the port's zero minimum delay), and
+the top's are short paths from the transmit input's registers into the
+basis generator's operand registers (+1.4 to +2.7 ps at FF). No shift-mode
+setup path comes within 100 ps of its limit.
