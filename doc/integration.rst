@@ -155,8 +155,8 @@ figure                             measured                       budget        
 ``core_clk`` at the registers, FF  213.7 to 293.8 ps,             latest 595 ps    route_top_r5, flat
                                    latest 316.6 ps
 ``core_clk`` skew, FF              80.1 ps                        100 ps           route_top_r5, flat
-port registers from the mean, SS   36.7 ps                        47.1 ps          signoff_top_r4
-clock slew at the registers, TT    52.0 ps                        60 ps            signoff_top_r4
+port registers from the mean, SS   36.7 ps                        47.1 ps          signoff_top_r5
+clock slew at the registers, TT    52.0 ps                        60 ps            signoff_top_r5
 ``lane_clk0..7``                   latest 441.7 ps (``lane_clk7`` latest 595 ps,    route_top_r5, flat
                                    at SS), skew at most 14.1 ps   skew 100 ps
 ``core_clk`` in one partition, SS  220 ps, skew 27.8 ps           250 ps           signoff_part_r4
@@ -226,11 +226,11 @@ estimates (see `Hand-off views`_).
 ====================================== ==================================== ========== ==================
 figure                                 value (estimate)                     limit      run
 ====================================== ==================================== ========== ==================
-power, the whole block                 197.4 mW                             none       signoff_top_r4
+power, the whole block                 197.4 mW                             none       signoff_top_r5
 power, one partition                   30.1 mW (register files 13.5 mW,     none       signoff_part_r2,
                                        clock 3.9 mW)                                   signoff_part_r3
 power, one delay-line register file    7.36 mW (planned 1.5 mW)             none       signoff_top_r2
-static drop in the top                 1.635%                               2.0%       signoff_top_r4
+static drop in the top                 1.635%                               2.0%       signoff_top_r5
 static drop in one partition           0.94% (6.57 mV) on VDD, 0.87% on VSS 1.0%       signoff_part_r2
 ====================================== ==================================== ========== ==================
 
@@ -520,31 +520,24 @@ pointer registers to the synchronizers.
 Status at hand-off
 ------------------
 
-The partition is signed off. The top is not, because its sign-off fails the
-slack check on one hold endpoint. The open row is in ``signoff/pending`` and
-the details in ``runs/signoff_top_r4.rst``.
+Both levels were built from an empty build folder by one ``make -k
+signoff`` (``runs/signoff_r1.rst``). The partition is signed off. The top's
+sign-off run passed every layout, timing, electrical and supply check but
+failed bench and goals, because its bench build was killed during the run,
+so the top is not signed off until a whole run passes (rows in
+``signoff/pending``).
 
 ========== =================== ============================================== ==============================
 level      run                 result                                         record
 ========== =================== ============================================== ==============================
-pimc_part  signoff_part_r3     PASS, 27 checks, setup +2.1 ps (func, SS),     ``runs/signoff_part_r3.rst``
+pimc_part  signoff_part_r4     PASS, 28 checks, setup +2.1 ps (func, SS),     ``runs/signoff_r1.rst``
                                hold +0.2 ps (shift, FF)
-pimc_top   signoff_top_r4      FAIL on slack, 28 checks passed, setup         ``runs/signoff_top_r4.rst``
-                               +2.9 ps (func, SS), hold -19.8 ps at TT
-                               (-18.9 ps SS, -19.1 ps FF) on one endpoint
-both       route_top_r4, flat  FAIL on hold, -15.0 ps (func, FF) on the same  ``runs/checks.rst``
-                               endpoint, setup +2.1 ps (func, SS)
+pimc_top   signoff_top_r5      FAIL on bench and goals (not run), 27 checks   ``runs/signoff_r1.rst``
+                               passed, setup +3.0 ps (func, SS), hold
+                               +1.4 ps (func, FF)
+both       route_top_r5, flat  PASS in func and shift at SS and FF, setup     ``runs/checks.rst``
+                               +2.1 ps (func, SS), hold +1.4 ps (FF)
 ========== =================== ============================================== ==============================
-
-The failing endpoint is ``scan_in[18]`` into the first flop of scan chain 18
-(``u_basis_gen/valid_pipe[5]``), in func and shift mode, fed from its port
-through the input buffer alone. Every other hold path of the top is at
-+1.8 ps or more. The flow's ECO had passed the path because it chose the
-reference register of the port budgets before any parasitics were read, and
-that register is clocked 30 ps later at FF than the one that sign-off
-chooses on the extraction. The ECO now reads the constraints again on the extraction, and on the database of
-route_top_r4 its check reads -19.2 ps, as sign-off does. A top rebuilt with
-it has not yet been through sign-off.
 
 The setup margins are thin at both levels. The partitions' timing views
 carry no derate in their checks, so the top's sign-off reads paths into the

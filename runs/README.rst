@@ -43,6 +43,10 @@ signoff_top_r3      pimc_top  sign-off     +3.1        0         +0.5  0        
 cts_top_r6          pimc_top  clock tree   +11.2       0         +9.3  -         -     84,266
 route_top_r4        pimc_top  routed       +2.9        0         +1.8  0         0     -
 signoff_top_r4      pimc_top  sign-off     +2.9        0         -19.8 0         0     5,976
+route_part_r3       pimc_part routed       +2.1        0         +3.3  0         0     10,036
+signoff_part_r4     pimc_part sign-off     +2.1        0         +0.2  0         0     9,508
+route_top_r5        pimc_top  routed       +3.0        0         +1.4  0         0     -
+signoff_top_r5      pimc_top  sign-off     +3.0        0         +1.4  0         0     5,976
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -55,11 +59,14 @@ trials of the tree without the builder's latency balancing
 (``cts_top_r4.rst``), and place_top_r5 and cts_top_r5 (the third pass, from
 synthesis) are recorded in ``route_top_r3.rst``; cts_top_r6 (the fourth
 pass, from the clock tree on the placement of place_top_r5) is recorded in
-``route_top_r4.rst``. The slack of route_top_r4 is the flow's, with the
-allowances of ``flow/sdc/pimc_top_route.sdc``. The areas of
+``route_top_r4.rst``. Runs route_part_r3 to signoff_top_r5 are the clean
+sign-off build of ``signoff_r1.rst``, whose partition stages repeat
+place_part_r5 to route_part_r2 and whose top repeats place_top_r5 and
+cts_top_r6 before its routing. The slack of route_top_r4 and route_top_r5
+is the flow's, with the allowances of ``flow/sdc/pimc_top_route.sdc``. The areas of
 signoff_top_r2 to signoff_top_r4 are the top's own cells, without the partitions. Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
 counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and
 ``pimc_top_place.png`` are of runs place_part_r4 and place_top_r5;
 ``pimc_part_final.png`` and ``pimc_top_final.png`` are the routed databases
-of route_part_r2 and route_top_r4 (cells, buffers in orange, macros in green,
+of route_part_r3 and route_top_r5 (cells, buffers in orange, macros in green,
 the keep-out in red; wires are not drawn).

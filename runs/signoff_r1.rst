@@ -185,3 +185,43 @@ repair to the flow's margin: the partition's worst is the shift mode's
 the top's are short paths from the transmit input's registers into the
 basis generator's operand registers (+1.4 to +2.7 ps at FF). No shift-mode
 setup path comes within 100 ps of its limit.
+
+Top sign-off
+------------
+
+``signoff run signoff/pimc_top.toml -j 8 --record`` (signoff_top_r5, 68
+minutes, most of it in DRC) passed 27 checks, slack, electrical, clocks,
+DRC, LVS, IR, mutants and levels among them, and failed two::
+
+    ERROR bench        0 of 1 items passed, 81 s
+            error run: the bench does not build: no output
+    ERROR goals        1 of 3 items passed, 0 s
+            error bench_cycles_per_sample: this run measured no figure bench_cycles_per_sample; ...
+    figures: synth_cells=35726 ... cell_area_um2=5976.2 wire_length_um=4.9437e+05 power_mw=197.4
+      period_ns=0.941 setup_slack_ns=0.002986 hold_slack_ns=0.0014 timed_endpoints=24684 exceptions=12
+    SIGNOFF FAIL pimc_top (not signed off): 27 passed; failed: bench, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bench's build was killed 81 s into the run, together with the stray
+verilator processes of the stopped make, by a kill that matched every
+verilator process on the machine, so the bench never ran and the goals on
+its figures had nothing to judge. This is not a finding on the design: the
+same bench passed its twelve runs in signoff_part_r4 at the same commit,
+and a bench-only rerun of the top (``--only bench,goals``) was started at
+once. The top is not signed off until a whole run passes, and the two
+checks stand in ``signoff/pending``.
+
+================================ ====================== =====================
+figure                           signoff_top_r4         signoff_top_r5
+================================ ====================== =====================
+setup (func, SS)                 +2.9 ps                +3.0 ps
+hold                             -19.8 ps (TT)          +1.4 ps (FF)
+pins over slew or capacitance    0                      0 (worst 277.8 ps of
+                                                        320 at FF)
+port registers from the mean     36.7 ps                36.7 ps
+clock skew, clock slew           89.9 ps, 52.0 ps       89.9 ps, 52.0 ps
+static IR drop (estimate)        1.635%                 1.635% (11.4 mV), VSS
+                                                        1.43%
+power (estimate)                 197.4 mW               197.4 mW
+DRC, LVS                         pass                   pass
+bench, goals                     pass                   not run (see above)
+================================ ====================== =====================
