@@ -225,3 +225,13 @@ power (estimate)                 197.4 mW               197.4 mW
 DRC, LVS                         pass                   pass
 bench, goals                     pass                   not run (see above)
 ================================ ====================== =====================
+
+The bench-only rerun at the same commit (``signoff run
+signoff/pimc_top.toml --only bench,goals -j 8``) passed the bench and the
+two goals on its figures; its third goal, ``die_area_um2``, has no figure in
+a bench-only run, so that run's verdict is FAIL and it signs nothing off::
+
+    PASS  bench        24 of 24 items passed, 132 s
+    ERROR goals        2 of 3 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+    figures: bench_latency_cycles=189 bench_cycles_per_sample=8.6466 latency_spread_cycles=0
