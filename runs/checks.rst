@@ -7,7 +7,7 @@ them all after the two sign-off runs. Each check was also fed a bad input
 once, to see it fail.
 
 Latest results, from the clean sign-off build of runs/signoff_r1.rst
-(route_part_r3 and route_top_r5, code of commit 7dcf55c). The layout
+(route_part_r3 and route_top_r5, code of commit 38c30a6). The layout
 checks and flat timing ran beside the top's sign-off run, each as its own
 make target with ``THREADS=8``:
 

@@ -3,7 +3,7 @@ Gray-pointer report
 
 ``make gray-report`` on the final routed databases of route_part_r3 and
 route_top_r5 (the clean sign-off build of runs/signoff_r1.rst, code of
-commit 7dcf55c), timed flat in sta: both netlists linked, the top's SPEF at
+commit 38c30a6), timed flat in sta: both netlists linked, the top's SPEF at
 the top and the partition's in each copy, func mode, one corner a session.
 A bit's delay runs from its launching pointer register's clock pin, at its
 latest arrival, to the synchronizer's first stage. The limits are 941 ps a

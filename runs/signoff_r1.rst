@@ -8,9 +8,9 @@ the shared flat-timing loader in the working tree (committed unchanged as
 partition's views were written, and the target was started again at
 commit 6f66ca5, whose ``signoff`` recipe runs the top's layout beside the
 partition's sign-off. Its first step found every partition stage up to
-date by its content stamps. The bench of commit 7dcf55c, the code of every
-later run, adds the ring reset in a frame (tb/README.rst, K). Later
-commits up to this record's change only documents and records.
+date by its content stamps. The bench of commit 7dcf55c adds the ring reset in a frame
+(tb/README.rst, K). Commit 38c30a6 holds the code of every later run, and
+the commits after it change only documents and records.
 
 Partition
 ---------

@@ -20,7 +20,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The partition **pimc_part is signed off**, and the top is signed off on
 every check but two that did not run. One `make -k signoff THREADS=8` from
-an empty build folder (runs/signoff_r1.rst; code of commit 7dcf55c, later
+an empty build folder (runs/signoff_r1.rst; code of commit 38c30a6, later
 commits changing only documents and records) built both levels to GDS.
 `signoff run` gave SIGNOFF PASS at pimc_part (28 checks, signoff_part_r4)
 and, at pimc_top (signoff_top_r5), passed 27 checks, slack, electrical,
@@ -37,33 +37,33 @@ runs/gray_r1.rst). Release 1.0 has not been declared.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput | at most 8.65 cycles per sample | 8.6466 | signoff_part_r4, bench `+test=workload` (7dcf55c) |
-| throughput across TAPS 6 to 8 | at most 8.65 cycles per sample | 8.6466 at TAPS 6, 7 and 8 | `make throughput`, runs/throughput_taps.rst (7dcf55c) |
-| latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds, a lane at 0 and one at 81 ns in each | `make latency-histogram`, runs/latency_r2.rst (7dcf55c) |
+| throughput | at most 8.65 cycles per sample | 8.6466 | signoff_part_r4, bench `+test=workload` (38c30a6) |
+| throughput across TAPS 6 to 8 | at most 8.65 cycles per sample | 8.6466 at TAPS 6, 7 and 8 | `make throughput`, runs/throughput_taps.rst (38c30a6) |
+| latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds, a lane at 0 and one at 81 ns in each | `make latency-histogram`, runs/latency_r2.rst (38c30a6) |
 | all branches leave together | same cycle | checked on every sample | bench, every run |
-| partition timing, routed | setup and hold met at every corner and mode | setup +2.1 ps (func SS), hold +0.2 ps (shift FF) | signoff_part_r4 (7dcf55c) |
-| top timing, routed and extracted | setup and hold met at every corner and mode | setup +3.0 ps (func SS), hold +1.4 ps (func FF) | signoff_top_r5 (7dcf55c) |
-| flat timing across both levels | setup and hold met | setup +2.1 ps (func SS), hold +1.4 ps (func and shift FF) | `make flat-timing` on route_top_r5 (7dcf55c) |
-| core_clk across the block | insertion 595 ps, skew 100 ps | latest 477.7 ps, skew 89.9 ps at SS (80.1 ps at FF), 26,579 registers | `make flat-timing` on route_top_r5 (7dcf55c) |
-| lane clocks across the block | insertion 595 ps, skew 100 ps | latest 441.7 ps (lane_clk7, SS), skew at most 14.1 ps | `make flat-timing` on route_top_r5 (7dcf55c) |
-| top port registers | within 47.1 ps of the mean | 36.7 ps at SS, 0 of 405 over | signoff_top_r5 (7dcf55c) |
-| top slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF (worst slew 277.8 ps of 320 at FF) | signoff_top_r5 (7dcf55c) |
-| Gray buses, 16 at SS and FF | 941 ps each bit, 200 ps spread | worst bit 112.6 ps, spread 21.1 ps (SS); 58.4 and 11.3 ps (FF) | `make gray-report`, runs/gray_r1.rst (7dcf55c) |
-| partition static IR drop | at most 1.0% | 0.94% (6.57 mV) at 30.1 mW (estimate) | signoff_part_r4 (7dcf55c) |
-| top static IR drop | at most 2.0% | 1.635% (11.4 mV) at 197.4 mW (estimate) | signoff_top_r5 (7dcf55c) |
-| partition DRC and LVS | clean | pass | signoff_part_r4 (7dcf55c) |
-| top DRC and LVS | clean | pass, router 0 violations | signoff_top_r5 (7dcf55c) |
-| channels between partitions | at most 12 um | 10.8 um | `make check-floorplan` (7dcf55c) |
-| keep-out 70 x 40 um | no cells, no routing | 0 cells, 0 wires, blockages on every layer | `make check-floorplan` (7dcf55c) |
-| partition starting utilization | 53% | 51.9% placed | `make check-floorplan` (7dcf55c) |
-| SLVT share | at most 25% | 0% at both levels | `make slvt-share` (7dcf55c) |
-| cells, partition | planned about 66,000 (first estimate 27,000) | 65,767 synthesized, 66,459 routed | runs/synthesis.rst, `make slvt-share` (7dcf55c) |
-| cells, top's own logic | planned about 36,000 (first estimate 18,000) | 35,738 synthesized, 44,170 routed | runs/synthesis.rst, `make slvt-share` (7dcf55c) |
-| cells, placed in all | planned about 300,000 (first estimate 126,000) | 298,806 synthesized, 310,006 routed | runs/synthesis.rst, `make slvt-share` (7dcf55c) |
-| scan chains | every chain shifts | partition chains 0 to 3 and top chains 16 to 20 | `make scan-shift-part scan-shift-top` (7dcf55c) |
-| control outputs after reset | never unknown | no X or Z through lock, release and RLS traffic | `make xcheck`, runs/xcheck_r2.rst (7dcf55c) |
-| mutants | at least 85% of all, 70% in control logic | top 28 of 30 and 15 of 20, partition 28 of 30 and 18 of 20 | signoff_top_r5, signoff_part_r4 (7dcf55c) |
-| coverage | 90% of lines and branches | partition 99.8% and 98.6% , top 99.4% and 98.3% | signoff_part_r4, signoff_top_r5 (7dcf55c) |
+| partition timing, routed | setup and hold met at every corner and mode | setup +2.1 ps (func SS), hold +0.2 ps (shift FF) | signoff_part_r4 (38c30a6) |
+| top timing, routed and extracted | setup and hold met at every corner and mode | setup +3.0 ps (func SS), hold +1.4 ps (func FF) | signoff_top_r5 (38c30a6) |
+| flat timing across both levels | setup and hold met | setup +2.1 ps (func SS), hold +1.4 ps (func and shift FF) | `make flat-timing` on route_top_r5 (38c30a6) |
+| core_clk across the block | insertion 595 ps, skew 100 ps | latest 477.7 ps, skew 89.9 ps at SS (80.1 ps at FF), 26,579 registers | `make flat-timing` on route_top_r5 (38c30a6) |
+| lane clocks across the block | insertion 595 ps, skew 100 ps | latest 441.7 ps (lane_clk7, SS), skew at most 14.1 ps | `make flat-timing` on route_top_r5 (38c30a6) |
+| top port registers | within 47.1 ps of the mean | 36.7 ps at SS, 0 of 405 over | signoff_top_r5 (38c30a6) |
+| top slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF (worst slew 277.8 ps of 320 at FF) | signoff_top_r5 (38c30a6) |
+| Gray buses, 16 at SS and FF | 941 ps each bit, 200 ps spread | worst bit 112.6 ps, spread 21.1 ps (SS); 58.4 and 11.3 ps (FF) | `make gray-report`, runs/gray_r1.rst (38c30a6) |
+| partition static IR drop | at most 1.0% | 0.94% (6.57 mV) at 30.1 mW (estimate) | signoff_part_r4 (38c30a6) |
+| top static IR drop | at most 2.0% | 1.635% (11.4 mV) at 197.4 mW (estimate) | signoff_top_r5 (38c30a6) |
+| partition DRC and LVS | clean | pass | signoff_part_r4 (38c30a6) |
+| top DRC and LVS | clean | pass, router 0 violations | signoff_top_r5 (38c30a6) |
+| channels between partitions | at most 12 um | 10.8 um | `make check-floorplan` (38c30a6) |
+| keep-out 70 x 40 um | no cells, no routing | 0 cells, 0 wires, blockages on every layer | `make check-floorplan` (38c30a6) |
+| partition starting utilization | 53% | 51.9% placed | `make check-floorplan` (38c30a6) |
+| SLVT share | at most 25% | 0% at both levels | `make slvt-share` (38c30a6) |
+| cells, partition | planned about 66,000 (first estimate 27,000) | 65,767 synthesized, 66,459 routed | runs/synthesis.rst, `make slvt-share` (38c30a6) |
+| cells, top's own logic | planned about 36,000 (first estimate 18,000) | 35,738 synthesized, 44,170 routed | runs/synthesis.rst, `make slvt-share` (38c30a6) |
+| cells, placed in all | planned about 300,000 (first estimate 126,000) | 298,806 synthesized, 310,006 routed | runs/synthesis.rst, `make slvt-share` (38c30a6) |
+| scan chains | every chain shifts | partition chains 0 to 3 and top chains 16 to 20 | `make scan-shift-part scan-shift-top` (38c30a6) |
+| control outputs after reset | never unknown | no X or Z through lock, release and RLS traffic | `make xcheck`, runs/xcheck_r2.rst (38c30a6) |
+| mutants | at least 85% of all, 70% in control logic | top 28 of 30 and 15 of 20, partition 28 of 30 and 18 of 20 | signoff_top_r5, signoff_part_r4 (38c30a6) |
+| coverage | 90% of lines and branches | partition 99.8% and 98.6%, top 99.4% and 98.3% | signoff_part_r4, signoff_top_r5 (38c30a6) |
 
 Figures that rest on the register files' typical-only views (power, IR
 drop, and slack of paths that touch a register file) are estimates. The
