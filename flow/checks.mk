@@ -166,13 +166,18 @@ own-checks: flat-timing gray-report check-floorplan slvt-share xcheck latency-hi
 # are read (PART_LEF and PART_LIB are found when make starts), so the
 # partition is built in a make of its own first. The top's layout then runs
 # beside the partition's sign-off. The two sign-off runs go one after the
-# other, since the top's reads the partition's report; the project's checks
-# run beside the top's.
+# other, since the top's reads the partition's report. The top's sign-off
+# starts at once in a make of its own, and the project's checks run in a
+# second make beside it, so that the checks' bench builds never hold the top's
+# run back. Both layouts are final by then, so the two makes build no stage;
+# they only re-read the content stamps, which stay unchanged.
 signoff:
 	$(MAKE) final-part views-part
 	@status=0; \
 	$(MAKE) -k -j 2 signoff-part final-top || status=1; \
-	$(MAKE) -k -j 4 signoff-top own-checks || status=1; \
+	$(MAKE) -k signoff-top & top=$$!; \
+	$(MAKE) -k -j 2 own-checks || status=1; \
+	wait $$top || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
