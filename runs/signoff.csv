@@ -14,12 +14,15 @@ pimc_part,setup_slack_ns,0.002144
 pimc_part,synth_cells,65765
 pimc_part,timed_endpoints,30048
 pimc_part,wire_length_um,344015
+pimc_top,bench_cycles_per_sample,8.6466
+pimc_top,bench_latency_cycles,189
 pimc_top,cell_area_um2,5976.24
 pimc_top,core_area_um2,119758
 pimc_top,die_area_um2,121268
 pimc_top,excepted_endpoints,7658
 pimc_top,exceptions,12
 pimc_top,hold_slack_ns,0.0014
+pimc_top,latency_spread_cycles,0
 pimc_top,max_delays_ns,0.941
 pimc_top,period_ns,0.941
 pimc_top,power_mw,197.405
