@@ -520,22 +520,20 @@ pointer registers to the synchronizers.
 Status at hand-off
 ------------------
 
-Both levels were built from an empty build folder by one ``make -k
-signoff`` (``runs/signoff_r1.rst``). The partition is signed off. The top's
-sign-off run passed every layout, timing, electrical and supply check but
-failed bench and goals, because its bench build was killed during the run,
-so the top is not signed off until a whole run passes (rows in
-``signoff/pending``).
+Release 1.0 is commit 0781716 (``runs/release_1_0.rst``), and both levels
+are signed off. One ``make -k signoff`` at that commit gave SIGNOFF PASS at
+both levels with every project check passing, and ``signoff run
+--release`` passed at both, with nothing pending. The databases are those
+of the clean build of ``runs/signoff_r1.rst``.
 
 ========== =================== ============================================== ==============================
 level      run                 result                                         record
 ========== =================== ============================================== ==============================
-pimc_part  signoff_part_r4     PASS, 28 checks, setup +2.1 ps (func, SS),     ``runs/signoff_r1.rst``
+pimc_part  release_part_r1     PASS, 29 checks, setup +2.1 ps (func, SS),     ``runs/release_1_0.rst``
                                hold +0.2 ps (shift, FF)
-pimc_top   signoff_top_r5      FAIL on bench and goals (not run), 27 checks   ``runs/signoff_r1.rst``
-                               passed, setup +3.0 ps (func, SS), hold
-                               +1.4 ps (func, FF)
-both       route_top_r5, flat  PASS in func and shift at SS and FF, setup     ``runs/checks.rst``
+pimc_top   release_top_r1      PASS, 30 checks, setup +3.0 ps (func, SS),     ``runs/release_1_0.rst``
+                               hold +1.4 ps (func, FF)
+both       flat, release 1.0   PASS in func and shift at SS and FF, setup     ``runs/release_1_0.rst``
                                +2.1 ps (func, SS), hold +1.4 ps (FF)
 ========== =================== ============================================== ==============================
 

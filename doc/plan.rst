@@ -598,6 +598,16 @@ pimc_top         467.856 x 259.200           (0.972, 1.080) to (466.884, 258.120
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message and in ``runs/``.
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 0781716. At that commit one ``make -k signoff
+THREADS=8`` from a clean checkout gave SIGNOFF PASS at pimc_part and
+pimc_top with every project check passing, and ``signoff run
+signoff/NAME.toml --release`` passed at both levels with nothing pending
+(``runs/release_1_0.rst``). Its RTL is that of the freeze above, and its
+layouts are those of the clean build in ``runs/signoff_r1.rst``.
+
 Planned size
 ~~~~~~~~~~~~
 

@@ -47,6 +47,10 @@ route_part_r3       pimc_part routed       +2.1        0         +3.3  0        
 signoff_part_r4     pimc_part sign-off     +2.1        0         +0.2  0         0     9,508
 route_top_r5        pimc_top  routed       +3.0        0         +1.4  0         0     -
 signoff_top_r5      pimc_top  sign-off     +3.0        0         +1.4  0         0     5,976
+signoff_part_r5     pimc_part sign-off     +2.1        0         +0.2  0         0     9,508
+signoff_top_r6      pimc_top  sign-off     +3.0        0         +1.4  0         0     5,976
+release_part_r1     pimc_part release      +2.1        0         +0.2  0         0     9,508
+release_top_r1      pimc_top  release      +3.0        0         +1.4  0         0     5,976
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -62,7 +66,10 @@ pass, from the clock tree on the placement of place_top_r5) is recorded in
 ``route_top_r4.rst``. Runs route_part_r3 to signoff_top_r5 are the clean
 sign-off build of ``signoff_r1.rst``, whose partition stages repeat
 place_part_r5 to route_part_r2 and whose top repeats place_top_r5 and
-cts_top_r6 before its routing. The slack of route_top_r4 and route_top_r5
+cts_top_r6 before its routing. Runs signoff_part_r5 to release_top_r1 are
+release 1.0 (``release_1_0.rst``): ``make -k signoff`` at commit 0781716,
+which rebuilt no stage of that build, and ``signoff run --release`` at both
+levels; all four give SIGNOFF PASS. The slack of route_top_r4 and route_top_r5
 is the flow's, with the allowances of ``flow/sdc/pimc_top_route.sdc``. The areas of
 signoff_top_r2 to signoff_top_r4 are the top's own cells, without the partitions. Each run has a record beside this file (hold of signoff_part_r1 is the shift mode's; func hold is +0.3 ps), and ``synthesis.rst`` gives the cell
 counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and

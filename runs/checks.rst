@@ -6,7 +6,12 @@ The checks that sign-off does not make are run by make from
 them all after the two sign-off runs. Each check was also fed a bad input
 once, to see it fail.
 
-Latest results, from the clean sign-off build of runs/signoff_r1.rst
+At release 1.0 (commit 0781716, runs/release_1_0.rst) every check below
+ran again on the same databases and gave the same figures: the layout and
+bench checks in that commit's ``make -k signoff``, and flat timing and the
+Gray report at 7d77700, after their reports were moved aside.
+
+Results from the clean sign-off build of runs/signoff_r1.rst
 (route_part_r3 and route_top_r5, code of commit 38c30a6). The layout
 checks and flat timing ran beside the top's sign-off run, each as its own
 make target with ``THREADS=8``:

@@ -235,3 +235,13 @@ a bench-only run, so that run's verdict is FAIL and it signs nothing off::
     ERROR goals        2 of 3 items passed, 0 s
             error die_area_um2: this run measured no figure die_area_um2; ...
     figures: bench_latency_cycles=189 bench_cycles_per_sample=8.6466 latency_spread_cycles=0
+
+Whole run of the top repeated
+-----------------------------
+
+The whole top run was repeated on the same databases by ``make -k signoff``
+at commit 0781716 (signoff_top_r6), which found every stage of this build
+up to date and started the top's sign-off in a make of its own beside the
+project's checks. It gave SIGNOFF PASS with 29 checks and the figures
+above, bench 24 of 24 and goals 3 of 3 among them, and the two pending rows
+were removed. Its record, with the release runs, is ``release_1_0.rst``.
