@@ -15,7 +15,7 @@ pimc_top_SHIFT_MODELS = rtl/mem/fakeregfile_128x64.v
 pimc_top_SHIFT_STUBS = --stub pimc_part=$(CHECKS)/pimc_part/netlist.v
 
 define scan_netlist
-$(CHECKS)/$(1)/netlist.v: $(BUILD)/$(1)/6_final.odb flow/check/scan_shift.tcl flow/route/port_net_names.tcl
+$(CHECKS)/$(1)/netlist.v: $($(1)_FINAL)/6_final.odb flow/check/scan_shift.tcl flow/route/port_net_names.tcl
 	@mkdir -p $$(@D)
 	@DATABASE=$$< NETLIST=$$@ CHAINS_FILE=$(CHECKS)/$(1)/chains.txt CHAINS="$($(1)_SHIFT_CHAINS)" \
 	  $(CHECK_OPENROAD) flow/check/scan_shift.tcl > $(CHECKS)/$(1)/netlist.log 2>&1 \
@@ -38,12 +38,12 @@ scan-shift-top: $(CHECKS)/pimc_top/netlist.v $(CHECKS)/pimc_part/netlist.v
 
 # Four-state run of the RTL through lock, release and RLS traffic
 xcheck:
-	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL)
+	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_eco_RTL) $(pimc_top_BLACKBOX_RTL)
 
 # SLVT share of the routed levels
 SLVT_LIMIT_PERCENT = 25
 
-slvt-share: $(BUILD)/pimc_part/6_final.odb $(BUILD)/pimc_top/6_final.odb
+slvt-share: $(pimc_part_FINAL)/6_final.odb $(pimc_top_FINAL)/6_final.odb
 	@status=0; \
 	for database in $^; do \
 	  $(CHECK_OPENROAD_PYTHON) flow/check/slvt_share.py $$database $(SLVT_LIMIT_PERCENT) 2>&1 \
@@ -56,7 +56,7 @@ slvt-share: $(BUILD)/pimc_part/6_final.odb $(BUILD)/pimc_top/6_final.odb
 LATENCY_SEEDS = 40
 LATENCY_BENCH = $(CHECKS)/latency/obj/bench
 LATENCY_SOURCES = rtl/mem/fakeregfile_64x64.v rtl/mem/fakeregfile_128x64.v tests/unit/part/ICGx1_ASAP7_75t_R.sv \
-  $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL) tb/pimc_tb.sv
+  $(pimc_top_eco_RTL) $(pimc_top_BLACKBOX_RTL) $(pimc_top_eco_BENCH)
 
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
@@ -124,16 +124,16 @@ throughput: $(foreach taps,$(THROUGHPUT_TAPS),$(THROUGHPUT)/taps$(taps)/obj/benc
 # block-wide clock insertion and skew and the 16 Gray-pointer buses.
 FLAT = $(CHECKS)/flat
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
-FLAT_INPUTS = $(BUILD)/pimc_top/6_final.v $(BUILD)/pimc_top/6_final.spef \
-  $(BUILD)/pimc_part/6_final.v $(BUILD)/pimc_part/6_final.spef flow/check/flat_timing.tcl flow/check/flat_design.tcl \
+FLAT_INPUTS = $(pimc_top_FINAL)/6_final.v $(pimc_top_FINAL)/6_final.spef \
+  $(pimc_part_FINAL)/6_final.v $(pimc_part_FINAL)/6_final.spef flow/check/flat_timing.tcl flow/check/flat_design.tcl \
   flow/sdc/pimc_top.sdc
 
 $(FLAT)/%.rpt: $(FLAT_INPUTS)
 	@mkdir -p $(@D)
 	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  LIB_FILES="$(call corner_libs,$(word 2,$(subst _, ,$*))) $(call macro_libs,pimc_part) $(call macro_libs,pimc_top)" \
-	  TOP_NETLIST=$(BUILD)/pimc_top/6_final.v PART_NETLIST=$(BUILD)/pimc_part/6_final.v \
-	  TOP_SPEF=$(BUILD)/pimc_top/6_final.spef PART_SPEF=$(BUILD)/pimc_part/6_final.spef \
+	  TOP_NETLIST=$(pimc_top_FINAL)/6_final.v PART_NETLIST=$(pimc_part_FINAL)/6_final.v \
+	  TOP_SPEF=$(pimc_top_FINAL)/6_final.spef PART_SPEF=$(pimc_part_FINAL)/6_final.spef \
 	  SDC=flow/sdc/pimc_top.sdc REPORT=$@.tmp \
 	  $(STA) -no_init -exit flow/check/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
 	  status=$$?; grep -E "^(slack|clock|gray|FAIL|RESULT)" $(FLAT)/$*.log | sed 's/^/$*: /'; \
@@ -144,7 +144,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt)
 # Ten worst setup and hold paths of each level, from the last sign-off
 # run's reports (times there are in ns)
 worst-paths:
-	@for level in $(LEVELS); do \
+	@for level in pimc_part pimc_top_eco; do \
 	  echo "$$level"; \
 	  $(PYTHON) flow/check/worst_paths.py $(BUILD)/signoff/$$level/timing --unit 1000 || exit 1; \
 	done
@@ -159,27 +159,32 @@ signoff-part: $(BUILD)/pimc_part/6_final.gds
 signoff-top: $(BUILD)/pimc_top/6_final.gds
 	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
+signoff-eco: $(ECO)/6_final.gds
+	$(SIGNOFF) run signoff/pimc_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
 own-checks: flat-timing gray-report check-floorplan slvt-share xcheck latency-histogram throughput \
   scan-shift-part scan-shift-top
 
 # The top reads the partition's views, which must exist before its stages
 # are read (PART_LEF and PART_LIB are found when make starts), so the
-# partition is built in a make of its own first. The top's layout then runs
-# beside the partition's sign-off. The two sign-off runs go one after the
-# other, since the top's reads the partition's report. The top's sign-off
-# starts at once in a make of its own, and the project's checks run in a
-# second make beside it, so that the checks' bench builds never hold the top's
-# run back. Both layouts are final by then, so the two makes build no stage;
-# they only re-read the content stamps, which stay unchanged.
+# partition is built in a make of its own first. The top's layout and its
+# ECO then run beside the partition's sign-off. The two sign-off runs go one
+# after the other, since the top's reads the partition's report. The top's
+# sign-off (release 1.1, the ECO'd top) starts at once in a make of its own,
+# and the project's checks run in a second make beside it, so that the
+# checks' bench builds never hold the top's run back. Both layouts are final
+# by then, so the two makes build no stage; they only re-read the content
+# stamps, which stay unchanged. Release 1.0's top alone is signed off by
+# make signoff-top.
 signoff:
 	$(MAKE) final-part views-part
 	@status=0; \
-	$(MAKE) -k -j 2 signoff-part final-top || status=1; \
-	$(MAKE) -k signoff-top & top=$$!; \
+	$(MAKE) -k -j 2 signoff-part final-eco || status=1; \
+	$(MAKE) -k signoff-eco & top=$$!; \
 	$(MAKE) -k -j 2 own-checks || status=1; \
 	wait $$top || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
 .PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram throughput flat-timing worst-paths \
-  signoff-part signoff-top own-checks signoff
+  signoff-part signoff-top signoff-eco own-checks signoff

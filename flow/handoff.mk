@@ -20,7 +20,7 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).odb $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)) $($(1)_HANDOFF_NETLISTS)
 
-handoff_timing = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/sdc/$(1).sdc \
+handoff_timing = $($(1)_FINAL)/6_final.odb $($(1)_FINAL)/6_final.spef flow/sdc/$(1).sdc \
   $(LIB_SS) $(LIB_TT) $(LIB_FF) $(call macro_libs,$(1)) $($(1)_HANDOFF_VIEWS)
 
 define handoff_level
@@ -28,23 +28,23 @@ $(HANDOFF)/$(1)/logs:
 	@mkdir -p $$@
 
 # Layout, database, netlist and parasitics as the final stage wrote them
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds | $(HANDOFF)/$(1)/logs
+$(HANDOFF)/$(1)/$(1).gds: $($(1)_FINAL)/6_final.gds | $(HANDOFF)/$(1)/logs
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).odb: $(BUILD)/$(1)/6_final.odb | $(HANDOFF)/$(1)/logs
+$(HANDOFF)/$(1)/$(1).odb: $($(1)_FINAL)/6_final.odb | $(HANDOFF)/$(1)/logs
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v | $(HANDOFF)/$(1)/logs
+$(HANDOFF)/$(1)/$(1).v: $($(1)_FINAL)/6_final.v | $(HANDOFF)/$(1)/logs
 	cp $$< $$@
 
 # ASAP7 has one set of extraction rules, so the SPEF of every corner is the
 # final stage's one extraction.
-$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/6_final.spef | $(HANDOFF)/$(1)/logs
+$(HANDOFF)/$(1)/$(1)_%.spef: $($(1)_FINAL)/6_final.spef | $(HANDOFF)/$(1)/logs
 	cp $$< $$@
 
 # Abstract
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/handoff/write_lef.tcl | $(HANDOFF)/$(1)/logs
-	@DATABASE=$(BUILD)/$(1)/6_final.odb TOP_LAYER=$($(1)_TOP_LAYER) \
+$(HANDOFF)/$(1)/$(1).lef: $($(1)_FINAL)/6_final.odb flow/handoff/write_lef.tcl | $(HANDOFF)/$(1)/logs
+	@DATABASE=$($(1)_FINAL)/6_final.odb TOP_LAYER=$($(1)_TOP_LAYER) \
 	  ABSTRACT=$(HANDOFF)/$(1)/logs/abstract.lef RESULT=$$@ \
 	  $$(call handoff_openroad,$(1),lef) flow/handoff/write_lef.tcl > $(HANDOFF)/$(1)/logs/lef.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/$(1)/logs/lef.log; exit 1; }
@@ -52,7 +52,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/handoff/write_lef.tcl |
 # Timing model, one session for each corner
 $(HANDOFF)/$(1)/$(1)_%.lib: $(call handoff_timing,$(1)) flow/handoff/write_liberty.tcl | $(HANDOFF)/$(1)/logs
 	@for lib in $$(call handoff_libs,$(1),$$*); do [ -s $$$$lib ] || { echo "$$$$lib missing or empty"; exit 1; }; done
-	@DESIGN=$(1) CORNER=$$* DATABASE=$(BUILD)/$(1)/6_final.odb SPEF=$(BUILD)/$(1)/6_final.spef \
+	@DESIGN=$(1) CORNER=$$* DATABASE=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef \
 	  SDC=flow/sdc/$(1).sdc SDC_USED=$(HANDOFF)/$(1)/logs/liberty_$$*.sdc \
 	  LIB_FILES="$$(call handoff_libs,$(1),$$*)" RESULT=$$@ \
 	  $$(call handoff_openroad,$(1),lib $$*) flow/handoff/write_liberty.tcl > $(HANDOFF)/$(1)/logs/lib_$$*.log 2>&1 \
@@ -60,7 +60,7 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(call handoff_timing,$(1)) flow/handoff/write_liber
 
 # Constraints of each mode as the timer reads them
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(call handoff_timing,$(1)) flow/handoff/write_sdc.tcl | $(HANDOFF)/$(1)/logs
-	@MODE=$$* DATABASE=$(BUILD)/$(1)/6_final.odb SPEF=$(BUILD)/$(1)/6_final.spef SDC=flow/sdc/$(1).sdc \
+	@MODE=$$* DATABASE=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef SDC=flow/sdc/$(1).sdc \
 	  LIB_FILES_SS="$(call handoff_libs,$(1),SS)" LIB_FILES_TT="$(call handoff_libs,$(1),TT)" \
 	  LIB_FILES_FF="$(call handoff_libs,$(1),FF)" RESULT=$$@ \
 	  $$(call handoff_openroad,$(1),sdc $$*) flow/handoff/write_sdc.tcl > $(HANDOFF)/$(1)/logs/sdc_$$*.log 2>&1 \
@@ -69,12 +69,12 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(call handoff_timing,$(1)) flow/handoff/write_sdc.t
 # Every view present, not empty and read back
 $(HANDOFF)/$(1)/manifest.txt: $(call handoff_files,$(1)) flow/handoff/check_views.py
 	@$(PYTHON) flow/handoff/check_views.py --design $(1) --top-layer $($(1)_TOP_LAYER) --manifest $$@ \
-	  $(call handoff_files,$(1)) --source $(BUILD)/$(1)/6_final.odb $($(1)_HANDOFF_VIEWS) $($(1)_HANDOFF_SOURCES)
+	  $(call handoff_files,$(1)) --source $($(1)_FINAL)/6_final.odb $($(1)_HANDOFF_VIEWS) $($(1)_HANDOFF_SOURCES)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
-$(HANDOFF)/pimc_top/pimc_part.v: $(BUILD)/pimc_part/6_final.v | $(HANDOFF)/pimc_top/logs
+$(HANDOFF)/pimc_top/pimc_part.v: $(pimc_part_FINAL)/6_final.v | $(HANDOFF)/pimc_top/logs
 	cp $< $@
 
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
@@ -84,15 +84,15 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
 # sta session for each corner in func.
 GRAY = $(BUILD)/checks/gray
 GRAY_CORNERS = SS FF
-GRAY_INPUTS = $(BUILD)/pimc_top/6_final.v $(BUILD)/pimc_top/6_final.spef \
-  $(BUILD)/pimc_part/6_final.v $(BUILD)/pimc_part/6_final.spef flow/check/gray_report.tcl flow/check/flat_design.tcl \
+GRAY_INPUTS = $(pimc_top_FINAL)/6_final.v $(pimc_top_FINAL)/6_final.spef \
+  $(pimc_part_FINAL)/6_final.v $(pimc_part_FINAL)/6_final.spef flow/check/gray_report.tcl flow/check/flat_design.tcl \
   flow/sdc/pimc_top.sdc
 
 $(GRAY)/%.rpt: $(GRAY_INPUTS)
 	@mkdir -p $(@D)
 	@CORNER=$* LIB_FILES="$(call corner_libs,$*) $(call macro_libs,pimc_part) $(call macro_libs,pimc_top)" \
-	  TOP_NETLIST=$(BUILD)/pimc_top/6_final.v PART_NETLIST=$(BUILD)/pimc_part/6_final.v \
-	  TOP_SPEF=$(BUILD)/pimc_top/6_final.spef PART_SPEF=$(BUILD)/pimc_part/6_final.spef \
+	  TOP_NETLIST=$(pimc_top_FINAL)/6_final.v PART_NETLIST=$(pimc_part_FINAL)/6_final.v \
+	  TOP_SPEF=$(pimc_top_FINAL)/6_final.spef PART_SPEF=$(pimc_part_FINAL)/6_final.spef \
 	  SDC=flow/sdc/pimc_top.sdc REPORT=$@.tmp \
 	  $(STA) -no_init -exit flow/check/gray_report.tcl > $(GRAY)/$*.log 2>&1; \
 	  status=$$?; grep -E "^(gray|FAIL|RESULT)" $(GRAY)/$*.log | sed 's/^/$*: /'; \

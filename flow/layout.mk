@@ -103,6 +103,6 @@ $(BUILD)/pimc_top/power_sources.toml: $(BUILD)/pimc_top/3_pdn.odb flow/pdn/power
 power-sources: $(BUILD)/pimc_top/power_sources.toml
 	cp $< flow/pdn/power_sources.toml
 
-check-floorplan: check-floorplan-pimc_part check-floorplan-pimc_top
+check-floorplan: check-floorplan-pimc_part check-floorplan-eco
 
 .PHONY: check-floorplan power-sources $(foreach level,$(LEVELS),check-floorplan-$(level))

@@ -1,0 +1,133 @@
+# Release 1.1: functional ECO of the routed top. Included by the Makefile.
+# The frozen RTL, bench and scripts of release 1.0 stay as they are. The
+# patches in eco/ are applied to a copy of the sources, the copy is
+# synthesized, and the difference is built into release 1.0's routed top.
+
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL) tb/pimc_tb.sv
+
+# Files that the patches change, and the level's lists with them swapped in
+ECO_CHANGED = $(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES)))
+eco_file = $(if $(filter $(1),$(ECO_CHANGED)),$(ECO_SRC)/$(1),$(1))
+pimc_top_eco_RTL = $(foreach file,$(pimc_top_RTL),$(call eco_file,$(file)))
+pimc_top_eco_BENCH = $(call eco_file,tb/pimc_tb.sv)
+
+# Patched sources
+$(ECO_SRC).stamp: STAMP_SETTINGS = $(ECO_PATCHES)
+$(ECO_SRC).stamp: $(ECO_PATCHES) $(ECO_COPIED)
+
+$(ECO_SRC)/applied: $(ECO_SRC).stamp
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp --parents $(ECO_COPIED) $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO_SRC): $(ECO_CHANGED)"
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+
+$(addprefix $(ECO_SRC)/,$(ECO_CHANGED)): $(ECO_SRC)/applied ;
+
+# Synthesis of the patched top, as the top's own
+pimc_top_eco_TOP = pimc_top
+pimc_top_eco_UNITS = $(pimc_top_UNITS)
+pimc_top_eco_BLACKBOX_RTL = $(pimc_top_BLACKBOX_RTL)
+pimc_top_eco_BLACKBOX_MODULES = $(pimc_top_BLACKBOX_MODULES)
+pimc_top_eco_KEEP_EQUAL_FLOPS = $(pimc_top_KEEP_EQUAL_FLOPS)
+$(eval $(call synth_level,pimc_top_eco))
+
+# Connectivity of the start and of the new netlist
+ECO_START = $(BUILD)/pimc_top/6_final.odb
+ECO_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -python
+
+$(ECO)/start.json: $(ECO_START) flow/eco/dump_netlist.py
+	@$(ECO_PYTHON) flow/eco/dump_netlist.py $< $@ > $(ECO)/start_dump.log 2>&1 || { tail -n 5 $(ECO)/start_dump.log; exit 1; }
+
+$(ECO)/1_synth.odb: $(ECO)/1_synth.v flow/eco/link_netlist.tcl $(PART_LEF)
+	@DESIGN=pimc_top NETLIST=$< RESULT=$@ LEF_FILES="$(call macro_lefs,pimc_top) $(PART_LEF)" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco/link_netlist.tcl > $(ECO)/1_synth_link.log 2>&1 \
+	  || { tail -n 20 $(ECO)/1_synth_link.log; exit 1; }
+
+$(ECO)/1_synth.json: $(ECO)/1_synth.odb flow/eco/dump_netlist.py
+	@$(ECO_PYTHON) flow/eco/dump_netlist.py $< $@ > $(ECO)/1_synth_dump.log 2>&1 || { tail -n 5 $(ECO)/1_synth_dump.log; exit 1; }
+
+# Netlist edits. Scan stays out of the comparison: its ports are held at 0
+# and the chains' outputs are the layout's own.
+ECO_LIBS = $(LIB_SS) $(call macro_libs,pimc_top) $(PART_VIEWS)/pimc_part_SS.lib
+
+$(ECO)/6_patch_edits.tcl: $(ECO)/start.json $(ECO)/1_synth.json flow/eco/netlist_patch.py $(ECO_LIBS)
+	@$(PYTHON) flow/eco/netlist_patch.py --old $(ECO)/start.json --new $(ECO)/1_synth.json --liberty $(ECO_LIBS) \
+	  --hold scan_en test_mode --inserted 'scan_out*' --tcl $@.tmp --report $(ECO)/6_patch_edits.rpt
+	@mv $@.tmp $@
+
+# Layout stages of the patch: edits, placement and routing of the touched
+# nets, timing repair, filler and extraction, GDS
+$(ECO)/6_patch.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(pimc_top_ROUTE_THREADS) $(pimc_top_TOP_LAYER)
+$(ECO)/6_patch.stamp: $(ECO_START) $(ECO)/6_patch_edits.tcl flow/eco/patch.tcl $(call route_timing,pimc_top)
+
+$(ECO)/6_patch.odb: $(ECO)/6_patch.stamp
+	@echo "pimc_top eco: netlist patch and routing"
+	@$(call route_env,pimc_top) REPORT_DIR=$(ECO) CLOCK_TREE_BUILT=1 DATABASE=$(ECO_START) EDITS=$(ECO)/6_patch_edits.tcl \
+	  RESULT=$@ $(call route_run,pimc_top,$(ECO)/6_patch.log) flow/eco/patch.tcl > $(ECO)/6_patch.log 2>&1 \
+	  || { tail -n 20 $(ECO)/6_patch.log; exit 1; }
+	@grep -E "^(patch|elapsed)|Total number of violations" $(ECO)/6_patch.log | tail -n 3
+
+$(ECO)/6_eco.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(pimc_top_ROUTE_THREADS) $(pimc_top_TOP_LAYER)
+$(ECO)/6_eco.stamp: $(ECO)/6_patch.odb flow/eco/repair.tcl $(call route_timing,pimc_top) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(ECO)/6_eco.odb: $(ECO)/6_eco.stamp
+	@echo "pimc_top eco: timing repair"
+	@$(call route_env,pimc_top) REPORT_DIR=$(ECO) CLOCK_TREE_BUILT=1 DATABASE=$(ECO)/6_patch.odb RESULT=$@ \
+	  $(call route_run,pimc_top,$(ECO)/6_eco.log) flow/eco/repair.tcl > $(ECO)/6_eco.log 2>&1 \
+	  || { tail -n 20 $(ECO)/6_eco.log; exit 1; }
+	@grep -E "^(eco|elapsed)" $(ECO)/6_eco.log
+
+$(ECO)/6_final.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(pimc_top_ROUTE_THREADS)
+$(ECO)/6_final.stamp: $(ECO)/6_eco.odb flow/route/final.tcl flow/route/port_net_names.tcl $(call route_timing,pimc_top) \
+  $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(ECO)/6_final.odb: $(ECO)/6_final.stamp
+	@echo "pimc_top eco: filler and extraction"
+	@$(call route_env,pimc_top) REPORT_DIR=$(ECO) CLOCK_TREE_BUILT=1 DATABASE=$(ECO)/6_eco.odb RESULT=$@ \
+	  DEF=$(ECO)/6_final.def SPEF=$(ECO)/6_final.spef NETLIST=$(ECO)/6_final.v \
+	  $(call route_run,pimc_top,$(ECO)/6_final.log) flow/route/final.tcl > $(ECO)/6_final.log 2>&1 \
+	  || { tail -n 20 $(ECO)/6_final.log; exit 1; }
+	@grep -E "^(extracted|elapsed)" $(ECO)/6_final.log
+
+$(ECO)/6_final.spef $(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.odb ;
+
+$(ECO)/6_final.gds.stamp: STAMP_SETTINGS = $(shell klayout -v) $(GDS_ALLOW_EMPTY) $(pimc_top_ROUTE_BLOCKS)
+$(ECO)/6_final.gds.stamp: $(ECO)/6_final.odb flow/gds/stream.py $(route_gds) $(call route_lefs,pimc_top) \
+  $(pimc_top_ROUTE_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(ECO)/6_final.gds: $(ECO)/6_final.gds.stamp
+	@echo "pimc_top eco: GDS"
+	@klayout -zz -rd design=pimc_top -rd def_file=$(ECO)/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(call route_lefs,pimc_top)" \
+	  -rd gds_files="$(route_gds) $(pimc_top_ROUTE_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd block_cells="$(pimc_top_ROUTE_BLOCKS)" \
+	  -r flow/gds/stream.py > $(ECO)/6_final_gds.log 2>&1 || { tail -n 20 $(ECO)/6_final_gds.log; exit 1; }
+	@tail -n 1 $(ECO)/6_final_gds.log
+
+# Floorplan and scan targets on the ECO'd top, before the filler
+check-floorplan-eco: $(ECO)/6_eco.odb
+	@TOP_LAYER=$(pimc_top_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py pimc_top $< 2>&1 \
+	  | grep -E "^(PASS|FAIL|NOTE|[0-9]+ passed)"; exit $${PIPESTATUS[0]}
+
+synth-eco: $(ECO)/1_synth.v
+patch-eco: $(ECO)/6_patch.odb
+repair-eco: $(ECO)/6_eco.odb
+final-eco: $(ECO)/6_final.gds
+eco: final-eco
+
+.PHONY: eco-src synth-eco patch-eco repair-eco final-eco eco check-floorplan-eco
+
+# The ECO configuration's [frozen] exceptions follow the edit report.
+eco-frozen: $(ECO)/6_patch_edits.tcl flow/eco/frozen_list.py
+	$(PYTHON) flow/eco/frozen_list.py $(ECO)/6_patch_edits.rpt signoff/pimc_top_eco.frozen.toml
+
+.PHONY: eco-frozen
