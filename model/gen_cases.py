@@ -106,6 +106,7 @@ class Case:
         self.lane_samples = False
         self.channel = None
         self.new_masks = {}
+        self.tx_restart = None
         self.config = pm.ChipConfig(0, release_index)
         self.notes = []
 
@@ -144,6 +145,13 @@ def build_cases():
     for name, shift in (("tx_early", -1), ("tx_late", 1)):
         case = base_rls_case(name, 11, samples=512)
         case.tx_shift = shift
+        cases.append(case)
+
+    # beat of core cycle 0 alone at the release, or with the late beat of the slot before
+    for name, shift, restart in (("tx_early_first", -1, 1), ("tx_late_first", 1, -1)):
+        case = base_rls_case(name, 11, samples=512)
+        case.tx_shift = shift
+        case.tx_restart = restart
         cases.append(case)
 
     case = base_rls_case("masks", 23, samples=1250)
@@ -329,8 +337,15 @@ def generate(case, release_delay, link_ns, k_out, out_root, log):
             streams = [random_sample(rng, 20000) for _ in range(pm.STREAMS)]
         beats.append((cycle, streams))
 
+    # one beat in core cycle 0, then one per slot from slot n = tx_restart
+    if case.tx_restart is not None:
+        first = (0, [random_sample(rng, 20000) for _ in range(pm.STREAMS)])
+        beats = [first] + beats[TX_LEAD_SLOTS + case.tx_restart:]
+
     transmit, underflow, overflow = pm.transmit_fifo(beats, config.strobes(count))
     assert not underflow and not overflow
+    if case.tx_restart is not None:
+        assert transmit[0] == first[1]
     history = pm.basis_history(transmit, config.nco_increment)
 
     # received samples per lane from the first block of multiblock MB0
