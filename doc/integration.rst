@@ -248,8 +248,11 @@ released through a synchronizer in its own domain. The top synchronizes
 ``core_rst_n`` once and sends it to the four partitions through pipelines of
 equal depth, so all partitions leave reset in the same cycle. While a domain
 is in reset no port behind it accepts a transfer, and ``clean_tvalid`` and
-``ring_out_valid`` stay low. The first access after a reset ends is served
-normally.
+``ring_out_valid`` stay low. ``clean_tvalid`` falls at the first ``core_clk``
+edge after ``core_rst_n`` is asserted. The first access after a reset ends
+is served normally, and a transmit beat in the first core cycle after the
+release of ``core_rst_n`` is kept. Release 1.0 keeps neither rule for the
+core reset, release 1.1 keeps both (:doc:`plan`, Release 1.1).
 
 The four-state run (``runs/checks.rst``) asserts all resets at the start
 and then releases them. Once either the ring or the core leaves reset, the
@@ -436,12 +439,13 @@ at 1) was not simulated.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both routed levels, one folder each:
-``build/handoff/pimc_top`` holds the block that the chip places, and
-``build/handoff/pimc_part`` the partition inside it. They are made from the
-final stage's database, netlist, SPEF and GDS (``build/LEVEL/6_final.*``),
-and the top's timing also from the partition's views in
-``build/pimc_part/views``. The target depends on those files only, so it runs
+``make handoff`` writes the views of both routed levels of release 1.1, one
+folder each: ``build/handoff/pimc_top`` holds the block that the chip
+places, and ``build/handoff/pimc_part`` the partition inside it. They are
+made from the final stage's database, netlist, SPEF and GDS, which for the
+top is the ECO's (``build/pimc_top_eco/6_final.*``) and for the partition
+its own (``build/pimc_part/6_final.*``), unchanged since release 1.0. The
+top's timing also uses the partition's views in ``build/pimc_part/views``. The target depends on those files only, so it runs
 no layout stage that is up to date. None of the views is committed. Once
 every view is present and reads back, ``flow/handoff/check_views.py`` writes
 ``manifest.txt`` with each file's size and MD5 sum, and a missing or empty

@@ -44,6 +44,8 @@ Each domain has its own active-low reset. It is asserted asynchronously and
 released through a synchronizer in its own domain. While a domain is in reset
 no port behind it accepts a transfer: transmit beats, lane words and ring
 bytes are ignored, ``clean_tvalid`` and ``ring_out_valid`` are low.
+``clean_tvalid`` is low from the first ``core_clk`` edge after ``core_rst_n``
+is asserted until the release slot that follows the reset.
 
 =================== ===============================================================
 reset alone         outcome
@@ -63,7 +65,15 @@ ring_rst_n          Ring registers to their defaults. The core copies return to 
 The first access after a reset ends is served normally: a ring packet that
 starts in the first ring cycle after ``ring_rst_n`` is released is taken, and
 a transmit beat in the first core cycle after the core reset is released is
-kept (the FIFO is not yet released, so it keeps the newest two).
+kept (the FIFO is not yet released, so it keeps the newest two). The first
+core cycle is the one whose edge is the first to sample ``core_rst_n`` high.
+``core_rst_n`` must rise at least the flop's recovery time before that edge,
+or the release counts from the next one.
+
+Release 1.0 does not meet the two rules above for the core reset: it loses
+the transmit beats of the first four core cycles after the release, and
+``clean_tvalid`` can stay high for three core edges after the assertion.
+Release 1.1 meets them (:doc:`plan`, Release 1.1).
 
 SYSREF
 ------

@@ -428,6 +428,15 @@ previous one 8 cycles earlier, the release takes the previous beat and the
 next slot (8 or 9 cycles later) takes the new one, so the numbering does not
 slip whatever the phase of the beats against the slots.
 
+The FIFOs' pointers and counts take the core reset straight from its
+synchronizer, two edges before the rest of the top leaves reset. While that
+reset is low every edge starts from an empty FIFO and still writes the beat
+that the pin registers hold, so the last edge in reset writes the beat of
+the first core cycle after the release, and the FIFO runs on from there.
+The pin registers themselves have no reset. For example, with one beat in
+cycle 0 and none until the release, the FIFO holds that beat from edge 1 on
+and the release takes it as sample 0 without a flag.
+
 Partition ports
 ---------------
 
@@ -607,6 +616,48 @@ pimc_top with every project check passing, and ``signoff run
 signoff/NAME.toml --release`` passed at both levels with nothing pending
 (``runs/release_1_0.rst``). Its RTL is that of the freeze above, and its
 layouts are those of the clean build in ``runs/signoff_r1.rst``.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.0 loses the transmit beats of the first four core cycles after a
+core reset, against the first-access rule of :doc:`interface` (Resets). Its
+FIFOs and the pin registers' valid bits take the top's pipelined reset,
+which rises two edges after the synchronizer. The release comes thousands
+of cycles after a reset, so only what the FIFOs hold before the release
+needs those beats. With one beat in cycle 0 and none until the release,
+sample 0 is zero and the four underflow flags are set. With one more beat
+before the release, every sample is numbered one slot early. Release 1.0
+also keeps ``clean_tvalid`` high for up to three edges after ``core_rst_n``
+is asserted.
+
+Release 1.1 moves the FIFOs' pointers and counts to the synchronizer's
+output and restarts them from empty on every edge in reset (see `Transmit
+FIFO`_), and clears the east valid bits with the same signal, which falls
+as soon as ``core_rst_n`` is asserted. We chose this over delaying every
+beat by the synchronizer's depth, which would have kept the FIFO on the late
+reset but made ``K_TX`` 4 and changed which beat a slot near the release
+takes, an interface change for every source. ``K_TX``, the numbering rule
+and the latency are unchanged.
+
+The change is a functional ECO of release 1.0's routed top, and the
+partition is untouched. The frozen RTL, bench and scripts stay as they are,
+so that ``make`` still rebuilds release 1.0 with the same content stamps.
+``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of the sources
+under ``build/pimc_top_eco/src``, the copy is synthesized as the top is, and
+``flow/eco/netlist_patch.py`` builds the difference into release 1.0's
+database (``build/pimc_top/6_final.odb``). It simulates both netlists with
+random words on every register, port and macro output, finds the endpoints
+whose next state changed, and moves the loads of the deepest old nets that
+differ to copies of the new logic, reusing every old net whose value it
+needs. Old gates left without a load are removed. The layout stages then
+place the new cells beside the cells they connect to, with every other cell
+held, buffer the patch's nets, route the touched nets, and repair timing
+with the start cells held, before filler, extraction and GDS. The patch adds
+no register, so the scan chains are unchanged. ``signoff/pimc_top_eco.toml``
+signs the result off with the locked limits of the top and a ``[frozen]``
+table against release 1.0's database. The run is recorded in
+``runs/eco_r1.rst``.
 
 Planned size
 ~~~~~~~~~~~~

@@ -375,4 +375,5 @@ def main():
     sys.exit(0 if passed == len(chains) else 1)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -14,11 +14,14 @@ OpenROAD.
 
 import argparse
 import fnmatch
-import gzip
 import hashlib
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "check"))
+from scan_shift import liberty_cells  # noqa: E402
 
 WIDTH = 2048
 ALL = (1 << WIDTH) - 1
@@ -33,27 +36,20 @@ def fail(message):
 
 # Liberty
 
-def read_liberty(paths):
+def read_liberty(paths, wanted):
+    """Output functions, clock pins and kind of each wanted cell."""
     cells = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            text = handle.read()
-        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)\s*\{", text):
-            name = match.group(1)
-            end = text.find("\n  cell (", match.end())
-            body = text[match.end():end if end > 0 else len(text)]
-            sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(", body)) \
-                or "clock_gating_integrated_cell" in body
-            functions = {}
-            clocks = set()
-            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", body, re.S):
-                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin.group(2))
-                if function and re.search(r"direction\s*:\s*output", pin.group(2)):
-                    functions[pin.group(1)] = function.group(1)
-                if re.search(r"\bclock\s*:\s*true", pin.group(2)):
-                    clocks.add(pin.group(1))
-            cells.setdefault(name, {"sequential": sequential, "functions": functions, "clocks": clocks})
+    for name, group in liberty_cells(paths, wanted).items():
+        functions = {}
+        clocks = set()
+        for pin in group.find("pin"):
+            if pin.attributes.get("direction") == "output" and "function" in pin.attributes:
+                functions[pin.args[0]] = pin.attributes["function"]
+            if pin.attributes.get("clock") == "true":
+                clocks.add(pin.args[0])
+        sequential = any(group.find(kind) for kind in ("ff", "latch", "statetable")) \
+            or "clock_gating_integrated_cell" in group.attributes
+        cells[name] = {"sequential": sequential, "functions": functions, "clocks": clocks}
     return cells
 
 
@@ -374,6 +370,44 @@ class Patch:
         name, pin = load
         return self.cone_of_gate(name)[1] if self.old.kind(name) == "gate" else {load}
 
+    def cut(self, net, loads, reached, fanin, targets, tries):
+        """Try the new nets that feed every reached endpoint as the value of net.
+
+        Without loads every load of net moves, else only those. Returns
+        whether a cut was made.
+        """
+        gates, pins = self.cone(net)
+        common = set.intersection(*(fanin["new"][pin] for pin in reached))
+        current = self.words[net]
+        options = {}
+        for new_net in sorted(common):
+            options.setdefault(self.new_words[new_net], (new_net, False))
+            options.setdefault(self.new_words[new_net] ^ ALL, (new_net, True))
+        nearest = sorted(options.items(), key=lambda item: ((item[0] ^ current).bit_count(), item[1]))[:tries]
+        for word, (new_net, inverted) in nearest:
+            if word == current:
+                continue
+            overlay = self.try_cut(net, word, gates, pins, targets, loads)
+            if overlay is None:
+                continue
+            near = self.old.driver.get(net, (net, ""))[0] or net
+            target = self.realize(new_net, near)
+            if inverted:
+                target = self.invert(target, near)
+            moving = loads if loads is not None else {(load, pin) for load, pin in self.old.loads.get(net, ())
+                                                      if load and pin not in SCAN_PINS}
+            for load, pin in sorted(moving):
+                self.move(load, pin, target)
+            for name in gates:
+                for output, value in self.old.evaluate(name, lambda n: overlay.get(n, self.words[n])).items():
+                    self.words[output] = value
+            label = new_net + (" inverted" if inverted else "")
+            if loads is not None:
+                label += f", {len(loads)} of its loads"
+            self.cuts.append((net, label, len(reached)))
+            return True
+        return False
+
     def cut_search(self, changed, targets, fanin, tries):
         """Greedy cuts, the one that rights most endpoints first.
 
@@ -391,36 +425,9 @@ class Patch:
                 candidates.append((count, net))
         candidates.sort(key=lambda item: (-item[0], item[1]))
         for _, net in candidates:
-            gates, pins = self.cone(net)
-            reached = pins & open_pins
-            if len(reached) < 2:
-                continue
-            common = set.intersection(*(fanin["new"][pin] for pin in reached))
-            current = self.words[net]
-            options = {}
-            for new_net in sorted(common):
-                options.setdefault(self.new_words[new_net], (new_net, False))
-                options.setdefault(self.new_words[new_net] ^ ALL, (new_net, True))
-            nearest = sorted(options.items(), key=lambda item: ((item[0] ^ current).bit_count(), item[1]))[:tries]
-            for word, (new_net, inverted) in nearest:
-                if word == current:
-                    continue
-                overlay = self.try_cut(net, word, gates, pins, targets)
-                if overlay is None:
-                    continue
-                near = self.old.driver.get(net, (net, ""))[0] or net
-                target = self.realize(new_net, near)
-                if inverted:
-                    target = self.invert(target, near)
-                for load, pin in sorted(self.old.loads.get(net, ())):
-                    if load and pin not in SCAN_PINS:
-                        self.move(load, pin, target)
-                for name in gates:
-                    for output, value in self.old.evaluate(name, lambda n: overlay.get(n, self.words[n])).items():
-                        self.words[output] = value
-                self.cuts.append((net, new_net + (" inverted" if inverted else ""), len(reached)))
-                open_pins -= pins
-                break
+            reached = self.cone(net)[1] & open_pins
+            if len(reached) > 1 and self.cut(net, None, reached, fanin, targets, tries):
+                open_pins -= reached
 
         # Partial cuts: only the loads that lead to endpoints still wrong move.
         # Three choices of loads are tried: those that lead only to wrong
@@ -442,37 +449,10 @@ class Patch:
             for loads in (wrong, single, largest):
                 partial.append((net, every, loads, set().union(*(reach[load] for load in loads))))
         for net, every, loads, reached in partial:
-            gates, pins = self.cone(net)
-            if not loads or loads == every or not reached <= open_pins:
+            if not loads or loads == every or not reached <= open_pins or len(reached) < 2:
                 continue
-            if len(reached) < 2:
-                continue
-            common = set.intersection(*(fanin["new"][pin] for pin in reached))
-            current = self.words[net]
-            options = {}
-            for new_net in sorted(common):
-                options.setdefault(self.new_words[new_net], (new_net, False))
-                options.setdefault(self.new_words[new_net] ^ ALL, (new_net, True))
-            nearest = sorted(options.items(), key=lambda item: ((item[0] ^ current).bit_count(), item[1]))[:tries]
-            for word, (new_net, inverted) in nearest:
-                if word == current:
-                    continue
-                overlay = self.try_cut(net, word, gates, pins, targets, loads)
-                if overlay is None:
-                    continue
-                near = self.old.driver.get(net, (net, ""))[0] or net
-                target = self.realize(new_net, near)
-                if inverted:
-                    target = self.invert(target, near)
-                for load, pin in sorted(loads):
-                    self.move(load, pin, target)
-                for name in gates:
-                    for output, value in self.old.evaluate(name, lambda n: overlay.get(n, self.words[n])).items():
-                        self.words[output] = value
-                self.cuts.append((net, new_net + (" inverted" if inverted else "") + f", {len(loads)} of its loads",
-                                  len(reached)))
+            if self.cut(net, loads, reached, fanin, targets, tries):
                 open_pins -= reached
-                break
         return open_pins
 
     def cone_of_gate(self, gate):
@@ -622,11 +602,13 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    cells = read_liberty(args.liberty)
     with open(args.old) as handle:
-        old = Netlist(json.load(handle), cells)
+        old_data = json.load(handle)
     with open(args.new) as handle:
-        new = Netlist(json.load(handle), cells)
+        new_data = json.load(handle)
+    cells = read_liberty(args.liberty, set(old_data["masters"]) | set(new_data["masters"]))
+    old = Netlist(old_data, cells)
+    new = Netlist(new_data, cells)
     held = {port: 0 for port in args.hold}
     old_words, order = simulate(old, held)
     new_words, _ = simulate(new, held)

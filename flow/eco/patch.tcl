@@ -48,14 +48,17 @@ foreach name [dict keys $touched] {
 }
 
 # Placement
-# A new cell starts at the mean of the placed cells on its nets. Cells
-# whose nets reach only other new cells are placed in a second pass.
-proc neighbours_mean {inst} {
+# A new cell goes to the median of the cells on its nets. Nets with more
+# than 12 pins (the slot strobe, the run level, the resets) are left out
+# where the cell has other nets, because their cells spread over the die and
+# would pull the new cell away from the FIFO registers it serves. Three
+# passes let chains of new cells settle beside each other.
+proc neighbours_median {inst limit} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $limit} {
       continue
     }
     foreach other [$net getITerms] {
@@ -70,15 +73,15 @@ proc neighbours_mean {inst} {
   if {![llength $xs]} {
     return {}
   }
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   foreach inst $eco_added {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      continue
+    set place [neighbours_median $inst 12]
+    if {![llength $place]} {
+      set place [neighbours_median $inst 1000000]
     }
-    set place [neighbours_mean $inst]
     if {[llength $place]} {
       $inst setLocation {*}$place
       $inst setPlacementStatus PLACED
@@ -112,8 +115,76 @@ foreach name [dict keys $touched] {
   }
 }
 puts "patch: [llength $eco_added] cells added, [llength $eco_removed] removed, [llength $eco_moved] pins moved,\
-  [dict size $touched] nets rerouted, $emptied nets emptied"
+  [dict size $touched] nets touched, $emptied nets emptied"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_patch_congestion.rpt
+
+# Slew, capacitance and timing of the touched nets, on their global routes
+# A patch net can take its value from a register far away (the core reset
+# synchronizer drives the FIFOs' restart), so it needs buffers before it is
+# routed. Every other net is held, and every start cell is firm, which the
+# resizer neither sizes nor moves, so that repair only buffers the patch's
+# nets and sizes its cells. A dont_touch cell would refuse a buffer before
+# its pin, so the start cells are not marked so.
+set patch_cells [dict create]
+foreach inst $eco_added {
+  dict set patch_cells [$inst getName] 1
+}
+set held_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [$inst getName]]} {
+    dict set held_cells [$inst getName] 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    lappend held_nets $net
+  }
+}
+set firm {}
+foreach name [dict keys $held_cells] {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend firm $inst
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup_margin 5 -hold_margin 3 -repair_tns 100
+
+# Only the patch's cells and the new buffers move in legalization.
+set repair_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $held_cells $name] && ![dict exists $patch_cells $name]} {
+    lappend repair_cells $inst
+  }
+}
+detailed_placement
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [concat $repair_cells $eco_added] {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "patch: repair added [llength $repair_cells] buffers, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_patch_congestion.rpt
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -52,34 +52,25 @@ if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance} {
 }
 puts "eco: repairing ($summary, margin $margin_ps ps)"
 
-# Start cells are held.
+# Start cells are held in place and size: the resizer neither sizes nor
+# moves a firm cell, but still buffers the nets between them.
 set start [dict create]
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set start $name [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {![string match *eco_* [lindex [split $name /] end]]} {
-    lappend held $name
+  if {![string match *eco_* [lindex [split $name /] end]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
   }
 }
-set_dont_touch [get_cells $held]
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $margin_ps -hold_margin $margin_ps -repair_tns 100
-
-foreach name $held {
-  set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
-foreach name $held {
-  set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins changed or moved lose their wires.
