@@ -246,7 +246,9 @@ Each domain has its own active-low reset (``core_rst_n``, ``ring_rst_n`` and
 ``lane_rst_n0`` to ``lane_rst_n7``). A reset is asserted asynchronously and
 released through a synchronizer in its own domain. The top synchronizes
 ``core_rst_n`` once and sends it to the four partitions through pipelines of
-equal depth, so all partitions leave reset in the same cycle. While a domain
+equal depth, so all partitions leave reset in the same cycle. In release 1.1
+a second synchronizer beside the transmit FIFOs releases them two edges
+before the rest of the top. While a domain
 is in reset no port behind it accepts a transfer, and ``clean_tvalid`` and
 ``ring_out_valid`` stay low. ``clean_tvalid`` falls at the first ``core_clk``
 edge after ``core_rst_n`` is asserted. The first access after a reset ends

@@ -428,11 +428,13 @@ previous one 8 cycles earlier, the release takes the previous beat and the
 next slot (8 or 9 cycles later) takes the new one, so the numbering does not
 slip whatever the phase of the beats against the slots.
 
-The FIFOs' pointers and counts take the core reset straight from its
-synchronizer, two edges before the rest of the top leaves reset. While that
-reset is low every edge starts from an empty FIFO and still writes the beat
-that the pin registers hold, so the last edge in reset writes the beat of
-the first core cycle after the release, and the FIFO runs on from there.
+The FIFOs' pointers and counts take the core reset from a synchronizer of
+their own (``u_fifo_reset``), placed beside them on the west edge, which
+releases at the same edge as the top's and two edges before the rest of the
+top leaves reset. While that reset is low every edge starts from an empty
+FIFO and still writes the beat that the pin registers hold, so the last
+edge in reset writes the beat of the first core cycle after the release,
+and the FIFO runs on from there.
 The pin registers themselves have no reset. For example, with one beat in
 cycle 0 and none until the release, the FIFO holds that beat from edge 1 on
 and the release takes it as sample 0 without a flag.
@@ -546,7 +548,9 @@ and a read pointer per lane) are also held to 200 ps of bit-to-bit spread.
 Each domain has its own active-low reset, asserted asynchronously and
 released through ``pimc_reset_sync`` in its own domain. The core reset is
 synchronized once in the top and reaches the four partitions through two
-pipeline stages each, so all partitions leave reset in the same cycle. Lane
+pipeline stages each, so all partitions leave reset in the same cycle. The
+transmit FIFOs have a second synchronizer of the core reset beside them,
+which releases them two edges before the rest of the top. Lane
 resets are also synchronized into the core domain, and followed there by two
 plain flops before any core logic reads them. The core reset is synchronized
 into each lane domain. All other flops use synchronous resets, because no
@@ -631,10 +635,14 @@ before the release, every sample is numbered one slot early. Release 1.0
 also keeps ``clean_tvalid`` high for up to three edges after ``core_rst_n``
 is asserted.
 
-Release 1.1 moves the FIFOs' pointers and counts to the synchronizer's
+Release 1.1 moves the FIFOs' pointers and counts to a synchronizer's
 output and restarts them from empty on every edge in reset (see `Transmit
-FIFO`_), and clears the east valid bits with the same signal, which falls
-as soon as ``core_rst_n`` is asserted. We chose this over delaying every
+FIFO`_), and clears the east valid bits with the top's synchronizer output,
+which falls as soon as ``core_rst_n`` is asserted. The restart reaches the
+entries' write enables in the same cycle, so the FIFOs got a synchronizer
+of their own beside them. Taken from the top's synchronizer in the middle
+of the north edge, about 250 um away, the restart missed setup by 250 ps
+on the global routes even when buffered (``runs/eco_r1.rst``). We chose this over delaying every
 beat by the synchronizer's depth, which would have kept the FIFO on the late
 reset but made ``K_TX`` 4 and changed which beat a slot near the release
 takes, an interface change for every source. ``K_TX``, the numbering rule
@@ -653,8 +661,11 @@ differ to copies of the new logic, reusing every old net whose value it
 needs. Old gates left without a load are removed. The layout stages then
 place the new cells beside the cells they connect to, with every other cell
 held, buffer the patch's nets, route the touched nets, and repair timing
-with the start cells held, before filler, extraction and GDS. The patch adds
-no register, so the scan chains are unchanged. ``signoff/pimc_top_eco.toml``
+with the start cells held, before filler, extraction and GDS. The patch's only
+new registers are the two flops of the FIFOs' synchronizer, which have an
+asynchronous reset and so no scan twin, like the top's own synchronizer's.
+They are clocked from the leaf of the FIFO registers, and the scan chains
+are unchanged. ``signoff/pimc_top_eco.toml``
 signs the result off with the locked limits of the top and a ``[frozen]``
 table against release 1.0's database. The run is recorded in
 ``runs/eco_r1.rst``.

@@ -1,18 +1,39 @@
+Only in a/rtl/top: pimc_output_align.sv
 --- a/rtl/top/pimc_top.sv
 +++ b/rtl/top/pimc_top.sv
-@@ -205,8 +205,9 @@
+@@ -52,6 +52,7 @@
+   logic [RESET_STAGES-1:0] top_reset_pipe;
+   logic [RESET_STAGES-1:0] part_reset_pipe [4];
+   logic         rst_n;
++  logic         fifo_rst_n;
+ 
+   logic         cfg_loaded;
+   logic         cfg_enable;
+@@ -203,10 +204,21 @@
+   end
+ 
    // Basis path
++  // The transmit FIFOs leave reset on a synchronizer of their own, placed
++  // beside them on the west edge, because the restart is a one-cycle path
++  // and the core reset's synchronizer sits in the middle of the north edge.
++  pimc_reset_sync u_fifo_reset (
++    .clk       (core_clk),
++    .rst_n_in  (core_rst_n),
++    .test_mode (test_mode),
++    .rst_n_out (fifo_rst_n)
++  );
++
    pimc_tx_input u_tx_input (
      .clk       (core_clk),
 -    .rst_n     (rst_n),
 -    .tx_tdata  (tx_tdata),
 +    .rst_n      (rst_n),
-+    .fifo_rst_n (core_rst_sync_n),
++    .fifo_rst_n (fifo_rst_n),
 +    .tx_tdata   (tx_tdata),
      .tx_tvalid (tx_tvalid),
      .slot      (slot),
      .run       (run),
-@@ -406,9 +407,11 @@
+@@ -406,9 +418,11 @@
    );
  
    // East outputs
@@ -31,9 +52,9 @@
  // Until the release a FIFO keeps only the newest two beats. From the release
  // slot on, every slot takes the oldest beat as the stream's transmit sample,
  // an empty FIFO gives zero and a full one drops the arriving beat.
-+// The FIFOs leave reset on the synchronizer's output (fifo_rst_n), two
-+// edges before the rest of the top, so that the beat of the first core
-+// cycle after the core reset is kept.
++// The FIFOs leave reset on a synchronizer's output (fifo_rst_n), two edges
++// before the rest of the top, so that the beat of the first core cycle after
++// the core reset is kept.
  module pimc_tx_input (
    input  logic         clk,
    input  logic         rst_n,

@@ -17,12 +17,13 @@ start = "build/pimc_top/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "functional ECO of release 1.0's top: the transmit FIFOs leave reset on the synchronizer's output and the east valid bits are cleared by it"
 
-# Size of the change, from the patch's edit report before the layout run:
-# 199 cells added, 175 removed and 289 nets rerouted, with room for the
-# buffers of the timing repair.
+# Size of the change, set from the patch stage before the sign-off run:
+# 205 cells added (the transmit FIFOs' synchronizer among them) and 35
+# buffers on the patch's nets, 175 cells removed and 331 nets rerouted, with
+# room for the buffers of the timing repair.
 [[goal]]
 figure = "cells_added"
-max = 260
+max = 300
 
 [[goal]]
 figure = "cells_removed"
@@ -87,8 +88,8 @@ reason = "ring reset, asserted asynchronously, released by a synchronizer in the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring.u_core_reset_ring.stage1", "u_ring.u_core_reset_ring.stage2"]
-reason = "core reset, asserted asynchronously, released by a synchronizer in the core domain and one in the ring domain"
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fifo_reset.stage1", "u_fifo_reset.stage2", "u_ring.u_core_reset_ring.stage1", "u_ring.u_core_reset_ring.stage2"]
+reason = "core reset, asserted asynchronously, released by two synchronizers in the core domain (the top's and the transmit FIFOs' own) and one in the ring domain"
 
 [[crossing]]
 scheme = "other"

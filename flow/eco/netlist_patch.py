@@ -266,6 +266,9 @@ class Patch:
         driver, pin = self.new.driver.get(net, (None, None))
         if driver is None:
             fail(f"new net {net} has no driver")
+        if driver == "" and pin in self.old.ports:
+            self.realized[net] = self.old.ports[pin]["net"]
+            return self.realized[net]
         if driver == "" or self.new.kind(driver) != "gate":
             fail(f"new net {net} from {driver or 'port'} {pin} has no old net of the same value")
         copy = self.copy_gate(driver)
@@ -311,6 +314,55 @@ class Patch:
         self.by_word.setdefault(word, []).append(copy["pins"]["Y"])
         self.rank[copy["name"]] = -1
         return copy["pins"]["Y"]
+
+    def add_registers(self, names):
+        """Registers that only the new netlist has, under their own names.
+
+        Each is clocked from the leaf net of the first old register that it
+        feeds, so that it hangs on the existing tree beside its loads.
+        """
+        old_keys = {register_key(name) for name in self.old.instances if self.old.kind(name) == "register"}
+        for name in names:
+            inst = self.new.instances[name]
+            pins = {}
+            for pin, net in self.new.gate_outputs(name):
+                pins[pin] = f"{name}_{pin}"
+                self.words[pins[pin]] = self.new_words[net]
+                self.by_word.setdefault(self.new_words[net], []).append(pins[pin])
+            if inst["master"] not in self.old.masters:
+                self.old.masters[inst["master"]] = self.new.masters[inst["master"]]
+            self.old.add(name, inst["master"], pins)
+            self.added.append({"name": name, "master": inst["master"], "pins": pins, "source": name,
+                               "outputs": sorted(pins.values())})
+        for name in names:
+            clocks = self.old.cells[self.new.instances[name]["master"]]["clocks"]
+            for pin, net in self.new.gate_inputs(name):
+                if pin in clocks:
+                    target = self.clock_leaf(name, old_keys)
+                else:
+                    target = self.realize(net, name)
+                self.old.instances[name]["pins"][pin] = target
+                self.old.attach(name, pin, target)
+            next(copy for copy in self.added if copy["name"] == name)["pins"] = dict(self.old.instances[name]["pins"])
+
+    def clock_leaf(self, name, old_keys):
+        seen = {name}
+        frontier = [name]
+        while frontier:
+            current = frontier.pop(0)
+            for _, net in self.new.gate_outputs(current):
+                for load, pin in sorted(self.new.loads.get(net, ())):
+                    if not load or load in seen:
+                        continue
+                    seen.add(load)
+                    if self.new.kind(load) == "register" and register_key(load) in old_keys:
+                        old_name = next(old for old in self.old.instances if register_key(old) == register_key(load))
+                        clocks = self.old.cells[self.old.instances[old_name]["master"]]["clocks"]
+                        for clock_pin in clocks:
+                            if clock_pin in self.old.instances[old_name]["pins"]:
+                                return self.old.instances[old_name]["pins"][clock_pin]
+                    frontier.append(load)
+        fail(f"new register {name} feeds no old register to take its clock from")
 
     def move(self, name, pin, net):
         old_net = self.old.instances[name]["pins"][pin]
@@ -613,6 +665,12 @@ def main():
     old_words, order = simulate(old, held)
     new_words, _ = simulate(new, held)
 
+    old_keys = {register_key(name) for name in old.instances if old.kind(name) == "register"}
+    new_registers = sorted(name for name in new.instances
+                           if new.kind(name) == "register" and register_key(name) not in old_keys)
+    patch = Patch(old, new, old_words, new_words, order, args.prefix, args.inverter)
+    patch.add_registers(new_registers)
+
     old_points = endpoints(old, args.inserted)
     new_points = endpoints(new, args.inserted)
     missing = sorted(set(new_points) - set(old_points))
@@ -627,13 +685,12 @@ def main():
     for key, (name, pin, new_net) in new_points.items():
         old_name, old_pin, old_net = old_points[key]
         targets[(old_name, old_pin)] = new_words[new_net]
-        if old_words[old_net] != new_words[new_net]:
+        if patch.words[old_net] != new_words[new_net]:
             if not old_name:
                 fail(f"output port {pin} changed; the patch moves only register and macro inputs")
             changed.append((old_name, old_pin))
     changed.sort()
 
-    patch = Patch(old, new, old_words, new_words, order, args.prefix, args.inverter)
     fanin = {"old": {}, "new": {}}
     for name, pin in changed:
         fanin["old"][(name, pin)] = region(old, [old.instances[name]["pins"][pin]])

@@ -48,17 +48,23 @@ foreach name [dict keys $touched] {
 }
 
 # Placement
-# A new cell goes to the median of the cells on its nets. Nets with more
-# than 12 pins (the slot strobe, the run level, the resets) are left out
-# where the cell has other nets, because their cells spread over the die and
-# would pull the new cell away from the FIFO registers it serves. Three
+# A new cell goes to the median of the cells that it drives, so that it sits
+# beside the FIFO registers it serves and a long input is buffered on the
+# way in. A cell that drives only new cells takes the median of its nets of
+# up to 12 pins, and one without such nets that of all its nets. Three
 # passes let chains of new cells settle beside each other.
-proc neighbours_median {inst limit} {
+proc neighbours_median {inst mode} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $limit} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {$mode eq "loads" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {$mode eq "small" && [llength [$net getITerms]] > 12} {
       continue
     }
     foreach other [$net getITerms] {
@@ -78,9 +84,11 @@ proc neighbours_median {inst limit} {
 }
 foreach pass {1 2 3} {
   foreach inst $eco_added {
-    set place [neighbours_median $inst 12]
-    if {![llength $place]} {
-      set place [neighbours_median $inst 1000000]
+    foreach mode {loads small all} {
+      set place [neighbours_median $inst $mode]
+      if {[llength $place]} {
+        break
+      }
     }
     if {[llength $place]} {
       $inst setLocation {*}$place
@@ -118,7 +126,7 @@ puts "patch: [llength $eco_added] cells added, [llength $eco_removed] removed, [
   [dict size $touched] nets touched, $emptied nets emptied"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_patch_congestion.rpt
 
-# Slew, capacitance and timing of the touched nets, on their global routes
+# Slew and capacitance of the touched nets, on their global routes
 # A patch net can take its value from a register far away (the core reset
 # synchronizer drives the FIFOs' restart), so it needs buffers before it is
 # routed. Every other net is held, and every start cell is firm, which the
@@ -155,7 +163,6 @@ foreach net $held_nets {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin 5 -hold_margin 3 -repair_tns 100
 
 # Only the patch's cells and the new buffers move in legalization.
 set repair_cells {}
