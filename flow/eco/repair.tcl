@@ -52,22 +52,41 @@ if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance} {
 }
 puts "eco: repairing ($summary, margin $margin_ps ps)"
 
-# Start cells are held in place and size: the resizer neither sizes nor
-# moves a firm cell, but still buffers the nets between them.
+# Start cells are held in place and size. Marked dont_touch, they keep
+# their size while the patch's cells are sized for setup and slew; the
+# resizer then refuses a buffer in front of their pins, so for the hold
+# buffers they are firm instead, which the resizer neither sizes nor moves.
+# test_mode's case is lifted for slew, since sign-off counts its branch to
+# the FIFOs' synchronizer.
 set start [dict create]
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set start $name [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {![string match *eco_* [lindex [split $name /] end]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
+  if {![string match *eco_* [lindex [split $name /] end]] && ![string match u_fifo_reset.* $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     lappend held $inst
   }
 }
-
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin $margin_ps -hold_margin $margin_ps -repair_tns 100
+unset_case_analysis [get_ports test_mode]
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  puts "eco: repair_design stopped: $message"
+}
+read_constraints
+if {[catch {repair_timing -setup -setup_margin $margin_ps -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus FIRM
+}
+if {[catch {repair_timing -hold -hold_margin $margin_ps} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

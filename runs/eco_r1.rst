@@ -1,0 +1,169 @@
+eco_r1: functional ECO of the top for release 1.1
+==================================================
+
+Release 1.0 loses the transmit beats of the first four core cycles after a
+core reset and keeps ``clean_tvalid`` high for up to three edges after the
+reset is asserted (review finding F1, ``doc/plan.rst``, Release 1.1). This
+record covers the tests that show it, the netlist patch, the three layout
+attempts and the result that release 1.1 signs off. The partition is
+release 1.0's and was not touched.
+
+Tests on release 1.0 and 1.1
+----------------------------
+
+The release 1.1 bench (``tb/pimc_tb.sv`` with ``eco/tb.patch``, cases
+``tx_early_first`` and ``tx_late_first``) was run on release 1.0's RTL and on
+the patched RTL, with the Verilator flags of ``BENCH_VERILATOR``. On 1.0
+nine runs pass and three fail::
+
+    +test=tx_shift +case=tx_early_first   (lone beat in cycle 0)
+    ERROR cycle 7372: after the release: STATUS of node 0 is 00000f00, expected 00000000 under mask 00000ff0
+    ERROR cycle 9068: branch 3 slot 294 (sample 211 of the release): cleaned 006e021f, expected 00090007
+    25 errors
+    BENCH FAIL
+
+    +test=tx_shift +case=tx_late_first    (beat in cycle 0 and one before the release)
+    ERROR cycle 7788: branch 0 slot 146 (sample 63 of the release): cleaned ffff0001, expected fff5ffed
+    32 errors
+    BENCH FAIL
+
+    +test=resets
+    ERROR cycle 50857: clean_tvalid 11111111 while the core is in reset, asserted before edge 50856
+    ERROR cycle 61357: after the core reset: STATUS of node 0 is 00000f0d, expected 0000000d under mask 00000fff
+    2 errors
+    BENCH FAIL
+
+In the second case release 1.0 sets no flag, so only the data shows the
+fault. Both data failures match the model run with the beats of cycles 0
+to 3 dropped. On the patched RTL all twelve runs pass (``signoff run
+signoff/pimc_top_eco.toml --only design,bench``: bench 24 of 24, 48 s for
+the twelve runs), and the model tests in ``tests/model/test_first_beat.py``
+pass. The bench's hand-made mutants of the new RTL lines (pointer, count or
+read pointer not restarted, FIFO on the late reset) are each caught by both
+``tx_shift`` runs.
+
+Netlist patch
+-------------
+
+``flow/eco/netlist_patch.py`` compares release 1.0's routed top with the
+synthesized patched top by simulation with 2,048 random words on every
+register, port and macro output (scan held at 0, ``scan_out`` left out)::
+
+    netlist_patch: 688 of 7472 endpoints changed, 23 cuts; 205 cells added, 175 removed, 484 pins moved
+
+The 688 endpoints are the 512 FIFO entry bits, whose write enables now
+depend on the restart, the FIFOs' pointers and counts, the valid bits of
+the pin registers, the sticky flags and the eight ``clean_tvalid``
+registers. Twenty-three cuts right 583 of them by moving the loads of the
+old write-enable nets and of the east valid bits' reset net to new nets,
+so the entry multiplexers stay as they are. The other 105 get their own new
+cones. The new cells are the restart and pointer logic, the two flops of
+the FIFOs' synchronizer and its test-mode multiplexer. ``signoff run
+--only equiv`` on the patched netlist, before any layout, passed 6 of 6 in
+152 s. Run without ``--inserted 'scan_out*'`` the tool stops on the first
+rewired scan output (``output port scan_out[16] changed``), as it must on a
+pair it cannot patch.
+
+Layout attempts
+---------------
+
+=========== ============================================ ===================================== =================
+attempt     change                                       result                                decision
+=========== ============================================ ===================================== =================
+1           restart from the top's synchronizer, new     routed in 50 min, 0 violations;       buffer before
+            cells at the mean of their nets, no repair   setup -2562.7 ps, 1,237 pins over     routing
+            before routing                               slew (extraction)
+2           patch nets buffered on global routes before  routed in 45 min, 0 violations;       placement
+            routing (289 buffers)                        setup -854.7 ps, 8 pins over slew
+3           new cells at the median of their nets of up  -249.9 ps on global routes after      restart too far;
+            to 12 pins; repair_timing on global routes   buffering; repair_timing crashed      not routed
+                                                         (signal 11) and was taken out
+4           the FIFOs' own synchronizer beside them,     +71.7 ps on global routes (worst      routed
+            new cells at the median of the cells they    core_clk path), hold +25.2 ps at FF
+            drive (35 buffers)
+=========== ============================================ ===================================== =================
+
+In the first attempt the top's synchronizer flop (DFFASRHQNx1) drove 20
+loads and 83.6 fF across the die::
+
+    u_core_reset.stage2$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_L)  fanout 20  cap 83.6  slew 1105.9
+
+In the second attempt new cells placed at the mean of their nets were
+pulled toward the middle by the slot strobe's loads, so repair strung wire
+buffers between them (worst path from ``u_scheduler/slot`` to a read
+pointer, -854.7 ps). The third attempt fixed placement, but the restart
+still ran about 250 um
+from the middle of the north edge to the west edge, through eight
+repeaters, into the write enables::
+
+    u_core_reset.stage2$_DFF_PN0_/QN   86.2   365.4
+    _548_/Y (NOR2x2)                   43.6   409.0
+    wire16180 ... wire16174 (BUFx10)  445.9   854.9
+    u_tx_input/eco_47 ... eco_175      198.7  1053.6
+    load_slew16162 ... 16156 (BUF)     299.1  1352.7
+    entry_complement[3][18]/D                 1398.5   slack -249.9
+
+The restart is a one-cycle path at the release, so it cannot be relaxed,
+and the synchronizer may not be moved away from the partitions' reset
+pipes. The RTL patch therefore gives the FIFOs a synchronizer of their
+own (``u_fifo_reset``), released at the same edge as the top's; where the
+two resolve a release one edge apart, the FIFOs count the release from the
+later edge, as the interface allows. The crossings entry of the core reset
+in ``signoff/pimc_top_eco.toml`` names its two stages.
+
+Attempt 4, routed
+-----------------
+
+``make repair-eco THREADS=8`` at commit 54b1657: the patch stage placed
+the 205 cells, buffered the patch's nets on global routes (35 buffers in 8
+nets, 2 cells sized) and routed 331 nets::
+
+    patch: 205 cells added, 175 removed, 484 pins moved, 296 nets touched, 175 nets emptied
+    patch: repair added 35 buffers, 331 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    elapsed 3432.93 s, peak 25377992 kB
+
+The timing check of ``flow/eco/repair.tcl`` on its extraction::
+
+    patched: ss setup worst -159.4 ps tns -19381.9 ps
+    patched: ff hold worst -13.5 ps tns -22.2 ps
+    eco check: max_slew at ss: 2 pins over the limit
+    eco check: max_slew at ff: 2 pins over the limit
+
+================================ ================== ==================
+figure                           release 1.0 top    attempt 4 (routed)
+================================ ================== ==================
+setup, flow mode, SS             +3.0 ps            -159.4 ps
+hold, flow mode, FF              +1.4 ps            -13.5 ps
+pins over slew (SS, FF)          0, 0               2, 2
+core_clk insertion at SS         192 to 442 ps      191 to 438 ps
+router violations                0                  0
+================================ ================== ==================
+
+The setup miss runs from the scheduler's slot strobe, over release 1.0's
+buffer chain to the west edge (370 ps), through patch cells that keep the
+sizes synthesis gave them unplaced (an AND3x1 with 237 ps of output slew,
+an AND2x2 with fanout 17) into a FIFO count, whose clock is 76 ps earlier
+than the strobe's. The hold misses are at the valid bits of the transmit
+pin registers (-13.5, -5.4 and -2.0 ps), whose input now comes straight
+from the port buffer since the reset gate is gone, and at six partition
+inputs by less than 1 ps. The slew pins are ``eco_8/A2`` (951 ps) and
+``port_buffer_test_mode996/A`` (409 ps), on ``test_mode``'s new branch to
+the FIFOs' synchronizer, which the flow's repair skips while ``test_mode``
+is a constant of the case analysis.
+
+The first repair pass failed legalization: sizing moved start cells onto
+their neighbours (``_548_`` onto ``u_ring/u_ring_reset_core.stage1``),
+because a firm cell is still sized. ``flow/eco/repair.tcl`` now holds the
+start cells as dont_touch while it sizes the patch's cells for setup and
+repairs slew with ``test_mode``'s case lifted, and as firm cells while it
+adds hold buffers. That run had not finished when this record was
+written.
+
+Not run
+-------
+
+No ``signoff run`` of the ECO configuration has judged a layout yet, and
+the project's layout checks (flat timing, Gray report, floorplan, SLVT,
+scan shift) have not run on release 1.1's top. The cell and net figures of
+the ``[frozen]`` comparison are not known yet.

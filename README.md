@@ -10,7 +10,7 @@ partition keeps its weights up to date. The block is one hardened partition
 (`pimc_part`, two branches) placed four times under a top level
 (`pimc_top`), 467.856 x 259.200 um.
 
-![routed top: the four partitions, the central column with the delay-line register files, and the PHY keep-out on the south edge](runs/pimc_top_final.png)
+![routed top of release 1.0: the four partitions, the central column with the delay-line register files, and the PHY keep-out on the south edge](runs/pimc_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for the chip team in
@@ -18,20 +18,47 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-**Release 1.0 is commit 0781716, and both levels are signed off.** From a
-clean checkout at that commit, `make -k signoff THREADS=8
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS at pimc_part (signoff_part_r5,
-28 checks) and at pimc_top (signoff_top_r6, 29 checks), and every project
-check passed. `signoff run signoff/NAME.toml --release` then gave SIGNOFF
-PASS at both levels (release_part_r1, 29 checks; release_top_r1, 30
-checks) with nothing in `signoff/pending` (runs/release_1_0.rst). The
-databases are those of the clean build of runs/signoff_r1.rst
-(route_part_r3, route_top_r5), whose code is unchanged since commit
-38c30a6: the release make found every stage up to date by its content
-stamps. The release runs and the rerun of flat timing and the Gray report
-ran at 7d77700, which adds to 0781716 only the `runs/signoff.csv` that its
-make wrote. Figures below name the run that gave them; all are at the code
-of 0781716.
+**Release 1.0 (commit 0781716) has a fault. Release 1.1 fixes it and is
+not signed off yet.**
+In release 1.0 the transmit FIFOs and the pin registers' valid bits take
+the top's pipelined core reset, so the transmit beats of the first four
+core cycles after `core_rst_n` is released are lost, and `clean_tvalid`
+can stay high for three core edges after it is asserted. Both break the
+reset rules of `doc/interface.rst` (Resets). With one beat in the first
+cycle and none until the release, transmit sample 0 is zero and all four
+underflow flags are set. With one more beat before the release, every
+transmit sample is numbered one slot early, so every branch cancels with
+the wrong basis. The 1.0 bench did not see it, because its traffic
+overwrites the FIFO before the release. Release 1.1 restarts the FIFOs on
+the reset synchronizer's output and clears the east valid bits with it
+(doc/plan.rst, Release 1.1, and review finding F1). It is a functional ECO
+of release 1.0's routed top (`eco/`, `flow/eco.mk`), and the partition is
+the one of release 1.0. `make` still rebuilds release 1.0's levels with
+unchanged content stamps.
+
+Release 1.1's RTL and bench, the netlist patch and the partition are
+ready, and the ECO'd top is routed. It is not signed off: the routed patch
+missed setup by 159.4 ps and hold by 13.5 ps at its extraction, with two
+pins over the slew limit (runs/eco_r1.rst, attempt 4), and the repair of
+that database ran beside the landing of this status. Nothing of release
+1.1's layout has been through `signoff run` yet, and the one uninterrupted
+`make -k signoff` from an empty build folder that the release needs has not
+been run. Figures below name their runs, all at the code of this commit
+unless a commit is given.
+
+| release 1.1 check | target | result | run |
+|---|---|---|---|
+| first transmit beat after a core reset | kept as sample 0, no flag | kept; fails on release 1.0's RTL | bench `tx_shift` with `tx_early_first` and `tx_late_first`, runs/eco_r1.rst |
+| `clean_tvalid` after a core reset | low while in reset | low from the first edge; fails on release 1.0's RTL | bench `+test=resets`, runs/eco_r1.rst |
+| bench, coverage, mutants (ECO configuration) | every run; 90% lines and branches; 85% and 70% | 24 of 24; 99.4% and 98.3%; 28 of 30 and 15 of 20 | `signoff run signoff/pimc_top_eco.toml --only design,bench,coverage,mutants`, on the patch without the FIFOs' own synchronizer; bench 24 of 24 again with it |
+| netlist patch equal to the patched RTL | proved | equiv 6 of 6 | `signoff run --only equiv` on the patched netlist before layout |
+| throughput across TAPS 6 to 8 | at most 8.65 cycles per sample | 8.6466 at TAPS 6, 7 and 8 | `make throughput` |
+| latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds | `make latency-histogram` |
+| control outputs after reset | never unknown | no X or Z | `make xcheck` |
+| partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate) | release_part_r2 |
+| top, routed patch | setup and hold met, Liberty's limits | setup -159.4 ps (SS), hold -13.5 ps (FF), 2 pins over slew, router 0 violations | eco_r1 attempt 4, extraction of 6_patch.odb |
+
+Release 1.0's figures, signed off at 0781716 (runs/release_1_0.rst):
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -70,92 +97,89 @@ own logic, 126,000 placed) stand beside the corrected planned size in the
 cell rows.
 
 **RTL freeze** is declared at commit 0d9e3f4, the last commit that changes
-`rtl/`. The floorplan fixes the partition at a 168.912 x 112.320 um die (core
+`rtl/`. Release 1.1 changes the top's RTL only through `eco/rtl.patch`.
+The floorplan fixes the partition at a 168.912 x 112.320 um die (core
 0.972, 1.080 to 167.940, 111.240) and the top at 467.856 x 259.200 um (core
 0.972, 1.080 to 466.884, 258.120); doc/plan.rst (RTL freeze) has the table.
-An RTL change from here needs a reason from a report, a review finding or a
-failing test.
 
 ## Closed
 
+- The fault of release 1.0 (review finding F1) is shown by bench cases
+  that fail on release 1.0's RTL and pass on the patched RTL, and fixed in
+  `eco/rtl.patch`: the transmit FIFOs restart on a synchronizer of their
+  own and the east valid bits are cleared by the top's synchronizer
+  output (doc/plan.rst, Release 1.1).
+- The ECO flow (`flow/eco.mk`, `flow/eco/`): patched sources under
+  `build/`, their synthesis, a netlist patch of release 1.0's routed top
+  proved equal to the patched RTL, placement beside the FIFO registers,
+  buffering, incremental routing, timing repair, filler, extraction and
+  GDS, and the ECO's own sign-off configuration
+  (`signoff/pimc_top_eco.toml`) with the locked limits, a `[frozen]` table
+  against release 1.0's database and its own size goals. Release 1.0's
+  stages keep their content stamps.
 - Release 1.0 at commit 0781716 (runs/release_1_0.rst): SIGNOFF PASS at
-  pimc_part and pimc_top from one `make -k signoff` at that commit, and
-  again with `--release` at both levels, with nothing pending; every project
-  check passing on the same databases; `make handoff` writing 12 views of
-  the partition and 13 of the top.
+  both levels from one `make -k signoff`, and with `--release`; it has the
+  fault above.
 - RTL of both levels, frozen at 0d9e3f4, with the specification, the review
   table (each finding with the test or run that covers it) and a bit-exact
   Python reference model that writes the testbench's vectors.
 - The planned size, corrected to what the full-size function takes at
   TAPS 8 (doc/plan.rst, Planned size): about 66,000 cells a partition,
   36,000 for the top's own logic and 300,000 placed.
-- The self-checking chip testbench: twelve runs pass on both levels'
-  configurations, and the mutant bars pass at both levels (top 28 of 30
-  and 15 of 20 in control logic, partition 28 of 30 and 18 of 20). The
-  survivors are listed in `tb/README.rst`: 11 argued equivalent, and the
-  one that had been a miss is now caught by a ring reset between an RLS
-  snapshot and its processing.
-- Both levels built from an empty build folder by one `make -k signoff`
-  (runs/signoff_r1.rst), with flat timing across both levels met in func
-  and shift at SS and FF. The top's ECO reads the port budgets on the
-  extraction and repaired the last hold miss and 62 slew pins there.
+- The self-checking chip testbench, twelve runs on each level's
+  configuration, with the mutant bars passing at both levels; the
+  survivors are listed in `tb/README.rst`.
 - The project's checks: latency over 80 runs, throughput at TAPS 6 to 8,
-  the four-state run through lock, release and traffic, scan shift, SLVT
-  share, the floorplan checks, flat timing and the Gray-bus report
-  (runs/checks.rst, runs/gray_r1.rst, runs/release_1_0.rst). `make
-  handoff` writes the hand-off views of both levels (doc/integration.rst).
-- The `signoff` recipe starts the top's sign-off in a make of its own, with
-  the project's checks in a second make beside it, so that their bench
-  builds no longer hold it back (release 1.0's make ran this way).
-- CI (`.ci/run`, 16 to 25 minutes, from a clean clone with an empty HOME)
-  with coverage held to 90% at both levels, and early sign-off of both
-  levels.
+  the four-state run, scan shift, SLVT share, the floorplan checks, flat
+  timing and the Gray-bus report, all passing on release 1.0
+  (runs/release_1_0.rst). Their make targets now read release 1.1's top
+  and sources; latency, throughput and the four-state run pass on release
+  1.1's RTL, the others wait for its final database. `make handoff` now
+  writes release 1.1's views and has not run on them yet.
+- CI (`.ci/run`, from a clean clone with an empty HOME) with coverage held
+  to 90% at both levels, early sign-off of both levels, and the ECO
+  configuration's lock, design and bench.
 
 ## Open items
 
-- Setup margins are thin at both levels (partition +2.1 ps, top +3.0 ps,
-  flat +2.1 ps at SS), and top hold is +1.4 ps at FF; the ten worst paths
-  of each level and what limits them are in runs/signoff_r1.rst.
-- The partitions' timing views carry no derate in their checks
-  (write_timing_model leaves set_timing_derate out), so the top's sign-off
-  reads paths into the partitions a few ps better than flat timing (5.9 ps
-  on the worst path of route_top_r3). The top's routing stages allow 8 ps
-  of hold and 12 ps of setup for it (flow/sdc/pimc_top_route.sdc); flat
-  timing is the judge.
-- The clean build of runs/signoff_r1.rst, whose databases release 1.0
-  signs off, was not one uninterrupted make: its outer `make -k signoff`
-  was stopped twice and its last steps were run as their own targets (the
-  record says how), with no stage rebuilt. Release 1.0's own make at
-  0781716 ran whole, but rebuilt no stage.
-- In that make, `flat-timing` and `gray-report` found their reports from
-  the clean build up to date (make goes by dates there), so they were run
-  again by hand on the same databases; they rerun by themselves only when
-  a layout changes.
-- Detailed routing of the partition took 116 minutes on 8 threads, and the
-  top's ECO 65 minutes, most of it in incremental routing that reran every
-  search-and-repair pass over the whole top.
+- Release 1.1 is not signed off. The routed patch (runs/eco_r1.rst,
+  attempt 4) misses setup by 159.4 ps on the slot strobe's path into the
+  FIFO counts, through patch cells of the synthesized size, and hold by
+  13.5 ps on the valid bits of the transmit pin registers, which lost
+  their reset gate; two pins are over the slew limit, one on `test_mode`'s
+  branch to the FIFOs' synchronizer. A repair that sizes the patch's cells
+  with the start cells held and adds hold buffers (`flow/eco/repair.tcl`)
+  is the next stage; its result is not recorded here. Then come the ECO's
+  `signoff run --release --record`, the project's checks on its database,
+  `make handoff`, and one uninterrupted `make -k signoff` from an empty
+  build folder, which also settles that release 1.0's databases came from
+  a make that was stopped twice.
+- Setup margins are thin (partition +2.1 ps at SS), and the partitions'
+  timing views carry no derate in their checks (write_timing_model leaves
+  set_timing_derate out), so the top's sign-off reads paths into the
+  partitions a few ps better than flat timing; flat timing is the judge.
+- Detailed routing of the top's patch took 45 to 50 minutes on 12 threads
+  for about 330 nets, because the router reruns its search-and-repair
+  passes over the whole top. The partition's took 116 minutes.
 - Placement stages are stamped with `THREADS`: the results here were built
   with `THREADS=8`, and another value rebuilds from global placement, so
   every make target that reads a layout must be given `THREADS=8`.
-- The testbench's twelve runs take 21 to 63 s together (budget 40 s); on a
-  heavily loaded machine they go over, which slows gatesim and mutants.
-- `duplicates` lists 216 pairs of places over the tree, 191 of them by
-  shape alone (88 of those marked boilerplate): among them the Booth
-  product trees of the tap filter and the basis generator, the four
-  partition instances of the top, the port lists that the chip bench and
-  the four-state bench share, and the unit tests' stubs. The RTL pairs were
-  left as they are at RTL freeze. Against commit 36297bd it lists one new
-  same-shape pair, between `flow/check/flat_design.tcl` and
-  `flow/handoff/write_sdc.tcl`, each of which reads the SPEF and sets the
-  mode before it reads the SDC.
+- `flat-timing` and `gray-report` go by file dates, not content stamps.
+- The testbench's twelve runs take about 48 to 58 s together on a loaded
+  machine, over the 40 s that the sign-off advises; this slows gatesim and
+  mutants. The 1.0 and 1.1 benches take the same time.
+- The ECO's layout scripts (`flow/eco/patch.tcl`, `flow/eco/repair.tcl`)
+  repeat the shape of the release 1.0 timing ECO (`flow/route/eco.tcl`),
+  which is an input of release 1.0's stamped stages and so is left as it
+  is.
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), which is
 its sign-off, and Yosys 0.69 with `read_slang`, OpenROAD and OpenSTA,
 Verilator 5, Icarus Verilog 13, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`,
-and Python 3 with NumPy and pytest. `.ci/run` installs pytest where it is
-missing.
+GNU patch, and Python 3 with NumPy and pytest. `.ci/run` installs pytest
+where it is missing.
 
 ## Building and testing
 
@@ -164,31 +188,38 @@ The test command, which `.ci/run` calls, is
     make -k -j 3 ci THREADS=4
 
 It runs the model's self-tests, the RLS engine's unit test on its Yosys-read
-netlist, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-partition flow through global placement with its constraint, macro, supply,
-floorplan and scan checks, and `signoff run --early` on both levels.
+netlist, `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, `--only lock,design,bench` on the ECO configuration (after `make
+eco-src`), the partition flow through global placement with its
+constraint, macro, supply, floorplan and scan checks, and `signoff run
+--early` on both levels.
 
-The whole sign-off is
+The whole sign-off of release 1.1 is
 
     make -k signoff THREADS=8
 
-which builds both levels from synthesis to GDS (partition first; the top
-reads its views and GDS), runs `signoff run` on the partition, then on the
-top beside the project's own checks: `make flat-timing` (both routed
-netlists in sta, each copy with the partition's SPEF, func and shift at SS
-and FF: slack, block-wide clock insertion and skew, and the 16
-Gray-pointer buses), `gray-report`, `check-floorplan`, `slvt-share`,
-`xcheck`, `latency-histogram`, `throughput` and `scan-shift-part
-scan-shift-top`, and last `worst-paths`. Add `SIGNOFF_ARGS=--record` to
-renew `runs/signoff.csv`. On 15 cores the partition takes about three
-hours to GDS, most of it in detailed routing, and the top about three
-more. `make handoff` then writes the hand-off views of both levels under
-`build/handoff/` (doc/integration.rst). A release adds `signoff run
-signoff/pimc_part.toml --release` and the same for `pimc_top`, with
-nothing in `signoff/pending`.
+which builds both levels of release 1.0 from synthesis to GDS (partition
+first; the top reads its views and GDS), then the ECO (`make eco`: the
+patched sources under `build/pimc_top_eco/src`, their synthesis, the
+netlist patch, the patch's placement and routing, timing repair, filler,
+extraction and GDS), runs `signoff run` on the partition and then on
+`signoff/pimc_top_eco.toml` beside the project's own checks on release
+1.1's top: `make flat-timing` (both routed netlists in sta, each copy with
+the partition's SPEF, func and shift at SS and FF: slack, block-wide clock
+insertion and skew, and the 16 Gray-pointer buses), `gray-report`,
+`check-floorplan`, `slvt-share`, `xcheck`, `latency-histogram`,
+`throughput` and `scan-shift-part scan-shift-top`, and last `worst-paths`.
+Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. `make signoff-top`
+signs off release 1.0's top alone. `make handoff` then writes the hand-off
+views of release 1.1 under `build/handoff/` (doc/integration.rst). A
+release adds `signoff run signoff/pimc_part.toml --release` and the same
+for `pimc_top_eco`, with nothing in `signoff/pending`.
 
 Stage targets: `synth-part`, `place-part`, `cts-part`, `groute-part`,
-`route-part`, `eco-part`, `final-part` (GDS), `views-part`, and the same
-with `-top`. `build/` holds every result and can be deleted; each stage
-reruns when the content of its inputs changes. Test
-vectors are generated by `python3 model/gen_cases.py` into `tests/cases/`.
+`route-part`, `eco-part`, `final-part` (GDS), `views-part`, the same with
+`-top`, and for the ECO `eco-src`, `synth-eco`, `patch-eco`, `repair-eco`
+and `final-eco`. `make eco-frozen` writes the ECO configuration's
+`[frozen]` exceptions from the patch's edit report. `build/` holds every
+result and can be deleted; each layout stage reruns when the content of
+its inputs changes. Test vectors are generated by `python3
+model/gen_cases.py` into `tests/cases/`.
