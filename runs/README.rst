@@ -51,6 +51,11 @@ signoff_part_r5     pimc_part sign-off     +2.1        0         +0.2  0        
 signoff_top_r6      pimc_top  sign-off     +3.0        0         +1.4  0         0     5,976
 release_part_r1     pimc_part release      +2.1        0         +0.2  0         0     9,508
 release_top_r1      pimc_top  release      +3.0        0         +1.4  0         0     5,976
+release_part_r2     pimc_part release      +2.1        0         +0.2  0         0     9,508
+eco_r1 attempt 1    top ECO   routed       -2562.7     -1352.2   -0.9  -         0     -
+eco_r1 attempt 2    top ECO   routed       -854.7      -320.8    -0.5  -         0     -
+eco_r1 attempt 3    top ECO   global route -249.9      -         -     -         -     -
+eco_r1 attempt 4    top ECO   routed       -159.4      -19.4     -13.5 -         0     -
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -77,3 +82,8 @@ counts and the choice of TAPS. The pictures ``pimc_part_place.png`` and
 ``pimc_part_final.png`` and ``pimc_top_final.png`` are the routed databases
 of route_part_r3 and route_top_r5 (cells, buffers in orange, macros in green,
 the keep-out in red; wires are not drawn).
+
+release_part_r2 is the partition's ``signoff run --release`` for release
+1.1, on release 1.0's unchanged partition. The eco_r1 rows are the layout
+attempts of release 1.1's functional ECO on release 1.0's routed top
+(``eco_r1.rst``): attempt 3 was judged at global route and not routed.

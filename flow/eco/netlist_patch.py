@@ -373,9 +373,12 @@ class Patch:
 
     def cone(self, net):
         """Gates fed by net up to registers, in evaluation order, and the endpoint pins reached."""
-        gates = set()
+        gates, pins = self.fanout([net], set())
+        return sorted(gates, key=lambda name: self.rank.get(name, -1)), pins
+
+    def fanout(self, nets, gates):
         pins = set()
-        frontier = [net]
+        frontier = list(nets)
         while frontier:
             current = frontier.pop()
             for load, pin in self.old.loads.get(current, ()):
@@ -387,7 +390,7 @@ class Patch:
                         frontier.extend(output for _, output in self.old.gate_outputs(load))
                 elif pin not in SCAN_PINS:
                     pins.add((load, pin))
-        return sorted(gates, key=lambda name: self.rank.get(name, -1)), pins
+        return gates, pins
 
     def try_cut(self, net, word, gates, pins, targets, loads=None):
         """Whether net taking word makes every endpoint in its cone right.
@@ -508,21 +511,7 @@ class Patch:
         return open_pins
 
     def cone_of_gate(self, gate):
-        gates = {gate}
-        pins = set()
-        frontier = [net for _, net in self.old.gate_outputs(gate)]
-        while frontier:
-            current = frontier.pop()
-            for load, pin in self.old.loads.get(current, ()):
-                if not load:
-                    pins.add((load, pin))
-                elif self.old.kind(load) == "gate":
-                    if load not in gates:
-                        gates.add(load)
-                        frontier.extend(output for _, output in self.old.gate_outputs(load))
-                elif pin not in SCAN_PINS:
-                    pins.add((load, pin))
-        return gates, pins
+        return self.fanout([net for _, net in self.old.gate_outputs(gate)], {gate})
 
     def function(self, netlist, name):
         master = netlist.instances[name]["master"]
