@@ -152,13 +152,27 @@ inputs by less than 1 ps. The slew pins are ``eco_8/A2`` (951 ps) and
 the FIFOs' synchronizer, which the flow's repair skips while ``test_mode``
 is a constant of the case analysis.
 
-The first repair pass failed legalization: sizing moved start cells onto
-their neighbours (``_548_`` onto ``u_ring/u_ring_reset_core.stage1``),
-because a firm cell is still sized. ``flow/eco/repair.tcl`` now holds the
-start cells as dont_touch while it sizes the patch's cells for setup and
-repairs slew with ``test_mode``'s case lifted, and as firm cells while it
-adds hold buffers. That run had not finished when this record was
-written.
+Two repair passes on this database failed, and no ``6_eco.odb`` exists:
+
+* With the start cells firm, repair sized start cells as well, and the
+  placement check stopped the stage (``DPL-0033``). The overlap it names,
+  ``_548_`` (the top's reset multiplexer, sized from NOR2x1 to NOR2x2)
+  onto ``u_ring/u_ring_reset_core.stage1``, was already made by the patch
+  stage's buffering, which also holds its start cells firm and runs no
+  placement check after its second legalization. So 6_patch.odb itself
+  has one overlapping start cell.
+* With the start cells dont_touch for slew and setup and firm for hold
+  (commit 0d939e4), ``repair_design`` stopped at a net whose load is held
+  (``RSZ-3006`` at ``clean_data[218]``), ``repair_timing -setup`` stopped
+  on a patch net whose global route reached one of its eight pins
+  (``RSZ-0074`` at ``u_tx_input/eco_net_181_Y``), hold repair inserted 42
+  buffers, and the same overlap stopped the stage.
+
+The next attempt must size the patch's cells and add the hold buffers in
+the patch stage itself, before routing, with the start cells neither sized
+nor moved (``_548_`` stays NOR2x1), and buffer ``test_mode``'s new branch
+there too. Sizing rather than buffering the restart logic should recover
+most of the 159 ps, since 139 ps of the path are one AND3x1.
 
 Not run
 -------

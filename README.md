@@ -39,8 +39,8 @@ unchanged content stamps.
 Release 1.1's RTL and bench, the netlist patch and the partition are
 ready, and the ECO'd top is routed. It is not signed off: the routed patch
 missed setup by 159.4 ps and hold by 13.5 ps at its extraction, with two
-pins over the slew limit (runs/eco_r1.rst, attempt 4), and the repair of
-that database ran beside the landing of this status. Nothing of release
+pins over the slew limit and one start cell overlapping its neighbour
+(runs/eco_r1.rst, attempt 4), and the repair of that database failed. Nothing of release
 1.1's layout has been through `signoff run` yet, and the one uninterrupted
 `make -k signoff` from an empty build folder that the release needs has not
 been run. Figures below name their runs, all at the code of this commit
@@ -56,7 +56,7 @@ unless a commit is given.
 | latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds | `make latency-histogram` |
 | control outputs after reset | never unknown | no X or Z | `make xcheck` |
 | partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate) | release_part_r2 |
-| top, routed patch | setup and hold met, Liberty's limits | setup -159.4 ps (SS), hold -13.5 ps (FF), 2 pins over slew, router 0 violations | eco_r1 attempt 4, extraction of 6_patch.odb |
+| top, routed patch | setup and hold met, Liberty's limits | setup -159.4 ps (SS), hold -13.5 ps (FF), 2 pins over slew, 1 start cell overlapping, router 0 violations | eco_r1 attempt 4, extraction of 6_patch.odb |
 
 Release 1.0's figures, signed off at 0781716 (runs/release_1_0.rst):
 
@@ -147,9 +147,12 @@ The floorplan fixes the partition at a 168.912 x 112.320 um die (core
   FIFO counts, through patch cells of the synthesized size, and hold by
   13.5 ps on the valid bits of the transmit pin registers, which lost
   their reset gate; two pins are over the slew limit, one on `test_mode`'s
-  branch to the FIFOs' synchronizer. A repair that sizes the patch's cells
-  with the start cells held and adds hold buffers (`flow/eco/repair.tcl`)
-  is the next stage; its result is not recorded here. Then come the ECO's
+  branch to the FIFOs' synchronizer. Two repair passes on that database
+  stopped (runs/eco_r1.rst): sizing with firm start cells also sized a
+  start cell, and the patch stage had already left one start cell
+  (`_548_`) overlapping its neighbour the same way. The next attempt sizes
+  the patch's cells, adds hold buffers and buffers `test_mode`'s branch in
+  the patch stage before routing, with every start cell kept at its size. Then come the ECO's
   `signoff run --release --record`, the project's checks on its database,
   `make handoff`, and one uninterrupted `make -k signoff` from an empty
   build folder, which also settles that release 1.0's databases came from
