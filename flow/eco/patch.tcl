@@ -126,13 +126,13 @@ puts "patch: [llength $eco_added] cells added, [llength $eco_removed] removed, [
   [dict size $touched] nets touched, $emptied nets emptied"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_patch_congestion.rpt
 
-# Slew and capacitance of the touched nets, on their global routes
-# A patch net can take its value from a register far away (the core reset
-# synchronizer drives the FIFOs' restart), so it needs buffers before it is
-# routed. Every other net is held, and every start cell is firm, which the
-# resizer neither sizes nor moves, so that repair only buffers the patch's
-# nets and sizes its cells. A dont_touch cell would refuse a buffer before
-# its pin, so the start cells are not marked so.
+# Slew, capacitance and timing of the touched nets, on their global routes
+# A patch net can run far (the east valid bits' reset, test_mode's branch
+# to the FIFOs' synchronizer), so it needs buffers before it is routed, and the patch's cells come out of synthesis at sizes chosen
+# without wires. Every other net is held, so that repair only buffers the
+# patch's nets and sizes cells on them. A dont_touch cell would refuse a
+# buffer before its pin, and a firm one is still sized, so start cells that
+# repair sizes get their own cells back afterwards.
 set patch_cells [dict create]
 foreach inst $eco_added {
   dict set patch_cells [$inst getName] 1
@@ -149,33 +149,52 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-set firm {}
+set start_masters [dict create]
 foreach name [dict keys $held_cells] {
-  set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend firm $inst
-  }
+  dict set start_masters $name [[[$block findInst $name] getMaster] getName]
 }
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
+# test_mode's case is lifted for slew, since sign-off counts its branch.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+read_constraints
+repair_timing -setup_margin 5 -hold_margin 3 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
 
-# Only the patch's cells and the new buffers move in legalization.
+# A start cell that repair sized gets its own cell back, so that no start
+# cell changes size or place. Only the patch's cells and the new buffers
+# move in legalization.
+set reverted 0
+foreach name [dict keys $held_cells] {
+  set inst [$block findInst $name]
+  set master [dict get $start_masters $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$eco_db findMaster $master]
+    incr reverted
+  }
+}
 set repair_cells {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $held_cells $name] && ![dict exists $patch_cells $name]} {
+  if {[dict exists $held_cells $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![dict exists $patch_cells $name]} {
     lappend repair_cells $inst
   }
 }
 detailed_placement
-foreach inst $firm {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+puts "patch: $reverted start cells given their own size back"
 foreach inst [concat $repair_cells $eco_added] {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
