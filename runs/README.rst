@@ -56,6 +56,7 @@ eco_r1 attempt 1    top ECO   routed       -2562.7     -1352.2   -0.9  -        
 eco_r1 attempt 2    top ECO   routed       -854.7      -320.8    -0.5  -         0     -
 eco_r1 attempt 3    top ECO   global route -249.9      -         -     -         -     -
 eco_r1 attempt 4    top ECO   routed       -159.4      -19.4     -13.5 -         0     -
+eco_r1 attempt 5    top ECO   routed       -180.0      -28.1     +0.3  -         0     -
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,

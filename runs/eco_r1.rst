@@ -79,8 +79,13 @@ attempt     change                                       result                 
             to 12 pins; repair_timing on global routes   buffering; repair_timing crashed      not routed
                                                          (signal 11) and was taken out
 4           the FIFOs' own synchronizer beside them,     +71.7 ps on global routes (worst      routed
-            new cells at the median of the cells they    core_clk path), hold +25.2 ps at FF
-            drive (35 buffers)
+            new cells at the median of the cells they    core_clk path), hold +25.2 ps at FF;
+            drive (35 buffers)                           routed: setup -159.4 ps, hold -13.5
+                                                         ps, 2 slew pins, 1 start cell overlap
+5           test_mode's case lifted for slew,            routed in 37 min, 0 violations;       size the patch's
+            repair_timing on global routes, start        setup -180.0 ps, hold +0.3 ps, 0      cells on the
+            cells sized by repair given their own        pins over slew or capacitance,        extraction
+            cells back, placement checked (40 buffers)   placement check passed
 =========== ============================================ ===================================== =================
 
 In the first attempt the top's synchronizer flop (DFFASRHQNx1) drove 20
@@ -173,6 +178,41 @@ the patch stage itself, before routing, with the start cells neither sized
 nor moved (``_548_`` stays NOR2x1), and buffer ``test_mode``'s new branch
 there too. Sizing rather than buffering the restart logic should recover
 most of the 159 ps, since 139 ps of the path are one AND3x1.
+
+Attempt 5
+---------
+
+``make repair-eco THREADS=8`` at commit 9e2b62f. Slew repair with
+``test_mode``'s case lifted, setup and hold repair on the global routes of
+the patch's nets, and the start cell that repair had sized (``_548_``)
+given its own cell back; the placement check passed before routing::
+
+    [INFO RSZ-0038] Inserted 38 buffers in 9 nets.
+    patch: 1 start cells given their own size back
+    patch: repair added 40 buffers, 336 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    patched: ss setup worst -180.0 ps tns -28074.4 ps
+    patched: ff hold worst 0.3 ps tns 0.0 ps
+    eco check: max_slew at ss: 0 pins over the limit
+
+Hold and slew are met, setup is not. The worst path is the one of attempt
+4, now 20.6 ps worse because the capture clock of the FIFO counts arrives
+15 ps earlier (334.4 ps against 349.6 ps)::
+
+    u_scheduler/slot$_SDFF_PN0_/QN                     81.6   511.8
+    place5559, place5558, place5557 (release 1.0)     370.4   948.0
+    u_tx_input/eco_6/Y (AND3x1, slew 238.5)           139.2  1087.2
+    u_tx_input/eco_4/Y (AND2x2, fanout 17)             97.9  1185.2
+    eco_59, eco_57, eco_56                            216.0  1401.2
+    g_stream[0].count[0]/D, required 1221.2           slack -180.0
+
+On global routes the same path had +71.7 ps, so repair on the estimate
+left the patch's cells at their synthesized sizes. The extraction-based
+repair that followed stopped again (``RSZ-3006``, ``RSZ-0074``) and was
+ended before its routing. The next attempt must size the patch's cells on
+the extraction of the routed patch (AND3x1 to AND3x4 alone takes about 100
+ps off this path) with the start cells held, and reroute only what the
+sizing changes.
 
 Not run
 -------

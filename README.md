@@ -37,10 +37,11 @@ the one of release 1.0. `make` still rebuilds release 1.0's levels with
 unchanged content stamps.
 
 Release 1.1's RTL and bench, the netlist patch and the partition are
-ready, and the ECO'd top is routed. It is not signed off: the routed patch
-missed setup by 159.4 ps and hold by 13.5 ps at its extraction, with two
-pins over the slew limit and one start cell overlapping its neighbour
-(runs/eco_r1.rst, attempt 4), and the repair of that database failed. Nothing of release
+ready, and the ECO'd top is routed with no router violation. It is not
+signed off: the last routed patch meets hold (+0.3 ps) and every slew and
+capacitance limit, but misses setup by 180.0 ps on the slot strobe's path
+into the FIFO counts, through patch cells at their synthesized sizes
+(runs/eco_r1.rst, attempt 5). Nothing of release
 1.1's layout has been through `signoff run` yet, and the one uninterrupted
 `make -k signoff` from an empty build folder that the release needs has not
 been run. Figures below name their runs, all at the code of this commit
@@ -56,7 +57,7 @@ unless a commit is given.
 | latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds | `make latency-histogram` |
 | control outputs after reset | never unknown | no X or Z | `make xcheck` |
 | partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate) | release_part_r2 |
-| top, routed patch | setup and hold met, Liberty's limits | setup -159.4 ps (SS), hold -13.5 ps (FF), 2 pins over slew, 1 start cell overlapping, router 0 violations | eco_r1 attempt 4, extraction of 6_patch.odb |
+| top, routed patch | setup and hold met, Liberty's limits | setup -180.0 ps (SS), hold +0.3 ps (FF), 0 pins over slew or capacitance, router 0 violations | eco_r1 attempt 5, extraction of 6_patch.odb |
 
 Release 1.0's figures, signed off at 0781716 (runs/release_1_0.rst):
 
@@ -143,20 +144,17 @@ The floorplan fixes the partition at a 168.912 x 112.320 um die (core
 ## Open items
 
 - Release 1.1 is not signed off. The routed patch (runs/eco_r1.rst,
-  attempt 4) misses setup by 159.4 ps on the slot strobe's path into the
-  FIFO counts, through patch cells of the synthesized size, and hold by
-  13.5 ps on the valid bits of the transmit pin registers, which lost
-  their reset gate; two pins are over the slew limit, one on `test_mode`'s
-  branch to the FIFOs' synchronizer. Two repair passes on that database
-  stopped (runs/eco_r1.rst): sizing with firm start cells also sized a
-  start cell, and the patch stage had already left one start cell
-  (`_548_`) overlapping its neighbour the same way. The next attempt sizes
-  the patch's cells, adds hold buffers and buffers `test_mode`'s branch in
-  the patch stage before routing, with every start cell kept at its size. Then come the ECO's
-  `signoff run --release --record`, the project's checks on its database,
-  `make handoff`, and one uninterrupted `make -k signoff` from an empty
-  build folder, which also settles that release 1.0's databases came from
-  a make that was stopped twice.
+  attempt 5) misses setup by 180.0 ps from the scheduler's slot strobe
+  into the FIFO counts: repair on global routes saw +71.7 ps there and
+  left the patch's cells at their synthesized sizes (an AND3x1 with 238 ps
+  of slew). Repair on the routed patch's extraction stopped at a held load
+  (RSZ-3006) and at a global-route tree (RSZ-0074). The next attempt sizes
+  the patch's cells on that extraction with every start cell held, and
+  reroutes what the sizing changes. Then come the ECO's `signoff run
+  --release --record`, the project's checks on its database, `make
+  handoff`, and one uninterrupted `make -k signoff` from an empty build
+  folder, which also settles that release 1.0's databases came from a make
+  that was stopped twice.
 - Setup margins are thin (partition +2.1 ps at SS), and the partitions'
   timing views carry no derate in their checks (write_timing_model leaves
   set_timing_derate out), so the top's sign-off reads paths into the
