@@ -527,7 +527,11 @@ Status at hand-off
 ------------------
 
 Release 1.0 is commit 0781716 (``runs/release_1_0.rst``), and both levels
-are signed off. One ``make -k signoff`` at that commit gave SIGNOFF PASS at
+are signed off. It loses the first transmit beat after a core reset (see
+`Resets`_). Release 1.1, which fixes that as a functional ECO of the top,
+is not signed off yet: its routed top misses setup by 180 ps in the
+transmit FIFOs (``runs/eco_r1.rst``), so the views that ``make handoff``
+writes for it are not for integration until its sign-off passes. One ``make -k signoff`` at that commit gave SIGNOFF PASS at
 both levels with every project check passing, and ``signoff run
 --release`` passed at both, with nothing pending. The databases are those
 of the clean build of ``runs/signoff_r1.rst``.
