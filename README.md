@@ -41,7 +41,7 @@ ready, and the ECO'd top is routed with no router violation. It is not
 signed off: the last routed patch meets hold (+0.3 ps) and every slew and
 capacitance limit, but misses setup by 180.0 ps on the slot strobe's path
 into the FIFO counts, through patch cells at their synthesized sizes
-(runs/eco_r1.rst, attempt 5). Nothing of release
+(runs/eco_r1.rst, attempt 5). The miss stands in `signoff/pending`. Nothing of release
 1.1's layout has been through `signoff run` yet, and the one uninterrupted
 `make -k signoff` from an empty build folder that the release needs has not
 been run. Figures below name their runs, all at the code of this commit
