@@ -666,7 +666,17 @@ patch's cells may take any drive and threshold flavour of their family,
 and a start cell only a variant of its own width and height, so that no
 start cell moves. The patch's cells are legalized with every start cell
 locked, and the nets whose cells moved or whose pins changed shape are
-routed again, before filler, extraction and GDS. The patch's only
+routed again, before filler, extraction and GDS. Hold is read as the
+sign-off reads it, one corner and one mode a session
+(``flow/eco/hold_check.tcl``): the port budgets count from the register
+nearest the mean clock arrival, and a session that holds SS and FF together
+takes a register near the mean at both, where sign-off takes the one
+nearest it at each corner alone. Attempt 8's repair session read hold
++0.1 ps at FF, where sign-off read -10.8 ps at FF on the transmit valid
+inputs (``runs/eco_r1.rst``). Each endpoint
+under zero in any of those sessions gets delay buffers (``BUFx2`` of the
+slower threshold) at its pin after sizing, until every corner's estimate
+is at least 10 ps, and they are legalized and routed with the rest. The patch's only
 new registers are the two flops of the FIFOs' synchronizer, which have an
 asynchronous reset and so no scan twin, like the top's own synchronizer's.
 They are clocked from the leaf of the FIFO registers, and the scan chains

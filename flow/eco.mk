@@ -79,8 +79,23 @@ $(ECO)/6_patch.odb: $(ECO)/6_patch.stamp
 	  || { tail -n 20 $(ECO)/6_patch.log; exit 1; }
 	@grep -E "^(patch|elapsed)|Total number of violations" $(ECO)/6_patch.log | tail -n 3
 
-$(ECO)/6_eco.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(pimc_top_ROUTE_THREADS) $(pimc_top_TOP_LAYER)
-$(ECO)/6_eco.stamp: $(ECO)/6_patch.odb $(ECO)/start_cells.txt flow/eco/repair.tcl flow/eco/size.tcl flow/eco/route.tcl $(call route_timing,pimc_top) $(PLATFORM_DIR)/rcx_patterns.rules
+# Hold as sign-off reads it: one corner and one mode a session, on the
+# patch's extraction, with the top's own SDC (flow/eco/hold_check.tcl). The
+# sessions of a corner run side by side. Endpoints under ECO_HOLD_LIST_PS
+# are listed; the repair session takes those under zero to its margin with
+# ECO_HOLD_BUFFER.
+ECO_HOLD_CORNERS = SS TT FF
+ECO_HOLD_MODES = func shift
+ECO_HOLD_LIST_PS = 30
+ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+ECO_HOLD_THREADS = 6
+ECO_HOLD_LISTS = $(foreach corner,$(ECO_HOLD_CORNERS),$(foreach mode,$(ECO_HOLD_MODES),$(ECO)/6_eco_hold_$(corner)_$(mode).txt))
+
+$(ECO)/6_eco.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(pimc_top_ROUTE_THREADS) $(pimc_top_TOP_LAYER) \
+  $(ECO_HOLD_LIST_PS) $(ECO_HOLD_BUFFER) $(ECO_HOLD_THREADS)
+$(ECO)/6_eco.stamp: $(ECO)/6_patch.odb $(ECO)/start_cells.txt flow/eco/repair.tcl flow/eco/size.tcl flow/eco/route.tcl \
+  flow/eco/hold_check.tcl flow/sdc/pimc_top.sdc $(LIB_TT) $(PART_VIEWS)/pimc_part_TT.lib \
+  $(call route_timing,pimc_top) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(ECO)/6_eco.odb: $(ECO)/6_eco.stamp
 	@echo "pimc_top eco: timing repair"
@@ -88,8 +103,22 @@ $(ECO)/6_eco.odb: $(ECO)/6_eco.stamp
 	  START_CELLS=$(ECO)/start_cells.txt ECO_STEP=extract \
 	  $(call route_run,pimc_top,$(ECO)/6_eco.log) flow/eco/repair.tcl > $(ECO)/6_eco.log 2>&1 \
 	  || { tail -n 20 $(ECO)/6_eco.log; exit 1; }
+	@rm -f $(ECO_HOLD_LISTS)
+	@for corner in $(ECO_HOLD_CORNERS); do \
+	  pids=; \
+	  for mode in $(ECO_HOLD_MODES); do \
+	    CORNER=$$corner MODE=$$mode DATABASE=$(ECO)/6_patch.odb SPEF=$(ECO)/6_eco_before.spef SDC=flow/sdc/pimc_top.sdc \
+	    LIB_FILES="$(call corner_libs,$${corner}) $(call macro_libs,pimc_top) $(PART_VIEWS)/pimc_part_$${corner}.lib" \
+	    HOLD_LIST_PS=$(ECO_HOLD_LIST_PS) THREADS=$(ECO_HOLD_THREADS) RESULT=$(ECO)/6_eco_hold_$${corner}_$$mode.txt \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_HOLD_THREADS) flow/eco/hold_check.tcl \
+	      > $(ECO)/6_eco_hold_$${corner}_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { tail -n 20 $(ECO)/6_eco_hold_$${corner}_*.log; exit 1; }; done; \
+	done
+	@grep -h "^eco hold check: .* endpoints under" $(ECO_HOLD_LISTS:.txt=.log)
 	@$(call route_env,pimc_top) REPORT_DIR=$(ECO) CLOCK_TREE_BUILT=1 DATABASE=$(ECO)/6_patch.odb RESULT=$@ \
-	  START_CELLS=$(ECO)/start_cells.txt ECO_STEP=repair \
+	  START_CELLS=$(ECO)/start_cells.txt ECO_STEP=repair HOLD_LISTS="$(ECO_HOLD_LISTS)" HOLD_LIST_PS=$(ECO_HOLD_LIST_PS) \
+	  HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
 	  $(call route_run,pimc_top,$(ECO)/6_eco.log) flow/eco/repair.tcl >> $(ECO)/6_eco.log 2>&1 \
 	  || { tail -n 20 $(ECO)/6_eco.log; exit 1; }
 	@grep -E "^(eco|elapsed)" $(ECO)/6_eco.log
@@ -126,13 +155,29 @@ check-floorplan-eco: $(ECO)/6_eco.odb
 	@TOP_LAYER=$(pimc_top_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py pimc_top $< 2>&1 \
 	  | grep -E "^(PASS|FAIL|NOTE|[0-9]+ passed)"; exit $${PIPESTATUS[0]}
 
+# Bad input for the keep-out test on routed wires: a copy of the ECO'd top
+# with one net wired across the keep-out, on which the floorplan check must
+# fail on keepout:wires and on nothing else
+check-floorplan-fault: $(ECO)/6_eco.odb flow/check/keepout_fault.py flow/check/floorplan_check.py
+	@$(openroad_python) flow/check/keepout_fault.py $< $(ECO)/keepout_fault.odb 2>&1 | grep "^keepout_fault"; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1
+	@TOP_LAYER=$(pimc_top_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py pimc_top $(ECO)/keepout_fault.odb \
+	  > $(ECO)/keepout_fault.rpt 2>&1; status=$$?; \
+	  grep -E "^(FAIL|[0-9]+ passed)" $(ECO)/keepout_fault.rpt; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(ECO)/keepout_fault.rpt)" = 1 ] \
+	     && grep -q '^FAIL keepout:wires: [1-9]' $(ECO)/keepout_fault.rpt; then \
+	    echo "check-floorplan-fault: the check fails on keepout:wires alone"; \
+	  else \
+	    echo "check-floorplan-fault: FAIL, the check did not fail on keepout:wires alone (exit $$status)"; exit 1; \
+	  fi
+
 synth-eco: $(ECO)/1_synth.v
 patch-eco: $(ECO)/6_patch.odb
 repair-eco: $(ECO)/6_eco.odb
 final-eco: $(ECO)/6_final.gds
 eco: final-eco
 
-.PHONY: eco-src synth-eco patch-eco repair-eco final-eco eco check-floorplan-eco
+.PHONY: eco-src synth-eco patch-eco repair-eco final-eco eco check-floorplan-eco check-floorplan-fault
 
 # The ECO configuration's [frozen] exceptions follow the edit report.
 eco-frozen: $(ECO)/6_patch_edits.tcl flow/eco/frozen_list.py

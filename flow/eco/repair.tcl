@@ -6,7 +6,10 @@
 # cells are then legalized with every start cell locked, and the nets whose
 # cells moved or whose pins changed shape are routed again. Hold, slew and
 # capacitance are judged after sizing: a miss stops the stage, since the
-# resizer's own repair refuses buffers before held start cells. With
+# resizer's own repair refuses buffers before held start cells. Hold as
+# sign-off reads it, one corner and one mode a session, comes from
+# flow/eco/hold_check.tcl: an endpoint under zero there gets delay buffers
+# at its pin, after sizing, until every corner reaches the hold margin. With
 # nothing to repair the database is copied unchanged.
 source flow/cts/setup.tcl
 source flow/eco/size.tcl
@@ -14,6 +17,13 @@ source flow/eco/route.tcl
 set block [ord::get_db_block]
 set margin_ps 15
 set spef $::env(REPORT_DIR)/6_eco_before.spef
+# Hold: endpoints that sign-off's reading puts under zero are taken to
+# 10 ps, which covers the difference between this extraction and
+# sign-off's own (flat timing read the miss of attempt 8 2.4 ps better than
+# sign-off at SS). The delay buffer is the slower threshold's BUFx2.
+set hold_margin_ps 10
+set hold_buffer $::env(HOLD_BUFFER)
+set hold_buffers_most 6
 
 proc over_limit {kind} {
   set total 0
@@ -39,6 +49,81 @@ proc figures {} {
 
 proc summary {setup hold slew capacitance} {
   return [format "setup %.1f ps, hold %.1f ps, %d pins over slew, %d over capacitance" $setup $hold $slew $capacitance]
+}
+
+# The hold lists of flow/eco/hold_check.tcl, one for each corner and mode.
+# Returns {endpoint {corner slack}} with the least slack over the modes for
+# each endpoint under zero at some corner. A corner where the endpoint is
+# not listed counts with the list's threshold, which its slack is at least.
+# A file or a line that does not read as the lists are written stops the
+# stage.
+proc read_hold_lists {files threshold} {
+  set slacks [dict create]
+  set seen {}
+  foreach file $files {
+    set handle [open $file]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    if {![regexp {^# corner (SS|TT|FF) mode (func|shift) setup \S+ hold \S+ reference \S+$} [lindex $lines 0] -> corner mode]} {
+      error "eco hold: $file does not start with the hold check's header"
+    }
+    lappend seen $corner/$mode
+    foreach line [lrange $lines 1 end] {
+      if {![regexp {^(\S+) (-?[0-9]+\.[0-9]+)$} $line -> endpoint slack]} {
+        error "eco hold: $file: line not read: $line"
+      }
+      if {![dict exists $slacks $endpoint $corner] || $slack < [dict get $slacks $endpoint $corner]} {
+        dict set slacks $endpoint $corner $slack
+      }
+    }
+  }
+  foreach corner {SS TT FF} {
+    foreach mode {func shift} {
+      if {"$corner/$mode" ni $seen} {
+        error "eco hold: no hold list for $corner $mode"
+      }
+    }
+  }
+  set under [dict create]
+  dict for {endpoint corners} $slacks {
+    set least [tcl::mathfunc::min {*}[dict values $corners]]
+    if {$least >= 0} {
+      continue
+    }
+    foreach corner {SS TT FF} {
+      if {![dict exists $corners $corner]} {
+        dict set corners $corner $threshold
+      }
+    }
+    dict set under $endpoint $corners
+  }
+  return $under
+}
+
+# Hold slack of one endpoint pin at a scene of this session
+proc endpoint_hold {name scene} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "eco hold: endpoint $name is not one pin of a cell"
+  }
+  set ends [find_timing_paths -to $pin -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] != 1} {
+    error "eco hold: no hold path to $name at $scene"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Sign-off's slack at each corner, estimated from its reading at the patch
+# and the change that this session reads since: SS moves with the ss scene,
+# TT and FF with the ff scene (a delay buffer is slower at TT than at FF, so
+# TT's estimate is low).
+proc hold_estimates {endpoint corners at_patch} {
+  set estimates {}
+  foreach corner {SS TT FF} {
+    set scene [expr {$corner eq "SS" ? "ss" : "ff"}]
+    lappend estimates [expr {[dict get $corners $corner] + [endpoint_hold $endpoint $scene] - [dict get $at_patch $scene]}]
+  }
+  return $estimates
 }
 
 # The stage runs in two sessions. ECO_STEP=extract extracts the patched
@@ -68,7 +153,18 @@ foreach pass {1 2} {
 }
 report_stage patched
 lassign [figures] setup hold slew capacitance
-if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance} {
+set hold_under [read_hold_lists $::env(HOLD_LISTS) $::env(HOLD_LIST_PS)]
+set hold_at_patch [dict create]
+dict for {endpoint corners} $hold_under {
+  foreach scene {ss ff} {
+    dict set hold_at_patch $endpoint $scene [endpoint_hold $endpoint $scene]
+  }
+  puts [format "eco hold: %s at SS %.1f, TT %.1f, FF %.1f ps as sign-off reads it; %.1f and %.1f ps at ss and ff here" \
+    $endpoint [dict get $corners SS] [dict get $corners TT] [dict get $corners FF] \
+    [dict get $hold_at_patch $endpoint ss] [dict get $hold_at_patch $endpoint ff]]
+}
+puts "eco hold: [dict size $hold_under] endpoints under zero as sign-off reads them"
+if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance && ![dict size $hold_under]} {
   puts "eco: nothing to repair ([summary $setup $hold $slew $capacitance])"
   file copy -force $::env(DATABASE) $::env(RESULT)
   exit 0
@@ -130,6 +226,50 @@ dict for {name after} $reshaped {
 }
 puts "eco: [dict size $reshaped] resized cells change pin shapes, [expr {[dict size $resized] - [dict size $reshaped]}] keep them"
 
+# Hold buffers at each endpoint under zero as sign-off reads it, one at a
+# time at the endpoint's pin, until every corner's estimate reaches the
+# margin. The legalization below places them.
+set hold_buffers {}
+set dbu [$block getDbUnitsPerMicron]
+dict for {endpoint corners} $hold_under {
+  set pin [get_pins $endpoint]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "eco hold: endpoint $endpoint has no pin shape"
+  }
+  set location [list $x $y]
+  set added 0
+  while {1} {
+    set estimates [hold_estimates $endpoint $corners [dict get $hold_at_patch $endpoint]]
+    if {[tcl::mathfunc::min {*}$estimates] >= $hold_margin_ps} {
+      break
+    }
+    if {$added >= $hold_buffers_most} {
+      error [format "eco hold: %s still at SS %.1f, TT %.1f, FF %.1f ps after %d buffers" $endpoint {*}$estimates $added]
+    }
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name eco_hold_ -net_name eco_hold_net_
+    set driver {}
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        lappend driver [get_cells -of_objects $other]
+      }
+    }
+    if {[llength $driver] != 1 || [[[sta::sta_to_db_inst $driver] getMaster] getName] ne $hold_buffer} {
+      error "eco hold: the buffer inserted before $endpoint is not found"
+    }
+    lappend hold_buffers [[sta::sta_to_db_inst $driver] getName]
+    incr added
+  }
+  puts [format "eco hold: %s: %d buffers, estimated at SS %.1f, TT %.1f, FF %.1f ps" $endpoint $added {*}$estimates]
+}
+puts "eco hold: [llength $hold_buffers] buffers at [dict size $hold_under] endpoints"
+lassign [figures] setup hold slew capacitance
+if {$setup < 0 || $hold < 0 || $slew || $capacitance} {
+  error "eco: the hold buffers leave [summary $setup $hold $slew $capacitance]"
+}
+
 # Legalization moves only the patch's cells.
 set locked {}
 set patch_places [dict create]
@@ -159,7 +299,7 @@ set changed [dict create]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set reroute [dict exists $reshaped $name]
+  set reroute [expr {[dict exists $reshaped $name] || $name in $hold_buffers}]
   if {[dict exists $patch $name] && [dict exists $patch_places $name] && [dict get $patch_places $name] ne [$inst getLocation]} {
     set reroute 1
     incr moved
