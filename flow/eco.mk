@@ -44,7 +44,10 @@ $(eval $(call synth_level,pimc_top_eco))
 ECO_START = $(BUILD)/pimc_top/6_final.odb
 ECO_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(OPENROAD) -python
 
+# The ECO's folder may not exist yet: this runs before the patched sources,
+# in a make of its own order.
 $(ECO)/start.json: $(ECO_START) flow/eco/dump_netlist.py
+	@mkdir -p $(@D)
 	@$(ECO_PYTHON) flow/eco/dump_netlist.py $< $@ > $(ECO)/start_dump.log 2>&1 || { tail -n 5 $(ECO)/start_dump.log; exit 1; }
 
 $(ECO)/start_cells.txt: $(ECO)/start.json flow/eco/start_cells.py
