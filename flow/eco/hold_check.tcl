@@ -12,8 +12,8 @@
 # the mode, and writes every endpoint whose hold slack is under
 # HOLD_LIST_PS, with its slack, to RESULT:
 #   # corner CORNER mode MODE setup WORST hold WORST reference PIN
-#   ENDPOINT SLACK
-# in ps. flow/eco/repair.tcl reads the lists of all corners and modes.
+#   ENDPOINT SLACK [port]
+# in ps, with 'port' where the worst path starts at an input port. flow/eco/repair.tcl reads the lists of all corners and modes.
 #
 # Environment: CORNER (SS, TT or FF), MODE (func or shift), LIB_FILES,
 # DATABASE, SPEF, SDC, HOLD_LIST_PS, RESULT, THREADS.
@@ -53,22 +53,32 @@ if {[llength $references] != 1} {
 
 # Every endpoint under the threshold, read before any other timing command
 # (a path end does not outlive the next update).
+# Endpoints whose worst hold path starts at an input port are marked:
+# their budget counts from the reference register.
 set threshold $::env(HOLD_LIST_PS)
+set from_ports [dict create]
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -scenes $scene -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $threshold] {
+  dict set from_ports [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+}
 set rows {}
 foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $threshold] {
-  lappend rows [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  set name [get_full_name [$path_end pin]]
+  set slack [sta::time_sta_ui [$path_end slack]]
+  lappend rows [list $name $slack [expr {[dict exists $from_ports $name] && [dict get $from_ports $name] <= $slack + 0.005}]]
 }
 
 set out [open $::env(RESULT).tmp w]
 puts $out [format "# corner %s mode %s setup %.2f hold %.2f reference %s" $corner $mode $setup $hold [lindex $references 0]]
 foreach row $rows {
-  puts $out [format "%s %.2f" {*}$row]
+  puts $out [format "%s %.2f%s" [lindex $row 0] [lindex $row 1] [expr {[lindex $row 2] ? " port" : ""}]]
 }
 close $out
 file rename -force $::env(RESULT).tmp $::env(RESULT)
 puts [format "eco hold check: %s %s: setup %.1f ps, hold %.1f ps, %d endpoints under %s ps, reference %s" \
   $corner $mode $setup $hold [llength $rows] $threshold [lindex $references 0]]
 foreach row [lrange [lsort -real -index 1 $rows] 0 9] {
-  puts [format "eco hold check: %s %s: %s %.1f ps" $corner $mode {*}$row]
+  puts [format "eco hold check: %s %s: %s %.1f ps%s" $corner $mode [lindex $row 0] [lindex $row 1] \
+    [expr {[lindex $row 2] ? " from a port" : ""}]]
 }

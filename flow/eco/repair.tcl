@@ -6,10 +6,11 @@
 # cells are then legalized with every start cell locked, and the nets whose
 # cells moved or whose pins changed shape are routed again. Hold, slew and
 # capacitance are judged after sizing: a miss stops the stage, since the
-# resizer's own repair refuses buffers before held start cells. Hold as
-# sign-off reads it, one corner and one mode a session, comes from
-# flow/eco/hold_check.tcl: an endpoint under zero there gets delay buffers
-# at its pin, after sizing, until every corner reaches the hold margin. With
+# resizer's own repair refuses buffers before held start cells. Hold read
+# one corner and one mode a session, as sign-off reads it, comes from
+# flow/eco/hold_check.tcl: an endpoint under zero there (under the port
+# allowance on a path from an input port) gets delay buffers at its pin,
+# after sizing, until every corner reaches its target. With
 # nothing to repair the database is copied unchanged.
 source flow/cts/setup.tcl
 source flow/eco/size.tcl
@@ -22,8 +23,16 @@ set spef $::env(REPORT_DIR)/6_eco_before.spef
 # sign-off's own (flat timing read the miss of attempt 8 2.4 ps better than
 # sign-off at SS). The delay buffer is the slower threshold's BUFx2.
 set hold_margin_ps 10
-set hold_buffer $::env(HOLD_BUFFER)
 set hold_buffers_most 6
+# A path from an input port counts from the register nearest the mean clock
+# arrival. Sign-off counts the partitions' registers into that mean, which
+# these sessions, with the partitions' timing views, cannot: flat timing's
+# reference is a partition register, about 12 ps earlier at SS. On attempt
+# 8's patch, sign-off read the transmit valid path 11.1 ps (SS), 14.1 ps
+# (TT) and 11.3 ps (FF) worse than this stage's sessions did
+# (runs/eco_r1.rst, attempt 9). Such endpoints are repaired from under
+# this allowance, and to the margin above it.
+set hold_port_allowance_ps 15
 
 proc over_limit {kind} {
   set total 0
@@ -52,13 +61,16 @@ proc summary {setup hold slew capacitance} {
 }
 
 # The hold lists of flow/eco/hold_check.tcl, one for each corner and mode.
-# Returns {endpoint {corner slack}} with the least slack over the modes for
-# each endpoint under zero at some corner. A corner where the endpoint is
-# not listed counts with the list's threshold, which its slack is at least.
-# A file or a line that does not read as the lists are written stops the
-# stage.
-proc read_hold_lists {files threshold} {
+# Returns {endpoint {corner slack ... target ps}} with the least slack over
+# the modes for each endpoint under its floor at some corner: zero, or the
+# port allowance where a worst path starts at an input port. The target is
+# the margin, with the allowance added for those. A corner where the
+# endpoint is not listed counts with the list's threshold, which its slack
+# is at least. A file or a line that does not read as the lists are written
+# stops the stage.
+proc read_hold_lists {files threshold margin allowance} {
   set slacks [dict create]
+  set ports [dict create]
   set seen {}
   foreach file $files {
     set handle [open $file]
@@ -69,8 +81,11 @@ proc read_hold_lists {files threshold} {
     }
     lappend seen $corner/$mode
     foreach line [lrange $lines 1 end] {
-      if {![regexp {^(\S+) (-?[0-9]+\.[0-9]+)$} $line -> endpoint slack]} {
+      if {![regexp {^(\S+) (-?[0-9]+\.[0-9]+)( port)?$} $line -> endpoint slack port]} {
         error "eco hold: $file: line not read: $line"
+      }
+      if {$port ne ""} {
+        dict set ports $endpoint 1
       }
       if {![dict exists $slacks $endpoint $corner] || $slack < [dict get $slacks $endpoint $corner]} {
         dict set slacks $endpoint $corner $slack
@@ -86,8 +101,9 @@ proc read_hold_lists {files threshold} {
   }
   set under [dict create]
   dict for {endpoint corners} $slacks {
+    set floor [expr {[dict exists $ports $endpoint] ? $allowance : 0}]
     set least [tcl::mathfunc::min {*}[dict values $corners]]
-    if {$least >= 0} {
+    if {$least >= $floor} {
       continue
     }
     foreach corner {SS TT FF} {
@@ -95,6 +111,7 @@ proc read_hold_lists {files threshold} {
         dict set corners $corner $threshold
       }
     }
+    dict set corners target [expr {$margin + $floor}]
     dict set under $endpoint $corners
   }
   return $under
@@ -140,6 +157,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 if {$::env(ECO_STEP) ne "repair"} {
   error "ECO_STEP must be extract or repair"
 }
+set hold_buffer $::env(HOLD_BUFFER)
 
 # Extraction at both corners; the constraints are read again on it, since
 # the port budgets' reference register is chosen when they are read.
@@ -153,17 +171,20 @@ foreach pass {1 2} {
 }
 report_stage patched
 lassign [figures] setup hold slew capacitance
-set hold_under [read_hold_lists $::env(HOLD_LISTS) $::env(HOLD_LIST_PS)]
+if {$::env(HOLD_LIST_PS) < $hold_margin_ps + $hold_port_allowance_ps} {
+  error "eco hold: the lists must reach the port target, [expr {$hold_margin_ps + $hold_port_allowance_ps}] ps"
+}
+set hold_under [read_hold_lists $::env(HOLD_LISTS) $::env(HOLD_LIST_PS) $hold_margin_ps $hold_port_allowance_ps]
 set hold_at_patch [dict create]
 dict for {endpoint corners} $hold_under {
   foreach scene {ss ff} {
     dict set hold_at_patch $endpoint $scene [endpoint_hold $endpoint $scene]
   }
-  puts [format "eco hold: %s at SS %.1f, TT %.1f, FF %.1f ps as sign-off reads it; %.1f and %.1f ps at ss and ff here" \
-    $endpoint [dict get $corners SS] [dict get $corners TT] [dict get $corners FF] \
+  puts [format "eco hold: %s at SS %.1f, TT %.1f, FF %.1f ps a corner a session, target %.0f ps; %.1f and %.1f ps at ss and ff here" \
+    $endpoint [dict get $corners SS] [dict get $corners TT] [dict get $corners FF] [dict get $corners target] \
     [dict get $hold_at_patch $endpoint ss] [dict get $hold_at_patch $endpoint ff]]
 }
-puts "eco hold: [dict size $hold_under] endpoints under zero as sign-off reads them"
+puts "eco hold: [dict size $hold_under] endpoints to repair"
 if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance && ![dict size $hold_under]} {
   puts "eco: nothing to repair ([summary $setup $hold $slew $capacitance])"
   file copy -force $::env(DATABASE) $::env(RESULT)
@@ -226,9 +247,8 @@ dict for {name after} $reshaped {
 }
 puts "eco: [dict size $reshaped] resized cells change pin shapes, [expr {[dict size $resized] - [dict size $reshaped]}] keep them"
 
-# Hold buffers at each endpoint under zero as sign-off reads it, one at a
-# time at the endpoint's pin, until every corner's estimate reaches the
-# margin. The legalization below places them.
+# Hold buffers at each endpoint to repair, one at a time at the endpoint's
+# pin, until every corner's estimate reaches its target. The legalization below places them.
 set hold_buffers {}
 set dbu [$block getDbUnitsPerMicron]
 dict for {endpoint corners} $hold_under {
@@ -241,7 +261,7 @@ dict for {endpoint corners} $hold_under {
   set added 0
   while {1} {
     set estimates [hold_estimates $endpoint $corners [dict get $hold_at_patch $endpoint]]
-    if {[tcl::mathfunc::min {*}$estimates] >= $hold_margin_ps} {
+    if {[tcl::mathfunc::min {*}$estimates] >= [dict get $corners target]} {
       break
     }
     if {$added >= $hold_buffers_most} {
