@@ -92,10 +92,13 @@ ECO_HOLD_MODES = func shift
 ECO_HOLD_LIST_PS = 30
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 ECO_HOLD_THREADS = 6
+# Inputs of the core interface, budgeted from core_clk's reference register
+# (flow/sdc/pimc_top.sdc); scan_en is held in both modes.
+ECO_HOLD_PORTS = tx_tdata* tx_tvalid* sysref
 ECO_HOLD_LISTS = $(foreach corner,$(ECO_HOLD_CORNERS),$(foreach mode,$(ECO_HOLD_MODES),$(ECO)/6_eco_hold_$(corner)_$(mode).txt))
 
 $(ECO)/6_eco.stamp: STAMP_SETTINGS = $(OPENROAD_VERSION) $(pimc_top_ROUTE_THREADS) $(pimc_top_TOP_LAYER) \
-  $(ECO_HOLD_LIST_PS) $(ECO_HOLD_BUFFER) $(ECO_HOLD_THREADS)
+  $(ECO_HOLD_LIST_PS) $(ECO_HOLD_BUFFER) $(ECO_HOLD_THREADS) $(ECO_HOLD_PORTS)
 $(ECO)/6_eco.stamp: $(ECO)/6_patch.odb $(ECO)/start_cells.txt flow/eco/repair.tcl flow/eco/size.tcl flow/eco/route.tcl \
   flow/eco/hold_check.tcl flow/sdc/pimc_top.sdc $(LIB_TT) $(PART_VIEWS)/pimc_part_TT.lib \
   $(call route_timing,pimc_top) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -112,7 +115,7 @@ $(ECO)/6_eco.odb: $(ECO)/6_eco.stamp
 	  for mode in $(ECO_HOLD_MODES); do \
 	    CORNER=$$corner MODE=$$mode DATABASE=$(ECO)/6_patch.odb SPEF=$(ECO)/6_eco_before.spef SDC=flow/sdc/pimc_top.sdc \
 	    LIB_FILES="$(call corner_libs,$${corner}) $(call macro_libs,pimc_top) $(PART_VIEWS)/pimc_part_$${corner}.lib" \
-	    HOLD_LIST_PS=$(ECO_HOLD_LIST_PS) THREADS=$(ECO_HOLD_THREADS) RESULT=$(ECO)/6_eco_hold_$${corner}_$$mode.txt \
+	    HOLD_LIST_PS=$(ECO_HOLD_LIST_PS) HOLD_PORTS="$(ECO_HOLD_PORTS)" THREADS=$(ECO_HOLD_THREADS) RESULT=$(ECO)/6_eco_hold_$${corner}_$$mode.txt \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_HOLD_THREADS) flow/eco/hold_check.tcl \
 	      > $(ECO)/6_eco_hold_$${corner}_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	  done; \

@@ -13,10 +13,10 @@
 # HOLD_LIST_PS, with its slack, to RESULT:
 #   # corner CORNER mode MODE setup WORST hold WORST reference PIN
 #   ENDPOINT SLACK [port]
-# in ps, with 'port' where the worst path starts at an input port. flow/eco/repair.tcl reads the lists of all corners and modes.
+# in ps, with 'port' where the worst path starts at one of HOLD_PORTS. flow/eco/repair.tcl reads the lists of all corners and modes.
 #
 # Environment: CORNER (SS, TT or FF), MODE (func or shift), LIB_FILES,
-# DATABASE, SPEF, SDC, HOLD_LIST_PS, RESULT, THREADS.
+# DATABASE, SPEF, SDC, HOLD_LIST_PS, HOLD_PORTS, RESULT, THREADS.
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -53,11 +53,16 @@ if {[llength $references] != 1} {
 
 # Every endpoint under the threshold, read before any other timing command
 # (a path end does not outlive the next update).
-# Endpoints whose worst hold path starts at an input port are marked:
-# their budget counts from the reference register.
+# Endpoints whose worst hold path starts at one of HOLD_PORTS are marked:
+# the core interface's inputs, whose budget counts from core_clk's
+# reference register with a -min of 0.
 set threshold $::env(HOLD_LIST_PS)
+set ports [get_ports $::env(HOLD_PORTS)]
+if {![llength $ports]} {
+  error "hold_check: HOLD_PORTS names no port"
+}
 set from_ports [dict create]
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -scenes $scene -group_path_count 100000 \
+foreach path_end [find_timing_paths -from $ports -path_delay min -scenes $scene -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $threshold] {
   dict set from_ports [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
 }

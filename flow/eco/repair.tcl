@@ -24,8 +24,8 @@ set spef $::env(REPORT_DIR)/6_eco_before.spef
 # sign-off at SS). The delay buffer is the slower threshold's BUFx2.
 set hold_margin_ps 10
 set hold_buffers_most 6
-# A path from an input port counts from the register nearest the mean clock
-# arrival. Sign-off counts the partitions' registers into that mean, which
+# A path from an input of the core interface (tx_tdata, tx_tvalid, sysref)
+# counts from the register nearest core_clk's mean arrival. Sign-off counts the partitions' registers into that mean, which
 # these sessions, with the partitions' timing views, cannot: flat timing's
 # reference is a partition register, about 12 ps earlier at SS. On attempt
 # 8's patch, sign-off read the transmit valid path 11.1 ps (SS), 14.1 ps
