@@ -271,6 +271,25 @@ Bad input. A copy of the partition database with the SLVT LEF read in and
     SLVT    20000  32.39%
     FAIL slvt share pimc_part: 32.39% of 61751 cells (limit 25%)
 
+Floorplan check, keep-out wires
+-------------------------------
+
+``make check-floorplan-fault THREADS=8`` (commit 2060d09's
+``flow/check/keepout_fault.py``) copies the ECO'd top
+(``build/pimc_top_eco/6_eco.odb``, attempt 9 of runs/eco_r1.rst), gives
+one routed net a wire on M4 across the middle of the keep-out in place of
+its own, and runs the floorplan check on the copy. The target passes only
+if the check fails on ``keepout:wires`` and on nothing else::
+
+    keepout_fault: _000_ wired on M4 across the keep-out at y = 20.000 um, written to build/pimc_top_eco/keepout_fault.odb
+    FAIL keepout:wires: 2 wires inside
+    39 passed, 1 failed
+    check-floorplan-fault: the check fails on keepout:wires alone
+
+The drawn path counts twice, once for its first point and once for the
+segment, as the check counts each step of a wire's path. The same check on
+the ECO'd top itself reads 0 wires inside (40 passed).
+
 Latency spread
 --------------
 

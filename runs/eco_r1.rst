@@ -368,6 +368,69 @@ The hold miss is the one that flat timing found above. The
 nets and room for the repair's buffers; the check counts 602. The goal
 stays as it was set, and the miss stands in ``signoff/pending``.
 
+Attempt 9
+---------
+
+A clean ``make -k signoff THREADS=8 SIGNOFF_ARGS=--record`` from an empty
+build folder, started at 96a3b0f on a new machine, rebuilt release 1.0's
+levels (partition: setup +2.1 ps, hold +3.3 ps at the flow's extraction;
+top: setup +3.0 ps, hold +1.4 ps) and passed the partition's sign-off with
+``runs/signoff.csv`` unchanged. It then stopped at the ECO's first step:
+the start netlist's dump ran before anything had made the ECO's folder
+(fixed in 205255a). The ECO stages then ran by ``make final-eco
+THREADS=8``, on the same build.
+
+The repair stage now reads hold one corner and one mode a session
+(``flow/eco/hold_check.tcl``, six sessions on the patch's extraction with
+the top's own SDC and the partitions' timing views). On the patch of
+attempts 8 and 9 they read::
+
+    eco hold check: SS func: setup -180.0 ps, hold -4.4 ps, reference u_basis_gen/g_multiply[1].carry_im[20]$_DFF_P_/CLK
+    eco hold check: TT func: setup 153.4 ps, hold 1.9 ps, reference u_ring/u_copies.cfg_enable$_SDFFE_PN0P_/CLK
+    eco hold check: FF func: setup 257.9 ps, hold 0.5 ps, reference u_crossbar/g_branch[6].data_complement[5]$_DFF_P_/CLK
+    (shift the same at each corner)
+
+    u_tx_input/beat_valid[3]$_SDFF_PN0_/D   SS -4.4   TT 1.9   FF 0.5 ps
+    u_tx_input/beat_valid[1]$_SDFF_PN0_/D   SS over 30   TT 16.1   FF 5.5 ps
+
+Sign-off read the first at -15.5, -12.2 and -10.8 ps (eco_a8, after
+sizing, which moved it by 0.2 ps in the repair session), so reading one
+corner a session closes little of the gap. The sessions' references are
+top registers: at SS the session's core_clk mean is 390.1 ps over the
+top's own registers, while flat timing's reference, nearest a mean that
+counts the partitions' registers too, is a partition register clocked at
+365.3 ps (attempt 8). The one-corner reading of release 1.0's routed top, FF func, gave
+hold +1.4 ps, as its sign-off did, on a register-to-register path that no
+reference enters. The stage therefore repairs an endpoint whose worst path
+starts at an input of the core interface (``tx_tdata``, ``tx_tvalid``,
+``sysref``, the ports budgeted from core_clk's reference register) from
+under 15 ps to 25 ps, and every other endpoint from under 0 to 10 ps. The
+allowance is the gap measured on one path, not a computed reference:
+where the two part, the allowance is too small or too large. A first run
+of this rule over every input took 70 lane, scan and ring pins that
+sign-off passes, and was stopped before it inserted anything.
+
+``make final-eco THREADS=8`` with the code of 11b3031::
+
+    patched: ss setup worst -180.0 ps tns -28074.4 ps
+    patched: ff hold worst 0.3 ps tns 0.0 ps
+    eco: 39 cells resized, 11 of them start cells (setup 8.7 ps, hold 0.3 ps, 0 pins over slew, 0 over capacitance)
+    eco: 27 resized cells change pin shapes, 12 keep them
+    eco hold: u_tx_input/beat_valid[3]$_SDFF_PN0_/D: 3 buffers, estimated at SS 64.8, TT 29.0, FF 27.6 ps
+    eco hold: u_tx_input/beat_valid[1]$_SDFF_PN0_/D: 2 buffers, estimated at SS 72.0, TT 38.4, FF 27.7 ps
+    eco: 31 cells of the patch moved in legalization, 99 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0001] Found 0 pin violations.
+    elapsed 1511.41 s, peak 25093064 kB
+
+    extracted: ss setup worst 8.7 ps tns 0.0 ps
+    extracted: ff hold worst 0.1 ps tns 0.0 ps
+    build/pimc_top_eco/6_final.gds: 185 cells, 0 errors
+
+The estimates are the one-corner readings plus the change that the repair
+session reads at ss and ff; the buffers' new nets carry no parasitics
+there. The layout picture is ``runs/pimc_top_eco_final.png``.
+
 Not run
 -------
 
