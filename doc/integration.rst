@@ -529,10 +529,15 @@ Status at hand-off
 Release 1.0 is commit 0781716 (``runs/release_1_0.rst``), and both levels
 are signed off. It loses the first transmit beat after a core reset (see
 `Resets`_). Release 1.1, which fixes that as a functional ECO of the top,
-is not signed off yet: its routed top misses setup by 180 ps in the
-transmit FIFOs (``runs/eco_r1.rst``), so the views that ``make handoff``
-writes for it are not for integration until its sign-off passes. One ``make -k signoff`` at that commit gave SIGNOFF PASS at
-both levels with every project check passing, and ``signoff run
+is not signed off: every timing, layout and function check of its sign-off
+run passes, but its goal on rerouted nets is missed
+(``runs/release_1_1.rst``). The views that ``make handoff`` writes for it,
+``build/handoff/pimc_top`` (13 views, the ECO'd top) beside
+``build/handoff/pimc_part`` (12 views, the partition of release 1.0,
+unchanged), are the release 1.1 views; they read back and are listed in
+each folder's ``manifest.txt``. Release 1.0's own top views come from
+``build/pimc_top/6_final.*``, which ``make`` still builds. For release
+1.0, one ``make -k signoff`` at 0781716 gave SIGNOFF PASS at both levels with every project check passing, and ``signoff run
 --release`` passed at both, with nothing pending. The databases are those
 of the clean build of ``runs/signoff_r1.rst``.
 

@@ -431,10 +431,53 @@ The estimates are the one-corner readings plus the change that the repair
 session reads at ss and ff; the buffers' new nets carry no parasitics
 there. The layout picture is ``runs/pimc_top_eco_final.png``.
 
+Sign-off run of attempt 9
+-------------------------
+
+``make -k signoff-eco THREADS=8 SIGNOFF_ARGS=--record`` (``signoff run
+signoff/pimc_top_eco.toml -j 8 --record``, run eco_a9, 41 minutes, DRC
+1,934 s), with the hold row dropped from ``signoff/pending``. A first run
+on the same database, stopped at 17 minutes, had failed ``slack`` only
+because that row named nothing failing::
+
+    FAIL  slack        42 of 43 items passed
+            fail pending/*: nothing fails under the pending row pimc_top_eco:slack: remove the row
+
+eco_a9, excerpt::
+
+    PASS  bench        24 of 24 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        5 of 6 items passed
+            fail nets_rerouted: 607 (at most 450) [open: ...]
+    SIGNOFF OPEN pimc_top_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+Figures: setup +8.7 ps (func, SS), hold +3.3 ps (FF), +10.8 ps (TT),
++20.5 ps (SS); cells added 250, removed 175, resized 11, moved 0; nets
+rerouted 607; power 197.4 mW (estimate, as the register files' views are
+typical only). The run wrote the ECO's figures to ``runs/signoff.csv``
+for the first time, and they are kept as the ECO's record; the run itself
+is not a sign-off.
+
+The transmit valid paths now pass: the worst hold of the run is +3.3 ps at
+FF, against -10.8 ps in eco_a8. The rerouted nets are 607 against the goal
+of 450, five more than in eco_a8 for the buffers' nets. The goal counted
+the nets that the stages route again (336 and 99); the check also counts
+the neighbours that the detailed router changes. The miss stands in
+``signoff/pending``.
+
 Not run
 -------
 
-No ``--release`` run of either configuration has been made on release
-1.1. ``make handoff`` has not written release 1.1's views. The Gray
-report and the flat timing's clock figures were read only as far as
-quoted above.
+No single uninterrupted ``make -k signoff`` from an empty build folder has
+run at the code of attempt 9 (the one above stopped at the ECO's first
+step). The ``--release`` runs, the project's checks and ``make handoff`` on
+attempt 9 are in ``runs/release_1_1.rst``.
