@@ -550,6 +550,13 @@ pimc_top   release_top_r1      PASS, 30 checks, setup +3.0 ps (func, SS),     ``
                                hold +1.4 ps (func, FF)
 both       flat, release 1.0   PASS in func and shift at SS and FF, setup     ``runs/release_1_0.rst``
                                +2.1 ps (func, SS), hold +1.4 ps (FF)
+pimc_part  release_part_r3     PASS with ``--release``, 29 checks, release    ``runs/release_1_1.rst``
+                               1.0's figures (release 1.1's partition)
+pimc_top   eco_a9              OPEN, 29 checks pass, setup +8.7 ps (func,     ``runs/release_1_1.rst``
+                               SS), hold +3.3 ps (FF); rerouted nets 607
+                               of the goal's 450 (release 1.1's top)
+both       flat, release 1.1   PASS in func and shift at SS and FF, setup     ``runs/release_1_1.rst``
+                               +2.1 ps (func, SS), hold +1.5 ps (shift, FF)
 ========== =================== ============================================== ==============================
 
 The setup margins are thin at both levels. The partitions' timing views

@@ -37,20 +37,18 @@ the one of release 1.0. `make` still rebuilds release 1.0's levels with
 unchanged content stamps.
 
 Release 1.1's RTL and bench, the netlist patch and the partition are
-ready, and the ECO'd top is routed with no router violation. It is not
-signed off. The last ECO (runs/eco_r1.rst, attempt 8, commit b52098e)
-repaired setup by sizing on the routed patch's extraction (+8.7 ps at SS),
-but its sign-off run (eco_a8) fails hold by 15.5 ps from `tx_tvalid[3]`
-into the pin register's valid bit, which the ECO stage, timed with the
-partitions' views, saw at +0.1 ps; flat timing shows the same miss. It
-also counts 602 rerouted nets against the goal of 450 set before the run.
-Both stand in `signoff/pending`. Every other check of the run passed
-(DRC, LVS, equivalence, bench, gatesim, mutants among them), `frozen`
-once its stale filler exception was dropped. The one uninterrupted
-`make -k signoff` from an empty build folder rebuilt release 1.0's levels
-(the partition's sign-off passed with its recorded figures) and stopped at
-the ECO's repair stage (attempt 7), whose cause is fixed. Figures below
-name their runs, all at the code of this commit unless a commit is given.
+ready, and the ECO'd top (runs/eco_r1.rst, attempt 9, code of commit
+11b3031) is routed with no router violation. Its repair stage reads hold
+one corner and one mode a session and puts delay buffers at the transmit
+valid bits (5 buffers), which release 1.0's ECO attempt 8 had left 15.5 ps
+short at sign-off. Its sign-off run (eco_a9) ends SIGNOFF OPEN: 29 checks
+pass, DRC, LVS, equivalence, slack (setup +8.7 ps, hold +3.3 ps), bench,
+gatesim, mutants and frozen among them, and the one open item is a goal
+of the ECO's own. Every project
+check passes on it, flat timing among them. Release 1.1 is not signed
+off while the goal on rerouted nets, set before the runs at 450, is
+missed (607 nets); it stands in `signoff/pending`. Figures below name
+their runs, all at the code of this commit unless a commit is given.
 
 | release 1.1 check | target | result | run |
 |---|---|---|---|
@@ -61,9 +59,15 @@ name their runs, all at the code of this commit unless a commit is given.
 | throughput across TAPS 6 to 8 | at most 8.65 cycles per sample | 8.6466 at TAPS 6, 7 and 8 | `make throughput` |
 | latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds | `make latency-histogram` |
 | control outputs after reset | never unknown | no X or Z | `make xcheck` |
-| partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate) | release_part_r2 |
-| top, routed ECO (sign-off) | SIGNOFF PASS | FAIL: hold -15.5 ps (SS), setup +8.7 ps, nets rerouted 602 of 450; DRC, LVS, equiv, rtl, bench, gatesim, mutants pass | eco_a8 (b52098e), runs/eco_r1.rst |
-| flat timing, ECO'd top | setup and hold met | hold -13.1 ps (func, SS) on the same path, setup +2.1 ps | `make flat-timing` (b52098e), runs/eco_r1.rst |
+| partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate), figures equal to release 1.0's | release_part_r3, runs/release_1_1.rst |
+| top, routed ECO (sign-off) | SIGNOFF PASS | OPEN: 29 checks pass (setup +8.7 ps at SS, hold +3.3 ps at FF, DRC, LVS, equiv, frozen, bench, gatesim, mutants); nets rerouted 607 of 450 | eco_a9, runs/eco_r1.rst |
+| top, routed ECO (`--release`) | SIGNOFF PASS | not passed: the goal above is open, and a release run allows nothing open; release_eco_r1 had passed 26 checks and was in DRC at this commit | release_eco_r1, runs/release_1_1.rst |
+| size of the change | at most 300 added, 200 removed, 450 nets rerouted | 250 added, 175 removed, 11 resized, 0 moved; 607 nets rerouted | eco_a9 |
+| flat timing, ECO'd top | setup and hold met | PASS in func and shift at SS and FF: setup +2.1 ps (func SS), hold +1.5 ps (shift FF), +16.3 ps (func SS) | `make flat-timing`, runs/release_1_1.rst |
+| core_clk across the block, ECO'd top | insertion 595 ps, skew 100 ps | latest 473.7 ps, skew 70.4 ps at SS (63.8 ps at FF), 26,581 registers | `make flat-timing` |
+| Gray buses, ECO'd top | 941 ps each bit, 200 ps spread | 16 buses pass at SS and FF | `make gray-report` |
+| floorplan, SLVT share, scan shift, ECO'd top | as release 1.0 | 40 of 40 (top), 17 of 17 (partition); 0% SLVT; every chain shifts | `make check-floorplan slvt-share scan-shift-part scan-shift-top` |
+| top power (TT) | none set | 197.4 mW (estimate) | eco_a9 |
 
 Release 1.0's figures, signed off at 0781716 (runs/release_1_0.rst):
 
@@ -139,26 +143,43 @@ The floorplan fixes the partition at a 168.912 x 112.320 um die (core
 - The project's checks: latency over 80 runs, throughput at TAPS 6 to 8,
   the four-state run, scan shift, SLVT share, the floorplan checks, flat
   timing and the Gray-bus report, all passing on release 1.0
-  (runs/release_1_0.rst). Their make targets now read release 1.1's top
-  and sources; latency, throughput and the four-state run pass on release
-  1.1's RTL, the others wait for its final database. `make handoff` now
-  writes release 1.1's views and has not run on them yet.
+  (runs/release_1_0.rst), and all passing again on release 1.1's ECO'd
+  top and sources (runs/release_1_1.rst). Each was seen to fail once on a
+  bad input (runs/checks.rst); the floorplan check's keep-out test on
+  routed wires by `make check-floorplan-fault`.
+- Hold of the ECO read one corner and one mode a session
+  (`flow/eco/hold_check.tcl`), with delay buffers at the endpoints that it
+  puts short: sign-off's hold went from -15.5 ps (eco_a8) to +3.3 ps
+  (eco_a9).
+- `make handoff` writes release 1.1's views, the ECO'd top's 13 beside the
+  unchanged partition's 12, each set read back and listed in its manifest
+  (runs/release_1_1.rst).
 - CI (`.ci/run`, from a clean clone with an empty HOME) with coverage held
   to 90% at both levels, early sign-off of both levels, and the ECO
   configuration's lock, design and bench.
 
 ## Open items
 
-- Release 1.1 is not signed off. Attempt 8 of the ECO (runs/eco_r1.rst)
-  misses hold on the transmit valid inputs at sign-off and in flat timing
-  (-15.5 ps at SS), and its rerouted nets (602) exceed the goal of 450:
-  the ECO stage must add hold delay there to what flat timing asks, with
-  a margin. Then its sign-off run, the `--release` runs of both
-  configurations, `make handoff`, and one uninterrupted `make -k signoff`
-  from an empty build folder at the final code remain.
-- The floorplan check's keep-out test on routed wires (segments read
-  through the wire decoder) has not yet been seen to fail on a wire drawn
-  into the keep-out.
+- Release 1.1 is not signed off. Its sign-off (eco_a9) is OPEN on one
+  goal of its own: 607 rerouted nets against 450, set before the runs from
+  the nets that the patch and repair stages route again (336 and 99). The
+  check also counts the neighbours whose wires the detailed router changes
+  while it routes those nets. The goal is not raised; fewer rerouted nets
+  would need routing that holds every untouched wire, which has not been
+  tried. `signoff run --release` on the ECO configuration therefore
+  cannot pass (release_eco_r1, runs/release_1_1.rst).
+- The ECO's hold repair reads hold one corner a session with the
+  partitions' timing views, which take core_clk's port reference from the
+  top's registers; sign-off counts the partitions' registers too and read
+  the transmit valid path 11 to 14 ps worse (runs/eco_r1.rst). The stage
+  covers that with a fixed 15 ps allowance on the core interface's inputs,
+  measured on one path, not with the flat mean itself.
+- No single uninterrupted `make -k signoff` from an empty build folder has
+  run at this code. The one of runs/eco_r1.rst (attempt 9) rebuilt release
+  1.0's levels and passed the partition's sign-off, then stopped at the
+  ECO's first step (fixed in 205255a); the ECO stages, its sign-off, the
+  project's checks and `make handoff` then ran by their own targets on
+  that build.
 - Setup margins are thin (partition +2.1 ps at SS), and the partitions'
   timing views carry no derate in their checks (write_timing_model leaves
   set_timing_derate out), so the top's sign-off reads paths into the
