@@ -40,7 +40,7 @@ Release 1.1's RTL and bench, the netlist patch and the partition are
 ready, and the ECO'd top (runs/eco_r1.rst, attempt 9, code of commit
 11b3031) is routed with no router violation. Its repair stage reads hold
 one corner and one mode a session and puts delay buffers at the transmit
-valid bits (5 buffers), which release 1.0's ECO attempt 8 had left 15.5 ps
+valid bits (5 buffers), which the ECO's attempt 8 had left 15.5 ps
 short at sign-off. Its sign-off run (eco_a9) ends SIGNOFF OPEN: 29 checks
 pass, DRC, LVS, equivalence, slack (setup +8.7 ps, hold +3.3 ps), bench,
 gatesim, mutants and frozen among them, and the one open item is a goal
