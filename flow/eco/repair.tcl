@@ -25,9 +25,10 @@ set spef $::env(REPORT_DIR)/6_eco_before.spef
 set hold_margin_ps 10
 set hold_buffers_most 6
 # A path from an input of the core interface (tx_tdata, tx_tvalid, sysref)
-# counts from the register nearest core_clk's mean arrival. Sign-off counts the partitions' registers into that mean, which
-# these sessions, with the partitions' timing views, cannot: flat timing's
-# reference is a partition register, about 12 ps earlier at SS. On attempt
+# counts from the register nearest core_clk's mean arrival. Sign-off
+# counts the partitions' registers into that mean, which these sessions,
+# with the partitions' timing views, cannot: flat timing's reference is a
+# partition register (runs/eco_r1.rst, attempt 8). On attempt
 # 8's patch, sign-off read the transmit valid path 11.1 ps (SS), 14.1 ps
 # (TT) and 11.3 ps (FF) worse than this stage's sessions did
 # (runs/eco_r1.rst, attempt 9). Such endpoints are repaired from under
