@@ -52,10 +52,15 @@ eco_a9, excerpt in ``runs/eco_r1.rst``)::
 
 ECO'd top with ``--release`` (``signoff run signoff/pimc_top_eco.toml
 --release -j 4 --out build/signoff/release_eco``, run release_eco_r1,
-beside eco_a9): with the goal open it cannot pass, since a release run
-allows nothing open. At the time of this record it had passed 26 checks,
-the same as eco_a9's so far, and was in DRC; its verdict is not recorded
-here.
+beside eco_a9, 58 minutes, DRC 3,498 s). A release run allows nothing
+open, so the goal fails it::
+
+    PASS  drc          3 of 3 items passed, 3498 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 607 (at most 450) [open: ...]
+    SIGNOFF FAIL pimc_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+Its ``record`` check, against the figures that eco_a9 wrote, passed.
 
 Project checks
 --------------

@@ -61,7 +61,7 @@ their runs, all at the code of this commit unless a commit is given.
 | control outputs after reset | never unknown | no X or Z | `make xcheck` |
 | partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate), figures equal to release 1.0's | release_part_r3, runs/release_1_1.rst |
 | top, routed ECO (sign-off) | SIGNOFF PASS | OPEN: 29 checks pass (setup +8.7 ps at SS, hold +3.3 ps at FF, DRC, LVS, equiv, frozen, bench, gatesim, mutants); nets rerouted 607 of 450 | eco_a9, runs/eco_r1.rst |
-| top, routed ECO (`--release`) | SIGNOFF PASS | not passed: the goal above is open, and a release run allows nothing open; release_eco_r1 had passed 26 checks and was in DRC at this commit | release_eco_r1, runs/release_1_1.rst |
+| top, routed ECO (`--release`) | SIGNOFF PASS | FAIL on the goal above alone (a release run allows nothing open): 30 checks pass, `record` among them | release_eco_r1, runs/release_1_1.rst |
 | size of the change | at most 300 added, 200 removed, 450 nets rerouted | 250 added, 175 removed, 11 resized, 0 moved; 607 nets rerouted | eco_a9 |
 | flat timing, ECO'd top | setup and hold met | PASS in func and shift at SS and FF: setup +2.1 ps (func SS), hold +1.5 ps (shift FF), +16.3 ps (func SS) | `make flat-timing`, runs/release_1_1.rst |
 | core_clk across the block, ECO'd top | insertion 595 ps, skew 100 ps | latest 473.7 ps, skew 70.4 ps at SS (63.8 ps at FF), 26,581 registers | `make flat-timing` |
