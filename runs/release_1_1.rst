@@ -52,7 +52,7 @@ eco_a9, excerpt in ``runs/eco_r1.rst``)::
 
 ECO'd top with ``--release`` (``signoff run signoff/pimc_top_eco.toml
 --release -j 4 --out build/signoff/release_eco``, run release_eco_r1,
-beside eco_a9, 58 minutes, DRC 3,498 s). A release run allows nothing
+beside eco_a9, about 66 minutes, DRC 3,498 s). A release run allows nothing
 open, so the goal fails it::
 
     PASS  drc          3 of 3 items passed, 3498 s
