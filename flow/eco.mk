@@ -61,13 +61,15 @@ $(ECO)/1_synth.odb: $(ECO)/1_synth.v flow/eco/link_netlist.tcl $(PART_LEF)
 $(ECO)/1_synth.json: $(ECO)/1_synth.odb flow/eco/dump_netlist.py
 	@$(ECO_PYTHON) flow/eco/dump_netlist.py $< $@ > $(ECO)/1_synth_dump.log 2>&1 || { tail -n 5 $(ECO)/1_synth_dump.log; exit 1; }
 
-# Netlist edits. Scan stays out of the comparison: its ports are held at 0
-# and the chains' outputs are the layout's own.
+# Netlist edits. scan_en is held at 0, since the chains are the layout's
+# own and their outputs are not compared. test_mode is left free: both
+# netlists read it the same way, and the patch then keeps the test-mode
+# bypass of the FIFOs' new reset synchronizer.
 ECO_LIBS = $(LIB_SS) $(call macro_libs,pimc_top) $(PART_VIEWS)/pimc_part_SS.lib
 
 $(ECO)/6_patch_edits.tcl: $(ECO)/start.json $(ECO)/1_synth.json flow/eco/netlist_patch.py $(ECO_LIBS)
 	@$(PYTHON) flow/eco/netlist_patch.py --old $(ECO)/start.json --new $(ECO)/1_synth.json --liberty $(ECO_LIBS) \
-	  --hold scan_en test_mode --inserted 'scan_out*' --tcl $@.tmp --report $(ECO)/6_patch_edits.rpt
+	  --hold scan_en --inserted 'scan_out*' --tcl $@.tmp --report $(ECO)/6_patch_edits.rpt
 	@mv $@.tmp $@
 
 # Layout stages of the patch: edits, placement and routing of the touched

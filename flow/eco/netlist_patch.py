@@ -3,13 +3,18 @@
 
 Both netlists are simulated with the same random words on their registers,
 ports and macro outputs. An endpoint (register or macro input, output port)
-whose word differs has changed. The patch then looks in the old netlist for
+whose word differs has changed. The patch first gates the outputs of
+changed registers with a signal that only the new netlist has (a new reset,
+say), where that brings the changed endpoints closer to their new words and
+leaves the others alone: the old logic that reads those registers then
+computes the new function as it stands. It then looks in the old netlist for
 nets that, given the value of a net of the new netlist, make the changed
 endpoints right and leave the others alone, and moves their loads to a copy
 of that new net's cone. The copy reuses every old net whose word it needs.
-Endpoints left over get the copy of their own cone. Old gates that drive
-nothing afterwards are removed. The edits are written as a Tcl script for
-OpenROAD.
+An endpoint left over is righted by holding one input of its driver at a
+constant where that serves (a synchronous reset that the new netlist no
+longer has), else by a copy of its own cone. Old gates that drive nothing
+afterwards are removed. The edits are written as a Tcl script for OpenROAD.
 """
 
 import argparse
@@ -238,6 +243,11 @@ class Patch:
         self.added = []
         self.moved = []
         self.cuts = []
+        self.gating_cells = {"and": ("AND2x2_ASAP7_75t_R", lambda a, b: a & b),
+                             "or": ("OR2x2_ASAP7_75t_R", lambda a, b: a | b)}
+        self.new_only = []
+        self.ties = []
+        self.tie_cells = {ALL: ("TIEHIx1_ASAP7_75t_L", "H"), 0: ("TIELOx1_ASAP7_75t_L", "L")}
 
     # Copies of new cones
 
@@ -315,6 +325,48 @@ class Patch:
         self.rank[copy["name"]] = -1
         return copy["pins"]["Y"]
 
+    def tie(self, word, near):
+        """A net held at a constant: an old tie cell's in the same module, or a new one."""
+        scope = near.rsplit("/", 1)[0] + "/" if "/" in near else ""
+        master, pin = self.tie_cells[word]
+        for name, inst in self.old.instances.items():
+            if inst["master"] == master and name.startswith(scope) and "/" not in name[len(scope):]:
+                return inst["pins"][pin]
+        index = len(self.added)
+        net = f"{scope}{self.prefix}_net_{index}_{pin}"
+        copy = {"name": f"{scope}{self.prefix}_{index}", "master": master, "source": "tie",
+                "pins": {pin: net}, "outputs": [net]}
+        self.added.append(copy)
+        if master not in self.old.masters:
+            self.old.masters[master] = {"block": False, "pins": {pin: "OUTPUT"}}
+        self.old.add(copy["name"], master, copy["pins"])
+        self.words[net] = word
+        self.rank[copy["name"]] = -1
+        return net
+
+    def tie_input(self, net, word):
+        """Rights net by holding one input of its driver at a constant.
+
+        Only where net has a single load, so that nothing else sees the
+        change: the removal of a term (a synchronous reset that the new
+        netlist no longer has, say) then costs a pin move and no gate.
+        """
+        if len(self.old.loads.get(net, ())) != 1:
+            return False
+        driver = self.old.driver.get(net, ("", ""))[0]
+        if not driver or self.old.kind(driver) != "gate":
+            return False
+        for input_pin, input_net in self.old.gate_inputs(driver):
+            for constant in (ALL, 0):
+                result = self.old.evaluate(driver, lambda name: constant if name == input_net else self.words[name])
+                if result.get(net) == word:
+                    target = self.tie(constant, driver)
+                    self.move(driver, input_pin, target)
+                    self.words.update(self.old.evaluate(driver, lambda name: self.words[name]))
+                    self.ties.append((driver, input_pin, input_net, constant == ALL))
+                    return True
+        return False
+
     def add_registers(self, names):
         """Registers that only the new netlist has, under their own names.
 
@@ -322,6 +374,7 @@ class Patch:
         feeds, so that it hangs on the existing tree beside its loads.
         """
         old_keys = {register_key(name) for name in self.old.instances if self.old.kind(name) == "register"}
+        self.new_only = [register_key(name) for name in names]
         for name in names:
             inst = self.new.instances[name]
             pins = {}
@@ -463,13 +516,172 @@ class Patch:
             return True
         return False
 
+    def endpoint_net(self, name, pin):
+        return self.old.instances[name]["pins"][pin] if name else self.old.ports[pin]["net"]
+
+    def still_wrong(self, pins, targets):
+        return {point for point in pins if self.words[self.endpoint_net(*point)] != targets[point]}
+
+    def in_order(self, gates):
+        """Gates of a cone in evaluation order, copies included."""
+        gates = set(gates)
+        waiting = {}
+        for gate in gates:
+            waiting[gate] = sum(1 for _, net in self.old.gate_inputs(gate)
+                                if self.old.driver.get(net, ("",))[0] in gates)
+        ready = sorted(gate for gate, count in waiting.items() if count == 0)
+        order = []
+        while ready:
+            gate = ready.pop()
+            order.append(gate)
+            for _, net in self.old.gate_outputs(gate):
+                for load, _ in self.old.loads.get(net, ()):
+                    if load in waiting:
+                        waiting[load] -= 1
+                        if waiting[load] == 0:
+                            ready.append(load)
+        if len(order) != len(gates):
+            fail(f"a cone of {len(gates)} gates has a loop")
+        return order
+
+    def controls(self, changed, fanin):
+        """New nets that carry a signal the old netlist lacks.
+
+        Each is fed, through gates, by a register that only the new netlist
+        has and by no old register: a new reset or enable, for instance.
+        """
+        old_registers = {register_key(name) for name in self.old.instances
+                         if self.old.kind(name) == "register" and not name.startswith(tuple(self.new_only))}
+        # Of nets with one word (or its complement) the one with the widest
+        # fan-in is kept: the last of a chain, which has every term that the
+        # simulation holds constant (a test-mode bypass, say).
+        found = []
+        words = set()
+        candidates = set()
+        for net in set().union(*(fanin["new"][point] for point in changed)):
+            while True:
+                source = self.buffer_input(self.new, net, inverting=True)
+                if source is None:
+                    break
+                net = source
+            candidates.add(net)
+        widths = {net: len(region(self.new, [net])) for net in candidates}
+        for net in sorted(candidates, key=lambda net: (-widths[net], len(net), net)):
+            word = self.new_words[net]
+            if word in (0, ALL) or word in words or word ^ ALL in words:
+                continue
+            sources = set()
+            for fed in region(self.new, [net]):
+                driver = self.new.driver.get(fed, ("", ""))[0]
+                if driver and self.new.kind(driver) == "register":
+                    sources.add(register_key(driver))
+            if sources and sources <= set(self.new_only) and not sources & old_registers:
+                found.append(net)
+                words.add(word)
+        return found
+
+    def gated_cuts(self, changed, targets, fanin, open_pins):
+        """Register outputs gated by a new signal.
+
+        A group of registers (one name with its bit index taken off) whose
+        next state changed has its outputs' loads moved to a two-input gate
+        of the output and a control (controls()). Where the new netlist holds
+        the registers' value behind a new reset, say, the old logic that
+        reads them is then right as it stands. A gating may be kept where it
+        brings the wrong endpoints of its cone closer to their new words and
+        changes no endpoint that is right; of those, the one that brings them
+        closest is taken, and the rest are weighed again. Returns the open
+        endpoints.
+        """
+        changed_registers = sorted({name for name, _ in changed if name and self.old.kind(name) == "register"})
+        groups = {}
+        for name in changed_registers:
+            groups.setdefault(re.sub(r"\\\[\d+\\\]$", "", register_key(name)), []).append(name)
+        controls = self.controls(changed, fanin)
+        # A group is gated only by a control that its own new next state
+        # reads, as a new reset or enable of those registers does.
+        reads = {}
+        for stem, names in groups.items():
+            words = {self.new_words[net] for name, pin in changed if name in names for net in fanin["new"][(name, pin)]}
+            reads[stem] = [control for control in controls if self.new_words[control] in words]
+        while True:
+            best = None
+            for stem, names in sorted(groups.items()):
+                option = self.best_gating(names, reads[stem], targets, open_pins)
+                if option is not None and (best is None or option[0] > best[0]):
+                    best = option + (stem,)
+            if best is None:
+                return open_pins
+            closer, control, inverted, kind, overlay, outputs, gates, reached, stem = best
+            names = groups.pop(stem)
+            near = names[0]
+            control_net = self.realize(control, near)
+            if inverted:
+                control_net = self.invert(control_net, near)
+            master = self.gating_cells[kind][0]
+            scope = near.rsplit("/", 1)[0] + "/" if "/" in near else ""
+            for net in outputs:
+                moving = sorted((load, pin) for load, pin in self.old.loads.get(net, ()) if load and pin not in SCAN_PINS)
+                index = len(self.added)
+                gated = f"{scope}{self.prefix}_net_{index}_Y"
+                copy = {"name": f"{scope}{self.prefix}_{index}", "master": master, "source": "gate",
+                        "pins": {"A": net, "B": control_net, "Y": gated}, "outputs": [gated]}
+                self.added.append(copy)
+                self.old.add(copy["name"], master, copy["pins"])
+                self.words[gated] = overlay[net]
+                self.rank[copy["name"]] = -1
+                for load, pin in moving:
+                    self.move(load, pin, gated)
+            for gate in gates:
+                for _, output in self.old.gate_outputs(gate):
+                    self.words[output] = overlay[output]
+            open_pins = self.still_wrong(open_pins, targets)
+            self.cuts.append((stem, f"{kind} of each output with {control}{' inverted' if inverted else ''}"
+                              f" on {len(outputs)} registers", len(reached - open_pins)))
+
+    def best_gating(self, names, controls, targets, open_pins):
+        """The gating of a register group that brings its cone closest, or None."""
+        outputs = [net for name in names for _, net in self.old.gate_outputs(name)
+                   if any(load and pin not in SCAN_PINS for load, pin in self.old.loads.get(net, ()))]
+        if not outputs:
+            return None
+        gates, pins = self.fanout(outputs, set())
+        gates = self.in_order(gates)
+        reached = pins & open_pins
+        if not reached:
+            return None
+        best = None
+        for control in controls:
+            for inverted in (False, True):
+                control_word = self.new_words[control] ^ (ALL if inverted else 0)
+                for kind, (_, operation) in self.gating_cells.items():
+                    overlay = {net: operation(self.words[net], control_word) for net in outputs}
+
+                    def value(name):
+                        return overlay[name] if name in overlay else self.words[name]
+                    for gate in gates:
+                        overlay.update(self.old.evaluate(gate, value))
+                    closer = 0
+                    for point in pins:
+                        endpoint_net = self.endpoint_net(*point)
+                        if point in open_pins:
+                            closer += (self.words[endpoint_net] ^ targets[point]).bit_count() \
+                                - (value(endpoint_net) ^ targets[point]).bit_count()
+                        elif value(endpoint_net) != self.words[endpoint_net]:
+                            closer = None
+                            break
+                    if closer is not None and closer > 0 and (best is None or closer > best[0]):
+                        best = (closer, control, inverted, kind, overlay, outputs, gates, reached)
+        return best
+
     def cut_search(self, changed, targets, fanin, tries):
-        """Greedy cuts, the one that rights most endpoints first.
+        """Gated register outputs first (gated_cuts), then greedy cuts, the
+        one that rights most endpoints first.
 
         A cut on an old net takes the value of a new net that feeds every
         changed endpoint that the old net feeds, or its complement.
         """
-        open_pins = set(changed)
+        open_pins = self.gated_cuts(changed, targets, fanin, set(changed))
         candidates = []
         for net in sorted(set().union(*(fanin["old"][pin] for pin in changed))):
             if net in self.old.clock_nets:
@@ -481,7 +693,9 @@ class Patch:
         candidates.sort(key=lambda item: (-item[0], item[1]))
         for _, net in candidates:
             reached = self.cone(net)[1] & open_pins
-            if len(reached) > 1 and self.cut(net, None, reached, fanin, targets, tries):
+            if len(reached) < 2:
+                continue
+            if self.cut(net, None, reached, fanin, targets, tries):
                 open_pins -= reached
 
         # Partial cuts: only the loads that lead to endpoints still wrong move.
@@ -518,13 +732,17 @@ class Patch:
         inputs = sorted(pin for pin, _ in netlist.gate_inputs(name))
         return inputs, sorted(self.old.cells[master]["functions"].items())
 
-    def buffer_input(self, netlist, net):
-        """The input net of the buffer that drives net, else None."""
+    def buffer_input(self, netlist, net, inverting=False):
+        """The input net of the buffer (or, if inverting, inverter) that drives net, else None."""
         driver = netlist.driver.get(net)
         if not driver or not driver[0] or netlist.kind(driver[0]) != "gate":
             return None
         inputs, functions = self.function(netlist, driver[0])
-        if len(inputs) == 1 and len(functions) == 1 and functions[0][1].strip(" ()") == inputs[0]:
+        if len(inputs) != 1 or len(functions) != 1:
+            return None
+        function = functions[0][1].replace(" ", "").strip("()")
+        if function == inputs[0] or (inverting and function.lstrip("(!").rstrip(")") == inputs[0]
+                                     and function.startswith(("!", "(!"))):
             return netlist.instances[driver[0]]["pins"][inputs[0]]
         return None
 
@@ -537,6 +755,8 @@ class Patch:
         """
         old_net = self.old.instances[load]["pins"][pin]
         if self.words[old_net] == self.new_words[new_net]:
+            return
+        if self.tie_input(old_net, self.new_words[new_net]):
             return
         while self.buffer_input(self.new, new_net) is not None:
             new_net = self.buffer_input(self.new, new_net)
@@ -709,6 +929,8 @@ def main():
         handle.write(f"cells added {len(added)}, removed {len(removed_old)}, pins moved {len(moved)}\n")
         for net, new_net, count in patch.cuts:
             handle.write(f"cut {net} takes {new_net}, {count} endpoints\n")
+        for driver, pin, net, high in patch.ties:
+            handle.write(f"tie {driver} {pin} (was {net}) to {1 if high else 0}\n")
         for name, pin in sorted(left):
             handle.write(f"own cone {name} {pin}\n")
         for name, pin in changed:
