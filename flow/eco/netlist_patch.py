@@ -243,6 +243,10 @@ class Patch:
         self.added = []
         self.moved = []
         self.cuts = []
+        # Gate levels that a gating may add over the resynthesized netlist
+        # (best_gating)
+        self.level_slack = 1
+        self.new_endpoint = {}
         self.gating_cells = {"and": ("AND2x2_ASAP7_75t_R", lambda a, b: a & b),
                              "or": ("OR2x2_ASAP7_75t_R", lambda a, b: a | b)}
         self.new_only = []
@@ -639,6 +643,26 @@ class Patch:
             self.cuts.append((stem, f"{kind} of each output with {control}{' inverted' if inverted else ''}"
                               f" on {len(outputs)} registers", len(reached - open_pins)))
 
+    def levels(self, netlist, sources, net, memo):
+        """Most gates, buffers not counted, from one of sources to net, or None."""
+        if net in memo:
+            return memo[net]
+        memo[net] = None
+        if net in sources:
+            memo[net] = 0
+            return 0
+        driver = netlist.driver.get(net, ("", ""))[0]
+        if not driver or netlist.kind(driver) != "gate":
+            return None
+        own = 0 if self.buffer_input(netlist, net) is not None else 1
+        found = None
+        for _, input_net in netlist.gate_inputs(driver):
+            below = self.levels(netlist, sources, input_net, memo)
+            if below is not None and (found is None or below + own > found):
+                found = below + own
+        memo[net] = found
+        return found
+
     def best_gating(self, names, controls, targets, open_pins):
         """The gating of a register group that brings its cone closest, or None."""
         outputs = [net for name in names for _, net in self.old.gate_outputs(name)
@@ -651,8 +675,21 @@ class Patch:
         if not reached:
             return None
         best = None
+        old_levels = {}
+        for point in reached:
+            old_levels[point] = self.levels(self.old, set(outputs), self.endpoint_net(*point), {})
         for control in controls:
+            new_memo = {}
             for inverted in (False, True):
+                # Gate levels that the gating adds between the control and an
+                # endpoint, over the resynthesized netlist's: the gate, and an
+                # inverter where the control is taken inverted.
+                added = 1 + inverted
+                excess = max(old_levels[point] + added
+                             - (self.levels(self.new, {control}, self.new_endpoint[point], new_memo) or 0)
+                             for point in reached)
+                if excess > self.level_slack:
+                    continue
                 control_word = self.new_words[control] ^ (ALL if inverted else 0)
                 for kind, (_, operation) in self.gating_cells.items():
                     overlay = {net: operation(self.words[net], control_word) for net in outputs}
@@ -894,6 +931,7 @@ def main():
     for key, (name, pin, new_net) in new_points.items():
         old_name, old_pin, old_net = old_points[key]
         targets[(old_name, old_pin)] = new_words[new_net]
+        patch.new_endpoint[(old_name, old_pin)] = new_net
         if patch.words[old_net] != new_words[new_net]:
             if not old_name:
                 fail(f"output port {pin} changed; the patch moves only register and macro inputs")

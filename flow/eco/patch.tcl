@@ -52,8 +52,13 @@ foreach name [dict keys $touched] {
 # A new cell goes to the median of the cells that it drives, so that it sits
 # beside the FIFO registers it serves and a long input is buffered on the
 # way in. A cell that drives only new cells takes the median of its nets of
-# up to 12 pins, and one without such nets that of all its nets. Three
-# passes let chains of new cells settle beside each other.
+# up to 12 pins, and one without such nets that of all its nets. Passes
+# repeat until no cell moves, at most 12, so that a chain of new cells (the
+# synchronizer, its test bypass and the inverter ahead of the gates it
+# drives) settles beside the start cells at its end. With three passes the
+# synchronizer of attempt 10 stayed where its first pass had put it, beside
+# the core reset's other loads in the middle of the die, 250 um from the
+# FIFOs.
 proc neighbours_median {inst mode} {
   set xs {}
   set ys {}
@@ -83,7 +88,8 @@ proc neighbours_median {inst mode} {
   set middle [expr {[llength $xs] / 2}]
   return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
-foreach pass {1 2 3} {
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set moved 0
   foreach inst $eco_added {
     foreach mode {loads small all} {
       set place [neighbours_median $inst $mode]
@@ -92,9 +98,16 @@ foreach pass {1 2 3} {
       }
     }
     if {[llength $place]} {
+      if {[$inst getPlacementStatus] ne "PLACED" || [$inst getLocation] ne $place} {
+        incr moved
+      }
       $inst setLocation {*}$place
       $inst setPlacementStatus PLACED
     }
+  }
+  puts "patch: placement pass $pass moved $moved cells"
+  if {!$moved} {
+    break
   }
 }
 foreach inst $eco_added {
@@ -157,7 +170,21 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints
-repair_timing -setup_margin 5 -hold_margin 3 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
+# Buffer removal is skipped: the start's buffers are held in any case, and
+# its estimate crashed the session (signal 11 in the unbuffer move) on the
+# gated patch of attempt 10.
+repair_timing -setup_margin 5 -hold_margin 3 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+# Shift mode. test_mode selects the raw core reset in the FIFOs' new
+# synchronizer, and its output gates the pointers and counts, so core_rst_n
+# reaches the FIFO logic through the patch's cells under its one-period
+# bound (flow/sdc/pimc_top.sdc). The flow's own mode holds test_mode at 0,
+# so that bound is repaired here, on the patch's nets, with a margin for the
+# estimate: attempt 10 read it 132.6 ps short after routing.
+set ::env(SIGNOFF_MODE) shift
+uplevel #0 {source $::env(SDC)}
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+read_constraints
 
 # A start cell that repair sized gets its own cell back, so that no start
 # cell changes size or place. Only the patch's cells and the new buffers
