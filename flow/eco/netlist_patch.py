@@ -244,8 +244,8 @@ class Patch:
         self.moved = []
         self.cuts = []
         # Gate levels that a gating may add over the resynthesized netlist
-        # (best_gating)
-        self.level_slack = 1
+        # (best_gating); None for no bound
+        self.level_slack = None
         self.new_endpoint = {}
         self.gating_cells = {"and": ("AND2x2_ASAP7_75t_R", lambda a, b: a & b),
                              "or": ("OR2x2_ASAP7_75t_R", lambda a, b: a | b)}
@@ -676,20 +676,22 @@ class Patch:
             return None
         best = None
         old_levels = {}
-        for point in reached:
-            old_levels[point] = self.levels(self.old, set(outputs), self.endpoint_net(*point), {})
+        if self.level_slack is not None:
+            for point in reached:
+                old_levels[point] = self.levels(self.old, set(outputs), self.endpoint_net(*point), {})
         for control in controls:
             new_memo = {}
             for inverted in (False, True):
                 # Gate levels that the gating adds between the control and an
                 # endpoint, over the resynthesized netlist's: the gate, and an
                 # inverter where the control is taken inverted.
-                added = 1 + inverted
-                excess = max(old_levels[point] + added
-                             - (self.levels(self.new, {control}, self.new_endpoint[point], new_memo) or 0)
-                             for point in reached)
-                if excess > self.level_slack:
-                    continue
+                if self.level_slack is not None:
+                    added = 1 + inverted
+                    excess = max(old_levels[point] + added
+                                 - (self.levels(self.new, {control}, self.new_endpoint[point], new_memo) or 0)
+                                 for point in reached)
+                    if excess > self.level_slack:
+                        continue
                 control_word = self.new_words[control] ^ (ALL if inverted else 0)
                 for kind, (_, operation) in self.gating_cells.items():
                     overlay = {net: operation(self.words[net], control_word) for net in outputs}
@@ -894,6 +896,9 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="output ports that the layout rewired (scan out), not compared")
     parser.add_argument("--tries", type=int, default=64, help="new nets tried at each cut")
+    parser.add_argument("--level-slack", type=int, default=None,
+                        help="gate levels that a gated register output may add between its control and an "
+                             "endpoint over the new netlist (default: no bound)")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L", help="cell for an inverted cut")
     parser.add_argument("--tcl", required=True)
@@ -915,6 +920,7 @@ def main():
     new_registers = sorted(name for name in new.instances
                            if new.kind(name) == "register" and register_key(name) not in old_keys)
     patch = Patch(old, new, old_words, new_words, order, args.prefix, args.inverter)
+    patch.level_slack = args.level_slack
     patch.add_registers(new_registers)
 
     old_points = endpoints(old, args.inserted)
