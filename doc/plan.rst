@@ -655,10 +655,21 @@ so that ``make`` still rebuilds release 1.0 with the same content stamps.
 under ``build/pimc_top_eco/src``, the copy is synthesized as the top is, and
 ``flow/eco/netlist_patch.py`` builds the difference into release 1.0's
 database (``build/pimc_top/6_final.odb``). It simulates both netlists with
-random words on every register, port and macro output, finds the endpoints
-whose next state changed, and moves the loads of the deepest old nets that
-differ to copies of the new logic, reusing every old net whose value it
-needs. Old gates left without a load are removed. The layout stages then
+random words on every register, port and macro output (``scan_en`` held at
+0, ``test_mode`` free, so that the test-mode bypass of the new synchronizer
+is kept), and finds the endpoints whose next state changed. It first gates
+the outputs of changed registers with a signal that only the new netlist
+has, where that brings the changed endpoints closer to their new words and
+changes no other: each FIFO pointer and count is read through an ``OR2``
+with the inverted ``fifo_rst_n``, which is the new RTL's start value
+(``read_start``, ``write_start``, ``count_start``), so the old logic that
+reads them computes the new function as it stands. The synchronous reset
+terms that the new RTL drops are then held at 1 by a tie cell, and the east
+valid bits take the top's synchronizer output. What is left moves the
+loads of the deepest old nets that differ to copies of the new logic,
+reusing every old net whose value it needs, and old gates left without a
+load are removed. Attempt 10 gave 36 cells added and 1 removed, where
+copying the changed cones alone (attempts 1 to 9) gave 205 and 175. The layout stages then
 place the new cells beside the cells they connect to, with every other cell
 held, buffer the patch's nets and route the touched nets. Setup is then
 repaired on the routed database's own extraction by sizing alone: the

@@ -179,10 +179,11 @@ repair_timing -setup_margin 5 -hold_margin 3 -repair_tns 100 -skip_gate_cloning 
 # reaches the FIFO logic through the patch's cells under its one-period
 # bound (flow/sdc/pimc_top.sdc). The flow's own mode holds test_mode at 0,
 # so that bound is repaired here, on the patch's nets, with a margin for the
-# estimate: attempt 10 read it 132.6 ps short after routing.
+# estimate: attempt 10 read it 132.6 ps short after routing, where the
+# estimate before routing had read it 135 ps better.
 set ::env(SIGNOFF_MODE) shift
 uplevel #0 {source $::env(SDC)}
-repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 150 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 read_constraints
 

@@ -232,6 +232,38 @@ puts "eco: [dict size $patch] cells of the patch, [dict size $start] start cells
 # broke the detailed route of an earlier run. Variants with the pins of the
 # cell they replace keep their wires and need no routing.
 set resized [eco_size::repair $patch $margin_ps 30 80]
+
+# Shift mode. test_mode selects the raw core reset in the FIFOs'
+# synchronizer, whose output gates the FIFO pointers and counts, so
+# core_rst_n reaches the FIFO logic under its one-period bound. The flow's
+# mode holds test_mode at 0, so the cells are sized again under the shift
+# mode's constraints, with the same rules, and the flow's are read back.
+proc read_mode {mode} {
+  if {$mode eq "flow"} {
+    unset_case_analysis [get_ports scan_en]
+    read_constraints
+  } else {
+    set ::env(SIGNOFF_MODE) $mode
+    uplevel #0 {source $::env(SDC)}
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::spef
+  }
+}
+read_mode shift
+set shift_before [lindex [eco_size::figures] 0]
+set shift_resized [eco_size::repair $patch $margin_ps 30 80]
+set shift_after [lindex [eco_size::figures] 0]
+puts [format "eco shift: setup %.1f ps before sizing, %.1f ps after, %d cells resized" \
+  $shift_before $shift_after [dict size $shift_resized]]
+dict for {name masters} $shift_resized {
+  if {[dict exists $resized $name]} {
+    dict set resized $name [list [lindex [dict get $resized $name] 0] [lindex $masters 1]]
+  } else {
+    dict set resized $name $masters
+  }
+}
+read_mode flow
 report_stage sized
 lassign [figures] setup hold slew capacitance
 set start_resized 0
