@@ -474,6 +474,84 @@ the nets that the stages route again (336 and 99); the check also counts
 the neighbours that the detailed router changes. The miss stands in
 ``signoff/pending``.
 
+What the rerouted-nets figure counts
+------------------------------------
+
+``flow/eco/net_changes.py`` compares the NETS sections of two DEF files.
+On the DEF files that eco_a9's ``frozen`` check wrote
+(``build/signoff/pimc_top_eco/frozen/start.def`` and ``final.def``)::
+
+    net_changes: 45619 nets in the start, 45694 in the final; new 250, gone 175, routing changed 185 (93 with new connections, 92 with the same, 49 of those clock nets)
+
+250 + 175 + 185 = 610, three more than the check's 607; which three nets
+the check leaves out was not found. The patch itself made 425 of them: the
+nets of the 250 added cells are new, those of the 175 removed cells are
+gone. A goal of 450 could not be met by holding the neighbours' wires
+alone, so the goal stands and the patch was made smaller (attempt 10). The
+same script on DEF files written from attempt 9's stage databases
+(``write_def``)::
+
+    start to patch stage:  new 245, gone 175, routing changed 177 (92 with new connections, 85 with the same, 51 of those clock nets)
+    patch to repair stage: new 5, gone 0, routing changed 152 (2 with new connections, 150 with the same, 49 of those clock nets)
+
+Each detailed-routing run routes the clock nets with a non-default rule
+again: the start has 54 such nets, and 51 of them changed in attempt 10's
+patch stage, with their connections unchanged. The other unchanged nets
+that move are neighbours of the patch's cells.
+
+Attempt 10: a smaller patch
+---------------------------
+
+``flow/eco/netlist_patch.py`` now first gates the outputs of changed
+registers with a signal that only the new netlist has, where that brings
+the changed endpoints closer to their new words and changes no endpoint
+that is right; the best gating of a register group (one name without its
+bit index) is taken first, and only with a control that the group's own
+new next state reads. The FIFO pointers and counts are then read through
+``OR2`` cells with the inverted ``fifo_rst_n``, which is the new RTL's start
+value of each, so the old logic that reads them computes the new function.
+An endpoint left over is righted, where that serves, by holding one input
+of its driver at a constant: the 32 synchronous reset terms of the
+pointers, counts and valid bits go to a tie cell. ``test_mode`` is left
+free in the comparison (``scan_en`` alone is held), which gives the same
+688 changed endpoints and keeps the test-mode bypass of the new
+synchronizer (held at 0, the patch had taken the synchronizer's flop in
+its place)::
+
+    netlist_patch: 688 of 7472 endpoints changed, 14 cuts; 36 cells added, 1 removed, 206 pins moved
+
+The cells are the 28 ``OR2`` gates, the synchronizer's two flops, its
+test-mode bypass (``NAND2``, ``OAI21``), two inverters and two tie cells.
+
+Layout, first tries (the first at b27a2a9, the second with the placement
+and buffer-removal changes of 0d6ab4d but not its shift repair):
+
+- Three placement passes left the synchronizer where the first pass had
+  put it, beside the core reset's other loads in the middle of the die,
+  250 um from the FIFOs: setup -372.9 ps at SS on the patch's extraction,
+  through 240 ps of repeaters and a 671 ps clock slew at the flop. The
+  patch stage's ``repair_timing`` had also crashed in its buffer-removal
+  move (signal 11 in ``UnbufferMove``); it now runs with
+  ``-skip_buffer_removal``.
+- With passes until no cell moves (six), setup at SS was -54.6 ps in
+  func mode (the east valid bits' reset, now taken from the top's
+  synchronizer output) and -132.6 ps in shift mode. In shift mode
+  ``test_mode`` selects ``core_rst_n`` itself in the FIFOs' synchronizer,
+  and its one-period bound (``flow/sdc/pimc_top.sdc``) now runs through the
+  ``OR2`` gates into the read multiplexers: the flow's mode holds
+  ``test_mode`` at 0 and never saw it. The estimate before routing had read
+  the same path 135 ps better. The repair stage then stopped on the
+  two-corner session's hold of -0.5 ps, where every one-corner list read
+  at least +3.5 ps.
+
+A third try (4426631) repaired the patch's nets in the patch stage under
+the shift mode's constraints with a 40 ps margin: the estimate went from
+-38.1 to +43.8 ps against that margin, about 50 ps short of what the
+routed path needed, and the run was stopped in detailed routing. The
+patch stage now takes a 150 ps margin there, the repair stage sizes under
+the shift mode's constraints as well, and the repair stage's two-corner hold may not get worse than at the
+patch (the one-corner lists decide the hold repair).
+
 Not run
 -------
 

@@ -9,28 +9,33 @@ odb = "build/pimc_top_eco/6_final.odb"
 gds = "build/pimc_top_eco/6_final.gds"
 
 # Release 1.0's routed top is the start. The exceptions
-# (signoff/pimc_top_eco.frozen.toml) are the gates that the patch removes
-# from the transmit FIFOs' control and write enables.
+# (signoff/pimc_top_eco.frozen.toml) are the start cells that the patch
+# removes: in attempt 10 one buffer of the east valid bits' old reset.
 [frozen]
 start = "build/pimc_top/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "functional ECO of release 1.0's top: the transmit FIFOs leave reset on the synchronizer's output and the east valid bits are cleared by it"
 
-# Size of the change, set from the patch stage before the sign-off run:
-# 205 cells added (the transmit FIFOs' synchronizer among them) and 35
-# buffers on the patch's nets, 175 cells removed and 331 nets rerouted, with
-# room for the buffers of the timing repair.
+# Size of the change, set before this sign-off run from the patch: the
+# netlist patch adds 36 cells and removes 1 (runs/eco_r1.rst, attempt 10),
+# the patch stage's repair adds up to 40 buffers and the repair stage up to
+# 24 hold buffers; the nets are those the two stages route again (86 and
+# 14 in attempt 10), about 50 clock nets with a non-default rule that
+# every detailed-routing run routes again, and about 50 neighbours of the
+# patch's cells (eco_a9: 49 and 43). The goals of attempts 1 to 9 (300
+# added, 200 removed, 450 nets) were set for a patch that copied the
+# changed cones; they are tightened, not raised.
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 100
 
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 250
 
 [[mode]]
 name = "func"
