@@ -4,8 +4,8 @@ eco_r1: functional ECO of the top for release 1.1
 Release 1.0 loses the transmit beats of the first four core cycles after a
 core reset and keeps ``clean_tvalid`` high for up to three edges after the
 reset is asserted (review finding F1, ``doc/plan.rst``, Release 1.1). This
-record covers the tests that show it, the netlist patch, the three layout
-attempts and the result that release 1.1 signs off. The partition is
+record covers the tests that show it, the netlist patch, the ten layout
+attempts and the sign-off of the last (attempt 10, run eco_a10). The partition is
 release 1.0's and was not touched.
 
 Tests on release 1.0 and 1.1
@@ -45,6 +45,8 @@ read pointer not restarted, FIFO on the late reset) are each caught by both
 Netlist patch
 -------------
 
+This section is the patch of attempts 1 to 9; attempt 10's smaller patch
+is described under its own heading below.
 ``flow/eco/netlist_patch.py`` compares release 1.0's routed top with the
 synthesized patched top by simulation with 2,048 random words on every
 register, port and macro output (scan held at 0, ``scan_out`` left out)::
@@ -552,10 +554,88 @@ patch stage now takes a 150 ps margin there, the repair stage sizes under
 the shift mode's constraints as well, and the repair stage's two-corner hold may not get worse than at the
 patch (the one-corner lists decide the hold repair).
 
+Attempt 10, the run
+~~~~~~~~~~~~~~~~~~~
+
+``make final-eco THREADS=8`` with the code of e36621e::
+
+    patch: placement pass 6 moved 0 cells
+    patch: 36 cells added, 1 removed, 206 pins moved, 70 nets touched, 1 nets emptied
+    [INFO RSZ-0098] No setup violations found                         (flow mode)
+    [INFO RSZ-0094] Found 602 endpoints with setup violations.        (shift mode, 150 ps margin)
+        0* ...  -38.112 ... u_tx_input/g_stream\[2\].sample_complement\[5\]$_SDFFCE_PP1P_/D
+    [INFO RSZ-0051] Resized 52 instances: 12 up, 0 up match, 0 down, 40 VT
+    patch: 32 start cells given their own size back
+    patch: repair added 16 buffers, 86 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    elapsed 1075.96 s, peak 21041620 kB
+
+    eco hold check: SS func: setup -65.6 ps, hold 20.5 ps, 11 endpoints under 30 ps
+    eco hold check: SS shift: setup -14.6 ps, hold 20.5 ps, 11 endpoints under 30 ps
+    eco hold check: FF func: setup 258.0 ps, hold 1.5 ps, 5211 endpoints under 30 ps
+    eco hold check: FF shift: setup 379.1 ps, hold 1.5 ps, 5428 endpoints under 30 ps
+    eco hold: 0 endpoints to repair
+    eco size: round 1, 87 paths under 15 ps, setup -65.6 ps, tns -160.2 ps, 320 cells on them
+    eco size: round 3, 7 paths under 15 ps, setup 10.6 ps, tns 0.0 ps, 85 cells on them
+    eco shift: setup -14.7 ps before sizing, 27.1 ps after, 5 cells resized
+    eco: 24 cells resized, 20 of them start cells (setup 15.3 ps, hold 1.5 ps, 0 pins over slew, 0 over capacitance)
+    eco: 3 cells of the patch moved in legalization, 14 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0001] Found 0 pin violations.
+    elapsed 1380.70 s, peak 26067820 kB
+
+    extracted: ss setup worst 15.0 ps tns 0.0 ps
+    extracted: ff hold worst -0.5 ps tns -0.8 ps
+    build/pimc_top_eco/6_final.gds: 181 cells, 0 errors
+
+The func-mode miss before sizing (-65.6 ps) is the east valid bits'
+reset, now taken from the top's synchronizer output on the north edge;
+sizing 20 start cells to variants of their own width closed it. The
+final stage's hold of -0.5 ps is the two-corner session's reading; the
+sign-off run below read +3.5 ps at FF. The transmit valid bits needed no
+delay buffers this time: no one-corner list had them under the port
+allowance. The layout picture is ``runs/pimc_top_eco_final.png``.
+
+Sign-off run of attempt 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k signoff-eco THREADS=8 SIGNOFF_ARGS=--record`` (``signoff run
+signoff/pimc_top_eco.toml -j 8 --record``, run eco_a10, 28 minutes, DRC
+1,651 s into the run), with the goals tightened beforehand to 100 cells
+added, 10 removed and 250 nets rerouted, and ``signoff/pending`` empty::
+
+    PASS  bench        24 of 24 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS pimc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures: setup +15.0 ps (func, SS), +29.9 ps (shift, SS); hold +3.5 ps
+(func, FF), +10.8 ps (TT), +20.5 ps (SS); cells added 52, removed 1,
+resized 20, moved 0; nets rerouted 205; power 197.4 mW (estimate, as the
+register files' views are typical only). ``runs/signoff.csv`` holds these
+figures. The mutant survivors are the ones ``tb/README.rst`` lists for the
+top (the patch moved ``open_pipe`` from line 178 to 179 of
+``pimc_top.sv``). ``flow/eco/net_changes.py`` on the run's DEF files::
+
+    net_changes: 45619 nets in the start, 45670 in the final; new 52, gone 1, routing changed 158 (35 with new connections, 123 with the same, 47 of those clock nets)
+
+211 by this count against the check's 205. Of the 123 nets whose wiring
+changed with their connections unchanged, 47 are clock nets with the
+non-default rule, which every detailed-routing run routes again; holding
+them (for instance as special nets in a scratch routing session) was not
+tried.
+
 Not run
 -------
 
 No single uninterrupted ``make -k signoff`` from an empty build folder has
-run at the code of attempt 9 (the one above stopped at the ECO's first
-step). The ``--release`` runs, the project's checks and ``make handoff`` on
-attempt 9 are in ``runs/release_1_1.rst``.
+run at the code of attempt 10. The ``--release`` runs, the project's checks
+and ``make handoff`` on attempt 10 are in ``runs/release_1_1.rst``.
