@@ -506,8 +506,7 @@ class Patch:
             target = self.realize(new_net, near)
             if inverted:
                 target = self.invert(target, near)
-            moving = loads if loads is not None else {(load, pin) for load, pin in self.old.loads.get(net, ())
-                                                      if load and pin not in SCAN_PINS}
+            moving = loads if loads is not None else self.functional_loads(net)
             for load, pin in sorted(moving):
                 self.move(load, pin, target)
             for name in gates:
@@ -519,6 +518,42 @@ class Patch:
             self.cuts.append((net, label, len(reached)))
             return True
         return False
+
+    def scan_only(self, load, seen=None):
+        """Whether a gate load is a buffer or inverter that leads only to scan inputs."""
+        seen = set() if seen is None else seen
+        if load in seen or self.old.kind(load) != "gate":
+            return False
+        seen.add(load)
+        inputs, functions = self.function(self.old, load)
+        if len(inputs) != 1 or len(functions) != 1:
+            return False
+        output = self.old.gate_outputs(load)[0][1]
+        loads = self.old.loads.get(output, ())
+        return bool(loads) and all(name and (pin in SCAN_PINS or self.scan_only(name, seen)) for name, pin in loads)
+
+    def functional_loads(self, net):
+        """Loads of net that a patch moves: not scan inputs, nor buffers and
+        inverters that lead only to scan inputs (the hold buffers of a chain),
+        so that the chains keep their path."""
+        return {(load, pin) for load, pin in self.old.loads.get(net, ())
+                if load and pin not in SCAN_PINS and not self.scan_only(load)}
+
+    def keep_chain(self, load, net):
+        """Scan inputs behind a moved buffer go back to net, the register's
+        own output, so that no chain passes through a gated path. Behind an
+        inverter that would turn the chain's data over, which the patch does
+        not do."""
+        if self.old.kind(load) != "gate":
+            return
+        for _, output in self.old.gate_outputs(load):
+            for name, pin in sorted(self.old.loads.get(output, ())):
+                if name and pin in SCAN_PINS:
+                    if self.buffer_input(self.old, output) is None:
+                        fail(f"scan input {name} {pin} is behind {load}, which the patch moves and which is no buffer")
+                    self.move(name, pin, net)
+                elif name and self.old.kind(name) == "gate" and self.buffer_input(self.old, output) is not None:
+                    self.keep_chain(name, net)
 
     def endpoint_net(self, name, pin):
         return self.old.instances[name]["pins"][pin] if name else self.old.ports[pin]["net"]
@@ -625,7 +660,7 @@ class Patch:
             master = self.gating_cells[kind][0]
             scope = near.rsplit("/", 1)[0] + "/" if "/" in near else ""
             for net in outputs:
-                moving = sorted((load, pin) for load, pin in self.old.loads.get(net, ()) if load and pin not in SCAN_PINS)
+                moving = sorted(self.functional_loads(net))
                 index = len(self.added)
                 gated = f"{scope}{self.prefix}_net_{index}_Y"
                 copy = {"name": f"{scope}{self.prefix}_{index}", "master": master, "source": "gate",
@@ -636,9 +671,11 @@ class Patch:
                 self.rank[copy["name"]] = -1
                 for load, pin in moving:
                     self.move(load, pin, gated)
+                    self.keep_chain(load, net)
+            # Words again from the netlist as it now is: a scan-path buffer
+            # left on a register's own output keeps its word.
             for gate in gates:
-                for _, output in self.old.gate_outputs(gate):
-                    self.words[output] = overlay[output]
+                self.words.update(self.old.evaluate(gate, lambda name: self.words[name]))
             open_pins = self.still_wrong(open_pins, targets)
             self.cuts.append((stem, f"{kind} of each output with {control}{' inverted' if inverted else ''}"
                               f" on {len(outputs)} registers", len(reached - open_pins)))
@@ -666,7 +703,7 @@ class Patch:
     def best_gating(self, names, controls, targets, open_pins):
         """The gating of a register group that brings its cone closest, or None."""
         outputs = [net for name in names for _, net in self.old.gate_outputs(name)
-                   if any(load and pin not in SCAN_PINS for load, pin in self.old.loads.get(net, ()))]
+                   if self.functional_loads(net)]
         if not outputs:
             return None
         gates, pins = self.fanout(outputs, set())
@@ -743,7 +780,7 @@ class Patch:
         # those the largest group of one register array.
         partial = []
         for _, net in candidates:
-            every = {(load, pin) for load, pin in self.old.loads.get(net, ()) if load and pin not in SCAN_PINS}
+            every = self.functional_loads(net)
             reach = {}
             for load, pin in every:
                 reach[(load, pin)] = self.cone_of_gate(load)[1] if self.old.kind(load) == "gate" else {(load, pin)}
@@ -816,6 +853,26 @@ class Patch:
                 self.words.update(self.old.evaluate(old_driver[0], lambda net: self.words[net]))
                 return
         self.move(load, pin, self.realize(new_net, load))
+
+
+def chain_sources(netlist):
+    """Scan input pin to the register output that feeds it through buffers and inverters."""
+    sources = {}
+    for name in netlist.instances:
+        if netlist.kind(name) != "register":
+            continue
+        for pin, net in netlist.gate_inputs(name):
+            if pin != "SI":
+                continue
+            seen = set()
+            while net not in seen:
+                seen.add(net)
+                driver = netlist.driver.get(net, ("", ""))[0]
+                if not driver or netlist.kind(driver) != "gate" or len(netlist.gate_inputs(driver)) != 1:
+                    break
+                net = netlist.gate_inputs(driver)[0][1]
+            sources[(name, pin)] = net
+    return sources
 
 
 def region(netlist, nets):
@@ -919,6 +976,7 @@ def main():
     old_keys = {register_key(name) for name in old.instances if old.kind(name) == "register"}
     new_registers = sorted(name for name in new.instances
                            if new.kind(name) == "register" and register_key(name) not in old_keys)
+    before_chains = chain_sources(old)
     patch = Patch(old, new, old_words, new_words, order, args.prefix, args.inverter)
     patch.level_slack = args.level_slack
     patch.add_registers(new_registers)
@@ -952,6 +1010,13 @@ def main():
     for name, pin in sorted(left):
         patch.rectify(name, pin, new_points[(register_key(name), pin)][2])
     removed = sweep(old)
+
+    # Every scan input must still be reached from the same register output,
+    # through buffers and inverters only.
+    after_chains = chain_sources(old)
+    broken = sorted(point for point, source in before_chains.items() if after_chains.get(point) != source)
+    if broken:
+        fail(f"{len(broken)} scan inputs no longer follow their register, first {broken[:3]}")
 
     # The patched netlist, simulated afresh, must give every endpoint the new word.
     patched_words, _ = simulate(old, held)
