@@ -254,7 +254,12 @@ is in reset no port behind it accepts a transfer, and ``clean_tvalid`` and
 edge after ``core_rst_n`` is asserted. The first access after a reset ends
 is served normally, and a transmit beat in the first core cycle after the
 release of ``core_rst_n`` is kept. Release 1.0 keeps neither rule for the
-core reset, release 1.1 keeps both (:doc:`plan`, Release 1.1).
+core reset, release 1.1 keeps both (:doc:`plan`, Release 1.1). In test
+mode (``test_mode`` high) the FIFOs' synchronizer passes ``core_rst_n``
+straight through, as every reset synchronizer of the block does, and in
+release 1.1 it reaches the transmit FIFOs' pointer logic without a
+register: the SDC bounds every reset input to one core period in every
+mode, and the shift mode's sign-off timing covers that path.
 
 The four-state run (``runs/checks.rst``) asserts all resets at the start
 and then releases them. Once either the ring or the core leaves reset, the

@@ -32,17 +32,17 @@ pimc_top,timed_endpoints,24684
 pimc_top,wire_length_um,494366
 pimc_top_eco,bench_cycles_per_sample,8.6466
 pimc_top_eco,bench_latency_cycles,189
-pimc_top_eco,cell_area_um2,5983.02
+pimc_top_eco,cell_area_um2,5985.72
 pimc_top_eco,core_area_um2,119758
 pimc_top_eco,die_area_um2,121268
-pimc_top_eco,excepted_endpoints,9052
+pimc_top_eco,excepted_endpoints,9036
 pimc_top_eco,exceptions,12
-pimc_top_eco,hold_slack_ns,0.003511
+pimc_top_eco,hold_slack_ns,0.001339
 pimc_top_eco,latency_spread_cycles,0
 pimc_top_eco,max_delays_ns,0.941
 pimc_top_eco,period_ns,0.941
-pimc_top_eco,power_mw,197.423
-pimc_top_eco,setup_slack_ns,0.015
+pimc_top_eco,power_mw,197.433
+pimc_top_eco,setup_slack_ns,0.009455
 pimc_top_eco,synth_cells,35456
 pimc_top_eco,timed_endpoints,24691
-pimc_top_eco,wire_length_um,495434
+pimc_top_eco,wire_length_um,495463
