@@ -533,10 +533,10 @@ Status at hand-off
 
 Release 1.0 is commit 0781716 (``runs/release_1_0.rst``), and both levels
 are signed off. It loses the first transmit beat after a core reset (see
-`Resets`_). Release 1.1, which fixes that as a functional ECO of the top,
-is not signed off: every timing, layout and function check of its sign-off
-run passes, but its goal on rerouted nets is missed
-(``runs/release_1_1.rst``). The views that ``make handoff`` writes for it,
+`Resets`_). Release 1.1 fixes that as a functional ECO of the top
+(attempt 11 of ``runs/eco_r1.rst``): its sign-off run passes with the
+ECO's size within its goals, and ``signoff run --release`` passes on both
+configurations (``runs/release_1_1.rst``). The views that ``make handoff`` writes for it,
 ``build/handoff/pimc_top`` (13 views, the ECO'd top) beside
 ``build/handoff/pimc_part`` (12 views, the partition of release 1.0,
 unchanged), are the release 1.1 views; they read back and are listed in
@@ -557,11 +557,12 @@ both       flat, release 1.0   PASS in func and shift at SS and FF, setup     ``
                                +2.1 ps (func, SS), hold +1.4 ps (FF)
 pimc_part  release_part_r3     PASS with ``--release``, 29 checks, release    ``runs/release_1_1.rst``
                                1.0's figures (release 1.1's partition)
-pimc_top   eco_a9              OPEN, 29 checks pass, setup +8.7 ps (func,     ``runs/release_1_1.rst``
-                               SS), hold +3.3 ps (FF); rerouted nets 607
-                               of the goal's 450 (release 1.1's top)
+pimc_top   eco_a11,            PASS, 30 checks (31 with ``--release``),       ``runs/release_1_1.rst``
+           release_eco_r2      setup +9.5 ps (func, SS), hold +1.3 ps (FF);
+                               88 cells added, 234 nets rerouted (release
+                               1.1's top)
 both       flat, release 1.1   PASS in func and shift at SS and FF, setup     ``runs/release_1_1.rst``
-                               +2.1 ps (func, SS), hold +1.5 ps (shift, FF)
+                               +2.1 ps (func, SS), hold +1.3 ps (FF)
 ========== =================== ============================================== ==============================
 
 The setup margins are thin at both levels. The partitions' timing views

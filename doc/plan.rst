@@ -668,8 +668,15 @@ terms that the new RTL drops are then held at 1 by a tie cell, and the east
 valid bits take the top's synchronizer output. What is left moves the
 loads of the deepest old nets that differ to copies of the new logic,
 reusing every old net whose value it needs, and old gates left without a
-load are removed. Attempt 10 gave 36 cells added and 1 removed, where
-copying the changed cones alone (attempts 1 to 9) gave 205 and 175. The layout stages then
+load are removed. Scan inputs stay on the registers they followed: a
+buffer that leads only to scan inputs is not moved, a scan input behind a
+moved buffer goes back to the register's output, and the patch fails if
+any chain would change its path. The patch adds 36 cells and removes 1,
+where copying the changed cones alone (attempts 1 to 9) added 205 and
+removed 175. In test mode the FIFOs' synchronizer passes ``core_rst_n``
+straight to the gates, so the layout stages also repair and size under the
+shift mode's constraints, whose one-period bound on the reset inputs the
+flow's own mode does not see. The layout stages then
 place the new cells beside the cells they connect to, with every other cell
 held, buffer the patch's nets and route the touched nets. Setup is then
 repaired on the routed database's own extraction by sizing alone: the

@@ -4,8 +4,8 @@ eco_r1: functional ECO of the top for release 1.1
 Release 1.0 loses the transmit beats of the first four core cycles after a
 core reset and keeps ``clean_tvalid`` high for up to three edges after the
 reset is asserted (review finding F1, ``doc/plan.rst``, Release 1.1). This
-record covers the tests that show it, the netlist patch, the ten layout
-attempts and the sign-off of the last (attempt 10, run eco_a10). The partition is
+record covers the tests that show it, the netlist patch, the eleven layout
+attempts and the sign-off of the last (attempt 11, run eco_a11). The partition is
 release 1.0's and was not touched.
 
 Tests on release 1.0 and 1.1
@@ -633,9 +633,102 @@ non-default rule, which every detailed-routing run routes again; holding
 them (for instance as special nets in a scratch routing session) was not
 tried.
 
+Attempt 10 is not the release: the project's checks on it failed where
+sign-off does not look. ``make scan-shift-top`` stopped on chain 16
+(``chain 16 has 0 continuations after 438 flops, at net
+u_tx_input/_0675_``) and ``make check-floorplan-eco`` failed chains 16, 17
+and 19 and the scan coverage (3,032 of 4,879 top flops in chains). The
+gating had moved the loads of six pointer and count outputs that were
+buffers shared by the next flop's scan input and functional loads, so
+those chains ran through an ``OR2`` with the inverted ``fifo_rst_n``.
+Sign-off's equivalence compares with ``scan_en`` and ``test_mode`` at 0 and
+does not trace chains. Every other project check passed on attempt 10.
+
+Attempt 11: the chains kept
+---------------------------
+
+``flow/eco/netlist_patch.py`` now leaves on a register's output every
+buffer or inverter that leads only to scan inputs, puts a scan input
+behind a moved buffer back on the register's output (six pins here), and
+fails if any scan input no longer follows, through buffers and inverters,
+the register it followed in the start (``chain_sources``). That check
+failed on a first version of the fix, which handled only one buffer
+behind the register::
+
+    netlist_patch: 1 scan inputs no longer follow their register, first [('u_tx_input/g_stream\\[2\\].entry_complement\\[3\\]\\[22\\]$_DFFE_PP_', 'SI')]
+
+(``read_pointer[1]`` of stream 2 reaches that scan input through
+``hold12412`` and ``place5959``.) With buffers followed to any depth::
+
+    netlist_patch: 688 of 7472 endpoints changed, 14 cuts; 36 cells added, 1 removed, 210 pins moved
+
+``make final-eco THREADS=8`` with the code of b7724e1::
+
+    patch: placement pass 6 moved 0 cells
+    patch: 36 cells added, 1 removed, 210 pins moved, 76 nets touched, 1 nets emptied
+    patch: 14 start cells given their own size back
+    patch: repair added 14 buffers, 90 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    elapsed 1256.93 s, peak 24434136 kB
+
+    eco hold check: SS func: setup -53.8 ps, hold 18.2 ps, 15 endpoints under 30 ps
+    eco hold check: SS shift: setup 14.1 ps, hold 18.2 ps, 15 endpoints under 30 ps
+    eco hold check: FF func: setup 258.4 ps, hold 1.4 ps, 5329 endpoints under 30 ps
+    eco hold check: FF shift: setup 406.7 ps, hold 1.4 ps, 5546 endpoints under 30 ps
+    eco hold: u_tx_input/beat_valid[3]$_SDFF_PN0_/D at SS 18.2, TT 9.4, FF 6.4 ps a corner a session, target 25 ps
+    eco hold: 21 endpoints to repair
+    eco size: round 1, 18 paths under 15 ps, setup -53.8 ps, tns -120.9 ps, 153 cells on them
+    eco shift: setup 14.1 ps before sizing, 51.3 ps after, 4 cells resized
+    eco: 12 cells resized, 9 of them start cells (setup 9.5 ps, hold 0.0 ps, 0 pins over slew, 0 over capacitance)
+    eco hold: 38 buffers at 21 endpoints
+    eco: 5 cells of the patch moved in legalization, 70 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0001] Found 0 pin violations.
+    elapsed 1494.94 s, peak 26052088 kB
+
+    extracted: ss setup worst 9.5 ps tns 0.0 ps
+    extracted: ff hold worst 0.9 ps tns 0.0 ps
+    build/pimc_top_eco/6_final.gds: 180 cells, 0 errors
+
+This time 21 transmit pin registers (``beat_data``, ``beat_valid``) came
+under the 15 ps port allowance at FF in the one-corner lists (6.4 to
+14.7 ps; none in attempt 10) and took one or two delay buffers each. The
+allowance is the empirical one of attempt 9. The layout picture
+``runs/pimc_top_eco_final.png`` is this attempt's.
+
+Sign-off run of attempt 11
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k signoff-eco THREADS=8 SIGNOFF_ARGS=--record`` (run eco_a11, 34
+minutes beside the project's checks, DRC 2,032 s into the run), with the
+goals of attempt 10 unchanged::
+
+    PASS  bench        24 of 24 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    figures: ... cell_area_um2=5985.7 wire_length_um=4.9546e+05 power_mw=197.43 period_ns=0.941 setup_slack_ns=0.009455 hold_slack_ns=0.001339 ...
+    SIGNOFF PASS pimc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures: setup +9.5 ps (func, SS), +58.3 ps (shift, SS, ``core_rst_n``
+into the transmit FIFOs); hold +1.3 ps (func and shift, FF), +9.2 ps (TT),
++20.5 ps (SS); cells added 88, removed 1, resized 9, moved 0; nets
+rerouted 234 (goal 250); power 197.4 mW (estimate, as the register files'
+views are typical only). ``runs/signoff.csv`` holds these figures. The
+mutant survivors are the seven of attempt 10, all listed in
+``tb/README.rst``. ``flow/eco/net_changes.py`` on the run's DEF files::
+
+    net_changes: 45619 nets in the start, 45706 in the final; new 88, gone 1, routing changed 153 (62 with new connections, 91 with the same, 47 of those clock nets)
+
 Not run
 -------
 
 No single uninterrupted ``make -k signoff`` from an empty build folder has
-run at the code of attempt 10. The ``--release`` runs, the project's checks
-and ``make handoff`` on attempt 10 are in ``runs/release_1_1.rst``.
+run at the code of attempt 11. The ``--release`` runs, the project's checks
+and ``make handoff`` on attempt 11 are in ``runs/release_1_1.rst``.

@@ -3,10 +3,12 @@ Release 1.1
 
 Release 1.1 is release 1.0 with the functional ECO of the top that keeps
 the transmit beats after a core reset (``runs/eco_r1.rst``). Its layout is
-attempt 9 of the ECO, built with the code of commit 11b3031. It is not
-signed off: the ECO configuration's sign-off is OPEN on its own goal on
-rerouted nets, and so its ``--release`` run fails. Every other check of
-both configurations and every project check passes.
+attempt 11 of the ECO, built with the code of commit b7724e1 on the build
+described below: release 1.0's levels from the clean build of 96a3b0f,
+the ECO's stages by ``make final-eco``. Both configurations sign off with
+``--release``, every project check passes on the ECO'd top, and ``make
+handoff`` wrote the 1.1 views. One uninterrupted ``make -k signoff`` from
+an empty build folder at this code has not run (Open, below).
 
 Build
 -----
@@ -22,9 +24,16 @@ unchanged::
 
 It stopped at the ECO's first step, the start netlist's dump, which ran
 before anything had made the ECO's folder (fixed in 205255a). The ECO
-stages then ran by ``make final-eco THREADS=8`` on the same build (attempt
-9 of ``runs/eco_r1.rst``); the sign-off and the project's checks by their
-own targets, beside each other.
+stages then ran by ``make final-eco THREADS=8`` on the same build, for
+attempts 9 to 11 of ``runs/eco_r1.rst``; the sign-off and the project's
+checks by their own targets, beside each other. A ``make -k -j 2
+own-checks THREADS=4`` started by mistake during attempt 10's sign-off
+rebuilt the partition's global placement and started its placement
+(placement stages are stamped with ``THREADS``) and was stopped; ``make
+build/pimc_part/4_place.odb THREADS=8`` rebuilt both, and the clock-tree
+stage's stamp then hashed to the same value as before, so the rebuilt
+placement database is byte for byte the one the later stages were built
+from.
 
 Sign-off runs
 -------------
@@ -42,45 +51,58 @@ The figures are release 1.0's to the last digit, and ``record`` passed 17
 of 17 items.
 
 ECO'd top, ``make -k signoff-eco THREADS=8 SIGNOFF_ARGS=--record`` (run
-eco_a9, excerpt in ``runs/eco_r1.rst``)::
+eco_a11, excerpt in ``runs/eco_r1.rst``)::
 
-    SIGNOFF OPEN pimc_top_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS pimc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
     figures: bench_latency_cycles=189 bench_cycles_per_sample=8.6466 synth_cells=35456 die_area_um2=1.2127e+05
-      core_area_um2=1.1976e+05 cell_area_um2=5990.7 wire_length_um=4.9715e+05 power_mw=197.44 period_ns=0.941
-      setup_slack_ns=0.008675 hold_slack_ns=0.003315 timed_endpoints=24669 exceptions=12 excepted_endpoints=7666
-      latency_spread_cycles=0
+      core_area_um2=1.1976e+05 cell_area_um2=5985.7 wire_length_um=4.9546e+05 power_mw=197.43 period_ns=0.941
+      setup_slack_ns=0.009455 hold_slack_ns=0.001339 timed_endpoints=24691 exceptions=12 excepted_endpoints=9036
+      max_delays_ns=0.941 latency_spread_cycles=0
+
+Goals: cells added 88 (at most 100), removed 1 (at most 10), nets
+rerouted 234 (at most 250).
 
 ECO'd top with ``--release`` (``signoff run signoff/pimc_top_eco.toml
---release -j 4 --out build/signoff/release_eco``, run release_eco_r1,
-beside eco_a9, about 66 minutes, DRC 3,498 s). A release run allows nothing
-open, so the goal fails it::
+--release -j 6 --out build/signoff/release_eco``, run release_eco_r2,
+started beside eco_a11 and the project's checks)::
 
-    PASS  drc          3 of 3 items passed, 3498 s
-    FAIL  goals        5 of 6 items passed, 0 s
-            fail nets_rerouted: 607 (at most 450) [open: ...]
-    SIGNOFF FAIL pimc_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+    PASS  bench        24 of 24 items passed, 161 s
+    PASS  frozen       5 of 5 items passed, 286 s
+    PASS  slack        42 of 42 items passed, 535 s
+    PASS  lvs          7 of 7 items passed, 780 s
+    PASS  equiv        6 of 6 items passed, 1788 s
+    PASS  drc          3 of 3 items passed, 2360 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pimc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Its ``record`` check, against the figures that eco_a9 wrote, passed.
+The run took 48 minutes; its ``record`` check compared its figures with
+those that eco_a11 had written to ``runs/signoff.csv``.
+
+Earlier runs: release_eco_r1 (attempt 9) failed on the goal on rerouted
+nets alone (607 of 450), with 30 checks passing. Attempt 10 passed its
+sign-off (eco_a10) but broke three top scan chains, which only the
+project's checks saw (``runs/eco_r1.rst``), and was not released.
 
 Project checks
 --------------
 
-``make -k -j 2 own-checks THREADS=8`` on attempt 9, beside eco_a9, all
-passing:
+``make -k own-checks THREADS=8`` and ``make check-floorplan-eco THREADS=8``
+on attempt 11, beside eco_a11, all passing:
 
 ================== ============================== ==========================================
 target             input                          result
 ================== ============================== ==========================================
 flat-timing        both routed levels, ECO'd top  PASS in func and shift at SS and FF: setup
-                                                  +2.1 ps (func SS), hold +16.3 ps (func SS),
-                                                  +2.5 ps (func FF), +20.5 ps (shift SS),
-                                                  +1.5 ps (shift FF); core_clk skew 70.4 ps
-                                                  (SS) and 63.8 ps (FF), latest 473.7 ps;
-                                                  lane clocks skew at most 14.1 ps
+                                                  +2.1 ps (func SS), +58.3 ps (shift SS);
+                                                  hold +16.3 ps (func SS), +1.3 ps (func
+                                                  and shift FF); core_clk skew 74.7 ps (SS)
+                                                  and 67.4 ps (FF), latest 474.9 ps; lane
+                                                  clocks skew at most 14.1 ps
 gray-report        ECO'd top, SS and FF           16 buses pass at each corner
 check-floorplan    pimc_part 4_place.odb,         17 passed; 40 passed
                    ECO'd top 6_eco.odb
-slvt-share         both final databases           0.00% SLVT (66,459 partition and 44,245
+slvt-share         both final databases           0.00% SLVT (66,459 partition and 44,257
                                                   top cells)
 xcheck             release 1.1 RTL                XCHECK PASS
 latency-histogram  release 1.1 bench              189 cycles in all 80 runs
@@ -89,20 +111,26 @@ scan-shift-part    partition netlist              4 of 4 chains shift
 scan-shift-top     ECO'd top netlist              chains 16 to 20 shift, 5 of 5
 ================== ============================== ==========================================
 
-``make check-floorplan-fault THREADS=8`` saw the floorplan check fail on a
-wire drawn into the keep-out (``runs/checks.rst``).
+On attempt 10 the same targets passed except ``scan-shift-top`` (chain 16
+stopped after 438 flops) and ``check-floorplan-eco`` (35 of 40: chains 16,
+17 and 19 and the scan coverage), which is what sent the ECO to attempt 11.
+``make check-floorplan-fault THREADS=8`` had seen the floorplan check fail
+on a wire drawn into the keep-out (``runs/checks.rst``).
 
 Hand-off
 --------
 
-``make handoff THREADS=8`` wrote and read back the views of both levels:
-``build/handoff/pimc_top`` with the ECO'd top's 13 (GDS, LEF, database,
-netlist with the partition's beside it, Liberty and SPEF at SS, TT and FF,
-SDC of func and shift) and ``build/handoff/pimc_part`` with the
-partition's 12::
+``make handoff THREADS=8`` after eco_a11 wrote and read back the ECO'd
+top's 13 views in ``build/handoff/pimc_top`` (GDS, LEF, database, netlist
+with the partition's beside it, Liberty and SPEF at SS, TT and FF, SDC of
+func and shift)::
 
-    PASS pimc_part: 12 views
     PASS pimc_top: 13 views
+
+The partition's 12 views in ``build/handoff/pimc_part`` were up to date
+(release 1.0's partition, written and read back in the previous build of
+these records, ``PASS pimc_part: 12 views``), so make left them as they
+were; their manifest lists the inputs' checksums.
 
 Test that failed on release 1.0
 -------------------------------
@@ -110,11 +138,15 @@ Test that failed on release 1.0
 The bench cases ``tx_early_first`` and ``tx_late_first`` (``tx_shift``)
 and the ``clean_tvalid`` check of ``+test=resets`` fail on release 1.0's
 RTL and pass on release 1.1's (``runs/eco_r1.rst``, Tests on release 1.0
-and 1.1); eco_a9's ``bench`` passed 24 of 24 items on release 1.1.
+and 1.1); eco_a11's ``bench`` passed 24 of 24 items on release 1.1.
 
 Open
 ----
 
-- The goal on rerouted nets (607 of 450), in ``signoff/pending``.
 - One uninterrupted ``make -k signoff`` from an empty build folder at this
-  code.
+  code (about four hours: release 1.0's levels, the ECO, both sign-offs
+  and the project's checks).
+- The port allowance of the ECO's hold repair (15 ps) is measured on one
+  path, not computed from the flat timing's reference register.
+- Every detailed-routing run of the ECO routes the clock nets with a
+  non-default rule again (47 of the 234 rerouted nets); they were not held.

@@ -18,8 +18,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-**Release 1.0 (commit 0781716) has a fault. Release 1.1 fixes it and is
-not signed off yet.**
+**Release 1.0 (commit 0781716) has a fault. Release 1.1 fixes it.**
 In release 1.0 the transmit FIFOs and the pin registers' valid bits take
 the top's pipelined core reset, so the transmit beats of the first four
 core cycles after `core_rst_n` is released are lost, and `clean_tvalid`
@@ -30,44 +29,41 @@ underflow flags are set. With one more beat before the release, every
 transmit sample is numbered one slot early, so every branch cancels with
 the wrong basis. The 1.0 bench did not see it, because its traffic
 overwrites the FIFO before the release. Release 1.1 restarts the FIFOs on
-the reset synchronizer's output and clears the east valid bits with it
-(doc/plan.rst, Release 1.1, and review finding F1). It is a functional ECO
-of release 1.0's routed top (`eco/`, `flow/eco.mk`), and the partition is
-the one of release 1.0. `make` still rebuilds release 1.0's levels with
-unchanged content stamps.
+a reset synchronizer's output and clears the east valid bits with the
+top's (doc/plan.rst, Release 1.1, and review finding F1). It is a
+functional ECO of release 1.0's routed top (`eco/`, `flow/eco.mk`), and
+the partition is the one of release 1.0. `make` still rebuilds release
+1.0's levels with unchanged content stamps.
 
-Release 1.1's RTL and bench, the netlist patch and the partition are
-ready, and the ECO'd top (runs/eco_r1.rst, attempt 9, code of commit
-11b3031) is routed with no router violation. Its repair stage reads hold
-one corner and one mode a session and puts delay buffers at the transmit
-valid bits (5 buffers), which the ECO's attempt 8 had left 15.5 ps
-short at sign-off. Its sign-off run (eco_a9) ends SIGNOFF OPEN: 29 checks
-pass, DRC, LVS, equivalence, slack (setup +8.7 ps, hold +3.3 ps), bench,
-gatesim, mutants and frozen among them, and the one open item is a goal
-of the ECO's own. Every project
-check passes on it, flat timing among them. Release 1.1 is not signed
-off while the goal on rerouted nets, set before the runs at 450, is
-missed (607 nets); it stands in `signoff/pending`. Figures below name
-their runs, all at the code of this commit unless a commit is given.
+Release 1.1's top is attempt 11 of the ECO (runs/eco_r1.rst, code of
+commit b7724e1): a netlist patch of 36 cells that gates the FIFO pointers
+and counts with the new reset, routed with no router violation. Its
+sign-off (eco_a11) gives SIGNOFF PASS with 30 checks, its size within the
+goals set before the run (88 cells added, 1 removed, 234 nets rerouted),
+and `signoff run --release` passes on both configurations
+(release_eco_r2 and release_part_r3, runs/release_1_1.rst). Every project check passes on it. One uninterrupted
+`make -k signoff` from an empty build folder at this code has not run yet
+(Open items). Figures below name their runs, all at the code of this
+commit unless a commit is given.
 
 | release 1.1 check | target | result | run |
 |---|---|---|---|
 | first transmit beat after a core reset | kept as sample 0, no flag | kept; fails on release 1.0's RTL | bench `tx_shift` with `tx_early_first` and `tx_late_first`, runs/eco_r1.rst |
 | `clean_tvalid` after a core reset | low while in reset | low from the first edge; fails on release 1.0's RTL | bench `+test=resets`, runs/eco_r1.rst |
-| bench, coverage, mutants (ECO configuration) | every run; 90% lines and branches; 85% and 70% | 24 of 24; 99.4% and 98.3%; 28 of 30 and 15 of 20 | `signoff run signoff/pimc_top_eco.toml --only design,bench,coverage,mutants`, on the patch without the FIFOs' own synchronizer; bench 24 of 24 again with it |
-| netlist patch equal to the patched RTL | proved | equiv 6 of 6 | `signoff run --only equiv` on the patched netlist before layout |
+| bench, coverage, mutants (ECO configuration) | every run; 90% lines and branches; 85% and 70% | 24 of 24; 99.4% and 98.3%; 28 of 30 and 15 of 20, the survivors of tb/README.rst | eco_a11 |
+| netlist patch equal to the patched RTL | proved | equiv 6 of 6, rtl 6 of 6 | eco_a11 |
 | throughput across TAPS 6 to 8 | at most 8.65 cycles per sample | 8.6466 at TAPS 6, 7 and 8 | `make throughput` |
 | latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds | `make latency-histogram` |
 | control outputs after reset | never unknown | no X or Z | `make xcheck` |
 | partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate), figures equal to release 1.0's | release_part_r3, runs/release_1_1.rst |
-| top, routed ECO (sign-off) | SIGNOFF PASS | OPEN: 29 checks pass (setup +8.7 ps at SS, hold +3.3 ps at FF, DRC, LVS, equiv, frozen, bench, gatesim, mutants); nets rerouted 607 of 450 | eco_a9, runs/eco_r1.rst |
-| top, routed ECO (`--release`) | SIGNOFF PASS | FAIL on the goal above alone (a release run allows nothing open): 30 checks pass, `record` among them | release_eco_r1, runs/release_1_1.rst |
-| size of the change | at most 300 added, 200 removed, 450 nets rerouted | 250 added, 175 removed, 11 resized, 0 moved; 607 nets rerouted | eco_a9 |
-| flat timing, ECO'd top | setup and hold met | PASS in func and shift at SS and FF: setup +2.1 ps (func SS), hold +1.5 ps (shift FF), +16.3 ps (func SS) | `make flat-timing`, runs/release_1_1.rst |
-| core_clk across the block, ECO'd top | insertion 595 ps, skew 100 ps | latest 473.7 ps, skew 70.4 ps at SS (63.8 ps at FF), 26,581 registers | `make flat-timing` |
+| top, routed ECO (sign-off) | SIGNOFF PASS | PASS, 30 checks: setup +9.5 ps (func SS), +58.3 ps (shift SS); hold +1.3 ps (FF); DRC, LVS, equiv, frozen, goals | eco_a11, runs/eco_r1.rst |
+| top, routed ECO (`--release`) | SIGNOFF PASS | PASS, 31 checks, `record` among them |  release_eco_r2, runs/release_1_1.rst |
+| size of the change | at most 100 added, 10 removed, 250 nets rerouted (set before the run) | 88 added, 1 removed, 9 resized, 0 moved; 234 nets rerouted | eco_a11 |
+| flat timing, ECO'd top | setup and hold met | PASS in func and shift at SS and FF: setup +2.1 ps (func SS), hold +1.3 ps (FF), +16.3 ps (func SS) | `make flat-timing`, runs/release_1_1.rst |
+| core_clk across the block, ECO'd top | insertion 595 ps, skew 100 ps | latest 474.9 ps, skew 74.7 ps at SS (67.4 ps at FF), 26,581 registers | `make flat-timing` |
 | Gray buses, ECO'd top | 941 ps each bit, 200 ps spread | 16 buses pass at SS and FF | `make gray-report` |
-| floorplan, SLVT share, scan shift, ECO'd top | as release 1.0 | 40 of 40 (top), 17 of 17 (partition); 0% SLVT; every chain shifts | `make check-floorplan slvt-share scan-shift-part scan-shift-top` |
-| top power (TT) | none set | 197.4 mW (estimate) | eco_a9 |
+| floorplan, SLVT share, scan shift, ECO'd top | as release 1.0 | 40 of 40 (top), 17 of 17 (partition); 0% SLVT; every chain shifts (top 5 of 5) | `make check-floorplan-eco slvt-share scan-shift-part scan-shift-top` |
+| top power (TT) | none set | 197.4 mW (estimate) | eco_a11 |
 
 Release 1.0's figures, signed off at 0781716 (runs/release_1_0.rst):
 
@@ -147,10 +143,16 @@ The floorplan fixes the partition at a 168.912 x 112.320 um die (core
   top and sources (runs/release_1_1.rst). Each was seen to fail once on a
   bad input (runs/checks.rst); the floorplan check's keep-out test on
   routed wires by `make check-floorplan-fault`.
+- The netlist patch gates the changed registers' outputs with the new
+  reset and ties off the dropped reset terms before it copies any cone,
+  and keeps every scan input on the register it followed: 36 cells added
+  and 1 removed, where copying the changed cones took 250 and 175 and
+  rerouted 607 nets against the goal of 450 (eco_a9). Its layout
+  repairs the shift mode's reset bound as well as the flow's mode.
 - Hold of the ECO read one corner and one mode a session
   (`flow/eco/hold_check.tcl`), with delay buffers at the endpoints that it
   puts short: sign-off's hold went from -15.5 ps (eco_a8) to +3.3 ps
-  (eco_a9).
+  (eco_a9), and is +1.3 ps on release 1.1 (eco_a11).
 - `make handoff` writes release 1.1's views, the ECO'd top's 13 beside the
   unchanged partition's 12, each set read back and listed in its manifest
   (runs/release_1_1.rst).
@@ -160,33 +162,33 @@ The floorplan fixes the partition at a 168.912 x 112.320 um die (core
 
 ## Open items
 
-- Release 1.1 is not signed off. Its sign-off (eco_a9) is OPEN on one
-  goal of its own: 607 rerouted nets against 450, set before the runs from
-  the nets that the patch and repair stages route again (336 and 99). The
-  check also counts the neighbours whose wires the detailed router changes
-  while it routes those nets. The goal is not raised; fewer rerouted nets
-  would need routing that holds every untouched wire, which has not been
-  tried. `signoff run --release` on the ECO configuration therefore
-  cannot pass (release_eco_r1, runs/release_1_1.rst).
+- No single uninterrupted `make -k signoff` from an empty build folder has
+  run at this code. Release 1.0's levels here come from the clean build of
+  96a3b0f (runs/release_1_1.rst), which stopped at the ECO's first step
+  (fixed in 205255a); the ECO stages of attempt 11, its sign-off, the
+  project's checks and `make handoff` ran by their own targets on that
+  build.
 - The ECO's hold repair reads hold one corner a session with the
   partitions' timing views, which take core_clk's port reference from the
   top's registers; sign-off counts the partitions' registers too and read
   the transmit valid path 11 to 14 ps worse (runs/eco_r1.rst). The stage
   covers that with a fixed 15 ps allowance on the core interface's inputs,
-  measured on one path, not with the flat mean itself.
-- No single uninterrupted `make -k signoff` from an empty build folder has
-  run at this code. The one of runs/eco_r1.rst (attempt 9) rebuilt release
-  1.0's levels and passed the partition's sign-off, then stopped at the
-  ECO's first step (fixed in 205255a); the ECO stages, its sign-off, the
-  project's checks and `make handoff` then ran by their own targets on
-  that build.
+  measured on one path, not with the flat mean itself. In attempt 11 it
+  put 38 delay buffers at 21 transmit pin registers.
+- Every detailed-routing run of the ECO routes the 54 clock nets with a
+  non-default rule again (47 of the 234 rerouted nets); holding their
+  wires was not tried. Release 1.1's hold margin at FF is 1.3 ps.
+- Sign-off's equivalence runs with `scan_en` and `test_mode` at 0 and
+  does not trace scan chains: attempt 10 signed off with three broken top
+  chains, which `make scan-shift-top` and `make check-floorplan-eco`
+  found. Those checks are part of `make signoff`.
 - Setup margins are thin (partition +2.1 ps at SS), and the partitions'
   timing views carry no derate in their checks (write_timing_model leaves
   set_timing_derate out), so the top's sign-off reads paths into the
   partitions a few ps better than flat timing; flat timing is the judge.
-- Detailed routing of the top's patch took 45 to 50 minutes on 12 threads
-  for about 330 nets, because the router reruns its search-and-repair
-  passes over the whole top. The partition's took 116 minutes.
+- Detailed routing of the top's patch takes about 20 minutes on 12 threads
+  for about 90 nets (attempt 11), because the router reruns its
+  search-and-repair passes over the whole top. The partition's took 116 minutes.
 - Placement stages are stamped with `THREADS`: the results here were built
   with `THREADS=8`, and another value rebuilds from global placement, so
   every make target that reads a layout must be given `THREADS=8`.
