@@ -536,7 +536,10 @@ are signed off. It loses the first transmit beat after a core reset (see
 `Resets`_). Release 1.1 fixes that as a functional ECO of the top
 (attempt 11 of ``runs/eco_r1.rst``): its sign-off run passes with the
 ECO's size within its goals, and ``signoff run --release`` passes on both
-configurations (``runs/release_1_1.rst``). The views that ``make handoff`` writes for it,
+configurations (``runs/release_1_1.rst``). One uninterrupted ``make -k
+signoff`` from a clean clone with an empty build folder rebuilds the same
+databases and signs off both levels with ``--release`` (the release build
+of ``runs/release_1_1.rst``, 3 h 45 min on 15 cores). The views that ``make handoff`` writes for it,
 ``build/handoff/pimc_top`` (13 views, the ECO'd top) beside
 ``build/handoff/pimc_part`` (12 views, the partition of release 1.0,
 unchanged), are the release 1.1 views; they read back and are listed in
@@ -555,10 +558,11 @@ pimc_top   release_top_r1      PASS, 30 checks, setup +3.0 ps (func, SS),     ``
                                hold +1.4 ps (func, FF)
 both       flat, release 1.0   PASS in func and shift at SS and FF, setup     ``runs/release_1_0.rst``
                                +2.1 ps (func, SS), hold +1.4 ps (FF)
-pimc_part  release_part_r3     PASS with ``--release``, 29 checks, release    ``runs/release_1_1.rst``
-                               1.0's figures (release 1.1's partition)
+pimc_part  release_part_r3,    PASS with ``--release``, 29 checks, release    ``runs/release_1_1.rst``
+           release_part_clean  1.0's figures (release 1.1's partition)
 pimc_top   eco_a11,            PASS, 30 checks (31 with ``--release``),       ``runs/release_1_1.rst``
-           release_eco_r2      setup +9.5 ps (func, SS), hold +1.3 ps (FF);
+           release_eco_r2,     setup +9.5 ps (func, SS), hold +1.3 ps (FF);
+           release_eco_clean
                                88 cells added, 234 nets rerouted (release
                                1.1's top)
 both       flat, release 1.1   PASS in func and shift at SS and FF, setup     ``runs/release_1_1.rst``

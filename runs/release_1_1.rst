@@ -3,15 +3,78 @@ Release 1.1
 
 Release 1.1 is release 1.0 with the functional ECO of the top that keeps
 the transmit beats after a core reset (``runs/eco_r1.rst``). Its layout is
-attempt 11 of the ECO, built with the code of commit b7724e1 on the build
-described below: release 1.0's levels from the clean build of 96a3b0f,
-the ECO's stages by ``make final-eco``. Both configurations sign off with
-``--release``, every project check passes on the ECO'd top, and ``make
-handoff`` wrote the 1.1 views. One uninterrupted ``make -k signoff`` from
-an empty build folder at this code has not run (Open, below).
+attempt 11 of the ECO (code of commit b7724e1). One uninterrupted ``make -k
+signoff`` from a clean clone of commit 8bf1481 with an empty build folder
+rebuilt both levels of release 1.0, the ECO, both sign-offs with
+``--release`` and the project's checks, and ended with exit 0 in 3 h 45 min
+(Release build, below). Its databases are those of attempt 11 to the byte
+(the ECO'd top's DEF, netlist and patch report), and its figures equal
+those that attempt 11 recorded. ``make handoff`` then wrote the 1.1 views
+from that build.
 
-Build
------
+Release build
+-------------
+
+A clone of commit 8bf1481 (whose code is that of b7724e1; the commits in
+between change records only) in a folder of its own, with an empty build
+folder, ran::
+
+    make -k signoff THREADS=8 SIGNOFF_ARGS=--release
+
+on this 15-core machine, uninterrupted, from 05:30 to 09:15 (225 minutes,
+exit 0). Times from the stage stamps and reports:
+
+================================== ============ =====================================
+phase                              minutes      result
+================================== ============ =====================================
+partition, synthesis to GDS, views 0 to 66      setup and hold as release 1.0
+partition sign-off (beside the     66 to 81     SIGNOFF PASS, 28 checks
+top)
+top of release 1.0, synthesis to   67 to 148    flow's ECO stage: nothing to repair
+GDS                                             (setup 3.0 ps, hold 1.4 ps), as
+                                                release 1.0
+ECO: sources, synthesis, patch,    148 to 198   hold check and repair as attempt 11
+repair, filler, extraction, GDS
+ECO'd top sign-off, beside the     198 to 225   SIGNOFF PASS, 30 checks; every
+project's checks, then worst-paths              project check passes
+================================== ============ =====================================
+
+The make's two sign-off runs, with ``--release``::
+
+    SIGNOFF PASS pimc_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_latency_cycles=189 bench_cycles_per_sample=8.6466 synth_cells=65765 die_area_um2=18972
+      core_area_um2=18393 cell_area_um2=9507.9 wire_length_um=3.4401e+05 power_mw=30.102 period_ns=0.941
+      setup_slack_ns=0.002144 hold_slack_ns=0.000245 timed_endpoints=30048 exceptions=8 excepted_endpoints=1744
+
+    PASS  drc          3 of 3 items passed, 1624 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pimc_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    figures: bench_latency_cycles=189 bench_cycles_per_sample=8.6466 synth_cells=35456 die_area_um2=1.2127e+05
+      core_area_um2=1.1976e+05 cell_area_um2=5985.7 wire_length_um=4.9546e+05 power_mw=197.43 period_ns=0.941
+      setup_slack_ns=0.009455 hold_slack_ns=0.001339 timed_endpoints=24691 exceptions=12 excepted_endpoints=9036
+      max_delays_ns=0.941 latency_spread_cycles=0
+
+``record`` compared each run's figures with ``runs/signoff.csv`` (17 of 17
+and 18 of 18 items): they are release 1.0's partition figures and attempt
+11's top figures to the last digit. The clone's folder has no locked limits
+beside it, so ``lock`` had nothing to compare there. The same two
+configurations were then run with ``--release`` on the same build from a
+checkout of the same commit beside the locked limits, where ``lock``
+passes (runs release_part_clean and release_eco_clean, under Sign-off
+runs).
+
+The build's results against those of the earlier build of these records
+(below), file by file: the partition's synthesized netlist, final DEF and
+netlist, its three timing views and its abstract, the release 1.0 top's
+synthesized netlist, final DEF and netlist, and the ECO's synthesized
+netlist, patch edits (report and script), final DEF and netlist are the
+same bytes; the three levels' SPEF files differ only in their date line;
+the partition's and the ECO'd top's GDS compare equal in klayout's layout
+comparison.
+
+Earlier build
+-------------
 
 On a new machine, ``make -k signoff THREADS=8 SIGNOFF_ARGS=--record`` from
 an empty build folder, started at 96a3b0f, rebuilt release 1.0's levels
@@ -37,6 +100,38 @@ from.
 
 Sign-off runs
 -------------
+
+On the release build, from a checkout of commit 8bf1481 beside the locked
+limits:
+
+Partition, ``signoff run signoff/pimc_part.toml --release -j 4 --out
+build/signoff/release_part_clean`` (run release_part_clean, once the
+partition was built, beside the make's top layout)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pimc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of the make's run above.
+
+ECO'd top, ``signoff run signoff/pimc_top_eco.toml --release -j 6 --out
+build/signoff/release_eco_clean`` (run release_eco_clean, after the make,
+beside ``make handoff``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 184 s
+    PASS  bench        24 of 24 items passed, 184 s
+    PASS  slack        42 of 42 items passed, 388 s
+    PASS  lvs          7 of 7 items passed, 562 s
+    PASS  equiv        6 of 6 items passed, 1590 s
+    PASS  drc          3 of 3 items passed, 2135 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pimc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The run took 36 minutes, with the figures of the make's run above.
+
+On the earlier build:
 
 Partition, ``signoff run signoff/pimc_part.toml --release -j 4 --out
 build/signoff/release_part`` (run release_part_r3, 27 minutes, beside the
@@ -87,8 +182,10 @@ project's checks saw (``runs/eco_r1.rst``), and was not released.
 Project checks
 --------------
 
-``make -k own-checks THREADS=8`` and ``make check-floorplan-eco THREADS=8``
-on attempt 11, beside eco_a11, all passing:
+The release build's make ran ``own-checks`` (``check-floorplan`` among
+them) beside the ECO'd top's sign-off, and ``worst-paths`` after it, all
+passing with the figures below, which are those of the same targets run
+beside eco_a11 on the earlier build:
 
 ================== ============================== ==========================================
 target             input                          result
@@ -120,17 +217,18 @@ on a wire drawn into the keep-out (``runs/checks.rst``).
 Hand-off
 --------
 
-``make handoff THREADS=8`` after eco_a11 wrote and read back the ECO'd
-top's 13 views in ``build/handoff/pimc_top`` (GDS, LEF, database, netlist
-with the partition's beside it, Liberty and SPEF at SS, TT and FF, SDC of
-func and shift)::
+``make handoff THREADS=8`` in the release build's clone, after its make,
+wrote and read back both levels' views in 8.5 minutes::
 
+    PASS pimc_part: 12 views
     PASS pimc_top: 13 views
 
-The partition's 12 views in ``build/handoff/pimc_part`` were up to date
-(release 1.0's partition, written and read back in the previous build of
-these records, ``PASS pimc_part: 12 views``), so make left them as they
-were; their manifest lists the inputs' checksums.
+``build/handoff/pimc_top`` holds the ECO'd top (GDS, LEF, database,
+netlist with the partition's beside it, Liberty and SPEF at SS, TT and FF,
+SDC of func and shift) and ``build/handoff/pimc_part`` release 1.0's
+partition. Against the manifests of the earlier build's hand-off, every
+view has the same size and MD5 sum except the GDS and SPEF files, whose
+dates differ (their content is compared under Release build).
 
 Test that failed on release 1.0
 -------------------------------
@@ -138,14 +236,12 @@ Test that failed on release 1.0
 The bench cases ``tx_early_first`` and ``tx_late_first`` (``tx_shift``)
 and the ``clean_tvalid`` check of ``+test=resets`` fail on release 1.0's
 RTL and pass on release 1.1's (``runs/eco_r1.rst``, Tests on release 1.0
-and 1.1); eco_a11's ``bench`` passed 24 of 24 items on release 1.1.
+and 1.1). The ``bench`` check passed 24 of 24 items on release 1.1 in
+eco_a11 and again in the release build's make.
 
 Open
 ----
 
-- One uninterrupted ``make -k signoff`` from an empty build folder at this
-  code (about four hours: release 1.0's levels, the ECO, both sign-offs
-  and the project's checks).
 - The port allowance of the ECO's hold repair (15 ps) is measured on one
   path, not computed from the flat timing's reference register.
 - Every detailed-routing run of the ECO routes the clock nets with a

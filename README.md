@@ -41,9 +41,15 @@ and counts with the new reset, routed with no router violation. Its
 sign-off (eco_a11) gives SIGNOFF PASS with 30 checks, its size within the
 goals set before the run (88 cells added, 1 removed, 234 nets rerouted),
 and `signoff run --release` passes on both configurations
-(release_eco_r2 and release_part_r3, runs/release_1_1.rst). Every project check passes on it. One uninterrupted
-`make -k signoff` from an empty build folder at this code has not run yet
-(Open items). Figures below name their runs, all at the code of this
+(release_eco_r2 and release_part_r3, runs/release_1_1.rst). Every project
+check passes on it. One uninterrupted `make -k signoff THREADS=8
+SIGNOFF_ARGS=--release`, from a clean clone of commit 8bf1481 (the code of
+b7724e1) with an empty build folder, rebuilt release 1.0's levels and the
+ECO with the same databases to the byte, passed both sign-offs with
+`--release` and every project check, and ended with exit 0 in 3 h 45 min;
+`--release` passes on that build again from a checkout beside the locked
+limits (release_part_clean and release_eco_clean, runs/release_1_1.rst,
+Release build). Figures below name their runs, all at the code of this
 commit unless a commit is given.
 
 | release 1.1 check | target | result | run |
@@ -55,9 +61,10 @@ commit unless a commit is given.
 | throughput across TAPS 6 to 8 | at most 8.65 cycles per sample | 8.6466 at TAPS 6, 7 and 8 | `make throughput` |
 | latency, multiblock to east port | same in every run | 189 cycles in all 80 runs over 40 seeds | `make latency-histogram` |
 | control outputs after reset | never unknown | no X or Z | `make xcheck` |
-| partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate), figures equal to release 1.0's | release_part_r3, runs/release_1_1.rst |
+| partition, unchanged | SIGNOFF PASS with `--release` | PASS, 29 checks, setup +2.1 ps, hold +0.2 ps, IR 0.94% (estimate), figures equal to release 1.0's | release_part_clean (release build), release_part_r3, runs/release_1_1.rst |
 | top, routed ECO (sign-off) | SIGNOFF PASS | PASS, 30 checks: setup +9.5 ps (func SS), +58.3 ps (shift SS); hold +1.3 ps (FF); DRC, LVS, equiv, frozen, goals | eco_a11, runs/eco_r1.rst |
-| top, routed ECO (`--release`) | SIGNOFF PASS | PASS, 31 checks, `record` among them |  release_eco_r2, runs/release_1_1.rst |
+| top, routed ECO (`--release`) | SIGNOFF PASS | PASS, 31 checks, `record` among them | release_eco_clean (release build), release_eco_r2, runs/release_1_1.rst |
+| one uninterrupted `make -k signoff` from an empty build folder | exit 0, SIGNOFF PASS at both levels | exit 0 in 3 h 45 min; both levels PASS with `--release`; every project check passes; databases equal to attempt 11's | release build, runs/release_1_1.rst |
 | size of the change | at most 100 added, 10 removed, 250 nets rerouted (set before the run) | 88 added, 1 removed, 9 resized, 0 moved; 234 nets rerouted | eco_a11 |
 | flat timing, ECO'd top | setup and hold met | PASS in func and shift at SS and FF: setup +2.1 ps (func SS), hold +1.3 ps (FF), +16.3 ps (func SS) | `make flat-timing`, runs/release_1_1.rst |
 | core_clk across the block, ECO'd top | insertion 595 ps, skew 100 ps | latest 474.9 ps, skew 74.7 ps at SS (67.4 ps at FF), 26,581 registers | `make flat-timing` |
@@ -153,6 +160,11 @@ The floorplan fixes the partition at a 168.912 x 112.320 um die (core
   (`flow/eco/hold_check.tcl`), with delay buffers at the endpoints that it
   puts short: sign-off's hold went from -15.5 ps (eco_a8) to +3.3 ps
   (eco_a9), and is +1.3 ps on release 1.1 (eco_a11).
+- Release 1.1 rebuilds: one uninterrupted `make -k signoff` from a clean
+  clone with an empty build folder gives both levels' SIGNOFF PASS with
+  `--release`, every project check passing and attempt 11's databases to
+  the byte (runs/release_1_1.rst, Release build). This also replaces the
+  earlier build, which had been stopped and resumed.
 - `make handoff` writes release 1.1's views, the ECO'd top's 13 beside the
   unchanged partition's 12, each set read back and listed in its manifest
   (runs/release_1_1.rst).
@@ -162,12 +174,6 @@ The floorplan fixes the partition at a 168.912 x 112.320 um die (core
 
 ## Open items
 
-- No single uninterrupted `make -k signoff` from an empty build folder has
-  run at this code. Release 1.0's levels here come from the clean build of
-  96a3b0f (runs/release_1_1.rst), which stopped at the ECO's first step
-  (fixed in 205255a); the ECO stages of attempt 11, its sign-off, the
-  project's checks and `make handoff` ran by their own targets on that
-  build.
 - The ECO's hold repair reads hold one corner a session with the
   partitions' timing views, which take core_clk's port reference from the
   top's registers; sign-off counts the partitions' registers too and read
