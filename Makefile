@@ -14,12 +14,9 @@ STA ?= sta
 SIGNOFF ?= signoff
 LEVELS = pimc_part pimc_top
 
-# Routed levels of the current release, which the project's checks and the
-# hand-off read. Release 1.1's top is release 1.0's with the functional ECO
-# of eco/ (flow/eco.mk).
-ECO = $(BUILD)/pimc_top_eco
+# Routed levels, which the project's checks and the hand-off read
 pimc_part_FINAL = $(BUILD)/pimc_part
-pimc_top_FINAL = $(ECO)
+pimc_top_FINAL = $(BUILD)/pimc_top
 
 include flow/files.mk
 
@@ -86,7 +83,7 @@ $(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $(SYNTH_ABC_SCRIPT) $($(1)_RTL
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@echo "synth $(1): log in $(BUILD)/$(1)/1_synth.log"
-	@DESIGN=$(or $($(1)_TOP),$(1)) \
+	@DESIGN=$(1) \
 	RTL_FILES="$($(1)_RTL)" \
 	BLACKBOX_FILES="$($(1)_BLACKBOX_RTL)" \
 	BLACKBOX_MODULES="$($(1)_BLACKBOX_MODULES)" \
@@ -143,7 +140,6 @@ check-synth-top: $(BUILD)/pimc_top/1_synth.v
 place-part: $(BUILD)/pimc_part/4_place.odb
 place-top: $(BUILD)/pimc_top/4_place.odb
 -include flow/route.mk
--include flow/eco.mk
 
 # Partition views for the top from the routed partition, one session for
 # each corner
@@ -184,17 +180,13 @@ CI_STAGE = 4_2_scan
 ci-flow: $(BUILD)/pimc_part/$(CI_STAGE).odb
 	$(call check_stage,pimc_part,$<)
 
-# Release 1.1's patched sources, with the ECO's own configuration
-ci-signoff-eco: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/pimc_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/pimc_top_eco
-
 # What .ci/run calls, with -k so that every step runs and any failure fails
 # the whole: model tests, the RLS engine on its Yosys-read netlist, lock,
 # design, bench, coverage and mutants of both levels, the partition through global
 # placement with its checks, and early sign-off of both levels.
 CI_OUT = $(BUILD)/signoff/ci
 
-ci: ci-model ci-engine ci-signoff-part ci-signoff-top ci-signoff-eco ci-flow ci-floorplan ci-early-part ci-early-top
+ci: ci-model ci-engine ci-signoff-part ci-signoff-top ci-flow ci-floorplan ci-early-part ci-early-top
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -232,7 +224,7 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 .PHONY: synth-part synth-top check-synth-part check-synth-top place-part place-top views-part \
-  early-part early-top ci-flow ci ci-model ci-engine ci-signoff-part ci-signoff-top ci-signoff-eco \
+  early-part early-top ci-flow ci ci-model ci-engine ci-signoff-part ci-signoff-top \
   ci-floorplan ci-early-part ci-early-top check-files FORCE
 -include flow/checks.mk
 -include flow/handoff.mk

@@ -92,8 +92,8 @@
       "+test=latency +case=latency_r1 +seed=1",
       "+test=latency +case=latency_r3 +seed=2",
       "+test=latency +case=latency_r3 +seed=3",
-      "+test=tx_shift +case=tx_early",
-      "+test=tx_shift +case=tx_late",
+      "+test=tx_shift +case=tx_early_first",
+      "+test=tx_shift +case=tx_late_first",
       "+test=masks +case=masks",
       "+test=masks +case=silent",
       "+test=resets",

@@ -31,7 +31,7 @@ is a fault of release 1.0 that its bench did not see, fixed in release 1.1.
      - high
      - Transmit beats are not tied to the slots, so a beat in the last cycle of a slot can be written into the word being read, and sample numbering depends on the source's start.
      - Four-beat FIFO per stream, one sample per slot, written at position 0, first sample taken at the release slot (see S4).
-     - ``test=tx_shift`` with every beat one cycle early (``tx_early``) and late (``tx_late``), and ``test=workload`` at phase 0, all compared with the model. Model test ``test_transmit_fifo_phase``.
+     - ``test=tx_shift`` with every beat after the first one cycle early (``tx_early_first``) and late (``tx_late_first``), and ``test=workload`` at phase 0, all compared with the model. Model test ``test_transmit_fifo_phase``.
    * - R3
      - medium
      - Delay 255 reads the other half of the word written in the same slot; the macro does not define read-during-write.
@@ -115,5 +115,5 @@ is a fault of release 1.0 that its bench did not see, fixed in release 1.1.
    * - F1
      - high
      - The transmit FIFOs take the pipelined core reset, which is released two edges after the synchronizer, and the pin registers' valid bits are cleared by it too. Every beat in core cycles 0 to 3 after the release of ``core_rst_n`` is lost. With one beat in cycle 0 and none until the release, transmit sample 0 is zero and the four underflow flags are set. With a beat in cycle 0 and one more before the release, every transmit sample is numbered one slot early, so each branch pairs its received samples with the wrong basis. Also, ``clean_tvalid`` can stay high for three core edges after ``core_rst_n`` is asserted.
-     - The FIFOs' pointers and counts restart from empty on every edge while the output of a synchronizer of their own (``u_fifo_reset``, beside them) is low, and still write the beat that the pin registers hold, which have no reset. The beat of cycle 0 is then written at the last edge in reset. The east valid bits are cleared by the top's synchronizer output. ``K_TX`` and the numbering rule are unchanged. Release 1.1, a functional ECO of the routed top (``eco/rtl.patch``, ``runs/eco_r1.rst``).
-     - Release 1.1 bench (``eco/tb.patch``): ``test=tx_shift`` with ``tx_early_first`` (lone beat in cycle 0) and ``tx_late_first`` (beat in cycle 0 and one before the release), checked on the RLS data and the STATUS flags, and ``test=resets``, which checks ``clean_tvalid`` from the first edge after the assertion. All three end in BENCH FAIL on release 1.0's RTL and pass on 1.1 (``runs/eco_r1.rst``). Model tests in ``tests/model/test_first_beat.py``.
+     - The FIFOs' pointers and counts restart from empty on every edge while the output of a synchronizer of their own (``u_fifo_reset``, beside them) is low, and still write the beat that the pin registers hold, which have no reset. The beat of cycle 0 is then written at the last edge in reset. The east valid bits are cleared by the top's synchronizer output. ``K_TX`` and the numbering rule are unchanged. Release 1.1, a functional ECO of the routed top (commit 22d3983, ``runs/eco_r1.rst``), in ``rtl/`` itself from release 1.2.
+     - Release 1.1 bench: ``test=tx_shift`` with ``tx_early_first`` (lone beat in cycle 0) and ``tx_late_first`` (beat in cycle 0 and one before the release), checked on the RLS data and the STATUS flags, and ``test=resets``, which checks ``clean_tvalid`` from the first edge after the assertion. All three end in BENCH FAIL on release 1.0's RTL and pass on 1.1 (``runs/eco_r1.rst``). Model tests in ``tests/model/test_first_beat.py``.

@@ -446,13 +446,14 @@ at 1) was not simulated.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both routed levels of release 1.1, one
-folder each: ``build/handoff/pimc_top`` holds the block that the chip
-places, and ``build/handoff/pimc_part`` the partition inside it. They are
-made from the final stage's database, netlist, SPEF and GDS, which for the
-top is the ECO's (``build/pimc_top_eco/6_final.*``) and for the partition
-its own (``build/pimc_part/6_final.*``), unchanged since release 1.0. The
-top's timing also uses the partition's views in ``build/pimc_part/views``. The target depends on those files only, so it runs
+``make handoff`` writes the views of both routed levels, one folder each:
+``build/handoff/pimc_top`` holds the block that the chip places, and
+``build/handoff/pimc_part`` the partition inside it. They are made from
+each level's final database, netlist, SPEF and GDS
+(``build/LEVEL/6_final.*``), and the top's timing also uses the partition's
+views in ``build/pimc_part/views``. Release 1.1's views are those that
+``make handoff`` writes at commit 22d3983, where the top is the ECO's
+(``build/pimc_top_eco/6_final.*``). The target depends on those files only, so it runs
 no layout stage that is up to date. None of the views is committed. Once
 every view is present and reads back, ``flow/handoff/check_views.py`` writes
 ``manifest.txt`` with each file's size and MD5 sum, and a missing or empty
@@ -531,23 +532,20 @@ pointer registers to the synchronizers.
 Status at hand-off
 ------------------
 
-Release 1.0 is commit 0781716 (``runs/release_1_0.rst``), and both levels
-are signed off. It loses the first transmit beat after a core reset (see
-`Resets`_). Release 1.1 fixes that as a functional ECO of the top
-(attempt 11 of ``runs/eco_r1.rst``): its sign-off run passes with the
-ECO's size within its goals, and ``signoff run --release`` passes on both
-configurations (``runs/release_1_1.rst``). One uninterrupted ``make -k
-signoff`` from a clean clone with an empty build folder rebuilds the same
-databases and signs off both levels with ``--release`` (the release build
-of ``runs/release_1_1.rst``, 3 h 45 min on 15 cores). The views that ``make handoff`` writes for it,
-``build/handoff/pimc_top`` (13 views, the ECO'd top) beside
-``build/handoff/pimc_part`` (12 views, the partition of release 1.0,
-unchanged), are the release 1.1 views; they read back and are listed in
-each folder's ``manifest.txt``. Release 1.0's own top views come from
-``build/pimc_top/6_final.*``, which ``make`` still builds. For release
-1.0, one ``make -k signoff`` at 0781716 gave SIGNOFF PASS at both levels with every project check passing, and ``signoff run
---release`` passed at both, with nothing pending. The databases are those
-of the clean build of ``runs/signoff_r1.rst``.
+Release 1.1 is commit 22d3983 (``runs/release_1_1.rst``), and both levels
+are signed off with ``--release``. Its top is a functional ECO of release
+1.0's routed top, and its partition is release 1.0's. One uninterrupted
+``make -k signoff THREADS=8`` at that commit, from a clean clone with an
+empty build folder, rebuilds the signed-off databases and runs both
+sign-offs and every project check (3 h 45 min on 15 cores), and ``make
+handoff`` there writes release 1.1's views (13 for the top, 12 for the
+partition). Release 1.0 is commit 0781716 (``runs/release_1_0.rst``), built
+the same way; it loses the first transmit beat after a core reset (see
+`Resets`_).
+
+Release 1.2 implements both levels again from the RTL with release 1.1's
+fix folded in, to lower their power (:doc:`plan`, Release 1.2). Until it is
+signed off, the views to integrate are release 1.1's, with these figures:
 
 ========== =================== ============================================== ==============================
 level      run                 result                                         record

@@ -648,60 +648,30 @@ reset but made ``K_TX`` 4 and changed which beat a slot near the release
 takes, an interface change for every source. ``K_TX``, the numbering rule
 and the latency are unchanged.
 
-The change is a functional ECO of release 1.0's routed top, and the
-partition is untouched. The frozen RTL, bench and scripts stay as they are,
-so that ``make`` still rebuilds release 1.0 with the same content stamps.
-``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of the sources
-under ``build/pimc_top_eco/src``, the copy is synthesized as the top is, and
-``flow/eco/netlist_patch.py`` builds the difference into release 1.0's
-database (``build/pimc_top/6_final.odb``). It simulates both netlists with
-random words on every register, port and macro output (``scan_en`` held at
-0, ``test_mode`` free, so that the test-mode bypass of the new synchronizer
-is kept), and finds the endpoints whose next state changed. It first gates
-the outputs of changed registers with a signal that only the new netlist
-has, where that brings the changed endpoints closer to their new words and
-changes no other: each FIFO pointer and count is read through an ``OR2``
-with the inverted ``fifo_rst_n``, which is the new RTL's start value
-(``read_start``, ``write_start``, ``count_start``), so the old logic that
-reads them computes the new function as it stands. The synchronous reset
-terms that the new RTL drops are then held at 1 by a tie cell, and the east
-valid bits take the top's synchronizer output. What is left moves the
-loads of the deepest old nets that differ to copies of the new logic,
-reusing every old net whose value it needs, and old gates left without a
-load are removed. Scan inputs stay on the registers they followed: a
-buffer that leads only to scan inputs is not moved, a scan input behind a
-moved buffer goes back to the register's output, and the patch fails if
-any chain would change its path. The patch adds 36 cells and removes 1,
-where copying the changed cones alone (attempts 1 to 9) added 205 and
-removed 175. In test mode the FIFOs' synchronizer passes ``core_rst_n``
-straight to the gates, so the layout stages also repair and size under the
-shift mode's constraints, whose one-period bound on the reset inputs the
-flow's own mode does not see. The layout stages then
-place the new cells beside the cells they connect to, with every other cell
-held, buffer the patch's nets and route the touched nets. Setup is then
-repaired on the routed database's own extraction by sizing alone: the
-patch's cells may take any drive and threshold flavour of their family,
-and a start cell only a variant of its own width and height, so that no
-start cell moves. The patch's cells are legalized with every start cell
-locked, and the nets whose cells moved or whose pins changed shape are
-routed again, before filler, extraction and GDS. Hold is read as the
-sign-off reads it, one corner and one mode a session
-(``flow/eco/hold_check.tcl``): the port budgets count from the register
-nearest the mean clock arrival, and a session that holds SS and FF together
-takes a register near the mean at both, where sign-off takes the one
-nearest it at each corner alone. Attempt 8's repair session read hold
-+0.1 ps at FF, where sign-off read -10.8 ps at FF on the transmit valid
-inputs (``runs/eco_r1.rst``). Each endpoint
-under zero in any of those sessions gets delay buffers (``BUFx2`` of the
-slower threshold) at its pin after sizing, until every corner's estimate
-is at least 10 ps, and they are legalized and routed with the rest. The patch's only
-new registers are the two flops of the FIFOs' synchronizer, which have an
-asynchronous reset and so no scan twin, like the top's own synchronizer's.
-They are clocked from the leaf of the FIFO registers, and the scan chains
-are unchanged. ``signoff/pimc_top_eco.toml``
-signs the result off with the locked limits of the top and a ``[frozen]``
-table against release 1.0's database. The run is recorded in
-``runs/eco_r1.rst``.
+Release 1.1 was built as a functional ECO of release 1.0's routed top,
+with the partition untouched: the change was kept as patches to a copy of
+the sources, and a netlist patch of 36 cells gated the FIFO pointers and
+counts with the new reset inside release 1.0's database. Commit 22d3983
+rebuilds it with ``make -k signoff THREADS=8`` (``runs/eco_r1.rst`` and
+``runs/release_1_1.rst`` record the attempts and the release). From
+release 1.2 on, the change is part of ``rtl/`` and ``tb/``, and both levels
+are implemented from that RTL with the levels' own flow.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 lowers the standard-cell power of both levels at the same
+clock, function and outline. The RTL freeze is lifted for power changes
+only. Each change must name the share of the release 1.1 power breakdown
+that it attacks (``runs/power_r1.rst``) and the saving it expects, and must
+keep the function, the interfaces and the cycle timing of every port as in
+release 1.1: the locked testbench passes unchanged, the latency stays 189
+cycles and the throughput 8.6466 cycles a sample at TAPS 6, 7 and 8. Clock
+gates use the project's wrapper (``pimc_clock_gate``) with the test enable
+on ``scan_en``, as the existing gates do, so that every register that
+release 1.1 scans stays in a chain and shifts with its gate open. The clocks, periods, uncertainties,
+derates and port budgets, both outlines, the pin orders and the keep-out
+are those of release 1.1.
 
 Planned size
 ~~~~~~~~~~~~

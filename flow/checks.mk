@@ -38,7 +38,7 @@ scan-shift-top: $(CHECKS)/pimc_top/netlist.v $(CHECKS)/pimc_part/netlist.v
 
 # Four-state run of the RTL through lock, release and RLS traffic
 xcheck:
-	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_eco_RTL) $(pimc_top_BLACKBOX_RTL)
+	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL)
 
 # SLVT share of the routed levels
 SLVT_LIMIT_PERCENT = 25
@@ -56,7 +56,7 @@ slvt-share: $(pimc_part_FINAL)/6_final.odb $(pimc_top_FINAL)/6_final.odb
 LATENCY_SEEDS = 40
 LATENCY_BENCH = $(CHECKS)/latency/obj/bench
 LATENCY_SOURCES = rtl/mem/fakeregfile_64x64.v rtl/mem/fakeregfile_128x64.v tests/unit/part/ICGx1_ASAP7_75t_R.sv \
-  $(pimc_top_eco_RTL) $(pimc_top_BLACKBOX_RTL) $(pimc_top_eco_BENCH)
+  $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL) tb/pimc_tb.sv
 
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
@@ -144,7 +144,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt)
 # Ten worst setup and hold paths of each level, from the last sign-off
 # run's reports (times there are in ns)
 worst-paths:
-	@for level in pimc_part pimc_top_eco; do \
+	@for level in $(LEVELS); do \
 	  echo "$$level"; \
 	  $(PYTHON) flow/check/worst_paths.py $(BUILD)/signoff/$$level/timing --unit 1000 || exit 1; \
 	done
@@ -159,41 +159,36 @@ signoff-part: $(BUILD)/pimc_part/6_final.gds
 signoff-top: $(BUILD)/pimc_top/6_final.gds
 	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-signoff-eco: $(ECO)/6_final.gds
-	$(SIGNOFF) run signoff/pimc_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-
 own-checks: flat-timing gray-report check-floorplan slvt-share xcheck latency-histogram throughput \
   scan-shift-part scan-shift-top
 
 # The top reads the partition's views, which must exist before its stages
 # are read (PART_LEF and PART_LIB are found when make starts), so the
-# partition is built in a make of its own first. The top's layout and its
-# ECO then run in one make beside the partition's sign-off in another. The
-# two sign-off runs go one after the other, since the top's reads the
-# partition's report. The top's sign-off (release 1.1, the ECO'd top) starts
-# at once in a make of its own, and the project's checks run in a second
-# make beside it, so that the checks' bench builds never hold the top's run
-# back. Both layouts are final by then, so the two makes build no stage;
-# they only re-read the content stamps, which stay unchanged. If the ECO's
+# partition is built in a make of its own first. The top's layout then runs
+# beside the partition's sign-off. The two sign-off runs go one after the
+# other, since the top's reads the partition's report. The top's sign-off
+# starts at once in a make of its own, and the project's checks run in a
+# second make beside it, so that the checks' bench builds never hold the top's
+# run back. Both layouts are final by then, so the two makes build no stage;
+# they only re-read the content stamps, which stay unchanged. If the top's
 # layout failed, neither starts: each would build the failed stage again,
-# at the same time as the other. Release 1.0's top alone is signed off by
-# make signoff-top.
+# at the same time as the other.
 signoff:
 	$(MAKE) final-part views-part
 	@status=0; \
 	$(MAKE) -k signoff-part & part=$$!; \
-	$(MAKE) final-eco; eco=$$?; \
+	$(MAKE) final-top; top_layout=$$?; \
 	wait $$part || status=1; \
-	if [ $$eco -eq 0 ]; then \
-	  $(MAKE) -k signoff-eco & top=$$!; \
+	if [ $$top_layout -eq 0 ]; then \
+	  $(MAKE) -k signoff-top & top=$$!; \
 	  $(MAKE) -k -j 2 own-checks || status=1; \
 	  wait $$top || status=1; \
 	  $(MAKE) worst-paths || status=1; \
 	else \
-	  echo "signoff: the ECO's layout failed, so its sign-off and the project's checks did not run"; \
+	  echo "signoff: the top's layout failed, so its sign-off and the project's checks did not run"; \
 	  status=1; \
 	fi; \
 	exit $$status
 
 .PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram throughput flat-timing worst-paths \
-  signoff-part signoff-top signoff-eco own-checks signoff
+  signoff-part signoff-top own-checks signoff

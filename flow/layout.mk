@@ -103,6 +103,27 @@ $(BUILD)/pimc_top/power_sources.toml: $(BUILD)/pimc_top/3_pdn.odb flow/pdn/power
 power-sources: $(BUILD)/pimc_top/power_sources.toml
 	cp $< flow/pdn/power_sources.toml
 
-check-floorplan: check-floorplan-pimc_part check-floorplan-eco
+# The top is checked on its routed database before the filler, so that the
+# keep-out test sees the wires.
+check-floorplan: check-floorplan-pimc_part
+	$(MAKE) check-floorplan-pimc_top CHECK_STAGE=6_eco
 
-.PHONY: check-floorplan power-sources $(foreach level,$(LEVELS),check-floorplan-$(level))
+# Bad input for the keep-out test on routed wires: a copy of the routed top
+# with one net wired across the keep-out, on which the floorplan check must
+# fail on keepout:wires and on nothing else
+KEEPOUT_FAULT = $(BUILD)/pimc_top/keepout_fault
+
+check-floorplan-fault: $(BUILD)/pimc_top/6_eco.odb flow/check/keepout_fault.py flow/check/floorplan_check.py
+	@$(openroad_python) flow/check/keepout_fault.py $< $(KEEPOUT_FAULT).odb 2>&1 | grep "^keepout_fault"; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1
+	@TOP_LAYER=$(pimc_top_TOP_LAYER) $(openroad_python) flow/check/floorplan_check.py pimc_top $(KEEPOUT_FAULT).odb \
+	  > $(KEEPOUT_FAULT).rpt 2>&1; status=$$?; \
+	  grep -E "^(FAIL|[0-9]+ passed)" $(KEEPOUT_FAULT).rpt; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(KEEPOUT_FAULT).rpt)" = 1 ] \
+	     && grep -q '^FAIL keepout:wires: [1-9]' $(KEEPOUT_FAULT).rpt; then \
+	    echo "check-floorplan-fault: the check fails on keepout:wires alone"; \
+	  else \
+	    echo "check-floorplan-fault: FAIL, the check did not fail on keepout:wires alone (exit $$status)"; exit 1; \
+	  fi
+
+.PHONY: check-floorplan check-floorplan-fault power-sources $(foreach level,$(LEVELS),check-floorplan-$(level))

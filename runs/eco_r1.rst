@@ -726,9 +726,12 @@ mutant survivors are the seven of attempt 10, all listed in
 
     net_changes: 45619 nets in the start, 45706 in the final; new 88, gone 1, routing changed 153 (62 with new connections, 91 with the same, 47 of those clock nets)
 
-Not run
--------
+Release build
+-------------
 
-No single uninterrupted ``make -k signoff`` from an empty build folder has
-run at the code of attempt 11. The ``--release`` runs, the project's checks
-and ``make handoff`` on attempt 11 are in ``runs/release_1_1.rst``.
+One uninterrupted ``make -k signoff THREADS=8 SIGNOFF_ARGS=--release``
+from an empty build folder ran at the code of attempt 11, from a clean
+clone of commit 8bf1481, and gave attempt 11's databases to the byte
+(``runs/release_1_1.rst``, Release build). The ``--release`` runs, the
+project's checks and ``make handoff`` on attempt 11 are in the same
+record.

@@ -138,5 +138,4 @@ What the release leaves open
 Nothing in ``signoff/pending``. The README's open items stand: thin setup
 margins (+2.1 ps partition, +3.0 ps top, +2.1 ps flat at SS), top hold
 +1.4 ps at FF, the partitions' views timed without derate (flat timing is
-the judge for paths into the partitions), the bench's 40 s budget, and the
-near copies that ``duplicates`` lists.
+the judge for paths into the partitions) and the bench's 40 s budget.

@@ -63,8 +63,8 @@ reason = "ring reset, asserted asynchronously, released by a synchronizer in the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring.u_core_reset_ring.stage1", "u_ring.u_core_reset_ring.stage2"]
-reason = "core reset, asserted asynchronously, released by a synchronizer in the core domain and one in the ring domain"
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fifo_reset.stage1", "u_fifo_reset.stage2", "u_ring.u_core_reset_ring.stage1", "u_ring.u_core_reset_ring.stage2"]
+reason = "core reset, asserted asynchronously, released by two synchronizers in the core domain (the top's and the transmit FIFOs' own) and one in the ring domain"
 
 [[crossing]]
 scheme = "other"

@@ -52,6 +52,7 @@ module pimc_top (
   logic [RESET_STAGES-1:0] top_reset_pipe;
   logic [RESET_STAGES-1:0] part_reset_pipe [4];
   logic         rst_n;
+  logic         fifo_rst_n;
 
   logic         cfg_loaded;
   logic         cfg_enable;
@@ -203,10 +204,21 @@ module pimc_top (
   end
 
   // Basis path
+  // The transmit FIFOs leave reset on a synchronizer of their own, placed
+  // beside them on the west edge, because the restart is a one-cycle path
+  // and the core reset's synchronizer sits in the middle of the north edge.
+  pimc_reset_sync u_fifo_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fifo_rst_n)
+  );
+
   pimc_tx_input u_tx_input (
     .clk       (core_clk),
-    .rst_n     (rst_n),
-    .tx_tdata  (tx_tdata),
+    .rst_n      (rst_n),
+    .fifo_rst_n (fifo_rst_n),
+    .tx_tdata   (tx_tdata),
     .tx_tvalid (tx_tvalid),
     .slot      (slot),
     .run       (run),
@@ -406,9 +418,11 @@ module pimc_top (
   );
 
   // East outputs
+  // The valid bits are cleared by the synchronizer's output, which falls as
+  // soon as the core reset is asserted, so they are low from the next edge.
   pimc_output_align u_output_align (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_sync_n),
     .clean_data   (clean_data),
     .clean_valid  (clean_valid),
     .clean_tdata  (clean_tdata),
