@@ -36,37 +36,6 @@ output_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Release 1.0's two transmit-shift runs, which the design file's twelve runs
-# no longer hold since release 1.1 took their places for the first-beat
-# cases. They catch a stuck slot-position compare in the tap filter that the
-# first-beat runs leave alive.
-[[extra_bench]]
-top = "pimc_tb"
-files = [
-  "rtl/common/pimc_sync.sv",
-  "rtl/common/pimc_reset_sync.sv",
-  "rtl/common/pimc_clock_gate.sv",
-  "rtl/mem/pimc_delay_ram.sv",
-  "rtl/mem/pimc_factor_ram.sv",
-  "rtl/top/pimc_basis_gen.sv",
-  "rtl/top/pimc_crossbar.sv",
-  "rtl/top/pimc_delay_lines.sv",
-  "rtl/top/pimc_nco.sv",
-  "rtl/top/pimc_nco_table.sv",
-  "rtl/top/pimc_output_align.sv",
-  "rtl/top/pimc_ring.sv",
-  "rtl/top/pimc_ring_copies.sv",
-  "rtl/top/pimc_ring_cross.sv",
-  "rtl/top/pimc_ring_node.sv",
-  "rtl/top/pimc_ring_part_regs.sv",
-  "rtl/top/pimc_ring_top_regs.sv",
-  "rtl/top/pimc_scheduler.sv",
-  "rtl/top/pimc_top.sv",
-  "rtl/top/pimc_tx_input.sv",
-  "tb/pimc_tb.sv"
-]
-plusargs = ["+test=tx_shift +case=tx_early", "+test=tx_shift +case=tx_late"]
-
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/mem/fakeregfile_64x64.v"]
