@@ -228,3 +228,4 @@ clean-%:
   ci-floorplan ci-early-part ci-early-top check-files FORCE
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/power.mk
