@@ -75,10 +75,14 @@ pimc_part_KEEP_EQUAL_FLOPS = 0
 pimc_top_KEEP_EQUAL_FLOPS = 1
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_ADDER_MAP ?= +/choices/kogge-stone.v
+# Registers with a load enable get a clock gate from this many flops up; 0
+# leaves them on hold muxes.
+CLOCK_GATE_MIN_FLOPS ?= 8
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 SYNTH_ABC_SCRIPT ?= flow/synth/abc.script
 
 define synth_level
-$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $(SYNTH_ADDER_MAP) $(SYNTH_ABC_SCRIPT) $($(1)_UNITS) $($(1)_RTL) $($(1)_BLACKBOX_MODULES) $($(1)_KEEP_EQUAL_FLOPS)
+$(BUILD)/$(1)/1_synth.stamp: STAMP_SETTINGS = $$(YOSYS_VERSION) $(1) $(ASAP7_USE_VT) $(CLOCK_PERIOD_PS) $(SYNTH_DONT_USE) $(SYNTH_ADDER_MAP) $(SYNTH_ABC_SCRIPT) $(CLOCK_GATE_MIN_FLOPS) $(CLOCK_GATE_CELL) $($(1)_UNITS) $($(1)_RTL) $($(1)_BLACKBOX_MODULES) $($(1)_KEEP_EQUAL_FLOPS)
 $(BUILD)/$(1)/1_synth.stamp: flow/synth/synth.tcl $(SYNTH_ABC_SCRIPT) $($(1)_RTL) $($(1)_BLACKBOX_RTL) $(LIB_SS) $(SYNTH_MACRO_LIBS)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
@@ -96,6 +100,9 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	ABC_SCRIPT="$(SYNTH_ABC_SCRIPT)" \
 	KEEP_MODULES="$($(1)_UNITS)" \
 	KEEP_EQUAL_FLOPS=$($(1)_KEEP_EQUAL_FLOPS) \
+	CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) \
+	CLOCK_GATE_CELL_AND_PORTS="$(CLOCK_GATE_CELL) ENA:CLK:GCLK" \
+	CLOCK_GATE_TEST_PORT=SE \
 	TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H" \
 	TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_$(PRIMARY_VT) L" \
 	MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y" \

@@ -5,7 +5,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_cells import PLAIN_FLOP, Domains, fail, first_stages  # noqa: E402
+from scan_cells import PLAIN_FLOP, Domains, driver, fail, first_stages  # noqa: E402
 
 
 def main():
@@ -45,7 +45,32 @@ def main():
         scan.findITerm("SE").connect(net)
         swapped += 1
 
-    print(f"scan_swap: {swapped} flops swapped, {len(keep)} synchronizer first stages kept plain")
+    # Clock gates that synthesis added have their test enable on a tie
+    # cell; it moves to scan_en so that every gate is open in shift.
+    gates = 0
+    for inst in list(block.getInsts()):
+        if not inst.getMaster().getName().startswith("ICG"):
+            continue
+        test = inst.findITerm("SE")
+        tie = test.getNet()
+        if tie is not None and tie.getName() == net.getName():
+            continue
+        source = driver(tie) if tie is not None else None
+        if source is None or not hasattr(source, "getInst") or not source.getInst().getMaster().getName().startswith("TIELO"):
+            fail(f"scan_swap: test enable of {inst.getName()} is neither scan_en nor tied low")
+        test.disconnect()
+        test.connect(net)
+        gates += 1
+    for inst in list(block.getInsts()):
+        if inst.getMaster().getName().startswith("TIELO"):
+            output = inst.findITerm("L").getNet()
+            if output is None or len(list(output.getITerms())) == 1 and not output.getBTerms():
+                if output is not None:
+                    odb.dbNet_destroy(output)
+                odb.dbInst_destroy(inst)
+
+    print(f"scan_swap: {swapped} flops swapped, {len(keep)} synchronizer first stages kept plain, "
+          f"{gates} clock gates moved to scan_en")
     for name in sorted(keep):
         print(f"  kept {name}")
     odb.write_db(db, result)

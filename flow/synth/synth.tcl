@@ -105,6 +105,17 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 opt -purge
 
+# Clock gates
+# Every set of at least CLOCK_GATE_MIN_FLOPS flops that share a clock and a
+# load enable gets one ICG in place of its hold muxes, so that the flops of
+# registers that load seldom see no clock edge in between. The gate's test
+# enable is tied low here and moved to scan_en by the scan swap, which keeps
+# every gate open during shift.
+if {$::env(CLOCK_GATE_MIN_FLOPS) > 0} {
+  clockgate -pos {*}$::env(CLOCK_GATE_CELL_AND_PORTS) -tie_lo $::env(CLOCK_GATE_TEST_PORT) \
+    -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+}
+
 # Flops
 # Only flops with a scan twin are allowed: the x4 part has none. The reset
 # synchronizers' asynchronous flops land on DFFASRHQNx1 with SETN tied high.

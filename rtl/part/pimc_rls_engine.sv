@@ -882,16 +882,27 @@ module pimc_rls_engine #(
   logic [1:0][7:0][15:0] weight_re_complement;
   logic [1:0][7:0][15:0] weight_im_complement;
 
+  // A weight loads once a frame, so its clear is folded into the load
+  // enable. Each term's 32 flops then share one enable and synthesis gives
+  // them a clock gate, which a clear ahead of the enable would prevent.
+  logic [1:0]      weight_clear;
+  logic [1:0][7:0] weight_take;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      weight_clear[b] = !rst_n || release_start || (back_phase[b] && back_local[b] == 9'd0);
+      for (int term = 0; term < 8; term++) begin
+        weight_take[b][term] = ready_valid[b][9] && row_term[b][back_row[b][9]] == 3'(term);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int term = 0; term < 8; term++) begin
-        if (!rst_n || release_start
-            || (back_phase[b] && back_local[b] == 9'd0)) begin
-          weight_re_complement[b][term] <= '1;
-          weight_im_complement[b][term] <= '1;
-        end else if (ready_valid[b][9] && row_term[b][back_row[b][9]] == 3'(term)) begin
-          weight_re_complement[b][term] <= ~scale_result[1];
-          weight_im_complement[b][term] <= ~scale_result[2];
+        if (weight_clear[b] || weight_take[b][term]) begin
+          weight_re_complement[b][term] <= weight_clear[b] ? '1 : ~scale_result[1];
+          weight_im_complement[b][term] <= weight_clear[b] ? '1 : ~scale_result[2];
         end
       end
     end

@@ -1,0 +1,115 @@
+Power recovery, release 1.2
+===========================
+
+Release 1.1's power was what the flow gave. This record holds its
+breakdown, the changes that release 1.2 makes against it, and each attempt
+with its power and slack. Every power figure is at TT, mode func, on the
+bench's workload run (``+test=workload``, 15,142 ns, every core_clk edge at
+0.941 ns), from the level's own sign-off run unless a stage estimate is
+named. The register files have typical-only views and a fixed
+``power.macro_mw`` from the specification, so every total here is an
+estimate. The standard-cell figure of a level is ``power_mw -
+macro_power_mw`` of its report.
+
+Baseline: release 1.1
+---------------------
+
+Release 1.1 was rebuilt from a clean clone of commit 22d3983 with ``make
+final-part views-part THREADS=8`` and the ECO's stages, and signed off
+there. The partition's run (build/signoff/pimc_part of that clone) gave
+SIGNOFF PASS with 28 checks and release 1.1's figures to the last digit
+(setup +2.144 ps, hold +0.245 ps, 30.102 mW), so its reports are release
+1.1's.
+
+========================== ==============
+pimc_part figure            release 1.1
+========================== ==============
+power_mw                    30.102
+internal / switching        22.333 / 5.669
+leakage                     0.300
+clock (tree)                3.891
+sequential                  6.852
+combinational               5.838
+macro (two register files)  13.521
+standard cells              16.580
+workload                    15,142 ns
+pins with activity          100% of 235,679
+========================== ==============
+
+The macro figure is the register files' Liberty power on the run (5.86 mW
+each) plus the 0.9 mW each that the configuration adds. By unit, from
+``power/instances.tsv`` with ``flow/power/breakdown.py``, which also counts
+each unit's registers and those behind a clock gate on the routed
+database:
+
+============================== ======= ====== ========= ===== ===========
+unit                           mW      share  registers gated clock gates
+============================== ======= ====== ========= ===== ===========
+factor register files (two)    13.521  44.9%  -         -     -
+clock tree                     3.830   12.7%  -         -     -
+RLS engine, sequencing         3.159   10.5%  2,069     0     0
+RLS Givens rotations           2.490   8.3%   715       0     0
+tap filters (two)              3.856   12.8%  1,972     1,106 20
+RLS scaling                    1.055   3.5%   412       0     0
+RLS reciprocal square root     0.985   3.3%   250       0     0
+partition level, port buffers  0.794   2.6%   147       0     0
+elastic buffers (two)          0.254   0.8%   1,236     1,056 16
+lane receivers (two)           0.157   0.5%   590       0     0
+============================== ======= ====== ========= ===== ===========
+
+Of 7,391 registers, 2,162 (29%) are behind a clock gate, all of them in the
+tap filters and the elastic buffers' entries. The RLS engine holds 3,446
+registers at core_clk with no gate and takes 7.69 mW, 46% of the
+standard-cell power, and the clock tree another 3.83 mW (23%). The engine
+runs a frame every 256 cycles, but most of its registers are operands and
+results that load only at a few steps of each row (the snapshot, the
+boundary operands, the coefficient digits, the weights), held by a feedback
+mux in every other cycle, so each of them takes a clock edge and a mux
+toggle per cycle for nothing. The lane clocks run at 61.44 MHz, and the
+lane receivers and the elastic buffers' write sides together take under
+0.5 mW.
+
+Plan
+----
+
+================================= ============================ ==============
+change                            share it attacks             expected
+================================= ============================ ==============
+clock gates from synthesis on     RLS engine's 3,446 ungated   1.5 to 2.5 mW
+every register of 8 or more flops registers (7.69 mW) and the
+with a load enable (Yosys         clock tree's leaves behind
+``clockgate``, the kit's ICG, its them (3.83 mW)
+test enable moved to scan_en by
+the scan swap)
+the RLS weights' clear folded     512 weight flops, reset      0.3 to 0.5 mW
+into their load enable, so that   ahead of the load, which a
+synthesis can gate them           gate cannot take
+================================= ============================ ==============
+
+The gates come from synthesis rather than from instances in the RTL,
+because about 1,700 of the engine's registers fall into 14 groups by load
+enable, each of which would otherwise need its own gate instance and enable
+term in the RTL. Every gate is the kit's ``ICGx1`` that the RTL's own
+wrapper uses, and every one of them is open in shift, so the scan chains
+are those of release 1.1. The target of the partition is 15% under its
+standard-cell figure, at most 14.093 mW (``[[goal]]`` in
+``signoff/pimc_part.toml``).
+
+Attempt 1
+---------
+
+Synthesis with the clock gates and the weights' enable gave 61,941 cells
+(65,765 in release 1.1, the hold muxes gone) and 67 clock gates (36): 1,706
+of the engine's 2,069 sequencing registers are gated. The clock gates alone,
+without the weights' change, were placed and estimated with ``make
+power-estimate-part STAGE=4_place``:
+
+=============================== ============= =============
+4_place estimate                release 1.1   gates only
+=============================== ============= =============
+total (mW)                      24.44         22.93
+design area (um2)               9,542         9,344
+worst setup at placement        0             0
+=============================== ============= =============
+
+The placement estimate has no clock tree, so it leaves out the tree's share.
