@@ -69,6 +69,51 @@ toggle per cycle for nothing. The lane clocks run at 61.44 MHz, and the
 lane receivers and the elastic buffers' write sides together take under
 0.5 mW.
 
+The top's run (build/signoff/pimc_top_eco of the same clone, on the ECO's
+routed top) gave SIGNOFF PASS with 30 checks and release 1.1's figures
+(setup +9.455 ps, hold +1.339 ps, 197.43 mW). Its macros are the four
+partitions, each counted with the 30.102 mW of the partition's own run,
+and the eight delay-line register files.
+
+========================== ==============
+pimc_top figure             release 1.1
+========================== ==============
+power_mw                    197.433
+internal / switching        56.680 / 7.285
+leakage                     1.062
+clock (tree)                5.115
+sequential                  6.230
+combinational               6.830
+macro                       179.259
+standard cells              18.174
+========================== ==============
+
+The macro figure is 4 x 30.102 mW of partitions, 46.853 mW of register
+files by Liberty and the 1.5 mW each (12 mW) that the configuration adds.
+By unit:
+
+============================== ======= ====== ========= ===== ===========
+unit                           mW      share  registers gated clock gates
+                                       of
+                                       cells
+============================== ======= ====== ========= ===== ===========
+basis generator with its NCO   5.292   29.1%  944       0     0
+clock tree                     5.101   28.1%  -         -     -
+top level, port buffers        1.980   10.9%  110       0     0
+delay lines (logic)            1.756   9.7%   430       0     0
+register ring                  1.317   7.2%   1,997     0     0
+transmit input                 1.313   7.2%   808       0     0
+crossbar                       0.962   5.3%   283       0     0
+output alignment               0.356   2.0%   264       0     0
+scheduler                      0.091   0.5%   51        0     0
+============================== ======= ====== ========= ===== ===========
+
+None of the top's 4,891 registers is behind a clock gate. The register
+ring's 1,997 registers are the core copies of every ring register and the
+ring nodes' own copies, which load only on a ring write, and the transmit
+input's 640 FIFO entry flops load once a slot. The basis generator's
+products and the clock tree take over half of the top's cell power.
+
 Plan
 ----
 
@@ -85,6 +130,14 @@ the RLS weights' clear folded     512 weight flops, reset      0.3 to 0.5 mW
 into their load enable, so that   ahead of the load, which a
 synthesis can gate them           gate cannot take
 ================================= ============================ ==============
+
+At the top the same synthesis step gates 2,151 registers (trial
+synthesis of the folded RTL): 768 core copies of the ring registers, 576
+ring-node registers in ring_clk, 640 transmit FIFO entries and the NCO's
+and basis generator's held operands. It attacks the register ring and the
+transmit input (2.63 mW) and the clock tree's leaves behind them, about
+1.5 to 2.5 mW of the top's 18.174 mW. The target of the top is at most
+15.448 mW (``signoff/pimc_top.toml``).
 
 The gates come from synthesis rather than from instances in the RTL,
 because about 1,700 of the engine's registers fall into 14 groups by load

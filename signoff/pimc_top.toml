@@ -16,6 +16,20 @@ sdc = ["flow/sdc/pimc_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pimc_top.sdc"]
 
+# Release 1.2 power goals, at TT on the workload. The top's macros are its
+# four partitions (each with its own run's power) and its eight register
+# files: release 1.1 gave 197.433 mW in all with 179.259 mW of macros, so
+# 18.174 mW of the top's own cells (runs/power_r1.rst), and the goal is 15%
+# below it.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.448
+
+[[goal]]
+figure = "total_power_mw"
+value = "power_mw"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/mem/fakeregfile_128x64.v"]

@@ -65,7 +65,10 @@ def main():
     path = os.path.join(signoff_out, "power", "instances.tsv")
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            entry = power[unit_of(level, row["instance"])]
+            unit = unit_of(level, row["instance"])
+            if row["cell"].startswith("fakeregfile"):
+                unit = f"register files ({row['cell']})"
+            entry = power[unit]
             for index, column in enumerate(("internal_w", "switching_w", "leakage_w", "total_w")):
                 entry[index] += float(row[column]) * 1e3
     if not power:
@@ -91,6 +94,8 @@ def main():
     for inst in block.getInsts():
         master = inst.getMaster()
         unit = unit_of(level, inst.getName())
+        if master.getName().startswith("fakeregfile"):
+            unit = f"register files ({master.getName()})"
         if master.getName().startswith("ICG"):
             gates[unit] += 1
         elif is_register(master):
