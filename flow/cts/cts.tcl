@@ -62,6 +62,66 @@ if {[llength [info procs cts_after_tree]]} {
   cts_after_tree
 }
 
+# Leaves spread too wide
+# A leaf behind a clock gate can span more than the clustering diameter
+# when the gate's flops lie far apart: one of the RLS engine's gates got a
+# leaf of 30 flops over 88 x 29 um, with 69 ps of slew at TT against the
+# sign-off's 60. The far half of such a leaf, split along its longer side,
+# moves to a second buffer of the same kind on the same parent net.
+set leaf_span_limit 70.0
+set split_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  }
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $leaf_span_limit} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set leaf [$driver getInst]
+  set name "[$leaf getName]_split"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set split_net [odb::dbNet_create $block "[$net getName]_split"]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  set far_x 0.0
+  set far_y 0.0
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $split_net
+    set far_x [expr {$far_x + [lindex $load 1]}]
+    set far_y [expr {$far_y + [lindex $load 2]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($far_x / [llength $far] * $dbu)}] [expr {round($far_y / [llength $far] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "leaf %s: %d loads over %.0f x %.0f um, %d moved to %s" [$net getName] [llength $loads] $width $height [llength $far] $name]
+  incr split_leaves
+}
+puts "Leaves split: $split_leaves"
+
 # Register file clocks on the tree
 # Each register file gets a leaf buffer of its own, driven from the net above
 # the leaf of its nearest core_clk flop, so it is clocked like a sibling leaf.

@@ -1,11 +1,17 @@
 # Partition outline, factor memories and pins (R0 master: core side east, lanes south)
 
 # Outline
-# The core is sized for 53% utilization of the netlist's cells and macros,
-# with the flops already counted as their scan twins (SDFH is 0.27 um wider
-# than DFFHQN at each drive). The aspect follows the plan's 100 x 66 um.
-set utilization 0.53
-set aspect 0.66
+# The outline is fixed at RTL freeze: it was sized for 53% utilization of
+# the frozen netlist's cells and macros, with the flops counted as their
+# scan twins, at the plan's aspect of 100 x 66 um. The die is a multiple of
+# 0.432 um wide (sites and M5 tracks) and of 4.32 um tall (row pairs and M4
+# tracks), so that the mirrored copies at the top land on the same tracks
+# as the others. A netlist that changes later keeps this outline, so that
+# the top's floorplan and pin order stay as they are.
+set margin_x 0.972
+set margin_y 1.080
+set die_width 168.912
+set die_height 112.320
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,19 +27,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die is a multiple of 0.432 um wide (sites and M5 tracks) and of
-# 4.32 um tall (row pairs and M4 tracks), so that the mirrored copies at the
-# top land on the same tracks as the others.
-set margin_x 0.972
-set margin_y 1.080
-set core_height [expr {sqrt($core_area * $aspect)}]
-set core_width [expr {$core_area / $core_height}]
-set die_width [expr {ceil(($core_width + 2 * $margin_x) / 0.432) * 0.432}]
-set die_height [expr {ceil(($core_height + 2 * $margin_y) / 4.32) * 4.32}]
-puts [format "Partition: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+puts [format "Partition: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
