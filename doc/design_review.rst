@@ -12,6 +12,7 @@ no covering test, the entry says so.
 Findings R1 to R12 come from the first review of the plan. S1 to S6 come from
 a second reading of the plan, done after the specification was written. F1
 is a fault of release 1.0 that its bench did not see, fixed in release 1.1.
+P1 to P3 are weaknesses found while release 1.2 lowered the power.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,18 @@ is a fault of release 1.0 that its bench did not see, fixed in release 1.1.
      - The transmit FIFOs take the pipelined core reset, which is released two edges after the synchronizer, and the pin registers' valid bits are cleared by it too. Every beat in core cycles 0 to 3 after the release of ``core_rst_n`` is lost. With one beat in cycle 0 and none until the release, transmit sample 0 is zero and the four underflow flags are set. With a beat in cycle 0 and one more before the release, every transmit sample is numbered one slot early, so each branch pairs its received samples with the wrong basis. Also, ``clean_tvalid`` can stay high for three core edges after ``core_rst_n`` is asserted.
      - The FIFOs' pointers and counts restart from empty on every edge while the output of a synchronizer of their own (``u_fifo_reset``, beside them) is low, and still write the beat that the pin registers hold, which have no reset. The beat of cycle 0 is then written at the last edge in reset. The east valid bits are cleared by the top's synchronizer output. ``K_TX`` and the numbering rule are unchanged. Release 1.1, a functional ECO of the routed top (commit 22d3983, ``runs/eco_r1.rst``), in ``rtl/`` itself from release 1.2.
      - Release 1.1 bench: ``test=tx_shift`` with ``tx_early_first`` (lone beat in cycle 0) and ``tx_late_first`` (beat in cycle 0 and one before the release), checked on the RLS data and the STATUS flags, and ``test=resets``, which checks ``clean_tvalid`` from the first edge after the assertion. All three end in BENCH FAIL on release 1.0's RTL and pass on 1.1 (``runs/eco_r1.rst``). Model tests in ``tests/model/test_first_beat.py``.
+   * - P1
+     - high
+     - The partition's floorplan sized the die from the netlist's cell area at 53%. Release 1.2's gated netlist is about 200 um2 smaller, so its first attempt came out 18,633 um2 against the frozen 18,972 um2, and the top's floorplan and pin order would have moved with it.
+     - The die is the outline fixed at RTL freeze, 168.912 x 112.320 um, whatever the netlist (``flow/floorplan/pimc_part.tcl``).
+     - Release 1.2 attempt 2 (``runs/power_r1.rst``), not yet signed off; ``make check-floorplan`` checks utilization but not the outline's size.
+   * - P2
+     - medium
+     - A clock gate from synthesis can serve flops spread over the whole RLS engine (the snapshot registers of both branches). The tree builder gave one of its leaves 30 flops over 88 x 29 um, and 13 clock pins reached 69.0 ps of slew at TT against the 60 ps limit.
+     - The tree stage splits any leaf whose loads span more than 70 um onto a second buffer on the same parent net (``flow/cts/cts.tcl``).
+     - Sign-off's ``clocks`` check on release 1.2 attempt 2, not yet run.
+   * - P3
+     - high
+     - With the gated netlist and the smaller partition of attempt 1, the top's tree stage could not bring the west-north port strip's registers to the target latency (502.0 ps against 496.2 ps after eight delay buffers) and stopped.
+     - None yet. The strips' balancing in ``flow/cts/pimc_top.tcl`` must be run again with the fixed partition outline, and taught about gated branches if it still stops.
+     - ``make cts-top`` on release 1.2, not yet run again.

@@ -235,7 +235,15 @@ static drop in one partition           0.94% (6.57 mV) on VDD, 0.87% on VSS 1.0%
 ====================================== ==================================== ========== ==================
 
 The block's power includes its four partitions (signoff_top_r2 gives the
-split). The worst points of the partition's drop are the two factor
+split). These are release 1.0's and 1.1's figures, at TT on the bench's
+workload run (15,142 ns at the 0.941 ns core period). Release 1.1's
+standard cells take 16.580 mW of a partition's 30.102 mW and 18.174 mW of
+the top's own 197.433 mW, the rest being register files and partitions
+(``runs/power_r1.rst``). Release 1.2's partition, not yet signed off, gave
+27.008 mW with 13.485 mW of cells in its first attempt. Every power figure
+rests on the register files' typical-only Liberty and on the fixed
+``power.macro_mw`` of the specification (0.9 mW a partition register file,
+1.5 mW a top register file), and is an estimate. The worst points of the partition's drop are the two factor
 register files' supply pins. Taken together, the partition's 0.94% and the
 top's 1.635% come to 2.58% of the 3% budget.
 

@@ -673,6 +673,30 @@ release 1.1 scans stays in a chain and shifts with its gate open. The clocks, pe
 derates and port budgets, both outlines, the pin orders and the keep-out
 are those of release 1.1.
 
+The changes so far, each against release 1.1's breakdown:
+
+================================== =================================== ===========================
+change                             reason (share of the cells)         effect, partition attempt 1
+================================== =================================== ===========================
+a clock gate from synthesis on     the RLS engine's 3,446 ungated       RLS sequencing 3.159 to
+every register of eight or more    registers hold their operands with   1.163 mW, clock tree 3.830
+flops with a load enable (kit      a feedback mux and take every        to 2.714 mW
+``ICGx1``, test enable on          clock edge (7.69 mW, 46%); the
+``scan_en`` after the scan swap)   clock tree's leaves (3.83 mW, 23%)
+the RLS weights' clear folded into 512 weight flops that load once a    gated with the rest
+their load enable                  frame; a clear ahead of the enable
+                                   keeps synthesis from gating them
+the partition's die fixed at the   the die had followed the netlist's   attempt 2
+RTL freeze outline                 area, so a smaller netlist shrank it
+clock leaves wider than 70 um      a gated group spread over the        attempt 2
+split in the tree stage            engine gave a leaf 88 um wide and
+                                   69 ps of slew at TT
+================================== =================================== ===========================
+
+The weights' change is the only one in ``rtl/``. It loads exactly the
+values of release 1.1 in the same cycles, which the sign-off's ``rtl``
+check proves, and the locked bench passes on it.
+
 Planned size
 ~~~~~~~~~~~~
 

@@ -166,3 +166,79 @@ worst setup at placement        0             0
 =============================== ============= =============
 
 The placement estimate has no clock tree, so it leaves out the tree's share.
+
+The whole partition was then built from that RTL (``make final-part
+views-part THREADS=8``) and signed off (``signoff run
+signoff/pimc_part.toml -j 8``, attempt 1). The flow's own figures: clock
+tree repaired to setup +14.6 ps and hold +9.6 ps, global route repaired to
++10.8 and +9.7 ps, routed and extracted +16.1 ps and +2.8 ps with nothing
+for the timing ECO to repair, core_clk insertion 255 to 309 ps at SS.
+
+======================== ============= ============= =============
+pimc_part sign-off       release 1.1   attempt 1     change
+======================== ============= ============= =============
+power_mw                 30.102        27.008        -10.3%
+standard cells           16.580        13.485        -18.7%
+register files           13.521        13.523
+clock (tree)             3.891         2.962         -23.9%
+sequential               6.852         4.743         -30.8%
+combinational            5.838         5.781         -1.0%
+internal / switching     22.333 / 5.669 19.954 / 4.952
+registers behind a gate  2,162 of 7,391 3,916 of 7,391
+synthesized cells        65,765        61,939
+cell area (um2)          9,507.9       9,301.5
+setup, hold (ps)         +2.1, +0.2    +16.1, +2.8
+======================== ============= ============= =============
+
+By unit, the RLS engine's sequencing fell from 3.159 to 1.163 mW (1,706 of
+its 2,069 registers gated), the clock tree from 3.830 to 2.714 mW
+and RLS scaling from 1.055 to 0.995 mW; the Givens rotations, the tap
+filters, the reciprocal square root and the lane side are within 0.05 mW
+of release 1.1. The cell goal of at most 14.093 mW passes with 13.485 mW,
+and the bench, coverage, mutants (28 of 30, 18 of 20), gatesim, equiv,
+rtl, crossings, slack, electrical, DRC, LVS and IR checks pass.
+
+The run is SIGNOFF FAIL, and it is not a release candidate:
+
+- ``routing``: one M4 spacing marker (``Lef58EolKeepOut`` and
+  ``Metal_Spacing``) between ``VDD`` and ``u_lane_rx1/_2076_`` at
+  (120.316, 11.595) um, which the router left.
+- ``clocks``: 13 clock pins over the 60 ps slew limit at TT, worst 69.0 ps
+  at ``u_rls/floor_hold[5]``. They hang on one leaf behind the gate of the
+  engine's snapshot registers, whose 30 flops span 88 x 29 um; no leaf of
+  release 1.1 spans more than 70 um.
+- The die came out 18,633 um2 against release 1.1's 18,972 um2, because
+  the partition's floorplan sized the die from the netlist's area and the
+  gated netlist is smaller. The outline is fixed at RTL freeze, so the
+  attempt breaks that rule, and the top could not use it unchanged.
+
+Attempt 2 takes the fixed outline (168.912 x 112.320 um) and splits any
+clock leaf wider than 70 um onto a second buffer in the tree stage. It was
+started at commit 7287d40 and had not finished when this record was
+written.
+
+The project's RTL checks on attempt 1's RTL: ``make xcheck`` and ``make
+throughput`` pass (8.6466 cycles a sample at TAPS 6, 7 and 8), and ``make
+scan-shift-part`` shifts all four chains through the routed partition, with
+every clock gate's test enable on ``scan_en``. ``make latency-histogram`` gives
+189 cycles in all 80 runs. Flat timing and the Gray report were not run on
+it.
+
+Top, attempt 1
+--------------
+
+The top was built from the folded RTL with the same synthesis step and
+attempt 1's partition views (``make final-top THREADS=8``). Synthesis gated
+2,151 of its registers. Placement gave worst setup -19.3 ps (release 1.1:
++52.4 ps), on the write-sample counter's fan-out to the eight delay-line
+register files, a path that synthesis leaves as it was. The clock tree
+stage then stopped::
+
+    register tree: 8 delay buffers at its root, top registers outside the strips 502.0 ps, target 496.2 ps
+    Error: cts.tcl, 63 strip west_north: not every register is clocked after the tree
+
+The top's own hooks (``flow/cts/pimc_top.tcl``) balance the port strips
+against the partitions' latency, and they were written for strips with no
+clock gate in them; the partition's smaller outline also moved the strips.
+The top has no layout, power or sign-off figure of release 1.2 yet, and its
+goal (at most 15.448 mW of cells) is unmeasured.

@@ -33,7 +33,33 @@ and both levels are built from the RTL with the levels' own flow. The
 locked testbench passes at both levels (12 runs each, with coverage and
 mutants, in CI). Release 1.2 re-implements both levels from this RTL to
 lower their standard-cell power at the same clock, function and outline
-(doc/plan.rst, Release 1.2); no layout of the head has been signed off yet.
+(doc/plan.rst, Release 1.2; runs/power_r1.rst). Synthesis now puts a clock
+gate on every register of eight or more flops with a load enable, and the
+RLS weights' clear is folded into their load enable. The partition's first
+attempt takes its cells from 16.580 to 13.485 mW (-18.7%, goal -15%) and
+its total from 30.102 to 27.008 mW, with setup +16.1 ps and hold +2.8 ps,
+but its sign-off fails on one routing marker and 13 clock pins over the
+slew limit, and its die was smaller than the fixed outline. The second
+attempt, with the fixed outline and wide clock leaves split, had not
+finished at this commit. The top of release 1.2 has no layout yet: its
+clock tree stage stops. The open rows are in `signoff/pending`.
+
+| release 1.2, partition | target | release 1.1 | attempt 1 (not signed off) | run |
+|---|---|---|---|---|
+| standard-cell power, TT, workload | at most 14.093 mW (-15%) | 16.580 mW | 13.485 mW | sign-off of attempt 1, runs/power_r1.rst |
+| total power (estimate) | recorded | 30.102 mW | 27.008 mW | same |
+| clock tree power | - | 3.891 mW | 2.962 mW | same |
+| registers behind a clock gate | - | 2,162 of 7,391 | 3,916 of 7,391 | `flow/power/breakdown.py` on each run |
+| setup, hold | met | +2.1 ps, +0.2 ps | +16.1 ps, +2.8 ps | same |
+| routing, clock slew | clean, 60 ps at TT | clean, 47.4 ps | 1 M4 marker, 69.0 ps | same |
+| die | 168.912 x 112.320 um | as target | 18,633 um2, smaller (fixed in attempt 2) | same |
+| throughput, TAPS 6 to 8 | at most 8.65 | 8.6466 | 8.6466 | `make throughput` |
+| four-state run, scan shift | pass | pass | pass, 4 of 4 chains | `make xcheck scan-shift-part` |
+
+| release 1.2, top | target | release 1.1 | release 1.2 |
+|---|---|---|---|
+| standard-cell power, TT, workload | at most 15.448 mW (-15%) | 18.174 mW | not built |
+| total power (estimate) | recorded | 197.433 mW | not built |
 
 Release 1.1's figures, from the runs at 22d3983 (runs/release_1_1.rst and
 runs/eco_r1.rst):
@@ -103,8 +129,17 @@ configurations and `make handoff THREADS=8` for the views.
 
 ## Open items
 
-- Release 1.2's power work (doc/plan.rst, Release 1.2): no layout of the
-  head is built or signed off yet.
+- Release 1.2 (doc/plan.rst, Release 1.2; runs/power_r1.rst): the
+  partition's attempt 1 meets the power goal but fails sign-off on one
+  routing marker and on clock slew at one gated leaf, and its die followed
+  the netlist's area instead of the fixed outline; attempt 2 fixes the
+  outline and splits wide leaves and has not been signed off. The top's
+  clock tree stage stops on the west-north port strip with the gated
+  netlist, so the top has no release 1.2 layout, power or timing. Flat
+  timing, the Gray report and the hand-off have not been run on release
+  1.2.
+- The power estimate at placement (`make power-estimate-part STAGE=...`)
+  has only been run on the partition; the top's has never run.
 - Setup margins are thin (release 1.1: partition +2.1 ps at SS), and the
   partitions' timing views carry no derate in their checks
   (write_timing_model leaves set_timing_derate out), so the top's
@@ -159,6 +194,11 @@ renew `runs/signoff.csv`. `make handoff` then writes the hand-off views
 under `build/handoff/` (doc/integration.rst). A release adds `signoff run
 signoff/NAME.toml --release` on both levels, with nothing in
 `signoff/pending`.
+
+`make power-estimate-part STAGE=4_place` (or 5_cts, 6_groute, 6_final)
+estimates a level's power at TT on the workload from that stage's
+database, and `openroad -python flow/power/breakdown.py LEVEL SIGNOFF_OUT
+DATABASE REPORT` splits a sign-off run's power by unit.
 
 Stage targets: `synth-part`, `place-part`, `cts-part`, `groute-part`,
 `route-part`, `eco-part` (the level's timing ECO on its routed database),
