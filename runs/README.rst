@@ -57,6 +57,10 @@ eco_r1 attempt 2    top ECO   routed       -854.7      -320.8    -0.5  -        
 eco_r1 attempt 3    top ECO   global route -249.9      -         -     -         -     -
 eco_r1 attempt 4    top ECO   routed       -159.4      -19.4     -13.5 -         0     -
 eco_r1 attempt 5    top ECO   routed       -180.0      -28.1     +0.3  -         0     -
+power_base_part     pimc_part sign-off     +2.1        0         +0.2  0         0     9,508
+power_base_top      pimc_top  sign-off     +9.5        0         +1.3  0         0     5,986
+power_a1_part       pimc_part sign-off     +16.1       0         +2.8  0         1     9,301
+power_a1_top        pimc_top  clock tree   -           -         -     -         -     (stopped)
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -88,3 +92,9 @@ release_part_r2 is the partition's ``signoff run --release`` for release
 1.1, on release 1.0's unchanged partition. The eco_r1 rows are the layout
 attempts of release 1.1's functional ECO on release 1.0's routed top
 (``eco_r1.rst``): attempt 3 was judged at global route and not routed.
+
+The power rows are release 1.2's (``power_r1.rst``): power_base_part and
+power_base_top are release 1.1 rebuilt from 22d3983 and signed off again
+for its power breakdown, and the a1 rows are the first attempt of release
+1.2 (its partition fails sign-off on one routing marker and clock slew).
+
