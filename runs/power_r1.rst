@@ -214,8 +214,11 @@ The run is SIGNOFF FAIL, and it is not a release candidate:
 
 Attempt 2 takes the fixed outline (168.912 x 112.320 um) and splits any
 clock leaf wider than 70 um onto a second buffer in the tree stage. It was
-started at commit 7287d40 and had not finished when this record was
-written.
+started at commit 7287d40. Its tree stage split one leaf (``leaf
+clknet_leaf_20_u_rls\/_07424_: 30 loads over 115 x 25 um, 15 moved``),
+and global route was repaired to setup +10.6 ps and hold +10.0 ps. Detailed
+routing was in progress when this record was written, so attempt 2 has no
+routed database, power figure or sign-off.
 
 The project's RTL checks on attempt 1's RTL: ``make xcheck`` and ``make
 throughput`` pass (8.6466 cycles a sample at TAPS 6, 7 and 8), and ``make

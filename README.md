@@ -40,8 +40,9 @@ attempt takes its cells from 16.580 to 13.485 mW (-18.7%, goal -15%) and
 its total from 30.102 to 27.008 mW, with setup +16.1 ps and hold +2.8 ps,
 but its sign-off fails on one routing marker and 13 clock pins over the
 slew limit, and its die was smaller than the fixed outline. The second
-attempt, with the fixed outline and wide clock leaves split, had not
-finished at this commit. The top of release 1.2 has no layout yet: its
+attempt, with the fixed outline and wide clock leaves split, reached
+global route (setup +10.6 ps, hold +10.0 ps after repair) and has not been
+routed or signed off. The top of release 1.2 has no layout yet: its
 clock tree stage stops. The open rows are in `signoff/pending`.
 
 | release 1.2, partition | target | release 1.1 | attempt 1 (not signed off) | run |
