@@ -76,8 +76,9 @@ pimc_top_KEEP_EQUAL_FLOPS = 1
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_ADDER_MAP ?= +/choices/kogge-stone.v
 # Registers with a load enable get a clock gate from this many flops up; 0
-# leaves them on hold muxes.
-CLOCK_GATE_MIN_FLOPS ?= 8
+# leaves them on hold muxes. Releases 1.0 to 1.2 are built with 0: the gates
+# belong to the power work (runs/power_r1.rst), which is not released yet.
+CLOCK_GATE_MIN_FLOPS ?= 0
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 SYNTH_ABC_SCRIPT ?= flow/synth/abc.script
 

@@ -254,20 +254,19 @@ Each domain has its own active-low reset (``core_rst_n``, ``ring_rst_n`` and
 ``lane_rst_n0`` to ``lane_rst_n7``). A reset is asserted asynchronously and
 released through a synchronizer in its own domain. The top synchronizes
 ``core_rst_n`` once and sends it to the four partitions through pipelines of
-equal depth, so all partitions leave reset in the same cycle. In release 1.1
-a second synchronizer beside the transmit FIFOs releases them two edges
-before the rest of the top. While a domain
-is in reset no port behind it accepts a transfer, and ``clean_tvalid`` and
-``ring_out_valid`` stay low. ``clean_tvalid`` falls at the first ``core_clk``
-edge after ``core_rst_n`` is asserted. The first access after a reset ends
-is served normally, and a transmit beat in the first core cycle after the
-release of ``core_rst_n`` is kept. Release 1.0 keeps neither rule for the
-core reset, release 1.1 keeps both (:doc:`plan`, Release 1.1). In test
-mode (``test_mode`` high) the FIFOs' synchronizer passes ``core_rst_n``
-straight through, as every reset synchronizer of the block does, and in
-release 1.1 it reaches the transmit FIFOs' pointer logic without a
-register: the SDC bounds every reset input to one core period in every
-mode, and the shift mode's sign-off timing covers that path.
+equal depth, so all partitions leave reset in the same cycle. A second
+synchronizer beside the transmit FIFOs releases them two edges before the
+rest of the top. While a domain is in reset no port behind it accepts a
+transfer, and ``clean_tvalid`` and ``ring_out_valid`` stay low. Both clear
+asynchronously, so each falls when its reset is asserted, after the reset
+synchronizer's clear-to-output and wire delay, not at a clock edge. The first
+access after a reset ends is served normally, and a transmit beat in the
+first core cycle after the release of ``core_rst_n`` is kept. In test mode
+(``test_mode`` high) the FIFOs' synchronizer passes ``core_rst_n`` straight
+through, as every reset synchronizer of the block does, and it reaches the
+transmit FIFOs' pointer logic without a register. The SDC bounds every reset
+input to one core period in every mode, and the shift mode's sign-off timing
+covers that path.
 
 The four-state run (``runs/checks.rst``) asserts all resets at the start
 and then releases them. Once either the ring or the core leaves reset, the
@@ -290,9 +289,8 @@ the data, most significant byte first. Node 0 is the top and nodes 1 to 4
 are partitions 0 to 3. A packet leaves ``ring_out`` five ring cycles after it
 enters, with the acknowledge bit set when a node took it. For example,
 writing 19 to ``RELEASE_DELAY`` (node 0, address 0x03) is sent as ``80 03 00
-00 00 13`` and comes back as ``c0 03 00 00 00 13``. A write reaches the core
-within about 15 ring cycles. The registers themselves are listed in
-:doc:`interface`.
+00 00 13`` and comes back as ``c0 03 00 00 00 13``. The registers, and how
+soon a write reaches the core, are given in :doc:`interface`.
 
 Order of writes
 ~~~~~~~~~~~~~~~
@@ -403,13 +401,13 @@ reset alone      what the chip sees
                  new release with the same latency, and the release index
                  counts from that edge. A ring transfer cut by the reset is
                  repeated after it.
-``lane_rst_nN``  Branch N muted in the cycle its reset reaches the core, its
-                 RLS updates stop, and it rejoins at a later multiblock in
-                 the same slot as the others. The lane clock may stop while
-                 the reset is held.
-``ring_rst_n``   All ring registers and core copies return to their
-                 reset values, ``CONTROL`` included, so the registers must be
-                 written again. The scheduler keeps its phase, because
+``lane_rst_nN``  Branch N is muted, its RLS updates stop, and it rejoins at
+                 a later multiblock in the same slot as the others. The lane
+                 clock may stop while the reset is held.
+``ring_rst_n``   All ring registers return to their reset values,
+                 ``CONTROL`` included, and the core copies follow as the ring
+                 sends each register again, so the registers must be written
+                 again. The scheduler keeps its phase, because
                  ``CONTROL.enable`` is not looked at once the phase is set.
 ================ ==========================================================
 

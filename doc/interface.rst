@@ -43,9 +43,12 @@ Resets
 Each domain has its own active-low reset. It is asserted asynchronously and
 released through a synchronizer in its own domain. While a domain is in reset
 no port behind it accepts a transfer: transmit beats, lane words and ring
-bytes are ignored, ``clean_tvalid`` and ``ring_out_valid`` are low.
-``clean_tvalid`` is low from the first ``core_clk`` edge after ``core_rst_n``
-is asserted until the release slot that follows the reset.
+bytes are ignored, ``clean_tvalid`` and ``ring_out_valid`` are low. Both valids
+clear asynchronously, so ``clean_tvalid`` falls when ``core_rst_n`` is asserted
+and ``ring_out_valid`` when ``ring_rst_n`` is, each after its reset
+synchronizer's clear-to-output and wire delay rather than at a clock edge.
+``clean_tvalid`` then stays low until the release slot that follows the
+reset.
 
 =================== ===============================================================
 reset alone         outcome
@@ -54,12 +57,17 @@ core_rst_n          All eight branches muted, buffers emptied, scheduler disarme
                     register copies at their defaults until the ring has sent them
                     again. The scheduler arms again on the next SYSREF edge after
                     the reload, and all branches rejoin at the release.
-lane_rst_nN         Branch N muted in the cycle its reset is seen in the core, its RLS
-                    updates stop, both pointers return to zero, and the branch
-                    rejoins at a later multiblock boundary in the same slot as the
-                    others. The lane clock may stop while the reset is held.
-ring_rst_n          Ring registers to their defaults. The core copies return to the
-                    defaults too, since the ring sends every register again.
+lane_rst_nN         No sample of branch N leaves the east port from the sixth core
+                    edge after lane_rst_nN falls, and samples of earlier slots still
+                    in the pipeline are dropped. Its RLS updates stop, both pointers
+                    return to zero, and the branch rejoins at a later multiblock
+                    boundary in the same slot as the others. The lane clock may
+                    stop while the reset is held.
+ring_rst_n          Ring registers to their defaults. The core copies keep their
+                    values until the ring sends them again, one whole register at a
+                    time at a slot strobe. Only the load mark (``STATUS`` bit 3 and
+                    its core copy) clears at once, so a scheduler whose phase is not
+                    yet set waits for the reload.
 =================== ===============================================================
 
 The first access after a reset ends is served normally: a ring packet that
@@ -70,10 +78,10 @@ core cycle is the one whose edge is the first to sample ``core_rst_n`` high.
 ``core_rst_n`` must rise at least the flop's recovery time before that edge,
 or the release counts from the next one.
 
-Release 1.0 does not meet the two rules above for the core reset: it loses
-the transmit beats of the first four core cycles after the release, and
-``clean_tvalid`` can stay high for three core edges after the assertion.
-Release 1.1 meets them (:doc:`plan`, Release 1.1).
+In the ``lane_rst_nN`` row a sample leaves the east port at the first core
+edge that samples it there, as the latency counts it (:doc:`plan`). The edges
+are counted from the first one that the fall of ``lane_rst_nN`` precedes by
+the synchronizer's clear-to-output and a setup time.
 
 SYSREF
 ------
@@ -96,15 +104,18 @@ Register ring
 
 The ring carries packets of six bytes, ``ring_in_valid`` high for all six in
 consecutive ring cycles, with at least one idle cycle between packets. The
-byte count restarts after every idle cycle, so a packet shorter than six bytes
-writes nothing, and bytes after the sixth pass unchanged. A packet whose
-first byte arrives while the ring is in reset is dropped whole; one whose
-first byte arrives in the first ring cycle after the reset is taken.
+byte count restarts after every idle cycle. A shorter packet writes nothing
+and is otherwise passed as a full one would be, acknowledge bit and read bytes
+included, except that a lone header byte passes unchanged. Bytes after the
+sixth pass unchanged. A packet whose first byte arrives while the ring is in
+reset is dropped whole; one whose first byte arrives in the first ring cycle
+after the reset is taken.
 
 ===== ===================================================================
 byte  content
 ===== ===================================================================
-0     bit 7 write (1) or read (0), bit 6 acknowledge, bits 2:0 node
+0     bit 7 write (1) or read (0), bit 6 acknowledge, bits 5:3 are ignored,
+      bits 2:0 node
 1     register address
 2-5   data, most significant byte first
 ===== ===================================================================
@@ -120,14 +131,23 @@ clear. A packet that arrives with the acknowledge bit set is passed
 unchanged.
 
 Register values reach the core through a level request and acknowledge
-handshake. A write is applied in the core within about 15 ring cycles, at the
-next slot strobe once slots run. Writes to one register reach the core in
+handshake. A write marks its register, and marked registers cross one at a
+time, lowest node and address first. A write is applied in the core at most 14
+ring cycles after its last byte passes its node, at a slot strobe once slots
+run, provided no register ahead of it (a lower node, or a lower address in its
+node) is marked before it crosses. Writes to one register reach the core in
 order, and the core never sees a value that was not written. A value that is
-overwritten before it has crossed is skipped, and the last one always stays. After either side leaves reset the ring side sends every
-register again and then marks the copies loaded. Reads return the ring
-side's value. Status registers are sampled from the core continuously and
-lag by about 7 ring cycles, and read zero while the core is in reset.
-Registers keep only their defined bits and read back zero-extended.
+overwritten before it has crossed is skipped, and the last one always stays.
+After either side leaves reset the ring side sends every register again and
+then marks the copies loaded.
+
+Reads return the ring side's value, and each data byte is taken as it passes
+the node. Status registers are sampled from the core continuously. Each data
+byte of a ``STATUS`` read returns the core's status of at most 16 ring cycles
+before that byte leaves the node, so the two bytes of node 0's ``STATUS`` can
+come from successive samples. While the core is in reset, ``STATUS`` reads
+zero from at most five ring cycles after ``core_rst_n`` falls. Registers keep
+only their defined bits and read back zero-extended.
 
 Node 0 (top)
 
@@ -160,7 +180,8 @@ address     name             type  reset   function
 0x15        RLS_FLOOR        RW    4       diagonal floor, Q6.14
 0x16        STATUS           RO    0       per lane (bits 3:0 lane 2p, 7:4 lane 2p+1): bit 0
                                            locked, bit 1 running, bit 2 overflow (sticky), bit 3
-                                           fault (sticky: underflow, lost mark or lock)
+                                           fault (sticky: underflow, lost mark or lock). Bit 0
+                                           (locked) reads 0 while the lane is in reset.
 =========== ================ ===== ======= ============================================
 
 Where requests meet
@@ -171,14 +192,18 @@ case                                            outcome
 =============================================== ===============================================
 ring write to a register during traffic         applied between two slots; a delay or mask is
                                                 used whole from the next slot, never half
-ring write and status sample in one cycle       both served; status reads lag by a few cycles
+ring write and status sample in one cycle       both served; status reads lag as given in
+                                                `Register ring`_
 two writes to one register in a row             applied in order, the first possibly skipped;
                                                 the last one stays
 delay-line write and read in one slot           a delay of 2 to 254 never reads the word being
                                                 written; the order is free
 new weights and a slot in progress              weights change only at a slot strobe
 SYSREF edge while armed                         the first sets the phase; later ones are checked
-lane reset during its read slot                 the branch is muted in that cycle; nothing of
-                                                the lane leaves until it rejoins
+lane reset during its read slot                 no sample of the branch leaves the east port
+                                                from the sixth core edge after the reset falls
+                                                (`Resets`_), earlier slots still in the
+                                                pipeline included, and nothing of the lane
+                                                leaves until it rejoins
 core reset during a ring transfer               the transfer is repeated after the reset
 =============================================== ===============================================

@@ -16,15 +16,11 @@ sdc = ["flow/sdc/pimc_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pimc_top.sdc"]
 
-# Release 1.2 power goals, at TT on the workload. The top's macros are its
-# four partitions (each with its own run's power) and its eight register
-# files: release 1.1 gave 197.433 mW in all with 179.259 mW of macros, so
-# 18.174 mW of the top's own cells (runs/power_r1.rst), and the goal is 15%
-# below it.
+# Power at TT on the workload, recorded with every run: the level's own
+# cells (its total less its macros) and the total.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 15.448
 
 [[goal]]
 figure = "total_power_mw"

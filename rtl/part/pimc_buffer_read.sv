@@ -108,6 +108,8 @@ module pimc_buffer_read (
     end
   end
 
-  assign status = {fault_flag, overflow_flag, running, lane_locked};
+  // The lock is qualified like arming: a lane held in reset reads unlocked
+  // even when its clock has stopped and the receiver never saw the reset.
+  assign status = {fault_flag, overflow_flag, running, lane_locked && lane_ready};
 
 endmodule

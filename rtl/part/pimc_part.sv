@@ -200,6 +200,7 @@ module pimc_part #(
   logic [7:0]   snap_mask1;
   logic         snap_valid0;
   logic         snap_valid1;
+  logic         snap_slot;
 
   pimc_tap_filter #(
     .TAPS (TAPS)
@@ -221,6 +222,7 @@ module pimc_part #(
     .snap_run     (snap_run0),
     .snap_mask    (snap_mask0),
     .snap_valid   (snap_valid0),
+    .snap_slot    (snap_slot),
     .clean_data   (clean_data0),
     .clean_valid  (clean_valid0),
     .scan_en      (scan_en)
@@ -246,10 +248,27 @@ module pimc_part #(
     .snap_run     (snap_run1),
     .snap_mask    (snap_mask1),
     .snap_valid   (snap_valid1),
+    .snap_slot    (),
     .clean_data   (clean_data1),
     .clean_valid  (clean_valid1),
     .scan_en      (scan_en)
   );
+
+  // Parameters of a snapshot
+  // RLS_BETA, RLS_FLOOR and the enables are taken at the snapshot slot's
+  // strobe, in the cycle the filters take the masks, and held for the engine
+  // until it takes the snapshot some nine cycles later.
+  logic [1:0]  snap_enable;
+  logic [15:0] snap_beta;
+  logic [15:0] snap_floor;
+
+  always_ff @(posedge core_clk) begin
+    if (snap_slot) begin
+      snap_enable <= rls_enable_q;
+      snap_beta <= beta_q;
+      snap_floor <= floor_q;
+    end
+  end
 
   // QR-RLS engine
   pimc_rls_engine #(
@@ -261,10 +280,10 @@ module pimc_part #(
     .frame         (frame_q),
     .mask0         (snap_mask0),
     .mask1         (snap_mask1),
-    .enable        (rls_enable_q),
-    .beta          (beta_q),
+    .enable        (snap_enable),
+    .beta          (snap_beta),
     .delta         (delta_q),
-    .floor_value   (floor_q),
+    .floor_value   (snap_floor),
     .snap_valid    (snap_valid0 && snap_valid1),
     .snap_x0       (snap_x0),
     .snap_x1       (snap_x1),

@@ -24,6 +24,7 @@ module pimc_tap_filter #(
   output logic         snap_run,
   output logic [7:0]   snap_mask,
   output logic         snap_valid,
+  output logic         snap_slot,
   output logic [31:0]  clean_data,
   output logic         clean_valid,
   input  logic         scan_en
@@ -380,8 +381,12 @@ module pimc_tap_filter #(
   assign clean_data = ~clean_complement;
 
   // Snapshot for the RLS engine
+  // The snapshot slot is the first slot whose strobe is at or after the frame
+  // start; snap_slot is high in the cycle of its strobe.
   logic frame_pending;
   logic snapping;
+
+  assign snap_slot = slot && (frame || frame_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n || slot) begin
@@ -397,7 +402,7 @@ module pimc_tap_filter #(
       snap_valid <= 1'b0;
     end else begin
       snap_valid <= snapping && last_a;
-      if (slot && (frame || frame_pending)) begin
+      if (snap_slot) begin
         snapping <= 1'b1;
       end else if (last_a) begin
         snapping <= 1'b0;

@@ -23,8 +23,11 @@ module pimc_nco (
   // The phase stays zero until the release, so transmit sample 0 uses phase 0.
   // It steps after the last term of a sample has read its quadrant. The upper
   // half takes its carry one cycle later, long before the next sample reads it.
-  logic phase_carry;
-  logic upper_step;
+  // The increment is read once for each step, at position 7: its upper half
+  // waits in a register, so one step never mixes an old and a new value.
+  logic        phase_carry;
+  logic        upper_step;
+  logic [15:0] upper_increment;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
@@ -37,8 +40,14 @@ module pimc_nco (
         {phase_carry, phase[15:0]} <= {1'b0, phase[15:0]} + {1'b0, increment[15:0]};
       end
       if (upper_step) begin
-        phase[31:16] <= phase[31:16] + increment[31:16] + 16'(phase_carry);
+        phase[31:16] <= phase[31:16] + upper_increment + 16'(phase_carry);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (position == 3'd7) begin
+      upper_increment <= increment[31:16];
     end
   end
 

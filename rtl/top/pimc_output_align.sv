@@ -12,7 +12,10 @@ module pimc_output_align (
     clean_tdata <= clean_data;
   end
 
-  always_ff @(posedge clk) begin
+  // The valids clear asynchronously, so all eight are low from the reset's
+  // assertion on and none takes a half-applied reset. rst_n is a reset
+  // synchronizer's output, which rises at an edge of clk.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clean_tvalid <= '0;
     end else begin

@@ -86,8 +86,29 @@ module pimc_ring (
     .rst_n_out (ring_in_core_n)
   );
 
-  assign state_rst_n = ring_rst_sync_n && core_in_ring_n;
-  assign copies_rst_n = core_rst_sync_n && ring_in_core_n;
+  // A synchronizer's output falls asynchronously. The ring side in a core
+  // reset and the core side in a ring reset keep running, so each takes the
+  // other domain's reset through two plain flops first. The ring's own reset
+  // reaches only ring-side logic that it resets as a whole; its one port,
+  // ring_out_valid, clears asynchronously.
+  logic [1:0] core_in_ring_pipe;
+  logic [1:0] ring_in_core_pipe;
+
+  always_ff @(posedge ring_clk) begin
+    core_in_ring_pipe <= {core_in_ring_pipe[0], core_in_ring_n};
+  end
+
+  always_ff @(posedge core_clk) begin
+    ring_in_core_pipe <= {ring_in_core_pipe[0], ring_in_core_n};
+  end
+
+  assign state_rst_n = ring_rst_sync_n && core_in_ring_pipe[1];
+
+  // The core copies reset with the core alone (core_rst_sync_n is the top's
+  // pipelined core reset). After a ring reset they return to the defaults
+  // through the ring's resend, one whole register at a slot strobe; only the
+  // load mark clears at once, so that the scheduler waits for the reload.
+  assign copies_rst_n = core_rst_sync_n;
 
   // Entry check
   // The reset synchronizer releases two ring cycles after ring_rst_n, which
@@ -214,6 +235,7 @@ module pimc_ring (
   pimc_ring_copies u_copies (
     .clk               (core_clk),
     .rst_n             (copies_rst_n),
+    .unload_n          (ring_in_core_pipe[1]),
     .write             (core_write),
     .node              (held_node),
     .address           (held_address),

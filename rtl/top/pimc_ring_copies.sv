@@ -2,6 +2,7 @@
 module pimc_ring_copies (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         unload_n,
   input  logic         write,
   input  logic [2:0]   node,
   input  logic [4:0]   address,
@@ -38,11 +39,13 @@ module pimc_ring_copies (
       cfg_release_index <= 8'd2;
       cfg_release_delay <= 8'd16;
       cfg_nco_increment <= 32'd0;
-    end else if (write) begin
-      if (node == LOADED) begin
+    end else begin
+      if (!unload_n) begin
+        cfg_loaded <= 1'b0;
+      end else if (write && node == LOADED) begin
         cfg_loaded <= 1'b1;
       end
-      if (node == 3'd0) begin
+      if (write && node == 3'd0) begin
         case (address)
           5'h01: begin
             cfg_enable <= data[0];

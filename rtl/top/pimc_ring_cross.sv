@@ -68,8 +68,11 @@ module pimc_ring_cross (
   end
 
   // Core side
-  // The acknowledge resets high, so that after a reset of either side the
-  // core waits for the request to fall and never takes a word from before.
+  // The core side resets with the core alone. The acknowledge resets high, so
+  // that after a core reset the core waits for the request to fall and never
+  // takes a word from before. A ring reset lowers the request: a word that the
+  // core writes before it sees the fall was held whole since its take, and
+  // the ring sends every register again after the reset.
   pimc_sync u_request_sync (
     .clk (core_clk),
     .d   (request),

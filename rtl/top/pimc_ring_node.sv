@@ -98,7 +98,10 @@ module pimc_ring_node #(
   assign pending_data = read_word;
 
   // Stage
-  always_ff @(posedge clk) begin
+  // The valid clears asynchronously with the stream reset, so that the last
+  // node's valid, the ring_out_valid port, is low from the assertion on and
+  // never takes a half-applied reset.
+  always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
       out_valid <= 1'b0;
     end else begin

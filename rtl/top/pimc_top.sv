@@ -418,8 +418,8 @@ module pimc_top (
   );
 
   // East outputs
-  // The valid bits are cleared by the synchronizer's output, which falls as
-  // soon as the core reset is asserted, so they are low from the next edge.
+  // The valid bits are cleared asynchronously by the synchronizer's output,
+  // which falls as soon as the core reset is asserted.
   pimc_output_align u_output_align (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
