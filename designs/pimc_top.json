@@ -163,7 +163,11 @@
       "+test=resets",
       "+test=registers",
       "+test=overflow +seed=4",
-      "+test=lock_loss"
+      "+test=lock_loss",
+      "+test=reset_valids",
+      "+test=lane_reset_lock",
+      "+test=nco_write +seed=1 +nco_gap=8",
+      "+test=nco_write +seed=2 +nco_gap=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,6 +40,24 @@ scan-shift-top: $(CHECKS)/pimc_top/netlist.v $(CHECKS)/pimc_part/netlist.v
 xcheck:
 	tests/xcheck/run.sh $(CHECKS)/xcheck $(pimc_top_RTL) $(pimc_top_BLACKBOX_RTL)
 
+# Unit benches of the partition
+# The script stops at a build error or a run without a result line. Every
+# run's lines are kept in results.log, and the count of PASS lines must equal
+# the number of runs in the script, so a lost result fails as well.
+UNIT_PART_RESULTS = $(abspath $(BUILD))/unit/part/results.log
+UNIT_PART_RUNS = 14
+
+unit-part:
+	BUILD=$(abspath $(BUILD)) tests/unit/part/run_benches.sh
+	@! grep -E "^(FAIL|ERROR)" $(UNIT_PART_RESULTS)
+	@passed=$$(grep -c "^PASS" $(UNIT_PART_RESULTS)); \
+	if [ "$$passed" -ne $(UNIT_PART_RUNS) ]; then \
+	  echo "unit-part: $$passed of $(UNIT_PART_RUNS) runs passed"; exit 1; \
+	fi
+
+ci-unit:
+	$(MAKE) unit-part BUILD=$(BUILD)
+
 # SLVT share of the routed levels
 SLVT_LIMIT_PERCENT = 25
 
@@ -160,7 +178,7 @@ signoff-top: $(BUILD)/pimc_top/6_final.gds
 	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 own-checks: flat-timing gray-report check-floorplan slvt-share xcheck latency-histogram throughput \
-  scan-shift-part scan-shift-top
+  scan-shift-part scan-shift-top unit-part
 
 # The top reads the partition's views, which must exist before its stages
 # are read (PART_LEF and PART_LIB are found when make starts), so the
@@ -190,5 +208,5 @@ signoff:
 	fi; \
 	exit $$status
 
-.PHONY: scan-shift-part scan-shift-top xcheck slvt-share latency-histogram throughput flat-timing worst-paths \
+.PHONY: scan-shift-part scan-shift-top xcheck unit-part ci-unit slvt-share latency-histogram throughput flat-timing worst-paths \
   signoff-part signoff-top own-checks signoff

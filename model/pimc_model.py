@@ -342,11 +342,19 @@ def transmit_fifo(beats, strobes, depth=4, keep=2):
     return samples, underflow, overflow
 
 
-def basis_history(transmit, increment):
-    """Basis sample m (all eight terms) for m = 0..len(transmit); sample 0 is never written."""
+def basis_history(transmit, increment, change=None):
+    """Basis sample m (all eight terms) for m = 0..len(transmit); sample 0 is never written.
+
+    change = (first, new_increment) makes every NCO step after transmit sample
+    first use new_increment, as after a write of NCO_INCREMENT in traffic.
+    """
     history = [None]
     for sample, streams in enumerate(transmit):
-        history.append(basis_terms(streams, nco_phase(sample, increment)))
+        phase = nco_phase(sample, increment)
+        if change is not None and sample > change[0]:
+            first, new_increment = change
+            phase = (nco_phase(first, increment) + nco_phase(sample - first, new_increment)) & 0xFFFFFFFF
+        history.append(basis_terms(streams, phase))
     return history
 
 
