@@ -12,7 +12,7 @@ no covering test, the entry says so.
 Findings R1 to R12 come from the first review of the plan. S1 to S6 come from
 a second reading of the plan, done after the specification was written. F1
 is a fault of release 1.0 that its bench did not see, fixed in release 1.1.
-F2 to F5 are faults of release 1.1's RTL, fixed in release 1.2. P1 to P3
+F2 to F5 are faults of releases 1.0 and 1.1 that their benches did not see, fixed in release 1.2. P1 to P3
 are weaknesses found in the power work that follows release 1.2
 (``runs/power_r1.rst``).
 
@@ -124,22 +124,22 @@ are weaknesses found in the power work that follows release 1.2
      - medium
      - A lane held in reset with its clock stopped reads locked. The receiver clears its lock with a synchronous reset, which needs a lane edge, and STATUS bit 0 and ``stat_laneN[0]`` came from the synchronized lock alone. With the clock stopped in traffic before its first edge after the assertion, or never started after power-up, the bit can stay at 1 for as long as the reset is held.
      - The status bit is the synchronized lock qualified by the synchronized lane reset (``lane_ready``), as arming already was. The other lane-side values that the core uses, the lock and the write pointer, are used only while ``lane_ready`` is high or while the read side runs, and the read side is reset through two plain flops.
-     - ``+test=lane_reset_lock``: a locked lane's clock is stopped before its reset is asserted, and four STATUS reads in reset must show the lock bit at 0. It fails on release 1.1's RTL and passes on release 1.2's (``runs/release_1_2.rst``). The power-up case, with the clock never started, is in the same run but can show the fault only if the simulator powers the lock flop up set.
+     - ``+test=lane_reset_lock``: a locked lane's clock is stopped before its reset is asserted, and four STATUS reads in reset must show the lock bit at 0. It fails on the RTL before the mends (commit 611312b) and passes on release 1.2's (``runs/release_1_2.rst``). The power-up case, with the clock never started, is in the same run but can show the fault only if the simulator powers the lock flop up set.
    * - F3
      - high
      - A write of ``NCO_INCREMENT`` in traffic tears one phase step. The NCO added bits 15:0 at position 7 and bits 31:16 one cycle later from the core copy, and a write reaches the copy in the cycle after a slot strobe, which falls between the two halves. The phase keeps the offset until the next release, so every branch departs from the model. A ring reset alone in traffic tore a step the same way, since it returned the copy to its default at any cycle.
      - The NCO reads the increment once for each step, at position 7, and holds the upper half for the next cycle. A ring reset no longer resets the core copies (F5), so they change only at a slot strobe. The other copies were checked for reads over several cycles: the delay lines register each delay once for each use, the masks are taken again at the slot strobe by the top and by the partitions, the release index and delay are read in the wrap cycle alone, the RLS parameters are taken at the snapshot slot (F4) and ``RLS_DELTA`` at the release.
-     - ``+test=nco_write +seed=1 +nco_gap=8`` and ``+seed=2 +nco_gap=9``: one write of ``NCO_INCREMENT`` in traffic, with the cleaned samples of all eight branches compared with the model for every slot at which the write can be applied (case ``nco_write``). The first run fails on release 1.1's RTL and passes on release 1.2's; with a 9-cycle gap the old NCO does not tear, so the second passes on both. The ring reset's tear is covered by the argument of F5, since a ring reset no longer changes the copies.
+     - ``+test=nco_write +seed=1 +nco_gap=8`` and ``+seed=2 +nco_gap=9``: one write of ``NCO_INCREMENT`` in traffic, with the cleaned samples of all eight branches compared with the model for every slot at which the write can be applied (case ``nco_write``). The first run fails on the RTL before the mends (commit 611312b) and passes on release 1.2's; with a 9-cycle gap the old NCO does not tear, so the second passes on both. The ring reset's tear is covered by the argument of F5, since a ring reset no longer changes the copies.
    * - F4
      - medium
      - The partition took ``RLS_BETA``, ``RLS_FLOOR`` and the RLS enables when the RLS engine took the snapshot, nine cycles after the snapshot slot's strobe, while the masks were taken at the strobe. A value that the top changes in the cycle of the next slot's ``sched_slot`` was used for the frame before it. With a floor of 30,000 every row turns as the identity and the branch's weights go to zero.
      - The partition registers ``cfg_rls_enable``, ``cfg_beta`` and ``cfg_floor`` at the snapshot slot's strobe (``snap_slot`` from the tap filter), in the cycle the filters take the masks, and the engine takes these registers.
-     - ``tests/unit/part/tb_pimc_part_snapshot.sv`` (``make unit-part``, in CI): three partitions on the same stimulus, one changing the floor, beta or enable at the ``sched_slot`` of slot k+1 (must equal the reference through frame f) and one at slot k (must differ, which shows the bench can see it), at an 8-cycle and a 9-cycle gap. All six runs fail on release 1.1's RTL and pass on release 1.2's.
+     - ``tests/unit/part/tb_pimc_part_snapshot.sv`` (``make unit-part``, in CI): three partitions on the same stimulus, one changing the floor, beta or enable at the ``sched_slot`` of slot k+1 (must equal the reference through frame f) and one at slot k (must differ, which shows the bench can see it), at an 8-cycle and a 9-cycle gap. All six runs fail on the RTL before the mends (commit 611312b) and pass on release 1.2's.
    * - F5
      - high
      - Reset synchronizer outputs fall asynchronously and reached flops that keep running. The ``clean_tvalid`` flops took the core reset synchronizer's output as a synchronous reset, so a core reset in the aperture of the edge of a slot's output could leave some branches showing the sample and others not. Node 4's ``out_valid`` (``ring_out_valid``) did the same with the ring's synchronizer. The ring side's status word and load mark took the core reset's ring-domain synchronizer output directly, and the core copies and the core side of the ring crossing took the ring reset's core-domain synchronizer output directly, so a ring reset alone in traffic could leave a copy in use with a mix of old and default bits for a cycle.
      - The ``clean_tvalid`` flops and every ring node's ``out_valid`` clear asynchronously (the kit's asynchronous-reset flop, which scan leaves off the chains), so both port valids fall at the assertion. The ring side takes the core reset through two plain ring flops. The core copies and the core side of the crossing reset with the core's pipelined reset alone, and after a ring reset the copies return to their defaults through the ring's resend, one whole register at a slot strobe. Only the copies' load mark clears on a ring reset, through two plain core flops, so the scheduler still waits for the reload. Three paths stay and are argued here. (1) The transmit FIFOs restart from ``u_fifo_reset``'s output, combinationally, so that the first beat after the release is kept. At the assertion their pointers, count and sample can take an upset value for up to two edges, but the basis path and the sticky transmit flags that read them are cleared by the pipelined core reset two edges later, no sample computed then can leave because ``clean_tvalid`` clears at the same assertion, and a ring transfer that takes the flags in those edges is acknowledged no earlier than the ring side's own status reset, which passes the same depth of ring flops and has priority. (2) The lane receiver takes its lane synchronizer's output directly and the write side one plain lane flop after it. Both are reset as a whole, and the core's read side is reset within three core cycles (synchronizer and two plain flops), while a word written after the assertion reaches the core only after a lane edge (16.3 ns) and two more core flops. (3) The ring nodes take the ring synchronizer's output as a synchronous reset. The whole ring side is then in reset, nodes 0 and 1, which pass bytes without a reset, feed only node 2, whose entry check drops what arrives in reset, and the request to the core passes a two-flop synchronizer with the word held whole since its take.
-     - ``+test=reset_valids``: ``ring_rst_n`` asserted 0.2 ns before a ring edge while a packet leaves ``ring_out``, and ``core_rst_n`` 0.2 ns before the edge that ends a slot's output cycle with all eight valids high; each port valid must be low 0.01 ns after the assertion. It fails on release 1.1's RTL and passes on release 1.2's. Metastability itself cannot be simulated without delays, so the rest of this row rests on the argument above and on the crossings check at both levels, which sees the synchronizers and their schemes but not what follows them.
+     - ``+test=reset_valids``: ``ring_rst_n`` asserted 0.2 ns before a ring edge while a packet leaves ``ring_out``, and ``core_rst_n`` 0.2 ns before the edge that ends a slot's output cycle with all eight valids high; each port valid must be low 0.01 ns after the assertion. It fails on the RTL before the mends (commit 611312b) and passes on release 1.2's. Metastability itself cannot be simulated without delays, so the rest of this row rests on the argument above and on the crossings check at both levels, which sees the synchronizers and their schemes but not what follows them.
    * - P1
      - high
      - The partition's floorplan sized the die from the netlist's cell area at 53%. The power work's gated netlist is about 200 um2 smaller, so its first attempt came out 18,633 um2 against the frozen 18,972 um2, and the top's floorplan and pin order would have moved with it.
