@@ -28,14 +28,16 @@ verilator "${VERILATOR_FLAGS[@]}" --Mdir "$BUILD/tap_filter" --top-module tb_pim
 
 # shellcheck disable=SC2086
 verilator "${VERILATOR_FLAGS[@]}" --Mdir "$BUILD/part_lanes" --top-module tb_pimc_part_lanes -o sim \
-  "$HERE/tb_pimc_part_lanes.sv" "$HERE/lane_source.sv" "$HERE/ICGx1_ASAP7_75t_R.sv" \
+  "$HERE/part_bench_pkg.sv" "$HERE/tb_pimc_part_lanes.sv" "$HERE/part_schedule.sv" "$HERE/lane_pair.sv" \
+  "$HERE/lane_source.sv" "$HERE/part_device.sv" "$HERE/ICGx1_ASAP7_75t_R.sv" \
   "$RTL"/common/*.sv "$RTL"/mem/*.sv "$RTL"/mem/*.v "$RTL"/part/*.sv ${EXTRA_SOURCES:-} > "$BUILD/part_lanes.log"
 "$BUILD/part_lanes/sim" | tee -a "$BUILD/results.log" | grep -E "^(PASS|FAIL|ERROR)"
 "$BUILD/part_lanes/sim" +mode=overflow +release_delay=18 | tee -a "$BUILD/results.log" | grep -E "^(PASS|FAIL|ERROR)"
 "$BUILD/part_lanes/sim" +mode=underflow +release_delay=14 | tee -a "$BUILD/results.log" | grep -E "^(PASS|FAIL|ERROR)"
 
 verilator "${VERILATOR_FLAGS[@]}" --Mdir "$BUILD/part_snapshot" --top-module tb_pimc_part_snapshot -o sim \
-  "$HERE/tb_pimc_part_snapshot.sv" "$HERE/lane_source.sv" "$HERE/ICGx1_ASAP7_75t_R.sv" \
+  "$HERE/part_bench_pkg.sv" "$HERE/tb_pimc_part_snapshot.sv" "$HERE/part_schedule.sv" "$HERE/lane_pair.sv" \
+  "$HERE/lane_source.sv" "$HERE/part_device.sv" "$HERE/ICGx1_ASAP7_75t_R.sv" \
   "$RTL"/common/*.sv "$RTL"/mem/*.sv "$RTL"/mem/*.v "$RTL"/part/*.sv > "$BUILD/part_snapshot.log"
 
 # Frame 3 has 9 cycles between the snapshot slot and the next, frame 4 has 8.

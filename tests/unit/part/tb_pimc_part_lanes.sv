@@ -5,134 +5,48 @@
 // in turn; each branch must mute and rejoin in the same slot as before.
 `timescale 1ps / 1fs
 module tb_pimc_part_lanes;
-
-  localparam real CORE_HALF = 470.588235;
-  localparam real LANE_PERIOD = 16276.041667;
-  localparam int  SLOT_ZERO = 100;
-  localparam int  LATENCY = 14;
+  import part_bench_pkg::*;
 
   // Core clock and schedule
-  logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  int   cycle = 0;
-  int   release_delay = 16;
-  int   next_slot = 0;
-  int   next_strobe = SLOT_ZERO;
-  int   slot_of_cycle [int];
+  logic       core_clk;
+  logic       core_rst_n = 1'b0;
+  int         cycle;
+  int         next_slot;
+  int         release_delay = 16;
+  logic       sched_slot;
+  logic       sched_arm;
+  logic       sched_read;
+  logic       sched_run;
+  logic [2:0] basis_term0;
+  logic [2:0] basis_term1;
 
-  always #(CORE_HALF) core_clk = !core_clk;
-
-  logic        sched_slot = 1'b0;
-  logic        sched_arm = 1'b0;
-  logic        sched_read = 1'b0;
-  logic        sched_frame = 1'b0;
-  logic        sched_release = 1'b0;
-  logic        sched_run = 1'b0;
-  logic [31:0] basis_data0 = '0;
-  logic [31:0] basis_data1 = '0;
-  logic [2:0]  basis_term0 = '0;
-  logic [2:0]  basis_term1 = '0;
-  int          position = 8;
-
-  always @(posedge core_clk) begin
-    cycle <= cycle + 1;
-    sched_slot <= 1'b0;
-    sched_arm <= 1'b0;
-    sched_read <= 1'b0;
-    position = position + 1;
-    if (cycle + 1 == next_strobe) begin
-      sched_slot <= 1'b1;
-      sched_arm <= next_slot % 64 == 32;
-      sched_read <= next_slot % 64 == release_delay;
-      sched_run <= 1'b1;
-      slot_of_cycle[cycle + 1] = next_slot;
-      next_slot = next_slot + 1;
-      next_strobe = SLOT_ZERO + int'((longint'(next_slot) * 53125 + 6143) / 6144);
-      position = 0;
-    end
-    basis_term0 <= 3'(position);
-    basis_term1 <= 3'(position + 1);
-  end
+  part_schedule u_schedule (.*);
 
   // Lanes
-  real         lane_skew [2] = '{-32000.0, 49000.0};
-  logic [1:0]  lane_free = '0;
+  logic [1:0]  lane_free;
   logic [1:0]  lane_run = 2'b11;
   logic [1:0]  lane_clk;
   logic [1:0]  lane_rst_n = '0;
   logic [1:0]  corrupt_header = '0;
   logic [65:0] lane_data [2];
-  logic [31:0] block_number [2];
 
-  assign lane_clk = lane_free & lane_run;
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    initial begin
-      real start;
-      void'($value$plusargs($sformatf("skew%0d=%%f", lane), lane_skew[lane]));
-      start = 2.0 * CORE_HALF * SLOT_ZERO + lane_skew[lane];
-      #(start);
-      forever begin
-        lane_free[lane] = 1'b1;
-        #(LANE_PERIOD / 2.0);
-        lane_free[lane] = 1'b0;
-        #(LANE_PERIOD / 2.0);
-      end
-    end
-
-    lane_source #(.SEED(11 + lane)) u_source (
-      .clk            (lane_free[lane]),
-      .offset         (7'(13 + 29 * lane)),
-      .first_block    (32'd0),
-      .corrupt_header (corrupt_header[lane]),
-      .corrupt_pilot  (1'b0),
-      .lane_tag       (8'(lane + 1)),
-      .data           (lane_data[lane]),
-      .block_number   (block_number[lane])
-    );
-  end
+  lane_pair #(.SKEW_PLUSARGS(1'b1)) u_lanes (.*);
 
   // Device
   logic [3:0]  stat_lane [2];
   logic [31:0] clean_data [2];
   logic [1:0]  clean_valid;
 
-  pimc_part u_dut (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .lane_clk0      (lane_clk[0]),
-    .lane_clk1      (lane_clk[1]),
-    .lane_rst_n0    (lane_rst_n[0]),
-    .lane_rst_n1    (lane_rst_n[1]),
-    .lane_data0     (lane_data[0]),
-    .lane_data1     (lane_data[1]),
-    .basis_data0    (basis_data0),
-    .basis_data1    (basis_data1),
-    .basis_term0    (basis_term0),
-    .basis_term1    (basis_term1),
-    .sched_slot     (sched_slot),
-    .sched_arm      (sched_arm),
-    .sched_read     (sched_read),
-    .sched_frame    (sched_frame),
-    .sched_release  (sched_release),
-    .sched_run      (sched_run),
-    .cfg_mask0      (8'hff),
-    .cfg_mask1      (8'hff),
+  part_device u_dut (
+    .*,
+    .basis_data0    (32'd0),
+    .basis_data1    (32'd0),
+    .sched_frame    (1'b0),
+    .sched_release  (1'b0),
     .cfg_rls_enable (2'b00),
     .cfg_beta       (16'd65207),
     .cfg_delta      (16'd256),
-    .cfg_floor      (16'd16),
-    .cfg_clear      (1'b0),
-    .stat_lane0     (stat_lane[0]),
-    .stat_lane1     (stat_lane[1]),
-    .clean_data0    (clean_data[0]),
-    .clean_data1    (clean_data[1]),
-    .clean_valid0   (clean_valid[0]),
-    .clean_valid1   (clean_valid[1]),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .cfg_floor      (16'd16)
   );
 
   // Output checks
@@ -149,11 +63,11 @@ module tb_pimc_part_lanes;
         int slot;
         int sample;
 
-        if (!slot_of_cycle.exists(cycle - LATENCY)) begin
+        if (!u_schedule.slot_of_cycle.exists(cycle - LATENCY)) begin
           $display("ERROR lane %0d: valid %0d cycles after no strobe (cycle %0d)", lane, LATENCY, cycle);
           errors++;
         end else begin
-          slot = slot_of_cycle[cycle - LATENCY];
+          slot = u_schedule.slot_of_cycle[cycle - LATENCY];
           sample = slot - release_delay;
           if (clean_data[lane] != {8'(lane + 1), 24'(sample)}) begin
             $display("ERROR lane %0d slot %0d: %h, expected sample %0d", lane, slot, clean_data[lane], sample);
@@ -245,7 +159,7 @@ module tb_pimc_part_lanes;
       wait_slots(64 * 2);
 
       // Lock loss without a reset
-      while (u_dut.u_lane_rx0.window_count != 6'd4) @(negedge lane_free[0]);
+      while (u_dut.u_part.u_lane_rx0.window_count != 6'd4) @(negedge lane_free[0]);
       corrupt_header[0] = 1'b1;
       repeat (16) @(negedge lane_free[0]);
       corrupt_header[0] = 1'b0;
@@ -257,8 +171,8 @@ module tb_pimc_part_lanes;
       expect_true("no overflow", stat_lane[0][2] == 1'b0 && stat_lane[1][3:2] == 2'b00);
       $display("joins lane 0 %p, lane 1 %p", join_slot[0], join_slot[1]);
     end else if (mode == "window") begin
-      $display("WINDOW skew %0.1f %0.1f ns: status %b %b", lane_skew[0] / 1000.0, lane_skew[1] / 1000.0,
-               stat_lane[0], stat_lane[1]);
+      $display("WINDOW skew %0.1f %0.1f ns: status %b %b", u_lanes.lane_skew[0] / 1000.0,
+               u_lanes.lane_skew[1] / 1000.0, stat_lane[0], stat_lane[1]);
     end else if (mode == "overflow") begin
       expect_true("overflow on the early lane", stat_lane[0][2] && !stat_lane[0][1]);
       expect_true("late lane unharmed", stat_lane[1][1]);
@@ -278,10 +192,10 @@ module tb_pimc_part_lanes;
 
   // Occupancy at each read of word 0
   always @(posedge core_clk) begin
-    if (u_dut.u_buffer0.u_read.take_first && u_dut.u_buffer0.u_read.word_index == 0)
-      $display("slot %0d: lane 0 sees %0d words", next_slot - 1, u_dut.u_buffer0.u_read.occupancy);
-    if (u_dut.u_buffer1.u_read.take_first && u_dut.u_buffer1.u_read.word_index == 0)
-      $display("slot %0d: lane 1 sees %0d words", next_slot - 1, u_dut.u_buffer1.u_read.occupancy);
+    if (u_dut.u_part.u_buffer0.u_read.take_first && u_dut.u_part.u_buffer0.u_read.word_index == 0)
+      $display("slot %0d: lane 0 sees %0d words", next_slot - 1, u_dut.u_part.u_buffer0.u_read.occupancy);
+    if (u_dut.u_part.u_buffer1.u_read.take_first && u_dut.u_part.u_buffer1.u_read.word_index == 0)
+      $display("slot %0d: lane 1 sees %0d words", next_slot - 1, u_dut.u_part.u_buffer1.u_read.occupancy);
   end
 
 endmodule

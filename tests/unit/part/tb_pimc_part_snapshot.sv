@@ -5,52 +5,47 @@
 // the snapshot slot's own sched_slot (early). The third keeps it (reference).
 `timescale 1ps / 1fs
 module tb_pimc_part_snapshot;
+  import part_bench_pkg::*;
 
-  localparam real CORE_HALF = 470.588235;
-  localparam real LANE_PERIOD = 16276.041667;
-  localparam int  SLOT_ZERO = 100;
-  localparam int  LATENCY = 14;
-  localparam int  RELEASE_DELAY = 16;
-  localparam int  RELEASE_SLOT = 64 * 10 + RELEASE_DELAY;
-  localparam int  FRAME_CYCLES = 256;
-  localparam int  LOAD_CYCLES = 288;
-  localparam int  REFERENCE = 0;
-  localparam int  LATE = 1;
-  localparam int  EARLY = 2;
+  localparam int RELEASE_DELAY = 16;
+  localparam int RELEASE_SLOT = 64 * 10 + RELEASE_DELAY;
+  localparam int RELEASE_CYCLE = strobe(RELEASE_SLOT);
+  localparam int FRAME_CYCLES = 256;
+  localparam int LOAD_CYCLES = 288;
+  localparam int REFERENCE = 0;
+  localparam int LATE = 1;
+  localparam int EARLY = 2;
 
   // Settings
   string param;
   int    frame_under_test = 3;
+  int    frame_start;
+  int    snapshot_slot;
 
   // Core clock and schedule
-  logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  int   cycle = 0;
-  int   next_slot = 0;
-  int   next_strobe = SLOT_ZERO;
-  int   slot_of_cycle [int];
-  int   strobe_of_slot [int];
-  int   release_cycle = -1;
-  int   frame_start = -1;
-  int   snapshot_slot = -1;
+  logic       core_clk;
+  logic       core_rst_n = 1'b0;
+  int         cycle;
+  logic       sched_slot;
+  logic       sched_arm;
+  logic       sched_read;
+  logic       sched_run;
+  logic       sched_frame = 1'b0;
+  logic       sched_release = 1'b0;
+  logic [2:0] basis_term0;
+  logic [2:0] basis_term1;
 
-  always #(CORE_HALF) core_clk = !core_clk;
+  part_schedule u_schedule (.*, .release_delay (RELEASE_DELAY), .next_slot ());
 
-  function automatic int strobe(input int slot);
-    return SLOT_ZERO + int'((longint'(slot) * 53125 + 6143) / 6144);
-  endfunction
+  // Release and frames
+  always @(posedge core_clk) begin
+    sched_release <= cycle + 1 == RELEASE_CYCLE;
+    sched_frame <= cycle + 1 >= RELEASE_CYCLE && (cycle + 1 - RELEASE_CYCLE) % FRAME_CYCLES == 0;
+  end
 
-  logic        sched_slot = 1'b0;
-  logic        sched_arm = 1'b0;
-  logic        sched_read = 1'b0;
-  logic        sched_frame = 1'b0;
-  logic        sched_release = 1'b0;
-  logic        sched_run = 1'b0;
+  // Basis values
   logic [31:0] basis_data0 = '0;
   logic [31:0] basis_data1 = '0;
-  logic [2:0]  basis_term0 = '0;
-  logic [2:0]  basis_term1 = '0;
-  int          position = 8;
   int unsigned basis_state = 32'h2545f491;
 
   // Basis components of up to 4096 in Q1.15 keep the row norms small.
@@ -62,6 +57,11 @@ module tb_pimc_part_snapshot;
     value = basis_state;
     return {{4{value[28]}}, value[27:16], {4{value[12]}}, value[11:0]};
   endfunction
+
+  always @(posedge core_clk) begin
+    basis_data0 <= next_basis();
+    basis_data1 <= next_basis();
+  end
 
   // Settings of the three partitions
   logic [1:0]  rls_enable [3];
@@ -76,121 +76,43 @@ module tb_pimc_part_snapshot;
     endcase
   endtask
 
+  // Changes with the strobes of the snapshot slot and the next
   always @(posedge core_clk) begin
-    cycle <= cycle + 1;
-    sched_slot <= 1'b0;
-    sched_arm <= 1'b0;
-    sched_read <= 1'b0;
-    sched_release <= 1'b0;
-    sched_frame <= release_cycle >= 0 && (cycle + 1 - release_cycle) % FRAME_CYCLES == 0;
-    position = position + 1;
-    if (cycle + 1 == next_strobe) begin
-      sched_slot <= 1'b1;
-      sched_arm <= next_slot % 64 == 32;
-      sched_read <= next_slot % 64 == RELEASE_DELAY;
-      sched_run <= 1'b1;
-      slot_of_cycle[cycle + 1] = next_slot;
-      strobe_of_slot[next_slot] = cycle + 1;
-
-      // Release and the frame under test
-      if (next_slot == RELEASE_SLOT) begin
-        sched_release <= 1'b1;
-        sched_frame <= 1'b1;
-        release_cycle = cycle + 1;
-        frame_start = release_cycle + FRAME_CYCLES * frame_under_test;
-        snapshot_slot = next_slot;
-        while (strobe(snapshot_slot) < frame_start) begin
-          snapshot_slot++;
-        end
-      end
-      if (snapshot_slot >= 0 && next_slot == snapshot_slot) begin
-        apply_change(EARLY);
-      end
-      if (snapshot_slot >= 0 && next_slot == snapshot_slot + 1) begin
-        apply_change(LATE);
-      end
-
-      next_slot = next_slot + 1;
-      next_strobe = strobe(next_slot);
-      position = 0;
+    if (cycle + 1 == strobe(snapshot_slot)) begin
+      apply_change(EARLY);
     end
-    basis_term0 <= 3'(position);
-    basis_term1 <= 3'(position + 1);
-    basis_data0 <= next_basis();
-    basis_data1 <= next_basis();
+    if (cycle + 1 == strobe(snapshot_slot + 1)) begin
+      apply_change(LATE);
+    end
   end
 
   // Lanes
-  real         lane_skew [2] = '{-32000.0, 49000.0};
-  logic [1:0]  lane_clk = '0;
+  logic [1:0]  lane_clk;
   logic [1:0]  lane_rst_n = '0;
   logic [65:0] lane_data [2];
-  logic [31:0] block_number [2];
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    initial begin
-      #(2.0 * CORE_HALF * SLOT_ZERO + lane_skew[lane]);
-      forever begin
-        lane_clk[lane] = 1'b1;
-        #(LANE_PERIOD / 2.0);
-        lane_clk[lane] = 1'b0;
-        #(LANE_PERIOD / 2.0);
-      end
-    end
-
-    lane_source #(.SEED(11 + lane)) u_source (
-      .clk            (lane_clk[lane]),
-      .offset         (7'(13 + 29 * lane)),
-      .first_block    (32'd0),
-      .corrupt_header (1'b0),
-      .corrupt_pilot  (1'b0),
-      .lane_tag       (8'(lane + 1)),
-      .data           (lane_data[lane]),
-      .block_number   (block_number[lane])
-    );
-  end
+  lane_pair u_lanes (
+    .lane_run       (2'b11),
+    .corrupt_header (2'b00),
+    .lane_free      (),
+    .lane_clk       (lane_clk),
+    .lane_data      (lane_data)
+  );
 
   // Devices
   logic [31:0] clean_data [3][2];
   logic [1:0]  clean_valid [3];
 
   for (genvar run = 0; run < 3; run++) begin : g_run
-    pimc_part u_dut (
-      .core_clk       (core_clk),
-      .core_rst_n     (core_rst_n),
-      .lane_clk0      (lane_clk[0]),
-      .lane_clk1      (lane_clk[1]),
-      .lane_rst_n0    (lane_rst_n[0]),
-      .lane_rst_n1    (lane_rst_n[1]),
-      .lane_data0     (lane_data[0]),
-      .lane_data1     (lane_data[1]),
-      .basis_data0    (basis_data0),
-      .basis_data1    (basis_data1),
-      .basis_term0    (basis_term0),
-      .basis_term1    (basis_term1),
-      .sched_slot     (sched_slot),
-      .sched_arm      (sched_arm),
-      .sched_read     (sched_read),
-      .sched_frame    (sched_frame),
-      .sched_release  (sched_release),
-      .sched_run      (sched_run),
-      .cfg_mask0      (8'hff),
-      .cfg_mask1      (8'hff),
+    part_device u_dut (
+      .*,
       .cfg_rls_enable (rls_enable[run]),
       .cfg_beta       (beta[run]),
       .cfg_delta      (16'd64),
       .cfg_floor      (floor_value[run]),
-      .cfg_clear      (1'b0),
-      .stat_lane0     (),
-      .stat_lane1     (),
-      .clean_data0    (clean_data[run][0]),
-      .clean_data1    (clean_data[run][1]),
-      .clean_valid0   (clean_valid[run][0]),
-      .clean_valid1   (clean_valid[run][1]),
-      .scan_en        (1'b0),
-      .test_mode      (1'b0),
-      .scan_in        (4'd0),
-      .scan_out       ()
+      .stat_lane      (),
+      .clean_data     (clean_data[run]),
+      .clean_valid    (clean_valid[run])
     );
   end
 
@@ -202,7 +124,7 @@ module tb_pimc_part_snapshot;
   int differ [3][3] = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
 
   function automatic int window_of(input int slot_strobe);
-    if (frame_start < 0 || slot_strobe < frame_start + LOAD_CYCLES) begin
+    if (slot_strobe < frame_start + LOAD_CYCLES) begin
       return 0;
     end
     if (slot_strobe < frame_start + LOAD_CYCLES + FRAME_CYCLES) begin
@@ -212,11 +134,12 @@ module tb_pimc_part_snapshot;
   endfunction
 
   always @(posedge core_clk) begin
-    if (slot_of_cycle.exists(cycle - LATENCY) && slot_of_cycle[cycle - LATENCY] >= RELEASE_SLOT) begin
+    if (u_schedule.slot_of_cycle.exists(cycle - LATENCY)
+        && u_schedule.slot_of_cycle[cycle - LATENCY] >= RELEASE_SLOT) begin
       int slot;
       int window;
-      slot = slot_of_cycle[cycle - LATENCY];
-      window = window_of(strobe_of_slot[slot]);
+      slot = u_schedule.slot_of_cycle[cycle - LATENCY];
+      window = window_of(strobe(slot));
       for (int branch = 0; branch < 2; branch++) begin
         if (clean_valid[REFERENCE][branch]) begin
           samples[window][branch]++;
@@ -246,6 +169,14 @@ module tb_pimc_part_snapshot;
       param = "floor";
     end
     void'($value$plusargs("frame=%d", frame_under_test));
+
+    // Frame under test and its snapshot slot
+    frame_start = RELEASE_CYCLE + FRAME_CYCLES * frame_under_test;
+    snapshot_slot = RELEASE_SLOT;
+    while (strobe(snapshot_slot) < frame_start) begin
+      snapshot_slot++;
+    end
+
     for (int run = 0; run < 3; run++) begin
       rls_enable[run] = 2'b11;
       beta[run] = 16'd65207;
@@ -257,12 +188,11 @@ module tb_pimc_part_snapshot;
     #(5.0 * LANE_PERIOD + 2.0 * CORE_HALF * SLOT_ZERO);
     lane_rst_n = 2'b11;
 
-    while (frame_start < 0 || cycle < frame_start + LOAD_CYCLES + 2 * FRAME_CYCLES + LATENCY + 20) begin
+    while (cycle < frame_start + LOAD_CYCLES + 2 * FRAME_CYCLES + LATENCY + 20) begin
       @(posedge core_clk);
     end
     $display("%s: frame %0d starts in cycle %0d, snapshot slot %0d (strobe %0d), next strobe %0d", param,
-             frame_under_test, frame_start, snapshot_slot, strobe_of_slot[snapshot_slot],
-             strobe_of_slot[snapshot_slot + 1]);
+             frame_under_test, frame_start, snapshot_slot, strobe(snapshot_slot), strobe(snapshot_slot + 1));
     $display("%s: samples per window %0d %0d %0d, late run differs in %0d %0d %0d, early run in %0d %0d %0d",
              param, samples[0][0], samples[1][0], samples[2][0], differ[LATE][0], differ[LATE][1],
              differ[LATE][2], differ[EARLY][0], differ[EARLY][1], differ[EARLY][2]);
