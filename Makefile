@@ -194,7 +194,7 @@ ci-flow: $(BUILD)/pimc_part/$(CI_STAGE).odb
 # placement with its checks, and early sign-off of both levels.
 CI_OUT = $(BUILD)/signoff/ci
 
-ci: ci-model ci-engine ci-unit ci-signoff-part ci-signoff-top ci-flow ci-floorplan ci-early-part ci-early-top
+ci: ci-model ci-engine ci-unit ci-fault-runs ci-signoff-part ci-signoff-top ci-flow ci-floorplan ci-early-part ci-early-top
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model

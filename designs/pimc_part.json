@@ -99,11 +99,7 @@
       "+test=resets",
       "+test=registers",
       "+test=overflow +seed=4",
-      "+test=lock_loss",
-      "+test=reset_valids",
-      "+test=lane_reset_lock",
-      "+test=nco_write +seed=1 +nco_gap=8",
-      "+test=nco_write +seed=2 +nco_gap=9"
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/plan.rst",

@@ -89,6 +89,31 @@ latency-histogram: $(LATENCY_BENCH)
 	$(PYTHON) flow/check/latency_histogram.py --bench $(LATENCY_BENCH) --out $(CHECKS)/latency/runs \
 	  --seeds $(LATENCY_SEEDS) --jobs $(THREADS)
 
+# Runs for the faults mended in release 1.2, on the bench that the latency
+# check builds. They are the configurations' extra bench, which sign-off does
+# not run at a release, so they run here as well. A run passes when its last
+# line other than the simulator's own report is BENCH PASS.
+FAULT_RUNS = "+test=reset_valids" "+test=lane_reset_lock" "+test=nco_write +seed=1 +nco_gap=8" \
+  "+test=nco_write +seed=2 +nco_gap=9"
+
+fault-runs: $(LATENCY_BENCH)
+	@mkdir -p $(CHECKS)/faults
+	@status=0; index=0; \
+	for run in $(FAULT_RUNS); do \
+	  index=$$((index + 1)); log=$(CHECKS)/faults/run$$index.log; \
+	  timeout 300 $(LATENCY_BENCH) $$run +period_ns=0.941 > $$log 2>&1; \
+	  result=$$(grep -v "^- " $$log | tail -n 1); \
+	  if [ "$$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run: $$result ($$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+ci-fault-runs:
+	$(MAKE) fault-runs BUILD=$(BUILD)
+
 # Throughput over the sizing range
 # pimc_top gives its partitions no TAPS, and verilator sets neither a
 # parameter below the top (-G) nor a defparam path of more than one level.
@@ -178,7 +203,7 @@ signoff-top: $(BUILD)/pimc_top/6_final.gds
 	$(SIGNOFF) run signoff/pimc_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 own-checks: flat-timing gray-report check-floorplan slvt-share xcheck latency-histogram throughput \
-  scan-shift-part scan-shift-top unit-part
+  scan-shift-part scan-shift-top unit-part fault-runs
 
 # The top reads the partition's views, which must exist before its stages
 # are read (PART_LEF and PART_LIB are found when make starts), so the
@@ -208,5 +233,5 @@ signoff:
 	fi; \
 	exit $$status
 
-.PHONY: scan-shift-part scan-shift-top xcheck unit-part ci-unit slvt-share latency-histogram throughput flat-timing worst-paths \
+.PHONY: scan-shift-part scan-shift-top xcheck unit-part ci-unit fault-runs ci-fault-runs slvt-share latency-histogram throughput flat-timing worst-paths \
   signoff-part signoff-top own-checks signoff

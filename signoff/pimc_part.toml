@@ -46,6 +46,37 @@ value = "power_mw - macro_power_mw"
 figure = "total_power_mw"
 value = "power_mw"
 
+# Runs for the four faults mended in release 1.2 (doc/design_review.rst, F2
+# to F5). The design file holds the twelve runs that sign-off allows, so
+# these run as a second bench of the same top; make fault-runs runs them
+# too, since an extra bench does not count at a release.
+[[extra_bench]]
+top = "pimc_tb"
+files = [
+  "rtl/common/pimc_sync.sv",
+  "rtl/common/pimc_reset_sync.sv",
+  "rtl/common/pimc_clock_gate.sv",
+  "rtl/mem/pimc_delay_ram.sv",
+  "rtl/mem/pimc_factor_ram.sv",
+  "rtl/top/pimc_basis_gen.sv",
+  "rtl/top/pimc_crossbar.sv",
+  "rtl/top/pimc_delay_lines.sv",
+  "rtl/top/pimc_nco.sv",
+  "rtl/top/pimc_nco_table.sv",
+  "rtl/top/pimc_output_align.sv",
+  "rtl/top/pimc_ring.sv",
+  "rtl/top/pimc_ring_copies.sv",
+  "rtl/top/pimc_ring_cross.sv",
+  "rtl/top/pimc_ring_node.sv",
+  "rtl/top/pimc_ring_part_regs.sv",
+  "rtl/top/pimc_ring_top_regs.sv",
+  "rtl/top/pimc_scheduler.sv",
+  "rtl/top/pimc_top.sv",
+  "rtl/top/pimc_tx_input.sv",
+  "tb/pimc_tb.sv"
+]
+plusargs = ["+test=reset_valids", "+test=lane_reset_lock", "+test=nco_write +seed=1 +nco_gap=8", "+test=nco_write +seed=2 +nco_gap=9"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/mem/fakeregfile_64x64.v"]

@@ -26,6 +26,15 @@ value = "power_mw - macro_power_mw"
 figure = "total_power_mw"
 value = "power_mw"
 
+# Runs for the four faults mended in release 1.2 (doc/design_review.rst, F2
+# to F5). The design file holds the twelve runs that sign-off allows, so
+# these run as a second bench of the same top; make fault-runs runs them
+# too, since an extra bench does not count at a release.
+[[extra_bench]]
+top = "pimc_tb"
+files = ["tb/pimc_tb.sv"]
+plusargs = ["+test=reset_valids", "+test=lane_reset_lock", "+test=nco_write +seed=1 +nco_gap=8", "+test=nco_write +seed=2 +nco_gap=9"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/mem/fakeregfile_128x64.v"]
