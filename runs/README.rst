@@ -93,7 +93,7 @@ release_part_r2 is the partition's ``signoff run --release`` for release
 attempts of release 1.1's functional ECO on release 1.0's routed top
 (``eco_r1.rst``): attempt 3 was judged at global route and not routed.
 
-The power rows are release 1.2's (``power_r1.rst``): power_base_part and
+The power rows are the power work's, first planned as release 1.2 (``power_r1.rst``): power_base_part and
 power_base_top are release 1.1 rebuilt from 22d3983 and signed off again
 for its power breakdown, and the a1 rows are the first attempt of release
 1.2 (its partition fails sign-off on one routing marker and clock slew).

@@ -1,5 +1,10 @@
-Power recovery, release 1.2
-===========================
+Power recovery
+==============
+
+This work was first planned as release 1.2. Release 1.2 became the release
+that mends four RTL faults (``release_1_2.rst``) and is built without the
+clock gates below (``CLOCK_GATE_MIN_FLOPS`` is 0), so the power work, and
+the attempts this record calls release 1.2's, now lead to a later release.
 
 Release 1.1's power was what the flow gave. This record holds its
 breakdown, the changes that release 1.2 makes against it, and each attempt
