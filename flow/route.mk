@@ -17,6 +17,7 @@ pimc_top_CTS_ARGS = -distance_between_buffers 60 -no_insertion_delay
 # Timing views of the partition for the top
 pimc_top_ROUTE_LIBS_SS = $(PART_VIEWS)/pimc_part_SS.lib
 pimc_top_ROUTE_LIBS_FF = $(PART_VIEWS)/pimc_part_FF.lib
+pimc_top_ROUTE_LIBS_TT = $(PART_VIEWS)/pimc_part_TT.lib
 # The partition's layout in the top's GDS
 pimc_top_ROUTE_GDS = $(BUILD)/pimc_part/6_final.gds
 pimc_top_ROUTE_BLOCKS = pimc_part
@@ -39,6 +40,13 @@ route_timing = flow/cts/setup.tcl $($(1)_ROUTE_SDC) $(LIB_SS) $(LIB_FF) $(call m
 GDS_ALLOW_EMPTY = fakeregfile_.*
 route_gds = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 route_lefs = $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(1)) $($(1)_LAYOUT_LEFS)
+
+# Clock slew target of the clock ECO at TT, 5 ps under sign-off's limit
+CLOCK_SLEW_TARGET_PS = 55
+route_libs_tt = $(LIB_TT) $(call macro_libs,$(1)) $($(1)_ROUTE_LIBS_TT)
+clock_eco = $(call route_env,$(1)) LIB_TT_FILES="$(call route_libs_tt,$(1))" CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) \
+  CLOCK_ECO_STEP=$(2) DATABASE=$(BUILD)/$(1)/$(3).odb RESULT=$(BUILD)/$(1)/$(4).odb \
+  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/clock_eco.tcl
 
 define route_level
 # Clock tree and repair at SS and FF
@@ -74,30 +82,37 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	  || { tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1; }
 	@grep -E "^(elapsed)|DRT-0199|Total wire length|Total number of violations" $(BUILD)/$(1)/6_route.log | tail -n 4 | sed 's/^/$(1): /'
 
-# Timing ECO on the extracted routed database, incremental routes; a copy
-# where nothing misses. A second round checks the first's result afresh: the
-# first routed top's single round left a hold miss of 5.4 ps that its own
-# estimate had closed (runs/signoff_top_r2.rst).
-$(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER)
-$(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl $(call route_timing,$(1)) \
-  $(PLATFORM_DIR)/rcx_patterns.rules
+# Clock slew ECO at TT, then timing ECO on the extracted routed database,
+# incremental routes; a copy where nothing misses. The clock ECO aims 5 ps
+# under sign-off's 60 ps, since sign-off extracts on its own. A second round
+# of the timing ECO checks the first's result afresh: the first routed top's
+# single round left a hold miss of 5.4 ps that its own estimate had closed
+# (runs/signoff_top_r2.rst).
+$(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER) $(CLOCK_SLEW_TARGET_PS)
+$(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl flow/route/clock_eco.tcl $(call route_timing,$(1)) \
+  $(call route_libs_tt,$(1)) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
-	@echo "$(1): timing ECO"
-	@rm -f $$@ $(BUILD)/$(1)/6_eco_1.odb
-	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$$@ ECO_STEP=check \
-	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
+	@echo "$(1): clock slew and timing ECO"
+	@rm -f $$@ $(BUILD)/$(1)/6_eco_0.odb $(BUILD)/$(1)/6_eco_1.odb
+	@$(call clock_eco,$(1),check,6_route,6_eco_0) > $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
-	@[ -f $$@ ] || { $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_route.odb RESULT=$(BUILD)/$(1)/6_eco_1.odb ECO_STEP=repair \
+	@[ -f $(BUILD)/$(1)/6_eco_0.odb ] || { $(call clock_eco,$(1),repair,6_route,6_eco_0) >> $(BUILD)/$(1)/6_eco.log 2>&1 \
+	  && $(call clock_eco,$(1),report,6_eco_0,6_eco_0) >> $(BUILD)/$(1)/6_eco.log 2>&1; } \
+	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
+	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco_0.odb RESULT=$$@ ECO_STEP=check \
+	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
+	@[ -f $$@ ] || { $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco_0.odb RESULT=$(BUILD)/$(1)/6_eco_1.odb ECO_STEP=repair \
 	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  && $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco_1.odb RESULT=$$@ ECO_STEP=check \
 	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  && { [ -f $$@ ] || $(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco_1.odb RESULT=$$@ ECO_STEP=repair \
 	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1; }; } \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
-	@rm -f $(BUILD)/$(1)/6_eco_1.odb
+	@rm -f $(BUILD)/$(1)/6_eco_0.odb $(BUILD)/$(1)/6_eco_1.odb
 	@touch $$@
-	@grep -E "^(routed|eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
+	@grep -E "^(routed|eco|clock eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
 
 # Filler, DEF and timing on extracted parasitics
 $(BUILD)/$(1)/6_final.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS)

@@ -122,6 +122,60 @@ foreach net [$block getNets] {
 }
 puts "Leaves split: $split_leaves"
 
+# Loads far from their leaf buffer
+# The clustering can also leave a few flops far from an otherwise compact
+# leaf: a lane_clk0 leaf had 7 of its 31 flops 27 to 31 um from its buffer,
+# and after routing they saw 61.8 ps of slew at TT. Loads more than
+# leaf_reach_um (Manhattan) from the buffer move to a second buffer of the
+# same kind on the same parent net, placed at their centroid.
+set leaf_reach_um 25.0
+set reached_leaves 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]] || [string match *_split [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  lassign [$leaf getLocation] buffer_x buffer_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) > $leaf_reach_um} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set name "[$leaf getName]_reach"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set reach_net [odb::dbNet_create $block "[$net getName]_reach"]
+  $reach_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $reach_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $reach_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "leaf %s: %d loads beyond %.0f um moved to %s" [$net getName] [llength $far] $leaf_reach_um $name]
+  incr reached_leaves
+}
+puts "Leaves with far loads moved: $reached_leaves"
+
 # Register file clocks on the tree
 # Each register file gets a leaf buffer of its own, driven from the net above
 # the leaf of its nearest core_clk flop, so it is clocked like a sibling leaf.
