@@ -437,12 +437,16 @@ and the scan-shift checks (``runs/checks.rst``).
 ============== ================================= ================ ====================== ================
 chains         pins                              clock            flops                  run
 ============== ================================= ================ ====================== ================
-4p, 4p + 1     ``scan_in`` and ``scan_out`` of   lane_clk2p,      837 each               route_part_r3
+4p, 4p + 1     ``scan_in`` and ``scan_out`` of   lane_clk2p,      837 each               release 1.2
                partition p (0 to 15)             lane_clk2p+1
-4p + 2, 4p + 3 as above                          core_clk         2,842 and 2,841        route_part_r3
-16 to 19       north, middle                     core_clk         941, 941, 940, 940     route_top_r5
-20             north, middle                     ring_clk         1,117                  route_top_r5
+4p + 2, 4p + 3 as above                          core_clk         2,859 and 2,858        release 1.2
+16 to 19       north, middle                     core_clk         943 each               release 1.2
+20             north, middle                     ring_clk         1,114                  release 1.2
 ============== ================================= ================ ====================== ================
+
+Flops with an asynchronous clear have no scan twin and are on no chain: the
+reset synchronizers' flops, the eight ``clean_tvalid`` flops and the five
+ring stages' valid flops (nodes 0 and 1 included, whose clear is tied off).
 
 The partition's chains 0 to 3 and the top's chains 16 to 20 were simulated
 shifting on the routed databases. The partitions' chains were not simulated
