@@ -239,8 +239,8 @@ split). These are release 1.0's and 1.1's figures, at TT on the bench's
 workload run (15,142 ns at the 0.941 ns core period). Release 1.1's
 standard cells take 16.580 mW of a partition's 30.102 mW and 18.174 mW of
 the top's own 197.433 mW, the rest being register files and partitions
-(``runs/power_r1.rst``). Release 1.2's partition, not yet signed off, gave
-27.008 mW with 13.485 mW of cells in its first attempt. Every power figure
+(``runs/power_r1.rst``). Release 1.2's partition gives 30.312 mW with
+16.789 mW of cells (release_part_r2). Every power figure
 rests on the register files' typical-only Liberty and on the fixed
 ``power.macro_mw`` of the specification (0.9 mW a partition register file,
 1.5 mW a top register file), and is an estimate. The worst points of the partition's drop are the two factor
@@ -542,40 +542,22 @@ pointer registers to the synchronizers.
 Status at hand-off
 ------------------
 
-Release 1.1 is commit 22d3983 (``runs/release_1_1.rst``), and both levels
-are signed off with ``--release``. Its top is a functional ECO of release
-1.0's routed top, and its partition is release 1.0's. One uninterrupted
-``make -k signoff THREADS=8`` at that commit, from a clean clone with an
-empty build folder, rebuilds the signed-off databases and runs both
-sign-offs and every project check (3 h 45 min on 15 cores), and ``make
-handoff`` there writes release 1.1's views (13 for the top, 12 for the
-partition). Release 1.0 is commit 0781716 (``runs/release_1_0.rst``), built
-the same way; it loses the first transmit beat after a core reset (see
-`Resets`_).
+Release 1.2 is the head (``runs/release_1_2.rst``). It mends four RTL
+faults of releases 1.0 and 1.1 (review findings F2 to F5), and both levels
+are implemented from the RTL with the levels' own flow. The changes that
+reach the ports are that ``clean_tvalid`` and ``ring_out_valid`` fall at
+their reset's assertion (`Resets`_), that STATUS bit 0 of a lane reads 0
+while the lane is in reset, and that a ring reset no longer resets the core
+copies at once. Its figures:
 
-Release 1.2 implements both levels again from the RTL with release 1.1's
-fix folded in, to lower their power (:doc:`plan`, Release 1.2). Until it is
-signed off, the views to integrate are release 1.1's, with these figures:
+HANDOFF_PLACEHOLDER
 
-========== =================== ============================================== ==============================
-level      run                 result                                         record
-========== =================== ============================================== ==============================
-pimc_part  release_part_r1     PASS, 29 checks, setup +2.1 ps (func, SS),     ``runs/release_1_0.rst``
-                               hold +0.2 ps (shift, FF)
-pimc_top   release_top_r1      PASS, 30 checks, setup +3.0 ps (func, SS),     ``runs/release_1_0.rst``
-                               hold +1.4 ps (func, FF)
-both       flat, release 1.0   PASS in func and shift at SS and FF, setup     ``runs/release_1_0.rst``
-                               +2.1 ps (func, SS), hold +1.4 ps (FF)
-pimc_part  release_part_r3,    PASS with ``--release``, 29 checks, release    ``runs/release_1_1.rst``
-           release_part_clean  1.0's figures (release 1.1's partition)
-pimc_top   eco_a11,            PASS, 30 checks (31 with ``--release``),       ``runs/release_1_1.rst``
-           release_eco_r2,     setup +9.5 ps (func, SS), hold +1.3 ps (FF);
-           release_eco_clean
-                               88 cells added, 234 nets rerouted (release
-                               1.1's top)
-both       flat, release 1.1   PASS in func and shift at SS and FF, setup     ``runs/release_1_1.rst``
-                               +2.1 ps (func, SS), hold +1.3 ps (FF)
-========== =================== ============================================== ==============================
+Release 1.1 is commit 22d3983 (``runs/release_1_1.rst``), signed off at
+both levels with ``--release``; its top is a functional ECO of release
+1.0's routed top, and ``make handoff`` at that commit writes its views.
+Release 1.0 is commit 0781716 (``runs/release_1_0.rst``). Both lose or
+mishandle the cases of findings F2 to F5, and release 1.0 also the first
+transmit beat after a core reset (F1).
 
 The setup margins are thin at both levels. The partitions' timing views
 carry no derate in their checks, so the top's sign-off reads paths into the

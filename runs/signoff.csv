@@ -1,19 +1,21 @@
 name,figure,value
 pimc_part,bench_cycles_per_sample,8.6466
 pimc_part,bench_latency_cycles,189
-pimc_part,cell_area_um2,9507.87
+pimc_part,cell_area_um2,9549.97
+pimc_part,cell_power_mw,16.7894
 pimc_part,core_area_um2,18393.2
 pimc_part,die_area_um2,18972.2
 pimc_part,excepted_endpoints,1744
 pimc_part,exceptions,8
-pimc_part,hold_slack_ns,0.000245
+pimc_part,hold_slack_ns,0.002359
 pimc_part,max_delays_ns,0.941
 pimc_part,period_ns,0.941
-pimc_part,power_mw,30.1016
-pimc_part,setup_slack_ns,0.002144
-pimc_part,synth_cells,65765
-pimc_part,timed_endpoints,30048
-pimc_part,wire_length_um,344015
+pimc_part,power_mw,30.3119
+pimc_part,setup_slack_ns,0.023137
+pimc_part,synth_cells,65455
+pimc_part,timed_endpoints,30184
+pimc_part,total_power_mw,30.3119
+pimc_part,wire_length_um,346039
 pimc_top,bench_cycles_per_sample,8.6466
 pimc_top,bench_latency_cycles,189
 pimc_top,cell_area_um2,5976.24

@@ -1,0 +1,152 @@
+Release 1.2
+===========
+
+Release 1.2 mends four faults of the RTL that releases 1.0 and 1.1 share
+(review findings F2 to F5 in ``doc/design_review.rst``) and implements both
+levels again from the RTL with the levels' own flow. It has no other
+function change, and it is built without the power work's clock gates
+(``CLOCK_GATE_MIN_FLOPS`` is 0, as release 1.1 was built).
+
+RTL changes
+-----------
+
+========= ============================== ================================================
+finding   files                          change
+========= ============================== ================================================
+F2        ``pimc_buffer_read``           STATUS bit 0 is the synchronized lock and the
+                                         synchronized lane reset (``lane_ready``)
+F3        ``pimc_nco``                   the increment is read once a step, its upper
+                                         half held a cycle
+F4        ``pimc_part``,                 RLS enable, beta and floor registered at the
+          ``pimc_tap_filter``            snapshot slot's strobe (``snap_slot``)
+F5        ``pimc_output_align``,         ``clean_tvalid`` and every ring node's
+          ``pimc_ring_node``,            ``out_valid`` clear asynchronously; the core
+          ``pimc_ring``,                 reset reaches the ring side and the ring reset
+          ``pimc_ring_copies``,          the load mark through two plain flops; the core
+          ``pimc_ring_cross``            copies and the crossing's core side reset with
+                                         the core alone and return to their defaults by
+                                         the ring's resend
+========= ============================== ================================================
+
+The partition gains 34 flops (the snapshot's parameters) and the top 16
+(the NCO's upper increment) and two pairs of plain flops. Eight port flops
+of the top and three ring flops move to the kit's asynchronous-reset flop,
+which has no scan twin, so they leave the scan chains.
+
+Tests
+-----
+
+Each fault has a run that fails on the RTL before the mends (commit 611312b)
+and passes on release 1.2's RTL. The chip bench's runs are built with
+Verilator as sign-off builds them; the snapshot bench is
+``tests/unit/part/tb_pimc_part_snapshot.sv``.
+
+=========================================== ========================================== ===========
+run                                         RTL at 611312b                             release 1.2
+=========================================== ========================================== ===========
+``+test=reset_valids``                      BENCH FAIL: ``ring_out_valid 1 0.01 ns     BENCH PASS
+                                            after ring_rst_n fell``, ``clean_tvalid
+                                            11111111 0.01 ns after core_rst_n fell``
+``+test=lane_reset_lock``                   BENCH FAIL: ``lane 2 in reset, clock       BENCH PASS
+                                            stopped, read 0: STATUS of node 2 is
+                                            00000001``, in all four reads
+``+test=nco_write +seed=1 +nco_gap=8``      BENCH FAIL: ``the cleaned samples after    BENCH PASS
+                                            the NCO write match none of the 25
+                                            candidates``
+``+test=nco_write +seed=2 +nco_gap=9``      BENCH PASS (a 9-cycle gap tears no step)   BENCH PASS
+snapshot bench, floor, beta and enable at   FAIL in all six: ``a change after the      PASS, 6 of 6
+frames 3 and 4                              snapshot slot moves frame f's weights``
+=========================================== ========================================== ===========
+
+The same four chip runs, as ``make fault-runs`` in a copy of the tree with
+the RTL of 611312b, gave three FAIL lines and the 9-cycle run's PASS, and
+4 of 4 PASS on release 1.2. The design files keep their twelve runs, the
+most that sign-off allows, and the four runs are the configurations' extra
+bench. Every earlier run passes on the new RTL with logs equal to the old
+ones but for source line numbers.
+
+Metastability cannot be shown without delays. ``+test=reset_valids``
+checks only that each port valid falls with its reset's assertion; the
+rest of F5, and the paths that stay (the transmit FIFOs' restart, the lane
+side, the ring nodes), rest on the argument in the review table.
+
+Layout and sign-off
+-------------------
+
+Both levels were built from an empty build folder with this release's
+flow, ``make final-part views-part THREADS=8`` and then ``make -k signoff
+THREADS=8 SIGNOFF_ARGS=--record``.
+
+Partition, first layout (release_part_a1). Synthesis gave 65,455 cells
+(release 1.1: 65,765), the tree stage setup +12.3 ps and hold +9.9 ps after
+repair, and the detailed route 0 markers after 40 minutes. Sign-off failed
+on one item of its own: 5 clock pins of one lane_clk0 leaf at up to 61.8
+ps of slew at TT against 60 (``clocks``). The other two failing checks,
+``routing`` and ``record``, only reported pending rows of the power work
+with nothing under them::
+
+    fail slew/func/TT: 61.798 ps (at most 60), u_lane_rx0/payload[50]$_SDFF_PN0_/CLK; 5 of 7425 pins over
+    figures: synth_cells=65455 die_area_um2=18972 cell_area_um2=9549.5 power_mw=30.235
+      setup_slack_ns=0.016629 hold_slack_ns=0.002358 cell_power_mw=16.713
+
+The leaf (``clknet_leaf_4_lane_clk0_regs``, a BUFx16f with 31 flops) had 24
+flops within 10 um of its buffer and 7 payload and history flops 27 to 31
+um away, at the end of one branch of its wire. The tree builder's
+clustering balances load counts, not reach.
+
+A clock slew ECO on the routed database came first: a stage that times the
+routed level at TT, which the flow's repair never reads, and moves the far
+loads of a leaf over 55 ps to a sibling buffer on the leaf's parent net. Its
+check found the same 7 pins (61.8 ps, matching sign-off). Its first repair
+extracted parasitics in the same session as the edit, which drops the
+router's patches, and the router found 1.87 million markers; it was
+stopped. Run in a session of its own, the repair's incremental detailed
+route still left 302 and then 288 markers after two iterations of 9
+minutes each, and with the guides limited to the routing stage's layers
+298 after the first. It was stopped, since each iteration took as long as a
+quarter of the full route.
+
+The tree stage now moves loads more than 25 um from their leaf buffer to a
+sibling buffer of the same kind on the same parent net, at their centroid
+(``flow/cts/cts.tcl``). On the same placement it moved 37 loads of 7
+leaves, and repair after the tree gave setup +11.6 ps and hold +9.8 ps.
+The clock slew ECO stays in the flow ahead of the timing ECO as a check at
+TT.
+
+Partition, second layout (release_part_a2), from the same placement. The
+detailed route ended with 0 markers after 47 minutes. The clock ECO's check
+read 44.5 ps at worst at TT and the timing ECO's check setup +23.1 ps and
+hold +2.4 ps, so neither repaired. Sign-off (in ``make -k signoff``) passed
+every check but one, ``clocks``, which failed only on the pending row of
+the first layout's slew miss with nothing under it. With the row removed,
+``signoff run signoff/pimc_part.toml --record`` on the same database
+(release_part_r2) gave SIGNOFF PASS with 28 checks::
+
+    figures: synth_cells=65455 die_area_um2=18972 core_area_um2=18393 cell_area_um2=9550
+      wire_length_um=3.4604e+05 power_mw=30.312 setup_slack_ns=0.023137 hold_slack_ns=0.002359
+      timed_endpoints=30184 cell_power_mw=16.789 total_power_mw=30.312
+
+============================== ================ ================ ===================
+partition                      release 1.1      release 1.2      change
+============================== ================ ================ ===================
+synthesized cells              65,765           65,455           -0.5%
+cell area (um2)                9,507.9          9,550            +0.4%
+setup, SS (ps)                 +2.1             +23.1
+hold, FF (ps)                  +0.2             +2.4
+worst clock slew, TT (ps)      47.4             44.5 (flow's
+                                                extraction)
+power, TT, workload (mW)       30.102           30.312           +0.7% (estimate)
+standard cells (mW)            16.580           16.789           +1.3%
+============================== ================ ================ ===================
+
+The 7 sibling buffers of the tree and the 34 flops of the snapshot's
+parameters account for the power; the setup margin is wider than release
+1.1's because the tree stage's repair landed differently, not because of a
+change aimed at it.
+
+TOP_PLACEHOLDER
+
+Not run
+-------
+
+NOTRUN_PLACEHOLDER
