@@ -61,6 +61,9 @@ power_base_part     pimc_part sign-off     +2.1        0         +0.2  0        
 power_base_top      pimc_top  sign-off     +9.5        0         +1.3  0         0     5,986
 power_a1_part       pimc_part sign-off     +16.1       0         +2.8  0         1     9,301
 power_a1_top        pimc_top  clock tree   -           -         -     -         -     (stopped)
+release_part_a1     pimc_part sign-off     +16.6       0         +2.4  0         0     9,550
+clock_eco_part_a1   pimc_part ECO route    -           -         -     -         298   (stopped)
+release_part_r2     pimc_part sign-off     +23.1       0         +2.4  0         0     9,550
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -92,6 +95,12 @@ release_part_r2 is the partition's ``signoff run --release`` for release
 1.1, on release 1.0's unchanged partition. The eco_r1 rows are the layout
 attempts of release 1.1's functional ECO on release 1.0's routed top
 (``eco_r1.rst``): attempt 3 was judged at global route and not routed.
+
+The release rows are release 1.2's (``release_1_2.rst``): release_part_a1
+failed ``clocks`` on 5 pins at 61.8 ps of slew at TT, the clock ECO's
+incremental route on it was stopped with 298 markers, and release_part_r2 is
+the second layout, with far loads moved in the tree stage, signed off with
+``--record``.
 
 The power rows are the power work's, first planned as release 1.2 (``power_r1.rst``): power_base_part and
 power_base_top are release 1.1 rebuilt from 22d3983 and signed off again
