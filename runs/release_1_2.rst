@@ -144,9 +144,73 @@ parameters account for the power; the setup margin is wider than release
 1.1's because the tree stage's repair landed differently, not because of a
 change aimed at it.
 
-TOP_PLACEHOLDER
+Top (release_top_r1), on the signed-off partition's views. The tree stage
+with its strip balancing ran as in release 1.1 and moved no far loads
+beyond its hooks' own buffers. The detailed route ended with 0 markers in
+26 minutes. The clock slew ECO's first check counted every input on a
+clock net and listed 122 pins on 10 nets, the inputs of the tree's own
+buffers, at up to 140.9 ps at TT, and began an incremental route. It was
+stopped, and the check now counts only sinks (registers, clock gates and
+macros), as sign-off's check does: worst 39.3 ps at TT, nothing to
+repair. The timing ECO then found setup +4.9 ps, hold -17.5 ps and 21 pins
+over the slew limit, repaired them with 579 nets rerouted (0 markers), and
+its second check read setup +9.0 ps and hold +2.5 ps.
+
+The first top sign-off in ``make -k signoff`` did not finish: a memory
+guard of the session's own, meant for runaway simulations, killed the
+sign-off's Python at 11 GB. It was run again by hand on the same database::
+
+    SIGNOFF FAIL pimc_top (not signed off): 28 passed; failed: clocks
+    fail port_skew/func/SS/core_clk: 0.048249 ns (at most 0.04705), u_tx_input/beat_data[33]$_DFF_P_/CLK
+      at 0.4364, mean 0.3882; 3 of 404 port registers over
+    figures: synth_cells=35472 die_area_um2=1.2127e+05 cell_area_um2=6004.9 wire_length_um=4.8782e+05
+      power_mw=198.47 setup_slack_ns=0.009011 hold_slack_ns=0.002469 cell_power_mw=18.367
+
+Every other check passed, DRC, LVS, equivalence, mutants and IR drop
+among them. The miss is the spread of clock arrival over the top's port
+registers: three registers of the west transmit strip are clocked up to
+48.2 ps after the mean against a budget of 47.05 ps. Release 1.1's top
+(22d3983) met it with the same strip balancing; this layout's tree came out
+differently and the balancing in ``flow/cts/pimc_top.tcl`` was not run
+again, for lack of time in this session. With the failure, sign-off wrote
+no record, so ``runs/signoff.csv`` keeps release 1.1's top figures. It
+stays open in ``signoff/pending``.
+
+The project's checks, run beside it on the same databases:
+
+============================== ===================================================
+check                          result
+============================== ===================================================
+``flat-timing``                FAIL: hold -1.3 ps in shift at FF, from
+                               ``lane_data1[65]`` to
+                               ``u_part0/u_lane_rx1/word_current[65]``; func SS
+                               setup +9.0 ps, func FF hold +2.5 ps, shift SS
+                               setup +61.1 ps and hold +15.6 ps; core_clk skew
+                               89.7 ps at SS
+``gray-report``                PASS, 16 buses at SS and FF
+``check-floorplan``            PASS, 17 of 17 (partition) and 40 of 40 (top)
+``slvt-share``                 PASS, 0% at both levels
+``xcheck``                     PASS, no X or Z on the control outputs
+``latency-histogram``          PASS, 189 cycles in 80 of 80 runs
+``throughput``                 PASS, 8.6466 at TAPS 6, 7 and 8
+``scan-shift-part``, ``-top``  PASS, 4 of 4 and 5 of 5 chains
+``unit-part``                  PASS, 14 of 14 runs
+``fault-runs``                 PASS, 4 of 4
+============================== ===================================================
+
+The flat hold miss is on a lane input in shift mode, which the
+partition's own sign-off meets against its port budget. Flat timing reads
+hold inside a partition a few ps worse than the partition alone, and this
+path has less than that margin. It stays open.
 
 Not run
 -------
 
-NOTRUN_PLACEHOLDER
+- No uninterrupted ``make -k signoff`` from a clean clone. The levels were
+  built in several makes from one empty build folder, as the record above
+  gives, and the partition's clock ECO check ran twice (b74295c and
+  a197444), both times with nothing to repair.
+- ``make handoff`` (the hand-off views of release 1.2).
+- ``signoff run --release`` at either level.
+- Capture in scan mode, and the partitions' chains through the top's
+  netlist, as in earlier releases.

@@ -26,41 +26,37 @@ ECO and passes every sign-off and project check (runs/release_1_1.rst).
 Release 1.0 is commit 0781716, rebuilt the same way (runs/release_1_0.rst);
 it loses the first transmit beats after a core reset (review finding F1).
 
-**The head is not signed off.** Release 1.1's fix is folded into `rtl/` and
-`tb/` (the top's reset synchronizer for the transmit FIFOs, and the east
-valid bits cleared by the top's synchronizer output), the ECO flow is gone,
-and both levels are built from the RTL with the levels' own flow. The
-locked testbench passes at both levels (12 runs each, with coverage and
-mutants, in CI). Release 1.2 re-implements both levels from this RTL to
-lower their standard-cell power at the same clock, function and outline
-(doc/plan.rst, Release 1.2; runs/power_r1.rst). Synthesis now puts a clock
-gate on every register of eight or more flops with a load enable, and the
-RLS weights' clear is folded into their load enable. The partition's first
-attempt takes its cells from 16.580 to 13.485 mW (-18.7%, goal -15%) and
-its total from 30.102 to 27.008 mW, with setup +16.1 ps and hold +2.8 ps,
-but its sign-off fails on one routing marker and 13 clock pins over the
-slew limit, and its die was smaller than the fixed outline. The second
-attempt, with the fixed outline and wide clock leaves split, reached
-global route (setup +10.6 ps, hold +10.0 ps after repair) and has not been
-routed or signed off. The top of release 1.2 has no layout yet: its
-clock tree stage stops. The open rows are in `signoff/pending`.
+**Release 1.2 is the head and is not signed off: its partition passes, its top fails one item.** It mends four faults of the RTL that releases
+1.0 and 1.1 share (review findings F2 to F5 in doc/design_review.rst,
+runs/release_1_2.rst): a lane held in reset with its clock stopped read
+locked, a write of `NCO_INCREMENT` in traffic could tear one phase step,
+the partition took the RLS enables, beta and floor after the snapshot
+slot, and reset synchronizer outputs, which fall asynchronously, reached
+flops that keep running. Each fault has a bench run that fails on the RTL
+before the mends (611312b) and passes on release 1.2. Both levels are
+implemented again from the RTL with the levels' own flow, without the
+power work's clock gates, and release 1.1's ECO scripts are kept in
+`eco/release_1_1` for their commit.
 
-| release 1.2, partition | target | release 1.1 | attempt 1 (not signed off) | run |
-|---|---|---|---|---|
-| standard-cell power, TT, workload | at most 14.093 mW (-15%) | 16.580 mW | 13.485 mW | sign-off of attempt 1, runs/power_r1.rst |
-| total power (estimate) | recorded | 30.102 mW | 27.008 mW | same |
-| clock tree power | - | 3.891 mW | 2.962 mW | same |
-| registers behind a clock gate | - | 2,162 of 7,391 | 3,916 of 7,391 | `flow/power/breakdown.py` on each run |
-| setup, hold | met | +2.1 ps, +0.2 ps | +16.1 ps, +2.8 ps | same |
-| routing, clock slew | clean, 60 ps at TT | clean, 47.4 ps | 1 M4 marker, 69.0 ps | same |
-| die | 168.912 x 112.320 um | as target | 18,633 um2, smaller (fixed in attempt 2) | same |
-| throughput, TAPS 6 to 8 | at most 8.65 | 8.6466 | 8.6466 | `make throughput` |
-| four-state run, scan shift | pass | pass | pass, 4 of 4 chains | `make xcheck scan-shift-part` |
-
-| release 1.2, top | target | release 1.1 | release 1.2 |
+| release 1.2 | target | result | run |
 |---|---|---|---|
-| standard-cell power, TT, workload | at most 15.448 mW (-15%) | 18.174 mW | not built |
-| total power (estimate) | recorded | 197.433 mW | not built |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +23.1 ps (SS), hold +2.4 ps (FF), clock slew 44.5 ps at TT, 0 DRC; 65,455 cells; 30.312 mW (16.789 mW cells, estimate) | release_part_r2 (`--record`), runs/release_1_2.rst |
+| top sign-off | SIGNOFF PASS | **FAIL on one item**: core_clk port skew 48.2 ps at SS against 47.05 (3 of 404 port registers of the west transmit strip); 28 checks pass, setup +9.0 ps, hold +2.5 ps, 0 DRC, LVS; 35,472 cells; 198.47 mW (18.367 mW cells, estimate) | release_top_r1 (`--record`), runs/release_1_2.rst |
+| fault runs (F2 to F5) | fail before the mends, pass after | 3 of 4 chip runs and 6 of 6 snapshot runs fail on 611312b (the 9-cycle NCO run passes there by design); 4 of 4 and 6 of 6 pass | `make fault-runs unit-part`, runs/release_1_2.rst |
+| bench, coverage, mutants | every run; 90%; 85% and 70% | 24 and 17 of 24 and 17 items; lines 99.4% and 99.8%; top 28 of 30 and 14 of 20, partition 28 of 30 and 17 of 20 | CI configuration, tb/README.rst |
+| latency, throughput | 189 cycles in every run; at most 8.65 at TAPS 6 to 8 | 189 in 80 of 80 runs; 8.6466 at TAPS 6, 7 and 8 | `make latency-histogram throughput` |
+| flat timing, both levels | setup and hold met | setup +9.0 ps (func SS), hold +2.5 ps (func FF); **shift FF hold -1.3 ps** on `lane_data1[65]` into u_part0's lane receiver | `make flat-timing` |
+| Gray buses, floorplan, SLVT, scan shift, four-state | as release 1.1 | 16 buses pass at SS and FF; 17 of 17 and 40 of 40; 0% SLVT; every chain shifts (4 of 4, 5 of 5); no X or Z | `make gray-report check-floorplan slvt-share scan-shift-part scan-shift-top xcheck` |
+
+The partition's first layout failed sign-off on 5 clock pins at 61.8 ps
+of slew at TT (limit 60): the tree stage now moves loads more than 25 um
+from their leaf buffer to a sibling buffer, and a clock slew ECO at TT
+stands ahead of the timing ECO as a check. The figures come from the code
+of commit a197444 (later commits change records only), built from an empty build folder;
+the build was not one uninterrupted `make -k signoff` (runs/release_1_2.rst,
+Not run). Power and IR figures rest on the register files' typical-only
+views and are estimates.
+
 
 Release 1.1's figures, from the runs at 22d3983 (runs/release_1_1.rst and
 runs/eco_r1.rst):
@@ -92,7 +88,7 @@ Release 1.0's figures are in runs/release_1_0.rst.
 The floorplan fixes the partition at a 168.912 x 112.320 um die (core
 0.972, 1.080 to 167.940, 111.240) and the top at 467.856 x 259.200 um (core
 0.972, 1.080 to 466.884, 258.120); doc/plan.rst (RTL freeze) has the table.
-The RTL freeze of 0d9e3f4 is lifted in release 1.2 for power changes only.
+Release 1.2's RTL changes are the mends of review findings F2 to F5 and the RLS weights' clear folded into their load enable (doc/plan.rst, Releases).
 
 ## Rebuilding a release
 
@@ -100,12 +96,24 @@ The RTL freeze of 0d9e3f4 is lifted in release 1.2 for power changes only.
 |---|---|---|
 | 1.0 | 0781716 | `make -k signoff THREADS=8` |
 | 1.1 | 22d3983 | `make -k signoff THREADS=8` (release 1.0's levels, then the ECO of the top) |
+| 1.2 | a197444 (code; later commits change records only) | `make -k signoff THREADS=8` |
 
 Each then takes `signoff run signoff/NAME.toml --release` on its
-configurations and `make handoff THREADS=8` for the views.
+configurations and `make handoff THREADS=8` for the views. Release 1.1's
+ECO patches and scripts are kept in `eco/release_1_1`; no build of the
+head reads them, and they run at commit 22d3983, where they sit at the
+paths their folder gives.
 
 ## Closed
 
+- The four RTL faults of review findings F2 to F5 (lane status in reset,
+  torn NCO step, RLS parameters after the snapshot, synchronizer outputs
+  into running flops), each with a bench run that fails on the RTL before
+  the mends and passes on release 1.2 (runs/release_1_2.rst).
+- The specification's wrong FIFO overflow sentence and eight places where
+  a reader had to guess (ring crossing bounds of 14 and 16 ring cycles,
+  partition latency, mute after a lane reset and others) are settled in
+  doc/plan.rst and doc/interface.rst.
 - The fault of release 1.0 (review finding F1), shown by bench cases that
   fail on release 1.0's RTL, fixed in release 1.1 as an ECO and now in the
   RTL itself (doc/plan.rst, Release 1.1).
@@ -130,17 +138,46 @@ configurations and `make handoff THREADS=8` for the views.
 
 ## Open items
 
-- Release 1.2 (doc/plan.rst, Release 1.2; runs/power_r1.rst): the
-  partition's attempt 1 meets the power goal but fails sign-off on one
-  routing marker and on clock slew at one gated leaf, and its die followed
-  the netlist's area instead of the fixed outline; attempt 2 fixes the
-  outline and splits wide leaves and has not been signed off. The top's
-  clock tree stage stops on the west-north port strip with the gated
-  netlist, so the top has no release 1.2 layout, power or timing. Flat
-  timing, the Gray report and the hand-off have not been run on release
-  1.2.
-- The power estimate at placement (`make power-estimate-part STAGE=...`)
-  has only been run on the partition; the top's has never run.
+- Flat timing misses hold by 1.3 ps in shift mode at FF on the input
+  path from `lane_data1[65]` to u_part0's lane receiver
+  (`word_current[65]`); the partition's own sign-off meets its port budget
+  there. Flat timing is the judge for paths into the partitions, so this
+  stays open (signoff/pending).
+- The top of release 1.2 fails sign-off on core_clk port skew (48.2 ps
+  against 47.05 at SS on 3 west-strip transmit registers). The strip
+  balancing of flow/cts/pimc_top.tcl must be run again on this tree;
+  runs/signoff.csv keeps release 1.1's top figures until a passing run
+  records them.
+- `make handoff` has not been run on release 1.2, and no uninterrupted
+  `make -k signoff` from a clean clone has been run for it.
+- The power work (runs/power_r1.rst) is not in a release. Its clock gates
+  from synthesis took the partition's cells from 16.580 to 13.485 mW in a
+  layout that failed sign-off, and the top's clock tree stage stops on the
+  gated netlist (review finding P3). `make power-estimate-top` has never
+  run.
+- The clock slew ECO's repair path (flow/route/clock_eco.tcl) has not
+  finished on a real case. Its only run, on release 1.2's first partition,
+  left about 300 router markers after each of two 9-minute iterations of
+  the incremental detailed route and was stopped; the tree stage's
+  far-load rule fixed that leaf instead. The timing ECO (flow/route/eco.tcl)
+  opens M1 to signals for its incremental global route in the same way as
+  that first run did, and its repair path did not run in release 1.2.
+- Metastability cannot be simulated: the F5 mends of the port valids are
+  checked only for falling with the assertion, and the three paths that
+  keep a synchronizer's output into running logic (transmit FIFO restart,
+  lane receiver and write side, ring nodes) rest on the argument in
+  doc/design_review.rst.
+- The top's control mutants sit at the bar (14 of 20 against 70%); top
+  mutant 99 is caught only by the partition's snapshot bench, which
+  sign-off's mutation check does not run (tb/README.rst, M).
+- The partition's lane bench (tests/unit/part/tb_pimc_part_lanes.sv)
+  checks the mute after a lane reset from the third core cycle, while the
+  partition can still present a valid there; it passes because its reset
+  phase is fixed. The snapshot bench cannot judge frame 0, whose snapshot
+  the engine does not process, and runs frames 3 and 4.
+- The ring stages' valid flops of nodes 0 and 1 have their asynchronous
+  clear tied off and still map to the asynchronous-reset flop, so they are
+  off the scan chains with the other three.
 - Setup margins are thin (release 1.1: partition +2.1 ps at SS), and the
   partitions' timing views carry no derate in their checks
   (write_timing_model leaves set_timing_derate out), so the top's
@@ -174,7 +211,9 @@ The test command, which `.ci/run` calls, is
     make -k -j 3 ci THREADS=4
 
 It runs the model's self-tests, the RLS engine's unit test on its Yosys-read
-netlist, `signoff run --only lock,design,bench,coverage,mutants` on both
+netlist, the partition's unit benches (`make unit-part`), the four bench
+runs of the faults mended in release 1.2 (`make fault-runs`), `signoff run
+--only lock,design,bench,coverage,mutants` on both
 levels, the partition flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and `signoff run --early` on both
 levels.
@@ -189,8 +228,8 @@ the top beside the project's own checks: `make flat-timing` (both routed
 netlists in sta, each copy with the partition's SPEF, func and shift at SS
 and FF: slack, block-wide clock insertion and skew, and the 16
 Gray-pointer buses), `gray-report`, `check-floorplan`, `slvt-share`,
-`xcheck`, `latency-histogram`, `throughput` and `scan-shift-part
-scan-shift-top`, and last `worst-paths`. Add `SIGNOFF_ARGS=--record` to
+`xcheck`, `latency-histogram`, `throughput`, `scan-shift-part
+scan-shift-top`, `unit-part` and `fault-runs`, and last `worst-paths`. Add `SIGNOFF_ARGS=--record` to
 renew `runs/signoff.csv`. `make handoff` then writes the hand-off views
 under `build/handoff/` (doc/integration.rst). A release adds `signoff run
 signoff/NAME.toml --release` on both levels, with nothing in
@@ -198,11 +237,12 @@ signoff/NAME.toml --release` on both levels, with nothing in
 
 `make power-estimate-part STAGE=4_place` (or 5_cts, 6_groute, 6_final)
 estimates a level's power at TT on the workload from that stage's
-database, and `openroad -python flow/power/breakdown.py LEVEL SIGNOFF_OUT
+database (a tool of the power work, which is not in a release yet), and `openroad -python flow/power/breakdown.py LEVEL SIGNOFF_OUT
 DATABASE REPORT` splits a sign-off run's power by unit.
 
 Stage targets: `synth-part`, `place-part`, `cts-part`, `groute-part`,
-`route-part`, `eco-part` (the level's timing ECO on its routed database),
+`route-part`, `eco-part` (the level's clock slew ECO at TT and timing ECO
+on its routed database),
 `final-part` (GDS), `views-part`, and the same with `-top`. `build/` holds
 every result and can be deleted; each layout stage reruns when the content
 of its inputs changes. Test vectors are generated by `python3
