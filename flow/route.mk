@@ -48,6 +48,20 @@ clock_eco = $(call route_env,$(1)) LIB_TT_FILES="$(call route_libs_tt,$(1))" CLO
   CLOCK_ECO_STEP=$(2) DATABASE=$(BUILD)/$(1)/$(3).odb RESULT=$(BUILD)/$(1)/$(4).odb \
   $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/clock_eco.tcl
 
+# Port skew ECO: sign-off's limit is 5% of the period; the ECO aims 6 ps
+# inside it, since sign-off extracts on its own.
+PORT_SKEW_PCT = 5
+PORT_SKEW_MARGIN_PS = 6
+skew_eco = $(call route_env,$(1)) CLOCK_TREE_BUILT=1 PORT_SKEW_PCT=$(PORT_SKEW_PCT) PORT_SKEW_MARGIN_PS=$(PORT_SKEW_MARGIN_PS) \
+  SKEW_ECO_STEP=$(2) DATABASE=$(BUILD)/$(1)/$(3).odb RESULT=$(BUILD)/$(1)/$(4).odb \
+  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/skew_eco.tcl
+# A repair that stops on a pin without access point names its net and
+# fails; it runs again, at most three times in all.
+skew_repair = $(call skew_eco,$(1),repair,6_eco_0,6_eco_p) >> $(BUILD)/$(1)/6_eco.log 2>&1
+skew_retry = { tail -n 4 $(BUILD)/$(1)/6_eco.log | grep -q "is rerouted in the next run" && $(call skew_repair,$(1)); }
+# Levels whose port registers the tree stage balances by pads
+SKEW_ECO_LEVELS = pimc_top
+
 define route_level
 # Clock tree and repair at SS and FF
 $(BUILD)/$(1)/5_cts.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER) $($(1)_CTS_ARGS)
@@ -82,14 +96,17 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	  || { tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1; }
 	@grep -E "^(elapsed)|DRT-0199|Total wire length|Total number of violations" $(BUILD)/$(1)/6_route.log | tail -n 4 | sed 's/^/$(1): /'
 
-# Clock slew ECO at TT, then timing ECO on the extracted routed database,
-# incremental routes; a copy where nothing misses. The clock ECO aims 5 ps
-# under sign-off's 60 ps, since sign-off extracts on its own. A second round
+# Clock slew ECO at TT, at the top a port skew ECO at SS and FF, then timing
+# ECO on the extracted routed database, incremental routes; a copy where
+# nothing misses. The clock ECO aims 5 ps under sign-off's 60 ps, since
+# sign-off extracts on its own. A second round
 # of the timing ECO checks the first's result afresh: the first routed top's
 # single round left a hold miss of 5.4 ps that its own estimate had closed
 # (runs/signoff_top_r2.rst).
-$(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER) $(CLOCK_SLEW_TARGET_PS)
-$(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl flow/route/clock_eco.tcl $(call route_timing,$(1)) \
+$(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER) $(CLOCK_SLEW_TARGET_PS) \
+  $(if $(filter $(1),$(SKEW_ECO_LEVELS)),$(PORT_SKEW_PCT) $(PORT_SKEW_MARGIN_PS))
+$(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl flow/route/clock_eco.tcl flow/route/extraction.tcl \
+  $(if $(filter $(1),$(SKEW_ECO_LEVELS)),flow/route/skew_eco.tcl) $(call route_timing,$(1)) \
   $(call route_libs_tt,$(1)) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
@@ -100,6 +117,12 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
 	@[ -f $(BUILD)/$(1)/6_eco_0.odb ] || { $(call clock_eco,$(1),repair,6_route,6_eco_0) >> $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  && $(call clock_eco,$(1),report,6_eco_0,6_eco_0) >> $(BUILD)/$(1)/6_eco.log 2>&1; } \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
+	@$(if $(filter $(1),$(SKEW_ECO_LEVELS)),rm -f $(BUILD)/$(1)/6_eco_p.odb && \
+	  { $(call skew_eco,$(1),check,6_eco_0,6_eco_p) >> $(BUILD)/$(1)/6_eco.log 2>&1 \
+	  && { [ -f $(BUILD)/$(1)/6_eco_p.odb ] || { { $(call skew_repair,$(1)) || $(call skew_retry,$(1)) || $(call skew_retry,$(1)); } \
+	  && $(call skew_eco,$(1),report,6_eco_p,6_eco_p) >> $(BUILD)/$(1)/6_eco.log 2>&1; }; } \
+	  && mv $(BUILD)/$(1)/6_eco_p.odb $(BUILD)/$(1)/6_eco_0.odb; } \
+	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; },true)
 	@$(call route_env,$(1)) CLOCK_TREE_BUILT=1 DATABASE=$(BUILD)/$(1)/6_eco_0.odb RESULT=$$@ ECO_STEP=check \
 	  $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/eco.tcl >> $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
@@ -112,7 +135,7 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
 	@rm -f $(BUILD)/$(1)/6_eco_0.odb $(BUILD)/$(1)/6_eco_1.odb
 	@touch $$@
-	@grep -E "^(routed|eco|clock eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
+	@grep -E "^(routed|eco|clock eco|skew eco|elapsed)" $(BUILD)/$(1)/6_eco.log | sed 's/^/$(1): /'
 
 # Filler, DEF and timing on extracted parasitics
 $(BUILD)/$(1)/6_final.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS)

@@ -8,9 +8,7 @@
 # runs/signoff_top_r2.rst), repair_timing sizes and buffers, the changed cells are
 # legalized with every other cell held, the wires of each net whose pins
 # changed or moved are destroyed, and global and detailed routing run
-# incrementally. No database is written after extract_parasitics in the same
-# session, since extraction drops the router's patches from the database that
-# the DEF and GDS are later written from.
+# incrementally (extraction as in flow/route/extraction.tcl).
 source flow/cts/setup.tcl
 set block [ord::get_db_block]
 # The stage repairs only what sign-off would fail: a negative slack. Repair
@@ -48,27 +46,10 @@ proc limit_violations {kind} {
   return $total
 }
 
-# Extracted parasitics at both corners. The port budgets' reference register
-# is the one nearest the mean clock arrival, chosen when the constraints are
-# read: read before any parasitics, they took a register that the extraction
-# clocks 30 ps after the mean at FF, and the check passed a scan_in hold path
-# that sign-off failed by 19 ps (runs/signoff_top_r4.rst). The constraints
-# are therefore read again on the extraction, and the SPEF once more, since
-# a load set after it is timed wrongly until it is read again.
-proc read_extraction {spef} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-  read_constraints
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
+source flow/route/extraction.tcl
 
 if {$::env(ECO_STEP) eq "check"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_extraction $spef
+  extract_and_read $spef
   report_stage routed
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
