@@ -55,10 +55,6 @@ PORT_SKEW_MARGIN_PS = 6
 skew_eco = $(call route_env,$(1)) CLOCK_TREE_BUILT=1 PORT_SKEW_PCT=$(PORT_SKEW_PCT) PORT_SKEW_MARGIN_PS=$(PORT_SKEW_MARGIN_PS) \
   SKEW_ECO_STEP=$(2) DATABASE=$(BUILD)/$(1)/$(3).odb RESULT=$(BUILD)/$(1)/$(4).odb \
   $(call route_run,$(1),$(BUILD)/$(1)/6_eco.log) flow/route/skew_eco.tcl
-# A repair that stops on a pin without access point names its net and
-# fails; it runs again, at most three times in all.
-skew_repair = $(call skew_eco,$(1),repair,6_eco_0,6_eco_p) >> $(BUILD)/$(1)/6_eco.log 2>&1
-skew_retry = { tail -n 4 $(BUILD)/$(1)/6_eco.log | grep -q "is rerouted in the next run" && $(call skew_repair,$(1)); }
 # Levels whose port registers the tree stage balances by pads
 SKEW_ECO_LEVELS = pimc_top
 
@@ -105,8 +101,8 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 # (runs/signoff_top_r2.rst).
 $(BUILD)/$(1)/6_eco.stamp: STAMP_SETTINGS = $$(OPENROAD_VERSION) $($(1)_ROUTE_THREADS) $($(1)_TOP_LAYER) $(CLOCK_SLEW_TARGET_PS) \
   $(if $(filter $(1),$(SKEW_ECO_LEVELS)),$(PORT_SKEW_PCT) $(PORT_SKEW_MARGIN_PS))
-$(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl flow/route/clock_eco.tcl flow/route/extraction.tcl \
-  $(if $(filter $(1),$(SKEW_ECO_LEVELS)),flow/route/skew_eco.tcl) $(call route_timing,$(1)) \
+$(BUILD)/$(1)/6_eco.stamp: $(BUILD)/$(1)/6_route.odb flow/route/eco.tcl flow/route/clock_eco.tcl flow/route/extraction.tcl flow/route/reroute.tcl \
+  $(if $(filter $(1),$(SKEW_ECO_LEVELS)),flow/route/skew_eco.tcl flow/cts/pimc_top.tcl flow/cts/pimc_top_fanout.tcl) $(call route_timing,$(1)) \
   $(call route_libs_tt,$(1)) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
@@ -119,7 +115,7 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.stamp
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; }
 	@$(if $(filter $(1),$(SKEW_ECO_LEVELS)),rm -f $(BUILD)/$(1)/6_eco_p.odb && \
 	  { $(call skew_eco,$(1),check,6_eco_0,6_eco_p) >> $(BUILD)/$(1)/6_eco.log 2>&1 \
-	  && { [ -f $(BUILD)/$(1)/6_eco_p.odb ] || { { $(call skew_repair,$(1)) || $(call skew_retry,$(1)) || $(call skew_retry,$(1)); } \
+	  && { [ -f $(BUILD)/$(1)/6_eco_p.odb ] || { $(call skew_eco,$(1),repair,6_eco_0,6_eco_p) >> $(BUILD)/$(1)/6_eco.log 2>&1 \
 	  && $(call skew_eco,$(1),report,6_eco_p,6_eco_p) >> $(BUILD)/$(1)/6_eco.log 2>&1; }; } \
 	  && mv $(BUILD)/$(1)/6_eco_p.odb $(BUILD)/$(1)/6_eco_0.odb; } \
 	  || { tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1; },true)

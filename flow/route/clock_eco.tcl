@@ -5,8 +5,9 @@
 # 6_eco_clock_pins.txt; with none it copies the database unchanged. Then
 # CLOCK_ECO_STEP=repair reads the database afresh and moves the loads near
 # each listed pin to a second buffer of the leaf's own kind on the leaf's
-# parent net, so their latency stays that of a sibling leaf, and routes the
-# changed nets again incrementally. The repair runs in a session without
+# parent net, so their latency stays that of a sibling leaf, routes the
+# changed nets again globally and every net in detail
+# (flow/route/reroute.tcl). The repair runs in a session without
 # extraction, which drops the router's patches from the database.
 # CLOCK_ECO_STEP=report times the result again for the log. The timing ECO
 # that follows repairs any hold this moves.
@@ -24,6 +25,7 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) flow
 source $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/route/reroute.tcl
 
 set target_ps $::env(CLOCK_SLEW_TARGET_PS)
 # Loads this close to one over the target move with it, since they share its
@@ -101,13 +103,7 @@ if {$step in {check report}} {
     puts $file [list [$net getName] [lmap iterm $over {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
   }
   close $file
-  if {!$pins} {
-    puts "clock eco: nothing to repair ($figures)"
-    file copy -force $::env(DATABASE) $::env(RESULT)
-  } else {
-    puts "clock eco: repairing ($figures)"
-  }
-  exit 0
+  end_check "clock eco" $pins $figures
 }
 if {$step ne "repair"} {
   error "CLOCK_ECO_STEP must be check, repair or report"
@@ -138,13 +134,7 @@ if {![llength $leaves]} {
   error "clock eco: the check listed no pin to repair"
 }
 
-# The layers of the global route stage. With M1 open to signals, as the
-# stages before routing have it, the rerouted clock nets got guides on M1
-# and the router left hundreds of M1 and M2 spacing markers.
-set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -start_incremental
+start_incremental_global_route
 
 # Far loads of each leaf to a sibling buffer
 set changed [dict create]
@@ -212,24 +202,6 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# The changed nets lose their wires and are routed again.
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "clock eco: [dict size $changed] nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_eco_clock_congestion.rpt
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-detailed_route \
-  -output_drc $::env(REPORT_DIR)/6_eco_clock_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $::env(REPORT_DIR)/6_eco_clock_antennas.rpt
+puts "clock eco: [dict size $changed] nets changed"
+route_after_edits eco_clock
 write_db $::env(RESULT)

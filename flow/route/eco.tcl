@@ -6,9 +6,9 @@
 # mends slew and capacitance (the first routed top had 7 pins over the slew
 # limit, on wires that came out longer than their estimate:
 # runs/signoff_top_r2.rst), repair_timing sizes and buffers, the changed cells are
-# legalized with every other cell held, the wires of each net whose pins
-# changed or moved are destroyed, and global and detailed routing run
-# incrementally (extraction as in flow/route/extraction.tcl).
+# legalized with every other cell held, global routing runs incrementally
+# and every net is routed again in detail (flow/route/reroute.tcl;
+# extraction as in flow/route/extraction.tcl).
 source flow/cts/setup.tcl
 set block [ord::get_db_block]
 # The stage repairs only what sign-off would fail: a negative slack. Repair
@@ -47,6 +47,7 @@ proc limit_violations {kind} {
 }
 
 source flow/route/extraction.tcl
+source flow/route/reroute.tcl
 
 if {$::env(ECO_STEP) eq "check"} {
   extract_and_read $spef
@@ -99,7 +100,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved lose their wires.
+# Nets whose pins changed or moved, and cells removed, for the log
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -119,26 +120,6 @@ foreach name [dict keys $before] {
     incr removed
   }
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets rerouted, $removed cells removed"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_eco_congestion.rpt
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route \
-  -output_drc $::env(REPORT_DIR)/6_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $::env(REPORT_DIR)/6_eco_antennas.rpt
-
+puts "eco: [dict size $changed] nets changed, $removed cells removed"
+route_after_edits eco
 write_db $::env(RESULT)

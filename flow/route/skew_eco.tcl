@@ -15,21 +15,18 @@
 # would bring any register under it earlier than the same target before the
 # mean. With nothing to take out it copies the database unchanged.
 # SKEW_ECO_STEP=repair reads the database afresh, joins each listed pad's
-# loads to its input net, deletes the pad and routes the joined nets again
-# incrementally. Where the detailed route stops on a pin without an access
-# point (DRT-1231, on a net that the repair did not touch: the first repair
-# of release 1.2's second top stopped so on u_part2/lane_data0[46] after one
-# iteration), the step names the pin's net in 6_eco_skew_clear.txt and
-# fails; the flow then runs it again, and each run also destroys the wires
-# of the nets listed there. SKEW_ECO_STEP=report times the result again for
-# the log.
+# loads to its input net, deletes the pad, routes the joined nets again
+# globally and then every net in detail (flow/route/reroute.tcl).
+# SKEW_ECO_STEP=report times the result again for the log.
 # The timing ECO that follows repairs any setup or hold this moves.
 source flow/cts/setup.tcl
 source flow/route/extraction.tcl
+source flow/route/reroute.tcl
+# The tree stage's procedures, for its choice of the core_clk registers
+source flow/cts/pimc_top.tcl
 set block [ord::get_db_block]
 set spef $::env(REPORT_DIR)/6_eco_skew.spef
 set pad_list $::env(REPORT_DIR)/6_eco_skew_pads.txt
-set clear_list $::env(REPORT_DIR)/6_eco_skew_clear.txt
 set step $::env(SKEW_ECO_STEP)
 set margin_ps $::env(PORT_SKEW_MARGIN_PS)
 set corners {ss ff}
@@ -96,7 +93,7 @@ proc port_register_pins {} {
     }
   }
   set pins {}
-  foreach pin [core_flop_pins] {
+  foreach pin [core_register_clock_pins] {
     set name [get_full_name $pin]
     if {[dict exists $instances [string range $name 0 [expr {[string last / $name] - 1}]]]} {
       lappend pins $pin
@@ -104,18 +101,6 @@ proc port_register_pins {} {
   }
   if {![llength $pins]} {
     error "skew eco: no core_clk register on a port path"
-  }
-  return $pins
-}
-
-# Clock pins of the level's own core_clk registers, without the partitions
-# and register files
-proc core_flop_pins {} {
-  set pins {}
-  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend pins $pin
-    }
   }
   return $pins
 }
@@ -132,7 +117,7 @@ proc measure {} {
   foreach pin $pins {
     dict set times $pin [arrivals_ps $pin]
   }
-  set flops [core_flop_pins]
+  set flops [core_register_clock_pins]
   set sums [dict create ss 0.0 ff 0.0]
   foreach pin $flops {
     set pin_times [arrivals_ps $pin]
@@ -178,27 +163,21 @@ proc driver_inst {net} {
   return [$driver getInst]
 }
 
-# Registers clocked through a net, down to the registers (odb instances)
+# Registers clocked through a net, down through its buffers (odb
+# instances), by the tree stage's buffer_tree_loads
 proc registers_below {net} {
+  set buffers {}
+  set nets {}
   set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
+  foreach iterm [buffer_tree_loads $net buffers nets] {
+    set master [[$iterm getInst] getMaster]
     if {[$master isSequential] || [$master isBlock]} {
-      lappend found $inst
-    } elseif {[string match BUF* [$master getName]]} {
-      lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+      lappend found [$iterm getInst]
     }
   }
   return $found
 }
 
-if {$step eq "check"} {
-  file delete $clear_list
-}
 if {$step in {check report}} {
   extract_and_read $spef
   sta::worst_slack_cmd max
@@ -299,13 +278,7 @@ if {$step in {check report}} {
   close $file
   set figures [format "%d late leaves, %d pads to take out, %d leaves without a remedy" \
     [dict size $late] [llength $pads] [llength $unmended]]
-  if {![llength $pads]} {
-    puts "skew eco: nothing to repair ($figures)"
-    file copy -force $::env(DATABASE) $::env(RESULT)
-  } else {
-    puts "skew eco: repairing ($figures)"
-  }
-  exit 0
+  end_check "skew eco" [llength $pads] $figures
 }
 if {$step ne "repair"} {
   error "SKEW_ECO_STEP must be check, repair or report"
@@ -319,11 +292,7 @@ if {![llength $pads]} {
   error "skew eco: the check listed no pad to take out"
 }
 
-# The layers of the global route stage, as in flow/route/clock_eco.tcl
-set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -start_incremental
+start_incremental_global_route
 
 set changed [dict create]
 foreach name $pads {
@@ -354,57 +323,6 @@ foreach name $pads {
   dict set changed [$input getName] $input
   puts "skew eco: $name out, [llength $loads] loads on [$input getName]"
 }
-# Nets of pins that an earlier run's detailed route found without access
-set cleared {}
-if {[file exists $clear_list]} {
-  set file [open $clear_list]
-  set cleared [split [string trim [read $file]] "\n"]
-  close $file
-}
-foreach name $cleared {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "skew eco: net $name of $clear_list is not in the database"
-  }
-  dict set changed $name $net
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "skew eco: [dict size $changed] nets rerouted, [llength $cleared] of them for pin access"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_eco_skew_congestion.rpt
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-if {[catch {detailed_route \
-      -output_drc $::env(REPORT_DIR)/6_eco_skew_drc.rpt \
-      -drc_report_iter_step 5 \
-      -verbose 1} message]} {
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "skew eco: no instance for pin $pin_name: $message"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "skew eco: no net on pin $pin_name: $message"
-  }
-  set name [[$iterm getNet] getName]
-  if {$name in $cleared} {
-    error "skew eco: pin $pin_name still without access point with its net's wires destroyed"
-  }
-  set file [open $clear_list a]
-  puts $file $name
-  close $file
-  puts "skew eco: pin $pin_name without access point: net $name is rerouted in the next run"
-  exit 1
-}
-check_antennas -report_file $::env(REPORT_DIR)/6_eco_skew_antennas.rpt
+puts "skew eco: [dict size $changed] nets routed again globally"
+route_after_edits eco_skew
 write_db $::env(RESULT)
