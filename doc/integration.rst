@@ -555,16 +555,12 @@ level      run                 result                                         re
 ========== =================== ============================================== ==============================
 pimc_part  release_part_r2     PASS, 28 checks, setup +23.1 ps (SS), hold     ``runs/release_1_2.rst``
                                +2.4 ps (FF), clock slew 44.5 ps at TT
-pimc_top   release_top_r1      FAIL on core_clk port skew, 48.2 ps against    ``runs/release_1_2.rst``
-                               47.05 ps at SS on 3 west-strip registers; 28
-                               checks pass, setup +9.0 ps, hold +2.5 ps
-both       flat, release 1.2   FAIL on one hold path in shift at FF, -1.3 ps  ``runs/release_1_2.rst``
-                               (``lane_data1[65]`` into u_part0); func setup
-                               +9.0 ps (SS), hold +2.5 ps (FF)
+pimc_top   release_top_r2      PASS, 29 checks, setup +7.9 ps (SS), hold      ``runs/release_1_2.rst``
+                               +1.9 ps (FF), core_clk port skew 42.4 ps at
+                               SS (limit 47.05)
+both       flat, release 1.2   PASS in func and shift at SS and FF: setup     ``runs/release_1_2.rst``
+                               +7.9 ps (func SS), hold +1.9 ps (FF)
 ========== =================== ============================================== ==============================
-
-Until the top passes, release 1.2 has no hand-off views; ``make handoff``
-has not been run on it.
 
 Release 1.1 is commit 22d3983 (``runs/release_1_1.rst``), signed off at
 both levels with ``--release``; its top is a functional ECO of release

@@ -64,6 +64,9 @@ power_a1_top        pimc_top  clock tree   -           -         -     -        
 release_part_a1     pimc_part sign-off     +16.6       0         +2.4  0         0     9,550
 clock_eco_part_a1   pimc_part ECO route    -           -         -     -         298   (stopped)
 release_part_r2     pimc_part sign-off     +23.1       0         +2.4  0         0     9,550
+release_top_r1      pimc_top  sign-off     +9.0        0         +2.5  0         0     6,005
+skew_eco_top_a1     pimc_top  ECO route    -           -         -     -         117   (stopped)
+release_top_r2      pimc_top  sign-off     +7.9        0         +1.9  0         0     6,036
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -96,11 +99,23 @@ release_part_r2 is the partition's ``signoff run --release`` for release
 attempts of release 1.1's functional ECO on release 1.0's routed top
 (``eco_r1.rst``): attempt 3 was judged at global route and not routed.
 
-The release rows are release 1.2's (``release_1_2.rst``): release_part_a1
+The release rows from release_part_a1 on are release 1.2's
+(``release_1_2.rst``); two of their names, release_part_r2 and
+release_top_r1, repeat those of the release 1.0 and 1.1 runs above, and in
+``release_1_2.rst``, the flow's comments and the README they mean release
+1.2's runs: release_part_a1
 failed ``clocks`` on 5 pins at 61.8 ps of slew at TT, the clock ECO's
 incremental route on it was stopped with 298 markers, and release_part_r2 is
 the second layout, with far loads moved in the tree stage, signed off with
-``--record``.
+``--record``. release_top_r1 is the top's first layout, which failed
+``clocks`` on core_clk port skew (48.2 ps at SS against 47.05);
+skew_eco_top_a1 stands for the port skew ECO's three incremental routes on
+the second layout, each stopped by DRT-1231 after 117 markers in its first
+iteration; release_top_r2 is that layout after the port skew ECO with a
+full detailed route and two timing ECO rounds, signed off with
+``--record``. The areas of the top's rows are its own cells. The picture
+``pimc_top_r12_final.png`` is release_top_r2's routed database, and
+``pimc_part_r12_final.png`` release_part_r2's.
 
 The power rows are the power work's, first planned as release 1.2 (``power_r1.rst``): power_base_part and
 power_base_top are release 1.1 rebuilt from 22d3983 and signed off again

@@ -176,7 +176,7 @@ again, for lack of time in this session. With the failure, sign-off wrote
 no record, so ``runs/signoff.csv`` keeps release 1.1's top figures. It
 stays open in ``signoff/pending``.
 
-The project's checks, run beside it on the same databases:
+The project's checks, run beside it on release_top_r1's databases:
 
 ============================== ===================================================
 check                          result
@@ -201,16 +201,116 @@ check                          result
 The flat hold miss is on a lane input in shift mode, which the
 partition's own sign-off meets against its port budget. Flat timing reads
 hold inside a partition a few ps worse than the partition alone, and this
-path has less than that margin. It stays open.
+path had less than that margin.
+
+Top, second layout (release_top_r2)
+-----------------------------------
+
+Two changes went into the top's flow for its second layout, on the same
+placement and the same partition views:
+
+- ``flow/sdc/pimc_top_route.sdc`` gives the partitions' lane clock pins,
+  in the flow mode only, the allowance that their core clock pins already
+  had (8 ps more hold and 12 ps more setup uncertainty than the clock's
+  own), so that the top's repair sees the flat hold miss above.
+- A port skew ECO stage (``flow/route/skew_eco.tcl``) runs between the
+  clock slew ECO and the timing ECO. It takes the port registers and the
+  mean as sign-off does: the core_clk registers that the SDC's core_clk
+  inputs reach or that reach its core_clk outputs, with the core chains'
+  scan ports, against the mean arrival at all 3,787 core_clk flops of the
+  level. Where a leaf's port registers come more than 6 ps inside the limit
+  after the mean, it takes out the tree stage's pad buffers ahead of that
+  leaf. On release_top_r1's routed database its check read what sign-off
+  read, mean 388.2 ps and +48.2 ps at SS on ``u_tx_input/beat_data[33]``
+  (3 of 404 over) and +41.6 ps at FF, and named the pad
+  ``clkbuf_pad_287566`` (a BUFx2, 27.9 ps at SS and 15.2 ps at FF).
+
+The top was built again from its tree stage, since the route SDC is one of
+its inputs (``make final-top THREADS=8``). Repair after the tree gave setup
++14.8 ps and hold +9.3 ps, and the detailed route ended with 0 markers in
+23 minutes. The clock slew ECO's check read 44.5 ps at worst at TT and
+repaired nothing. The skew ECO's check read 404 port registers, mean 385.4
+ps, +50.3 ps at SS (3 over, the same registers behind the same pad) and
++41.7 ps at FF, and took the pad out.
+
+Its first three repairs routed the one joined clock net incrementally.
+Each detailed route found 117 markers in its first iteration, on wires
+that the repair had not touched, and stopped in the second with DRT-1231
+on a partition pin without an access point: ``u_part2/lane_data0[46]``,
+then, with that net's wires destroyed too, ``lane_data0[45]``, then
+``lane_data0[44]`` (12 minutes each). The ECO stages now destroy every wire
+after their edits and route every net again in detail on the kept global
+routes (``flow/route/reroute.tcl``): 0 markers after 28 minutes. The skew
+ECO's report then read +42.4 ps at SS (``u_tx_input/beat_data[32]``) and
++41.8 ps at FF, 0 of 404 over.
+
+The timing ECO's check read setup +2.5 ps, hold -17.3 ps (TNS -962 ps) and
+18 pins over the slew limit (15 at SS, 3 at FF). Its first round inserted
+282 hold buffers (604 nets changed) and its check read setup -1.6 ps, hold
++1.9 ps and 2 pins over slew at SS; the second round changed 76 nets. Both
+routes ended with 0 markers (32 and 30 minutes). The final stage's
+extraction read setup +7.9 ps and hold +1.9 ps; GDS with 0 errors.
+
+``signoff run signoff/pimc_top.toml -j 8 --record`` on that database
+(release_top_r2)::
+
+    SIGNOFF PASS pimc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: synth_cells=35472 die_area_um2=1.2127e+05 core_area_um2=1.1976e+05 cell_area_um2=6035.7
+      wire_length_um=4.8784e+05 power_mw=198.48 setup_slack_ns=0.007872 hold_slack_ns=0.001897
+      timed_endpoints=24766 cell_power_mw=18.381 total_power_mw=198.48
+
+Port skew 42.4 ps (limit 47.05), clock skew 76.6 ps, clock slew 44.6 ps at
+TT, IR drop 1.68% (estimate), 0 DRC markers in the deck's 245 windows, LVS
+clean, shift mode setup +18.2 ps at SS and hold +1.9 ps at FF; 45,036
+placed cells at the top and 267,014 over all levels.
+
+The project's checks on release_top_r2's databases:
+
+============================== ===================================================
+check                          result
+============================== ===================================================
+``flat-timing``                PASS in func and shift at SS and FF: func setup
+                               +7.9 ps (SS), func hold +1.9 ps (FF), shift setup
+                               +18.2 ps (SS), shift hold +1.9 ps (FF) and
+                               +16.6 ps (SS); core_clk skew 88.3 ps at SS over
+                               26,735 registers, latest 475.1 ps
+``gray-report``                PASS, 16 buses at SS and FF (worst bit 110.2 ps
+                               at SS, spread 19.6 ps)
+``check-floorplan``            PASS, 17 of 17 (partition) and 40 of 40 (top)
+``slvt-share``                 PASS, 0% at both levels
+``scan-shift-top``             PASS, 5 of 5 chains
+============================== ===================================================
+
+The RTL is the same as for release_top_r1, so the RTL checks of the table
+above (xcheck, latency, throughput, unit benches, fault runs, scan shift of
+the partition) stand and were not run again.
+
+The ECO stage ran from the working tree between 448edc9 and 3100b94, with
+the full detailed route already in ``flow/route/reroute.tcl``; 3100b94 then
+moved the ECO stages' other shared steps there without changing what they
+do. Its skew check gave the same figures as above on both routed databases
+(release_top_r1's and the repaired one). The stage's content stamps were
+written anew after that move.
+
+============================== ================ ================ ===================
+top                            release 1.1      release 1.2      change
+============================== ================ ================ ===================
+synthesized cells              35,456 (ECO)     35,472
+cell area (um2)                5,985.7          6,035.7          +0.8%
+setup, SS (ps)                 +9.5             +7.9
+hold, FF (ps)                  +1.3             +1.9
+port skew, SS (ps)             -                42.4
+power, TT, workload (mW)       197.43           198.48           +0.5% (estimate)
+============================== ================ ================ ===================
 
 Not run
 -------
 
 - No uninterrupted ``make -k signoff`` from a clean clone. The levels were
-  built in several makes from one empty build folder, as the record above
-  gives, and the partition's clock ECO check ran twice (b74295c and
-  a197444), both times with nothing to repair.
-- ``make handoff`` (the hand-off views of release 1.2).
+  built in several makes from one build folder, as the records above give;
+  the partition's ECO stage ran again three times on unchanged inputs
+  (b74295c, a197444 and this layout's flow change), each time with nothing
+  to repair.
 - ``signoff run --release`` at either level.
 - Capture in scan mode, and the partitions' chains through the top's
   netlist, as in earlier releases.

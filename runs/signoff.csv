@@ -18,22 +18,22 @@ pimc_part,total_power_mw,30.3119
 pimc_part,wire_length_um,346039
 pimc_top,bench_cycles_per_sample,8.6466
 pimc_top,bench_latency_cycles,189
-pimc_top,cell_area_um2,6004.93
-pimc_top,cell_power_mw,18.3671
+pimc_top,cell_area_um2,6035.74
+pimc_top,cell_power_mw,18.3811
 pimc_top,core_area_um2,119758
 pimc_top,die_area_um2,121268
 pimc_top,excepted_endpoints,7026
 pimc_top,exceptions,12
-pimc_top,hold_slack_ns,0.002469
+pimc_top,hold_slack_ns,0.001897
 pimc_top,latency_spread_cycles,0
 pimc_top,max_delays_ns,0.941
 pimc_top,period_ns,0.941
-pimc_top,power_mw,198.468
-pimc_top,setup_slack_ns,0.009011
+pimc_top,power_mw,198.482
+pimc_top,setup_slack_ns,0.007872
 pimc_top,synth_cells,35472
 pimc_top,timed_endpoints,24766
-pimc_top,total_power_mw,198.468
-pimc_top,wire_length_um,487822
+pimc_top,total_power_mw,198.482
+pimc_top,wire_length_um,487844
 pimc_top_eco,bench_cycles_per_sample,8.6466
 pimc_top_eco,bench_latency_cycles,189
 pimc_top_eco,cell_area_um2,5985.72

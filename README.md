@@ -10,7 +10,7 @@ partition keeps its weights up to date. The block is one hardened partition
 (`pimc_part`, two branches) placed four times under a top level
 (`pimc_top`), 467.856 x 259.200 um.
 
-![routed top of release 1.1: the four partitions, the central column with the delay-line register files, and the PHY keep-out on the south edge](runs/pimc_top_eco_final.png)
+![routed top of release 1.2 (release_top_r2): the four partitions, the central column with the delay-line register files, and the PHY keep-out on the south edge](runs/pimc_top_r12_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for the chip team in
@@ -26,7 +26,8 @@ ECO and passes every sign-off and project check (runs/release_1_1.rst).
 Release 1.0 is commit 0781716, rebuilt the same way (runs/release_1_0.rst);
 it loses the first transmit beats after a core reset (review finding F1).
 
-**Release 1.2 is the head and is not signed off: its partition passes, its top fails one item.** It mends four faults of the RTL that releases
+**Release 1.2 is the head and is signed off at both levels (SIGNOFF PASS,
+recorded), not yet with `--release`.** It mends four faults of the RTL that releases
 1.0 and 1.1 share (review findings F2 to F5 in doc/design_review.rst,
 runs/release_1_2.rst): a lane held in reset with its clock stopped read
 locked, a write of `NCO_INCREMENT` in traffic could tear one phase step,
@@ -41,22 +42,28 @@ power work's clock gates, and release 1.1's ECO scripts are kept in
 | release 1.2 | target | result | run |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +23.1 ps (SS), hold +2.4 ps (FF), clock slew 44.5 ps at TT, 0 DRC; 65,455 cells; 30.312 mW (16.789 mW cells, estimate) | release_part_r2 (`--record`), runs/release_1_2.rst |
-| top sign-off | SIGNOFF PASS | **FAIL on one item**: core_clk port skew 48.2 ps at SS against 47.05 (3 of 404 port registers of the west transmit strip); 28 checks pass, setup +9.0 ps, hold +2.5 ps, 0 DRC, LVS; 35,472 cells; 198.47 mW (18.367 mW cells, estimate) | release_top_r1 (`--record`), runs/release_1_2.rst |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +7.9 ps (SS), hold +1.9 ps (FF), core_clk port skew 42.4 ps at SS (limit 47.05), clock slew 44.6 ps at TT, 0 DRC, LVS; 35,472 cells, 45,036 placed at the top and 267,014 over all levels; 198.48 mW (18.381 mW cells), IR 1.68% (estimates) | release_top_r2 (`--record`), runs/release_1_2.rst |
 | fault runs (F2 to F5) | fail before the mends, pass after | 3 of 4 chip runs and 6 of 6 snapshot runs fail on 611312b (the 9-cycle NCO run passes there by design); 4 of 4 and 6 of 6 pass | `make fault-runs unit-part`, runs/release_1_2.rst |
 | bench, coverage, mutants | every run; 90%; 85% and 70% | 24 and 17 of 24 and 17 items; lines 99.4% and 99.8%; top 28 of 30 and 14 of 20, partition 28 of 30 and 17 of 20 | CI configuration, tb/README.rst |
 | latency, throughput | 189 cycles in every run; at most 8.65 at TAPS 6 to 8 | 189 in 80 of 80 runs; 8.6466 at TAPS 6, 7 and 8 | `make latency-histogram throughput` |
-| flat timing, both levels | setup and hold met | setup +9.0 ps (func SS), hold +2.5 ps (func FF); **shift FF hold -1.3 ps** on `lane_data1[65]` into u_part0's lane receiver | `make flat-timing` |
-| Gray buses, floorplan, SLVT, scan shift, four-state | as release 1.1 | 16 buses pass at SS and FF; 17 of 17 and 40 of 40; 0% SLVT; every chain shifts (4 of 4, 5 of 5); no X or Z | `make gray-report check-floorplan slvt-share scan-shift-part scan-shift-top xcheck` |
+| flat timing, both levels | setup and hold met | PASS in func and shift at SS and FF: setup +7.9 ps (func SS), +18.2 ps (shift SS); hold +1.9 ps (FF); core_clk skew 88.3 ps at SS | `make flat-timing` on release_top_r2 |
+| Gray buses, floorplan, SLVT, scan shift, four-state | as release 1.1 | 16 buses pass at SS and FF; 17 of 17 and 40 of 40; 0% SLVT; every chain shifts (4 of 4, 5 of 5); no X or Z | `make gray-report check-floorplan slvt-share scan-shift-top` on release_top_r2; `scan-shift-part xcheck` on the same RTL |
 
 The partition's first layout failed sign-off on 5 clock pins at 61.8 ps
 of slew at TT (limit 60): the tree stage now moves loads more than 25 um
 from their leaf buffer to a sibling buffer, and a clock slew ECO at TT
-stands ahead of the timing ECO as a check. The figures come from the code
-of commit a197444 (later commits change records only), built from an empty build folder;
-the build was not one uninterrupted `make -k signoff` (runs/release_1_2.rst,
-Not run). Power and IR figures rest on the register files' typical-only
-views and are estimates.
-
+stands ahead of the timing ECO as a check. The top's first layout failed
+on core_clk port skew (48.2 ps at SS against 47.05 on 3 west-strip
+registers) and flat timing on one shift hold path (-1.3 ps): the top's
+route constraints now give the partitions' lane clock pins the same
+allowance as their core clock pins, a port skew ECO takes out tree-stage
+pad buffers ahead of late leaves, and the ECO stages route every net again
+in detail after their edits (runs/release_1_2.rst). The partition's
+figures come from the code of a197444, the top's from the code of 3100b94
+(later commits change records only), each built in one build folder but
+not in one uninterrupted `make -k signoff` (runs/release_1_2.rst, Not
+run). Power and IR figures rest on the register files' typical-only views
+and are estimates.
 
 Release 1.1's figures, from the runs at 22d3983 (runs/release_1_1.rst and
 runs/eco_r1.rst):
@@ -96,7 +103,7 @@ Release 1.2's RTL changes are the mends of review findings F2 to F5 and the RLS 
 |---|---|---|
 | 1.0 | 0781716 | `make -k signoff THREADS=8` |
 | 1.1 | 22d3983 | `make -k signoff THREADS=8` (release 1.0's levels, then the ECO of the top) |
-| 1.2 | a197444 (code; later commits change records only) | `make -k signoff THREADS=8` |
+| 1.2 | 3100b94 (code; later commits change records only) | `make -k signoff THREADS=8` |
 
 Each then takes `signoff run signoff/NAME.toml --release` on its
 configurations and `make handoff THREADS=8` for the views. Release 1.1's
@@ -110,6 +117,10 @@ paths their folder gives.
   torn NCO step, RLS parameters after the snapshot, synchronizer outputs
   into running flops), each with a bench run that fails on the RTL before
   the mends and passes on release 1.2 (runs/release_1_2.rst).
+- Release 1.2's layout of both levels: SIGNOFF PASS at the locked limits
+  for the partition (release_part_r2) and the top (release_top_r2),
+  recorded in runs/signoff.csv, with flat timing, Gray buses, floorplan,
+  SLVT share and scan shift passing on the same databases.
 - The specification's wrong FIFO overflow sentence and eight places where
   a reader had to guess (ring crossing bounds of 14 and 16 ring cycles,
   partition latency, mute after a lane reset and others) are settled in
@@ -138,18 +149,8 @@ paths their folder gives.
 
 ## Open items
 
-- Flat timing misses hold by 1.3 ps in shift mode at FF on the input
-  path from `lane_data1[65]` to u_part0's lane receiver
-  (`word_current[65]`); the partition's own sign-off meets its port budget
-  there. Flat timing is the judge for paths into the partitions, so this
-  stays open (signoff/pending).
-- The top of release 1.2 fails sign-off on core_clk port skew (48.2 ps
-  against 47.05 at SS on 3 west-strip transmit registers). The strip
-  balancing of flow/cts/pimc_top.tcl must be run again on this tree;
-  runs/signoff.csv keeps release 1.1's top figures until a passing run
-  records them.
-- `make handoff` has not been run on release 1.2, and no uninterrupted
-  `make -k signoff` from a clean clone has been run for it.
+- Release 1.2 has not been signed off with `--release`, nor rebuilt by one
+  uninterrupted `make -k signoff` from a clean clone.
 - The power work (runs/power_r1.rst) is not in a release. Its clock gates
   from synthesis took the partition's cells from 16.580 to 13.485 mW in a
   layout that failed sign-off, and the top's clock tree stage stops on the
@@ -157,11 +158,15 @@ paths their folder gives.
   run.
 - The clock slew ECO's repair path (flow/route/clock_eco.tcl) has not
   finished on a real case. Its only run, on release 1.2's first partition,
-  left about 300 router markers after each of two 9-minute iterations of
-  the incremental detailed route and was stopped; the tree stage's
-  far-load rule fixed that leaf instead. The timing ECO (flow/route/eco.tcl)
-  opens M1 to signals for its incremental global route in the same way as
-  that first run did, and its repair path did not run in release 1.2.
+  routed incrementally and was stopped with about 300 router markers; it
+  now routes every net again, as the other ECO stages do, and has not run
+  since. Each ECO repair therefore costs a full detailed route (about 30
+  minutes at the top). The timing ECO opens M1 to signals for its
+  incremental global route, unlike the other two.
+- The port skew ECO can only take out the tree stage's pad buffers: a late
+  leaf with none ahead of it is listed and left (release_top_r2: two
+  leaves between 41 and 47 ps after the mean, within the limit). The top's
+  port skew margin is 4.6 ps at SS.
 - Metastability cannot be simulated: the F5 mends of the port valids are
   checked only for falling with the assertion, and the three paths that
   keep a synchronizer's output into running logic (transmit FIFO restart,
