@@ -281,6 +281,10 @@ check                          result
 ``scan-shift-top``             PASS, 5 of 5 chains
 ============================== ===================================================
 
+``make handoff THREADS=8`` then wrote the hand-off views of both levels
+from these databases, and its view check passed: 12 views of the partition
+and 13 of the top.
+
 The RTL is the same as for release_top_r1, so the RTL checks of the table
 above (xcheck, latency, throughput, unit benches, fault runs, scan shift of
 the partition) stand and were not run again.

@@ -49,21 +49,17 @@ power work's clock gates, and release 1.1's ECO scripts are kept in
 | flat timing, both levels | setup and hold met | PASS in func and shift at SS and FF: setup +7.9 ps (func SS), +18.2 ps (shift SS); hold +1.9 ps (FF); core_clk skew 88.3 ps at SS | `make flat-timing` on release_top_r2 |
 | Gray buses, floorplan, SLVT, scan shift, four-state | as release 1.1 | 16 buses pass at SS and FF; 17 of 17 and 40 of 40; 0% SLVT; every chain shifts (4 of 4, 5 of 5); no X or Z | `make gray-report check-floorplan slvt-share scan-shift-top` on release_top_r2; `scan-shift-part xcheck` on the same RTL |
 
-The partition's first layout failed sign-off on 5 clock pins at 61.8 ps
-of slew at TT (limit 60): the tree stage now moves loads more than 25 um
-from their leaf buffer to a sibling buffer, and a clock slew ECO at TT
-stands ahead of the timing ECO as a check. The top's first layout failed
-on core_clk port skew (48.2 ps at SS against 47.05 on 3 west-strip
-registers) and flat timing on one shift hold path (-1.3 ps): the top's
-route constraints now give the partitions' lane clock pins the same
-allowance as their core clock pins, a port skew ECO takes out tree-stage
-pad buffers ahead of late leaves, and the ECO stages route every net again
-in detail after their edits (runs/release_1_2.rst). The partition's
-figures come from the code of a197444, the top's from the code of 3100b94
-(later commits change records only), each built in one build folder but
-not in one uninterrupted `make -k signoff` (runs/release_1_2.rst, Not
-run). Power and IR figures rest on the register files' typical-only views
-and are estimates.
+The flow's closure steps after routing are a clock slew ECO at TT, at the
+top a port skew ECO that takes tree-stage pad buffers out ahead of late
+leaves, and a timing ECO in up to two rounds; each repair routes every net
+again in detail (flow/route/reroute.tcl). The top's route constraints give
+the partitions' clock pins an allowance for the derate that their views
+leave out. The partition was laid out with the code of a197444 and the top
+with the code of 3100b94 (later commits change records only); the
+partition's ECO stage ran again on the code of 448edc9 (whose check is that of 3100b94) and repaired nothing,
+so its database is the same. Both were built in one build folder but not
+in one uninterrupted `make -k signoff` (runs/release_1_2.rst, Not run). Power and IR figures rest on the register
+files' typical-only views and are estimates.
 
 Release 1.1's figures, from the runs at 22d3983 (runs/release_1_1.rst and
 runs/eco_r1.rst):
@@ -120,7 +116,9 @@ paths their folder gives.
 - Release 1.2's layout of both levels: SIGNOFF PASS at the locked limits
   for the partition (release_part_r2) and the top (release_top_r2),
   recorded in runs/signoff.csv, with flat timing, Gray buses, floorplan,
-  SLVT share and scan shift passing on the same databases.
+  SLVT share and scan shift passing on the same databases, and the
+  hand-off views of both levels (`make handoff`: 12 and 13 views pass
+  their check).
 - The specification's wrong FIFO overflow sentence and eight places where
   a reader had to guess (ring crossing bounds of 14 and 16 ring cycles,
   partition latency, mute after a lane reset and others) are settled in
