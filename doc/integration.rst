@@ -562,7 +562,9 @@ both       flat, release 1.2   PASS in func and shift at SS and FF: setup     ``
                                +7.9 ps (func SS), hold +1.9 ps (FF)
 ========== =================== ============================================== ==============================
 
-``make handoff THREADS=8`` writes release 1.2's views from these databases
+Both levels also pass ``signoff run --release`` on these databases
+(release12_part, release12_top). ``make handoff THREADS=8`` writes
+release 1.2's views from them
 (12 for the partition, 13 for the top, each passing the view check).
 
 Release 1.1 is commit 22d3983 (``runs/release_1_1.rst``), signed off at

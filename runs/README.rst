@@ -67,6 +67,8 @@ release_part_r2     pimc_part sign-off     +23.1       0         +2.4  0        
 release_top_r1      pimc_top  sign-off     +9.0        0         +2.5  0         0     6,005
 skew_eco_top_a1     pimc_top  ECO route    -           -         -     -         117   (stopped)
 release_top_r2      pimc_top  sign-off     +7.9        0         +1.9  0         0     6,036
+release12_part      pimc_part release      +23.1       0         +2.4  0         0     9,550
+release12_top       pimc_top  release      +7.9        0         +1.9  0         0     6,036
 =================== ========= ============ =========== ========= ===== ========= ===== =============
 
 Runs place_part_r5 to route_part_r2 are one pass from a clean build folder,
@@ -113,7 +115,8 @@ skew_eco_top_a1 stands for the port skew ECO's three incremental routes on
 the second layout, each stopped by DRT-1231 after 117 markers in its first
 iteration; release_top_r2 is that layout after the port skew ECO with a
 full detailed route and two timing ECO rounds, signed off with
-``--record``. The areas of the top's rows are its own cells. The picture
+``--record``; release12_part and release12_top are ``signoff run
+--release`` on release_part_r2's and release_top_r2's databases. The areas of the top's rows are its own cells. The picture
 ``pimc_top_r12_final.png`` is release_top_r2's routed database, and
 ``pimc_part_r12_final.png`` release_part_r2's.
 

@@ -281,6 +281,13 @@ check                          result
 ``scan-shift-top``             PASS, 5 of 5 chains
 ============================== ===================================================
 
+``signoff run --release`` on the same databases, with ``signoff/pending``
+empty, passed at both levels, each comparing every recorded figure
+(``record``: 19 of 19 and 20 of 20)::
+
+    release12_part: SIGNOFF PASS pimc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release12_top:  SIGNOFF PASS pimc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ``make handoff THREADS=8`` then wrote the hand-off views of both levels
 from these databases, and its view check passed: 12 views of the partition
 and 13 of the top.
@@ -315,6 +322,5 @@ Not run
   the partition's ECO stage ran again three times on unchanged inputs
   (b74295c, a197444 and this layout's flow change), each time with nothing
   to repair.
-- ``signoff run --release`` at either level.
 - Capture in scan mode, and the partitions' chains through the top's
   netlist, as in earlier releases.

@@ -26,8 +26,9 @@ ECO and passes every sign-off and project check (runs/release_1_1.rst).
 Release 1.0 is commit 0781716, rebuilt the same way (runs/release_1_0.rst);
 it loses the first transmit beats after a core reset (review finding F1).
 
-**Release 1.2 is the head and is signed off at both levels (SIGNOFF PASS,
-recorded), not yet with `--release`.** It mends four faults of the RTL that releases
+**Release 1.2 is the head and is signed off at both levels with
+`--release` (runs release12_part and release12_top, SIGNOFF PASS, every
+recorded figure compared).** It mends four faults of the RTL that releases
 1.0 and 1.1 share (review findings F2 to F5 in doc/design_review.rst,
 runs/release_1_2.rst): a lane held in reset with its clock stopped read
 locked, a write of `NCO_INCREMENT` in traffic could tear one phase step,
@@ -41,8 +42,8 @@ power work's clock gates, and release 1.1's ECO scripts are kept in
 
 | release 1.2 | target | result | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +23.1 ps (SS), hold +2.4 ps (FF), clock slew 44.5 ps at TT, 0 DRC; 65,455 cells; 30.312 mW (16.789 mW cells, estimate) | release_part_r2 (`--record`), runs/release_1_2.rst |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +7.9 ps (SS), hold +1.9 ps (FF), core_clk port skew 42.4 ps at SS (limit 47.05), clock slew 44.6 ps at TT, 0 DRC, LVS; 35,472 cells, 45,036 placed at the top and 267,014 over all levels; 198.48 mW (18.381 mW cells), IR 1.68% (estimates) | release_top_r2 (`--record`), runs/release_1_2.rst |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +23.1 ps (SS), hold +2.4 ps (FF), clock slew 44.5 ps at TT, 0 DRC; 65,455 cells; 30.312 mW (16.789 mW cells, estimate) | release_part_r2 (`--record`), release12_part (`--release`, 29 checks), runs/release_1_2.rst |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +7.9 ps (SS), hold +1.9 ps (FF), core_clk port skew 42.4 ps at SS (limit 47.05), clock slew 44.6 ps at TT, 0 DRC, LVS; 35,472 cells, 45,036 placed at the top and 267,014 over all levels; 198.48 mW (18.381 mW cells), IR 1.68% (estimates) | release_top_r2 (`--record`), release12_top (`--release`, 30 checks), runs/release_1_2.rst |
 | fault runs (F2 to F5) | fail before the mends, pass after | 3 of 4 chip runs and 6 of 6 snapshot runs fail on 611312b (the 9-cycle NCO run passes there by design); 4 of 4 and 6 of 6 pass | `make fault-runs unit-part`, runs/release_1_2.rst |
 | bench, coverage, mutants | every run; 90%; 85% and 70% | 24 and 17 of 24 and 17 items; lines 99.4% and 99.8%; top 28 of 30 and 14 of 20, partition 28 of 30 and 17 of 20 | CI configuration, tb/README.rst |
 | latency, throughput | 189 cycles in every run; at most 8.65 at TAPS 6 to 8 | 189 in 80 of 80 runs; 8.6466 at TAPS 6, 7 and 8 | `make latency-histogram throughput` |
@@ -115,7 +116,8 @@ paths their folder gives.
   the mends and passes on release 1.2 (runs/release_1_2.rst).
 - Release 1.2's layout of both levels: SIGNOFF PASS at the locked limits
   for the partition (release_part_r2) and the top (release_top_r2),
-  recorded in runs/signoff.csv, with flat timing, Gray buses, floorplan,
+  recorded in runs/signoff.csv and passed again with `--release`
+  (release12_part, release12_top), with flat timing, Gray buses, floorplan,
   SLVT share and scan shift passing on the same databases, and the
   hand-off views of both levels (`make handoff`: 12 and 13 views pass
   their check).
@@ -147,8 +149,8 @@ paths their folder gives.
 
 ## Open items
 
-- Release 1.2 has not been signed off with `--release`, nor rebuilt by one
-  uninterrupted `make -k signoff` from a clean clone.
+- Release 1.2 has not been rebuilt by one uninterrupted `make -k signoff`
+  from a clean clone.
 - The power work (runs/power_r1.rst) is not in a release. Its clock gates
   from synthesis took the partition's cells from 16.580 to 13.485 mW in a
   layout that failed sign-off, and the top's clock tree stage stops on the
